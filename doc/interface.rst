@@ -1,0 +1,566 @@
+Interface of TAMBAQUI-RXBF
+==========================
+
+TAMBAQUI-RXBF records the echoes of an 8x8 transducer array after each pulse,
+forms 16 receive beams from the record, and hands the lag-zero and lag-one
+autocorrelation of each beam and range gate to the processor once per pulse
+ensemble. This note gives what is seen at the ports and in the registers of
+both levels, fully enough to verify the block from. The arithmetic is in
+``plan.rst``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Use
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - streams, record, replay, beam sums, autocorrelation, pass-through
+   * - ``clk_sys``
+     - 20.833 ns (48 MHz)
+     - result port
+   * - ``clk_cfg``
+     - 100 ns (10 MHz)
+     - register ring
+
+The three clocks are asynchronous to each other. In scan shift all three run
+at 40 ns.
+
+Each clock has its own active-low reset (``rst_core_n``, ``rst_sys_n``,
+``rst_cfg_n``). A reset is asserted asynchronously and released through a
+two-stage synchronizer in each level that uses it. With ``test_mode`` high the
+synchronizers are bypassed and the reset pins act directly.
+
+Top ports (``rxbf``)
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Clock
+     - Edge
+     - Function
+   * - ``smp_q0_data[47:0]`` .. ``smp_q3_data[47:0]``
+     - in
+     - clk_core
+     - south
+     - one beat of quadrant k's stream: four 12-bit two's-complement samples
+   * - ``smp_q0_valid`` .. ``smp_q3_valid``
+     - in
+     - clk_core
+     - south
+     - the beat on ``smp_qk_data`` is valid
+   * - ``pulse_trig``
+     - in
+     - clk_core
+     - south
+     - a pulse was fired; high for one cycle
+   * - ``raw_in_data[95:0]``, ``raw_in_valid``
+     - in
+     - clk_core
+     - west
+     - pass-through input
+   * - ``raw_out_data[95:0]``, ``raw_out_valid``
+     - out
+     - clk_core
+     - east
+     - pass-through output, exactly three cycles after the input
+   * - ``res_data[63:0]``
+     - out
+     - clk_sys
+     - north
+     - result word
+   * - ``res_first``
+     - out
+     - clk_sys
+     - north
+     - the word on ``res_data`` is the header of a frame
+   * - ``res_valid``
+     - out
+     - clk_sys
+     - north
+     - a word is offered
+   * - ``res_ready``
+     - in
+     - clk_sys
+     - north
+     - the word is taken in every cycle with ``res_valid`` and ``res_ready`` high
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``
+     - in
+     - clk_cfg
+     - north
+     - register ring input
+   * - ``ring_out_data[7:0]``, ``ring_out_valid``
+     - out
+     - clk_cfg
+     - north
+     - register ring output
+   * - ``clk_core``, ``clk_sys``, ``clk_cfg``
+     - in
+     -
+     - north
+     - clocks
+   * - ``rst_core_n``, ``rst_sys_n``, ``rst_cfg_n``
+     - in
+     -
+     - north
+     - resets, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     -
+     - north
+     - scan shift enable, test mode
+   * - ``scan_in[5:0]``, ``scan_out[5:0]``
+     - in, out
+     -
+     - north
+     - scan chains 0 to 3 on ``clk_core``, 4 on ``clk_sys``, 5 on ``clk_cfg``
+
+Sample streams
+~~~~~~~~~~~~~~
+
+Element (c, r) of the array sits in column c and row r, both 0 to 7, with
+column 0 at the west and row 0 at the south. Quadrant 0 holds columns 0 to 3
+and rows 0 to 3, quadrant 1 columns 4 to 7 and rows 0 to 3, quadrant 2
+columns 0 to 3 and rows 4 to 7, quadrant 3 columns 4 to 7 and rows 4 to 7.
+Inside a quadrant, local channel j = 4 lr + lc, where lc and lr are the column
+and row within the quadrant.
+
+Stream k carries quadrant k. Every sample instant brings four beats, one per
+local row: beat b holds local channels 4b to 4b+3, with channel 4b+i in bits
+``[12i+11:12i]``. Beats of one instant need not be adjacent, but the four
+streams carry their beats in the same cycles, and an instant takes at least
+four cycles.
+
+Pulse and record
+~~~~~~~~~~~~~~~~
+
+A pulse is accepted when ``pulse_trig`` is high and the block is idle. The
+first beat of the pulse's record may arrive in the trigger's own cycle or in
+any later cycle. The first 2,048 valid beats of each stream from then on are
+record rows 0 to 511. Beats outside a record are ignored.
+
+The block is idle again after the last autocorrelation update of the pulse.
+The status register ``PULSE_CYCLES`` gives N, the number of cycles from the
+trigger's cycle (counted as 1) to that update. A trigger in cycle c0 + N or
+later, where c0 is the accepted trigger's cycle, is accepted; one in an
+earlier cycle is dropped. A dropped trigger is counted in ``DROPPED`` and
+never disturbs the pulse in progress, but the next accepted pulse forms no
+lag-one product (see below).
+
+With ``CTRL.replay`` low a pulse is recorded and not replayed. Such a pulse
+does not count towards an ensemble and, like a dropped trigger, breaks the
+lag-one sequence.
+
+Result port
+~~~~~~~~~~~
+
+At the end of each accumulated ensemble the block sends one frame of 257
+words. Word 0 is the header, with ``res_first`` high. Words 1 to 256 are the
+rows of the autocorrelation memory in address order: word 2p+1 is row 2p and
+word 2p+2 is row 2p+1 of pair p = 16 g + b (gate g, beam b).
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - frame number, from 0 after ``rst_core_n``, wrapping
+   * - 47:40
+     - ensembles skipped since the previous frame, saturating at 255
+   * - 39:32
+     - triggers dropped during this ensemble, saturating at 255
+   * - 31:27
+     - lag-one products in each pair (pulses of the ensemble that formed one)
+   * - 26:22
+     - pulses accumulated
+   * - 21:19
+     - set column of this ensemble
+   * - 18:16
+     - set row of this ensemble
+   * - 15:12
+     - best beam by score
+   * - 11
+     - the best score was below the threshold
+   * - 10:0
+     - zero
+
+.. list-table:: Pair words
+   :header-rows: 1
+
+   * - Word
+     - Bits
+     - Field
+   * - row 2p
+     - 63:32
+     - R0, unsigned
+   * - row 2p
+     - 31:16
+     - I of the last pulse's gate result (z_prev for the next pulse)
+   * - row 2p
+     - 15:0
+     - Q of the same
+   * - row 2p+1
+     - 63:32
+     - real part of R1, signed
+   * - row 2p+1
+     - 31:0
+     - imaginary part of R1, signed
+
+Words leave in order. ``res_valid`` stays high until the word is taken, and
+neither data nor ``res_first`` change while it waits. Frames follow each
+other with no gap needed.
+
+Two memory banks hold the autocorrelation, one accumulating while the other
+is read out. A bank is freed when the last word of its frame has been taken.
+An ensemble whose first pulse finds no free bank is not accumulated: it
+forms no frame and is counted in the next frame's header and in
+``SKIPPED``.
+
+A reset of one domain alone:
+
+- ``rst_sys_n`` alone: the port stops offering words while the reset is
+  asserted. After release the frame in progress is sent again from its
+  header. No word of a later frame is lost.
+- ``rst_core_n`` alone: the frame in progress is abandoned and both banks
+  are emptied. ``res_valid`` is low while the reset is asserted. The next
+  frame starts with ``res_first`` high. A consumer must treat a header as the
+  end of any incomplete frame and discard that frame.
+
+In both cases no word is sent twice within one frame, and every frame that
+starts with a header is whole.
+
+Pass-through
+~~~~~~~~~~~~
+
+``raw_out_valid`` in cycle c equals ``raw_in_valid`` in cycle c - 3.
+``raw_out_data`` in cycle c equals the ``raw_in_data`` of the last cycle up to
+c - 3 in which ``raw_in_valid`` was high, and zero if there was none since
+``rst_core_n``.
+
+Register ring
+~~~~~~~~~~~~~
+
+The ring is byte-wide on ``clk_cfg`` and runs from ``ring_in`` through the
+top's node, the nodes of quadrants 0 to 3, and back through the top to
+``ring_out``. Every node registers the ring once, and the return through the
+top once more, so a byte leaves ``ring_out`` exactly six cycles after it
+entered ``ring_in``.
+
+A frame is four bytes on four consecutive cycles with ``ring_in_valid`` high,
+after at least one cycle with it low.
+
+.. list-table:: Ring frame
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0
+     - 7:5
+     - node: 0 top, 1 to 4 quadrants 0 to 3
+   * - 0
+     - 4:3
+     - operation: 0 read, 1 write, 2 commit, 3 none
+   * - 0
+     - 2
+     - zero
+   * - 0
+     - 1
+     - refused, set by a node that did not carry out the operation
+   * - 0
+     - 0
+     - done, set by the node that carried it out
+   * - 1
+     - 7:0
+     - register address
+   * - 2
+     - 7:0
+     - data bits 15:8
+   * - 3
+     - 7:0
+     - data bits 7:0
+
+A node acts on a read or write whose node field is its own and whose done
+and refused bits are clear. A read replaces bytes 2 and 3 with the register
+and sets done. A write sets done and writes the shadow register, or sets
+refused and writes nothing when the node's commit is pending, the address is
+read-only or unmapped, or the domain behind the node is in reset. Refused
+writes are counted in ``REFUSED``. Reads of unmapped addresses return zero
+and set done. Other frames pass unchanged.
+
+A commit (node field ignored) copies every node's shadow registers into its
+staging registers, which take effect together at the first pulse of the next
+ensemble. The top node sets done, or sets refused when the top's commit is
+pending, a shadow register is out of range (below), or ``clk_core`` is in
+reset. Each quadrant node then commits unless refused is set. The top starts
+its own copy when the frame comes back through the top, after every quadrant
+node has started its copy. A node's ``COMMIT_STATUS.pending`` is high from
+the commit until its copy is done; shadow writes to it are refused meanwhile.
+A commit in flight when either reset asserts is abandoned: staging keeps its
+value, pending clears, and no copy follows the release.
+
+A commit is refused when any of these hold in the top's shadows: ``ENS_LEN``
+is 0 or above 16, ``SET_POS`` has a column or row above 4, a gate is shorter
+than 4 rows or ends beyond row 512, or a gate starts before the end of the
+gate below it.
+
+Status registers hold a snapshot of the core's counters, renewed
+continuously through a request and acknowledge handshake, so a read returns
+values at most a few microseconds old, all from the same instant.
+
+Top registers (node 0)
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00
+     - ``CTRL``
+     - 0 replay, 1 search, 2 load_set
+     - 0x0001
+     - replay pulses; move the set after each ensemble; at the next apply,
+       move the set to ``SET_POS``
+   * - 0x01
+     - ``ENS_LEN``
+     - 4:0
+     - 8
+     - pulses per ensemble, 1 to 16
+   * - 0x02
+     - ``SET_POS``
+     - 2:0 column, 6:4 row
+     - 0x0022
+     - grid position of the set's beam 0, 0 to 4
+   * - 0x03
+     - ``PHASE_INC``
+     - 15:0
+     - 16384
+     - carrier phase step per row, in 1/65536 of a turn
+   * - 0x04
+     - ``GATE_SHIFT``
+     - 4:0
+     - 16
+     - right shift of a gate sum to 16 bits
+   * - 0x05
+     - ``SCORE_MASK``
+     - 7:0
+     - 0xFF
+     - gates that count towards a beam's score
+   * - 0x06, 0x07
+     - ``THRESH_LO``, ``THRESH_HI``
+     - 15:0 each
+     - 0
+     - score threshold, bits 15:0 and 31:16
+   * - 0x08 + i
+     - ``SLOPE_X[i]``
+     - 7:0, signed
+     - default table
+     - column slope of grid point i, 1/128 sample per half pitch
+   * - 0x10 + i
+     - ``SLOPE_Y[i]``
+     - 7:0, signed
+     - default table
+     - row slope of grid point i
+   * - 0x18 + g
+     - ``GATE_START[g]``
+     - 8:0
+     - 64 g
+     - first row of gate g
+   * - 0x20 + g
+     - ``GATE_LEN[g]``
+     - 9:0
+     - 64
+     - rows in gate g, 4 to 512
+   * - 0x30
+     - ``COMMIT_STATUS``
+     - 0 pending, 1 last commit refused
+     - 0
+     - read only
+   * - 0x31
+     - ``DROPPED``
+     - 15:0
+     - 0
+     - dropped triggers, saturating
+   * - 0x32
+     - ``SKIPPED``
+     - 15:0
+     - 0
+     - skipped ensembles, saturating
+   * - 0x33
+     - ``FRAMES``
+     - 15:0
+     - 0
+     - frames completed, wrapping
+   * - 0x34
+     - ``REPLAY_CYCLES``
+     - 15:0
+     - 0
+     - cycles from the first to the last beam sample of the last replay,
+       both counted
+   * - 0x35
+     - ``PULSE_CYCLES``
+     - 15:0
+     - 0
+     - cycles from the last accepted trigger to its last autocorrelation
+       update, both counted
+   * - 0x36
+     - ``REFUSED``
+     - 15:0
+     - 0
+     - refused writes and commits at this node, saturating
+   * - 0x37
+     - ``SEARCH``
+     - 2:0 column, 6:4 row, 11:8 best beam, 12 sweep
+     - 0x0022
+     - set position for the next ensemble and the last search result
+
+Registers 0x00 to 0x27 are shadows: a read returns the shadow, and the
+active value changes only at an apply. The default slope table for 8 taps is
+-54, -39, -23, -8, 8, 23, 39, 54 on both axes.
+
+Quadrant registers (nodes 1 to 4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Reset
+     - Function
+   * - 0x00 + j
+     - ``WEIGHT[j]``
+     - 7:0
+     - 255
+     - apodization weight of local channel j, unsigned
+   * - 0x30
+     - ``COMMIT_STATUS``
+     - 0 pending
+     - 0
+     - read only
+   * - 0x31
+     - ``CLAMPS``
+     - 15:0
+     - 0
+     - local delays clamped to the window, saturating
+   * - 0x32
+     - ``QUAD_ID``
+     - 1:0
+     - tie
+     - the quadrant's ``quad_id``
+   * - 0x36
+     - ``REFUSED``
+     - 15:0
+     - 0
+     - refused writes, saturating
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - trigger while a pulse is in record, replay or update
+     - dropped and counted; the running pulse is untouched; the next
+       accepted pulse forms no lag-one product
+   * - first beat in the trigger's own cycle
+     - taken as beat 0 of row 0
+   * - commit while a commit is pending
+     - refused
+   * - shadow write while its node's commit is pending
+     - refused and counted
+   * - commit in the middle of an ensemble
+     - staged at once, applied at the first pulse of the next ensemble
+   * - ``res_ready`` low across an ensemble end
+     - the frame waits; an ensemble that then finds no free bank is skipped
+   * - read of a status register while the counter changes
+     - returns the last complete snapshot
+
+Partition ports (``rxbf_quad``)
+-------------------------------
+
+The partition is placed four times. Sides are those of the unmirrored
+south-west copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Side
+     - Function
+   * - ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``
+     - in
+     - east
+     - clocks and resets
+   * - ``quad_id[1:0]``
+     - in
+     - east
+     - quadrant number, tied at the top
+   * - ``smp_data[47:0]``, ``smp_valid``
+     - in
+     - south
+     - stream beats, delayed by the top
+   * - ``rec_start``
+     - in
+     - east
+     - start a record: the next valid beat is beat 0 of row 0
+   * - ``rep_start``, ``rep_offset[5:0]``
+     - in
+     - east
+     - start a replay at row ``rep_offset`` (signed)
+   * - ``rep_advance``
+     - in
+     - east
+     - shift the tap window by one row
+   * - ``rep_valid``, ``rep_sx[7:0]``, ``rep_sy[7:0]``
+     - in
+     - east
+     - form one beam sample with these slopes
+   * - ``cg_rec_en``, ``cg_rep_en``, ``cg_cfg_en``
+     - in
+     - east
+     - regional clock gate enables; ``cg_cfg_en`` is also the apply strobe
+   * - ``psum_data[26:0]``, ``psum_valid``
+     - out
+     - north
+     - partial beam sample
+   * - ``ring_in_data[7:0]``, ``ring_in_valid``, ``ring_out_data[7:0]``, ``ring_out_valid``
+     - in, out
+     - east
+     - register ring
+   * - ``scan_en``, ``test_mode``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, out
+     - east
+     - scan; chains 0 to 2 on ``clk_core``, 3 on ``clk_cfg``
+
+The partition's command rules, which the top's sequencer keeps:
+
+- ``cg_rec_en`` is high from the cycle before ``rec_start`` until two cycles
+  after the 2,048th valid beat; ``cg_rep_en`` from the cycle before
+  ``rep_start`` until two cycles after the last ``psum_valid``; ``cg_cfg_en``
+  is high for exactly one cycle to apply the staged configuration.
+- ``rep_start`` is followed by exactly ``TAPS`` advances, at least four cycles
+  apart and the first at least four cycles after it, before the first
+  ``rep_valid``. Each advance shifts the window by one row: after advance a,
+  tap d holds row ``rep_offset + a - TAPS + d``.
+- A command with ``rep_valid`` in cycle c uses the window left by the
+  advances of cycles before c. During replay the sequencer gives 16 commands
+  a row, one a cycle, and the advance with the 16th.
+- ``psum_valid`` follows ``rep_valid`` by a fixed number of cycles, the same
+  in every partition, and partials leave in command order.

@@ -1,0 +1,17 @@
+// Behavioural gating cell for local simulation; sign-off builds its own from Liberty.
+module sg13g2_slgcp_1 (
+  output wire GCLK,
+  input  wire GATE,
+  input  wire CLK,
+  input  wire SCE
+);
+
+  reg enable_latch;
+
+  always @(*) begin
+    if (!CLK) enable_latch = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
