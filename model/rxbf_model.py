@@ -405,7 +405,7 @@ class Tracker:
         trace = pulse_datapath(record, config, self.ensemble_column, self.ensemble_row,
                                self.taps)
         for q in range(QUADRANTS):
-            self.clamps[q] = min(self.clamps[q] + int(trace.clamped[q].sum()), 0xFFFF)
+            self.clamps[q] = min(self.clamps[q] + ROWS * int(trace.clamped[q].sum()), 0xFFFF)
         trace.first = starting
         trace.lag_one = not starting and not self.gap
         trace.accumulated = not self.ensemble_skipped

@@ -12,7 +12,7 @@ sys.path.insert(0, str(REPOSITORY / "model"))
 import rxbf_model as model
 from carrier import cosine_table, negative_sine_table, rounding_margin
 from geometry import (DEFAULT_EDGE_DEGREES, DEFAULT_SLOPES, element_of, quadrant_offsets,
-                      set_delays, split_delays)
+                      rounded_delay, set_delays, split_delays)
 from rxbf_model import (Config, PassThrough, Tracker, constant_record, stimulus,
                         stimulus_record, to_signed)
 from sweeps import TAPS_RANGE, rounding_sweep, steering_sweep
@@ -177,11 +177,24 @@ def test_clamp_sets_last_tap_and_counts():
                           load_set=True, ens_len=1))
     record = stimulus_record(0, 900, 0, 7, -3, 1)
     tracker.pulse(record)
-    counts = tracker.status()["CLAMPS"]
-    assert counts == [int(clamped[q].sum()) for q in range(4)]
+    assert tracker.status()["CLAMPS"] == [min(512 * int(clamped[q].sum()), 0xFFFF) for q in range(4)]
+    assert tracker.status()["CLAMPS"][0] == 0xFFFF
     for q, s, b in [(3, 100, 15), (0, 0, 0), (2, 511, 12)]:
         assert tracker.last.partials[q, s, b] == scalar_partial(
             record, tracker.active, 4, 4, TAPS, q, s, b)
+
+
+@pytest.mark.parametrize("edge", [60, 75])
+def test_clamp_count_per_beam_sample(edge):
+    slopes = [round(edge * (2 * i - 7) / 7) for i in range(8)]
+    tracker = Tracker(taps=TAPS)
+    tracker.commit(Config(taps=TAPS, slope_x=slopes, slope_y=slopes, set_column=4,
+                          set_row=4, load_set=True, ens_len=2))
+    for p in range(2):
+        tracker.pulse(stimulus_record(p, 900, 0, 7, -3, 1))
+    pairs = [int(tracker.last.clamped[q].sum()) for q in range(4)]
+    assert any(0 < 1024 * n < 0xFFFF for n in pairs)
+    assert tracker.status()["CLAMPS"] == [min(2 * 512 * n, 0xFFFF) for n in pairs]
 
 
 # PARTIAL SUMS
@@ -205,6 +218,49 @@ def test_partial_sum_bound_full_scale(value):
     assert -(1 << 26) <= full < 1 << 26
     assert full >= 1 << 23 or full < -(1 << 23)
     assert model.fits_signed(trace.partials, 27) and model.fits_signed(trace.beam_sums, 29)
+
+
+def package_width(name):
+    text = (REPOSITORY / "rtl" / "rxbf_pkg.sv").read_text()
+    return int(re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)", text).group(1))
+
+
+def signed_bits(low, high):
+    bits = 1
+    while not -(1 << (bits - 1)) <= low <= high < 1 << (bits - 1):
+        bits += 1
+    return bits
+
+
+def test_package_widths_hold_worst_case():
+    slopes = range(-128, 128)
+    extremes = [s * x for s in slopes for x in (-7, 7)]
+    delays = [rounded_delay(2 * a) for a in (min(extremes), max(extremes))]
+    assert delays == [-112, 112]
+    offsets = [d // 8 for d in delays]
+    assert signed_bits(*offsets) <= package_width("OFFSET_W")
+
+    interpolated = (8 * -2048, 8 * 2047)
+    product = (255 * interpolated[0], 255 * interpolated[1])
+    partial = (16 * product[0], 16 * product[1])
+    beam = (4 * partial[0], 4 * partial[1])
+    sums = np.array([[beam[0]]] * 2 + [[beam[1]]] * 2, dtype=np.int64)
+    sums = np.tile(sums, (128, 16))
+    in_phase, quadrature = model.demodulate(sums, 1 << 15)
+    demod = (int(min(in_phase.min(), quadrature.min())), int(max(in_phase.max(), quadrature.max())))
+    gate = (512 * demod[0], 512 * demod[1])
+    widths = {"INTERP_W": interpolated, "PRODUCT_W": product, "PSUM_W": partial,
+              "BEAM_W": beam, "DEMOD_W": demod, "GATE_ACC_W": gate}
+    for name, (low, high) in widths.items():
+        print(f"{name}: {low} to {high}, {signed_bits(low, high)} bits")
+        assert signed_bits(low, high) <= package_width(name), name
+    assert signed_bits(*partial) == 27 and signed_bits(*beam) == 29
+
+    power = model.round5(2 * 32768 ** 2)
+    cross = model.round5(32768 ** 2 + 32767 * 32768)
+    assert power == 1 << 26 and cross < 1 << 26
+    assert 16 * power < 1 << package_width("CORR_W")
+    assert 15 * power < 1 << (package_width("CORR_W") - 1)
 
 
 # DEMODULATION AND GATES
