@@ -131,3 +131,68 @@ Ensembles and configuration
 An ensemble is ``ENS_LEN`` accepted and replayed pulses. A committed
 configuration is applied at the first pulse of the next ensemble; with
 ``CTRL.load_set`` set, the set then moves to ``SET_POS``.
+
+Partition budgets
+-----------------
+
+The partition's port delays count from the mean clock arrival at its own
+registers, as the top's do. They follow from the first floorplan: partitions of
+about 1.53 x 1.04 mm in two rows, channels of at most 40 um between them, the
+south strip under the south row and the top strip over the north row. We take
+0.45 ns for a slow-corner clock-to-output, 0.7 ns for the block-wide clock skew,
+and about 0.4 ns for a buffered millimetre of TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Dir
+     - Clock
+     - Budget
+     - Outside the partition
+   * - ``smp_data``, ``smp_valid``
+     - in
+     - clk_core
+     - 2.5 ns
+     - a south-strip register, then up to 1.1 mm of TopMetal1 across the
+       south row to a north-row copy
+   * - ``rec_start``, ``rep_*``, ``cg_*``
+     - in
+     - clk_core
+     - 1.5 ns
+     - one register for each partition beside its clock pin
+   * - ``psum_data``, ``psum_valid``
+     - out
+     - clk_core
+     - 3.0 ns
+     - up to 1.1 mm across the north row and 0.3 mm in the top strip to the
+       alignment registers
+   * - ``ring_*``
+     - in, out
+     - clk_cfg
+     - 55 ns
+     - the next node's register across a channel
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - chain clock
+     - 2.0 ns
+     - the neighbouring chain segment at the top
+
+The stream budget is 0.45 ns of clock-to-output, 0.45 ns of wire and 0.7 ns
+of skew, with 0.9 ns to spare for the north-row copies. The command and enable
+registers sit beside the clock pin, so 0.45 ns of clock-to-output, 0.2 ns of
+wire and 0.6 ns of skew fit into 1.5 ns. Each clock gate is clocked near the
+partition's clock root, about 1 ns before the mean register, and still has
+about 5 ns for its enable. The partial sums leave 0.6 ns of wire, 0.1 ns of
+setup and 0.7 ns of skew inside 3.0 ns.
+
+A ring hop runs from one partition's register to the next one's with no
+register between them, so the output budget of the sender and the input budget
+of the receiver must add up to the period and the wire between the pins. Two
+budgets of 55 ns leave 10 ns for that wire and about 40 ns inside each
+partition.
+
+The same budgets hold in shift mode, where the 40 ns period meets them easily.
+Both resets are asynchronous and bounded at 2.0 ns from the pin to their
+synchronizers, and ``quad_id`` is tied at the top and bounded only to keep its
+wires short.

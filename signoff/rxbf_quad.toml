@@ -1,0 +1,95 @@
+include = "signoff/rxbf_quad.limits.toml"
+design = "designs/rxbf_quad.json"
+
+[files]
+synth = "build/rxbf_quad/synth/synth.v"
+def = "build/rxbf_quad/final/final.def"
+gds = "build/rxbf_quad/final/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rxbf_quad.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxbf_quad.shift.sdc"]
+
+# PORT BUDGETS
+# Derived from the top's floorplan, and kept in shift mode, where they are easily met.
+[[timing.port]]
+name = "smp_*"
+input_ns = [0.0, 2.5]
+
+[[timing.port]]
+name = "rec_start"
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "rep_*"
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "cg_*"
+input_ns = [0.0, 1.5]
+
+[[timing.port]]
+name = "psum_*"
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "ring_*"
+input_ns = [0.0, 55.0]
+output_ns = [0.0, 55.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_commit_sync.request", "u_regs.u_commit_sync.acknowledge"]
+reason = "commit request and acknowledge between clk_cfg and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_clamps_sync.request", "u_regs.u_clamps_sync.acknowledge"]
+reason = "status snapshot request and acknowledge between clk_cfg and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.held"]
+reason = "the core domain's reset state, seen by the commit logic in clk_cfg"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.shadow"]
+reason = "shadow weights are copied only at the synchronized commit request, while shadow writes are refused"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_clamps_sync.held"]
+reason = "the held status word is captured only after its acknowledge has been synchronized"
+
+[[crossing]]
+scheme = "static"
+from = ["quad_id"]
+reason = "tied at the top to the quadrant number"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
