@@ -35,10 +35,22 @@ pulse the top finds, for each quadrant q, the smallest e over the quadrant's
 
 The partition splits the local delay l = e - 8 O_q into the whole part
 d = floor(l / 8) and the fraction f = l mod 8. When d > TAPS - 2 the delay is
-clamped to d = TAPS - 2 and f = 7, and the clamp is counted in ``CLAMPS``.
+clamped to d = TAPS - 2 and f = 7. ``CLAMPS`` adds one for each clamped
+channel of each beam sample, so a clamped channel and beam adds 512 in a
+replayed pulse.
 
-With the default table no delay is clamped for any set position or
-quadrant. The model's sweep asserts this for every TAPS from 6 to 10.
+Window depth and steering range
+-------------------------------
+
+The window holds ``TAPS`` rows, and tap d + 1 must exist, so every local
+delay must stay below TAPS - 1 samples. The default grid of each depth is
+uniform in sine from minus to plus its edge. Its slopes are 128 sin(a),
+rounded half away from zero, for K = 2.0 samples per pitch (0.385 mm at
+8 MSPS and 1540 m/s), and they apply to both axes.
+
+The model's sweep takes every set position from (0, 0) to (4, 4) and every
+quadrant. With the default table no delay is clamped at any depth
+(``test_r8_default_table_never_clamps`` in ``tests/test_model.py``).
 
 .. list-table:: Default steering grid
    :header-rows: 1
@@ -46,18 +58,46 @@ quadrant. The model's sweep asserts this for every TAPS from 6 to 10.
    * - TAPS
      - Edge
      - Slopes
+     - Largest local delay
+     - Widest edge with no clamp
    * - 6
      - 17 degrees
      - -37, -27, -16, -5, 5, 16, 27, 37
+     - 36 eighths (d = 4)
+     - 17.5 degrees
    * - 7
      - 23 degrees
      - -50, -36, -21, -7, 7, 21, 36, 50
-   * - 8 to 10
+     - 47 eighths (d = 5)
+     - 23.0 degrees
+   * - 8
      - 25 degrees
      - -54, -39, -23, -8, 8, 23, 39, 54
+     - 51 eighths (d = 6)
+     - 26.6 degrees
+   * - 9
+     - 25 degrees
+     - -54, -39, -23, -8, 8, 23, 39, 54
+     - 51 eighths (d = 6)
+     - 34.5 degrees
+   * - 10
+     - 25 degrees
+     - -54, -39, -23, -8, 8, 23, 39, 54
+     - 51 eighths (d = 6)
+     - 36.1 degrees
 
-The slopes are 128 sin(a) rounded, for K = 2.0 samples per pitch (0.385 mm
-at 8 MSPS and 1540 m/s), with a uniform in sine from minus to plus the edge.
+The widest edge is the largest, in steps of 0.1 degree, up to which no set
+position clamps. At 7 taps the default sits on that limit, since 47 eighths
+is the largest local delay that needs no clamp. A 25 degree grid clamps in
+every set and quadrant case at 6 taps and in 48 of the 100 cases at 7 taps.
+``python3 model/sweeps.py`` prints these figures.
+
+Each default table gives 64 distinct delay sets over the 64 grid points.
+Rounding to eighths misses the exact delay of the table's slopes by at most
+1/16 sample, and the bound is reached. Against the delay of the unrounded
+slopes the error is at most 0.093, 0.094 and 0.089 sample at 6, 7 and 8 to 10
+taps, within the bound of 1/16 + 7/128 sample that slope rounding over 14
+half pitches allows (``test_r1_grid_gives_distinct_delay_sets``).
 
 Partial beam
 ------------
@@ -108,9 +148,118 @@ R0 = p0 and R1 = 0. A later pulse adds p0 to R0, and adds (p1r, p1i) to R1 if
 it forms a lag-one product. Every pulse stores its own z. A pulse forms a
 lag-one product when it is not the first of its ensemble and no trigger was
 dropped, and no pulse was recorded without replay, since the previous
-accepted pulse. With at most 16 pulses, |p0|, |p1r| and |p1i| stay below
-2^26 + 1, so R0 and each half of R1 stay within 32 bits and need no
-saturation.
+accepted pulse. The bound that keeps R0 and R1 within 32 bits is given under
+Autocorrelation memory.
+
+Word widths
+-----------
+
+The widths hold the worst case of every input, so nothing but z saturates.
+The extremes come from ``test_package_widths_hold_worst_case``, which also
+checks them against ``rtl/rxbf_pkg.sv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Why
+   * - sample x
+     - 12, signed
+     - converter word
+   * - slope
+     - 8, signed
+     - 1/128 sample per half pitch, 128 sin(a) for any angle
+   * - rounded delay e
+     - 8, signed
+     - -112 to 112 eighths for slopes of -128 at the corner elements
+   * - offset O_q
+     - 6, signed
+     - -14 to 14, so one bit is spare
+   * - whole part d
+     - clog2(TAPS)
+     - reaches every tap
+   * - fraction f
+     - 3
+     - eighths of a sample
+   * - interpolated v
+     - 15, signed
+     - -16,384 to 16,376
+   * - weighted w v
+     - 23, signed
+     - -4,177,920 to 4,175,880 with weights to 255
+   * - partial P_q
+     - 27, signed
+     - -66,846,720 to 66,814,080 over 16 channels
+   * - beam sum S
+     - 29, signed
+     - -267,386,880 to 267,256,320 over four partials
+   * - carrier C, N
+     - 12, signed
+     - -2047 to 2047
+   * - I, Q
+     - 30, signed
+     - -267,256,320 to 267,256,320 after the shift, so one bit is spare
+   * - gate sum
+     - 39, signed
+     - 512 steps of I or Q, at most 136,835,235,840, so one bit is spare
+   * - z
+     - 16, signed
+     - after ``GATE_SHIFT``, saturated
+   * - p0, p1r, p1i
+     - 27 unsigned, 28 signed
+     - round5 of a sum of two 31-bit products, at most 2^26
+   * - R0
+     - 32, unsigned
+     - at most 16 x 2^26 = 2^30
+   * - R1, each half
+     - 32, signed
+     - at most 15 x 2^26 in magnitude
+   * - beam score
+     - 34, unsigned
+     - eight gates of R0, at most 2^33, against a 32-bit threshold
+   * - carrier phase
+     - 16
+     - turn in 1/65536, the table index is its upper 8 bits
+
+Autocorrelation memory
+----------------------
+
+Each of the two banks (``u_acc0``, ``u_acc1``) is a 256x64 SRAM. Pair
+p = 16 g + b of gate g and beam b takes rows 2p and 2p + 1, and a frame reads
+the bank out in address order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Bits
+     - Content
+   * - 2p
+     - 63:32
+     - R0, unsigned
+   * - 2p
+     - 31:16
+     - zI of the last pulse
+   * - 2p
+     - 15:0
+     - zQ of the last pulse
+   * - 2p + 1
+     - 63:32
+     - real part of R1, signed
+   * - 2p + 1
+     - 31:0
+     - imaginary part of R1, signed
+
+Since zI and zQ are 16 bits, zI^2 + zQ^2 and both halves of
+z conj(z_prev) stay within 2^31 in magnitude, and after round5 every product
+is at most 2^26 (p0 reaches it at z = (-32768, -32768)). R0 adds at most 16
+products and stays at or below 2^30. Each half of R1 adds at most 15 and
+stays at or below 1,006,632,960, under 2^31. No field can wrap, and none is
+saturated. ``test_autocorrelation_bound_sixteen_pulses`` runs z = (20000,
+20000), (-32768, -32768) and (32767, -32768) through 16 pulses and reads the
+exact sums back from the pair words. Without the shift, 16 pulses of
+(20000, 20000) would already pass 2^32.
 
 Beam search
 -----------
@@ -125,12 +274,35 @@ tiles (0, 0), (4, 0), (0, 4), (4, 4), in that order, starting with the first
 after reset. The new position applies from the next ensemble. A skipped
 ensemble moves nothing.
 
+The header's best beam and its below-threshold bit are formed for every
+accumulated ensemble, from that ensemble's ``SCORE_MASK`` and threshold,
+whether or not ``CTRL.search`` is set. The sweep order advances only on a
+sweep, so a recenter between two sweeps leaves it where it was. The move
+starts from the set of the ensemble just finished, which the header shows.
+``SEARCH`` gives the position for the next ensemble, the last best beam, and
+the sweep bit when the last search swept.
+
 Ensembles and configuration
 ---------------------------
 
 An ensemble is ``ENS_LEN`` accepted and replayed pulses. A committed
 configuration is applied at the first pulse of the next ensemble; with
-``CTRL.load_set`` set, the set then moves to ``SET_POS``.
+``CTRL.load_set`` set, the set then moves to ``SET_POS``, in place of any
+search move.
+
+That first pulse is the first accepted pulse after an ensemble ends, or after
+``rst_core_n``, whether it is replayed or not. While ``CTRL.replay`` is low no
+ensemble starts, so every accepted pulse is such a first pulse, and a commit
+that sets replay again takes effect at the next pulse.
+
+The pulses of a skipped ensemble are replayed and count towards its length,
+so the next ensemble starts where it would have without the skip.
+
+The header counts the triggers dropped from the ensemble's first accepted
+trigger to the last autocorrelation update of its last pulse. Triggers
+dropped in a pulse recorded without replay, or in a skipped ensemble, show
+only in ``DROPPED``. The skipped count covers the ensembles skipped since
+the previous frame was formed.
 
 Partition budgets
 -----------------
