@@ -294,6 +294,8 @@ That first pulse is the first accepted pulse after an ensemble ends, or after
 ``rst_core_n``, whether it is replayed or not. While ``CTRL.replay`` is low no
 ensemble starts, so every accepted pulse is such a first pulse, and a commit
 that sets replay again takes effect at the next pulse.
+``rst_core_n`` returns the active configuration to its reset values and drops
+a staged configuration that was not yet applied.
 
 The pulses of a skipped ensemble are replayed and count towards its length,
 so the next ensemble starts where it would have without the skip.
