@@ -324,6 +324,7 @@ class Tracker:
         self.sweep_index = 0
         self.last_best_beam = 0
         self.last_sweep = False
+        self.scores = [0] * BEAMS
         self.position = 0                 # pulses done in the running ensemble
         self.ensemble_len = 0
         self.ensemble_skipped = False

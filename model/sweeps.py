@@ -2,8 +2,6 @@ import math
 import pathlib
 import sys
 
-import numpy as np
-
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 from geometry import (DEFAULT_EDGE_DEGREES, DEFAULT_SLOPES, GRID, SET_POSITIONS,
