@@ -16,24 +16,26 @@ TOP_SDC := constraints/rxbf.func.sdc
 # SYNTHESIS
 QUAD_SYNTH_DIR := build/rxbf_quad/synth
 TOP_SYNTH_DIR := build/rxbf/synth
-QUAD_NETLIST := $(QUAD_SYNTH_DIR)/synth.v
-TOP_NETLIST := $(TOP_SYNTH_DIR)/synth.v
+QUAD_NETLIST := build/rxbf_quad/synth.v
+TOP_NETLIST := build/rxbf/synth.v
 
-$(QUAD_NETLIST): tools/synth.tcl $(QUAD_RTL) $(QUAD_SDC) constraints/rxbf_quad.sdc
+$(QUAD_NETLIST): tools/synth.tcl $(QUAD_RTL) $(QUAD_SDC)
 	rm -rf $(QUAD_SYNTH_DIR)
 	mkdir -p $(QUAD_SYNTH_DIR)
 	SYNTH_TOP=rxbf_quad SYNTH_OUT=$(QUAD_SYNTH_DIR) SYNTH_MACROS="$(QUAD_SRAM)" SYNTH_BLACKBOXES="" \
 	SYNTH_FILES="$(QUAD_RTL)" SYNTH_SDC=$(QUAD_SDC) \
 	gatesyn tools/synth.tcl > $(QUAD_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(QUAD_SYNTH_DIR)/synth.log; exit 1)
+	cp $(QUAD_SYNTH_DIR)/synth.v $@
 	grep -h "FLOW-04[012]" $(QUAD_SYNTH_DIR)/synth.log
 
 # The partitions stay black boxes at the top; their netlist comes from their own level.
-$(TOP_NETLIST): tools/synth.tcl $(TOP_RTL) $(TOP_SDC) constraints/rxbf.sdc
+$(TOP_NETLIST): tools/synth.tcl $(TOP_RTL) $(TOP_SDC)
 	rm -rf $(TOP_SYNTH_DIR)
 	mkdir -p $(TOP_SYNTH_DIR)
 	SYNTH_TOP=rxbf SYNTH_OUT=$(TOP_SYNTH_DIR) SYNTH_MACROS="$(TOP_SRAM)" SYNTH_BLACKBOXES="rxbf_quad" \
 	SYNTH_FILES="$(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
 	gatesyn tools/synth.tcl > $(TOP_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1)
+	cp $(TOP_SYNTH_DIR)/synth.v $@
 	grep -h "FLOW-04[012]" $(TOP_SYNTH_DIR)/synth.log
 
 # EQUIVALENCE
