@@ -344,8 +344,8 @@ and about 0.4 ns for a buffered millimetre of TopMetal1.
    * - ``ring_*``
      - in, out
      - clk_cfg
-     - 55 ns
-     - the next node's register across a channel
+     - 30 ns
+     - the neighbouring node across a channel
    * - ``scan_in``, ``scan_out``
      - in, out
      - chain clock
@@ -360,13 +360,15 @@ partition's clock root, about 1 ns before the mean register, and still has
 about 5 ns for its enable. The partial sums leave 0.6 ns of wire, 0.1 ns of
 setup and 0.7 ns of skew inside 3.0 ns.
 
-A ring hop runs from one partition's register to the next one's with no
-register between them, so the output budget of the sender and the input budget
-of the receiver must add up to the period and the wire between the pins. Two
-budgets of 55 ns leave 10 ns for that wire and about 40 ns inside each
-partition.
+A ring hop has no register between two nodes, and a node passes the two low
+bits of a frame's first byte through logic alone, since it marks the address
+check of the second byte on the first one as that leaves. Each side therefore
+gets 30 ns, which leaves 37 ns for the path through the node and 67 ns for each
+registered side. The real hop is a few nanoseconds, and the top's timing with
+the partition's views checks the whole chain of nodes.
 
-The same budgets hold in shift mode, where the 40 ns period meets them easily.
-Both resets are asynchronous and bounded at 2.0 ns from the pin to their
+The same budgets hold in shift mode, where the 40 ns period meets them easily,
+but for the ring, whose sides get 15 ns so that the path through a node still
+fits. Both resets are asynchronous and bounded at 2.0 ns from the pin to their
 synchronizers, and ``quad_id`` is tied at the top and bounded only to keep its
 wires short.

@@ -2,7 +2,7 @@ include = "signoff/rxbf_quad.limits.toml"
 design = "designs/rxbf_quad.json"
 
 [files]
-synth = "build/rxbf_quad/synth/synth.v"
+synth = "build/rxbf_quad/synth.v"
 def = "build/rxbf_quad/final/final.def"
 gds = "build/rxbf_quad/final/final.gds"
 
@@ -19,7 +19,7 @@ name = "shift"
 sdc = ["constraints/rxbf_quad.shift.sdc"]
 
 # PORT BUDGETS
-# Derived from the top's floorplan, and kept in shift mode, where they are easily met.
+# Derived from the top's floorplan and kept in shift mode, but for the ring's shorter shift budget.
 [[timing.port]]
 name = "smp_*"
 input_ns = [0.0, 2.5]
@@ -42,8 +42,15 @@ output_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "ring_*"
-input_ns = [0.0, 55.0]
-output_ns = [0.0, 55.0]
+modes = ["func"]
+input_ns = [0.0, 30.0]
+output_ns = [0.0, 30.0]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
 
 [[timing.port]]
 name = "*"
