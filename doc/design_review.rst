@@ -80,7 +80,8 @@ in ``tests/test_model.py``.
      - bench runs ``reset_sys`` and ``reset_core``
    * - R8
      - With the grid fixed at plus and minus sin 25 degrees, every set fails at
-       6 taps and 40 of 100 set and quadrant cases fail at 7. At 9 or 10 taps a
+       6 taps and 48 of 100 set and quadrant cases fail at 7 (the model's
+       sweep). At 9 or 10 taps a
        3-bit whole field never reaches the last taps.
      - serious
      - The whole field is clog2(TAPS) bits. The grid is configuration, and its
