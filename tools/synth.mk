@@ -68,3 +68,17 @@ $(QUAD_EQUIV_DIR)/synth/pass: $(QUAD_NETLIST) tools/equiv.rxbf_quad.yaml tools/d
 $(TOP_EQUIV_DIR)/synth/pass: $(TOP_NETLIST) tools/equiv.rxbf.yaml tools/drop_ports.py
 	$(call equiv_job,rxbf,$(TOP_NETLIST),$(TOP_SYNTH_DIR)/stages,$(TOP_EQUIV_DIR)/synth,rxbf_quad,$(TOP_SRAM))
 	touch $@
+
+# The netlist through global placement, with scan flops and chains, against the RTL. QUAD_RESULTS comes
+# from the layout's include, which is read after this one.
+.SECONDEXPANSION:
+QUAD_PLACED_NETLIST := $(QUAD_EQUIV_DIR)/placed.v
+
+$(QUAD_PLACED_NETLIST): $$(QUAD_RESULTS)/3_3_place_gp.odb tools/write_netlist.tcl
+	mkdir -p $(@D)
+	NETLIST_ODB=$< NETLIST=$@ laypnr -no_init -threads 4 -exit tools/write_netlist.tcl > $@.log 2>&1 \
+	    || (tail -20 $@.log; exit 1)
+
+$(QUAD_EQUIV_DIR)/placed/pass: $(QUAD_PLACED_NETLIST) $(QUAD_NETLIST) tools/equiv.rxbf_quad.yaml tools/drop_ports.py
+	$(call equiv_job,rxbf_quad,$(QUAD_PLACED_NETLIST),$(QUAD_SYNTH_DIR)/stages,$(QUAD_EQUIV_DIR)/placed,,$(QUAD_SRAM))
+	touch $@
