@@ -1,0 +1,60 @@
+.DEFAULT_GOAL := all
+SHELL := bash
+
+include tools/synth.mk
+-include tools/layout.mk
+
+SIGNOFF ?= signoff
+
+.PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top \
+	early early-quad early-quad-synth early-top equiv equiv-quad equiv-top equiv-placed
+
+all: model-test bench synth equiv layout-quad-place equiv-placed early check-floorplan
+
+# The steps that every landing must pass, in order; the same list runs in CI.
+check:
+	bash scripts/run_checks.sh model-test bench-quad bench-top synth-quad layout-quad-place equiv-placed \
+	    early-quad synth-top early-top check-floorplan check-floorplan-bad
+
+# MODEL
+model-test:
+	python3 -m pytest -q tests
+
+# TESTBENCHES
+bench: bench-quad bench-top
+
+bench-quad:
+	$(SIGNOFF) run signoff/rxbf_quad.toml --only lock,design,bench --out build/signoff-rxbf_quad-bench
+
+bench-top:
+	$(SIGNOFF) run signoff/rxbf.toml --only lock,design,bench --out build/signoff-rxbf-bench
+
+# SYNTHESIS
+synth: synth-quad synth-top
+
+synth-quad: $(QUAD_NETLIST)
+
+synth-top: $(TOP_NETLIST)
+
+# EQUIVALENCE
+equiv: equiv-quad equiv-top
+
+equiv-quad: $(QUAD_EQUIV_DIR)/synth/pass
+
+equiv-top: $(TOP_EQUIV_DIR)/synth/pass
+
+equiv-placed: $(QUAD_EQUIV_DIR)/placed/pass
+
+# EARLY SIGN-OFF
+# The partition is judged on the layout that layout-quad-place leaves, with its taps; the top,
+# which CI does not place, on its netlist.
+early: early-quad early-top
+
+early-quad:
+	$(SIGNOFF) run signoff/rxbf_quad.toml --early $(QUAD_RESULTS)/3_3_place_gp.def --out build/signoff-rxbf_quad-early
+
+early-quad-synth: $(QUAD_NETLIST)
+	$(SIGNOFF) run signoff/rxbf_quad.toml --early $(QUAD_NETLIST) --out build/signoff-rxbf_quad-early-synth
+
+early-top: $(TOP_NETLIST)
+	$(SIGNOFF) run signoff/rxbf.toml --early $(TOP_NETLIST) --out build/signoff-rxbf-early
