@@ -1,6 +1,7 @@
 // Continuous snapshot of a clk_core vector into clk_cfg through a held register.
 module rxbf_status_sync #(
-  parameter int WIDTH = 16
+  parameter int               WIDTH = 16,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk_core,
   input  logic             rst_core_n,
@@ -61,7 +62,7 @@ module rxbf_status_sync #(
   // CAPTURE IN CLK_CFG
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
-      snapshot <= '0;
+      snapshot <= RESET_VALUE;
     end else if (acknowledge_synced && request) begin
       snapshot <= held;
     end
