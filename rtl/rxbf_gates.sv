@@ -1,0 +1,143 @@
+// Range-gate integration of I and Q per beam and the holding bank of gate results.
+module rxbf_gates
+  import rxbf_pkg::*;
+(
+  input  logic                          clk,          // replay region clock
+  input  logic                          rst_n,
+  input  logic                          start,
+  input  logic [GATES-1:0][8:0]         gate_start,
+  input  logic [GATES-1:0][9:0]         gate_len,
+  input  logic [4:0]                    gate_shift,
+  input  logic signed [DEMOD_W-1:0]     in_phase,
+  input  logic signed [DEMOD_W-1:0]     quadrature,
+  input  logic                          iq_valid,
+  input  logic [3:0]                    hold_index,
+  output logic [2*Z_W-1:0]              hold_z,       // zI in the upper half
+  output logic                          gate_end      // result of beam 0 enters the bank
+);
+
+  // GATE OF THE NEXT STEP
+  logic [3:0]  beam;
+  logic [9:0]  step;
+  logic [3:0]  gate;                                  // 8 once every gate has ended
+  logic        step_active;
+  logic        step_first;
+  logic        step_last;
+  logic        step_end;
+  logic [9:0]  next_step;
+  logic [3:0]  next_gate;
+  logic [9:0]  next_start;
+  logic [9:0]  next_end;
+
+  assign step_end = iq_valid & (beam == 4'd15);
+  assign next_step = start ? '0 : step + 1'b1;
+  assign next_gate = start ? '0 : gate + 4'(step_last);
+  assign next_start = 10'(gate_start[next_gate[2:0]]);
+  assign next_end = next_start + gate_len[next_gate[2:0]] - 1'b1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam <= '0;
+      step <= '0;
+      gate <= '0;
+      step_active <= 1'b0;
+      step_first <= 1'b0;
+      step_last <= 1'b0;
+    end else begin
+      if (start) begin
+        beam <= '0;
+      end else if (iq_valid) begin
+        beam <= beam + 1'b1;
+      end
+      if (start || step_end) begin
+        step <= next_step;
+        gate <= next_gate;
+        step_active <= ~next_gate[3] & (next_step >= next_start);
+        step_first <= ~next_gate[3] & (next_step == next_start);
+        step_last <= ~next_gate[3] & (next_step == next_end);
+      end
+    end
+  end
+
+  // BEAM ACCUMULATORS
+  // Each beam's pair of accumulators loads only in that beam's cycle.
+  logic signed [GATE_ACC_W-1:0] sum_in_phase;
+  logic signed [GATE_ACC_W-1:0] sum_quadrature;
+  logic signed [GATE_ACC_W-1:0] final_in_phase;
+  logic signed [GATE_ACC_W-1:0] final_quadrature;
+  logic [3:0]                   final_beam;
+  logic                         final_valid;
+  logic [BEAMS-1:0][GATE_ACC_W-1:0] accumulator_in_phase;
+  logic [BEAMS-1:0][GATE_ACC_W-1:0] accumulator_quadrature;
+
+  assign sum_in_phase = (step_first ? '0 : $signed(accumulator_in_phase[beam]))
+                      + GATE_ACC_W'(in_phase);
+  assign sum_quadrature = (step_first ? '0 : $signed(accumulator_quadrature[beam]))
+                        + GATE_ACC_W'(quadrature);
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_beam
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        accumulator_in_phase[b] <= '0;
+        accumulator_quadrature[b] <= '0;
+      end else if (iq_valid && step_active && beam == 4'(b)) begin
+        accumulator_in_phase[b] <= sum_in_phase;
+        accumulator_quadrature[b] <= sum_quadrature;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_in_phase <= '0;
+      final_quadrature <= '0;
+      final_beam <= '0;
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= iq_valid & step_last;
+      if (iq_valid && step_last) begin
+        final_in_phase <= sum_in_phase;
+        final_quadrature <= sum_quadrature;
+        final_beam <= beam;
+      end
+    end
+  end
+
+  // SCALE AND SATURATE
+  logic signed [GATE_ACC_W-1:0] shifted_in_phase;
+  logic signed [GATE_ACC_W-1:0] shifted_quadrature;
+  logic signed [Z_W-1:0]        z_in_phase;
+  logic signed [Z_W-1:0]        z_quadrature;
+
+  assign shifted_in_phase = final_in_phase >>> gate_shift;
+  assign shifted_quadrature = final_quadrature >>> gate_shift;
+
+  function automatic logic signed [Z_W-1:0] saturate(input logic signed [GATE_ACC_W-1:0] value);
+    if (value > GATE_ACC_W'(2 ** (Z_W - 1) - 1)) begin
+      return {1'b0, {(Z_W-1){1'b1}}};
+    end else if (value < -GATE_ACC_W'(2 ** (Z_W - 1))) begin
+      return {1'b1, {(Z_W-1){1'b0}}};
+    end
+    return value[Z_W-1:0];
+  endfunction
+
+  assign z_in_phase = saturate(shifted_in_phase);
+  assign z_quadrature = saturate(shifted_quadrature);
+
+  // HOLDING BANK
+  logic [BEAMS-1:0][2*Z_W-1:0] hold;
+
+  for (genvar b = 0; b < BEAMS; b++) begin : g_hold
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        hold[b] <= '0;
+      end else if (final_valid && final_beam == 4'(b)) begin
+        hold[b] <= {z_in_phase, z_quadrature};
+      end
+    end
+  end
+
+  assign hold_z = hold[hold_index];
+  assign gate_end = final_valid & (final_beam == 4'd0);
+
+endmodule
