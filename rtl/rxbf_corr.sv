@@ -1,0 +1,282 @@
+// Lag-zero and lag-one autocorrelation update over two ping-pong banks.
+module rxbf_corr
+  import rxbf_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  replay_clk,       // replay region clock
+  input  logic                  rst_n,
+  input  logic                  start,
+  input  logic                  gate_end,
+  output logic [3:0]            hold_index,
+  input  logic [2*Z_W-1:0]      hold_z,
+  input  logic                  pulse_first,
+  input  logic                  pulse_lag,
+  input  logic                  engine_owns,      // the ensemble is accumulated in engine_bank
+  input  logic                  engine_bank,
+  output logic                  update_done,      // cycle after the pulse's last update
+  input  logic                  search_read,
+  input  logic [7:0]            search_addr,
+  output logic [CORR_W-1:0]     engine_power,     // R0 half of the engine bank's capture
+  input  logic                  readout_read,
+  input  logic                  readout_bank,
+  input  logic [7:0]            readout_addr,
+  output logic [63:0]           readout_rdata
+);
+
+  localparam int PART_W = Z_W + 9;                 // z times one byte of z
+  localparam int SQUARE_W = 2 * Z_W;
+  localparam int DOT_W = SQUARE_W + 1 - CORR_SHIFT + 1;
+
+  // Every pair takes a slot of four cycles. The slot reads the pair's two rows in
+  // phases 0 and 1 and writes the previous pair's two rows in phases 2 and 3.
+  logic [1:0]              phase;
+  logic                    start_pending;
+  logic                    read_active;
+  logic [2:0]              read_gate;
+  logic [3:0]              read_beam;
+  logic [2:0]              gate_count;
+  logic                    write_active;
+  logic [6:0]              write_pair;
+  logic [2*Z_W-1:0]        z;
+  logic [2*Z_W-1:0]        z_previous;
+  logic [63:0]             word_power;       // R0 and z, row 2p
+  logic [63:0]             word_lag;         // R1, row 2p+1
+
+  // SLOT SEQUENCE
+  assign hold_index = start_pending ? 4'd0 : read_beam + 1'b1;
+
+  always_ff @(posedge replay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      start_pending <= 1'b0;
+      read_active <= 1'b0;
+      read_gate <= '0;
+      read_beam <= '0;
+      gate_count <= '0;
+      write_active <= 1'b0;
+      write_pair <= '0;
+      z <= '0;
+      update_done <= 1'b0;
+    end else if (start) begin
+      start_pending <= 1'b0;
+      read_active <= 1'b0;
+      gate_count <= '0;
+      write_active <= 1'b0;
+      update_done <= 1'b0;
+    end else begin
+      update_done <= (phase == 2'd3) & write_active & (write_pair == 7'd127);
+      phase <= gate_end ? 2'd3 : phase + 1'b1;
+      if (gate_end) begin
+        start_pending <= 1'b1;
+      end
+      if (phase == 2'd3) begin
+        write_active <= read_active;
+        write_pair <= {read_gate, read_beam};
+        if (start_pending) begin
+          start_pending <= 1'b0;
+          read_active <= 1'b1;
+          read_gate <= gate_count;
+          read_beam <= '0;
+          gate_count <= gate_count + 1'b1;
+          z <= hold_z;
+        end else if (read_active) begin
+          read_beam <= read_beam + 1'b1;
+          z <= hold_z;
+          if (read_beam == 4'd15) begin
+            read_active <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // ENGINE ACCESS
+  logic       engine_enable;
+  logic       engine_write;
+  logic [7:0] engine_addr;
+  logic [63:0] engine_wdata;
+
+  assign engine_enable = (phase[1] ? write_active : read_active) | search_read;
+  assign engine_write = phase[1] & write_active & ~search_read;
+  assign engine_addr = search_read ? search_addr
+                     : phase[1] ? {write_pair, phase[0]}
+                     : {read_gate, read_beam, phase[0]};
+  assign engine_wdata = phase[0] ? word_lag : word_power;
+
+  // BANKS
+  logic [63:0]      engine_rdata;
+  logic [1:0]       bank_enable;
+  logic [1:0]       bank_write;
+  logic [1:0][7:0]  bank_addr;
+  logic [1:0][63:0] bank_rdata;
+  logic [1:0]       bank_read;
+  logic [1:0]       read_issued;
+  logic [1:0][63:0] captured;
+
+  for (genvar i = 0; i < 2; i++) begin : g_bank
+    logic owned;
+
+    assign owned = engine_owns & (engine_bank == 1'(i));
+    assign bank_enable[i] = owned ? engine_enable : readout_read & (readout_bank == 1'(i));
+    assign bank_write[i] = owned & engine_write;
+    assign bank_addr[i] = owned ? engine_addr : readout_addr;
+    assign bank_read[i] = bank_enable[i] & ~bank_write[i];
+  end
+
+  rxbf_sram_256x64 u_acc0 (
+    .clk   (clk),
+    .enable(bank_enable[0]),
+    .write (bank_write[0]),
+    .addr  (bank_addr[0]),
+    .wdata (engine_wdata),
+    .rdata (bank_rdata[0])
+  );
+
+  rxbf_sram_256x64 u_acc1 (
+    .clk   (clk),
+    .enable(bank_enable[1]),
+    .write (bank_write[1]),
+    .addr  (bank_addr[1]),
+    .wdata (engine_wdata),
+    .rdata (bank_rdata[1])
+  );
+
+  // READ CAPTURE
+  // The macro outputs go straight into these registers, which load only after a read.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= '0;
+    end else begin
+      read_issued <= bank_read;
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_capture
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        captured[i] <= '0;
+      end else if (read_issued[i]) begin
+        captured[i] <= bank_rdata[i];
+      end
+    end
+  end
+
+  assign engine_rdata = captured[engine_bank];
+  assign engine_power = engine_rdata[63:32];
+  assign readout_rdata = captured[readout_bank];
+
+  // PRODUCT OPERANDS
+  // Phase 0 forms |z|^2, phase 2 the real and phase 3 the imaginary part of
+  // z conj(z_prev). z_prev comes from the capture register in phase 2 and is held for phase 3.
+  logic signed [Z_W-1:0] z_in_phase;
+  logic signed [Z_W-1:0] z_quadrature;
+  logic signed [Z_W-1:0] left_first;
+  logic signed [Z_W-1:0] left_second;
+  logic [Z_W-1:0]        right_first;
+  logic [Z_W-1:0]        right_second;
+
+  assign z_in_phase = z[2*Z_W-1:Z_W];
+  assign z_quadrature = z[Z_W-1:0];
+  assign left_first = (phase == 2'd3) ? z_quadrature : z_in_phase;
+  assign left_second = (phase == 2'd3) ? z_in_phase : z_quadrature;
+
+  always_comb begin
+    case (phase)
+      2'd0: begin
+        right_first = z_in_phase;
+        right_second = z_quadrature;
+      end
+      2'd2: begin
+        right_first = engine_rdata[2*Z_W-1:Z_W];
+        right_second = engine_rdata[Z_W-1:0];
+      end
+      default: begin
+        right_first = z_previous[2*Z_W-1:Z_W];
+        right_second = z_previous[Z_W-1:0];
+      end
+    endcase
+  end
+
+  // PRODUCTS, FIRST STAGE
+  // Each 16x16 product is split on its right operand into a signed upper and an
+  // unsigned lower byte, so a stage holds one 16x8 array.
+  logic signed [PART_W-1:0] first_high;
+  logic signed [PART_W-1:0] first_low;
+  logic signed [PART_W-1:0] second_high;
+  logic signed [PART_W-1:0] second_low;
+  logic                     subtract;
+
+  always_ff @(posedge replay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_high <= '0;
+      first_low <= '0;
+      second_high <= '0;
+      second_low <= '0;
+      subtract <= 1'b0;
+    end else begin
+      first_high <= PART_W'(left_first * $signed(right_first[15:8]));
+      first_low <= PART_W'(left_first * $signed({1'b0, right_first[7:0]}));
+      second_high <= PART_W'(left_second * $signed(right_second[15:8]));
+      second_low <= PART_W'(left_second * $signed({1'b0, right_second[7:0]}));
+      subtract <= (phase == 2'd3);
+    end
+  end
+
+  // PRODUCTS, SECOND STAGE AND ROUNDING
+  logic signed [SQUARE_W+1:0] product_first;
+  logic signed [SQUARE_W+1:0] product_second;
+  logic signed [SQUARE_W+1:0] total;
+  logic signed [DOT_W-1:0]     dot;
+
+  assign product_first = ((SQUARE_W+2)'(first_high) <<< 8) + (SQUARE_W+2)'(first_low);
+  assign product_second = ((SQUARE_W+2)'(second_high) <<< 8) + (SQUARE_W+2)'(second_low);
+  assign total = (subtract ? product_first - product_second : product_first + product_second)
+               + (SQUARE_W+2)'(16);
+
+  always_ff @(posedge replay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dot <= '0;
+    end else begin
+      dot <= DOT_W'(total >>> CORR_SHIFT);
+    end
+  end
+
+  // ROW WORDS
+  logic [CORR_W-1:0] dot_wide;
+
+  assign dot_wide = CORR_W'(dot);
+
+  always_ff @(posedge replay_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_power <= '0;
+      word_lag <= '0;
+      z_previous <= '0;
+    end else begin
+      case (phase)
+        2'd0: begin
+          if (write_active && pulse_lag) begin
+            word_lag[63:32] <= word_lag[63:32] + dot_wide;
+          end
+        end
+        2'd1: begin
+          if (write_active && pulse_lag) begin
+            word_lag[31:0] <= word_lag[31:0] + dot_wide;
+          end
+        end
+        2'd2: begin
+          if (read_active) begin
+            word_power[63:32] <= pulse_first ? dot_wide : engine_rdata[63:32] + dot_wide;
+            word_power[31:0] <= z;
+            z_previous <= engine_rdata[31:0];
+          end
+        end
+        default: begin
+          if (read_active) begin
+            word_lag <= pulse_first ? '0 : engine_rdata;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule

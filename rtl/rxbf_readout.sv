@@ -1,0 +1,117 @@
+// Result frames of the finished banks into the write side of the result FIFO.
+module rxbf_readout (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         header_load,      // end of an accumulated ensemble's last pulse
+  input  logic         header_bank,
+  input  logic [31:0]  header_fields,    // header bits 47:16
+  input  logic         frame_ready,      // search done, the bank holds a whole frame
+  input  logic [4:0]   frame_fields,     // header bits 15:11
+  output logic [1:0]   bank_full,
+  output logic         readout_read,
+  output logic         readout_bank,
+  output logic [7:0]   readout_addr,
+  input  logic [63:0]  readout_rdata,
+  output logic         fifo_valid,
+  input  logic         fifo_ready,
+  output logic [63:0]  fifo_data,
+  output logic         fifo_first,
+  output logic         fifo_last,
+  input  logic         fifo_restart,
+  input  logic         frame_taken,
+  output logic [15:0]  frames
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    HEADER,
+    WAIT,
+    ROW,
+    SENT
+  } state_t;
+
+  state_t           state;
+  logic [8:0]       row;                 // next row to read, 256 after the last
+  logic [1:0][36:0] header;
+  logic [15:0]      frame_number;
+  logic             offering;
+  logic             taken;
+
+  // HEADERS OF THE BANKS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header <= '0;
+    end else begin
+      if (header_load) begin
+        header[header_bank][36:5] <= header_fields;
+      end
+      if (frame_ready) begin
+        header[header_bank][4:0] <= frame_fields;
+      end
+    end
+  end
+
+  // Frames leave in the order they were formed, so the frame on offer is the oldest
+  // full bank and its number follows from the count of frames formed.
+  assign frame_number = frames - (bank_full[0] & bank_full[1] ? 16'd2 : 16'd1);
+
+  // FRAME SEQUENCE
+  assign offering = (state == HEADER) | (state == ROW);
+  assign fifo_valid = offering & ~fifo_restart;
+  assign taken = fifo_valid & fifo_ready;
+  assign fifo_first = (state == HEADER);
+  assign fifo_last = (state == ROW) & row[8];
+  assign fifo_data = (state == HEADER) ? {frame_number, header[readout_bank], 11'd0} : readout_rdata;
+  assign readout_read = taken & ~row[8];
+  assign readout_addr = row[7:0];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      row <= '0;
+      readout_bank <= 1'b0;
+      bank_full <= '0;
+      frames <= '0;
+    end else begin
+      if (frame_ready) begin
+        bank_full[header_bank] <= 1'b1;
+        frames <= frames + 1'b1;
+        if (bank_full == 2'b00) begin
+          readout_bank <= header_bank;
+        end
+      end
+
+      if (frame_taken && bank_full[readout_bank]) begin
+        bank_full[readout_bank] <= 1'b0;
+        readout_bank <= ~readout_bank;
+        state <= IDLE;
+      end else begin
+        case (state)
+          IDLE: begin
+            if (bank_full[readout_bank] && !fifo_restart) begin
+              state <= HEADER;
+              row <= '0;
+            end
+          end
+          HEADER, ROW: begin
+            if (fifo_restart) begin
+              state <= IDLE;
+            end else if (taken) begin
+              state <= row[8] ? SENT : WAIT;
+              row <= row + 1'b1;
+            end
+          end
+          WAIT: begin
+            state <= fifo_restart ? IDLE : ROW;
+          end
+          default: begin
+            if (fifo_restart) begin
+              state <= IDLE;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
