@@ -30,11 +30,17 @@ module rxbf_ring_port
   logic [7:0] out_data;
   logic [2:0] out_index;                           // frame byte held in out_data
   logic [2:0] in_index;                            // frame byte on ring_in_data
+  logic       previous_low;                        // ring_in_valid was low in the last cycle
+  logic       passing;
+
+  // A run of valid bytes is passed on only if it began after a low cycle seen
+  // out of reset, so that a frame cut by a reset release never leaves in part.
+  assign passing = ring_in_valid && (previous_low || ring_out_valid);
 
   always_comb begin
-    if (!ring_in_valid) begin
+    if (!passing) begin
       in_index = NO_BYTE;
-    end else if (!ring_out_valid) begin
+    end else if (previous_low) begin
       in_index = 3'd0;
     end else if (out_index < 3'd3) begin
       in_index = out_index + 3'd1;
@@ -108,9 +114,11 @@ module rxbf_ring_port
     if (!rst_cfg_n) begin
       out_data <= '0;
       ring_out_valid <= 1'b0;
+      previous_low <= 1'b0;
       out_index <= NO_BYTE;
     end else begin
-      ring_out_valid <= ring_in_valid;
+      ring_out_valid <= passing;
+      previous_low <= !ring_in_valid;
       out_index <= in_index;
       if (in_index == 3'd0) begin
         out_data <= {ring_in_data[7:2],
