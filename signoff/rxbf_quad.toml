@@ -53,6 +53,11 @@ input_ns = [0.0, 15.0]
 output_ns = [0.0, 15.0]
 
 [[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
