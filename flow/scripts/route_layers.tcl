@@ -1,0 +1,4 @@
+# Crowding Metal2 slows detailed routing most: the global router leaves it more room.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) 0.15
