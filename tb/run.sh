@@ -7,11 +7,11 @@ cd "$root"
 out=build/bench
 mkdir -p "$out/logs"
 
-sram_dir=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 default_tests=(workload reset_core reset_sys reset_cfg ring backpressure early_trigger search
                fullscale gates4 first_beat)
 
 # SOURCES
+mapfile -t sources < <(tb/sources.sh)
 design_json=""
 for candidate in designs/rxbf.json design.json; do
   if [[ -f $candidate ]] && grep -q '"top": *"rxbf"' "$candidate"; then
@@ -19,27 +19,15 @@ for candidate in designs/rxbf.json design.json; do
     break
   fi
 done
-
 if [[ -n $design_json ]]; then
-  mapfile -t sources < <(python3 -c '
-import json, sys
-design = json.load(open(sys.argv[1]))
-for name in design["files"] + design["bench"]["files"]:
-    print(name)' "$design_json")
   mapfile -t listed_runs < <(python3 -c '
 import json, sys
 for entry in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(entry)' "$design_json")
 else
-  mapfile -t sources < <(echo rtl/rxbf_pkg.sv; git ls-files 'rtl/*.sv' | grep -v '^rtl/rxbf_pkg.sv$'; echo tb/rxbf_tb.sv)
   listed_runs=()
   for name in "${default_tests[@]}"; do listed_runs+=("+test=$name"); done
 fi
-
-models=("$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-        "$sram_dir/RM_IHPSG13_1P_256x64_c2_bm_bist.v"
-        "$sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
-        tb/models/sg13g2_slgcp_1.v)
 
 if (($# > 0)); then
   runs=()
@@ -51,7 +39,7 @@ fi
 # BUILD
 echo "building from ${design_json:-the committed RTL} (${#sources[@]} files)"
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 4 \
-    --top-module rxbf_tb --Mdir "$out/obj" -o rxbf_tb "${models[@]}" "${sources[@]}" \
+    --top-module rxbf_tb --Mdir "$out/obj" -o rxbf_tb "${sources[@]}" \
     > "$out/logs/build.log" 2>&1; then
   tail -n 30 "$out/logs/build.log"
   echo "0 passed, ${#runs[@]} failed"
