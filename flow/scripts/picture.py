@@ -1,0 +1,61 @@
+import os
+import re
+
+import pya
+
+SHOWN = ("OUTLINE", "CELLS", "PLACEMENT_BLK", "Metal5", "TopMetal1", "TopMetal2",
+         "Metal2.PIN", "Metal3.PIN", "Metal4.PIN", "TopMetal1.PIN")
+
+options = pya.LoadLayoutOptions()
+config = options.lefdef_config
+config.lef_files = os.environ["PICTURE_LEFS"].split()
+config.read_lef_with_def = False
+config.produce_cell_outlines = True
+config.produce_placement_blockages = True
+config.produce_obstructions = False
+config.produce_labels = False
+config.produce_lef_labels = False
+config.produce_pin_names = False
+config.produce_net_names = False
+config.produce_inst_names = False
+
+view = pya.LayoutView()
+view.set_config("cell-box-visible", "false")
+view.set_config("text-visible", "false")
+view.set_config("background-color", "#ffffff")
+view.load_layout(os.environ["PICTURE_DEF"], options, True)
+view.max_hier()
+
+# Standard cells come in as empty cells, which the view draws as labels only:
+# their outlines are copied into the top cell on a layer of their own.
+sizes = {}
+for lef in config.lef_files:
+    with open(lef) as stream:
+        text = stream.read()
+    for name, width, height in re.findall(r"MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S):
+        sizes[name] = (float(width), float(height))
+layout = view.cellview(0).layout()
+top = view.cellview(0).cell
+cells = layout.layer(pya.LayerInfo(200, 0, "CELLS"))
+for instance in top.each_inst():
+    width, height = sizes.get(instance.cell.name, (0, 0))
+    if instance.cell.is_ghost_cell() and width > 0:
+        box = pya.DBox(0, 0, width, height).transformed(instance.dcplx_trans)
+        top.shapes(cells).insert(box)
+view.add_missing_layers()
+
+# Cells, macros, keep-outs, pins and the upper supply straps; the lower layers
+# hold only pin shapes and rails before routing.
+layer = view.begin_layers()
+while not layer.at_end():
+    index = layer.current().layer_index()
+    properties = layer.current().dup()
+    properties.visible = index >= 0 and layout.get_info(index).name in SHOWN
+    view.set_layer_properties(layer, properties)
+    layer.next()
+
+for name in ("cell-box-visible", "text-visible", "ghost-cells-visible"):
+    view.set_config(name, "false")
+view.zoom_fit()
+view.save_image(os.environ["PICTURE"], int(os.environ.get("PICTURE_WIDTH", "1000")),
+                int(os.environ.get("PICTURE_HEIGHT", "690")))
