@@ -1,0 +1,126 @@
+# Layout of both levels on OpenROAD-flow-scripts, with laypnr as the flow's
+# OpenROAD. Included by the Makefile, or run alone: make -f tools/layout.mk TARGET
+
+LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME ?= /opt/orfs/flow
+LAYPNR ?= /usr/local/bin/laypnr
+
+QUAD_NETLIST ?= $(LAYOUT_ROOT)/build/rxbf_quad/synth.v
+QUAD_SDC ?= $(LAYOUT_ROOT)/constraints/rxbf_quad.func.sdc
+TOP_NETLIST ?= $(LAYOUT_ROOT)/build/rxbf/synth.v
+TOP_SDC ?= $(LAYOUT_ROOT)/constraints/rxbf.func.sdc
+
+LAYOUT_WORK := $(LAYOUT_ROOT)/build/layout
+QUAD_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/rxbf_quad/base
+TOP_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/rxbf/base
+QUAD_VIEWS := $(LAYOUT_WORK)/views/rxbf_quad
+
+# laypnr takes the flow's OpenROAD commands; four threads and one seed for every run.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
+	QUAD_NETLIST=$(abspath $(QUAD_NETLIST)) QUAD_SDC=$(abspath $(QUAD_SDC)) \
+	TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
+	QUAD_VIEWS=$(QUAD_VIEWS)
+ORFS_QUAD = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf_quad/config.mk \
+	-o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
+ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf/config.mk \
+	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+# DEF beside each stage's database, for sign-off and pictures.
+define stage_defs
+	for odb in $(1)/[1-3]_*.odb; do \
+		def=$${odb%.odb}.def; \
+		if [ ! -f $$def ] || [ $$odb -nt $$def ]; then \
+			STAGE_ODB=$$odb STAGE_DEF=$$def $(LAYPNR) -no_init -threads 4 -exit \
+				$(LAYOUT_ROOT)/flow/scripts/stage_def.tcl > $${odb%.odb}.def.log 2>&1 || exit 1; \
+		fi; \
+	done
+endef
+
+.PHONY: layout-quad-place layout-top-place layout-quad-views layout-pictures \
+	layout-quad-from layout-top-from check-floorplan check-floorplan-bad
+
+# NETLISTS
+# A new netlist or SDC restarts its level from the first stage.
+$(QUAD_RESULTS)/1_2_yosys.v: $(QUAD_NETLIST) $(QUAD_SDC)
+	mkdir -p $(@D)
+	rm -f $(QUAD_RESULTS)/[1-6]_*.odb $(QUAD_RESULTS)/[1-6]_*.def
+	cp -p $(QUAD_NETLIST) $@
+	cp -p $(QUAD_SDC) $(QUAD_RESULTS)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
+	mkdir -p $(@D)
+	rm -f $(TOP_RESULTS)/[1-6]_*.odb $(TOP_RESULTS)/[1-6]_*.def
+	cp -p $(TOP_NETLIST) $@
+	cp -p $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+
+# PARTITION THROUGH GLOBAL PLACEMENT
+# The checks fail the run on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an unconnected supply.
+layout-quad-place: $(QUAD_RESULTS)/1_2_yosys.v
+	$(ORFS_QUAD) $(QUAD_RESULTS)/3_3_place_gp.odb
+	$(call stage_defs,$(QUAD_RESULTS))
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(QUAD_SDC))
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+		CHECK_ODB=3_3_place_gp.odb
+
+# Restart from a stage, such as make layout-quad-from STAGE=2_4_floorplan_pdn: the
+# flow's own rules then redo every later stage.
+layout-quad-from:
+	rm -f $(QUAD_RESULTS)/$(STAGE).odb
+	$(MAKE) -f $(LAYOUT_ROOT)/tools/layout.mk layout-quad-place
+
+# PARTITION VIEWS
+# One session a corner, from an SDC without the driving cells that name the slow
+# library, so that each view has its own corner's delays.
+layout-quad-views: $(QUAD_RESULTS)/3_3_place_gp.odb
+	mkdir -p $(QUAD_VIEWS)
+	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $(QUAD_VIEWS)/views.sdc
+	for corner in slow fast; do \
+		$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+			CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SDC=$(QUAD_VIEWS)/views.sdc VIEW_ODB=3_3_place_gp.odb || exit 1; \
+	done
+
+# TOP THROUGH GLOBAL PLACEMENT
+layout-top-place: $(TOP_RESULTS)/1_2_yosys.v
+	$(ORFS_TOP) $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call stage_defs,$(TOP_RESULTS))
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(TOP_SDC))
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
+		CHECK_ODB=3_3_place_gp.odb
+
+layout-top-from:
+	rm -f $(TOP_RESULTS)/$(STAGE).odb
+	$(MAKE) -f $(LAYOUT_ROOT)/tools/layout.mk layout-top-place
+
+# PICTURES
+# The layout viewer draws the placed DEF; openroad's save_image wrote no file here.
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+define picture
+	PICTURE_DEF=$(1) PICTURE=$(2) PICTURE_LEFS="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(3)" \
+		klayout -zz -r $(LAYOUT_ROOT)/flow/scripts/picture.py
+endef
+
+layout-pictures:
+	mkdir -p $(LAYOUT_ROOT)/runs
+	$(call picture,$(QUAD_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf_quad-place.png,\
+		$(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+	if [ -f $(TOP_RESULTS)/3_3_place_gp.def ]; then \
+		$(call picture,$(TOP_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf-place.png,\
+			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
+
+# FLOORPLAN CHECK
+check-floorplan:
+	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --level rxbf_quad \
+		--def $(QUAD_RESULTS)/3_3_place_gp.def --chains $(QUAD_RESULTS)/scan_chains.json \
+		--config $(LAYOUT_ROOT)/flow/rxbf_quad/config.mk --outline $(LAYOUT_WORK)/reports/ihp-sg13g2/rxbf_quad/base/outline.json
+
+# The small bad case must fail the check; this target passes only if it does.
+check-floorplan-bad:
+	! python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --level rxbf_quad \
+		--def $(LAYOUT_ROOT)/tests/cases/floorplan_bad/placed.def \
+		--chains $(LAYOUT_ROOT)/tests/cases/floorplan_bad/scan_chains.json \
+		--config $(LAYOUT_ROOT)/flow/rxbf_quad/config.mk \
+		--outline $(LAYOUT_ROOT)/tests/cases/floorplan_bad/outline.json
