@@ -841,11 +841,6 @@ module rxbf_tb;
     end
   endtask
 
-  task automatic apply_config(int index);
-    write_config(index);
-    commit();
-  endtask
-
   task automatic wait_commit_done();
     int value;
     repeat (50) begin
@@ -853,6 +848,12 @@ module rxbf_tb;
       if ((value & 1) == 0) return;
     end
     fail("COMMIT_STATUS.pending stayed high");
+  endtask
+
+  task automatic apply_config(int index);
+    write_config(index);
+    commit();
+    wait_commit_done();
   endtask
 
   // PULSES
@@ -1378,7 +1379,7 @@ module rxbf_tb;
     ring_expect(1, 1'b0, 1'b1, "commit while pending");
     refused++;
     wait_commit_done();
-    check_reg(NODE_TOP, COMMIT_STATUS, 0, "after a commit");
+    check_reg(NODE_TOP, COMMIT_STATUS, 2, "after a commit refused while pending");
     check_reg(NODE_TOP, REFUSED, refused, "commit refused while pending");
 
     // ensemble A with configuration 5, staged 6 applied only at ensemble B
