@@ -372,3 +372,368 @@ but for the ring, whose sides get 15 ns so that the path through a node still
 fits. Both resets are asynchronous and bounded at 2.0 ns from the pin to their
 synchronizers, and ``quad_id`` is tied at the top and bounded only to keep its
 wires short.
+
+Pulse-interval budget
+---------------------
+
+At 5 kHz a pulse interval is 24,000 cycles. The work of one pulse follows
+from ``rtl/rxbf_seq.sv``, ``rtl/rxbf_core.sv`` and the partition's pipeline.
+Cycles count from the trigger's cycle as 1, the way ``PULSE_CYCLES`` counts
+them. We take the first beat in the trigger's cycle and the four beats of an
+instant back to back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+     - Derivation
+   * - Record
+     - 7,669
+     - 512 instants of 15 cycles span 7,680 cycles, and beat 3 of row 511
+       arrives in cycle 511 x 15 + 4
+   * - Record end
+     - 7
+     - ``record_done`` two cycles after the last beat, three cycles while the
+       partitions take their last beats and close the record gate, one to
+       settle and one to open the replay
+   * - Window fill
+     - 36
+     - 4 (``TAPS`` + 1): ``TAPS`` advances four cycles apart, then four cycles
+       to the first command
+   * - Replay
+     - 8,192
+     - 16 beams of 512 rows, one command a cycle
+   * - Pipeline tail and last updates
+     - 68
+     - from the last command to ``update_done``, below
+   * - Total
+     - 15,972
+     - 8,028 cycles (33%) below 24,000
+
+The replay has no bubble because the window shifts with the advance that
+comes with beam 15 of a row, and the next row was fetched before it. The
+tail starts before the last command. Beat 0 of the last row leaves the gates
+13 cycles after its command (8 in the partition, 2 in the beam sum, 2 in the
+demodulator, 1 in the gates), which is 2 cycles before the last command. From
+that gate end the engine needs 2 + 16 x 4 + 4 = 70 cycles, as the next section
+derives, so ``update_done`` comes 68 cycles after the last command.
+
+A first beat that comes later than the trigger adds its delay to the total
+one for one, so the record may start up to 8,028 cycles after the trigger.
+The bench measures both figures: ``FIGURE pulse_cycles`` and
+``FIGURE replay_cycles`` of ``tb/rxbf_tb.sv`` with ``+test=workload``, which
+must give at most 24,000 and exactly 8,192.
+
+Autocorrelation update schedule
+-------------------------------
+
+Each bank is a single-port SRAM, and a pair's update is two reads and two
+writes, so ``rxbf_corr`` gives each pair a slot of four cycles. A slot reads
+rows 2p and 2p + 1 of its pair in phases 0 and 1 and writes the two rows of
+the previous pair in phases 2 and 3. Products are formed in two stages between
+the read and the write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - ``gate_end`` to the first read slot
+     - 2
+   * - 16 read slots, one a pair
+     - 64
+   * - write slot of the last pair
+     - 4
+   * - ``gate_end`` to ``update_done``
+     - 70
+
+During replay a row takes 16 cycles, so a gate of at least 4 rows ends at
+least 64 cycles after the gate before it, and the read slots of two gates
+follow each other with no gap. A gate end also sets the slot phase, and at
+64 cycles it sets the phase that the running slots would have reached.
+
+The gate results wait in a holding bank of 16 entries (zI, zQ) in
+``rxbf_gates``. Beam b's result enters entry b in cycle g + b, where g is the
+cycle of ``gate_end``, and the engine takes it in cycle g + 1 + 4b. The next
+gate writes entry b no earlier than cycle g + 64 + b, which leaves
+63 - 3b cycles, at least 18, between the read and the overwrite. A commit with
+a gate shorter than 4 rows is refused, because a 3-row gate would overwrite
+entry b from b = 12 on before the engine had read it.
+
+SRAM read timing
+----------------
+
+Read data of the kit's macros comes late in the cycle at the slow corner. We
+time a read port straight into a capture flop (``sg13g2_dfrbpq_1``) with the
+slow-corner Liberty files, 5% OCV on every delay, 0.25 ns setup uncertainty,
+a 0.15 ns clock slew and 6 fF on ``A_DOUT`` (``sta -no_init -exit
+scripts/sram_read.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to ``A_DOUT``
+     - With OCV
+     - Flop setup
+     - Margin at 8.333 ns
+   * - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 6.44 ns
+     - 6.76 ns
+     - 0.21 ns
+     - 1.11 ns
+   * - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 5.17 ns
+     - 5.43 ns
+     - 0.21 ns
+     - 2.45 ns
+
+The margin is before clock skew. The record macros keep 0.41 ns even if the
+full 0.7 ns of block skew fell between a macro and its capture flop. A
+multiplexer, or an unbuffered wire along the 784 um pin edge, would take most
+of that. ``A_DOUT`` therefore goes straight into capture flops placed in the
+keep-out band at the pin edge, and those flops load only in the cycle after a
+read (the replay's capture gate and the engine's ``read_issued``).
+
+Channel track use
+-----------------
+
+The channels between partitions are at most 40 um wide. The top routes Metal2
+to TopMetal1 and keeps TopMetal2 for its grid, so the tracks along each channel
+come from the technology LEF's pitches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Pitch
+     - Tracks in 40 um
+   * - Metal2, Metal4
+     - vertical
+     - 0.48 um
+     - 83 each
+   * - Metal3, Metal5
+     - horizontal
+     - 0.42 um
+     - 95 each
+   * - TopMetal1
+     - vertical
+     - 2.28 um
+     - 17
+
+The horizontal channel has 190 tracks along it and the vertical channel 183.
+We plan for 70% of them, the share left after the router's layer adjustment
+of 0.3, which gives 133 and 128.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Along it
+     - Wires
+   * - horizontal
+     - 96-bit pass-through and its valid, between the three stages
+     - 97
+   * - horizontal
+     - clock branches from the trunk's end to the west and east stages, at
+       three tracks each for spacing
+     - 6
+   * - horizontal
+     - landing jogs of the crossing streams or partial sums
+     - about 5
+   * - horizontal
+     - worst section
+     - 108 of 133
+   * - vertical
+     - replay command broadcast (``rec_start``, ``rep_start``,
+       ``rep_advance``, ``rep_valid``, ``rep_sx``, ``rep_sy``, the four
+       ``rep_offset`` and the three enable inputs)
+     - 47
+   * - vertical
+     - ring hops, at most three side by side
+     - 27
+   * - vertical
+     - clk_core trunk, the branch back to the top strip and the two north
+       partition branches, at three tracks each
+     - 12
+   * - vertical
+     - clk_cfg, resets, ``test_mode``, ``scan_en`` and the scan hops
+     - 23
+   * - vertical
+     - worst section, beside the north row
+     - 109 of 128
+
+The crossings take vertical tracks across the horizontal channel, of which
+its 3.1 mm length has several thousand. The streams of the north row
+(2 x 49 wires) and the partial sums of the south row (2 x 28 wires) cross the
+other row on TopMetal1. A partition's TopMetal1 strap pairs repeat every
+75.6 um and leave about 27 tracks between pairs, about 540 across the
+partition, and at most 49 of them are used over any one partition.
+
+Clock insertion and skew budget
+-------------------------------
+
+The clk_core tree is a trunk from the pin to a point between the four
+partition clock pins. Every branch starts at the trunk's end: equal branches
+to the partitions, and the branches to the top's flops, the top SRAMs and the
+pass-through stages. The whole trunk is then common to every pair of sinks.
+Insertion is at most 5.0 ns from the pin to every flop and SRAM.
+
+.. list-table:: Insertion (estimate)
+   :header-rows: 1
+
+   * - Segment
+     - Delay
+     - Common to every pair
+   * - pin to the trunk's end
+     - 0.8 ns
+     - yes
+   * - trunk's end to a partition clock pin
+     - 0.4 ns
+     - no
+   * - partition pin to a flop, through a regional gate
+     - 2.5 ns
+     - no
+   * - insertion
+     - 3.7 ns
+     -
+
+Skew is at most 0.7 ns over the block at the slow corner with OCV. With 5%
+derating the uncommon 2.9 ns cost 0.05 x 2 x 2.9 = 0.29 ns, so the limit is
+split as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Share
+     - Budget
+     - Held by
+   * - OCV on the uncommon paths
+     - 0.30 ns
+     - every branch starting at the trunk's end
+   * - inside a partition
+     - 0.20 ns
+     - the partition's tree built with a skew bound
+   * - between partition roots
+     - 0.10 ns
+     - equal branches from the trunk's end
+   * - the top's leaves
+     - 0.10 ns
+     - top branches balanced to the partitions' leaves
+   * - total
+     - 0.70 ns
+     -
+
+The regional gate enables (``quad_cg_*``) are registered at the top, one
+register for each partition and gate beside its clock pin, and reach the gate
+in the next cycle through at most three cells. The register is a top leaf and
+is clocked at about 3.7 ns, while the gate sits at the partition's root and is
+clocked at about 1.5 ns. The enable therefore loses 2.2 ns of the period and
+keeps about 8.333 - 2.2 - 0.25 - 0.45 = 5.4 ns for its wire, its three cells
+and the gate's setup, against about 1.2 ns that they take.
+
+Idle-energy budget
+------------------
+
+Idle is a pulse interval that is recorded but not replayed, and full load is
+a replayed one. Standard-cell idle power must stay at or below 16% of full
+load. We estimate each group's energy for one interval of 24,000 cycles from
+its flop count, its gating and the cycles its clock runs. A clocked flop
+costs about 30 fJ a cycle at the typical corner: about 22 fJ of clock-pin
+internal energy of ``sg13g2_dfrbpq_1`` with its output held, 4 fJ for its pin
+and about 4 fJ for its share of the leaf buffers. The partition's counts come
+from its synthesized netlist (``scripts/gated_flops.py`` below) and the top's
+from its RTL until the top is synthesized. Every figure in this table is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Flops
+     - Clock runs
+     - Idle
+     - Full
+   * - partition record path (four)
+     - 4 x 205
+     - 7,675 cycles for control, 512 for each beat register
+     - 24 nJ
+     - 24 nJ
+   * - partition replay datapath and window (four)
+     - 4 x 3,185
+     - 8,240 cycles, the window and capture 520
+     - 0
+     - 1,548 nJ
+   * - partition configuration and ring-node core side (four)
+     - 4 x 280
+     - apply and staging once, 24 flops every cycle
+     - 69 nJ
+     - 69 nJ
+   * - top south strip
+     - 636
+     - every cycle
+     - 458 nJ
+     - 458 nJ
+   * - pass-through
+     - 294
+     - valids every cycle, data on valid
+     - 4 nJ
+     - 4 nJ
+   * - beam sum and demodulation
+     - 420
+     - 8,305 cycles
+     - 0
+     - 105 nJ
+   * - gates and autocorrelation
+     - 2,490
+     - 8,305 cycles, read capture every cycle
+     - 94 nJ
+     - 682 nJ
+   * - sequencer, readout and status
+     - 520
+     - every cycle
+     - 374 nJ
+     - 374 nJ
+   * - ring and FIFO
+     - 2,572
+     - clk_cfg and clk_sys every cycle, FIFO words on write
+     - 140 nJ
+     - 140 nJ
+   * - clock trunk and branches to the gates
+     -
+     - every cycle
+     - 35 nJ
+     - 35 nJ
+   * - datapath switching during replay
+     -
+     -
+     - 0
+     - 600 nJ
+   * - total
+     -
+     -
+     - 1,198 nJ
+     - 4,039 nJ
+
+The switching row takes about 60,000 combinational cells of the partitions
+and the top's replay region at a toggle rate of 0.2 a cycle and 5 fJ a toggle.
+
+The estimate gives an idle ratio of about 30%, so it misses the 16% limit.
+The top's south strip and its sequencer, readout and status registers are
+enable flops on the ungated clock and take 832 nJ of the 1,198 nJ. With the
+south strip's data registers behind beat gates, as in the partition's record
+path, and the read capture, readout, status and offset registers behind gates
+of their own, the estimate falls to about 17%. The every-cycle registers of
+the sequencer and the ring nodes are the next to gate. The measured ratio
+comes from ``scripts/idle_power.py`` on the workload's two windows.
+
+IR drop split
+-------------
+
+Static IR drop is at most 3% per rail. A partition's cells see the drop of
+the top's TopMetal2 grid to the partition's TopMetal1 pins plus the drop of
+the partition's own grid from those pins, so the two add. Each level is held
+to 1.5% (``ir_drop_pct`` in both limits files), which keeps their sum within
+3%.
