@@ -8,40 +8,10 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import liberty
+import netlists
 import verilog_netlist
 
-REPOSITORY = Path(__file__).resolve().parent.parent
 DEFAULT_GATES = ["u_record_gate", "u_replay_gate", "u_apply_gate"]
-MAKE_FILES = ["Makefile", "tools/*.mk"]
-FLOW_NETLISTS = ["build/layout/results/*/{top}/*/6_final.v", "build/**/{top}/final/*.v"]
-
-
-def make_netlists(top):
-    """Netlist paths of the top that a make file names, relative to the repository."""
-    paths = []
-    pattern = re.compile(r"^\s*[A-Z_]+\s*[:?]?=\s*(\S+\.v)\s*$")
-    for spec in MAKE_FILES:
-        for make_file in sorted(REPOSITORY.glob(spec)):
-            for line in make_file.read_text().splitlines():
-                match = pattern.match(line)
-                if not match or top not in match.group(1):
-                    continue
-                value = match.group(1)
-                if "build/" in value:
-                    value = value[value.index("build/"):]
-                if "$" not in value:
-                    paths.append(REPOSITORY / value)
-    return paths
-
-
-def latest_netlist(top):
-    candidates = make_netlists(top)
-    for spec in FLOW_NETLISTS:
-        candidates.extend(REPOSITORY.glob(spec.format(top=top)))
-    existing = [path for path in candidates if path.is_file()]
-    if not existing:
-        return None
-    return max(existing, key=lambda path: path.stat().st_mtime)
 
 
 def classify(flat, cells, gate_patterns):
@@ -119,7 +89,7 @@ def main():
     parser.add_argument("--min", type=float, default=85.0, help="lowest passing share in percent")
     args = parser.parse_args()
 
-    netlist = args.netlist or latest_netlist(args.top)
+    netlist = args.netlist or netlists.latest_netlist(args.top)
     if netlist is None:
         print(f"FAIL: no netlist of {args.top} under build/")
         return 1
