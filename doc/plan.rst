@@ -729,6 +729,36 @@ of their own, the estimate falls to about 17%. The every-cycle registers of
 the sequencer and the ring nodes are the next to gate. The measured ratio
 comes from ``scripts/idle_power.py`` on the workload's two windows.
 
+At least 85% of a partition's flops sit behind a regional gate.
+``python3 scripts/gated_flops.py`` traces each flop's clock pin through
+buffers and gating cells to the record, replay and apply gates. On the
+partition's synthesized netlist (``make synth-quad`` on commit a469c25) it
+gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Flops
+     - Behind a regional gate
+     - Share
+   * - clk_core
+     - 3,670
+     - 3,518
+     - 95.9%
+   * - clk_cfg
+     - 206
+     - 0
+     - 0%
+   * - total
+     - 3,876
+     - 3,518
+     - 90.8%
+
+The record gate holds 205 flops, the replay gate 3,185 and the apply gate
+128. Outside them are the 128 staging registers behind the commit's own gate,
+the ring node on clk_cfg and 24 synchronizer and status flops.
+
 IR drop split
 -------------
 
