@@ -289,7 +289,8 @@ module rxbf_tb;
   endfunction
 
   // CLOCKS
-  bit clocks_on;
+  bit clocks_on = 1'b0;
+  bit engines_on = 1'b0;
 
   function automatic real high_phase(real period);
     return $rtoi(period * 500.0) / 1000.0;
@@ -394,7 +395,7 @@ module rxbf_tb;
     end
   endtask
 
-  always @(negedge clk_core) begin
+  task automatic core_step();
     bit trigger;
     bit beat_valid;
     logic [47:0] beat [4];
@@ -477,6 +478,14 @@ module rxbf_tb;
     raw_in_valid = raw_valid;
     raw_in_data = raw_data;
     if (rst_core_n) pass_step(raw_valid, raw_data);
+  endtask
+
+  initial begin
+    wait (engines_on);
+    forever begin
+      @(negedge clk_core);
+      core_step();
+    end
   end
 
   // RESULT PORT
@@ -547,7 +556,7 @@ module rxbf_tb;
     end
   endtask
 
-  always @(negedge clk_sys) begin
+  task automatic sys_step();
     bit ready;
     bit in_reset;
     bit reset_seen;
@@ -580,6 +589,14 @@ module rxbf_tb;
     held_first = res_first;
     held_data = res_data;
     res_ready = ready;
+  endtask
+
+  initial begin
+    wait (engines_on);
+    forever begin
+      @(negedge clk_sys);
+      sys_step();
+    end
   end
 
   // REGISTER RING
@@ -600,7 +617,7 @@ module rxbf_tb;
   bit ring_hist_valid [16];
   bit ring_hist_maybe [16];
 
-  always @(negedge clk_cfg) begin
+  task automatic ring_step();
     bit valid;
     logic [7:0] data;
     int slot;
@@ -663,6 +680,14 @@ module rxbf_tb;
     slot = int'(cfg_cycle % 16);
     ring_hist_valid[slot] = valid;
     ring_hist_maybe[slot] = !rst_cfg_n || ring_lenient;
+  endtask
+
+  initial begin
+    wait (engines_on);
+    forever begin
+      @(negedge clk_cfg);
+      ring_step();
+    end
   end
 
   // RING ACCESS
@@ -1454,7 +1479,6 @@ module rxbf_tb;
     errors = 0;
     checks_on = 1'b0;
     x_checks_on = 1'b0;
-    clocks_on = 1'b0;
     core_cycle = 0;
     sys_cycle = 0;
     cfg_cycle = 0;
@@ -1527,6 +1551,7 @@ module rxbf_tb;
     if (loaded != expect_count * FRAME_WORDS || expect_status[7] === 16'hDEAD || $isunknown(sine[255]))
       fail($sformatf("expected results of %s missing or of the wrong length (%0d words)", test, loaded));
 
+    engines_on = 1'b1;
     clocks_on = 1'b1;
 
     watchdog_us = 600 + 250 * (expect_count + 2) * (test == "workload" ? 4 : 2);
