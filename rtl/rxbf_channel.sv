@@ -10,13 +10,19 @@ module rxbf_channel
   output logic signed [PRODUCT_W-1:0]       product
 );
 
-  logic [SAMPLE_W-1:0]              near_tap;
-  logic [SAMPLE_W-1:0]              far_tap;
-  logic signed [SAMPLE_W-1:0]       near_sample;
-  logic signed [SAMPLE_W-1:0]       far_sample;
-  logic [2:0]                       near_fraction;
-  logic signed [SAMPLE_W-1:0]       pick [3];
-  logic signed [INTERP_W-1:0]       sample;
+  localparam int HALF_W = INTERP_W + 4;             // sample times four bits of the weight
+
+  logic [SAMPLE_W-1:0]          near_tap;
+  logic [SAMPLE_W-1:0]          far_tap;
+  logic signed [SAMPLE_W-1:0]   near_sample;
+  logic signed [SAMPLE_W-1:0]   far_sample;
+  logic [2:0]                   near_fraction;
+  logic signed [SAMPLE_W-1:0]   pick [3];
+  logic signed [SAMPLE_W:0]     low_pair;
+  logic signed [SAMPLE_W+1:0]   high_pair;
+  logic signed [INTERP_W-1:0]   sample;
+  logic signed [HALF_W-1:0]     low_product;
+  logic signed [HALF_W-1:0]     high_product;
 
   // CROSSBAR
   // The delay stage never gives more than TAPS - 2, so taps d and d + 1 both exist.
@@ -44,15 +50,23 @@ module rxbf_channel
   end
 
   always_ff @(posedge clk) begin
-    sample <= INTERP_W'(near_sample)
-            + INTERP_W'(pick[0])
-            + (INTERP_W'(pick[1]) <<< 1)
-            + (INTERP_W'(pick[2]) <<< 2);
+    low_pair <= (SAMPLE_W + 1)'(near_sample) + (SAMPLE_W + 1)'(pick[0]);
+    high_pair <= (SAMPLE_W + 2)'(pick[1]) + ((SAMPLE_W + 2)'(pick[2]) <<< 1);
+  end
+
+  always_ff @(posedge clk) begin
+    sample <= INTERP_W'(low_pair) + (INTERP_W'(high_pair) <<< 1);
   end
 
   // APODIZATION
+  // The multiply is split by weight nibble over two stages.
   always_ff @(posedge clk) begin
-    product <= PRODUCT_W'(sample * $signed({1'b0, weight}));
+    low_product <= sample * $signed({1'b0, weight[3:0]});
+    high_product <= sample * $signed({1'b0, weight[7:4]});
+  end
+
+  always_ff @(posedge clk) begin
+    product <= PRODUCT_W'(low_product) + (PRODUCT_W'(high_product) <<< 4);
   end
 
 endmodule

@@ -5,12 +5,13 @@ module rxbf_delay
   input  logic                                  clk,        // replay region clock
   input  logic                                  rst_n,
   input  logic [1:0]                            quad_id,
+  input  logic                                  start,
+  input  logic [OFFSET_W-1:0]                   offset,
   input  logic                                  valid_in,
   input  logic [SLOPE_W-1:0]                    sx,
   input  logic [SLOPE_W-1:0]                    sy,
-  input  logic [OFFSET_W-1:0]                   offset,
   output logic                                  valid,
-  output logic [CHANNELS-1:0][WHOLE_W-1:0]      whole,
+  output logic [CHANNELS-1:0][WHOLE_W-1:0]      whole,      // from the local delay registers
   output logic [CHANNELS-1:0][2:0]              fraction,
   output logic [15:0]                           clamps
 );
@@ -22,28 +23,22 @@ module rxbf_delay
   localparam int LOCAL_W = DELAY_W - 4;             // local delay in eighths
   localparam logic signed [LOCAL_W-1:0] LOCAL_END = LOCAL_W'(8 * (TAPS - 1));
 
-  logic signed [COORD_W-1:0] x_coord [SIDE];
-  logic signed [COORD_W-1:0] y_coord [SIDE];
-  logic signed [DELAY_W-1:0] delay_base;
-  logic signed [TERM_W-1:0]  column_term [SIDE];
-  logic signed [DELAY_W-1:0] row_term [SIDE];
-  logic                      valid_term;
-  logic signed [LOCAL_W-1:0] local_delay [CHANNELS];
-  logic [CHANNELS-1:0]       outside;
-  logic [CHANNELS-1:0]       clamped;
-  logic [4:0]                clamp_count;
-  logic [16:0]               clamps_sum;
-
-  // ELEMENT COORDINATES
-  for (genvar i = 0; i < SIDE; i++) begin : g_coord
-    assign x_coord[i] = $signed({1'b0, quad_id[0], 2'(i), 1'b0}) - COORD_W'(7);
-    assign y_coord[i] = $signed({1'b0, quad_id[1], 2'(i), 1'b0}) - COORD_W'(7);
-  end
-
-  // Rounding to eighths and the row offset fold into one constant: l = (t + 8 - 128 offset) >> 4.
-  assign delay_base = DELAY_W'(8) - (DELAY_W'($signed(offset)) <<< 7);
+  logic                          valid_term;
+  logic signed [TERM_W-1:0]      column_term [SIDE];
+  logic signed [TERM_W-1:0]      row_term [SIDE];
+  logic signed [OFFSET_W:0]      offset_negated;
+  logic signed [DELAY_W-1:0]     delay_base;
+  logic signed [LOCAL_W-1:0]     local_delay [CHANNELS];
+  logic [CHANNELS-1:0]           outside;
+  logic [CHANNELS-1:0]           clamped;
+  logic [4:0]                    clamp_count;
+  logic [15:0]                   clamp_total;
+  logic [16:0]                   clamp_sum;
+  logic                          clamp_overflow;
 
   // SLOPE TERMS
+  // Each term is the slope times one of two constant coordinates, picked by the quadrant,
+  // which keeps the multiply to shifts and one adder.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_term <= 1'b0;
@@ -54,58 +49,71 @@ module rxbf_delay
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < SIDE; i++) begin
-      column_term[i] <= $signed(sx) * x_coord[i];
-      row_term[i] <= DELAY_W'($signed(sy) * y_coord[i]) + delay_base;
+      column_term[i] <= quad_id[0] ? $signed(sx) * COORD_W'(2 * i + 1) : $signed(sx) * COORD_W'(2 * i - 7);
+      row_term[i] <= quad_id[1] ? $signed(sy) * COORD_W'(2 * i + 1) : $signed(sy) * COORD_W'(2 * i - 7);
+    end
+  end
+
+  // Rounding to eighths and the row offset fold into one constant: l = (t + 8 - 128 offset) >> 4.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      offset_negated <= -(OFFSET_W + 1)'($signed(offset));
+    end
+  end
+
+  assign delay_base = {offset_negated, 7'd8};
+
+  // LOCAL DELAY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= valid_term;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int j = 0; j < CHANNELS; j++) begin
+      logic signed [DELAY_W-1:0] delay_sum;
+      delay_sum = DELAY_W'(column_term[j % SIDE]) + DELAY_W'(row_term[j / SIDE]) + delay_base;
+      local_delay[j] <= LOCAL_W'(delay_sum >>> 4);
     end
   end
 
   // SPLIT AND CLAMP
   always_comb begin
     for (int j = 0; j < CHANNELS; j++) begin
-      logic signed [DELAY_W-1:0] delay_sum;
-      delay_sum = DELAY_W'(column_term[j % SIDE]) + row_term[j / SIDE];
-      local_delay[j] = LOCAL_W'(delay_sum >>> 4);
       outside[j] = local_delay[j] < 0 || local_delay[j] >= LOCAL_END;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      valid <= 1'b0;
-      clamped <= '0;
-    end else begin
-      valid <= valid_term;
-      clamped <= valid_term ? outside : '0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int j = 0; j < CHANNELS; j++) begin
       if (outside[j]) begin
-        whole[j] <= WHOLE_W'(TAPS - 2);
-        fraction[j] <= 3'd7;
+        whole[j] = WHOLE_W'(TAPS - 2);
+        fraction[j] = 3'd7;
       end else begin
-        whole[j] <= local_delay[j][WHOLE_W+2:3];
-        fraction[j] <= local_delay[j][2:0];
+        whole[j] = local_delay[j][WHOLE_W+2:3];
+        fraction[j] = local_delay[j][2:0];
       end
     end
   end
 
   // CLAMP COUNT
+  // The total saturates through a sticky overflow bit, which keeps the compare out of the loop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      clamped <= '0;
       clamp_count <= '0;
-      clamps <= '0;
+      clamp_total <= '0;
+      clamp_overflow <= 1'b0;
     end else begin
+      clamped <= valid ? outside : '0;
       clamp_count <= 5'($countones(clamped));
-      if (clamps_sum[16]) begin
-        clamps <= '1;
-      end else begin
-        clamps <= clamps_sum[15:0];
+      clamp_total <= clamp_sum[15:0];
+      if (clamp_sum[16]) begin
+        clamp_overflow <= 1'b1;
       end
     end
   end
 
-  assign clamps_sum = {1'b0, clamps} + 17'(clamp_count);
+  assign clamp_sum = {1'b0, clamp_total} + 17'(clamp_count);
+
+  assign clamps = clamp_overflow ? '1 : clamp_total;
 
 endmodule

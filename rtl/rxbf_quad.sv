@@ -147,6 +147,7 @@ module rxbf_quad
   );
 
   // REPLAY WINDOW
+  logic                                        command_start;
   logic                                        command_valid;
   logic [SLOPE_W-1:0]                          command_sx;
   logic [SLOPE_W-1:0]                          command_sy;
@@ -166,6 +167,7 @@ module rxbf_quad
     .read_data  (read_data),
     .read       (read),
     .read_row   (read_row),
+    .start      (command_start),
     .valid      (command_valid),
     .sx         (command_sx),
     .sy         (command_sy),
@@ -183,10 +185,11 @@ module rxbf_quad
     .clk     (replay_clk),
     .rst_n   (core_rst_n),
     .quad_id (quad_id),
+    .start   (command_start),
+    .offset  (replay_offset),
     .valid_in(command_valid),
     .sx      (command_sx),
     .sy      (command_sy),
-    .offset  (replay_offset),
     .valid   (delay_valid),
     .whole   (whole),
     .fraction(fraction),
@@ -208,14 +211,14 @@ module rxbf_quad
     );
   end
 
-  // crossbar, interpolation and apodization stages
-  logic [2:0] channel_valid;
+  // crossbar, two interpolation and two apodization stages
+  logic [4:0] channel_valid;
 
   always_ff @(posedge replay_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       channel_valid <= '0;
     end else begin
-      channel_valid <= {channel_valid[1:0], delay_valid};
+      channel_valid <= {channel_valid[3:0], delay_valid};
     end
   end
 
@@ -223,7 +226,7 @@ module rxbf_quad
   rxbf_adder_tree u_adder_tree (
     .clk       (replay_clk),
     .rst_n     (core_rst_n),
-    .valid_in  (channel_valid[2]),
+    .valid_in  (channel_valid[4]),
     .product   (product),
     .psum_valid(psum_valid),
     .psum_data (psum_data)

@@ -17,6 +17,7 @@ module rxbf_replay
   input  logic [ROW_BITS-1:0]                         read_data,  // macro outputs, unregistered
   output logic                                        read,
   output logic [ROW_W-1:0]                            read_row,
+  output logic                                        start,
   output logic                                        valid,
   output logic [SLOPE_W-1:0]                          sx,
   output logic [SLOPE_W-1:0]                          sy,
@@ -27,7 +28,6 @@ module rxbf_replay
   // Room for rep_offset plus TAPS + ROWS advances, so the pointer never wraps into the record.
   localparam int POINTER_W = ROW_W + 2;
 
-  logic                        start;
   logic                        advance;
   logic                        advance_delayed;
   logic                        shift;

@@ -2,7 +2,7 @@
 module rxbf_quad_tb;
   import rxbf_pkg::*;
 
-  localparam int LATENCY = 8;                      // rep_valid to psum_valid
+  localparam int LATENCY = 10;                     // rep_valid to psum_valid
   localparam int QUADS = 4;
   localparam real CORE_HALF = 4.1665;
   localparam real CFG_HALF = 50.0;
@@ -610,6 +610,17 @@ module rxbf_quad_tb;
     replay(sx, sy, 12);
     for (int q = 0; q < QUADS; q++) rep_offset[q] = 6'(q == 0 ? -32 : q == 1 ? 31 : -q);
     replay(sx, sy, 8);
+    check_status();
+
+    // every channel clamped for long enough to saturate the count
+    sx = new[BEAMS];
+    sy = new[BEAMS];
+    for (int b = 0; b < BEAMS; b++) begin
+      sx[b] = int'($signed(default_slope(2 + b % 4)));
+      sy[b] = int'($signed(default_slope(2 + b / 4)));
+    end
+    for (int q = 0; q < QUADS; q++) rep_offset[q] = 6'd31;
+    replay(sx, sy, 260);
     check_status();
 
     // full scale with weight 255, first beat after rec_start
