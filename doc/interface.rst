@@ -562,5 +562,12 @@ The partition's command rules, which the top's sequencer keeps:
 - A command with ``rep_valid`` in cycle c uses the window left by the
   advances of cycles before c. During replay the sequencer gives 16 commands
   a row, one a cycle, and the advance with the 16th.
-- ``psum_valid`` follows ``rep_valid`` by a fixed number of cycles, the same
-  in every partition, and partials leave in command order.
+- ``psum_valid`` follows ``rep_valid`` by exactly 10 cycles, the same in
+  every partition, and partials leave in command order.
+
+A valid beat in the cycle of ``rec_start`` is taken as beat 0 of row 0. A
+``rec_start`` in the middle of a record starts it again from row 0, and beats
+after the 2,048th are ignored. Rows that a replay reads outside 0 to 511 enter
+the window as zero. A reset of ``rst_core_n`` returns the staging and active
+weights to 255 and clears ``CLAMPS``, while the shadow weights keep their
+values.
