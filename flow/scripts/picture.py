@@ -3,8 +3,8 @@ import re
 
 import pya
 
-SHOWN = ("OUTLINE", "CELLS", "PLACEMENT_BLK", "Metal5", "TopMetal1", "TopMetal2",
-         "Metal2.PIN", "Metal3.PIN", "Metal4.PIN", "TopMetal1.PIN")
+SHOWN = os.environ.get("PICTURE_LAYERS", "OUTLINE CELLS BLOCKS PLACEMENT_BLK Metal5 TopMetal1 "
+                       "Metal2.PIN Metal3.PIN Metal4.PIN TopMetal1.PIN").split()
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
@@ -37,11 +37,22 @@ for lef in config.lef_files:
 layout = view.cellview(0).layout()
 top = view.cellview(0).cell
 cells = layout.layer(pya.LayerInfo(200, 0, "CELLS"))
-for instance in top.each_inst():
-    width, height = sizes.get(instance.cell.name, (0, 0))
-    if instance.cell.is_ghost_cell() and width > 0:
-        box = pya.DBox(0, 0, width, height).transformed(instance.dcplx_trans)
-        top.shapes(cells).insert(box)
+blocks = layout.layer(pya.LayerInfo(201, 0, "BLOCKS"))
+with open(os.environ["PICTURE_DEF"]) as stream:
+    text = stream.read()
+scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+placed = re.findall(r"^\s*- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)",
+                    text, re.M)
+for master, x, y, orient in placed:
+    if master not in sizes:
+        continue
+    width, height = sizes[master]
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    x0 = float(x) / scale
+    y0 = float(y) / scale
+    shapes = top.shapes(blocks if master.startswith(("RM_", "rxbf")) else cells)
+    shapes.insert(pya.DBox(x0, y0, x0 + width, y0 + height))
 view.add_missing_layers()
 
 # Cells, macros, keep-outs, pins and the upper supply straps; the lower layers

@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
   set location [$inst getLocation]
   set orient [$inst getOrient]
   set status [$inst getPlacementStatus]
+  set group [$inst getGroup]
   $inst rename "${name}.unscanned"
   odb::dbInst_destroy $inst
 
@@ -32,6 +33,9 @@ foreach inst [$block getInsts] {
   $scan_flop setOrient $orient
   $scan_flop setLocation {*}$location
   $scan_flop setPlacementStatus $status
+  if { $group != "NULL" } {
+    $group addInst $scan_flop
+  }
   incr swapped
 }
 puts "Scan: $swapped flops replaced by scan flops"

@@ -1,0 +1,63 @@
+export DESIGN_NAME = rxbf
+export DESIGN_NICKNAME = rxbf
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts)
+
+# DESIGN INPUTS
+export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
+export SDC_FILE = $(TOP_SDC)
+
+# The partitions come in as the views written from the placed partition, one
+# Liberty file a corner.
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(QUAD_VIEWS)/rxbf_quad.lef
+export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(QUAD_VIEWS)/rxbf_quad_slow.lib
+export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(QUAD_VIEWS)/rxbf_quad_fast.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# RUN
+export NUM_CORES = 4
+export OR_SEED = 1789
+export SKIP_REPORT_METRICS = 1
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline_top.tcl
+export DIE_ASPECT = 1.25
+export CHANNEL_WIDTH = 40
+export NORTH_STRIP = 320
+export OUTLINE_MARGIN = 7.56
+export REMOVE_ABC_BUFFERS = 1
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers_quad.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_top.tcl
+export MACRO_PLACE_HALO = 0 0
+export SRAM_KEEPOUT = 6 12
+export MACRO_ORIENTATIONS = R0 MX MY
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/anchors_top.tcl
+
+# GRID AND SCAN
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export SCAN_CHAINS = clk_core clk_core clk_core clk_core clk_sys clk_cfg
+
+# PLACE
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+# Hold into the SRAMs' inputs needs the larger margin.
+export HOLD_SLACK_MARGIN = 0.1
+
+# CLOCK TREE
+# The kit's fanout limit of eight binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+
+# ROUTE AND FINISH
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+# Decap cells break the kit's Metal1 spacing rule next to the rails.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

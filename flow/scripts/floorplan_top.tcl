@@ -1,0 +1,143 @@
+source [file join [file dirname [info script]] floorplan_util.tcl]
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_x0 [to_um [$core xMin]]
+set core_y0 [to_um [$core yMin]]
+set core_x1 [to_um [$core xMax]]
+set core_y1 [to_um [$core yMax]]
+set die_width [to_um [[$block getDieArea] xMax]]
+set die_height [to_um [[$block getDieArea] yMax]]
+
+# PARTITIONS
+# Quadrant 0 sits south-west and 1 south-east, 2 north-west and 3 north-east.
+# The eastern copies are mirrored so that every partition turns its inner edge,
+# with the clock and command pins, to the vertical channel.
+set partitions [lsort -command compare_names [insts_of_master rxbf_quad]]
+if { [llength $partitions] != 4 } {
+  error "expected four partitions, found [llength $partitions]"
+}
+set partition_width [to_um [[[lindex $partitions 0] getMaster] getWidth]]
+set partition_height [to_um [[[lindex $partitions 0] getMaster] getHeight]]
+set channel $::env(CHANNEL_WIDTH)
+set west_x [expr {$core_x0 + $::env(SIDE_GAP)}]
+set east_x [expr {$west_x + $partition_width + $channel}]
+set south_y [expr {$core_y0 + $::env(SOUTH_STRIP)}]
+set north_y [expr {$south_y + $partition_height + $channel}]
+set row_top [expr {$north_y + $partition_height}]
+
+foreach inst $partitions place [list \
+  [list $west_x $south_y R0] [list $east_x $south_y MY] \
+  [list $west_x $north_y R0] [list $east_x $north_y MY]] {
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+set channel_x0 [expr {$west_x + $partition_width}]
+set channel_x1 [expr {$channel_x0 + $channel}]
+set channel_y0 [expr {$south_y + $partition_height}]
+set channel_y1 [expr {$channel_y0 + $channel}]
+
+# RESULT SRAMS
+# The two autocorrelation banks stack at the west end of the north strip, which
+# keeps the mouth of the vertical channel free. The lower one is mirrored so that
+# both pin edges face a shared pin channel that opens east to the logic.
+lassign $::env(SRAM_KEEPOUT) keepout_pins keepout_sides
+set srams [lsort -command compare_names [insts_of_master RM_IHPSG13_1P_256x64_c2_bm_bist]]
+if { [llength $srams] != 2 } {
+  error "expected two result SRAMs, found [llength $srams]"
+}
+set sram_height [to_um [[[lindex $srams 0] getMaster] getHeight]]
+set sram_x [expr {$core_x0 + $::env(SIDE_GAP)}]
+set lower_y [snap_up [expr {$row_top + $keepout_sides}] 3.78 $core_y0]
+set upper_y [expr {$core_y1 - $sram_height}]
+foreach inst $srams place [list [list $sram_x $upper_y R0] [list $sram_x $lower_y MX]] {
+  lassign $place x y orient
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+# KEEP-OUTS
+foreach inst $srams {
+  set box [$inst getBBox]
+  set x0 [to_um [$box xMin]]
+  set y0 [to_um [$box yMin]]
+  set x1 [to_um [$box xMax]]
+  set y1 [to_um [$box yMax]]
+  if { [$inst getOrient] == "MX" } {
+    lassign [list $keepout_sides $keepout_pins] below above
+  } else {
+    lassign [list $keepout_pins $keepout_sides] below above
+  }
+  create_blockage -inst [$inst getName] -region [list \
+    [expr {max($x0 - $keepout_sides, $core_x0)}] [expr {max($y0 - $below, $core_y0)}] \
+    [expr {min($x1 + $keepout_sides, $core_x1)}] [expr {min($y1 + $above, $core_y1)}]]
+}
+
+# PINS
+# Streams enter on the south edge below their partitions, the north row's beside
+# the south row's. The pass-through enters on the west and leaves on the east, at
+# the mouth of the horizontal channel. Results, ring, clocks, resets and scan are
+# on the north edge, with the core clock over the vertical channel.
+set pin_pitch 4.8
+set stream_center [dict create]
+foreach inst $partitions {
+  set xs {}
+  foreach iterm [$inst getITerms] {
+    if { [string match smp_* [[$iterm getMTerm] getName]] } {
+      lappend xs [to_um [lindex [$iterm getAvgXY] 1]]
+    }
+  }
+  dict set stream_center [$inst getName] [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+}
+set stream_span [expr {50 * $pin_pitch}]
+foreach quadrant {0 1 2 3} below {u_quad0 u_quad1 u_quad0 u_quad1} shift {-0.5 0.5 0.5 -0.5} {
+  set names [lsort -dictionary [port_names "smp_q${quadrant}_*"]]
+  place_pins_along $names Metal4 [expr {[dict get $stream_center $below] + $shift * $stream_span}] 0 $pin_pitch
+}
+place_pins_along {pulse_trig} Metal4 [expr {($channel_x0 + $channel_x1) / 2}] 0 0
+
+set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
+set raw_pitch 0.84
+foreach side {west east} pattern {raw_in_* raw_out_*} x [list 0 $die_width] {
+  set names [lsort -dictionary [port_names $pattern]]
+  place_pins_up $names Metal3 $x [expr {$channel_middle - $raw_pitch * ([llength $names] - 1) / 2.0}] $raw_pitch
+}
+
+set middle_x [expr {($channel_x0 + $channel_x1) / 2}]
+place_pins_along {clk_core} Metal4 $middle_x $die_height 0
+place_pins_along [pick_ports [port_names *] {clk_sys clk_cfg rst_core_n rst_sys_n rst_cfg_n}] Metal4 \
+  [expr {$middle_x + 40}] $die_height $pin_pitch
+set north_west [pick_ports [port_names *] {ring_* scan_* test_mode}]
+place_pins_along $north_west Metal4 [expr {$middle_x - 40 - $pin_pitch * [llength $north_west] / 2.0}] \
+  $die_height $pin_pitch
+set results [lsort -dictionary [port_names res_*]]
+place_pins_along $results Metal4 [expr {$middle_x + 120 + $pin_pitch * [llength $results] / 2.0}] \
+  $die_height $pin_pitch
+
+# SCAN FLOPS
+source [file join [file dirname [info script]] scan_swap.tcl]
+
+# PASS-THROUGH STAGES
+# The three raw-sample stages stand at the west end, the middle and the east end
+# of the horizontal channel, each in a region of its own.
+set stage_length 400
+set stage_boxes [dict create \
+  u_pass_west [list $core_x0 $stage_length] \
+  u_pass_mid [list [expr {($core_x0 + $core_x1 - $stage_length) / 2}] $stage_length] \
+  u_pass_east [list [expr {$core_x1 - $stage_length}] $stage_length]]
+dict for { stage span } $stage_boxes {
+  lassign $span x length
+  set region [odb::dbRegion_create $block $stage]
+  odb::dbBox_create $region [to_dbu $x] [to_dbu $channel_y0] [to_dbu [expr {$x + $length}]] [to_dbu $channel_y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $stage]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string match "*.$stage.*" [$inst getName]] } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "Region $stage: $members cells"
+}
