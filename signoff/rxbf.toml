@@ -1,0 +1,137 @@
+include = "signoff/rxbf.limits.toml"
+design = "design.json"
+
+[vars]
+quad_views = "build/layout/views/rxbf_quad"
+
+[files]
+synth = "build/rxbf/synth.v"
+def = "build/layout/results/ihp-sg13g2/rxbf/base/6_final.def"
+gds = "build/layout/results/ihp-sg13g2/rxbf/base/6_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "rxbf_quad"
+lef = "$quad_views/rxbf_quad.lef"
+gds = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.gds"
+lib = { slow = "$quad_views/rxbf_quad_slow.lib", typical = "$quad_views/rxbf_quad_typ.lib", fast = "$quad_views/rxbf_quad_fast.lib" }
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rxbf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rxbf.shift.sdc"]
+
+# PORT BUDGETS IN SHIFT MODE
+# The functional budgets hold in shift too, but for the ring, whose path through the nodes must
+# fit the 40 ns period.
+[[timing.port]]
+name = "smp_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "pulse_trig"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "raw_in_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "raw_out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 10.4]
+output_ns = [0.0, 10.4]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["shift"]
+input_ns = [0.0, 15.0]
+output_ns = [0.0, 15.0]
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_sys_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through a two-stage synchronizer in each domain and level"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.held", "u_sys_reset_sync.held"]
+modes = ["func"]
+reason = "a domain's synchronized reset enters another domain through a reset synchronizer of its own"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_res_fifo.write_gray", "u_res_fifo.read_gray"]
+reason = "Gray pointers of the result FIFO"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_res_fifo.taken_toggle"]
+reason = "toggle for each frame taken by the processor"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_res_fifo.g_word*.word"]
+reason = "FIFO words are read only after the write pointer that covers them has passed its synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.u_commit_sync.request", "u_top_regs.u_commit_sync.acknowledge"]
+reason = "commit request and acknowledge between clk_cfg and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.u_status_sync.request", "u_top_regs.u_status_sync.acknowledge"]
+reason = "status snapshot request and acknowledge between clk_cfg and clk_core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_regs.commit_open"]
+reason = "a commit travelling the ring, seen by the core so that it does not apply meanwhile"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.shadow"]
+reason = "shadow registers are copied only at the synchronized commit request, while shadow writes are refused"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_regs.u_status_sync.held"]
+reason = "the held status word is captured only after its acknowledge has been synchronized"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
