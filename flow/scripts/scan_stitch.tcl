@@ -248,8 +248,9 @@ foreach index [lsort -integer [dict keys $chains]] {
   drive_port "scan_out\[$index\]" $previous
   set clock [lindex $chain_clocks $index]
   set names {}
+  # Names go out as the netlist spells them, without the database's escapes.
   foreach flop $flops {
-    lappend names "\"[string map {\\ \\\\ \" \\\"} [$flop getName]]\""
+    lappend names "\"[string map {\\ {} \" \\\"} [$flop getName]]\""
   }
   set separator [expr {$index == [lindex [lsort -integer [dict keys $chains]] end] ? "" : ","}]
   puts $report "  \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$index\]\",\
