@@ -163,10 +163,12 @@ def check_outline(report, level, layout, outline, settings, sizes):
             macros += width * height
         elif not component["master"].startswith("sg13g2_fill"):
             cells += width * height
-    utilization = (cells + macros) / ((core[2] - core[0]) * (core[3] - core[1]))
-    report.check(utilization < 0.75, "utilization after placement %.3f stays under 0.75" % utilization)
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    utilization = (cells + macros) / core_area
+    free = cells / (core_area - macros)
+    report.check(free < 0.7, "cells fill %.3f of the core outside the macros, under 0.7" % free)
     return {"core_um": core, "cell_area_um2": round(cells, 1), "macro_area_um2": round(macros, 1),
-            "placed_utilization": round(utilization, 4)}
+            "placed_utilization": round(utilization, 4), "free_area_utilization": round(free, 4)}
 
 
 def check_macros(report, level, layout, settings, sizes, core):
