@@ -38,7 +38,7 @@ define stage_defs
 endef
 
 .PHONY: layout-quad-place layout-top-place layout-quad-views layout-pictures \
-	layout-quad-from layout-top-from check-floorplan check-floorplan-bad
+	layout-quad-from layout-top-from check-floorplan check-floorplan-top check-floorplan-bad
 
 # NETLISTS
 # A new netlist or SDC restarts its level from the first stage.
@@ -116,6 +116,12 @@ check-floorplan:
 	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --level rxbf_quad \
 		--def $(QUAD_RESULTS)/3_3_place_gp.def --chains $(QUAD_RESULTS)/scan_chains.json \
 		--config $(LAYOUT_ROOT)/flow/rxbf_quad/config.mk --outline $(LAYOUT_WORK)/reports/ihp-sg13g2/rxbf_quad/base/outline.json
+
+check-floorplan-top:
+	python3 $(LAYOUT_ROOT)/scripts/check_floorplan.py --level rxbf \
+		--def $(TOP_RESULTS)/3_3_place_gp.def --chains $(TOP_RESULTS)/scan_chains.json \
+		--config $(LAYOUT_ROOT)/flow/rxbf/config.mk --outline $(LAYOUT_WORK)/reports/ihp-sg13g2/rxbf/base/outline.json \
+		--lef $(QUAD_VIEWS)/rxbf_quad.lef
 
 # The small bad case must fail the check; this target passes only if it does.
 check-floorplan-bad:
