@@ -6,7 +6,7 @@ include tools/synth.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top \
+.PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top equiv equiv-quad equiv-top equiv-placed
 
 all: model-test bench synth equiv layout-quad-place equiv-placed early check-floorplan
@@ -35,6 +35,10 @@ synth: synth-quad synth-top
 synth-quad: $(QUAD_NETLIST)
 
 synth-top: $(TOP_NETLIST)
+
+cells: $(QUAD_NETLIST) $(TOP_NETLIST)
+	python3 scripts/cell_counts.py --top rxbf_quad $(QUAD_NETLIST) | tee $(QUAD_SYNTH_DIR)/counts.txt
+	python3 scripts/cell_counts.py --top rxbf $(TOP_NETLIST) | tee $(TOP_SYNTH_DIR)/counts.txt
 
 # EQUIVALENCE
 equiv: equiv-quad equiv-top
