@@ -378,9 +378,9 @@ Pulse-interval budget
 
 At 5 kHz a pulse interval is 24,000 cycles. The work of one pulse follows
 from ``rtl/rxbf_seq.sv``, ``rtl/rxbf_core.sv`` and the partition's pipeline.
-Cycles count from the trigger's cycle as 1, the way ``PULSE_CYCLES`` counts
-them. We take the first beat in the trigger's cycle and the four beats of an
-instant back to back.
+Cycles count from the trigger's cycle as 1 to the last update, the way
+``PULSE_CYCLES`` counts them. We take the first beat in the trigger's cycle
+and the four beats of an instant back to back.
 
 .. list-table::
    :header-rows: 1
@@ -405,25 +405,26 @@ instant back to back.
      - 8,192
      - 16 beams of 512 rows, one command a cycle
    * - Pipeline tail and last updates
-     - 68
-     - from the last command to ``update_done``, below
+     - 69
+     - from the last command to the last write of the engine, below
    * - Total
-     - 15,972
-     - 8,028 cycles (33%) below 24,000
+     - 15,973
+     - 8,027 cycles (33%) below 24,000
 
 The replay has no bubble because the window shifts with the advance that
 comes with beam 15 of a row, and the next row was fetched before it. The
-tail starts before the last command. Beat 0 of the last row leaves the gates
-13 cycles after its command (8 in the partition, 2 in the beam sum, 2 in the
-demodulator, 1 in the gates), which is 2 cycles before the last command. From
-that gate end the engine needs 2 + 16 x 4 + 4 = 70 cycles, as the next section
-derives, so ``update_done`` comes 68 cycles after the last command.
+tail starts before the last command. Beam 0 of the last row leaves the gates
+15 cycles after its command (10 in the partition, 2 in the beam sum, 2 in the
+demodulator, 1 in the gates), which is the cycle of the last command. From
+that gate end the engine writes its last row 69 cycles later, in the last
+phase of its 17th slot, as the next section derives.
 
 A first beat that comes later than the trigger adds its delay to the total
-one for one, so the record may start up to 8,028 cycles after the trigger.
+one for one, so the record may start up to 8,027 cycles after the trigger.
 The bench measures both figures: ``FIGURE pulse_cycles`` and
-``FIGURE replay_cycles`` of ``tb/rxbf_tb.sv`` with ``+test=workload``, which
-must give at most 24,000 and exactly 8,192.
+``FIGURE replay_cycles`` of ``tb/rxbf_tb.sv`` with ``+test=workload``. They
+must stay at or below 24,000 and be exactly 8,192. The workload's first beat
+comes two cycles after the trigger, so this derivation gives 15,975 there.
 
 Autocorrelation update schedule
 -------------------------------
@@ -448,7 +449,8 @@ the read and the write.
    * - ``gate_end`` to ``update_done``
      - 70
 
-During replay a row takes 16 cycles, so a gate of at least 4 rows ends at
+The last write falls in the last cycle of the write slot, one cycle before
+``update_done``. During replay a row takes 16 cycles, so a gate of at least 4 rows ends at
 least 64 cycles after the gate before it, and the read slots of two gates
 follow each other with no gap. A gate end also sets the slot phase, and at
 64 cycles it sets the phase that the running slots would have reached.
