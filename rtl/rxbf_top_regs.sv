@@ -337,15 +337,10 @@ module rxbf_top_regs
     staging <= shadow;
   end
 
-  always_ff @(posedge clk_core or negedge rst_core_n) begin
-    if (!rst_core_n) begin
-      cfg_staged <= 1'b0;
-    end else if (copy) begin
-      cfg_staged <= 1'b1;
-    end else if (cfg_apply) begin
-      cfg_staged <= 1'b0;
-    end
-  end
+  // A new commit withdraws a staged one that is still waiting. The partitions
+  // may copy the new shadows before the commit fails, and the old staging must
+  // then not be applied beside them.
+  logic inflight_seen;
 
   rxbf_sync u_inflight_sync (
     .clk(clk_core),
@@ -353,6 +348,20 @@ module rxbf_top_regs
     .d(commit_open),
     .q(cfg_inflight)
   );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      inflight_seen <= 1'b0;
+      cfg_staged <= 1'b0;
+    end else begin
+      inflight_seen <= cfg_inflight;
+      if (copy) begin
+        cfg_staged <= 1'b1;
+      end else if (cfg_apply || (cfg_inflight && !inflight_seen)) begin
+        cfg_staged <= 1'b0;
+      end
+    end
+  end
 
   // ACTIVE CONFIGURATION
   // The gate also opens during reset so that a simulation which starts in reset
