@@ -235,7 +235,11 @@ A reset of one domain alone:
   end of any incomplete frame and discard that frame.
 
 In both cases no word is sent twice within one frame, and every frame that
-starts with a header is whole.
+starts with a header is whole. Either reset clears the result FIFO of both
+sides, and ``res_valid`` falls as soon as either reset asserts, without
+waiting for an edge of ``clk_sys``. A frame whose last word was taken just as
+``rst_sys_n`` asserted can be sent once more after the release, whole and
+with the same frame number.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -292,9 +296,15 @@ A node acts on a read or write whose node field is its own and whose done
 and refused bits are clear. A read replaces bytes 2 and 3 with the register
 and sets done. A write sets done and writes the shadow register, or sets
 refused and writes nothing when the node's commit is pending, the address is
-read-only or unmapped, or the domain behind the node is in reset. Refused
+read-only or unmapped, or ``clk_core`` is in reset. Refused
 writes are counted in ``REFUSED``. Reads of unmapped addresses return zero
 and set done. Other frames pass unchanged.
+
+A node writes its register, or starts its commit, only once the whole frame
+has passed it. A frame cut short is passed on as it is and not acted on.
+After ``rst_cfg_n`` is released the ring takes frames from the sixth
+``clk_cfg`` cycle on. A frame that reaches a node still in reset, or that a
+reset cuts, is dropped from that node on and does not come back in part.
 
 A commit (node field ignored) copies every node's shadow registers into its
 staging registers, which take effect together at the first pulse of the next
@@ -304,8 +314,22 @@ reset. Each quadrant node then commits unless refused is set. The top starts
 its own copy when the frame comes back through the top, after every quadrant
 node has started its copy. A node's ``COMMIT_STATUS.pending`` is high from
 the commit until its copy is done; shadow writes to it are refused meanwhile.
+The top's pending bit falls within eight ``clk_cfg`` cycles after the last
+byte of the commit frame has left ``ring_out``. A frame that comes back with
+refused set by a quadrant node ends the commit at the top without a copy.
 A commit in flight when either reset asserts is abandoned: staging keeps its
 value, pending clears, and no copy follows the release.
+
+Commits are refused while ``rst_core_n`` is asserted and for up to eight
+``clk_cfg`` cycles after its release, and writes for up to three. A
+commit that the top takes up withdraws a staged configuration that has not
+been applied yet. If that commit is then refused by a quadrant node or
+abandoned, nothing is applied until a later commit completes, so no ensemble
+runs with the staging of two commits. A quadrant node that took an abandoned
+commit after a short ``clk_cfg`` or ``clk_core`` reset may still copy it into
+its staging, but no apply uses that copy. A staged commit survives
+``rst_cfg_n`` and is applied as usual. ``rst_core_n`` drops it and returns the
+active registers to their reset values, while the shadows keep theirs.
 
 A commit is refused when any of these hold in the top's shadows: ``ENS_LEN``
 is 0 or above 16, ``SET_POS`` has a column or row above 4, a gate is shorter
@@ -314,7 +338,12 @@ gate below it.
 
 Status registers hold a snapshot of the core's counters, renewed
 continuously through a request and acknowledge handshake, so a read returns
-values at most a few microseconds old, all from the same instant.
+values at most a few microseconds old, all from the same instant. The
+snapshot is renewed about every 0.6 us. While ``clk_core`` is in reset it
+keeps its last values.
+
+``COMMIT_STATUS`` bit 1 is set when a commit is refused, at the top for any
+reason or by a quadrant node, and cleared when the top takes up a commit.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -496,6 +525,8 @@ Partition ports (``rxbf_quad``)
 
 The partition is placed four times. Sides are those of the unmirrored
 south-west copy.
+The top connects its reset pins straight to the partitions, which
+synchronize them themselves.
 
 .. list-table::
    :header-rows: 1
