@@ -326,7 +326,7 @@ commit that the top takes up withdraws a staged configuration that has not
 been applied yet. If that commit is then refused by a quadrant node or
 abandoned, nothing is applied until a later commit completes, so no ensemble
 runs with the staging of two commits. A quadrant node that took an abandoned
-commit after a short ``clk_cfg`` or ``clk_core`` reset may still copy it into
+commit after a short ``clk_core`` reset may still copy it into
 its staging, but no apply uses that copy. A staged commit survives
 ``rst_cfg_n`` and is applied as usual. ``rst_core_n`` drops it and returns the
 active registers to their reset values, while the shadows keep theirs.
