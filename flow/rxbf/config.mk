@@ -41,6 +41,7 @@ export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/anchors_top.tcl
 
 # GRID AND SCAN
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_done.tcl
 export SCAN_CHAINS = clk_core clk_core clk_core clk_core clk_sys clk_cfg
 
 # PLACE

@@ -23,6 +23,20 @@ add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 define_pdn_grid -name partition -macro -cells rxbf_quad -voltage_domains CORE
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
 
+# The abstract shows only pins on TopMetal1, which the grid would lay its own
+# straps across. TopMetal1 is closed over each partition while the grid is
+# built, and opened again for signals once it stands.
+set block [ord::get_db_block]
+set top_metal1 [[[ord::get_db] getTech] findLayer TopMetal1]
+set ::partition_closures {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "rxbf_quad" } {
+    set box [$inst getBBox]
+    lappend ::partition_closures [odb::dbObstruction_create $block $top_metal1 \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
 # SRAM GRID
 define_pdn_grid -name sram -macro -cells RM_IHPSG13_1P_256x64_c2_bm_bist -voltage_domains CORE
 add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -spacing 2.0 -pitch 16.0 -offset 4.0
