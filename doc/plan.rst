@@ -498,6 +498,218 @@ of that. ``A_DOUT`` therefore goes straight into capture flops placed in the
 keep-out band at the pin edge, and those flops load only in the cycle after a
 read (the replay's capture gate and the engine's ``read_issued``).
 
+Floorplan
+---------
+
+The floorplan scripts compute every figure below from the synthesized
+netlists and the partition's outline, so the numbers follow the netlists.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition's core holds its synthesized cells, the area its flops gain as
+scan flops, and its three record SRAMs at a starting utilization of 53%. The
+core is 0.68 times as high as it is wide, from the planned 1.53 x 1.04 mm, and
+snapped to whole sites and rows. A margin of two rows (7.56 um) on every side
+keeps the die on the tracks of both directions, so the mirrored copies at the
+top land their pins on tracks too.
+
+.. list-table:: Partition outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - synthesized cell area
+     - 367,434 um2
+   * - area added by scan flops
+     - 56,261 um2
+   * - three SRAMs
+     - 450,307 um2
+   * - core
+     - 1557.12 x 1058.40 um
+   * - die
+     - 1572.48 x 1073.52 um
+   * - starting utilization
+     - 53.03%
+
+Die and channels
+~~~~~~~~~~~~~~~~
+
+The die holds two columns of partitions with a vertical channel of 40 um
+between them and a gap of 10.08 um on the west and east, where the
+pass-through pins fan into the horizontal channel. Its height follows from
+the 1.25:1 aspect. The two rows of partitions with the 40 um horizontal
+channel between them leave a north strip of about 0.32 mm and the south strip
+below.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 3220.48 x 2574.18 um (1.251:1)
+   * - core
+     - 3205.12 x 2559.06 um
+   * - vertical and horizontal channel
+     - 40 um each
+   * - south strip
+     - 49.14 um
+   * - north strip
+     - 322.88 um
+
+.. list-table:: Partition places
+   :header-rows: 1
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Lower left (um)
+   * - ``u_quad0``
+     - south-west
+     - R0
+     - 17.76, 56.70
+   * - ``u_quad1``
+     - south-east
+     - MY
+     - 1630.24, 56.70
+   * - ``u_quad2``
+     - north-west
+     - R0
+     - 17.76, 1170.22
+   * - ``u_quad3``
+     - north-east
+     - MY
+     - 1630.24, 1170.22
+
+The three pass-through stages stand in regions of 400 x 40 um at the west
+end, the middle and the east end of the horizontal channel. Each
+partition's three gate-enable registers stand beside its core clock pin, at
+the edge of the vertical channel.
+
+SRAM placement
+~~~~~~~~~~~~~~
+
+The record SRAMs form a column on the partition's west (outer) edge. Their
+pins all lie on one long edge, so the lowest (``u_rec0``) is mirrored (MX)
+and faces the middle one (``u_rec1``, R0) across a shared pin channel of
+241.92 um, and the highest (``u_rec2``, R0) sits in the north-west corner
+facing down into the channel below it. Each has a hard keep-out of 6 um on its
+pin edge and 12 um on the others. The 192 flops that take the read data
+straight from the pins stand in two rows along each pin edge, each under its
+own pin, and the four regional clock gates stand beside the core clock pin.
+Placement takes these cells as fixed and hands them back to legalisation
+after global placement.
+
+The two result SRAMs stack at the west end of the north strip, which keeps
+the mouth of the vertical channel free: ``u_acc1`` (MX) above the north row
+and ``u_acc0`` (R0) against the north edge, their pin edges facing a shared
+pin channel that opens east to the logic. They have the same keep-outs.
+
+Pins
+~~~~
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Level
+     - Side
+     - Ports
+   * - partition
+     - south
+     - ``smp_*``, over the logic east of the SRAMs
+   * - partition
+     - north
+     - ``psum_*``, further east, so the crossings of the two rows do not meet
+   * - partition
+     - east
+     - everything else, ``clk_core`` in the middle of the edge, the commands
+       above it and the gate enables, resets, ring and scan below
+   * - top
+     - south
+     - ``smp_q0_*`` to ``smp_q3_*`` below the partitions' stream pins,
+       ``pulse_trig`` under the vertical channel
+   * - top
+     - west
+     - ``raw_in_*`` at the mouth of the horizontal channel
+   * - top
+     - east
+     - ``raw_out_*`` at the mouth of the horizontal channel
+   * - top
+     - north
+     - ``clk_core`` over the vertical channel, with the other clocks, resets,
+       ring, scan and ``res_*`` beside it
+
+Power grid
+~~~~~~~~~~
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Shape
+   * - partition
+     - Metal1
+     - rails, 0.44 um
+   * - partition
+     - Metal5
+     - straps over the SRAMs, 2.0 um every 16 um, on their Metal4 supply pins
+   * - partition
+     - TopMetal1
+     - strap pairs, 2.2 um every 75.6 um; these are the supply pins
+   * - top
+     - Metal1, Metal5
+     - as in the partition, in the strips and channels and over the SRAMs
+   * - top
+     - TopMetal1
+     - strap pairs, 2.2 um every 75.6 um, outside the partitions
+   * - top
+     - TopMetal2
+     - strap pairs, 4.0 um every 60 um across the die, joined to the
+       partitions' TopMetal1 pins where they cross; these are the supply pins
+
+Between its strap pairs a partition leaves TopMetal1 free for the top's wires
+that cross it, and its abstract shows only the straps on that layer.
+
+Scan
+~~~~
+
+Flops become scan flops after the floorplan, before the grid. Chains are
+stitched by location after a first global placement: a clock's flops are cut
+into as many slices from west to east as it has chains, and each slice is
+walked in bands from south to north. No chain mixes clocks or ends on a
+synchronizer's first stage. Scan enable reaches the flops through a buffer
+tree of fanout eight.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops each
+   * - partition
+     - 0 to 2
+     - clk_core
+     - 1,223 to 1,224
+   * - partition
+     - 3
+     - clk_cfg
+     - 206
+   * - top
+     - 0 to 3
+     - clk_core
+     - 1,534 to 1,535
+   * - top
+     - 4
+     - clk_sys
+     - 92
+   * - top
+     - 5
+     - clk_cfg
+     - 535
+
 Channel track use
 -----------------
 
