@@ -60,6 +60,8 @@ module rxbf_res_fifo (
   // WRITE POINTER
   logic [4:0] write_count;
   logic [4:0] write_gray;
+  logic [4:0] read_count;                          // clk_sys
+  logic [4:0] read_gray;                           // clk_sys
   logic [4:0] read_gray_synced;
   logic [4:0] read_count_synced;
   logic       accepting;
@@ -123,8 +125,6 @@ module rxbf_res_fifo (
   end
 
   // READ POINTER
-  logic [4:0] read_count;
-  logic [4:0] read_gray;
   logic [4:0] write_gray_synced;
   logic       empty;
   logic       load;
