@@ -3,8 +3,8 @@ design = "designs/rxbf_quad.json"
 
 [files]
 synth = "build/rxbf_quad/synth.v"
-def = "build/rxbf_quad/final/final.def"
-gds = "build/rxbf_quad/final/final.gds"
+def = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.def"
+gds = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
