@@ -55,12 +55,11 @@ module rxbf_replay
     end
   end
 
+  // The offset is taken only in the cycle of start, so it needs no enable.
   always_ff @(posedge clk) begin
     sx <= rep_sx;
     sy <= rep_sy;
-    if (rep_start) begin
-      offset <= rep_offset;
-    end
+    offset <= rep_offset;
   end
 
   // ROW FETCH
