@@ -450,9 +450,9 @@ the read and the write.
      - 70
 
 The last write falls in the last cycle of the write slot, one cycle before
-``update_done``. During replay a row takes 16 cycles, so a gate of at least 4 rows ends at
-least 64 cycles after the gate before it, and the read slots of two gates
-follow each other with no gap. A gate end also sets the slot phase, and at
+``update_done``. During replay a row takes 16 cycles, so a gate of at least
+4 rows ends at least 64 cycles after the gate before it, and the read slots
+of two gates follow each other with no gap. A gate end also sets the slot phase, and at
 64 cycles it sets the phase that the running slots would have reached.
 
 The gate results wait in a holding bank of 16 entries (zI, zQ) in
@@ -460,8 +460,9 @@ The gate results wait in a holding bank of 16 entries (zI, zQ) in
 cycle of ``gate_end``, and the engine takes it in cycle g + 1 + 4b. The next
 gate writes entry b no earlier than cycle g + 64 + b, which leaves
 63 - 3b cycles, at least 18, between the read and the overwrite. A commit with
-a gate shorter than 4 rows is refused, because a 3-row gate would overwrite
-entry b from b = 12 on before the engine had read it.
+a gate shorter than 4 rows is refused. A 3-row gate ends 48 cycles after the
+gate before it, and the engine would start on it before it had read beams 12
+to 15 of the earlier gate.
 
 SRAM read timing
 ----------------
