@@ -738,6 +738,8 @@ come from the technology LEF's pitches.
      - 2.28 um
      - 17
 
+The pitches are those of the flow's platform LEF, which the layout reads. The
+kit's own LEF gives TopMetal1 a pitch of 3.28 um, which would leave 12 tracks.
 The horizontal channel has 190 tracks along it and the vertical channel 183.
 We plan for 70% of them, the share left after the router's layer adjustment
 of 0.3, which gives 133 and 128.
@@ -814,6 +816,13 @@ Insertion is at most 5.0 ns from the pin to every flop and SRAM.
    * - insertion
      - 3.7 ns
      -
+
+The trunk runs about 1.4 mm from the north pin through the top strip and the
+north row, and a branch about 0.6 mm to the middle of a partition's east
+edge. At about 0.4 ns per buffered millimetre of TopMetal1, as in the
+partition budgets, with an input buffer on the trunk and one on each branch,
+they take 0.8 ns and 0.4 ns. Inside a partition the regional gate and five
+buffer stages above its clusters of eight flops take about 2.5 ns.
 
 Skew is at most 0.7 ns over the block at the slow corner with OCV. With 5%
 derating the uncommon 2.9 ns cost 0.05 x 2 x 2.9 = 0.29 ns, so the limit is
