@@ -574,7 +574,9 @@ module rxbf_quad_tb;
     $display("refused writes");
     use_quadrant(1);
     ring_write(int'(quad_id) + 1, int'(REG_CLAMPS), 5, 1'b1);
-    ring_write(int'(quad_id) + 1, 8'h40, 5, 1'b1);
+    for (int i = 0; i < 300; i++) begin
+      ring_write(int'(quad_id) + 1, 8'h40 + i % 64, i, 1'b1);
+    end
     commit_then_write(2, 99);
     wait_commit_done();
     ring_write(int'(quad_id) + 1, 2, 99, 1'b0);
