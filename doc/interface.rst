@@ -593,7 +593,7 @@ The partition's command rules, which the top's sequencer keeps:
 - A command with ``rep_valid`` in cycle c uses the window left by the
   advances of cycles before c. During replay the sequencer gives 16 commands
   a row, one a cycle, and the advance with the 16th.
-- ``psum_valid`` follows ``rep_valid`` by exactly 10 cycles, the same in
+- ``psum_valid`` follows ``rep_valid`` by exactly 11 cycles, the same in
   every partition, and partials leave in command order.
 
 A valid beat in the cycle of ``rec_start`` is taken as beat 0 of row 0. A

@@ -2,7 +2,7 @@
 module rxbf_quad_tb;
   import rxbf_pkg::*;
 
-  localparam int LATENCY = 10;                     // rep_valid to psum_valid
+  localparam int LATENCY = 11;                     // rep_valid to psum_valid
   localparam real CORE_HALF = 4.1665;
   localparam real CFG_HALF = 50.0;
 
