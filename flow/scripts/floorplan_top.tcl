@@ -33,6 +33,13 @@ foreach inst $partitions place [list \
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus FIRM
 }
+# The placer spreads cells over a fixed block's area as over any other; a hard
+# blockage on each partition keeps the top's cells in the strips and channels.
+foreach inst $partitions {
+  set box [$inst getBBox]
+  create_blockage -inst [$inst getName] -region [list [to_um [$box xMin]] [to_um [$box yMin]] \
+    [to_um [$box xMax]] [to_um [$box yMax]]]
+}
 set channel_x0 [expr {$west_x + $partition_width}]
 set channel_x1 [expr {$channel_x0 + $channel}]
 set channel_y0 [expr {$south_y + $partition_height}]

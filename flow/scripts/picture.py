@@ -57,11 +57,18 @@ view.add_missing_layers()
 
 # Cells, macros, keep-outs, pins and the upper supply straps; the lower layers
 # hold only pin shapes and rails before routing.
+COLOURS = {"CELLS": 0x2e8b57, "BLOCKS": 0x9090b0, "PLACEMENT_BLK": 0xd04040, "Metal5": 0x8040c0,
+           "TopMetal1": 0x3060d0, "TopMetal2": 0x60a0e0}
 layer = view.begin_layers()
 while not layer.at_end():
     index = layer.current().layer_index()
     properties = layer.current().dup()
-    properties.visible = index >= 0 and layout.get_info(index).name in SHOWN
+    name = layout.get_info(index).name if index >= 0 else ""
+    properties.visible = name in SHOWN
+    if name in COLOURS:
+        properties.fill_color = COLOURS[name]
+        properties.frame_color = COLOURS[name]
+        properties.dither_pattern = 1 if name in ("CELLS", "BLOCKS") else 5
     view.set_layer_properties(layer, properties)
     layer.next()
 

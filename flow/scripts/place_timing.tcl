@@ -5,8 +5,9 @@ load_design $::env(CHECK_ODB) 2_floorplan.sdc
 # and uncertainty.
 estimate_parasitics -placement
 set corner slow
-set report_file $::env(REPORTS_DIR)/place_timing.rpt
-set summary_file $::env(REPORTS_DIR)/place_timing.json
+set stage [file rootname [file tail $::env(CHECK_ODB)]]
+set report_file $::env(REPORTS_DIR)/timing_$stage.rpt
+set summary_file $::env(REPORTS_DIR)/timing_$stage.json
 
 # SUMMARY BY CLOCK
 set block [ord::get_db_block]
@@ -49,7 +50,7 @@ foreach clock [lsort $clocks] {
   }
   lappend entries [format {"%s": {"wns_ns": %.3f, "tns_ns": %.3f, "failing_endpoints": %d}} \
     $clock $wns $tns $failing]
-  puts [format "Placement timing %-9s WNS %8.3f ns  TNS %10.3f ns  failing %d" $clock $wns $tns $failing]
+  puts [format "Placement timing $stage %-9s WNS %8.3f ns  TNS %10.3f ns  failing %d" $clock $wns $tns $failing]
 }
 
 set stream [open $summary_file w]
