@@ -37,7 +37,7 @@ define stage_defs
 	done
 endef
 
-.PHONY: layout-quad-place layout-top-place layout-quad-views layout-pictures \
+.PHONY: layout-quad-place layout-top-place layout-quad-detail layout-top-detail layout-quad-views layout-pictures \
 	layout-quad-from layout-top-from check-floorplan check-floorplan-top check-floorplan-bad
 
 # NETLISTS
@@ -60,10 +60,20 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_SDC)
 layout-quad-place: $(QUAD_RESULTS)/1_2_yosys.v
 	$(ORFS_QUAD) $(QUAD_RESULTS)/3_3_place_gp.odb
 	$(call stage_defs,$(QUAD_RESULTS))
-	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
-		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(QUAD_SDC))
 	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
 		CHECK_ODB=3_3_place_gp.odb
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(QUAD_SDC))
+
+# Timing after the placement's electrical repair and legalisation, and after its
+# timing repair, beside the global placement that CI judges.
+layout-quad-detail: layout-quad-place
+	$(ORFS_QUAD) $(QUAD_RESULTS)/3_6_place_repair_timing.odb
+	$(call stage_defs,$(QUAD_RESULTS))
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_detail \
+		CHECK_ODB=3_place.odb
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_repair \
+		CHECK_ODB=3_6_place_repair_timing.odb
 
 # Restart from a stage, such as make layout-quad-from STAGE=2_4_floorplan_pdn: the
 # flow's own rules then redo every later stage.
@@ -86,10 +96,18 @@ layout-quad-views: $(QUAD_RESULTS)/3_3_place_gp.odb
 layout-top-place: $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call stage_defs,$(TOP_RESULTS))
-	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
-		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(TOP_SDC))
 	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing \
 		CHECK_ODB=3_3_place_gp.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_checks.tcl RUN_LOG_NAME_STEM=place_checks \
+		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(TOP_SDC))
+
+layout-top-detail:
+	$(ORFS_TOP) $(TOP_RESULTS)/3_6_place_repair_timing.odb
+	$(call stage_defs,$(TOP_RESULTS))
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_detail \
+		CHECK_ODB=3_place.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_repair \
+		CHECK_ODB=3_6_place_repair_timing.odb
 
 layout-top-from:
 	rm -f $(TOP_RESULTS)/$(STAGE).odb
@@ -108,7 +126,7 @@ layout-pictures:
 	$(call picture,$(QUAD_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf_quad-place.png,\
 		$(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
 	if [ -f $(TOP_RESULTS)/3_3_place_gp.def ]; then \
-		$(call picture,$(TOP_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf-place.png,\
+		PICTURE_LAYERS="OUTLINE CELLS BLOCKS PLACEMENT_BLK Metal3.PIN Metal4.PIN" $(call picture,$(TOP_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf-place.png,\
 			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
 
 # FLOORPLAN CHECK
