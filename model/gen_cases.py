@@ -60,6 +60,7 @@ CONFIGS = [
     (0b101, 2, 2, 2, 0, 20, 0xFF, 0, 0, 2, 0),                   # 10 full scale
     (0b101, 2, 4, 3, 16384, 10, 0xFF, 0, 1, 1, 1),               # 11 4-row gates
     (0b101, 4, 1, 2, 8192, 18, 0xFF, 0, 0, 3, 2),                # 12 first beat
+    (0b101, 1, 3, 2, 14000, 17, 0xFF, 0, 0, 0, 2),               # 13 single pulse, abandoned
 ]
 
 # Each run is a list of steps: ("commit", config), ("pulse", stimulus, p, dropped),
@@ -80,8 +81,8 @@ RUNS = {
         ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("pulse", 1, 2, 0),
     ],
     "reset_cfg": [
-        ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("commit", 4),
-        ("pulse", 1, 2, 0),
+        ("commit", 3), ("pulse", 0, 0, 0), ("commit", 4), ("pulse", 2, 1, 0),
+        ("pulse", 1, 2, 0), ("commit", 3), ("pulse", 0, 3, 0),
     ],
     "ring": [
         ("commit", 5), ("pulse", 0, 0, 0), ("commit", 6), ("pulse", 0, 1, 0),

@@ -128,7 +128,7 @@ module rxbf_tb;
       9: return '{'b011, 1, 0, 0, 16384, 18, 'hFF, 1000, 0, 0, 0};        // search, tracking
       10: return '{'b101, 2, 2, 2, 0, 20, 'hFF, 0, 0, 2, 0};              // full scale
       11: return '{'b101, 2, 4, 3, 16384, 10, 'hFF, 0, 1, 1, 1};          // 4-row gates
-      default: return '{'b101, 4, 1, 2, 8192, 18, 'hFF, 0, 0, 3, 2};      // first beat
+      default: return '{'b101, 1, 3, 2, 14000, 17, 'hFF, 0, 0, 0, 2};     // single pulse, abandoned
     endcase
   endfunction
 
@@ -142,7 +142,7 @@ module rxbf_tb;
       "workload": return 2;
       "reset_core": return 2;
       "reset_sys": return 3;
-      "reset_cfg": return 3;
+      "reset_cfg": return 4;
       "ring": return 2;
       "backpressure": return 3;
       "search": return 7;
@@ -815,6 +815,15 @@ module rxbf_tb;
     ring_expect(0, !refused, refused, "commit");
   endtask
 
+  // The top's pending bit must fall within eight cycles after the commit's last byte left.
+  task automatic check_pending_falls(longint commit_sent);
+    int value;
+    while (cfg_cycle < commit_sent + 3 + 6 + 7) @(negedge clk_cfg);
+    reg_read(NODE_TOP, COMMIT_STATUS, value);
+    if ((value & 1) != 0)
+      fail($sformatf("COMMIT_STATUS %04h eight cycles after the commit left the ring", value));
+  endtask
+
   function automatic int top_value(config_t c, int address);
     if (address == CTRL) return c.ctrl;
     if (address == ENS_LEN) return c.ens_len;
@@ -867,19 +876,10 @@ module rxbf_tb;
     end
   endtask
 
-  task automatic wait_commit_done();
-    int value;
-    repeat (50) begin
-      reg_read(NODE_TOP, COMMIT_STATUS, value);
-      if ((value & 1) == 0) return;
-    end
-    fail("COMMIT_STATUS.pending stayed high");
-  endtask
-
   task automatic apply_config(int index);
     write_config(index);
     commit();
-    wait_commit_done();
+    check_pending_falls(ring_sent[0]);
   endtask
 
   // PULSES
@@ -1183,7 +1183,7 @@ module rxbf_tb;
     check_reg(NODE_TOP, FRAMES, 0, "FRAMES after a core reset");
     check_reg(NODE_TOP, SKIPPED, 0, "SKIPPED after a core reset");
     commit();
-    wait_commit_done();
+    check_pending_falls(ring_sent[0]);
     check_reg(NODE_TOP, COMMIT_STATUS, 0, "commit after a core reset");
     fire(1, 3, 0);
   endtask
@@ -1215,11 +1215,25 @@ module rxbf_tb;
     junk_on = 1'b1;
     apply_config(3);
     fire(0, 0, 0);
-    write_config(4);
+
+    // a staged commit survives the reset
+    apply_config(4);
+    wait_ns(2000.0);
+    assert_reset(2);
+    wait_ns(1000.0);
+    release_reset(2);
+    wait_ns(1000.0);
+    mirror_reset();
+    check_reg(NODE_TOP, CTRL, 1, "CTRL after a cfg reset");
+    check_reg(NODE_TOP, ENS_LEN, 8, "ENS_LEN after a cfg reset");
+    check_reg(NODE_TOP, COMMIT_STATUS, 0, "COMMIT_STATUS after a cfg reset");
+    check_reg(4, WEIGHT + 5, 255, "WEIGHT after a cfg reset");
     learn_pulse_cycles();
     fire(2, 1, next_slot());
 
-    // commit in flight when the reset asserts
+    // a commit in flight when the reset asserts withdraws the staged one
+    apply_config(3);
+    write_config(13);
     ring_clear();
     ring_add(NODE_TOP, OP_COMMIT, 0, 0);
     ring_lenient = 1'b1;
@@ -1234,9 +1248,10 @@ module rxbf_tb;
     wait (!ring_busy);
     wait_ns(1000.0);
 
-    // read in the first cycle after the release
+    // frames in the first and the sixth cycle after the release
     ring_clear();
     ring_add(NODE_TOP, OP_READ, COMMIT_STATUS, 0, 0);
+    ring_add(NODE_TOP, OP_READ, COMMIT_STATUS, 0, 1);
     ring_on_release = 1'b1;
     ring_lenient = 1'b1;
     fork
@@ -1246,25 +1261,20 @@ module rxbf_tb;
     release_reset(2);
     wait (!ring_busy);
     wait_ns(10.0);
-    if (ring_whole(0)) begin
-      if (ring_rx[0][0][1:0] == 2'b01 && ring_value(0) != 0)
-        fail($sformatf("COMMIT_STATUS %04h in the first cycle after the release", ring_value(0)));
-      $display("note: ring frame in the first cycle after the release came back with %h %h",
-               ring_rx[0][0], ring_value(0));
-    end else if (ring_rx_valid[0][0] || ring_rx_valid[0][1] || ring_rx_valid[0][2] || ring_rx_valid[0][3]) begin
-      fail("ring frame in the first cycle after the release came back in part");
-    end else begin
-      $display("note: ring frame in the first cycle after the release was not returned");
-    end
+    if (ring_rx_valid[0][0] || ring_rx_valid[0][1] || ring_rx_valid[0][2] || ring_rx_valid[0][3])
+      fail($sformatf("ring frame in the first cycle after the release came back (%b%b%b%b)",
+                     ring_rx_valid[0][0], ring_rx_valid[0][1], ring_rx_valid[0][2],
+                     ring_rx_valid[0][3]));
+    if (!ring_whole(1)) fail("ring frame in the sixth cycle after the release was lost");
+    ring_expect(1, 1'b1, 1'b0, "read in the sixth cycle after the release");
+    if (ring_whole(1) && ring_value(1) != 0)
+      fail($sformatf("COMMIT_STATUS %04h after an abandoned commit", ring_value(1)));
     mirror_reset();
-    check_reg(NODE_TOP, COMMIT_STATUS, 0, "abandoned commit");
-    check_reg(NODE_TOP, CTRL, 1, "CTRL after a cfg reset");
-    check_reg(NODE_TOP, ENS_LEN, 8, "ENS_LEN after a cfg reset");
     check_reg(NODE_TOP, REFUSED, 0, "REFUSED after a cfg reset");
     check_reg(1, COMMIT_STATUS, 0, "abandoned commit");
-    check_reg(4, WEIGHT + 5, 255, "WEIGHT after a cfg reset");
-    apply_config(4);
     fire(1, 2, next_slot());
+    apply_config(3);
+    fire(0, 3, next_slot());
   endtask
 
   task automatic read_table(string what, int node [], int address []);
@@ -1290,6 +1300,8 @@ module rxbf_tb;
     int other [7] = '{'h10, 'h30, 'h31, 'h32, 'h33, 'h36, 'h37};
     int bad_address [7] = '{ENS_LEN, ENS_LEN, SET_POS, SET_POS, GATE_LEN + 3, GATE_START + 7, GATE_START + 2};
     int bad_value [7] = '{0, 17, 'h25, 'h52, 2, 470, 100};
+    bit quad_whole;
+    logic [1:0] quad_flags;
     config_t c;
 
     ready_mode = READY_HIGH;
@@ -1404,7 +1416,7 @@ module rxbf_tb;
     ring_expect(0, 1'b1, 1'b0, "commit");
     ring_expect(1, 1'b0, 1'b1, "commit while pending");
     refused++;
-    wait_commit_done();
+    check_pending_falls(ring_sent[0]);
     check_reg(NODE_TOP, COMMIT_STATUS, 2, "after a commit refused while pending");
     check_reg(NODE_TOP, REFUSED, refused, "commit refused while pending");
 
@@ -1420,16 +1432,18 @@ module rxbf_tb;
     ring_run();
     ring_expect(0, 1'b1, 1'b0, "commit in mid-ensemble");
     ring_expect(1, 1'b0, 1'b1, "write of the top in the cycle after a commit");
-    if (ring_whole(2)) begin
+    quad_whole = ring_whole(2);
+    quad_flags = ring_rx[2][0][1:0];
+    check_pending_falls(ring_sent[0]);
+    if (quad_whole) begin
       $display("note: write of quadrant 3 in the cycle after a commit: done %b refused %b",
-               ring_rx[2][0][0], ring_rx[2][0][1]);
-      if (ring_rx[2][0][1:0] == 2'b10) check_reg(4, REFUSED, 1, "refused write of quadrant 3");
+               quad_flags[0], quad_flags[1]);
+      if (quad_flags == 2'b10) check_reg(4, REFUSED, 1, "refused write of quadrant 3");
       else check_reg(4, REFUSED, 0, "write of quadrant 3 after a commit");
     end
     refused++;
     check_reg(NODE_TOP, PHASE_INC, c.phase_inc, "shadow after a refused write");
     check_reg(NODE_TOP, REFUSED, refused, "write refused while pending");
-    wait_commit_done();
     learn_pulse_cycles();
     fire(0, 1, next_slot());
     fire(1, 2, next_slot());
