@@ -25,7 +25,7 @@ module rxbf_delay
 
   logic                          valid_term;
   logic signed [TERM_W-1:0]      column_term [SIDE];
-  logic signed [TERM_W-1:0]      row_term [SIDE];
+  logic signed [DELAY_W-1:0]     row_term [SIDE];
   logic signed [OFFSET_W:0]      offset_negated;
   logic signed [DELAY_W-1:0]     delay_base;
   logic signed [LOCAL_W-1:0]     local_delay [CHANNELS];
@@ -50,7 +50,8 @@ module rxbf_delay
   always_ff @(posedge clk) begin
     for (int i = 0; i < SIDE; i++) begin
       column_term[i] <= quad_id[0] ? $signed(sx) * COORD_W'(2 * i + 1) : $signed(sx) * COORD_W'(2 * i - 7);
-      row_term[i] <= quad_id[1] ? $signed(sy) * COORD_W'(2 * i + 1) : $signed(sy) * COORD_W'(2 * i - 7);
+      row_term[i] <= (quad_id[1] ? $signed(sy) * COORD_W'(2 * i + 1) : $signed(sy) * COORD_W'(2 * i - 7))
+                     + delay_base;
     end
   end
 
@@ -75,7 +76,7 @@ module rxbf_delay
   always_ff @(posedge clk) begin
     for (int j = 0; j < CHANNELS; j++) begin
       logic signed [DELAY_W-1:0] delay_sum;
-      delay_sum = DELAY_W'(column_term[j % SIDE]) + DELAY_W'(row_term[j / SIDE]) + delay_base;
+      delay_sum = DELAY_W'(column_term[j % SIDE]) + row_term[j / SIDE];
       local_delay[j] <= LOCAL_W'(delay_sum >>> 4);
     end
   end
