@@ -941,6 +941,13 @@ estimate.
      - 1,198 nJ
      - 4,039 nJ
 
+The top's first synthesized netlist (``make synth-top``) bears out the top's
+counts. ``python3 scripts/gated_flops.py --top rxbf --gate u_replay_gate
+--gate u_active_gate`` finds 6,766 flops. Of the 6,139 on clk_core, 2,776 sit
+behind the replay region's gate, 355 behind the active configuration's gate,
+1,699 behind the FIFO word, pass-through and staging gates, and 1,309 on the
+ungated clock, against 1,335 in the table.
+
 The switching row takes about 60,000 combinational cells of the partitions
 and the top's replay region at a toggle rate of 0.2 a cycle and 5 fJ a toggle.
 
