@@ -1,0 +1,42 @@
+Runs
+====
+
+Each row is one run from a clean checkout of the commit named. Synthesis
+times its netlist at the slow corner (1.08 V, 125 C) with ideal clocks and
+wires estimated from fan-out, before any repair, so its slack is an estimate.
+Hold, overflow and DRC are not measured before layout. Cells count the
+SRAMs and, at the top, the four partitions as one cell each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+   * - `synth-first <synth-first.rst>`_ rxbf_quad
+     - 685a692
+     - synthesis
+     - -1.08
+     - -21.6
+     - not timed
+     - not routed
+     - not routed
+     - 889,520
+     - 25,289
+   * - `synth-first <synth-first.rst>`_ rxbf
+     - 685a692
+     - synthesis
+     - -0.85
+     - -27.8
+     - not timed
+     - not routed
+     - not routed
+     - 744,299
+     - 31,485
