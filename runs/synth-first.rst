@@ -127,9 +127,8 @@ What follows
 ------------
 
 - The channel's half multiplies, the demodulator's carrier multiplies and the
-  autocorrelation products
-  need another stage or a narrower first stage before layout repair can be
-  expected to close them.
+  autocorrelation products need another stage, or a narrower first stage,
+  before layout repair can be expected to close them.
 - The top is to be run early again with the partition's views, once a
   typical view is written beside the slow and fast ones.
 - The first placed partition, from the layout's flow, is the first run with
