@@ -75,5 +75,5 @@ while not layer.at_end():
 for name in ("cell-box-visible", "text-visible", "ghost-cells-visible"):
     view.set_config(name, "false")
 view.zoom_fit()
-view.save_image(os.environ["PICTURE"], int(os.environ.get("PICTURE_WIDTH", "1000")),
-                int(os.environ.get("PICTURE_HEIGHT", "690")))
+view.save_image(os.environ["PICTURE"], int(os.environ.get("PICTURE_WIDTH", "800")),
+                int(os.environ.get("PICTURE_HEIGHT", "550")))
