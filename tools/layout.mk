@@ -66,13 +66,16 @@ layout-quad-place: $(QUAD_RESULTS)/1_2_yosys.v
 		CHECK_ODB=3_3_place_gp.odb CHECK_SDC=$(abspath $(QUAD_SDC))
 
 # Timing after the placement's electrical repair and legalisation, and after its
-# timing repair, beside the global placement that CI judges.
+# timing repair, beside the global placement that CI judges; then a trial
+# global route for congestion.
 layout-quad-detail: layout-quad-place
 	$(ORFS_QUAD) $(QUAD_RESULTS)/3_6_place_repair_timing.odb
 	$(call stage_defs,$(QUAD_RESULTS))
 	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_detail \
 		CHECK_ODB=3_place.odb
 	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_repair \
+		CHECK_ODB=3_6_place_repair_timing.odb
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
 		CHECK_ODB=3_6_place_repair_timing.odb
 
 # Restart from a stage, such as make layout-quad-from STAGE=2_4_floorplan_pdn: the
@@ -107,6 +110,8 @@ layout-top-detail:
 	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_detail \
 		CHECK_ODB=3_place.odb
 	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_repair \
+		CHECK_ODB=3_6_place_repair_timing.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_trial.tcl RUN_LOG_NAME_STEM=route_trial \
 		CHECK_ODB=3_6_place_repair_timing.odb
 
 layout-top-from:
