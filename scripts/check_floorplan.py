@@ -1,5 +1,3 @@
-"""Hold a placed layout and the flow's settings to the floorplan and scan targets."""
-
 import argparse
 import json
 import os
@@ -350,7 +348,8 @@ def check_layers(report, level, settings, limits, layout):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(
+        description="Hold a placed layout and the flow's settings to the floorplan and scan targets.")
     parser.add_argument("--level", choices=sorted(SIDES), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--chains", required=True)

@@ -1,4 +1,4 @@
-# Scan twins of the kit's flops; the pins D, CLK, RESET_B and Q keep their names.
+# Scan twins of the kit's flops, which keep the pins D, CLK, RESET_B and Q
 set ::scan_twin {
   sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2

@@ -1,5 +1,3 @@
-# One corner a session: with several loaded, a view takes the slow corner's
-# clock-to-output, which hides hold at the top.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
@@ -10,6 +8,10 @@ estimate_parasitics -placement
 # The top's tree allows for the partition's own insertion, so the views count
 # none from the source.
 set_clock_latency -source 0 [all_clocks]
+
+# The flow runs this once a corner, each in a session of its own: with several
+# corners loaded, the fast view takes the slow clock-to-output, which hides hold
+# misses at the top.
 write_timing_model -corner $::env(VIEW_CORNER) -library_name $::env(DESIGN_NAME)_$::env(VIEW_CORNER) \
   $::env(QUAD_VIEWS)/$::env(DESIGN_NAME)_$::env(VIEW_CORNER).lib
 
