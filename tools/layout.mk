@@ -1,6 +1,3 @@
-# Layout of both levels on OpenROAD-flow-scripts, with laypnr as the flow's
-# OpenROAD. Included by the Makefile, or run alone: make -f tools/layout.mk TARGET
-
 LAYOUT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 FLOW_HOME ?= /opt/orfs/flow
 LAYPNR ?= /usr/local/bin/laypnr
