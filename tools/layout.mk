@@ -87,7 +87,7 @@ layout-quad-from:
 layout-quad-views: $(QUAD_RESULTS)/3_3_place_gp.odb
 	mkdir -p $(QUAD_VIEWS)
 	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $(QUAD_VIEWS)/views.sdc
-	for corner in slow fast; do \
+	for corner in slow typ fast; do \
 		$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 			CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SDC=$(QUAD_VIEWS)/views.sdc VIEW_ODB=3_3_place_gp.odb || exit 1; \
 	done
