@@ -78,7 +78,35 @@ overflow of 0.092. The partitions and SRAMs take 93% of the top's core. A
 trial global route of the repaired placement found 24% of the die asking for
 more tracks than it has, worst at the west mouth of the horizontal channel
 (4.6 times its capacity), where the pass-through pins, the first stage and
-the crossing wires meet.
+the crossing wires meet. Of the 20,000 crowded places it lists, two thirds
+lie over the partitions, where the top has only TopMetal1 and that only
+between the partitions' straps; the horizontal channel, the south strip and
+the vertical channel follow.
+
+.. list-table:: Crowded places in the top's trial route
+   :header-rows: 1
+
+   * - Region
+     - Along x
+     - Along y
+   * - over the partitions
+     - 5,913
+     - 7,585
+   * - horizontal channel
+     - 2,589
+     - 193
+   * - south strip
+     - 1,293
+     - 78
+   * - vertical channel
+     - 167
+     - 1,490
+   * - west and east gaps
+     - 1
+     - 624
+   * - north strip
+     - 37
+     - 30
 
 .. list-table:: Run times on four threads
    :header-rows: 1
@@ -140,8 +168,9 @@ What follows
 ------------
 
 - The top has more than twice the 14,000 cells planned for it, and fills
-  57% of the strips and channels. Its horizontal channel does not route as
-  it stands. A register stage in the south strip for the sequencer's
+  57% of the strips and channels. It does not route as it stands: the
+  router sends wires across the partitions, and the horizontal channel is
+  full. A register stage in the south strip for the sequencer's
   commands, a shallower gate-step control and a pipelined minimum search in
   ``u_offsets`` shorten the worst paths; fewer top cells, or a taller north
   strip, relieve the channel.
