@@ -115,6 +115,71 @@ bits, unsigned), and the partial beam is
 
 which is 27 bits, signed, and exact.
 
+Partition pipeline
+------------------
+
+A replay command passes eleven register stages, one a cycle, so
+``psum_valid`` follows ``rep_valid`` by 11 cycles. Synthesized at the slow
+corner for a 5 ns clock, with wires estimated from the area, no stage takes
+more than 5.7 ns from its clock to the next register's input, against 8.333 ns
+in operation, which leaves room for the scan multiplexer, OCV and skew. All
+stages sit behind the replay gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Registers
+     - Content
+   * - 1
+     - ``u_replay``
+     - the command from the ports: valid, slopes, start, advance, offset
+   * - 2
+     - ``column_term``, ``row_term``
+     - sx X for the four columns, sy Y + 8 - 128 O_q for the four rows
+   * - 3
+     - ``local_delay``
+     - l = (column term + row term) >> 4 for each channel
+   * - 4
+     - ``near_sample``, ``far_sample``
+     - the clamp and split of l, taps d and d + 1, and f
+   * - 5
+     - ``low_pair``, ``high_pair``
+     - x0 + m0 and m1 + 2 m2, where m_k is tap d + 1 if bit k of f is set
+       and tap d otherwise
+   * - 6
+     - ``sample``
+     - v = x0 + m0 + 2 m1 + 4 m2
+   * - 7
+     - ``low_product``, ``high_product``
+     - v times each nibble of w
+   * - 8
+     - ``product``
+     - w v
+   * - 9
+     - ``group_sum``
+     - four sums of four channels
+   * - 10
+     - ``half_sum``
+     - two sums of two groups
+   * - 11
+     - ``psum_data``
+     - the partial beam
+
+The window shifts at the fourth clock edge from an advance, the edge at which
+stage 4 takes the taps for the command that came with it, so a command sees
+the advances of the cycles before it and none of its own. ``rep_start`` loads
+the row pointer with ``rep_offset`` at its second edge, and each advance moves
+the pointer on by one in the same way. The macros read the pointer's row at
+the third edge and the capture registers take ``A_DOUT`` at the fourth, in
+step with the window shift, which takes the row captured before. A row outside 0 to 511 is not read, and a flag that
+travels with it puts zero into the window.
+
+The record path loads a beat register only in the cycle of its beat, through
+a gate of its own for each of the four beats, and writes the row in the cycle
+after beat 3. The window and the capture registers load through their own
+gates inside the replay region, opened by the advance and by the fetch.
+
 Top
 ---
 
@@ -405,26 +470,26 @@ and the four beats of an instant back to back.
      - 8,192
      - 16 beams of 512 rows, one command a cycle
    * - Pipeline tail and last updates
-     - 69
+     - 70
      - from the last command to the last write of the engine, below
    * - Total
-     - 15,973
-     - 8,027 cycles (33%) below 24,000
+     - 15,974
+     - 8,026 cycles (33%) below 24,000
 
 The replay has no bubble because the window shifts with the advance that
 comes with beam 15 of a row, and the next row was fetched before it. The
 tail starts before the last command. Beam 0 of the last row leaves the gates
-15 cycles after its command (10 in the partition, 2 in the beam sum, 2 in the
-demodulator, 1 in the gates), which is the cycle of the last command. From
+16 cycles after its command (11 in the partition, 2 in the beam sum, 2 in the
+demodulator, 1 in the gates), one cycle after the last command. From
 that gate end the engine writes its last row 69 cycles later, in the last
 phase of its 17th slot, as the next section derives.
 
 A first beat that comes later than the trigger adds its delay to the total
-one for one, so the record may start up to 8,027 cycles after the trigger.
+one for one, so the record may start up to 8,026 cycles after the trigger.
 The bench measures both figures: ``FIGURE pulse_cycles`` and
 ``FIGURE replay_cycles`` of ``tb/rxbf_tb.sv`` with ``+test=workload``. They
 must stay at or below 24,000 and be exactly 8,192. The workload's first beat
-comes two cycles after the trigger, so this derivation gives 15,975 there.
+comes two cycles after the trigger, so this derivation gives 15,976 there.
 
 Autocorrelation update schedule
 -------------------------------
@@ -963,7 +1028,7 @@ comes from ``scripts/idle_power.py`` on the workload's two windows.
 At least 85% of a partition's flops sit behind a regional gate.
 ``python3 scripts/gated_flops.py`` traces each flop's clock pin through
 buffers and gating cells to the record, replay and apply gates. On the
-partition's synthesized netlist (``make synth-quad`` on commit a469c25) it
+partition's synthesized netlist (``make synth-quad`` on commit 82de947) it
 gives:
 
 .. list-table::
@@ -974,19 +1039,19 @@ gives:
      - Behind a regional gate
      - Share
    * - clk_core
-     - 3,670
-     - 3,518
-     - 95.9%
+     - 4,837
+     - 4,685
+     - 96.9%
    * - clk_cfg
      - 206
      - 0
      - 0%
    * - total
-     - 3,876
-     - 3,518
-     - 90.8%
+     - 5,043
+     - 4,685
+     - 92.9%
 
-The record gate holds 205 flops, the replay gate 3,185 and the apply gate
+The record gate holds 205 flops, the replay gate 4,352 and the apply gate
 128. Outside them are the 128 staging registers behind the commit's own gate,
 the ring node on clk_cfg and 24 synchronizer and status flops.
 
