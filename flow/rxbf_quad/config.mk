@@ -29,7 +29,7 @@ export OUTLINE_MARGIN = 7.56
 # from real distances, and the floorplan skips a slow repair of the old buffers.
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
-export FASTROUTE_TCL = $(FLOW_SCRIPTS)/layers_quad.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_quad.tcl
