@@ -1,10 +1,14 @@
 include = "signoff/rxbf_quad.limits.toml"
 design = "designs/rxbf_quad.json"
 
+[vars]
+layout = "build/layout/results/ihp-sg13g2/rxbf_quad/base"
+final = "6_final"
+
 [files]
 synth = "build/rxbf_quad/synth.v"
-def = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.def"
-gds = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.gds"
+def = "$layout/$final.def"
+gds = "$layout/$final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
