@@ -75,6 +75,7 @@ module rxbf_seq
   logic [COMMAND_W-1:0] count;
   logic                 finish;
   logic                 drop;
+  logic                 update_seen;
   logic [15:0]          cycles;
 
   // ENSEMBLE STATE
@@ -99,7 +100,10 @@ module rxbf_seq
 
   assign accept = trig & (state == IDLE);
   assign drop = trig & (state != IDLE);
-  assign finish = (state == FINISH) | ((state == TAIL) & update_done);
+  // A replayed pulse ends with its last update, or with the partitions' replay gate
+  // when the last gate ends before the last row.
+  assign finish = (state == FINISH)
+                | ((state == TAIL) & (update_done | update_seen) & ~quad_cg_rep_en[0]);
 
   // BANK CHOICE
   logic [1:0] bank_free;
@@ -154,6 +158,7 @@ module rxbf_seq
       offsets_pending <= 1'b0;
       offsets_start <= 1'b0;
       pulse_cycles <= '0;
+      update_seen <= 1'b0;
     end else begin
       cfg_apply <= 1'b0;
       load_set <= 1'b0;
@@ -167,6 +172,12 @@ module rxbf_seq
 
       if (finish) begin
         pulse_cycles <= cycles;
+      end
+
+      if (state == OPEN) begin
+        update_seen <= 1'b0;
+      end else if (update_done) begin
+        update_seen <= 1'b1;
       end
 
       case (state)
@@ -250,7 +261,7 @@ module rxbf_seq
         end
 
         TAIL: begin
-          if (update_done) begin
+          if (finish) begin
             state <= IDLE;
           end
         end
