@@ -33,6 +33,8 @@ GATE_TABLES = [
     ([3, 10, 50, 114, 214, 230, 300, 440],
      [4, 40, 64, 100, 8, 60, 128, 50]),                          # 2 mixed lengths
     ([480 + 4 * g for g in range(8)], [4] * 8),                  # 3 4-row gates ending at row 512
+    ([5, 45, 105, 170, 270, 280, 340, 470],
+     [40, 60, 64, 100, 8, 60, 128, 42]),                         # 4 mixed lengths ending at row 512
 ]
 
 
@@ -48,8 +50,8 @@ def weight_table(index):
 # threshold, slopes, gates, weights
 CONFIGS = [
     (0b101, 4, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 1),               # 0 workload, first ensemble
-    (0b101, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 2, 2),               # 1 workload, corner set
-    (0b100, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 2, 2),               # 2 workload, replay off
+    (0b101, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 4, 2),               # 1 workload, corner set
+    (0b100, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 4, 2),               # 2 workload, replay off
     (0b101, 1, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 0),               # 3 single pulse
     (0b101, 1, 1, 3, 12000, 18, 0xF0, 0, 1, 2, 1),               # 4 single pulse, second set
     (0b101, 2, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 1),               # 5 pairs

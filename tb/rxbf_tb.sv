@@ -87,19 +87,23 @@ module rxbf_tb;
 
   function automatic int gate_start_of(int table_index, int g);
     int mixed [8] = '{3, 10, 50, 114, 214, 230, 300, 440};
+    int to_end [8] = '{5, 45, 105, 170, 270, 280, 340, 470};
     case (table_index)
       0: return 64 * g;
       1: return 100 + 4 * g;
       2: return mixed[g];
-      default: return 480 + 4 * g;
+      3: return 480 + 4 * g;
+      default: return to_end[g];
     endcase
   endfunction
 
   function automatic int gate_len_of(int table_index, int g);
     int mixed [8] = '{4, 40, 64, 100, 8, 60, 128, 50};
+    int to_end [8] = '{40, 60, 64, 100, 8, 60, 128, 42};
     case (table_index)
       0: return 64;
       2: return mixed[g];
+      4: return to_end[g];
       default: return 4;
     endcase
   endfunction
@@ -117,8 +121,8 @@ module rxbf_tb;
   function automatic config_t config_of(int index);
     case (index)
       0: return '{'b101, 4, 2, 2, 16384, 17, 'hFF, 0, 0, 0, 1};           // workload, first ensemble
-      1: return '{'b101, 4, 4, 3, 16384, 18, 'h3C, 0, 0, 2, 2};           // workload, corner set
-      2: return '{'b100, 4, 4, 3, 16384, 18, 'h3C, 0, 0, 2, 2};           // workload, replay off
+      1: return '{'b101, 4, 4, 3, 16384, 18, 'h3C, 0, 0, 4, 2};           // workload, corner set
+      2: return '{'b100, 4, 4, 3, 16384, 18, 'h3C, 0, 0, 4, 2};           // workload, replay off
       3: return '{'b101, 1, 2, 2, 16384, 17, 'hFF, 0, 0, 0, 0};           // single pulse
       4: return '{'b101, 1, 1, 3, 12000, 18, 'hF0, 0, 1, 2, 1};           // single pulse, second set
       5: return '{'b101, 2, 2, 2, 16384, 17, 'hFF, 0, 0, 0, 1};           // pairs
@@ -128,6 +132,7 @@ module rxbf_tb;
       9: return '{'b011, 1, 0, 0, 16384, 18, 'hFF, 1000, 0, 0, 0};        // search, tracking
       10: return '{'b101, 2, 2, 2, 0, 20, 'hFF, 0, 0, 2, 0};              // full scale
       11: return '{'b101, 2, 4, 3, 16384, 10, 'hFF, 0, 1, 1, 1};          // 4-row gates
+      12: return '{'b101, 4, 1, 2, 8192, 18, 'hFF, 0, 0, 3, 2};           // first beat
       default: return '{'b101, 1, 3, 2, 14000, 17, 'hFF, 0, 0, 0, 2};     // single pulse, abandoned
     endcase
   endfunction
