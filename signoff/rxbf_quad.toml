@@ -74,6 +74,19 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
 
 [[crossing]]
+scheme = "reset"
+from = ["u_cfg_reset_sync.held"]
+modes = ["func"]
+reason = "either synchronized reset clears both ends of the commit handshake, so no request outlives a reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.held"]
+to = ["u_regs.u_commit_sync.request", "u_regs.u_commit_sync.u_acknowledge_sync.meta", "u_regs.u_commit_sync.u_acknowledge_sync.q"]
+modes = ["func"]
+reason = "the core reset also clears the clk_cfg end of the commit handshake, which holds zero at the release and loads zero unless a commit starts in that same clk_cfg cycle"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_regs.u_commit_sync.request", "u_regs.u_commit_sync.acknowledge"]
 reason = "commit request and acknowledge between clk_cfg and clk_core"
