@@ -36,9 +36,19 @@ module rxbf_delay
   logic [16:0]                   clamp_sum;
   logic                          clamp_overflow;
 
+  // ROUNDING AND ROW OFFSET
+  // Both fold into one constant of the replay: l = (t + 8 - 128 offset) >> 4.
+  always_ff @(posedge clk) begin
+    if (start) begin
+      offset_negated <= -(OFFSET_W + 1)'($signed(offset));
+    end
+  end
+
+  assign delay_base = {offset_negated, 7'd8};
+
   // SLOPE TERMS
-  // Each term is the slope times one of two constant coordinates, picked by the quadrant,
-  // which keeps the multiply to shifts and one adder.
+  // Each product takes one of two constant coordinates, picked by the quadrant, so it
+  // needs only shifts and one adder. The row terms also carry the constant.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_term <= 1'b0;
@@ -54,15 +64,6 @@ module rxbf_delay
                      + delay_base;
     end
   end
-
-  // Rounding to eighths and the row offset fold into one constant: l = (t + 8 - 128 offset) >> 4.
-  always_ff @(posedge clk) begin
-    if (start) begin
-      offset_negated <= -(OFFSET_W + 1)'($signed(offset));
-    end
-  end
-
-  assign delay_base = {offset_negated, 7'd8};
 
   // LOCAL DELAY
   always_ff @(posedge clk or negedge rst_n) begin
