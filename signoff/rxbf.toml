@@ -3,11 +3,13 @@ design = "design.json"
 
 [vars]
 quad_views = "build/layout/views/rxbf_quad"
+layout = "build/layout/results/ihp-sg13g2/rxbf/base"
+final = "6_final"
 
 [files]
 synth = "build/rxbf/synth.v"
-def = "build/layout/results/ihp-sg13g2/rxbf/base/6_final.def"
-gds = "build/layout/results/ihp-sg13g2/rxbf/base/6_final.gds"
+def = "$layout/$final.def"
+gds = "$layout/$final.gds"
 
 # MACROS
 [[macro]]
@@ -78,16 +80,30 @@ load_ff = 20
 
 # CROSSINGS
 [[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_sys_n", "rst_cfg_n"]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n"]
+to = ["u_quad*.rst_core_n", "u_quad*.rst_cfg_n"]
 modes = ["func"]
-reason = "asserted asynchronously and released through a two-stage synchronizer in each domain and level"
+reason = "each partition releases the resets through synchronizers of its own, which its own crossing check verifies"
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core_reset_sync.held", "u_sys_reset_sync.held"]
+from = ["rst_core_n", "rst_sys_n", "rst_cfg_n"]
 modes = ["func"]
-reason = "a domain's synchronized reset enters another domain through a reset synchronizer of its own"
+reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core_reset_sync.held"]
+to = ["u_top_regs.u_commit_sync.request", "u_top_regs.u_commit_sync.u_acknowledge_sync.meta", "u_top_regs.u_commit_sync.u_acknowledge_sync.q"]
+modes = ["func"]
+reason = "the core reset also clears the clk_cfg end of the commit handshake; at its release no commit is open, since the synchronized core state holds the commit state in reset for two more clk_cfg cycles, so these flops load zero"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core_reset_sync.held", "u_sys_reset_sync.held", "u_cfg_reset_sync.held"]
+modes = ["func"]
+reason = "a domain's synchronized reset enters another domain only through synchronizers that it clears"
 
 [[crossing]]
 scheme = "synchroniser"
