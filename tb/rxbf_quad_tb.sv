@@ -163,17 +163,17 @@ module rxbf_quad_tb;
       expected_psum.delete();
       issue_cycle.delete();
     end else begin
-      if (rep_valid) begin
+      if (rep_valid && cg_rep_en) begin
         int clamped;
         expected_psum.push_back(partial_beam(int'(quad_id), int'($signed(rep_sx)), int'($signed(rep_sy)),
                                              model_offset, advances, clamped));
         issue_cycle.push_back(core_cycle);
         clamp_model = clamp_model + clamped > 65535 ? 65535 : clamp_model + clamped;
       end
-      if (rep_start) begin
+      if (rep_start && cg_rep_en) begin
         advances = 0;
         model_offset = int'($signed(rep_offset));
-      end else if (rep_advance) begin
+      end else if (rep_advance && cg_rep_en) begin
         advances++;
       end
       if (psum_valid) begin
@@ -483,6 +483,29 @@ module rxbf_quad_tb;
     replay(sx, sy, lowest_offset(sx, sy), rows);
   endtask
 
+  // With every gate closed, commands, beats and an apply strobe's absence leave no trace.
+  task automatic closed_gates();
+    repeat (40) begin
+      @(negedge clk_core);
+      rec_start = next_random() % 8 == 0;
+      smp_valid = next_random() % 2 == 0;
+      smp_data = random_beat();
+      rep_start = next_random() % 8 == 0;
+      rep_offset = OFFSET_W'(random_range(0, 63));
+      rep_advance = next_random() % 4 == 0;
+      rep_valid = next_random() % 2 == 0;
+      rep_sx = SLOPE_W'(random_range(0, 255));
+      rep_sy = SLOPE_W'(random_range(0, 255));
+    end
+    @(negedge clk_core);
+    rec_start = 1'b0;
+    smp_valid = 1'b0;
+    rep_start = 1'b0;
+    rep_advance = 1'b0;
+    rep_valid = 1'b0;
+    repeat (LATENCY + 4) @(negedge clk_core);
+  endtask
+
   task automatic use_quadrant(int q);
     @(negedge clk_cfg);
     quad_id = 2'(q);
@@ -585,6 +608,8 @@ module rxbf_quad_tb;
     wait_commit_done();
     apply();
     replay_set(3, 0, 10);
+    closed_gates();
+    replay_set(1, 1, 10);
 
     // slopes beyond the window, and offsets above the lowest delay
     $display("clamps");
