@@ -176,6 +176,9 @@ module rxbf_quad_tb;
       end else if (rep_advance && cg_rep_en) begin
         advances++;
       end
+      if ($isunknown(psum_valid) || (psum_valid && $isunknown(psum_data))) begin
+        fail("unknown partial beam");
+      end
       if (psum_valid) begin
         if (expected_psum.size() == 0) begin
           fail("psum_valid with no command outstanding");
@@ -226,6 +229,9 @@ module rxbf_quad_tb;
         ring_in_data = '0;
       end
       @(posedge clk_cfg);
+      if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))) begin
+        fail("unknown ring output");
+      end
       if (ring_out_valid) begin
         if (count == 0 && cycle - entered[results.size()] != 1) begin
           fail($sformatf("ring frame %0d: latency %0d cycles", results.size(),
