@@ -7,14 +7,14 @@ include tools/synth.mk
 SIGNOFF ?= signoff
 
 .PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top cells \
-	early early-quad early-quad-synth early-top equiv equiv-quad equiv-top equiv-placed
+	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed
 
-all: model-test bench synth equiv layout-quad-place equiv-placed early check-floorplan
+all: model-test bench synth equiv layout-quad-place equiv-placed early crossings-quad check-floorplan
 
 # The steps that every landing must pass, in order; the same list runs in CI.
 check:
 	bash scripts/run_checks.sh model-test bench-quad bench-top synth-quad layout-quad-place equiv-placed \
-	    early-quad synth-top early-top check-floorplan check-floorplan-bad
+	    early-quad crossings-quad synth-top early-top check-floorplan check-floorplan-bad
 
 # MODEL
 model-test:
@@ -23,8 +23,9 @@ model-test:
 # TESTBENCHES
 bench: bench-quad bench-top
 
+# The partition's bench passes, so its mutants run too.
 bench-quad:
-	$(SIGNOFF) run signoff/rxbf_quad.toml --only lock,design,bench --out build/signoff-rxbf_quad-bench
+	$(SIGNOFF) run signoff/rxbf_quad.toml --only lock,design,bench,mutants --out build/signoff-rxbf_quad-bench
 
 bench-top:
 	$(SIGNOFF) run signoff/rxbf.toml --only lock,design,bench --out build/signoff-rxbf-bench
@@ -62,3 +63,8 @@ early-quad-synth: $(QUAD_NETLIST)
 
 early-top: $(TOP_NETLIST)
 	$(SIGNOFF) run signoff/rxbf.toml --early $(TOP_NETLIST) --out build/signoff-rxbf-early
+
+# CROSSINGS
+# Judged on the placed partition, whose scan chains are stitched, in place of the final layout.
+crossings-quad:
+	$(SIGNOFF) run signoff/rxbf_quad.toml --only crossings -D final=3_3_place_gp --out build/signoff-rxbf_quad-crossings
