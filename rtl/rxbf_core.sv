@@ -70,6 +70,7 @@ module rxbf_core
   rxbf_south u_south (
     .clk           (clk_core),
     .rst_n         (rst_core_n),
+    .test_mode     (test_mode),
     .smp_data      ({smp_q3_data, smp_q2_data, smp_q1_data, smp_q0_data}),
     .smp_valid     ({smp_q3_valid, smp_q2_valid, smp_q1_valid, smp_q0_valid}),
     .pulse_trig    (pulse_trig),
@@ -201,6 +202,7 @@ module rxbf_core
   rxbf_gates u_gates (
     .clk       (replay_clk),
     .rst_n     (rst_core_n),
+    .test_mode (test_mode),
     .start     (replay_start),
     .gate_start(cfg.gate_start),
     .gate_len  (cfg.gate_len),
@@ -226,6 +228,7 @@ module rxbf_core
     .clk          (clk_core),
     .replay_clk   (replay_clk),
     .rst_n        (rst_core_n),
+    .test_mode    (test_mode),
     .start        (replay_start),
     .gate_end     (gate_end),
     .hold_index   (hold_index),

@@ -5,6 +5,7 @@ module rxbf_corr
   input  logic                  clk,
   input  logic                  replay_clk,       // replay region clock
   input  logic                  rst_n,
+  input  logic                  test_mode,
   input  logic                  start,
   input  logic                  gate_end,
   output logic [3:0]            hold_index,
@@ -55,7 +56,6 @@ module rxbf_corr
       gate_count <= '0;
       write_active <= 1'b0;
       write_pair <= '0;
-      z <= '0;
       update_done <= 1'b0;
     end else if (start) begin
       start_pending <= 1'b0;
@@ -78,15 +78,31 @@ module rxbf_corr
           read_gate <= gate_count;
           read_beam <= '0;
           gate_count <= gate_count + 1'b1;
-          z <= hold_z;
         end else if (read_active) begin
           read_beam <= read_beam + 1'b1;
-          z <= hold_z;
           if (read_beam == 4'd15) begin
             read_active <= 1'b0;
           end
         end
       end
+    end
+  end
+
+  // Each pair's z is taken from the holding bank at the end of the slot before it.
+  logic z_clk;
+
+  rxbf_clock_gate u_z_gate (
+    .clk        (replay_clk),
+    .enable     ((phase == 2'd3) & (start_pending | read_active) & ~start),
+    .test_enable(test_mode),
+    .gated_clk  (z_clk)
+  );
+
+  always_ff @(posedge z_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      z <= '0;
+    end else begin
+      z <= hold_z;
     end
   end
 
@@ -142,7 +158,7 @@ module rxbf_corr
   );
 
   // READ CAPTURE
-  // The macro outputs go straight into these registers, which load only after a read.
+  // The macro outputs go straight into these registers, clocked only after a read.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_issued <= '0;
@@ -152,13 +168,25 @@ module rxbf_corr
   end
 
   for (genvar i = 0; i < 2; i++) begin : g_capture
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        capture_clk;
+    logic [63:0] stored;
+
+    rxbf_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (read_issued[i]),
+      .test_enable(test_mode),
+      .gated_clk  (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk or negedge rst_n) begin
       if (!rst_n) begin
-        captured[i] <= '0;
-      end else if (read_issued[i]) begin
-        captured[i] <= bank_rdata[i];
+        stored <= '0;
+      end else begin
+        stored <= bank_rdata[i];
       end
     end
+
+    assign captured[i] = stored;
   end
 
   assign engine_rdata = captured[engine_bank];
@@ -246,36 +274,67 @@ module rxbf_corr
 
   assign dot_wide = CORR_W'(dot);
 
-  always_ff @(posedge replay_clk or negedge rst_n) begin
+  logic              power_clk;
+  logic [CORR_W-1:0] lag_real;
+  logic [CORR_W-1:0] lag_imag;
+  logic              lag_high_clk;
+  logic              lag_low_clk;
+  logic              lag_load;
+
+  assign lag_load = (phase == 2'd3) & read_active;
+  assign word_lag = {lag_real, lag_imag};
+
+  rxbf_clock_gate u_power_gate (
+    .clk        (replay_clk),
+    .enable     ((phase == 2'd2) & read_active),
+    .test_enable(test_mode),
+    .gated_clk  (power_clk)
+  );
+
+  rxbf_clock_gate u_lag_high_gate (
+    .clk        (replay_clk),
+    .enable     (lag_load | ((phase == 2'd0) & write_active & pulse_lag)),
+    .test_enable(test_mode),
+    .gated_clk  (lag_high_clk)
+  );
+
+  rxbf_clock_gate u_lag_low_gate (
+    .clk        (replay_clk),
+    .enable     (lag_load | ((phase == 2'd1) & write_active & pulse_lag)),
+    .test_enable(test_mode),
+    .gated_clk  (lag_low_clk)
+  );
+
+  always_ff @(posedge power_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_power <= '0;
-      word_lag <= '0;
       z_previous <= '0;
     end else begin
-      case (phase)
-        2'd0: begin
-          if (write_active && pulse_lag) begin
-            word_lag[63:32] <= word_lag[63:32] + dot_wide;
-          end
-        end
-        2'd1: begin
-          if (write_active && pulse_lag) begin
-            word_lag[31:0] <= word_lag[31:0] + dot_wide;
-          end
-        end
-        2'd2: begin
-          if (read_active) begin
-            word_power[63:32] <= pulse_first ? dot_wide : engine_rdata[63:32] + dot_wide;
-            word_power[31:0] <= z;
-            z_previous <= engine_rdata[31:0];
-          end
-        end
-        default: begin
-          if (read_active) begin
-            word_lag <= pulse_first ? '0 : engine_rdata;
-          end
-        end
-      endcase
+      word_power[63:32] <= pulse_first ? dot_wide : engine_rdata[63:32] + dot_wide;
+      word_power[31:0] <= z;
+      z_previous <= engine_rdata[31:0];
+    end
+  end
+
+  // The lag word first takes the stored R1, then its real and imaginary parts add
+  // the two products in the next two cycles.
+  always_ff @(posedge lag_high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_real <= '0;
+    end else if (lag_load) begin
+      lag_real <= pulse_first ? '0 : engine_rdata[63:32];
+    end else begin
+      lag_real <= lag_real + dot_wide;
+    end
+  end
+
+  always_ff @(posedge lag_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lag_imag <= '0;
+    end else if (lag_load) begin
+      lag_imag <= pulse_first ? '0 : engine_rdata[31:0];
+    end else begin
+      lag_imag <= lag_imag + dot_wide;
     end
   end
 

@@ -4,6 +4,7 @@ module rxbf_gates
 (
   input  logic                          clk,          // replay region clock
   input  logic                          rst_n,
+  input  logic                          test_mode,
   input  logic                          start,
   input  logic [GATES-1:0][8:0]         gate_start,
   input  logic [GATES-1:0][9:0]         gate_len,
@@ -60,15 +61,15 @@ module rxbf_gates
   end
 
   // BEAM ACCUMULATORS
-  // Each beam's pair of accumulators loads only in that beam's cycle.
+  // Each beam's pair of accumulators is clocked only in that beam's cycle.
   logic signed [GATE_ACC_W-1:0] sum_in_phase;
   logic signed [GATE_ACC_W-1:0] sum_quadrature;
   logic signed [GATE_ACC_W-1:0] final_in_phase;
   logic signed [GATE_ACC_W-1:0] final_quadrature;
   logic [3:0]                   final_beam;
   logic                         final_valid;
-  logic [BEAMS-1:0][GATE_ACC_W-1:0] accumulator_in_phase;
-  logic [BEAMS-1:0][GATE_ACC_W-1:0] accumulator_quadrature;
+  logic [GATE_ACC_W-1:0]        accumulator_in_phase [BEAMS];
+  logic [GATE_ACC_W-1:0]        accumulator_quadrature [BEAMS];
 
   assign sum_in_phase = (step_first ? '0 : $signed(accumulator_in_phase[beam]))
                       + GATE_ACC_W'(in_phase);
@@ -76,30 +77,58 @@ module rxbf_gates
                         + GATE_ACC_W'(quadrature);
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_beam
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic                  beam_clk;
+    logic [GATE_ACC_W-1:0] stored_in_phase;
+    logic [GATE_ACC_W-1:0] stored_quadrature;
+
+    rxbf_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (iq_valid & step_active & (beam == 4'(b))),
+      .test_enable(test_mode),
+      .gated_clk  (beam_clk)
+    );
+
+    always_ff @(posedge beam_clk or negedge rst_n) begin
       if (!rst_n) begin
-        accumulator_in_phase[b] <= '0;
-        accumulator_quadrature[b] <= '0;
-      end else if (iq_valid && step_active && beam == 4'(b)) begin
-        accumulator_in_phase[b] <= sum_in_phase;
-        accumulator_quadrature[b] <= sum_quadrature;
+        stored_in_phase <= '0;
+        stored_quadrature <= '0;
+      end else begin
+        stored_in_phase <= sum_in_phase;
+        stored_quadrature <= sum_quadrature;
       end
+    end
+
+    assign accumulator_in_phase[b] = stored_in_phase;
+    assign accumulator_quadrature[b] = stored_quadrature;
+  end
+
+  // GATE RESULT
+  logic final_clk;
+
+  rxbf_clock_gate u_final_gate (
+    .clk        (clk),
+    .enable     (iq_valid & step_last),
+    .test_enable(test_mode),
+    .gated_clk  (final_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      final_valid <= 1'b0;
+    end else begin
+      final_valid <= iq_valid & step_last;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge final_clk or negedge rst_n) begin
     if (!rst_n) begin
       final_in_phase <= '0;
       final_quadrature <= '0;
       final_beam <= '0;
-      final_valid <= 1'b0;
     end else begin
-      final_valid <= iq_valid & step_last;
-      if (iq_valid && step_last) begin
-        final_in_phase <= sum_in_phase;
-        final_quadrature <= sum_quadrature;
-        final_beam <= beam;
-      end
+      final_in_phase <= sum_in_phase;
+      final_quadrature <= sum_quadrature;
+      final_beam <= beam;
     end
   end
 
@@ -125,16 +154,28 @@ module rxbf_gates
   assign z_quadrature = saturate(shifted_quadrature);
 
   // HOLDING BANK
-  logic [BEAMS-1:0][2*Z_W-1:0] hold;
+  logic [2*Z_W-1:0] hold [BEAMS];
 
   for (genvar b = 0; b < BEAMS; b++) begin : g_hold
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic             hold_clk;
+    logic [2*Z_W-1:0] stored;
+
+    rxbf_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (final_valid & (final_beam == 4'(b))),
+      .test_enable(test_mode),
+      .gated_clk  (hold_clk)
+    );
+
+    always_ff @(posedge hold_clk or negedge rst_n) begin
       if (!rst_n) begin
-        hold[b] <= '0;
-      end else if (final_valid && final_beam == 4'(b)) begin
-        hold[b] <= {z_in_phase, z_quadrature};
+        stored <= '0;
+      end else begin
+        stored <= {z_in_phase, z_quadrature};
       end
     end
+
+    assign hold[b] = stored;
   end
 
   assign hold_z = hold[hold_index];

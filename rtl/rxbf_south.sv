@@ -4,6 +4,7 @@ module rxbf_south
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic [3:0][47:0]          smp_data,
   input  logic [3:0]                smp_valid,
   input  logic                      pulse_trig,
@@ -18,7 +19,6 @@ module rxbf_south
 
   logic [3:0][47:0]             port_data;
   logic [3:0]                   port_valid;
-  logic [3:0][47:0]             middle_data;
   logic [3:0]                   middle_valid;
   logic [3:0]                   window;
   logic [3:0][BEAT_COUNT_W-1:0] beats;
@@ -88,20 +88,45 @@ module rxbf_south
     end
   end
 
+  // The port registers keep a plain load enable so that the input ports see no gated
+  // clock. The later stages are clocked only on beats.
   for (genvar k = 0; k < 4; k++) begin : g_delay
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        middle_clk;
+    logic        quad_clk;
+    logic [47:0] middle;
+    logic [47:0] quad;
+
+    rxbf_clock_gate u_middle_gate (
+      .clk        (clk),
+      .enable     (pass[k]),
+      .test_enable(test_mode),
+      .gated_clk  (middle_clk)
+    );
+
+    rxbf_clock_gate u_quad_gate (
+      .clk        (clk),
+      .enable     (middle_valid[k]),
+      .test_enable(test_mode),
+      .gated_clk  (quad_clk)
+    );
+
+    always_ff @(posedge middle_clk or negedge rst_n) begin
       if (!rst_n) begin
-        middle_data[k] <= '0;
-        quad_smp_data[k] <= '0;
+        middle <= '0;
       end else begin
-        if (pass[k]) begin
-          middle_data[k] <= port_data[k];
-        end
-        if (middle_valid[k]) begin
-          quad_smp_data[k] <= middle_data[k];
-        end
+        middle <= port_data[k];
       end
     end
+
+    always_ff @(posedge quad_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        quad <= '0;
+      end else begin
+        quad <= middle;
+      end
+    end
+
+    assign quad_smp_data[k] = quad;
   end
 
 endmodule
