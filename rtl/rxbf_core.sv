@@ -106,6 +106,7 @@ module rxbf_core
   rxbf_seq u_seq (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .test_mode       (test_mode),
     .cfg             (cfg),
     .cfg_staged      (cfg_staged),
     .cfg_inflight    (cfg_inflight),
@@ -150,15 +151,16 @@ module rxbf_core
 
   // ROW OFFSETS
   rxbf_offsets u_offsets (
-    .clk    (clk_core),
-    .rst_n  (rst_core_n),
-    .start  (offsets_start),
-    .set_x  (set_x),
-    .set_y  (set_y),
-    .slope_x(cfg.slope_x),
-    .slope_y(cfg.slope_y),
-    .ready  (offsets_ready),
-    .offset (quad_rep_offset)
+    .clk      (clk_core),
+    .rst_n    (rst_core_n),
+    .test_mode(test_mode),
+    .start    (offsets_start),
+    .set_x    (set_x),
+    .set_y    (set_y),
+    .slope_x  (cfg.slope_x),
+    .slope_y  (cfg.slope_y),
+    .ready    (offsets_ready),
+    .offset   (quad_rep_offset)
   );
 
   // BEAM SUM
@@ -283,6 +285,7 @@ module rxbf_core
   rxbf_readout u_readout (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .test_mode    (test_mode),
     .header_load  (header_load),
     .header_bank  (header_bank),
     .header_fields(header_fields),

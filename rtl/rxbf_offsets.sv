@@ -4,6 +4,7 @@ module rxbf_offsets
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            test_mode,
   input  logic                            start,
   input  logic [2:0]                      set_x,
   input  logic [2:0]                      set_y,
@@ -26,11 +27,21 @@ module rxbf_offsets
   logic signed [SLOPE_W-1:0] max_y;
   logic signed [SLOPE_W-1:0] min_y;
 
+  // The unit is clocked only while it computes, once a pulse.
+  logic unit_clk;
+
+  rxbf_clock_gate u_gate (
+    .clk        (clk),
+    .enable     (start | running | finished),
+    .test_enable(test_mode),
+    .gated_clk  (unit_clk)
+  );
+
   // SLOPE RANGE OF THE SET
   assign sx = slope_x[set_x + 3'(step)];
   assign sy = slope_y[set_y + 3'(step)];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       running <= 1'b0;
       finished <= 1'b0;
@@ -89,7 +100,7 @@ module rxbf_offsets
 
   // QUADRANT OFFSETS
   // O_q = floor((t_min + 8) / 128), with t_min the smallest delay in 1/128 sample.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 1'b0;
     end else if (start) begin
@@ -106,7 +117,7 @@ module rxbf_offsets
                     + (q / 2 == 1 ? (TERM_W+1)'(high_y) : (TERM_W+1)'(low_y))
                     + (TERM_W+1)'(8);
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge unit_clk or negedge rst_n) begin
       if (!rst_n) begin
         offset[q] <= '0;
       end else if (finished) begin

@@ -2,6 +2,7 @@
 module rxbf_readout (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         header_load,      // end of an accumulated ensemble's last pulse
   input  logic         header_bank,
   input  logic [31:0]  header_fields,    // header bits 47:16
@@ -38,17 +39,35 @@ module rxbf_readout (
   logic             taken;
 
   // HEADERS OF THE BANKS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      header <= '0;
-    end else begin
-      if (header_load) begin
-        header[header_bank][36:5] <= header_fields;
-      end
-      if (frame_ready) begin
-        header[header_bank][4:0] <= frame_fields;
+  for (genvar i = 0; i < 2; i++) begin : g_header
+    logic        fields_clk;
+    logic [31:0] fields;
+    logic [4:0]  search_fields;
+
+    rxbf_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (header_load & (header_bank == 1'(i))),
+      .test_enable(test_mode),
+      .gated_clk  (fields_clk)
+    );
+
+    always_ff @(posedge fields_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fields <= '0;
+      end else begin
+        fields <= header_fields;
       end
     end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        search_fields <= '0;
+      end else if (frame_ready && header_bank == 1'(i)) begin
+        search_fields <= frame_fields;
+      end
+    end
+
+    assign header[i] = {fields, search_fields};
   end
 
   // Frames leave in the order they were formed, so the frame on offer is the oldest

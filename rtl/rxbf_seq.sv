@@ -4,6 +4,7 @@ module rxbf_seq
 (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        test_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  top_cfg_t                    cfg,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -404,10 +405,19 @@ module rxbf_seq
   end
 
   // HEADER OF THE CLOSING BANK
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic header_clk;
+
+  rxbf_clock_gate u_header_gate (
+    .clk        (clk),
+    .enable     (finish & replay_pulse & pulse_last & engine_owns),
+    .test_enable(test_mode),
+    .gated_clk  (header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_fields <= '0;
-    end else if (finish && replay_pulse && pulse_last && engine_owns) begin
+    end else begin
       header_fields <= {ensemble_skipped, ensemble_drops_next, lag_count_next, cfg.ens_len,
                         set_x, set_y};
     end

@@ -37,13 +37,25 @@ module rxbf_south
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_port
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic        port_clk;
+    logic [47:0] beat;
+
+    rxbf_clock_gate u_gate (
+      .clk        (clk),
+      .enable     (smp_valid[k]),
+      .test_enable(test_mode),
+      .gated_clk  (port_clk)
+    );
+
+    always_ff @(posedge port_clk or negedge rst_n) begin
       if (!rst_n) begin
-        port_data[k] <= '0;
-      end else if (smp_valid[k]) begin
-        port_data[k] <= smp_data[k];
+        beat <= '0;
+      end else begin
+        beat <= smp_data[k];
       end
     end
+
+    assign port_data[k] = beat;
   end
 
   // RECORD WINDOW
@@ -88,8 +100,7 @@ module rxbf_south
     end
   end
 
-  // The port registers keep a plain load enable so that the input ports see no gated
-  // clock. The later stages are clocked only on beats.
+  // Every data stage is clocked only on its beats.
   for (genvar k = 0; k < 4; k++) begin : g_delay
     logic        middle_clk;
     logic        quad_clk;
