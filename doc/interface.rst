@@ -158,6 +158,13 @@ With ``CTRL.replay`` low a pulse is recorded and not replayed. Such a pulse
 does not count towards an ensemble and, like a dropped trigger, breaks the
 lag-one sequence.
 
+A pulse without replay has no update, so it ends with its record, five
+cycles after the cycle in which the last stream delivers its 2,048th valid
+beat. A replayed pulse whose last gate ends before row 511 ends with its
+replay instead, when that comes after its last update. ``PULSE_CYCLES``
+counts to the end of every accepted pulse in this sense, so the rule above
+holds for every pulse.
+
 Result port
 ~~~~~~~~~~~
 
@@ -217,6 +224,11 @@ word 2p+2 is row 2p+1 of pair p = 16 g + b (gate g, beam b).
 Words leave in order. ``res_valid`` stays high until the word is taken, and
 neither data nor ``res_first`` change while it waits. Frames follow each
 other with no gap needed.
+
+A frame is formed 134 cycles after the last update of its ensemble, once the
+beam search has read the bank's R0 rows, and ``FRAMES`` counts frames formed.
+The core starts to send a frame only after the last word of the previous one
+has been taken, so the result FIFO never holds words of two frames.
 
 Two memory banks hold the autocorrelation, one accumulating while the other
 is read out. A bank is freed when the last word of its frame has been taken.
