@@ -14,7 +14,7 @@ all: model-test bench synth equiv layout-quad-place equiv-placed early crossings
 # The steps that every landing must pass, in order; the same list runs in CI.
 check:
 	bash scripts/run_checks.sh model-test bench-quad bench-top synth-quad layout-quad-place equiv-placed \
-	    early-quad crossings-quad synth-top early-top check-floorplan check-floorplan-bad
+	    early-quad crossings-quad layout-quad-views synth-top early-top check-floorplan check-floorplan-bad
 
 # MODEL
 model-test:
@@ -52,7 +52,8 @@ equiv-placed: $(QUAD_EQUIV_DIR)/placed/pass
 
 # EARLY SIGN-OFF
 # The partition is judged on the layout that layout-quad-place leaves, with its taps; the top,
-# which CI does not place, on its netlist.
+# which CI does not place, on its netlist, with the partition's views where layout-quad-views has
+# written them.
 early: early-quad early-top
 
 early-quad:
