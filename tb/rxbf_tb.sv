@@ -1245,9 +1245,10 @@ module rxbf_tb;
     fork
       ring_run();
     join_none
+    // The top has taken the whole frame up; the partitions are copying.
     wait (ring_started && ring_sent[0] >= 0);
     commit_cycle = ring_sent[0];
-    while (cfg_cycle < commit_cycle + 3) @(posedge clk_cfg);
+    while (cfg_cycle < commit_cycle + 6) @(posedge clk_cfg);
     #(13.0);
     assert_reset(2);
     wait (!ring_busy);
