@@ -31,7 +31,7 @@
     "files": ["tb/rxbf_quad_tb.sv"],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 1,
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",
