@@ -9,7 +9,9 @@ SIGNOFF ?= signoff
 .PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed
 
-all: model-test bench synth equiv layout-quad-place equiv-placed early crossings-quad check-floorplan
+# Every result in flow order: the partition first, its views, then the top.
+all: model-test bench synth equiv layout-quad-place equiv-placed early-quad crossings-quad layout-quad-detail \
+	layout-quad-views early-top layout-top-place layout-top-detail check-floorplan check-floorplan-top layout-pictures
 
 # The steps that every landing must pass, in order; the same list runs in CI.
 check:
