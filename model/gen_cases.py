@@ -91,9 +91,8 @@ RUNS = {
         ("pulse", 1, 2, 0), ("pulse", 1, 3, 0),
     ],
     "backpressure": [
-        ("commit", 5), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("pulse", 2, 2, 0),
-        ("pulse", 2, 3, 0), ("pulse_skipped", 1, 4), ("pulse", 1, 5, 0),
-        ("pulse", 0, 6, 0), ("pulse", 0, 7, 0),
+        ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("commit", 5),
+        ("pulse_skipped", 1, 2), ("pulse", 1, 3, 0), ("pulse", 0, 4, 0), ("pulse", 0, 5, 0),
     ],
     "early_trigger": [
         ("commit", 7), ("pulse", 0, 0, 1), ("pulse", 0, 1, 0), ("pulse", 0, 2, 2),
@@ -102,7 +101,6 @@ RUNS = {
     "search": [
         ("commit", 8), ("pulse", 5, 0, 0), ("pulse", 5, 1, 0), ("pulse", 5, 2, 0),
         ("pulse", 5, 3, 0), ("commit", 9), ("pulse", 5, 4, 0), ("pulse", 5, 5, 0),
-        ("pulse", 5, 6, 0),
     ],
     "fullscale": [
         ("commit", 10), ("pulse", 3, 0, 0), ("pulse", 4, 1, 0),

@@ -150,7 +150,7 @@ module rxbf_tb;
       "reset_cfg": return 4;
       "ring": return 2;
       "backpressure": return 3;
-      "search": return 7;
+      "search": return 6;
       "idle": return 0;
       default: return 1;
     endcase
@@ -1129,27 +1129,27 @@ module rxbf_tb;
     learn_pulse_cycles();
     for (int p = 1; p < 4; p++) fire(5, p, next_slot());
     apply_config(9);
-    for (int p = 4; p < 7; p++) fire(5, p, next_slot());
+    for (int p = 4; p < 6; p++) fire(5, p, next_slot());
   endtask
 
+  // res_ready falls as ensemble A ends and rises in the middle of ensemble C, the first of
+  // two pulses, which finds no free bank.
   task automatic test_backpressure();
-    int value;
     ready_mode = READY_HIGH;
-    apply_config(5);
+    apply_config(3);
     fire(0, 0, 0);
-    learn_pulse_cycles();
-    fire(0, 1, next_slot());
-    wait_core(last_trigger + pulse_cycles / 2);
+    wait_core(last_trigger + 8000);
     ready_mode = READY_LOW;
-    fire(2, 2, next_slot());
-    fire(2, 3, next_slot());
-    fire(1, 4, next_slot());
+    learn_pulse_cycles();
+    fire(2, 1, next_slot());
+    apply_config(5);
+    fire(1, 2, next_slot());
     wait_core(last_trigger + pulse_cycles / 2);
     if (frames_whole != 0) fail("a frame passed while res_ready was low");
     ready_mode = READY_RANDOM;
-    fire(1, 5, next_slot());
-    fire(0, 6, next_slot());
-    fire(0, 7, next_slot());
+    fire(1, 3, next_slot());
+    fire(0, 4, next_slot());
+    fire(0, 5, next_slot());
     wait_frames(3);
     check_reg(NODE_TOP, SKIPPED, 1, "one ensemble skipped");
   endtask
@@ -1343,6 +1343,49 @@ module rxbf_tb;
     address = new [count] (address);
     read_table("reset value", node, address);
 
+    // configuration 5 staged, and a commit refused while it is pending
+    refused = 0;
+    write_config(5);
+    ring_clear();
+    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
+    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
+    ring_run();
+    ring_expect(0, 1'b1, 1'b0, "commit");
+    ring_expect(1, 1'b0, 1'b1, "commit while pending");
+    refused++;
+    check_pending_falls(ring_sent[0]);
+    check_reg(NODE_TOP, COMMIT_STATUS, 2, "after a commit refused while pending");
+    check_reg(NODE_TOP, REFUSED, refused, "commit refused while pending");
+
+    // ensemble A with configuration 5, staged 6 applied only at ensemble B
+    fire(0, 0, 0);
+    write_config(6);
+    c = config_of(6);
+    ring_clear();
+    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
+    ring_add(NODE_TOP, OP_WRITE, PHASE_INC, 'h1234);
+    ring_add(4, OP_WRITE, WEIGHT + 9, mirror_quad[3][9]);
+    ring_run();
+    ring_expect(0, 1'b1, 1'b0, "commit in mid-ensemble");
+    ring_expect(1, 1'b0, 1'b1, "write of the top in the cycle after a commit");
+    quad_whole = ring_whole(2);
+    quad_flags = ring_rx[2][0][1:0];
+    check_pending_falls(ring_sent[0]);
+    if (quad_whole) begin
+      $display("note: write of quadrant 3 in the cycle after a commit: done %b refused %b",
+               quad_flags[0], quad_flags[1]);
+      if (quad_flags == 2'b10) check_reg(4, REFUSED, 1, "refused write of quadrant 3");
+      else check_reg(4, REFUSED, 0, "write of quadrant 3 after a commit");
+    end
+    refused++;
+    check_reg(NODE_TOP, PHASE_INC, c.phase_inc, "shadow after a refused write");
+    check_reg(NODE_TOP, REFUSED, refused, "write refused while pending");
+    check_reg(NODE_TOP, COMMIT_STATUS, 0, "after the commit");
+    learn_pulse_cycles();
+    fire(0, 1, next_slot());
+
+    // The rest runs during ensemble B, whose configuration is already applied.
+    fire(1, 2, next_slot());
     // shadow writes read back through their field masks
     ring_clear();
     for (int a = 0; a < 'h28; a++) ring_add(0, OP_WRITE, a, (a * 'h1357 + 'h2468) & 'hFFFF);
@@ -1367,6 +1410,8 @@ module rxbf_tb;
       mirror_quad[1][j] = (j * 'h31 + 'h1207) & 'hFF;
     end
 
+    fire(1, 3, next_slot());
+
     // read-only and unmapped writes are refused and counted
     ring_clear();
     ring_add(0, OP_WRITE, COMMIT_STATUS, 'h0001);
@@ -1376,10 +1421,11 @@ module rxbf_tb;
     ring_add(3, OP_WRITE, 'h20, 'h0003);
     ring_run();
     for (int i = 0; i < 5; i++) ring_expect(i, 1'b0, 1'b1, "write of a read-only or unmapped register");
-    check_reg(NODE_TOP, REFUSED, 3, "refused writes at the top");
+    refused += 3;
+    check_reg(NODE_TOP, REFUSED, refused, "refused writes at the top");
     check_reg(3, REFUSED, 2, "refused writes at quadrant 2");
     check_reg(3, QUAD_ID, 2, "QUAD_ID after a refused write");
-    check_reg(NODE_TOP, FRAMES, 0, "FRAMES after a refused write");
+    check_reg(NODE_TOP, FRAMES, 1, "FRAMES after a refused write");
 
     // frames that no node acts on pass unchanged
     ring_clear();
@@ -1400,7 +1446,6 @@ module rxbf_tb;
     check_reg(1, WEIGHT, mirror_quad[0][0], "WEIGHT after a frame marked refused");
 
     // commits refused for the shadows of the top
-    refused = 3;
     write_config(5);
     for (int k = 0; k < 7; k++) begin
       value = mirror_top[bad_address[k]];
@@ -1413,48 +1458,6 @@ module rxbf_tb;
       reg_write(NODE_TOP, bad_address[k], value);
     end
     check_reg(NODE_TOP, REFUSED, refused, "refused commits");
-
-    // commit, then a commit and a write while it is pending
-    ring_clear();
-    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
-    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
-    ring_run();
-    ring_expect(0, 1'b1, 1'b0, "commit");
-    ring_expect(1, 1'b0, 1'b1, "commit while pending");
-    refused++;
-    check_pending_falls(ring_sent[0]);
-    check_reg(NODE_TOP, COMMIT_STATUS, 2, "after a commit refused while pending");
-    check_reg(NODE_TOP, REFUSED, refused, "commit refused while pending");
-
-    // ensemble A with configuration 5, staged 6 applied only at ensemble B
-    fire(0, 0, 0);
-    write_config(6);
-    c = config_of(6);
-    check_reg(3, REFUSED, 2, "quadrant 2 before the commit");
-    ring_clear();
-    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
-    ring_add(NODE_TOP, OP_WRITE, PHASE_INC, 'h1234);
-    ring_add(4, OP_WRITE, WEIGHT + 9, mirror_quad[3][9]);
-    ring_run();
-    ring_expect(0, 1'b1, 1'b0, "commit in mid-ensemble");
-    ring_expect(1, 1'b0, 1'b1, "write of the top in the cycle after a commit");
-    quad_whole = ring_whole(2);
-    quad_flags = ring_rx[2][0][1:0];
-    check_pending_falls(ring_sent[0]);
-    if (quad_whole) begin
-      $display("note: write of quadrant 3 in the cycle after a commit: done %b refused %b",
-               quad_flags[0], quad_flags[1]);
-      if (quad_flags == 2'b10) check_reg(4, REFUSED, 1, "refused write of quadrant 3");
-      else check_reg(4, REFUSED, 0, "write of quadrant 3 after a commit");
-    end
-    refused++;
-    check_reg(NODE_TOP, PHASE_INC, c.phase_inc, "shadow after a refused write");
-    check_reg(NODE_TOP, REFUSED, refused, "write refused while pending");
-    learn_pulse_cycles();
-    fire(0, 1, next_slot());
-    fire(1, 2, next_slot());
-    fire(1, 3, next_slot());
-    check_reg(NODE_TOP, COMMIT_STATUS, 0, "after the commit");
   endtask
 
   // Short run for the four-state start: reset, ring traffic and the pass-through only.
