@@ -7,9 +7,12 @@ FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts)
 # DESIGN INPUTS
 export SYNTH_NETLIST_FILES = $(QUAD_NETLIST)
 export SDC_FILE = $(QUAD_SDC)
+# The tree step reads the SDC again, when SDC_FILE is no longer set.
+export DESIGN_SDC = $(QUAD_SDC)
 
 SRAM = RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
@@ -50,13 +53,20 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 # Hold into the SRAMs' inputs needs the larger margin.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair keeps every buffer, so that each switching input port still
+# meets a buffer first; it had put the reset synchronizer on the bare port.
+export SKIP_BUFFER_REMOVAL = 1
 
 # CLOCK TREE
 # The kit's fanout limit of eight binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_prepare.tcl
+# Timing is repaired once the port budgets follow the tree, in the step's last hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_done.tcl
 
 # ROUTE AND FINISH
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_quad.tcl
 # Decap cells break the kit's Metal1 spacing rule next to the rails.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -1,9 +1,20 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_ODB)
-read_sdc $::env(VIEW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# A routed partition is timed on its tree and its extracted wires, and its port
+# budgets count from the tree's mean arrival, as in the tree step.
+set spef $::env(RESULTS_DIR)/[file rootname $::env(VIEW_ODB)].spef
+if { [file exists $spef] } {
+  read_spef $spef
+  set ::clock_tree_built 1
+  read_sdc $::env(VIEW_SDC)
+  set_propagated_clock [all_clocks]
+} else {
+  read_sdc $::env(VIEW_SDC)
+  estimate_parasitics -placement
+}
 
 # The top's tree allows for the partition's own insertion, so the views count
 # none from the source.
