@@ -35,6 +35,7 @@ define stage_defs
 endef
 
 .PHONY: layout-quad-place layout-top-place layout-quad-detail layout-top-detail layout-quad-views layout-pictures \
+	layout-quad-final layout-quad-final-views \
 	layout-quad-from layout-top-from check-floorplan check-floorplan-top check-floorplan-bad
 
 # NETLISTS
@@ -66,7 +67,7 @@ layout-quad-place: $(QUAD_RESULTS)/1_2_yosys.v
 # timing repair, beside the global placement that CI judges; then a trial
 # global route for congestion.
 layout-quad-detail: layout-quad-place
-	$(ORFS_QUAD) $(QUAD_RESULTS)/3_6_place_repair_timing.odb
+	$(ORFS_QUAD) $(QUAD_RESULTS)/3_place.odb $(QUAD_RESULTS)/3_6_place_repair_timing.odb
 	$(call stage_defs,$(QUAD_RESULTS))
 	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/place_timing.tcl RUN_LOG_NAME_STEM=place_timing_detail \
 		CHECK_ODB=3_place.odb
@@ -80,6 +81,30 @@ layout-quad-detail: layout-quad-place
 layout-quad-from:
 	rm -f $(QUAD_RESULTS)/$(STAGE).odb
 	$(MAKE) -f $(LAYOUT_ROOT)/tools/layout.mk layout-quad-place
+
+# PARTITION TO GDS
+# CTS_ARGS replaces the config's tree settings, so it repeats them; the skew bound
+# is the partition's share of the block skew, an option of laypnr's tree builder.
+QUAD_TREE = 'CTS_ARGS=-sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+	-sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) -max_skew 0.20'
+
+# The ECO stage times the routed partition on extracted wires and repairs what
+# still misses; it writes the database that the flow's final report takes.
+layout-quad-final: $(QUAD_RESULTS)/1_2_yosys.v
+	$(ORFS_QUAD) $(QUAD_TREE) $(QUAD_RESULTS)/5_route.odb $(QUAD_RESULTS)/5_route.sdc
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS_QUAD) do-6_final.sdc do-6_report do-gds
+	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=route_timing \
+		CHECK_ODB=6_final.odb CHECK_SDC=6_final.sdc
+	$(MAKE) -f $(LAYOUT_ROOT)/tools/layout.mk layout-quad-final-views
+
+layout-quad-final-views: $(QUAD_RESULTS)/6_final.odb
+	mkdir -p $(QUAD_VIEWS)
+	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $(QUAD_VIEWS)/views.sdc
+	for corner in slow typ fast; do \
+		$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=final_views_$$corner \
+			CORNERS=$$corner VIEW_CORNER=$$corner VIEW_SDC=$(QUAD_VIEWS)/views.sdc VIEW_ODB=6_final.odb || exit 1; \
+	done
 
 # PARTITION VIEWS
 # One session a corner, from an SDC without the driving cells that name the slow
@@ -127,6 +152,10 @@ layout-pictures:
 	mkdir -p $(LAYOUT_ROOT)/runs
 	$(call picture,$(QUAD_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf_quad-place.png,\
 		$(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef)
+	if [ -f $(QUAD_RESULTS)/6_final.def ]; then \
+		PICTURE_LAYERS="OUTLINE BLOCKS Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_WIDTH=640 PICTURE_HEIGHT=440 \
+			$(call picture,$(QUAD_RESULTS)/6_final.def,$(LAYOUT_ROOT)/runs/rxbf_quad-final.png,\
+			$(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef); fi
 	if [ -f $(TOP_RESULTS)/3_3_place_gp.def ]; then \
 		PICTURE_LAYERS="OUTLINE CELLS BLOCKS PLACEMENT_BLK Metal3.PIN Metal4.PIN" $(call picture,$(TOP_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf-place.png,\
 			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
