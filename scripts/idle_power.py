@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import json
 import os
 import re
 import shutil
@@ -29,16 +30,19 @@ LEVELS = {
         "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
         "plusargs": ["+test=workload", "+period_ns=8.333"],
     },
+    # The partition alone: its netlist in place of its RTL under the top's RTL.
     "rxbf_quad": {
-        "bench": "tb/rxbf_quad_tb.sv",
-        "bench_top": "rxbf_quad_tb",
-        "scope": "rxbf_quad_tb/g_quad[0]/u_quad",
+        "bench": "tb/rxbf_tb.sv",
+        "bench_top": "rxbf_tb",
+        "scope": "rxbf_tb/dut/u_quad0",
         "netlists": ["rxbf_quad"],
+        "rtl_but": "rtl/rxbf_quad.sv",
         "sdc": "constraints/rxbf_quad.func.sdc",
-        "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
-        "plusargs": [],
+        "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
+        "plusargs": ["+test=workload", "+period_ns=8.333"],
     },
 }
+DESIGN = REPOSITORY / "design.json"
 WINDOWS = ("full", "idle")
 
 
@@ -94,16 +98,26 @@ def build_bench(level, netlist_files, work):
          "--output", str(models)], work / "cells.log")
     sources = [str(models), str(SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v")]
     sources += [str(SRAM_MODELS / f"{macro}.v") for macro in level["macros"]]
-    sources += [str(path) for path in netlist_files]
-    sources += ["rtl/rxbf_pkg.sv", level["bench"], str(SCRIPTS / "power_main.cpp")]
+    sources += ["rtl/rxbf_pkg.sv"] + [str(path) for path in netlist_files]
+    if "rtl_but" in level:
+        if not DESIGN.is_file():
+            raise PowerError(f"no {DESIGN.name} to take the top's RTL from")
+        files = json.loads(DESIGN.read_text())["files"]
+        sources += [name for name in files if name != level["rtl_but"] and name != "rtl/rxbf_pkg.sv"]
+    sources += [level["bench"], str(SCRIPTS / "power_main.cpp")]
     objects = work / "obj"
+    bench = objects / "bench"
+    inputs = [Path(name) if Path(name).is_absolute() else REPOSITORY / name for name in sources]
+    if bench.is_file() and all(path.stat().st_mtime < bench.stat().st_mtime for path in inputs
+                               if path != models):
+        return bench
     shutil.rmtree(objects, ignore_errors=True)
     run(["verilator", "--cc", "--exe", "--build", "--timing", "--timescale", "1ns/1ps",
          "--trace-saif", "--trace-underscore",
          "-DFUNCTIONAL", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-O2", "-j", str(THREADS),
          "--top-module", level["bench_top"], "--prefix", "Vbench", "--Mdir", str(objects),
          "-o", "bench", *sources], work / "build.log")
-    return objects / "bench"
+    return bench
 
 
 def bench_windows(output):
