@@ -951,10 +951,10 @@ estimate.
      - 24 nJ
      - 24 nJ
    * - partition replay datapath and window (four)
-     - 4 x 3,185
+     - 4 x 4,352
      - 8,240 cycles, the window and capture 520
      - 0
-     - 1,548 nJ
+     - 2,702 nJ
    * - partition configuration and ring-node core side (four)
      - 4 x 280
      - apply and staging once, 24 flops every cycle
@@ -1004,7 +1004,7 @@ estimate.
      -
      -
      - 1,198 nJ
-     - 4,039 nJ
+     - 5,193 nJ
 
 The top's first synthesized netlist (``make synth-top``) bears out the top's
 counts. ``python3 scripts/gated_flops.py --top rxbf --gate u_replay_gate
@@ -1016,13 +1016,14 @@ ungated clock, against 1,335 in the table.
 The switching row takes about 60,000 combinational cells of the partitions
 and the top's replay region at a toggle rate of 0.2 a cycle and 5 fJ a toggle.
 
-The estimate gives an idle ratio of about 30%, so it misses the 16% limit.
+The estimate gives an idle ratio of about 23%, so it misses the 16% limit.
 The top's south strip and its sequencer, readout and status registers are
 enable flops on the ungated clock and take 832 nJ of the 1,198 nJ. With the
 south strip's data registers behind beat gates, as in the partition's record
 path, and the read capture, readout, status and offset registers behind gates
-of their own, the estimate falls to about 17%. The every-cycle registers of
-the sequencer and the ring nodes are the next to gate. The measured ratio
+of their own, the estimate falls to about 13%. The every-cycle registers of
+the sequencer and the ring nodes are the next candidates if the measured
+ratio comes out higher. The measured ratio
 comes from ``scripts/idle_power.py`` on the workload's two windows. It runs
 the bench on the synthesized or final netlists with zero-delay cell models and
 reads each window's activity into the power analysis at the typical corner.
