@@ -1023,12 +1023,13 @@ south strip's data registers behind beat gates, as in the partition's record
 path, and the read capture, readout, status and offset registers behind gates
 of their own, the estimate falls to about 13%. The every-cycle registers of
 the sequencer and the ring nodes are the next candidates if the measured
-ratio comes out higher. The measured ratio
-comes from ``scripts/idle_power.py`` on the workload's two windows. It runs
-the bench on the synthesized or final netlists with zero-delay cell models and
-reads each window's activity into the power analysis at the typical corner.
-No ratio has been measured yet, because the workload run does not pass on
-the top so far.
+ratio comes out higher.
+
+The measured ratio comes from ``scripts/idle_power.py`` on the workload's two
+windows. It runs the bench on the synthesized or final netlists with
+zero-delay cell models and reads each window's activity into the power
+analysis at the typical corner. No ratio has been measured yet, because the
+workload run does not pass on the top so far.
 
 At least 85% of a partition's flops sit behind a regional gate.
 ``python3 scripts/gated_flops.py`` traces each flop's clock pin through
