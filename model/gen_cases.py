@@ -25,6 +25,8 @@ SLOPES = [
     None,                                                        # 0 default table
     ([-50, -36, -21, -7, 7, 21, 36, 50],
      [-44, -31, -19, -6, 6, 19, 31, 44]),                        # 1 narrower grid
+    ([-80, -57, -34, -11, 11, 34, 57, 80],
+     [-70, -50, -30, -10, 10, 30, 50, 70]),                      # 2 wider grid, clamps at its edges
 ]
 
 GATE_TABLES = [
@@ -55,11 +57,11 @@ CONFIGS = [
     (0b101, 1, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 0),               # 3 single pulse
     (0b101, 1, 1, 3, 12000, 18, 0xF0, 0, 1, 2, 1),               # 4 single pulse, second set
     (0b101, 2, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 1),               # 5 pairs
-    (0b101, 2, 0, 4, 20000, 16, 0x0F, 0, 1, 2, 2),               # 6 pairs, second set
+    (0b101, 2, 0, 4, 20000, 16, 0x0F, 0, 2, 2, 2),               # 6 pairs, second set, clamping
     (0b101, 4, 3, 1, 16384, 17, 0xFF, 0, 0, 2, 1),               # 7 early triggers
     (0b111, 1, 4, 0, 16384, 18, 0xFF, 0xFFFFFFFF, 0, 0, 0),      # 8 search, sweeping
     (0b011, 1, 0, 0, 16384, 18, 0xFF, 1000, 0, 0, 0),            # 9 search, tracking
-    (0b101, 2, 2, 2, 0, 20, 0xFF, 0, 0, 2, 0),                   # 10 full scale
+    (0b101, 2, 2, 2, 0, 19, 0xFF, 0, 0, 2, 0),                   # 10 full scale, long gates saturate
     (0b101, 2, 4, 3, 16384, 10, 0xFF, 0, 1, 1, 1),               # 11 4-row gates
     (0b101, 4, 1, 2, 8192, 18, 0xFF, 0, 0, 3, 2),                # 12 first beat
     (0b101, 1, 3, 2, 14000, 17, 0xFF, 0, 0, 0, 2),               # 13 single pulse, abandoned
@@ -157,8 +159,6 @@ def run(name):
             dropped = 0 if skipped else step[3]
             produced = tracker.pulse(record, dropped=dropped, bank_free=not skipped,
                                      replay=True)
-            if tracker.last is not None:
-                assert not tracker.last.clamped.any(), f"{name}: a delay was clamped"
             lost = len(step) > 4 and step[4] == "lost"
             if not lost:
                 frames += produced

@@ -81,8 +81,11 @@ module rxbf_tb;
     int standard [8] = '{-54, -39, -23, -8, 8, 23, 39, 54};
     int narrow_x [8] = '{-50, -36, -21, -7, 7, 21, 36, 50};
     int narrow_y [8] = '{-44, -31, -19, -6, 6, 19, 31, 44};
+    int wide_x [8] = '{-80, -57, -34, -11, 11, 34, 57, 80};
+    int wide_y [8] = '{-70, -50, -30, -10, 10, 30, 50, 70};
     if (table_index == 0) return standard[i];
-    return axis == 0 ? narrow_x[i] : narrow_y[i];
+    if (table_index == 1) return axis == 0 ? narrow_x[i] : narrow_y[i];
+    return axis == 0 ? wide_x[i] : wide_y[i];
   endfunction
 
   function automatic int gate_start_of(int table_index, int g);
@@ -126,11 +129,11 @@ module rxbf_tb;
       3: return '{'b101, 1, 2, 2, 16384, 17, 'hFF, 0, 0, 0, 0};           // single pulse
       4: return '{'b101, 1, 1, 3, 12000, 18, 'hF0, 0, 1, 2, 1};           // single pulse, second set
       5: return '{'b101, 2, 2, 2, 16384, 17, 'hFF, 0, 0, 0, 1};           // pairs
-      6: return '{'b101, 2, 0, 4, 20000, 16, 'h0F, 0, 1, 2, 2};           // pairs, second set
+      6: return '{'b101, 2, 0, 4, 20000, 16, 'h0F, 0, 2, 2, 2};           // pairs, second set, clamping
       7: return '{'b101, 4, 3, 1, 16384, 17, 'hFF, 0, 0, 2, 1};           // early triggers
       8: return '{'b111, 1, 4, 0, 16384, 18, 'hFF, 'hFFFFFFFF, 0, 0, 0};  // search, sweeping
       9: return '{'b011, 1, 0, 0, 16384, 18, 'hFF, 1000, 0, 0, 0};        // search, tracking
-      10: return '{'b101, 2, 2, 2, 0, 20, 'hFF, 0, 0, 2, 0};              // full scale
+      10: return '{'b101, 2, 2, 2, 0, 19, 'hFF, 0, 0, 2, 0};              // full scale, long gates saturate
       11: return '{'b101, 2, 4, 3, 16384, 10, 'hFF, 0, 1, 1, 1};          // 4-row gates
       12: return '{'b101, 4, 1, 2, 8192, 18, 'hFF, 0, 0, 3, 2};           // first beat
       default: return '{'b101, 1, 3, 2, 14000, 17, 'hFF, 0, 0, 0, 2};     // single pulse, abandoned
@@ -421,7 +424,7 @@ module rxbf_tb;
       pass_reset();
     end else begin
       if (core_release < 0) core_release = core_cycle;
-      if (checks_on) pass_check();
+      if (checks_on || test_mode) pass_check();
     end
 
     // trigger and record
@@ -981,14 +984,22 @@ module rxbf_tb;
     endcase
   endtask
 
-  task automatic start_run();
+  // In test mode the reset pins act directly, so the pass-through takes the first cycle
+  // after the release.
+  task automatic start_run(bit in_test_mode = 1'b0);
     wait_ns(500.0);
     x_checks_on = 1'b1;
+    test_mode = in_test_mode;
+    raw_at_release = in_test_mode;
     wait_ns(1500.0);
     release_reset(0);
     release_reset(1);
     release_reset(2);
     wait_ns(1000.0);
+    if (in_test_mode && !pass_alive[0])
+      fail("with test_mode high the pass-through missed the first cycle after the release");
+    test_mode = 1'b0;
+    raw_at_release = 1'b0;
     checks_on = 1'b1;
     mirror_reset();
   endtask
@@ -1587,7 +1598,7 @@ module rxbf_tb;
       end
     join_none
 
-    start_run();
+    start_run(test == "reset_sys");
     case (test)
       "workload": test_workload();
       "reset_core": test_reset_core();
