@@ -483,6 +483,9 @@ module rxbf_tb;
     raw_data = {next_random(core_random), next_random(core_random), next_random(core_random)};
     raw_valid = next_random(core_random) % 8 < 5;
     if (raw_at_release && rst_core_n && core_release == core_cycle) raw_valid = 1'b1;
+
+    // Test mode opens every clock gate, so the data stages load in every cycle.
+    if (test_mode) raw_valid = 1'b1;
     raw_in_valid = raw_valid;
     raw_in_data = raw_data;
     if (rst_core_n) pass_step(raw_valid, raw_data);
@@ -990,7 +993,6 @@ module rxbf_tb;
     wait_ns(500.0);
     x_checks_on = 1'b1;
     test_mode = in_test_mode;
-    raw_at_release = in_test_mode;
     wait_ns(1500.0);
     release_reset(0);
     release_reset(1);
@@ -998,8 +1000,8 @@ module rxbf_tb;
     wait_ns(1000.0);
     if (in_test_mode && !pass_alive[0])
       fail("with test_mode high the pass-through missed the first cycle after the release");
+    @(negedge clk_core);
     test_mode = 1'b0;
-    raw_at_release = 1'b0;
     checks_on = 1'b1;
     mirror_reset();
   endtask
