@@ -529,6 +529,42 @@ a gate shorter than 4 rows is refused. A 3-row gate ends 48 cycles after the
 gate before it, and the engine would start on it before it had read beams 12
 to 15 of the earlier gate.
 
+Result FIFO depth
+-----------------
+
+The result FIFO holds 8 words of 66 bits. The readout offers a word at most
+every second clk_core cycle, 1.25 words per clk_sys cycle, so while
+``res_ready`` stays high the FIFO runs full and the port's rate depends only on
+how soon a freed word is written and seen again on the read side. A clk_core
+cycle is 0.4 clk_sys cycles. Counted from the clk_sys edge that takes a word
+into the output register and frees its place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - clk_sys cycles, at most
+   * - read pointer into the first clk_core synchronizer flop
+     - 0.4
+   * - second flop, after which the FIFO is no longer full
+     - 0.4
+   * - the waiting word is written and the write pointer moves
+     - 0.4
+   * - write pointer into the first clk_sys synchronizer flop
+     - 1
+   * - second flop, after which the FIFO is no longer empty
+     - 1
+   * - the output register takes the word
+     - 1
+   * - round trip
+     - 4
+
+The first clk_sys flop samples at the first edge after the write, which comes
+at most 1 cycle later; when the write falls in the first 0.2 cycles, the whole
+round trip is 3 cycles. In those 4 cycles the output register takes the next 3
+words, so 4 words would keep the full 48 MHz rate, and 8 leave 4 words to
+spare.
+
 SRAM read timing
 ----------------
 
@@ -986,7 +1022,7 @@ estimate.
      - 374 nJ
      - 374 nJ
    * - ring and FIFO
-     - 2,572
+     - 2,044
      - clk_cfg and clk_sys every cycle, FIFO words on write
      - 140 nJ
      - 140 nJ

@@ -1,4 +1,4 @@
-// Result FIFO from clk_core to clk_sys, 16 words with Gray pointers and a registered output.
+// Result FIFO from clk_core to clk_sys, 8 words with Gray pointers and a registered output.
 module rxbf_res_fifo (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -20,7 +20,7 @@ module rxbf_res_fifo (
   input  logic        test_mode
 );
 
-  localparam int DEPTH = 16;
+  localparam int DEPTH = 8;
   localparam int WORD_W = 66;                      // data, first, last
 
   // RESETS OF BOTH SIDES
@@ -58,23 +58,23 @@ module rxbf_res_fifo (
   );
 
   // WRITE POINTER
-  logic [4:0] write_count;
-  logic [4:0] write_gray;
-  logic [4:0] read_count;                          // clk_sys
-  logic [4:0] read_gray;                           // clk_sys
-  logic [4:0] read_gray_synced;
-  logic [4:0] read_count_synced;
+  logic [3:0] write_count;
+  logic [3:0] write_gray;
+  logic [3:0] read_count;                          // clk_sys
+  logic [3:0] read_gray;                           // clk_sys
+  logic [3:0] read_gray_synced;
+  logic [3:0] read_count_synced;
   logic       accepting;
   logic       full;
   logic       push;
 
   always_comb begin
-    for (int i = 0; i < 5; i++) begin
+    for (int i = 0; i < 4; i++) begin
       read_count_synced[i] = ^(read_gray_synced >> i);
     end
   end
 
-  assign full = write_count[3:0] == read_count_synced[3:0] && write_count[4] != read_count_synced[4];
+  assign full = write_count[2:0] == read_count_synced[2:0] && write_count[3] != read_count_synced[3];
   assign fifo_ready = accepting && !full;
   assign push = fifo_valid && fifo_ready;
 
@@ -86,14 +86,14 @@ module rxbf_res_fifo (
     end else begin
       accepting <= 1'b1;
       if (push) begin
-        write_count <= write_count + 5'd1;
-        write_gray <= (write_count + 5'd1) ^ ((write_count + 5'd1) >> 1);
+        write_count <= write_count + 4'd1;
+        write_gray <= (write_count + 4'd1) ^ ((write_count + 4'd1) >> 1);
       end
     end
   end
 
   rxbf_sync #(
-    .WIDTH(5)
+    .WIDTH(4)
   ) u_read_pointer_sync (
     .clk(clk_core),
     .rst_n(core_side_rst_n),
@@ -110,7 +110,7 @@ module rxbf_res_fifo (
   for (genvar w = 0; w < DEPTH; w++) begin : g_word
     rxbf_clock_gate u_word_gate (
       .clk(clk_core),
-      .enable(push && write_count[3:0] == 4'(w)),
+      .enable(push && write_count[2:0] == 3'(w)),
       .test_enable(test_mode),
       .gated_clk(word_clk[w])
     );
@@ -125,12 +125,12 @@ module rxbf_res_fifo (
   end
 
   // READ POINTER
-  logic [4:0] write_gray_synced;
+  logic [3:0] write_gray_synced;
   logic       empty;
   logic       load;
 
   rxbf_sync #(
-    .WIDTH(5)
+    .WIDTH(4)
   ) u_write_pointer_sync (
     .clk(clk_sys),
     .rst_n(sys_side_rst_n),
@@ -146,8 +146,8 @@ module rxbf_res_fifo (
       read_count <= '0;
       read_gray <= '0;
     end else if (load) begin
-      read_count <= read_count + 5'd1;
-      read_gray <= (read_count + 5'd1) ^ ((read_count + 5'd1) >> 1);
+      read_count <= read_count + 4'd1;
+      read_gray <= (read_count + 4'd1) ^ ((read_count + 4'd1) >> 1);
     end
   end
 
@@ -161,7 +161,7 @@ module rxbf_res_fifo (
       res_last <= 1'b0;
     end else if (load) begin
       res_valid <= 1'b1;
-      {res_first, res_last} <= storage[read_count[3:0]][65:64];
+      {res_first, res_last} <= storage[read_count[2:0]][65:64];
     end else if (res_ready) begin
       res_valid <= 1'b0;
     end
@@ -169,7 +169,7 @@ module rxbf_res_fifo (
 
   always_ff @(posedge clk_sys) begin
     if (load) begin
-      res_data <= storage[read_count[3:0]][63:0];
+      res_data <= storage[read_count[2:0]][63:0];
     end
   end
 
