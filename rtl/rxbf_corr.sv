@@ -270,9 +270,12 @@ module rxbf_corr
   end
 
   // ROW WORDS
+  // One adder serves R0 in phase 2, the real part of R1 in phase 0 and the
+  // imaginary part in phase 1.
   logic [CORR_W-1:0] dot_wide;
-
-  assign dot_wide = CORR_W'(dot);
+  logic [CORR_W-1:0] stored_power;
+  logic [CORR_W-1:0] addend;
+  logic [CORR_W-1:0] accumulated;
 
   logic              power_clk;
   logic [CORR_W-1:0] lag_real;
@@ -281,6 +284,10 @@ module rxbf_corr
   logic              lag_low_clk;
   logic              lag_load;
 
+  assign dot_wide = CORR_W'(dot);
+  assign stored_power = pulse_first ? '0 : engine_rdata[63:32];
+  assign addend = phase[1] ? stored_power : phase[0] ? lag_imag : lag_real;
+  assign accumulated = addend + dot_wide;
   assign lag_load = (phase == 2'd3) & read_active;
   assign word_lag = {lag_real, lag_imag};
 
@@ -310,7 +317,7 @@ module rxbf_corr
       word_power <= '0;
       z_previous <= '0;
     end else begin
-      word_power[63:32] <= pulse_first ? dot_wide : engine_rdata[63:32] + dot_wide;
+      word_power[63:32] <= accumulated;
       word_power[31:0] <= z;
       z_previous <= engine_rdata[31:0];
     end
@@ -322,9 +329,9 @@ module rxbf_corr
     if (!rst_n) begin
       lag_real <= '0;
     end else if (lag_load) begin
-      lag_real <= pulse_first ? '0 : engine_rdata[63:32];
+      lag_real <= stored_power;
     end else begin
-      lag_real <= lag_real + dot_wide;
+      lag_real <= accumulated;
     end
   end
 
@@ -334,7 +341,7 @@ module rxbf_corr
     end else if (lag_load) begin
       lag_imag <= pulse_first ? '0 : engine_rdata[31:0];
     end else begin
-      lag_imag <= lag_imag + dot_wide;
+      lag_imag <= accumulated;
     end
   end
 
