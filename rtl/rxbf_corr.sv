@@ -24,7 +24,7 @@ module rxbf_corr
   output logic [63:0]           readout_rdata
 );
 
-  localparam int PART_W = Z_W + 9;                 // z times one byte of z
+  localparam int PART_W = Z_W + 9;                 // z times four Booth digits
   localparam int SQUARE_W = 2 * Z_W;
   localparam int DOT_W = SQUARE_W + 1 - CORR_SHIFT + 1;
 
@@ -226,8 +226,32 @@ module rxbf_corr
   end
 
   // PRODUCTS, FIRST STAGE
-  // Each 16x16 product is split on its right operand into a signed upper and an
-  // unsigned lower byte, so a stage holds one 16x8 array.
+  // Each 16x16 product is split on its right operand into an upper and a lower four
+  // radix-4 Booth digits, so a stage sums four rows. Digit 4 takes bit 7 as its
+  // lower neighbour: the upper part is left times r[15:8] + r[7], the lower part
+  // left times r[7:0] - 256 r[7], and their sum is unchanged.
+  function automatic logic signed [PART_W-1:0] booth_part(
+    input logic signed [Z_W-1:0] left,
+    input logic [8:0]            bits          // eight right operand bits and the one below
+  );
+    logic signed [PART_W-1:0] total;
+    logic signed [Z_W+1:0]    row;
+    logic                     negative;
+    logic                     single;
+    logic                     double;
+
+    total = '0;
+    for (int k = 0; k < 4; k++) begin
+      negative = bits[2*k+2];
+      single = bits[2*k+1] ^ bits[2*k];
+      double = (bits[2*k +: 3] == 3'b100) | (bits[2*k +: 3] == 3'b011);
+      row = single ? (Z_W+2)'(left) : double ? (Z_W+2)'(left) <<< 1 : '0;
+      row = row ^ {(Z_W+2){negative}};
+      total = total + (PART_W'(row) <<< (2*k)) + (PART_W'(negative) <<< (2*k));
+    end
+    return total;
+  endfunction
+
   logic signed [PART_W-1:0] first_high;
   logic signed [PART_W-1:0] first_low;
   logic signed [PART_W-1:0] second_high;
@@ -242,10 +266,10 @@ module rxbf_corr
       second_low <= '0;
       subtract <= 1'b0;
     end else begin
-      first_high <= PART_W'(left_first * $signed(right_first[15:8]));
-      first_low <= PART_W'(left_first * $signed({1'b0, right_first[7:0]}));
-      second_high <= PART_W'(left_second * $signed(right_second[15:8]));
-      second_low <= PART_W'(left_second * $signed({1'b0, right_second[7:0]}));
+      first_high <= booth_part(left_first, right_first[15:7]);
+      first_low <= booth_part(left_first, {right_first[7:0], 1'b0});
+      second_high <= booth_part(left_second, right_second[15:7]);
+      second_low <= booth_part(left_second, {right_second[7:0], 1'b0});
       subtract <= (phase == 2'd3);
     end
   end
