@@ -13,7 +13,7 @@ module rxbf_demod
   output logic                        iq_valid
 );
 
-  localparam int HALF_W = BEAM_W + 7;              // sample times a 6-bit half of a coefficient
+  localparam int HALF_W = BEAM_W + 7;              // sample times three Booth digits
   localparam int FULL_W = BEAM_W + 12;
 
   logic [15:0]               phase;                // phase of the step after the current one
@@ -61,8 +61,32 @@ module rxbf_demod
   end
 
   // MULTIPLY, FIRST STAGE
-  // Each 29x12 product is split on the coefficient into a signed upper and an unsigned
-  // lower 6-bit half, so a stage holds one 29x6 array.
+  // Each 29x12 product is split on the coefficient into an upper and a lower three
+  // radix-4 Booth digits, so a stage sums three rows. Digit 3 takes bit 5 as its
+  // lower neighbour: the upper half is the sample times c[11:6] + c[5], the lower
+  // half the sample times c[5:0] - 64 c[5], and their sum is unchanged.
+  function automatic logic signed [HALF_W-1:0] booth_half(
+    input logic signed [BEAM_W-1:0] value,
+    input logic [6:0]               bits       // six coefficient bits and the one below
+  );
+    logic signed [HALF_W-1:0] total;
+    logic signed [BEAM_W+1:0] row;
+    logic                     negative;
+    logic                     single;
+    logic                     double;
+
+    total = '0;
+    for (int k = 0; k < 3; k++) begin
+      negative = bits[2*k+2];
+      single = bits[2*k+1] ^ bits[2*k];
+      double = (bits[2*k +: 3] == 3'b100) | (bits[2*k +: 3] == 3'b011);
+      row = single ? (BEAM_W+2)'(value) : double ? (BEAM_W+2)'(value) <<< 1 : '0;
+      row = row ^ {(BEAM_W+2){negative}};
+      total = total + (HALF_W'(row) <<< (2*k)) + (HALF_W'(negative) <<< (2*k));
+    end
+    return total;
+  endfunction
+
   logic signed [HALF_W-1:0] in_phase_high;
   logic signed [HALF_W-1:0] in_phase_low;
   logic signed [HALF_W-1:0] quadrature_high;
@@ -77,10 +101,10 @@ module rxbf_demod
       quadrature_low <= '0;
       product_valid <= 1'b0;
     end else begin
-      in_phase_high <= HALF_W'(sum * $signed(cosine[11:6]));
-      in_phase_low <= HALF_W'(sum * $signed({1'b0, cosine[5:0]}));
-      quadrature_high <= HALF_W'(sum * $signed(negative_sine[11:6]));
-      quadrature_low <= HALF_W'(sum * $signed({1'b0, negative_sine[5:0]}));
+      in_phase_high <= booth_half(sum, cosine[11:5]);
+      in_phase_low <= booth_half(sum, {cosine[5:0], 1'b0});
+      quadrature_high <= booth_half(sum, negative_sine[11:5]);
+      quadrature_low <= booth_half(sum, {negative_sine[5:0], 1'b0});
       product_valid <= sum_valid;
     end
   end
