@@ -40,3 +40,13 @@ SRAMs and, at the top, the four partitions as one cell each.
      - not routed
      - 744,299
      - 31,485
+   * - `top-area <top-area.rst>`_ rxbf
+     - cc06bf3
+     - synthesis
+     - -0.72
+     - -51.4
+     - not timed
+     - not routed
+     - not routed
+     - 653,576
+     - 23,268
