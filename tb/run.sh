@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tb/run.sh [TEST ...]   (from any folder; no TEST runs every run of the bench)
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)

@@ -1258,7 +1258,7 @@ module rxbf_tb;
     fork
       ring_run();
     join_none
-    // The top has taken the whole frame up; the partitions are copying.
+    // The top has taken the frame up and the partitions are copying it.
     wait (ring_started && ring_sent[0] >= 0);
     commit_cycle = ring_sent[0];
     while (cfg_cycle < commit_cycle + 6) @(posedge clk_cfg);

@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tb/sources.sh   (prints the models, design and bench files of the top bench, one a line)
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
