@@ -1,5 +1,4 @@
 #!/usr/bin/env bash
-# Usage: tools/fourstate.sh [TEST ...]   (default: idle, the short run from reset)
 set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
