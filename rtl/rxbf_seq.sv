@@ -121,7 +121,8 @@ module rxbf_seq
   logic [7:0] ensemble_drops_next;
 
   assign lag_count_next = (pulse_first ? 5'd0 : lag_count) + 5'(pulse_lag);
-  assign ensemble_drops_sum = (pulse_first ? 9'd0 : 9'(ensemble_drops)) + 9'(pulse_drops);
+  // A trigger dropped in the pulse's last cycle counts with this pulse, not the next.
+  assign ensemble_drops_sum = (pulse_first ? 9'd0 : 9'(ensemble_drops)) + 9'(pulse_drops) + 9'(drop);
   assign ensemble_drops_next = ensemble_drops_sum[8] ? 8'hFF : ensemble_drops_sum[7:0];
 
   // REPLAY COMMANDS
