@@ -468,8 +468,8 @@ Top registers (node 0)
      - set position for the next ensemble and the last search result
 
 Registers 0x00 to 0x27 are shadows: a read returns the shadow, and the
-active value changes only at an apply. The default slope table for 8 taps is
--54, -39, -23, -8, 8, 23, 39, 54 on both axes.
+active value changes only at an apply. The block is built with 6 taps, whose
+default slope table is -37, -27, -16, -5, 5, 16, 27, 37 on both axes.
 
 Quadrant registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

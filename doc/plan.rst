@@ -48,6 +48,11 @@ uniform in sine from minus to plus its edge. Its slopes are 128 sin(a),
 rounded half away from zero, for K = 2.0 samples per pitch (0.385 mm at
 8 MSPS and 1540 m/s), and they apply to both axes.
 
+The block is built with 6 taps, the depth whose partition came nearest
+17,000 cells in the first synthesis (``runs/taps.rst``), so its default grid
+reaches 17 degrees. A wider grid can still be written, and the delays beyond
+the window are clamped and counted.
+
 The model's sweep takes every set position from (0, 0) to (4, 4) and every
 quadrant. With the default table no delay is clamped at any depth
 (``test_r8_default_table_never_clamps`` in ``tests/test_model.py``).
@@ -463,9 +468,9 @@ and the four beats of an instant back to back.
        partitions take their last beats and close the record gate, one to
        settle and one to open the replay
    * - Window fill
-     - 36
-     - 4 (``TAPS`` + 1): ``TAPS`` advances four cycles apart, then four cycles
-       to the first command
+     - 28
+     - 4 (``TAPS`` + 1) at 6 taps: ``TAPS`` advances four cycles apart, then
+       four cycles to the first command
    * - Replay
      - 8,192
      - 16 beams of 512 rows, one command a cycle
@@ -473,8 +478,8 @@ and the four beats of an instant back to back.
      - 70
      - from the last command to the last write of the engine, below
    * - Total
-     - 15,974
-     - 8,026 cycles (33%) below 24,000
+     - 15,966
+     - 8,034 cycles (33%) below 24,000
 
 The replay has no bubble because the window shifts with the advance that
 comes with beam 15 of a row, and the next row was fetched before it. The
@@ -485,11 +490,12 @@ that gate end the engine writes its last row 69 cycles later, in the last
 phase of its 17th slot, as the next section derives.
 
 A first beat that comes later than the trigger adds its delay to the total
-one for one, so the record may start up to 8,026 cycles after the trigger.
+one for one, so the record may start up to 8,034 cycles after the trigger.
 The bench measures both figures: ``FIGURE pulse_cycles`` and
 ``FIGURE replay_cycles`` of ``tb/rxbf_tb.sv`` with ``+test=workload``. They
 must stay at or below 24,000 and be exactly 8,192. The workload's first beat
-comes two cycles after the trigger, so this derivation gives 15,976 there.
+comes two cycles after the trigger, so this derivation gives 15,968 there,
+which is what the run prints at 6 taps.
 
 Autocorrelation update schedule
 -------------------------------
@@ -1070,8 +1076,8 @@ workload run does not pass on the top so far.
 At least 85% of a partition's flops sit behind a regional gate.
 ``python3 scripts/gated_flops.py`` traces each flop's clock pin through
 buffers and gating cells to the record, replay and apply gates. On the
-partition's synthesized netlist (``make synth-quad`` on commit 82de947) it
-gives:
+partition's synthesized netlist (``make synth-quad`` on commit 82de947, at 8
+taps) it gives:
 
 .. list-table::
    :header-rows: 1

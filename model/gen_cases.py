@@ -13,21 +13,24 @@ CASES = REPOSITORY / "tests" / "cases"
 # The bench holds the same values in the table at the top of tb/rxbf_tb.sv.
 
 STIMULI = [
-    dict(amplitude=900, doppler=24, gx=8, gy=-23, seed=5),       # 0 near, echo from grid (3, 5)
-    dict(amplitude=1500, doppler=-16, gx=-39, gy=-8, seed=11),   # 1 corner, echo from grid (6, 4)
-    dict(amplitude=300, doppler=40, gx=-8, gy=8, seed=3),        # 2 faint
+    dict(amplitude=900, doppler=24, gx=5, gy=-16, seed=5),       # 0 near, echo from grid (3, 5)
+    dict(amplitude=1500, doppler=-16, gx=-27, gy=-5, seed=11),   # 1 corner, echo from grid (6, 4)
+    dict(amplitude=300, doppler=40, gx=-5, gy=5, seed=3),        # 2 faint
     dict(constant=2047),                                         # 3 full scale high
     dict(constant=-2048),                                        # 4 full scale low
-    dict(amplitude=1800, doppler=9, gx=23, gy=23, seed=17),      # 5 tracked, echo from grid (2, 2)
+    dict(amplitude=1800, doppler=9, gx=16, gy=16, seed=17),      # 5 tracked, echo from grid (2, 2)
 ]
 
 SLOPES = [
     None,                                                        # 0 default table
-    ([-50, -36, -21, -7, 7, 21, 36, 50],
-     [-44, -31, -19, -6, 6, 19, 31, 44]),                        # 1 narrower grid
-    ([-80, -57, -34, -11, 11, 34, 57, 80],
-     [-70, -50, -30, -10, 10, 30, 50, 70]),                      # 2 wider grid, clamps at its edges
+    ([-33, -24, -14, -5, 5, 14, 24, 33],
+     [-29, -21, -12, -4, 4, 12, 21, 29]),                        # 1 narrower grid, 15 and 13 degrees
+    ([-54, -39, -23, -8, 8, 23, 39, 54],
+     [-54, -39, -23, -8, 8, 23, 39, 54]),                        # 2 the 25 degree grid, clamps at 6 taps
 ]
+
+# Only the ring run steers outside the window.
+CLAMPING_RUNS = {"ring"}
 
 GATE_TABLES = [
     ([64 * g for g in range(8)], [64] * 8),                      # 0 reset values
@@ -162,7 +165,10 @@ def run(name):
             lost = len(step) > 4 and step[4] == "lost"
             if not lost:
                 frames += produced
-    return frames, tracker.status()
+    status = tracker.status()
+    clamping = any(status["CLAMPS"])
+    assert clamping == (name in CLAMPING_RUNS), f"{name}: CLAMPS {status['CLAMPS']}"
+    return frames, status
 
 
 # FILES

@@ -2,7 +2,7 @@
 package rxbf_pkg;
 
   // ARRAY AND RECORD
-  localparam int TAPS = 8;                         // tap window depth, 6 to 10
+  localparam int TAPS = 6;                         // tap window depth, 6 to 10
   localparam int WHOLE_W = $clog2(TAPS);           // whole-sample delay field
   localparam int SAMPLE_W = 12;
   localparam int CHANNELS = 16;                    // per partition

@@ -50,3 +50,13 @@ SRAMs and, at the top, the four partitions as one cell each.
      - not routed
      - 653,576
      - 23,268
+   * - `taps <taps.rst>`_ rxbf_quad, 6 taps
+     - f0d6bb2
+     - synthesis
+     - not recorded
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 860,898
+     - 23,909

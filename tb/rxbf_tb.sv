@@ -68,24 +68,23 @@ module rxbf_tb;
 
   function automatic stimulus_t stimulus_of(int index);
     case (index)
-      0: return '{0, 0, 900, 24, 8, -23, 5};          // near, echo from grid (3, 5)
-      1: return '{0, 0, 1500, -16, -39, -8, 11};      // corner, echo from grid (6, 4)
-      2: return '{0, 0, 300, 40, -8, 8, 3};           // faint
+      0: return '{0, 0, 900, 24, 5, -16, 5};          // near, echo from grid (3, 5)
+      1: return '{0, 0, 1500, -16, -27, -5, 11};      // corner, echo from grid (6, 4)
+      2: return '{0, 0, 300, 40, -5, 5, 3};           // faint
       3: return '{1, 2047, 0, 0, 0, 0, 0};            // full scale high
       4: return '{1, -2048, 0, 0, 0, 0, 0};           // full scale low
-      default: return '{0, 0, 1800, 9, 23, 23, 17};   // tracked, echo from grid (2, 2)
+      default: return '{0, 0, 1800, 9, 16, 16, 17};   // tracked, echo from grid (2, 2)
     endcase
   endfunction
 
   function automatic int slope_of(int table_index, int axis, int i);
-    int standard [8] = '{-54, -39, -23, -8, 8, 23, 39, 54};
-    int narrow_x [8] = '{-50, -36, -21, -7, 7, 21, 36, 50};
-    int narrow_y [8] = '{-44, -31, -19, -6, 6, 19, 31, 44};
-    int wide_x [8] = '{-80, -57, -34, -11, 11, 34, 57, 80};
-    int wide_y [8] = '{-70, -50, -30, -10, 10, 30, 50, 70};
+    int standard [8] = '{-37, -27, -16, -5, 5, 16, 27, 37};      // 6 taps, 17 degrees
+    int narrow_x [8] = '{-33, -24, -14, -5, 5, 14, 24, 33};      // 15 degrees
+    int narrow_y [8] = '{-29, -21, -12, -4, 4, 12, 21, 29};      // 13 degrees
+    int wide [8] = '{-54, -39, -23, -8, 8, 23, 39, 54};          // 25 degrees, clamps at 6 taps
     if (table_index == 0) return standard[i];
     if (table_index == 1) return axis == 0 ? narrow_x[i] : narrow_y[i];
-    return axis == 0 ? wide_x[i] : wide_y[i];
+    return wide[i];
   endfunction
 
   function automatic int gate_start_of(int table_index, int g);
