@@ -3,6 +3,7 @@ SHELL := bash
 
 include tools/synth.mk
 -include tools/layout.mk
+include scripts/checks.mk
 
 SIGNOFF ?= signoff
 

@@ -1,0 +1,56 @@
+# PROJECT CHECKS
+# Each level comes from the flow's latest stage by default, or from a sign-off
+# run's folder, which holds the routed netlist and its wires extracted at each corner.
+CHECK_QUAD_SOURCE ?= $(QUAD_RESULTS)
+CHECK_TOP_SOURCE ?= $(TOP_RESULTS)
+SIGNOFF_QUAD_OUT := build/signoff/rxbf_quad
+SIGNOFF_TOP_OUT := build/signoff/rxbf
+CASES := tests/cases
+
+.PHONY: signoff signoff-run-quad signoff-run-top clock-report clock-report-quad flat-timing \
+	scan-shift scan-shift-quad scan-shift-top gated-flops-quad idle-power fourstate checks-bad
+
+clock-report-quad:
+	python3 scripts/clock_report.py --top rxbf_quad --source rxbf_quad=$(CHECK_QUAD_SOURCE)
+
+clock-report:
+	python3 scripts/clock_report.py --top rxbf --source rxbf=$(CHECK_TOP_SOURCE) --source rxbf_quad=$(CHECK_QUAD_SOURCE)
+
+flat-timing:
+	python3 scripts/flat_timing.py --source rxbf=$(CHECK_TOP_SOURCE) --source rxbf_quad=$(CHECK_QUAD_SOURCE)
+
+scan-shift: scan-shift-quad scan-shift-top
+
+scan-shift-quad:
+	python3 scripts/scan_shift.py --design rxbf_quad --source $(CHECK_QUAD_SOURCE) \
+		--chains $(QUAD_RESULTS)/scan_chains.json
+
+scan-shift-top:
+	python3 scripts/scan_shift.py --design rxbf --source $(CHECK_TOP_SOURCE) --chains $(TOP_RESULTS)/scan_chains.json
+
+gated-flops-quad:
+	python3 scripts/gated_flops.py $(QUAD_RESULTS)/6_final.v
+
+idle-power:
+	python3 scripts/idle_power.py
+
+fourstate:
+	bash tools/fourstate.sh
+
+# Each bad case must fail its check; this target passes only if every one does.
+checks-bad:
+	python3 -m pytest -q tests/test_checks.py
+
+# SIGN-OFF
+# Every level from its netlist to GDS, both whole sign-off runs, then the project's
+# own checks on what those runs extracted. All steps run, and any failure fails.
+signoff-run-quad:
+	$(SIGNOFF) run signoff/rxbf_quad.toml --out $(SIGNOFF_QUAD_OUT)
+
+signoff-run-top:
+	$(SIGNOFF) run signoff/rxbf.toml --out $(SIGNOFF_TOP_OUT)
+
+signoff: layout-quad-final layout-top-final
+	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
+		signoff-run-quad signoff-run-top clock-report-quad clock-report flat-timing scan-shift-quad \
+		scan-shift-top gated-flops-quad idle-power check-floorplan check-floorplan-top fourstate checks-bad

@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import math
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import levels
+
+CONSTRAINTS = levels.REPOSITORY / "constraints"
+
+
+class ReportError(Exception):
+    pass
+
+
+def read_table(path, columns):
+    if not path.is_file():
+        raise ReportError(f"the timer wrote no {path.name}")
+    lines = path.read_text().splitlines()
+    if not lines or lines[0].split("\t")[:len(columns)] != columns:
+        raise ReportError(f"{path.name} does not start with the columns {' '.join(columns)}")
+    rows = []
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != len(columns):
+            raise ReportError(f"{path.name} line {number} has {len(fields)} fields: {line[:120]}")
+        rows.append(dict(zip(columns, fields)))
+    return rows
+
+
+def arrival(text, where):
+    try:
+        value = float(text)
+    except ValueError:
+        raise ReportError(f"no arrival at {where}: {text!r}")
+    if not math.isfinite(value):
+        raise ReportError(f"the clock does not reach {where}")
+    return value
+
+
+def read_sinks(path):
+    sinks = []
+    for row in read_table(path, ["pin", "cell", "late", "early", "gates"]):
+        late, early = arrival(row["late"], row["pin"]), arrival(row["early"], row["pin"])
+        path = row["gates"].split()
+        if not path:
+            raise ReportError(f"no clock path traced from {row['pin']}")
+        if path.count("inverter") % 2:
+            raise ReportError(f"the clock reaches {row['pin']} inverted")
+        sinks.append({"pin": row["pin"], "cell": row["cell"], "late": late, "early": early,
+                      "gates": [name for name in path if name != "inverter"]})
+    if not sinks:
+        raise ReportError("the clock reaches no flop or SRAM")
+    return sinks
+
+
+def read_roots(path, partitions):
+    roots = {}
+    for row in read_table(path, ["partition", "pin", "late", "early"]):
+        late, early = arrival(row["late"], row["pin"]), arrival(row["early"], row["pin"])
+        found = roots.setdefault(row["partition"], {"late": late, "early": early, "pins": 0})
+        found["late"] = max(found["late"], late)
+        found["early"] = min(found["early"], early)
+        found["pins"] += 1
+    missing = [name for name in partitions if name not in roots]
+    if missing:
+        raise ReportError(f"no cell on the clock port of {', '.join(missing)}")
+    return roots
+
+
+def short_name(name, scope):
+    if name.startswith(scope + "/"):
+        name = name[len(scope) + 1:]
+    name = re.sub(r"\.u_cell$", "", name)
+    return re.sub(r"\[\d+\]", "[*]", name)
+
+
+def region_of(sink, top, partitions):
+    scope = next((name for name in partitions if sink["pin"].startswith(name + "/")), top)
+    if sink["cell"].startswith("RM_"):
+        return scope, "SRAMs"
+    gates = sink["gates"]
+    if gates[-1].startswith("logic:"):
+        return scope, "through " + short_name(gates[-1][len("logic:"):], scope)
+    if len(gates) == 1:
+        return scope, "ungated"
+    return scope, short_name(gates[-2], scope)
+
+
+def spread(items):
+    late = max(item["late"] for item in items)
+    early = min(item["early"] for item in items)
+    return late, early, late - early
+
+
+def regions(sinks, top, partitions):
+    grouped = {}
+    for sink in sinks:
+        grouped.setdefault(region_of(sink, top, partitions), []).append(sink)
+    order = {name: index for index, name in enumerate([top, *partitions])}
+    rows = []
+    for (scope, name), members in sorted(grouped.items(), key=lambda item: (order[item[0][0]], item[0][1])):
+        late, early, skew = spread(members)
+        rows.append({"scope": scope, "region": name, "sinks": len(members), "insertion": late,
+                     "earliest": early, "skew": skew})
+    return rows
+
+
+def rst_table(rows, caption):
+    lines = [f".. list-table:: {caption}", "   :header-rows: 1", ""]
+    header = ["Level", "Region", "Sinks", "Insertion (ns)", "Earliest (ns)", "Skew (ns)"]
+    for index, cells in enumerate([header] + [[row["scope"], f"``{row['region']}``" if row["region"] not in
+                                                ("SRAMs", "ungated") else row["region"], f"{row['sinks']:,}",
+                                                f"{row['insertion']:.3f}", f"{row['earliest']:.3f}",
+                                                f"{row['skew']:.3f}"] for row in rows]):
+        lines.append(f"   * - {cells[0]}")
+        lines.extend(f"     - {cell}" for cell in cells[1:])
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Clock insertion, skew and partition root spread.")
+    parser.add_argument("--top", choices=["rxbf", "rxbf_quad"], required=True)
+    parser.add_argument("--source", action="append", default=[], metavar="DESIGN=FOLDER",
+                        help="a sign-off run's folder or the flow's results folder of each level")
+    parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--corner", default="slow", choices=sorted(levels.CORNERS))
+    parser.add_argument("--sdc", type=Path)
+    parser.add_argument("--max-insertion", type=float, default=5.0)
+    parser.add_argument("--max-skew", type=float, default=0.7)
+    parser.add_argument("--max-root-spread", type=float, default=0.25)
+    parser.add_argument("--out", type=Path, default=levels.REPOSITORY / "build" / "checks" / "clock")
+    parser.add_argument("--timeout", type=int, default=3600)
+    args = parser.parse_args()
+
+    out = args.out / args.top
+    out.mkdir(parents=True, exist_ok=True)
+    try:
+        sources = dict(item.split("=", 1) for item in args.source)
+        designs = [args.top] + ([levels.PARTITIONS[args.top][0]] if args.top in levels.PARTITIONS else [])
+        found = {}
+        for design in designs:
+            if design not in sources:
+                raise levels.LevelError(f"no --source for {design}")
+            found[design] = levels.resolve(design, sources[design], args.out / "levels")
+            print(f"level {found[design].describe()}")
+            for note in found[design].notes:
+                print(f"note: {note}")
+        partitions = levels.PARTITIONS[args.top][1] if args.top in levels.PARTITIONS else []
+        sdc = args.sdc or CONSTRAINTS / f"{args.top}.func.sdc"
+        environment = levels.flat_environment(args.top, args.corner, found, sdc)
+        environment.update({"CLOCK_NAME": args.clock, "CLOCK_PORT": args.clock,
+                            "CLOCK_PARTITIONS": " ".join(partitions),
+                            "CLOCK_SINKS": str(out / "sinks.tsv"), "CLOCK_ROOTS": str(out / "roots.tsv")})
+        for stale in ("sinks.tsv", "roots.tsv"):
+            (out / stale).unlink(missing_ok=True)
+        log = levels.run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
+                               str(levels.SCRIPTS / "clock_report.tcl")], out / "sta.log", environment, args.timeout)
+        if "CLOCK done" not in log:
+            raise ReportError(f"the timer stopped early, see {out / 'sta.log'}")
+        missing = levels.unannotated(log)
+        if missing:
+            raise ReportError(f"{missing} drivers have no parasitics, see {out / 'sta.log'}")
+        sinks = read_sinks(out / "sinks.tsv")
+        roots = read_roots(out / "roots.tsv", partitions)
+    except (levels.LevelError, ReportError) as error:
+        print(f"FAIL clock report of {args.top}: {error}")
+        return 1
+
+    late, early, skew = spread(sinks)
+    stages = ", ".join(f"{level.design} {level.stage}" for level in found.values())
+    print(f"{args.clock} at the {args.corner} corner, 5% OCV, propagated clocks; stages {stages}")
+    rows = regions(sinks, args.top, partitions)
+    width = max(len(f"{row['scope']} {row['region']}") for row in rows)
+    print(f"{'region':<{width}}  {'sinks':>6}  {'insertion':>9}  {'earliest':>9}  {'skew':>6}")
+    for row in rows:
+        print(f"{row['scope'] + ' ' + row['region']:<{width}}  {row['sinks']:>6}  {row['insertion']:>9.3f}  "
+              f"{row['earliest']:>9.3f}  {row['skew']:>6.3f}")
+
+    checks = [("insertion", late, args.max_insertion), ("skew", skew, args.max_skew)]
+    if partitions:
+        for name in partitions:
+            print(f"root {name}: late {roots[name]['late']:.3f} ns, early {roots[name]['early']:.3f} ns "
+                  f"over {roots[name]['pins']} pins")
+        root_spread = max(root["late"] for root in roots.values()) - min(root["early"] for root in roots.values())
+        checks.append(("partition root spread", root_spread, args.max_root_spread))
+
+    failed = False
+    summary = {"top": args.top, "clock": args.clock, "corner": args.corner,
+               "levels": {level.design: {"stage": level.stage, "source": level.source, "wires": level.wires}
+                          for level in found.values()},
+               "sinks": len(sinks), "earliest_ns": early, "regions": rows}
+    for name, value, limit in checks:
+        verdict = "pass" if value <= limit else "FAIL"
+        failed |= verdict != "pass"
+        print(f"{name} {value:.3f} ns, limit {limit:.2f} ns: {verdict}")
+        summary[name.replace(" ", "_") + "_ns"] = value
+    (out / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
+    (out / "regions.rst").write_text(rst_table(rows, f"{args.clock} by clock region, {args.top} ({stages})"))
+    print(f"{'FAIL' if failed else 'PASS'} clock report of {args.top}")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

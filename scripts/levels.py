@@ -1,0 +1,196 @@
+import json
+import os
+import re
+import subprocess
+from dataclasses import dataclass, field
+from pathlib import Path
+
+REPOSITORY = Path(__file__).resolve().parent.parent
+SCRIPTS = REPOSITORY / "scripts"
+KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+VIEWS = REPOSITORY / "build" / "layout" / "views" / "rxbf_quad"
+
+# Signoff's corner names, with the kit's files for each
+CORNERS = {
+    "slow": {"name": "slow_1p08V_125C", "stdcell": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "rc": "max"},
+    "fast": {"name": "fast_1p32V_m40C", "stdcell": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "rc": "min"},
+}
+SRAMS = {"rxbf_quad": ["RM_IHPSG13_1P_512x64_c2_bm_bist"], "rxbf": ["RM_IHPSG13_1P_256x64_c2_bm_bist"]}
+PARTITIONS = {"rxbf": ("rxbf_quad", ["u_quad0", "u_quad1", "u_quad2", "u_quad3"])}
+
+# Latest first
+STAGES = ["6_final", "5_route", "4_cts", "3_6_place_repair_timing", "3_5_place_dp", "3_place",
+          "3_4_place_resized", "3_3_place_gp"]
+ROUTED = {"6_final", "5_route"}
+
+
+class LevelError(Exception):
+    pass
+
+
+@dataclass
+class Level:
+    design: str
+    source: str
+    stage: str
+    netlist: Path
+    spef: dict
+    wires: str
+    notes: list = field(default_factory=list)
+
+    @property
+    def tree(self):
+        return not self.stage.startswith(("1_", "2_", "3_"))
+
+    def describe(self):
+        return f"{self.design}: stage {self.stage} from {self.source}, {self.wires}"
+
+
+def liberty(corner, designs):
+    files = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{CORNERS[corner]['stdcell']}.lib"]
+    for design in designs:
+        for sram in SRAMS[design]:
+            files.append(KIT / "sg13g2_sram" / "lib" / f"{sram}_{CORNERS[corner]['sram']}.lib")
+    return unique_existing(files)
+
+
+def unique_existing(files):
+    seen = []
+    for path in files:
+        if not path.is_file():
+            raise LevelError(f"missing file {path}")
+        if path not in seen:
+            seen.append(path)
+    return seen
+
+
+def run_tool(command, log, environment=None, timeout=3600):
+    log.parent.mkdir(parents=True, exist_ok=True)
+    env = dict(os.environ, **(environment or {}))
+    try:
+        with open(log, "w") as handle:
+            result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=REPOSITORY,
+                                    env=env, timeout=timeout)
+    except subprocess.TimeoutExpired:
+        raise LevelError(f"{command[0]} timed out after {timeout} s, see {log}")
+    except FileNotFoundError:
+        raise LevelError(f"{command[0]} is not installed")
+    text = log.read_text(errors="replace")
+    if result.returncode != 0:
+        tail = "\n".join(text.splitlines()[-15:])
+        raise LevelError(f"{command[0]} exited with {result.returncode}, see {log}:\n{tail}")
+    return text
+
+
+def unannotated(log):
+    """Drivers whose nets the SPEF left out, from the timer's annotation report."""
+    counts = re.findall(r"Found (\d+) (?:partially )?unannotated drivers", log)
+    if len(counts) != 2:
+        raise LevelError("the timer printed no parasitic annotation")
+    return sum(int(count) for count in counts)
+
+
+def from_signoff(design, folder):
+    """A level as the sign-off run in folder extracted it: its netlist and each corner's SPEF."""
+    report = folder / "report.json"
+    if not report.is_file():
+        raise LevelError(f"{folder} holds no sign-off report")
+    data = json.loads(report.read_text())
+    if data.get("top") not in (None, design):
+        raise LevelError(f"{folder} is a sign-off run of {data.get('top')}, not {design}")
+    if data.get("early"):
+        raise LevelError(f"{folder} is an early sign-off run, with no extracted wires")
+    layouts = [Path(path) for path in data.get("inputs", {}) if path.endswith(".def")]
+    if len(layouts) != 1:
+        raise LevelError(f"{folder}/report.json names {len(layouts)} layouts")
+    netlist = folder / "layout" / "final.v"
+    spef = {corner: folder / "parasitics" / f"{CORNERS[corner]['name']}.spef" for corner in CORNERS}
+    for path in [netlist, *spef.values()]:
+        if not path.is_file():
+            raise LevelError(f"missing file {path}")
+    return Level(design, str(layouts[0].parent), layouts[0].stem, netlist, spef,
+                 "wires extracted by sign-off, max RC at slow and min RC at fast")
+
+
+def from_flow(design, folder, work):
+    """A level from the latest stage that the flow wrote a DEF for."""
+    stage = next((name for name in STAGES if (folder / f"{name}.def").is_file()), None)
+    if stage is None:
+        raise LevelError(f"no stage DEF of {design} in {folder}")
+    layout = folder / f"{stage}.def"
+    out = work / design
+    netlist = out / f"{stage}.v"
+    flow_spef = folder / f"{stage}.spef"
+    if flow_spef.is_file():
+        spef_path = flow_spef
+        wires = "wires extracted by the flow, one RC for both corners"
+    else:
+        spef_path = out / f"{stage}.spef"
+        wires = "wires estimated from the placement, one RC for both corners"
+
+    outputs = [netlist] + ([] if flow_spef.is_file() else [spef_path])
+    if any(not path.is_file() or path.stat().st_mtime < layout.stat().st_mtime for path in outputs):
+        lefs = [PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_stdcell.lef"]
+        lefs += [PLATFORM / "lef" / f"{sram}.lef" for designs in SRAMS.values() for sram in designs]
+        libraries = liberty("slow", SRAMS)
+        if design in PARTITIONS:
+            lefs.append(VIEWS / f"{PARTITIONS[design][0]}.lef")
+            libraries.append(VIEWS / f"{PARTITIONS[design][0]}_slow.lib")
+        environment = {
+            "EXPORT_TOP": design,
+            "EXPORT_DEF": str(layout),
+            "EXPORT_LEFS": " ".join(str(path) for path in unique_existing(lefs)),
+            "EXPORT_LIBERTY": " ".join(str(path) for path in unique_existing(libraries)),
+            "EXPORT_NETLIST": str(netlist),
+            "EXPORT_RC": str(PLATFORM / "setRC.tcl"),
+        }
+        if not flow_spef.is_file():
+            environment["EXPORT_SPEF"] = str(spef_path)
+        out.mkdir(parents=True, exist_ok=True)
+        run_tool(["openroad", "-no_splash", "-no_init", "-threads", "4", "-exit", str(SCRIPTS / "level_export.tcl")],
+                 out / f"{stage}.export.log", environment)
+        for path in outputs:
+            if not path.is_file():
+                raise LevelError(f"the export of {layout} wrote no {path.name}")
+    level = Level(design, str(folder), stage, netlist, {corner: spef_path for corner in CORNERS}, wires)
+    later = [name for name in STAGES[:STAGES.index(stage)] if (folder / f"{name}.odb").is_file()]
+    if later:
+        level.notes.append(f"{design} has {later[0]}, which has no DEF for the open tools to read")
+    if stage not in ROUTED:
+        level.notes.append(f"{design} is not routed: {stage} is its latest stage")
+    if stage.startswith("3_"):
+        level.notes.append(f"{design} has no clock tree at {stage}: its clocks reach the sinks over unbuffered nets")
+    return level
+
+
+def resolve(design, path, work):
+    folder = Path(path)
+    if not folder.is_dir():
+        raise LevelError(f"no folder {folder}")
+    if (folder / "report.json").is_file():
+        return from_signoff(design, folder)
+    return from_flow(design, folder, work)
+
+
+def flat_environment(top, corner, levels, sdc):
+    """What scripts/flat_load.tcl reads: the top linked with each partition copy and every level's SPEF."""
+    designs = [top] + ([PARTITIONS[top][0]] if top in PARTITIONS else [])
+    missing = [design for design in designs if design not in levels]
+    if missing:
+        raise LevelError(f"no source for {', '.join(missing)}")
+    spef = [("", levels[top].spef[corner])]
+    if top in PARTITIONS:
+        partition, instances = PARTITIONS[top]
+        spef += [(instance, levels[partition].spef[corner]) for instance in instances]
+    for _, path in spef:
+        if not Path(path).is_file():
+            raise LevelError(f"missing file {path}")
+    return {
+        "FLAT_TOP": top,
+        "FLAT_LIBERTY": " ".join(str(path) for path in liberty(corner, designs)),
+        "FLAT_NETLISTS": " ".join(str(levels[design].netlist) for design in reversed(designs)),
+        "FLAT_SPEF": " ".join(f"{{{instance}}} {path}" for instance, path in spef),
+        "FLAT_SDC": str(sdc),
+        "FLAT_TREE": "1" if all(levels[design].tree for design in designs) else "0",
+    }

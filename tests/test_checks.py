@@ -1,0 +1,146 @@
+import json
+import pathlib
+import shutil
+import subprocess
+import sys
+
+import pytest
+
+REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
+CASES = REPOSITORY / "tests" / "cases"
+sys.path.insert(0, str(REPOSITORY / "scripts"))
+
+import clock_report
+import scan_shift
+
+
+def script(name, *arguments):
+    return subprocess.run([sys.executable, str(REPOSITORY / "scripts" / name), *arguments],
+                          capture_output=True, text=True, cwd=REPOSITORY)
+
+
+# CLOCK REPORT
+# Twelve buffers put one flop's clock 1.5 ns behind the other's.
+
+def clock_report_case(tmp_path, *arguments):
+    return script("clock_report.py", "--top", "rxbf_quad", "--source", f"rxbf_quad={CASES / 'clock_skew'}",
+                  "--sdc", str(CASES / "clock_skew" / "clock.sdc"), "--out", str(tmp_path), *arguments)
+
+
+def test_clock_report_fails_on_skewed_case(tmp_path):
+    run = clock_report_case(tmp_path)
+    assert run.returncode == 1, run.stdout
+    assert "limit 0.70 ns: FAIL" in run.stdout
+    assert "FAIL clock report of rxbf_quad" in run.stdout
+
+
+def test_clock_report_passes_skewed_case_under_a_wider_limit(tmp_path):
+    run = clock_report_case(tmp_path, "--max-skew", "2.0")
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert "PASS clock report of rxbf_quad" in run.stdout
+
+
+def test_clock_report_fails_without_its_level(tmp_path):
+    run = script("clock_report.py", "--top", "rxbf_quad", "--source", f"rxbf_quad={tmp_path / 'missing'}",
+                 "--out", str(tmp_path))
+    assert run.returncode == 1
+    assert "FAIL clock report" in run.stdout
+
+
+def test_clock_report_needs_every_partition(tmp_path):
+    run = script("clock_report.py", "--top", "rxbf", "--source", f"rxbf={CASES / 'flat_timing' / 'rxbf'}",
+                 "--out", str(tmp_path))
+    assert run.returncode == 1
+    assert "no --source for rxbf_quad" in run.stdout
+
+
+def test_clock_report_refuses_unread_sinks(tmp_path):
+    sinks = tmp_path / "sinks.tsv"
+    header = "pin\tcell\tlate\tearly\tgates\n"
+    for body in ("", "a/CLK\tsg13g2_dfrbpq_1\t1.0\t0.9\n", "a/CLK\tsg13g2_dfrbpq_1\t-INF\t0.9\tport\n",
+                 "a/CLK\tsg13g2_dfrbpq_1\t1.0\t0.9\tinverter port\n"):
+        sinks.write_text(header + body)
+        with pytest.raises(clock_report.ReportError):
+            clock_report.read_sinks(sinks)
+    sinks.write_text("pin\tcell\tlate\n")
+    with pytest.raises(clock_report.ReportError):
+        clock_report.read_sinks(sinks)
+
+
+# FLAT TIMING
+# A path from a partition's flop through thirteen buffers to a top flop misses 1.5 ns.
+
+def flat_timing_case(tmp_path, case):
+    return script("flat_timing.py", "--source", f"rxbf={case / 'rxbf'}", "--source", f"rxbf_quad={case / 'rxbf_quad'}",
+                  "--sdc-folder", str(case), "--modes", "func", "--out", str(tmp_path / "out"))
+
+
+def test_flat_timing_fails_on_missed_case(tmp_path):
+    run = flat_timing_case(tmp_path, CASES / "flat_timing")
+    assert run.returncode == 1, run.stdout
+    setup = [line.split() for line in run.stdout.splitlines() if line.startswith("func   slow")]
+    assert setup and float(setup[0][4]) < 0
+    assert "FAIL flat timing of rxbf" in run.stdout
+
+
+def test_flat_timing_fails_without_a_corner_of_parasitics(tmp_path):
+    case = tmp_path / "case"
+    shutil.copytree(CASES / "flat_timing", case)
+    (case / "rxbf_quad" / "parasitics" / "fast_1p32V_m40C.spef").unlink()
+    run = flat_timing_case(tmp_path, case)
+    assert run.returncode == 1
+    assert "missing file" in run.stdout
+
+
+def test_flat_timing_fails_on_an_early_run(tmp_path):
+    case = tmp_path / "case"
+    shutil.copytree(CASES / "flat_timing", case)
+    report = case / "rxbf" / "report.json"
+    report.write_text(json.dumps(dict(json.loads(report.read_text()), early=True)))
+    run = flat_timing_case(tmp_path, case)
+    assert run.returncode == 1
+    assert "early sign-off run" in run.stdout
+
+
+# SCAN SHIFT
+# The broken netlist skips the middle flop of chain 1, which then shifts in two cycles, not three.
+
+def scan_shift_case(tmp_path, netlist, chains=CASES / "scan_shift" / "scan_chains.json"):
+    return script("scan_shift.py", "--design", "rxbf_quad", "--netlist", str(netlist), "--chains", str(chains),
+                  "--out", str(tmp_path))
+
+
+def test_scan_shift_fails_on_broken_chain(tmp_path):
+    run = scan_shift_case(tmp_path, CASES / "scan_shift" / "rxbf_quad_broken.v")
+    assert run.returncode == 1, run.stdout
+    assert "CHAIN 0 length 3: PASS" in run.stdout
+    assert "CHAIN 1 length 3: FAIL" in run.stdout
+
+
+def test_scan_shift_passes_stitched_case(tmp_path):
+    run = scan_shift_case(tmp_path, CASES / "scan_shift" / "rxbf_quad.v")
+    assert run.returncode == 0, run.stdout
+    assert "PASS scan shift of rxbf_quad: 2 chains" in run.stdout
+
+
+def test_scan_shift_fails_on_chain_list_that_disagrees(tmp_path):
+    data = json.loads((CASES / "scan_shift" / "scan_chains.json").read_text())
+    data["chains"][1]["flops"].pop()
+    chains = tmp_path / "scan_chains.json"
+    chains.write_text(json.dumps(data))
+    run = scan_shift_case(tmp_path, CASES / "scan_shift" / "rxbf_quad.v", chains)
+    assert run.returncode == 1
+    assert "chain 1 gives length 3 for 2 flops" in run.stdout
+
+
+def test_scan_shift_fails_without_chain_list(tmp_path):
+    run = scan_shift_case(tmp_path, CASES / "scan_shift" / "rxbf_quad.v", tmp_path / "missing.json")
+    assert run.returncode == 1
+    assert "missing file" in run.stdout
+
+
+def test_scan_shift_reads_port_widths():
+    text = (CASES / "scan_shift" / "rxbf_quad.v").read_text()
+    assert scan_shift.ports(text, "rxbf_quad")["scan_in"] == ("input", 2)
+    with pytest.raises(scan_shift.ScanError):
+        scan_shift.ports(text, "rxbf")
