@@ -5,27 +5,30 @@ CHECK_QUAD_SOURCE ?= $(QUAD_RESULTS)
 CHECK_TOP_SOURCE ?= $(TOP_RESULTS)
 SIGNOFF_QUAD_OUT := build/signoff/rxbf_quad
 SIGNOFF_TOP_OUT := build/signoff/rxbf
-CASES := tests/cases
+# A flow folder needs the DEF of its latest stage.
+STAGE_DEFS = $(if $(findstring signoff,$(CHECK_QUAD_SOURCE) $(CHECK_TOP_SOURCE)),,stage-defs)
+
+-include tools/stage_defs.mk
 
 .PHONY: signoff signoff-run-quad signoff-run-top clock-report clock-report-quad flat-timing \
 	scan-shift scan-shift-quad scan-shift-top gated-flops-quad idle-power fourstate checks-bad
 
-clock-report-quad:
+clock-report-quad: $(STAGE_DEFS)
 	python3 scripts/clock_report.py --top rxbf_quad --source rxbf_quad=$(CHECK_QUAD_SOURCE)
 
-clock-report:
+clock-report: $(STAGE_DEFS)
 	python3 scripts/clock_report.py --top rxbf --source rxbf=$(CHECK_TOP_SOURCE) --source rxbf_quad=$(CHECK_QUAD_SOURCE)
 
-flat-timing:
+flat-timing: $(STAGE_DEFS)
 	python3 scripts/flat_timing.py --source rxbf=$(CHECK_TOP_SOURCE) --source rxbf_quad=$(CHECK_QUAD_SOURCE)
 
 scan-shift: scan-shift-quad scan-shift-top
 
-scan-shift-quad:
+scan-shift-quad: $(STAGE_DEFS)
 	python3 scripts/scan_shift.py --design rxbf_quad --source $(CHECK_QUAD_SOURCE) \
 		--chains $(QUAD_RESULTS)/scan_chains.json
 
-scan-shift-top:
+scan-shift-top: $(STAGE_DEFS)
 	python3 scripts/scan_shift.py --design rxbf --source $(CHECK_TOP_SOURCE) --chains $(TOP_RESULTS)/scan_chains.json
 
 gated-flops-quad:

@@ -191,8 +191,8 @@ def main():
 
     failed = False
     summary = {"top": args.top, "clock": args.clock, "corner": args.corner,
-               "levels": {level.design: {"stage": level.stage, "source": level.source, "wires": level.wires}
-                          for level in found.values()},
+               "levels": {level.design: {"stage": level.stage, "source": level.source, "wires": level.wires,
+                                         "written": level.written} for level in found.values()},
                "sinks": len(sinks), "earliest_ns": early, "regions": rows}
     for name, value, limit in checks:
         verdict = "pass" if value <= limit else "FAIL"

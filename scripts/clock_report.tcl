@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] flat_load.tcl]
+set_propagated_clock [all_clocks]
 
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

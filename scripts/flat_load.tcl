@@ -16,6 +16,9 @@ foreach { path spef } $::env(FLAT_SPEF) {
 }
 
 # Port budgets count from the registers' mean clock arrival once the tree is built.
+# Before that, clocks stay ideal.
 set ::clock_tree_built $::env(FLAT_TREE)
 read_sdc $::env(FLAT_SDC)
-set_propagated_clock [all_clocks]
+if { $::clock_tree_built } {
+  set_propagated_clock [all_clocks]
+}

@@ -81,6 +81,9 @@ def main():
             print(f"level {found[design].describe()}")
             for note in found[design].notes:
                 print(f"note: {note}")
+        untreed = [level.design for level in found.values() if not level.tree]
+        if untreed:
+            print(f"note: clocks are ideal, since {', '.join(untreed)} has no clock tree yet")
         runs = [(mode, corner) for mode in args.modes for corner in args.corners]
         with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             futures = {key: pool.submit(run, args.top, *key, found, args.sdc_folder, args.out / args.top,
@@ -101,7 +104,8 @@ def main():
             print(f"{mode:<6} {corner:<6} {levels.CORNERS[corner]['rc']:<4} {check:<6} {figures['wns']:>9.3f} "
                   f"{figures['tns']:>10.3f}")
     summary = {"top": args.top, "levels": {level.design: {"stage": level.stage, "source": level.source,
-                                                          "wires": level.wires} for level in found.values()},
+                                                          "wires": level.wires, "written": level.written}
+                                           for level in found.values()},
                "results": rows}
     (args.out / args.top / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
     print(f"{'FAIL' if failed else 'PASS'} flat timing of {args.top}")

@@ -2,6 +2,7 @@ import json
 import os
 import re
 import subprocess
+import time
 from dataclasses import dataclass, field
 from pathlib import Path
 
@@ -20,7 +21,7 @@ SRAMS = {"rxbf_quad": ["RM_IHPSG13_1P_512x64_c2_bm_bist"], "rxbf": ["RM_IHPSG13_
 PARTITIONS = {"rxbf": ("rxbf_quad", ["u_quad0", "u_quad1", "u_quad2", "u_quad3"])}
 
 # Latest first
-STAGES = ["6_final", "5_route", "4_cts", "3_6_place_repair_timing", "3_5_place_dp", "3_place",
+STAGES = ["6_final", "5_route", "5_1_grt", "4_cts", "3_6_place_repair_timing", "3_5_place_dp", "3_place",
           "3_4_place_resized", "3_3_place_gp"]
 ROUTED = {"6_final", "5_route"}
 
@@ -37,6 +38,7 @@ class Level:
     netlist: Path
     spef: dict
     wires: str
+    written: float = 0.0
     notes: list = field(default_factory=list)
 
     @property
@@ -44,7 +46,8 @@ class Level:
         return not self.stage.startswith(("1_", "2_", "3_"))
 
     def describe(self):
-        return f"{self.design}: stage {self.stage} from {self.source}, {self.wires}"
+        written = time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime(self.written)) if self.written else "unknown"
+        return f"{self.design}: stage {self.stage} from {self.source}, written {written}, {self.wires}"
 
 
 def liberty(corner, designs):
@@ -110,7 +113,7 @@ def from_signoff(design, folder):
         if not path.is_file():
             raise LevelError(f"missing file {path}")
     return Level(design, str(layouts[0].parent), layouts[0].stem, netlist, spef,
-                 "wires extracted by sign-off, max RC at slow and min RC at fast")
+                 "wires extracted by sign-off, max RC at slow and min RC at fast", netlist.stat().st_mtime)
 
 
 def from_flow(design, folder, work):
@@ -119,6 +122,9 @@ def from_flow(design, folder, work):
     if stage is None:
         raise LevelError(f"no stage DEF of {design} in {folder}")
     layout = folder / f"{stage}.def"
+    database = folder / f"{stage}.odb"
+    if database.is_file() and database.stat().st_mtime > layout.stat().st_mtime + 60:
+        raise LevelError(f"{layout} is older than {database.name}")
     out = work / design
     netlist = out / f"{stage}.v"
     flow_spef = folder / f"{stage}.spef"
@@ -129,8 +135,12 @@ def from_flow(design, folder, work):
         spef_path = out / f"{stage}.spef"
         wires = "wires estimated from the placement, one RC for both corners"
 
+    # The export is kept while the same DEF stands.
     outputs = [netlist] + ([] if flow_spef.is_file() else [spef_path])
-    if any(not path.is_file() or path.stat().st_mtime < layout.stat().st_mtime for path in outputs):
+    stamp = out / f"{stage}.source"
+    identity = f"{layout.resolve()} {layout.stat().st_size} {layout.stat().st_mtime_ns}\n"
+    if any(not path.is_file() for path in outputs) or not stamp.is_file() or stamp.read_text() != identity:
+        stamp.unlink(missing_ok=True)
         lefs = [PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_stdcell.lef"]
         lefs += [PLATFORM / "lef" / f"{sram}.lef" for designs in SRAMS.values() for sram in designs]
         libraries = liberty("slow", SRAMS)
@@ -153,7 +163,9 @@ def from_flow(design, folder, work):
         for path in outputs:
             if not path.is_file():
                 raise LevelError(f"the export of {layout} wrote no {path.name}")
-    level = Level(design, str(folder), stage, netlist, {corner: spef_path for corner in CORNERS}, wires)
+        stamp.write_text(identity)
+    level = Level(design, str(folder), stage, netlist, {corner: spef_path for corner in CORNERS}, wires,
+                  layout.stat().st_mtime)
     later = [name for name in STAGES[:STAGES.index(stage)] if (folder / f"{name}.odb").is_file()]
     if later:
         level.notes.append(f"{design} has {later[0]}, which has no DEF for the open tools to read")

@@ -132,6 +132,8 @@ def main():
             level = levels.resolve(args.design, args.source or RESULTS / args.design / "base", args.out / "levels")
             netlist, stage = level.netlist, level.stage
             print(f"level {level.design}: stage {level.stage} from {level.source}")
+            for note in level.notes:
+                print(f"note: {note}")
         chains_path = args.chains or RESULTS / args.design / "base" / "scan_chains.json"
         chains = read_chains(chains_path, args.design)
         if not netlist.is_file():
