@@ -7,6 +7,8 @@ FLOW_SCRIPTS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../scripts)
 # DESIGN INPUTS
 export SYNTH_NETLIST_FILES = $(TOP_NETLIST)
 export SDC_FILE = $(TOP_SDC)
+# The tree step reads the SDC again, when SDC_FILE is no longer set.
+export DESIGN_SDC = $(TOP_SDC)
 
 # The partitions come in as the views written from the placed partition, one
 # Liberty file a corner.
@@ -26,7 +28,10 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline_top.tcl
 export DIE_ASPECT = 1.25
 export CHANNEL_WIDTH = 40
-export NORTH_STRIP = 320
+# The north strip holds the top's logic at 0.56 after the tree and its repairs; the
+# die keeps its aspect, and the west and east gaps take up the width.
+export NORTH_STRIP = 400
+export SOUTH_STRIP = 49.14
 export OUTLINE_MARGIN = 7.56
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -45,20 +50,31 @@ export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_done.tcl
 export SCAN_CHAINS = clk_core clk_core clk_core clk_core clk_sys clk_cfg
 
 # PLACE
+# The crossing nets keep to the upper layers in every step that repairs.
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/crossing_nets.tcl
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/crossing_nets.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_SCRIPTS)/crossing_nets.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done_top.tcl
 # Hold into the SRAMs' inputs needs the larger margin.
 export HOLD_SLACK_MARGIN = 0.1
 
 # CLOCK TREE
-# The kit's fanout limit of eight binds the tree's leaves too.
+# The kit's fanout limit of eight binds the tree's leaves too. The first hook
+# lays the clk_core trunk and branches and names the nets that get trees; the
+# skew bound is the top leaves' share.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.1
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_top_prepare.tcl
+# Timing is repaired once the port budgets follow the tree, in the step's last hook.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_top_done.tcl
 
 # ROUTE AND FINISH
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_top.tcl
 # Decap cells break the kit's Metal1 spacing rule next to the rails.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

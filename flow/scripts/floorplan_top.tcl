@@ -55,7 +55,7 @@ if { [llength $srams] != 2 } {
   error "expected two result SRAMs, found [llength $srams]"
 }
 set sram_height [to_um [[[lindex $srams 0] getMaster] getHeight]]
-set sram_x [expr {$core_x0 + $::env(SIDE_GAP)}]
+set sram_x $core_x0
 set lower_y [snap_up [expr {$row_top + $keepout_sides}] 3.78 $core_y0]
 set upper_y [expr {$core_y1 - $sram_height}]
 foreach inst $srams place [list [list $sram_x $upper_y R0] [list $sram_x $lower_y MX]] {
@@ -104,11 +104,21 @@ foreach quadrant {0 1 2 3} below {u_quad0 u_quad1 u_quad0 u_quad1} shift {-0.5 0
 }
 place_pins_along {pulse_trig} Metal4 [expr {($channel_x0 + $channel_x1) / 2}] 0 0
 
+# The 97 pass-through pins alternate between Metal3 and Metal5, so that both
+# columns fit the channel's width and every wire enters it straight.
 set channel_middle [expr {($channel_y0 + $channel_y1) / 2}]
 set raw_pitch 0.84
 foreach side {west east} pattern {raw_in_* raw_out_*} x [list 0 $die_width] {
   set names [lsort -dictionary [port_names $pattern]]
-  place_pins_up $names Metal3 $x [expr {$channel_middle - $raw_pitch * ([llength $names] - 1) / 2.0}] $raw_pitch
+  set per_layer [expr {([llength $names] + 1) / 2}]
+  set y0 [expr {$channel_middle - $raw_pitch * ($per_layer - 1) / 2.0}]
+  set index 0
+  foreach name $names {
+    set layer [expr {$index % 2 ? "Metal5" : "Metal3"}]
+    set y [expr {$y0 + $raw_pitch * ($index / 2)}]
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -force_to_die_boundary
+    incr index
+  }
 }
 
 set middle_x [expr {($channel_x0 + $channel_x1) / 2}]
@@ -147,4 +157,27 @@ dict for { stage span } $stage_boxes {
     }
   }
   puts "Region $stage: $members cells"
+}
+
+# CHANNELS AND GAPS
+# The channels carry the pass-through, the commands, the ring hops and the
+# clock trunk; the gaps lead the pass-through and the crossing wires in. The
+# placer had filled them with the north strip's logic, whose wires then crowded
+# them and crossed the partitions. Soft blockages keep the placer out and let
+# legalisation put the tree's buffers and repair buffers there; with a density
+# limit, legalisation treated them as closed and moved the pass-through's
+# buffers to the strips, a millimetre away.
+set soft_boxes {}
+lappend soft_boxes [list [expr {$core_x0 + $stage_length}] $channel_y0 [lindex [dict get $stage_boxes u_pass_mid] 0] $channel_y1]
+lappend soft_boxes [list [expr {[lindex [dict get $stage_boxes u_pass_mid] 0] + $stage_length}] $channel_y0 \
+  [expr {$core_x1 - $stage_length}] $channel_y1]
+lappend soft_boxes [list $channel_x0 $south_y $channel_x1 $channel_y0]
+lappend soft_boxes [list $channel_x0 $channel_y1 $channel_x1 $row_top]
+foreach x_range [list [list $core_x0 $west_x] [list [expr {$east_x + $partition_width}] $core_x1]] {
+  lassign $x_range x0 x1
+  lappend soft_boxes [list $x0 $south_y $x1 $channel_y0]
+  lappend soft_boxes [list $x0 $channel_y1 $x1 $row_top]
+}
+foreach box $soft_boxes {
+  create_blockage -region $box -soft
 }

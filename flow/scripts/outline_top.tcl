@@ -1,9 +1,10 @@
 source [file join [file dirname [info script]] floorplan_util.tcl]
 
 # DIE FROM THE PARTITION
-# Two columns of partitions with a channel between them and a margin on the west
-# and east for the pass-through pins; the height follows from the landscape
-# aspect and leaves the south strip and the north strip above the two rows.
+# The two rows of partitions with the horizontal channel, the south strip and
+# the north strip give the height; the width follows from the landscape aspect,
+# and what it leaves beside the two columns and the vertical channel is split
+# into the west and east gaps.
 set partition [[ord::get_db] findMaster rxbf_quad]
 if { $partition == "NULL" } {
   error "no view of rxbf_quad is loaded"
@@ -12,18 +13,17 @@ set partition_width [to_um [$partition getWidth]]
 set partition_height [to_um [$partition getHeight]]
 set channel $::env(CHANNEL_WIDTH)
 set margin $::env(OUTLINE_MARGIN)
-set side_gap 10.08
 
+set south_strip [snap_up $::env(SOUTH_STRIP) 3.78]
+set core_height [snap_up [expr {$south_strip + 2 * $partition_height + $channel + $::env(NORTH_STRIP)}] 3.78]
+set north_strip [expr {$core_height - $south_strip - 2 * $partition_height - $channel}]
+set die_height [expr {$core_height + 2 * $margin}]
+set side_gap [snap_down [expr {($::env(DIE_ASPECT) * $die_height - 2 * 7.68 - 2 * $partition_width - $channel) / 2}] 0.48]
+if { $side_gap < 10 } {
+  error "the west and east gaps would be only $side_gap um"
+}
 set core_width [expr {2 * $partition_width + $channel + 2 * $side_gap}]
 set die_width [expr {$core_width + 2 * 7.68}]
-set die_height [snap_up [expr {$die_width / $::env(DIE_ASPECT)}] 0.42]
-set core_height [snap_down [expr {$die_height - 2 * $margin}] 3.78]
-set die_height [expr {$core_height + 2 * $margin}]
-set south_strip [snap_down [expr {$core_height - $::env(NORTH_STRIP) - 2 * $partition_height - $channel}] 3.78]
-set north_strip [expr {$core_height - $south_strip - 2 * $partition_height - $channel}]
-if { $south_strip < 30 } {
-  error "the south strip would be only $south_strip um"
-}
 
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" 7.68 $margin [expr {7.68 + $core_width}] [expr {$margin + $core_height}]]

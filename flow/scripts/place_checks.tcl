@@ -30,10 +30,25 @@ foreach query $::unmatched {
 # UNCONSTRAINED ENDPOINTS
 set listing $::env(REPORTS_DIR)/unconstrained.txt
 check_setup -verbose -unconstrained_endpoints > $listing
+# The timer also lists an endpoint whose own check no clocked data reaches,
+# such as a partition's reset pin, which its view checks against clk_core,
+# when a set_max_delay bounds every path into it; such an endpoint is kept.
 set stream [open $listing]
 foreach line [split [read $stream] "\n"] {
   if { [regexp {^\s+(\S+)$} $line -> pin] } {
-    lappend problems "unconstrained endpoint: $pin"
+    set endpoint [get_pins -quiet $pin]
+    if { $endpoint == "" } {
+      set endpoint [get_ports -quiet $pin]
+    }
+    set bounded 0
+    foreach path [find_timing_paths -to $endpoint -path_delay max] {
+      if { [get_property $path slack] < 1e20 } {
+        set bounded 1
+      }
+    }
+    if { !$bounded } {
+      lappend problems "unconstrained endpoint: $pin"
+    }
   }
 }
 close $stream

@@ -1,0 +1,54 @@
+# PARTITION CROSSINGS
+# The north partitions' streams cross the south row, and the south partitions'
+# partial sums the north row, on TopMetal1, where the top has nothing else.
+# Estimated on the lower layers these wires looked slow, and repair cut them
+# with buffers that legalisation could only put in the channels, which then
+# carried the crossings instead. Each crossing net and the buffers' nets along
+# it keep to Metal5 and TopMetal1.
+proc buffered_nets { net direction } {
+  set found [list $net]
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]] } {
+        continue
+      }
+      if { $direction == "back" && [$iterm isOutputSignal] } {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      } elseif { $direction == "forward" && [$iterm isInputSignal] } {
+        set next [[lindex [lmap other [[$iterm getInst] getITerms] { if { [$other isOutputSignal] } { set other } else { continue } }] 0] getNet]
+      } else {
+        continue
+      }
+      if { $next != "NULL" && [lsearch -exact $found $next] < 0 } {
+        lappend found $next
+        lappend nets $next
+      }
+    }
+  }
+  return $found
+}
+
+set crossing_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] != "rxbf_quad" } {
+    continue
+  }
+  set north [expr {[lsearch -exact {u_quad2 u_quad3} [$inst getName]] >= 0}]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    if { $net == "NULL" } {
+      continue
+    }
+    if { $north && [string match smp_* $pin] } {
+      lappend crossing_nets {*}[buffered_nets $net back]
+    } elseif { !$north && [string match psum_* $pin] } {
+      lappend crossing_nets {*}[buffered_nets $net forward]
+    }
+  }
+}
+set_net_routing -layers Metal5-TopMetal1 [get_nets [lmap net [lsort -unique $crossing_nets] { $net getName }]]
+puts "Partition crossings: [llength [lsort -unique $crossing_nets]] nets on Metal5 and TopMetal1"

@@ -1,0 +1,151 @@
+source [file join [file dirname [info script]] global_place_done.tcl]
+
+# PASS-THROUGH PORT BUFFERS
+# The port buffers of the pass-through join the stage at their edge: outside
+# its region, legalisation found the nearest free row in a strip.
+set block [ord::get_db_block]
+foreach pattern {raw_in_* raw_out_*} stage {u_pass_west u_pass_east} {
+  set group [$block findGroup $stage]
+  set region [$group getRegion]
+  set box [lindex [$region getBoundaries] 0]
+  set joined 0
+  foreach bterm [$block getBTerms] {
+    if { ![string match $pattern [$bterm getName]] } {
+      continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if { [[$inst getMaster] getType] != "CORE" || [$inst getGroup] != "NULL" } {
+        continue
+      }
+      $group addInst $inst
+      set pin [$bterm getBBox]
+      set x [expr {min(max([$pin xMin], [$box xMin]), [$box xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max([$pin yMin], [$box yMin]), [$box yMax] - [[$inst getMaster] getHeight])}]
+      $inst setLocation $x $y
+      incr joined
+    }
+  }
+  puts "Region $stage: $joined port buffers joined"
+}
+
+# SCAN ENABLE TREE
+# The tree's groups of eight came from columns as tall as the die, so a group at
+# the end of a column took loads in both strips and its net crossed a
+# partition. The tree is built again with each group in one band of the die.
+source [file join [file dirname [info script]] floorplan_util.tcl]
+set partitions [lsort -command compare_names [insts_of_master rxbf_quad]]
+set ::row_bottom [[[lindex $partitions 0] getBBox] yMin]
+set ::channel_bottom [[[lindex $partitions 0] getBBox] yMax]
+set ::channel_top [[[lindex $partitions 2] getBBox] yMin]
+set ::row_top [[[lindex $partitions 2] getBBox] yMax]
+set ::west_edge [[[lindex $partitions 0] getBBox] xMin]
+set ::east_edge [[[lindex $partitions 1] getBBox] xMax]
+
+proc band { x y } {
+  if { $y < $::row_bottom } {
+    return south
+  } elseif { $y > $::row_top } {
+    return north
+  } elseif { $y > $::channel_bottom && $y < $::channel_top } {
+    return channel
+  }
+  set row [expr {$y < $::channel_bottom ? "low" : "high"}]
+  if { $x < $::west_edge } {
+    return "west_$row"
+  } elseif { $x > $::east_edge } {
+    return "east_$row"
+  }
+  return "middle_$row"
+}
+
+proc place_of { iterm } {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Groups of at most eight, in columns and then along y, as the stitching does.
+proc group_by_place { items } {
+  set count [expr {int(ceil([llength $items] / 8.0))}]
+  set columns [expr {max(1, int(round(sqrt($count))))}]
+  set per_column [expr {int(ceil(double([llength $items]) / $columns))}]
+  set by_x [lsort -integer -index 1 [lmap item $items { list $item [lindex [place_of $item] 0] }]]
+  set groups {}
+  for { set first 0 } { $first < [llength $by_x] } { incr first $per_column } {
+    set column [lrange $by_x $first [expr {$first + $per_column - 1}]]
+    set by_y [lsort -integer -index 1 [lmap entry $column { list [lindex $entry 0] [lindex [place_of [lindex $entry 0]] 1] }]]
+    for { set i 0 } { $i < [llength $by_y] } { incr i 8 } {
+      lappend groups [lmap entry [lrange $by_y $i [expr {$i + 7}]] { lindex $entry 0 }]
+    }
+  }
+  return $groups
+}
+
+set enable_net [[$block findBTerm scan_en] getNet]
+set loads {}
+foreach inst [$block getInsts] {
+  if { ![string match scan_en_tree_* [$inst getName]] } {
+    continue
+  }
+  set output [[$inst findITerm X] getNet]
+  foreach iterm [$output getITerms] {
+    if { [$iterm isInputSignal] && ![string match scan_en_tree_* [[$iterm getInst] getName]] } {
+      lappend loads $iterm
+    }
+  }
+  $inst setDoNotTouch 0
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+}
+foreach iterm [$enable_net getITerms] {
+  if { [$iterm isInputSignal] } {
+    lappend loads $iterm
+  }
+}
+foreach iterm $loads {
+  $iterm disconnect
+}
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set level 0
+set tree {}
+while { [llength $loads] > 8 } {
+  set bands [dict create]
+  foreach load $loads {
+    dict lappend bands [band {*}[place_of $load]] $load
+  }
+  if { [dict size $bands] == 1 || [llength $loads] <= 8 * [dict size $bands] } {
+    set bands [dict create all $loads]
+  }
+  set next {}
+  set number 0
+  dict for { name members } $bands {
+    foreach group [group_by_place $members] {
+      set xs [lmap load $group { lindex [place_of $load] 0 }]
+      set ys [lmap load $group { lindex [place_of $load] 1 }]
+      set buffer_name "scan_en_tree_${level}_${number}"
+      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+      set net [odb::dbNet_create $block "${buffer_name}.out"]
+      foreach load $group {
+        $load connect $net
+      }
+      [$buffer findITerm X] connect $net
+      $buffer setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+      $buffer setPlacementStatus PLACED
+      lappend tree $buffer_name
+      lappend next [$buffer findITerm A]
+      incr number
+    }
+  }
+  set loads $next
+  incr level
+}
+foreach load $loads {
+  $load connect $enable_net
+}
+foreach name $tree {
+  set_dont_touch $name
+}
+puts "Scan enable: [llength $tree] buffers on $level levels, each group in one band"
+global_connect

@@ -1,0 +1,196 @@
+source [file join [file dirname [info script]] floorplan_util.tcl]
+source [file join [file dirname [info script]] crossing_nets.tcl]
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::clock_step 250.0
+
+# Buffers from a net along a path of points, at most one step apart; returns
+# the last buffer's output net.
+proc buffer_path { name net points } {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set buffer [odb::dbInst_create $block $master "${name}_$index"]
+    set output [odb::dbNet_create $block "${name}_$index"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [to_dbu [expr {$x - 0.5 * [to_um [$master getWidth]]}]] [to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    set net $output
+    incr index
+  }
+  return $net
+}
+
+# Points from one place to another, first along y, then along x, one step
+# apart; the last point is the end.
+proc path_points { x0 y0 x1 y1 } {
+  set points {}
+  set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+  set count [expr {max(1, int(ceil($length / $::clock_step)))}]
+  for { set i 1 } { $i <= $count } { incr i } {
+    set walked [expr {$length * $i / $count}]
+    if { $walked <= abs($y1 - $y0) } {
+      lappend points [list $x0 [expr {$y0 + ($y1 > $y0 ? $walked : -$walked)}]]
+    } else {
+      set along [expr {$walked - abs($y1 - $y0)}]
+      lappend points [list [expr {$x0 + ($x1 > $x0 ? $along : -$along)}] $y1]
+    }
+  }
+  return $points
+}
+
+# GEOMETRY
+set partitions [lsort -command compare_names [insts_of_master rxbf_quad]]
+set south_west [[lindex $partitions 0] getBBox]
+set south_east [[lindex $partitions 1] getBBox]
+set north_west [[lindex $partitions 2] getBBox]
+set channel_x [expr {([to_um [$south_west xMax]] + [to_um [$south_east xMin]]) / 2}]
+set channel_y [expr {([to_um [$south_west yMax]] + [to_um [$north_west yMin]]) / 2}]
+set row_top [to_um [$north_west yMax]]
+set row_bottom [to_um [$south_west yMin]]
+set core [$block getCoreArea]
+
+# CLK_CORE SINKS
+# Every sink leaves the port's net; the trunk then runs from the pin down the
+# vertical channel to the crossing of the channels, between the four partition
+# clock pins, and every branch starts there.
+set port_net [[$block findBTerm clk_core] getNet]
+set partition_pins {}
+set sinks {}
+foreach iterm [$port_net getITerms] {
+  if { [[$iterm getInst] getMaster] == [[lindex $partitions 0] getMaster] } {
+    lappend partition_pins $iterm
+  } else {
+    lappend sinks $iterm
+  }
+}
+foreach iterm [concat $partition_pins $sinks] {
+  $iterm disconnect
+}
+
+# TRUNK
+set pin_box [[$block findBTerm clk_core] getBBox]
+set pin_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [expr {[to_um [$core yMax]] - 4}]
+set trunk_points [concat [list [list $pin_x $pin_y]] [path_points $pin_x $pin_y $channel_x $channel_y]]
+set trunk_end [buffer_path clock_trunk $port_net $trunk_points]
+puts [format "Clock trunk: %d buffers to %.1f, %.1f um" [llength $trunk_points] $channel_x $channel_y]
+
+# PARTITION BRANCHES
+# Two buffers for each, the first at the trunk's end and the second halfway,
+# so that the four branches are alike.
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  lassign [$iterm getAvgXY] found x y
+  set x [to_um $x]
+  set y [to_um $y]
+  set offset [expr {$x < $channel_x ? -3 : 3}]
+  set points [list [list [expr {$channel_x + $offset}] [expr {$channel_y + ($y > $channel_y ? 2 : -2)}]] \
+    [list [expr {$channel_x + $offset}] [expr {($channel_y + $y) / 2}]]]
+  set net [buffer_path "clock_branch_[$inst getName]" $trunk_end $points]
+  $iterm connect $net
+}
+
+# CLOCK GATES AMONG THEIR REGISTERS
+# A gate stands at the centre of the registers that it clocks, so that the tree
+# below it starts among them.
+proc load_centre { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set gates {}
+set registers {}
+foreach iterm $sinks {
+  set inst [$iterm getInst]
+  if { [is_clock_gate $inst] } {
+    lappend gates $iterm
+    lassign [load_centre [[$inst findITerm GCLK] getNet]] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+    $inst setPlacementStatus PLACED
+  } else {
+    lappend registers $iterm
+  }
+}
+detailed_placement
+
+# TOP BRANCHES
+# One branch runs to each pass-through stage along the horizontal channel, and
+# one to each strip along the vertical channel. At its end it parts into a tap
+# for the registers there, whose tree the tree builder makes, and a branch of
+# its own for each clock gate, so that every gated tree can be balanced apart.
+set areas [dict create]
+foreach stage {u_pass_west u_pass_mid u_pass_east} {
+  set box [lindex [[[$block findGroup $stage] getRegion] getBoundaries] 0]
+  set x [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  dict set areas $stage [list $x [expr {$channel_y + 3}]]
+}
+dict set areas north [list $channel_x [expr {$row_top + 6}]]
+dict set areas south [list $channel_x [expr {$row_bottom - 6}]]
+
+proc area_of { iterm } {
+  set group [[$iterm getInst] getGroup]
+  if { $group != "NULL" && [string match u_pass_* [$group getName]] } {
+    return [$group getName]
+  }
+  lassign [$iterm getAvgXY] found x y
+  return [expr {[to_um $y] > $::channel_y ? "north" : "south"}]
+}
+set ::channel_y $channel_y
+
+set tap_nets {}
+set gate_count 0
+dict for { area place } $areas {
+  lassign $place x y
+  set hub [buffer_path "clock_$area" $trunk_end [path_points $channel_x $channel_y $x $y]]
+  set members [lmap iterm $registers { if { [area_of $iterm] == $area } { set iterm } else { continue } }]
+  if { [llength $members] > 0 } {
+    set tap [buffer_path "clock_tap_$area" $hub [list [list $x [expr {$y + ($y > $channel_y ? 3 : -3)}]]]]
+    foreach iterm $members {
+      $iterm connect $tap
+    }
+    lappend tap_nets $tap
+  }
+  set area_gates [lmap iterm $gates { if { [area_of $iterm] == $area } { set iterm } else { continue } }]
+  foreach iterm $area_gates {
+    lassign [$iterm getAvgXY] found gate_x gate_y
+    set points [path_points $x $y [to_um $gate_x] [to_um $gate_y]]
+    $iterm connect [buffer_path "clock_gate_$gate_count" $hub $points]
+    incr gate_count
+  }
+  puts "Clock branch $area: [llength $members] registers and [llength $area_gates] clock gates"
+}
+
+# TREES
+# The tree builder builds below the branches' ends and below every clock gate,
+# and leaves the trunk and the partition branches as they stand. The other two
+# clocks get trees from their pins.
+set tree_nets $tap_nets
+foreach clock {clk_sys clk_cfg} {
+  lappend tree_nets [[$block findBTerm $clock] getNet]
+}
+foreach inst [$block getInsts] {
+  if { [is_clock_gate $inst] } {
+    set net [[$inst findITerm GCLK] getNet]
+    if { $net != "NULL" } {
+      lappend tree_nets $net
+    }
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -max_skew $::env(CTS_MAX_SKEW) -clk_nets [lmap net $tree_nets { $net getName }]]
+puts "Clock trees: [llength $tree_nets] nets"
