@@ -36,7 +36,7 @@ endef
 
 .PHONY: layout-quad-place layout-top-place layout-quad-detail layout-top-detail layout-quad-views layout-pictures \
 	layout-quad-final layout-quad-final-views \
-	layout-quad-from layout-top-from check-floorplan check-floorplan-top check-floorplan-bad
+	layout-quad-from layout-top-from layout-top-global check-floorplan check-floorplan-top check-floorplan-bad
 
 # NETLISTS
 # A new netlist or SDC restarts its level from the first stage.
@@ -139,6 +139,15 @@ layout-top-detail:
 layout-top-from:
 	rm -f $(TOP_RESULTS)/$(STAGE).odb
 	$(MAKE) -f $(LAYOUT_ROOT)/tools/layout.mk layout-top-place
+
+# TOP TO GLOBAL ROUTE
+# The clock tree step lays the clk_core trunk and branches in its first hook and
+# balances the top's branches to the partitions' leaves in its last; the global
+# route is then judged for overflow and timing before detailed routing.
+layout-top-global: $(TOP_RESULTS)/1_2_yosys.v
+	$(ORFS_TOP) $(TOP_RESULTS)/5_1_grt.odb
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=global_timing \
+		CHECK_ODB=5_1_grt.odb CHECK_SDC=5_1_grt.sdc
 
 # PICTURES
 # The layout viewer draws the placed DEF; openroad's save_image wrote no file here.
