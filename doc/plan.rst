@@ -965,6 +965,42 @@ clocked at about 1.5 ns. The enable therefore loses 2.2 ns of the period and
 keeps about 8.333 - 2.2 - 0.25 - 0.45 = 5.4 ns for its wire, its three cells
 and the gate's setup, against about 1.2 ns that they take.
 
+``scripts/clock_report.py`` measures these figures on the registers' clock
+pins at the slow corner with 5% OCV (``make clock-report`` and
+``make clock-report-quad``). On the first trees (run ``clock-first``, in
+``runs/clock-first.rst``) the partition alone misses the skew limit and the
+top misses all three:
+
+.. list-table:: Measured, run ``clock-first``
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Partition alone, routed
+     - Top with four partitions, top at global route
+   * - insertion
+     - 5.0 ns
+     - 1.642 ns
+     - 6.656 ns
+   * - skew, flops and SRAMs
+     - 0.7 ns
+     - 1.103 ns
+     - 3.296 ns
+   * - skew, partition flops
+     - 0.20 ns share, before OCV
+     - 0.420 ns
+     -
+   * - spread of the partition roots
+     - 0.25 ns
+     -
+     - 2.222 ns
+
+Inside the partition the SRAMs are clocked about 1 ns ahead of the flops,
+which alone exceeds the block skew. The partition's flops spread by 0.42 ns
+with OCV, of which OCV on their 1.2 to 1.6 ns of insertion takes about
+0.14 ns. At the top the west partitions are clocked about 1.7 ns after the
+east ones.
+
 Idle-energy budget
 ------------------
 
