@@ -116,13 +116,62 @@ clocked about 1.7 ns after the east ones, so the trunk's end is not yet
 between the four partition clock pins, and the top's leaves sit between the
 two pairs. All three limits are missed on this tree.
 
-Other checks on the same databases
-----------------------------------
+Flat timing
+-----------
+
+``make flat-timing`` linked the top's next global route (``5_1_grt``, written
+10:18 UTC, wires estimated from the placement) flat with four copies of the
+same partition (the flow's extraction, one RC for both corners), with
+propagated clocks and the top's constraints of each mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - func
+     - slow
+     - +0.340
+     - 0
+     - -0.069
+     - -0.740
+   * - func
+     - fast
+     - +2.867
+     - 0
+     - -0.367
+     - -79.484
+   * - shift
+     - slow
+     - +5.424
+     - 0
+     - -0.069
+     - -0.740
+   * - shift
+     - fast
+     - +6.961
+     - 0
+     - -0.367
+     - -79.372
+
+Setup is met across the hierarchy. The twenty worst hold misses at each
+corner all end on the top's own flops, which the top's flow had not yet
+repaired at global route: at the fast corner on scan inputs in
+``u_core.u_beam_sum``, ``u_core.u_demod`` and ``u_core.u_gates``, and at the
+slow corner on 11 scan inputs there and 9 data inputs in
+``u_core.u_search``.
+
+Scan shift
+----------
 
 ``make scan-shift-quad`` shifted all four chains of the routed partition
 (1,612, 1,612, 1,613 and 206 flops), and ``make scan-shift-top`` all six
 chains of the top's placement as it stood at 10:06 UTC
 (``3_6_place_repair_timing``; 1,534 to 1,535, 92 and 535 flops), each by
-exactly its length. At the top the partitions'
-``scan_in`` are tied low and their ``scan_out`` left open, so their chains
-cannot be reached from the top's pins.
+exactly its length. At the top the partitions' ``scan_in`` are tied low and
+their ``scan_out`` left open, so their chains cannot be reached from the
+top's pins.
