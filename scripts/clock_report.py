@@ -46,13 +46,13 @@ def read_sinks(path):
     sinks = []
     for row in read_table(path, ["pin", "cell", "late", "early", "gates"]):
         late, early = arrival(row["late"], row["pin"]), arrival(row["early"], row["pin"])
-        path = row["gates"].split()
-        if not path:
+        trace = row["gates"].split()
+        if not trace:
             raise ReportError(f"no clock path traced from {row['pin']}")
-        if path.count("inverter") % 2:
+        if trace.count("inverter") % 2:
             raise ReportError(f"the clock reaches {row['pin']} inverted")
         sinks.append({"pin": row["pin"], "cell": row["cell"], "late": late, "early": early,
-                      "gates": [name for name in path if name != "inverter"]})
+                      "gates": [name for name in trace if name != "inverter"]})
     if not sinks:
         raise ReportError("the clock reaches no flop or SRAM")
     return sinks
@@ -111,12 +111,13 @@ def regions(sinks, top, partitions):
 
 
 def rst_table(rows, caption):
+    table = [["Level", "Region", "Sinks", "Insertion (ns)", "Earliest (ns)", "Skew (ns)"]]
+    for row in rows:
+        region = row["region"] if row["region"] in ("SRAMs", "ungated") else f"``{row['region']}``"
+        table.append([row["scope"], region, f"{row['sinks']:,}", f"{row['insertion']:.3f}",
+                      f"{row['earliest']:.3f}", f"{row['skew']:.3f}"])
     lines = [f".. list-table:: {caption}", "   :header-rows: 1", ""]
-    header = ["Level", "Region", "Sinks", "Insertion (ns)", "Earliest (ns)", "Skew (ns)"]
-    for index, cells in enumerate([header] + [[row["scope"], f"``{row['region']}``" if row["region"] not in
-                                                ("SRAMs", "ungated") else row["region"], f"{row['sinks']:,}",
-                                                f"{row['insertion']:.3f}", f"{row['earliest']:.3f}",
-                                                f"{row['skew']:.3f}"] for row in rows]):
+    for cells in table:
         lines.append(f"   * - {cells[0]}")
         lines.extend(f"     - {cell}" for cell in cells[1:])
     return "\n".join(lines) + "\n"

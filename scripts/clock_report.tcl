@@ -5,11 +5,11 @@ set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
-sta::worst_slack_cmd max
+worst_slack -max
 report_parasitic_annotation
 
 # CLOCK PATH OF A PIN
-# The pin's driver, through wires, or "" at the clock port.
+# Pins that drive a pin over a wire, or through a cell's arcs
 proc fanin { pin role } {
   set found {}
   set edges [[lindex [$pin vertices] 0] in_edge_iterator]
