@@ -8,7 +8,8 @@ include scripts/checks.mk
 SIGNOFF ?= signoff
 
 .PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top cells \
-	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed
+	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
+	signoff-quad signoff-quad-slack
 
 # Every result in flow order: the partition first, its views, then the top.
 all: model-test bench synth equiv layout-quad-place equiv-placed early-quad crossings-quad layout-quad-detail \
@@ -72,3 +73,13 @@ early-top: $(TOP_NETLIST)
 # Judged on the placed partition, whose scan chains are stitched, in place of the final layout.
 crossings-quad:
 	$(SIGNOFF) run signoff/rxbf_quad.toml --only crossings -D final=3_3_place_gp --out build/signoff-rxbf_quad-crossings
+
+# PARTITION SIGN-OFF
+# Judged on the routed partition that layout-quad-final leaves. The whole run takes over an
+# hour, most of it in the kit's extra DRC rules; between layouts, slack and electrical alone
+# take a few minutes.
+signoff-quad:
+	$(SIGNOFF) run signoff/rxbf_quad.toml --out build/signoff-rxbf_quad
+
+signoff-quad-slack:
+	$(SIGNOFF) run signoff/rxbf_quad.toml --only slack,electrical --out build/signoff-rxbf_quad-slack
