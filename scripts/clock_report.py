@@ -190,6 +190,14 @@ def main():
         root_spread = max(root["late"] for root in roots.values()) - min(root["early"] for root in roots.values())
         checks.append(("partition root spread", root_spread, args.max_root_spread))
 
+    # The same spreads of late arrivals alone, where OCV on the shared trunk drops out
+    late_skew = late - min(sink["late"] for sink in sinks)
+    print(f"late arrivals alone, not judged: skew {late_skew:.3f} ns", end="")
+    if partitions:
+        late_roots = [root["late"] for root in roots.values()]
+        print(f", partition root spread {max(late_roots) - min(late_roots):.3f} ns", end="")
+    print()
+
     failed = False
     summary = {"top": args.top, "clock": args.clock, "corner": args.corner,
                "levels": {level.design: {"stage": level.stage, "source": level.source, "wires": level.wires,
