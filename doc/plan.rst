@@ -1006,113 +1006,84 @@ Idle-energy budget
 
 Idle is a pulse interval that is recorded but not replayed, and full load is
 a replayed one. Standard-cell idle power must stay at or below 16% of full
-load. We estimate each group's energy for one interval of 24,000 cycles from
-its flop count, its gating and the cycles its clock runs. A clocked flop
-costs about 30 fJ a cycle at the typical corner: about 22 fJ of clock-pin
-internal energy of ``sg13g2_dfrbpq_1`` with its output held, 4 fJ for its pin
-and about 4 fJ for its share of the leaf buffers. The partition's counts come
-from its synthesized netlist (``scripts/gated_flops.py`` below) and the top's
-from its RTL until the top is synthesized. Every figure in this table is an
-estimate.
+load.
 
-.. list-table::
+``python3 scripts/idle_power.py`` measures the ratio. It runs the workload on
+the synthesized netlists of the top and the partition with zero-delay cell
+models and reads the activity of the bench's two windows into the power
+analysis at the typical corner. The full window runs from the third pulse's
+trigger to the end of the second ensemble, and the idle window from the later
+of the last frame's end and the unreplayed pulse's trigger to the end of its
+record. With ``--groups`` the script also splits each window by groups of
+instances.
+
+On the netlists of commit 4493b41 (``make synth-quad synth-top``, 6 taps) the
+idle window takes 4.66 mW and the full window 40.25 mW, a ratio of 11.6%
+(``runs/idle-power.rst``).
+
+.. list-table:: Standard-cell power by group at 4493b41
    :header-rows: 1
 
    * - Group
-     - Flops
-     - Clock runs
-     - Idle
-     - Full
-   * - partition record path (four)
-     - 4 x 205
-     - 7,675 cycles for control, 512 for each beat register
-     - 24 nJ
-     - 24 nJ
-   * - partition replay datapath and window (four)
-     - 4 x 4,352
-     - 8,240 cycles, the window and capture 520
-     - 0
-     - 2,702 nJ
-   * - partition configuration and ring-node core side (four)
-     - 4 x 280
-     - apply and staging once, 24 flops every cycle
-     - 69 nJ
-     - 69 nJ
+     - Idle (mW)
+     - Full (mW)
+   * - sequencer, offsets, search and readout
+     - 1.541
+     - 1.912
+   * - partition configuration, ring node and resets (four)
+     - 1.086
+     - 1.085
+   * - top ring node, staging and status
+     - 0.950
+     - 0.947
    * - top south strip
-     - 636
-     - every cycle
-     - 458 nJ
-     - 458 nJ
+     - 0.480
+     - 1.110
+   * - result FIFO
+     - 0.393
+     - 0.399
    * - pass-through
-     - 294
-     - valids every cycle, data on valid
-     - 4 nJ
-     - 4 nJ
+     - 0.095
+     - 1.266
+   * - partition record path (four)
+     - 0.046
+     - 0.350
+   * - gates, autocorrelation and replay gate
+     - 0.020
+     - 1.202
+   * - top reset synchronizers
+     - 0.019
+     - 0.020
+   * - partition replay datapath and window (four)
+     - 0.015
+     - 20.548
+   * - partition cells without a unit's name (four)
+     - 0.010
+     - 9.179
+   * - top cells without a unit's name
+     - 0.003
+     - 1.001
    * - beam sum and demodulation
-     - 420
-     - 8,305 cycles
-     - 0
-     - 105 nJ
-   * - gates and autocorrelation
-     - 2,490
-     - 8,305 cycles, read capture every cycle
-     - 94 nJ
-     - 682 nJ
-   * - sequencer, readout and status
-     - 520
-     - every cycle
-     - 374 nJ
-     - 374 nJ
-   * - ring and FIFO
-     - 2,044
-     - clk_cfg and clk_sys every cycle, FIFO words on write
-     - 140 nJ
-     - 140 nJ
-   * - clock trunk and branches to the gates
-     -
-     - every cycle
-     - 35 nJ
-     - 35 nJ
-   * - datapath switching during replay
-     -
-     -
-     - 0
-     - 600 nJ
+     - 0.000
+     - 1.233
    * - total
-     -
-     -
-     - 1,198 nJ
-     - 5,193 nJ
+     - 4.657
+     - 40.250
 
-The top's first synthesized netlist (``make synth-top``) bears out the top's
-counts. ``python3 scripts/gated_flops.py --top rxbf --gate u_replay_gate
---gate u_active_gate`` finds 6,766 flops. Of the 6,139 on clk_core, 2,776 sit
-behind the replay region's gate, 355 behind the active configuration's gate,
-1,699 behind the FIFO word, pass-through and staging gates, and 1,309 on the
-ungated clock, against 1,335 in the table.
-
-The switching row takes about 60,000 combinational cells of the partitions
-and the top's replay region at a toggle rate of 0.2 a cycle and 5 fJ a toggle.
-
-The estimate gives an idle ratio of about 23%, so it misses the 16% limit.
-The top's south strip and its sequencer, readout and status registers are
-enable flops on the ungated clock and take 832 nJ of the 1,198 nJ. With the
-south strip's data registers behind beat gates, as in the partition's record
-path, and the read capture, readout, status and offset registers behind gates
-of their own, the estimate falls to about 13%. The every-cycle registers of
-the sequencer and the ring nodes are the next candidates if the measured
-ratio comes out higher.
-
-The measured ratio comes from ``scripts/idle_power.py`` on the workload's two
-windows. It runs the bench on the synthesized or final netlists with
-zero-delay cell models and reads each window's activity into the power
-analysis at the typical corner. No ratio has been measured yet, because the
-workload run does not pass on the top so far.
+The analysis charges a flop whose clock runs about 6.5 uW at 120 MHz even
+when it holds, 54 fJ a cycle, so almost all of the idle power lies in flops on
+clocks that run every cycle: the sequencer's state and counters, the status
+snapshot (0.66 mW of the top ring node's group), the partitions' ring nodes
+and ``CLAMPS`` synchronizers, and the FIFO's pointers and output register.
+The netlists have no clock tree yet. Should the ratio rise on the final
+netlists, the enable flops of the sequencer, the south strip's beat counters,
+the readout and the top's shadows hold still in idle and can go behind gates
+of their own.
 
 At least 85% of a partition's flops sit behind a regional gate.
 ``python3 scripts/gated_flops.py`` traces each flop's clock pin through
 buffers and gating cells to the record, replay and apply gates. On the
-partition's synthesized netlist (``make synth-quad`` on commit 82de947, at 8
+partition's synthesized netlist (``make synth-quad`` on commit 4493b41, at 6
 taps) it gives:
 
 .. list-table::
@@ -1123,19 +1094,19 @@ taps) it gives:
      - Behind a regional gate
      - Share
    * - clk_core
-     - 4,837
-     - 4,685
-     - 96.9%
+     - 4,453
+     - 4,301
+     - 96.6%
    * - clk_cfg
      - 206
      - 0
      - 0%
    * - total
-     - 5,043
-     - 4,685
-     - 92.9%
+     - 4,659
+     - 4,301
+     - 92.3%
 
-The record gate holds 205 flops, the replay gate 4,352 and the apply gate
+The record gate holds 205 flops, the replay gate 3,968 and the apply gate
 128. Outside them are the 128 staging registers behind the commit's own gate,
 the ring node on clk_cfg and 24 synchronizer and status flops.
 

@@ -60,3 +60,13 @@ SRAMs and, at the top, the four partitions as one cell each.
      - not routed
      - 860,898
      - 23,909
+   * - `idle-power <idle-power.rst>`_ rxbf
+     - 4493b41
+     - synthesis
+     - -0.84
+     - -34.9
+     - not timed
+     - not routed
+     - not routed
+     - 653,917
+     - 23,331

@@ -45,6 +45,25 @@ LEVELS = {
 DESIGN = REPOSITORY / "design.json"
 WINDOWS = ("full", "idle")
 
+# Groups of standard cells by instance path, first match wins.
+GROUPS = [
+    ("partition record path", r"^u_quad\d/(u_record|u_record_gate)\b"),
+    ("partition replay datapath and window",
+     r"^u_quad\d/(g_channel|u_replay|u_replay_gate|u_delay|u_adder_tree)\b"),
+    ("partition configuration, ring node and resets",
+     r"^u_quad\d/(u_regs|u_apply_gate|u_core_reset_sync|u_cfg_reset_sync)\b"),
+    ("partition cells without a unit's name", r"^u_quad\d/"),
+    ("top south strip", r"^u_core\.u_south\."),
+    ("pass-through", r"^u_pass\."),
+    ("beam sum and demodulation", r"^u_core\.(u_beam_sum|u_demod)\."),
+    ("gates, autocorrelation and replay gate", r"^u_core\.(u_gates|u_corr|u_replay_gate)\."),
+    ("sequencer, offsets, search and readout", r"^u_core\.(u_seq|u_offsets|u_search|u_readout)\."),
+    ("top ring node, staging and status", r"^u_top_regs\."),
+    ("result FIFO", r"^u_res_fifo\."),
+    ("top reset synchronizers", r"^u_(core|sys|cfg)_reset_sync\."),
+    ("top cells without a unit's name", r""),
+]
+
 
 class PowerError(Exception):
     pass
@@ -161,7 +180,21 @@ def read_power(report):
     return rows["Total"] - rows["Macro"] - rows.get("Pad", 0.0), rows["Macro"], rows
 
 
-def analyse(level, netlist_files, saif, work, binary):
+def cell_groups(report):
+    """Standard-cell power in watts of each group, from a per-instance power report."""
+    patterns = [(name, re.compile(pattern)) for name, pattern in GROUPS]
+    power = dict.fromkeys((name for name, _ in GROUPS), 0.0)
+    for line in Path(report).read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 5 or not re.fullmatch(r"[-+.0-9eE]+", fields[3]):
+            continue
+        instance = fields[4].replace("\\", "")
+        group = next(name for name, pattern in patterns if pattern.search(instance))
+        power[group] += float(fields[3])
+    return power
+
+
+def analyse(level, netlist_files, saif, work, binary, cells=None):
     libraries = [liberty.default_stdcell_liberty()]
     libraries += [KIT / "sg13g2_sram" / "lib" / f"{macro}_typ_1p20V_25C.lib" for macro in level["macros"]]
     environment = dict(os.environ,
@@ -169,6 +202,8 @@ def analyse(level, netlist_files, saif, work, binary):
                        POWER_NETLISTS=" ".join(str(path) for path in netlist_files),
                        POWER_TOP=level["top"], POWER_SDC=str(REPOSITORY / level["sdc"]),
                        POWER_SCOPE=level["scope"], POWER_SAIF=str(saif))
+    if cells is not None:
+        environment["POWER_CELLS"] = str(cells)
     command = [binary, "-no_init", "-exit"]
     if Path(binary).name == "openroad":
         command += ["-threads", str(THREADS)]
@@ -189,6 +224,9 @@ def main():
                         help="netlists to simulate and analyse; the newest of each level under build/ "
                              "by default")
     parser.add_argument("--binary", default="sta", help="sta or openroad")
+    parser.add_argument("--groups", action="store_true",
+                        help="also report each window's standard-cell power by group of instances "
+                             "(the top level only; adds a few minutes a window)")
     parser.add_argument("--trial", nargs=2, type=float, metavar=("START_NS", "END_NS"),
                         help="only report the power of one window, to check the steps on a bench "
                              "that marks no windows; no ratio is formed")
@@ -228,17 +266,28 @@ def main():
 
         # POWER OF EACH WINDOW
         results = {}
+        groups = {}
+        split = args.groups and args.level == "rxbf"
         print(f"{'window':<8} {'from ns':>10} {'to ns':>10} {'cells mW':>10} {'macros mW':>10} "
               f"{'annotated':>10} {'without':>8}")
         for name in order:
+            cells = work / f"{name}.cells.txt" if split else None
             standard, macro, annotated, unannotated = analyse(level, netlist_files, saifs[name], work,
-                                                              args.binary)
+                                                              args.binary, cells)
             results[name] = standard
+            if split:
+                groups[name] = cell_groups(cells)
             print(f"{name:<8} {windows[name][0]:>10.0f} {windows[name][1]:>10.0f} {standard * 1e3:>10.4f} "
                   f"{macro * 1e3:>10.4f} {annotated:>10} {unannotated:>8}")
     except PowerError as error:
         print(f"FAIL: {error}")
         return 1
+
+    # GROUPS
+    if groups:
+        print(f"{'group':<48} " + " ".join(f"{name + ' mW':>10}" for name in order))
+        for group, _ in GROUPS:
+            print(f"{group:<48} " + " ".join(f"{groups[name][group] * 1e3:>10.4f}" for name in order))
 
     if args.trial:
         print("trial window only: no ratio formed")

@@ -13,3 +13,9 @@ report_activity_annotation
 
 # POWER
 report_power -digits 6
+
+# POWER OF EACH STANDARD CELL
+if {[info exists ::env(POWER_CELLS)]} {
+    set cells [get_cells -hierarchical -filter {is_hierarchical==0 && ref_name=~sg13g2_*} *]
+    report_power -instances $cells -digits 9 > $::env(POWER_CELLS)
+}

@@ -92,3 +92,23 @@ def test_idle_power_keeps_only_the_bench_scope(tmp_path):
     text = saif.read_text()
     assert "rxbf_pkg" not in text and "TAPS" not in text
     assert " (INSTANCE rxbf_tb" in text and text.rstrip().endswith(")")
+
+
+def test_idle_power_groups_cells_by_instance_path(tmp_path):
+    report = tmp_path / "window.cells.txt"
+    report.write_text(
+        "        Internal       Switching         Leakage           Total\n"
+        "           Power           Power           Power           Power (Watts)\n"
+        "----------------------------------------------------------------\n"
+        " 6.0e-06 1.0e-08 4.0e-10 6.0104e-06 u_core.u_seq.cycles\\[0\\]$_DFFE_PP0P_\n"
+        " 2.0e-06 0.0e+00 4.0e-10 2.0004e-06 u_quad1/u_record_gate.u_cell\n"
+        " 1.0e-06 0.0e+00 4.0e-10 1.0004e-06 u_quad1/u_regs.shadow\\[3\\]$_DFFE_PP0P_\n"
+        " 3.0e-07 0.0e+00 1.0e-10 3.0010e-07 u_quad2/_1234_\n"
+        " 5.0e-07 0.0e+00 1.0e-10 5.0010e-07 _5678_\n")
+    groups = idle_power.cell_groups(report)
+    assert abs(groups["sequencer, offsets, search and readout"] - 6.0104e-06) < 1e-15
+    assert abs(groups["partition record path"] - 2.0004e-06) < 1e-15
+    assert abs(groups["partition configuration, ring node and resets"] - 1.0004e-06) < 1e-15
+    assert abs(groups["partition cells without a unit's name"] - 3.0010e-07) < 1e-15
+    assert abs(groups["top cells without a unit's name"] - 5.0010e-07) < 1e-15
+    assert abs(sum(groups.values()) - 9.8114e-06) < 1e-15
