@@ -16,6 +16,7 @@ SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM).lef $(QUAD_VIEWS)/rxbf_quad.lef
 export ADDITIONAL_SLOW_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(QUAD_VIEWS)/rxbf_quad_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(QUAD_VIEWS)/rxbf_quad_fast.lib
+export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds $(QUAD_GDS)
 export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 export CORNERS = slow fast
 
@@ -28,10 +29,11 @@ export SKIP_REPORT_METRICS = 1
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline_top.tcl
 export DIE_ASPECT = 1.25
 export CHANNEL_WIDTH = 40
-# The north strip holds the top's logic at 0.56 after the tree and its repairs; the
-# die keeps its aspect, and the west and east gaps take up the width.
+# The north strip holds the top's logic at 0.56 after the tree and its repairs,
+# and the south strip the four streams' three register stages under their pins;
+# the die keeps its aspect, and the west and east gaps take up the width.
 export NORTH_STRIP = 400
-export SOUTH_STRIP = 49.14
+export SOUTH_STRIP = 75.6
 export OUTLINE_MARGIN = 7.56
 export REMOVE_ABC_BUFFERS = 1
 export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
@@ -75,6 +77,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_top_done.tcl
 
 # ROUTE AND FINISH
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers_top.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top.tcl
+# About 40 gcell edges, at the mouths of the vertical channel, stay a track or
+# two over after 200 rounds; the detailed router takes them.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 200 -allow_congestion -verbose
 # Decap cells break the kit's Metal1 spacing rule next to the rails.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

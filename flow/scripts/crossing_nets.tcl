@@ -32,6 +32,7 @@ proc buffered_nets { net direction } {
 }
 
 set crossing_nets {}
+set unbuffered {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] != "rxbf_quad" } {
     continue
@@ -45,10 +46,17 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
     if { $north && [string match smp_* $pin] } {
       lappend crossing_nets {*}[buffered_nets $net back]
+      lappend unbuffered [$net getName]
     } elseif { !$north && [string match psum_* $pin] } {
       lappend crossing_nets {*}[buffered_nets $net forward]
+      lappend unbuffered [$net getName]
     }
   }
 }
 set_net_routing -layers Metal5-TopMetal1 [get_nets [lmap net [lsort -unique $crossing_nets] { $net getName }]]
 puts "Partition crossings: [llength [lsort -unique $crossing_nets]] nets on Metal5 and TopMetal1"
+
+# The crossings go unbuffered: the stream register or the partition's output
+# drives the 0.15 pF of a TopMetal1 crossing within its 0.3 pF limit, and a
+# buffer halfway could only stand in a channel, which the wire would then take.
+set_dont_touch [get_nets $unbuffered]

@@ -82,25 +82,20 @@ foreach inst $srams {
 }
 
 # PINS
-# Streams enter on the south edge below their partitions, the north row's beside
-# the south row's. The pass-through enters on the west and leaves on the east, at
-# the mouth of the horizontal channel. Results, ring, clocks, resets and scan are
-# on the north edge, with the core clock over the vertical channel.
+# Each stream bit enters on the south edge right below its partition pin, the
+# south row's and the north row's bits of one index side by side, so that every
+# bit runs straight up through its registers, and the north row's across the
+# south row. The pass-through enters on the west and leaves on the east, at the
+# mouth of the horizontal channel. Results, ring, clocks, resets and scan are on
+# the north edge, with the core clock over the vertical channel.
 set pin_pitch 4.8
-set stream_center [dict create]
-foreach inst $partitions {
-  set xs {}
-  foreach iterm [$inst getITerms] {
-    if { [string match smp_* [[$iterm getMTerm] getName]] } {
-      lappend xs [to_um [lindex [$iterm getAvgXY] 1]]
-    }
+foreach quadrant {0 1 2 3} side {-1.2 -1.2 1.2 1.2} {
+  set inst [$block findInst u_quad$quadrant]
+  foreach name [port_names "smp_q${quadrant}_*"] {
+    regsub "^smp_q${quadrant}_" $name "smp_" pin
+    set x [to_um [lindex [[$inst findITerm $pin] getAvgXY] 1]]
+    place_pin -pin_name $name -layer Metal4 -location [list [expr {$x + $side}] 0] -force_to_die_boundary
   }
-  dict set stream_center [$inst getName] [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-}
-set stream_span [expr {50 * $pin_pitch}]
-foreach quadrant {0 1 2 3} below {u_quad0 u_quad1 u_quad0 u_quad1} shift {-0.5 0.5 0.5 -0.5} {
-  set names [lsort -dictionary [port_names "smp_q${quadrant}_*"]]
-  place_pins_along $names Metal4 [expr {[dict get $stream_center $below] + $shift * $stream_span}] 0 $pin_pitch
 }
 place_pins_along {pulse_trig} Metal4 [expr {($channel_x0 + $channel_x1) / 2}] 0 0
 
@@ -137,16 +132,22 @@ source [file join [file dirname [info script]] scan_swap.tcl]
 
 # PASS-THROUGH STAGES
 # The three raw-sample stages stand at the west end, the middle and the east end
-# of the horizontal channel, each in a region of its own.
+# of the horizontal channel, each in a region of its own. The middle one leaves
+# the crossing of the channels to the clock trunk's end and its branches, and to
+# the vertical channel's wires.
 set stage_length 400
-set stage_boxes [dict create \
-  u_pass_west [list $core_x0 $stage_length] \
-  u_pass_mid [list [expr {($core_x0 + $core_x1 - $stage_length) / 2}] $stage_length] \
-  u_pass_east [list [expr {$core_x1 - $stage_length}] $stage_length]]
-dict for { stage span } $stage_boxes {
-  lassign $span x length
+set crossing_gap 20
+set stage_spans [dict create \
+  u_pass_west [list [list $core_x0 [expr {$core_x0 + $stage_length}]]] \
+  u_pass_mid [list [list [expr {$channel_x0 - $crossing_gap - $stage_length / 2}] [expr {$channel_x0 - $crossing_gap}]] \
+    [list [expr {$channel_x1 + $crossing_gap}] [expr {$channel_x1 + $crossing_gap + $stage_length / 2}]]] \
+  u_pass_east [list [list [expr {$core_x1 - $stage_length}] $core_x1]]]
+dict for { stage spans } $stage_spans {
   set region [odb::dbRegion_create $block $stage]
-  odb::dbBox_create $region [to_dbu $x] [to_dbu $channel_y0] [to_dbu [expr {$x + $length}]] [to_dbu $channel_y1]
+  foreach span $spans {
+    lassign $span x0 x1
+    odb::dbBox_create $region [to_dbu $x0] [to_dbu $channel_y0] [to_dbu $x1] [to_dbu $channel_y1]
+  }
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region $stage]
   set members 0
@@ -159,6 +160,31 @@ dict for { stage span } $stage_boxes {
   puts "Region $stage: $members cells"
 }
 
+# UNITS AT THE VERTICAL CHANNEL
+# The beam sum takes the partial sums, which cross the north row beside the
+# vertical channel, and the offset unit drives the partitions' offsets down it.
+# Both stand in the north strip right above the channel's mouth; left free, the
+# placer put them in the south strip, whose paths to the north strip then filled
+# the channel.
+set unit_boxes [dict create \
+  u_core.u_beam_sum [list [expr {$channel_x0 - 250}] [expr {$row_top + 4}] [expr {$channel_x1 + 250}] [expr {$row_top + 49}]] \
+  u_core.u_offsets [list [expr {$channel_x0 - 60}] [expr {$row_top + 53}] [expr {$channel_x1 + 60}] [expr {$row_top + 98}]]]
+dict for { unit box } $unit_boxes {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $block $unit]
+  odb::dbBox_create $region [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]
+  $region setRegionType INCLUSIVE
+  set group [odb::dbGroup_create $region $unit]
+  set members 0
+  foreach inst [$block getInsts] {
+    if { [string match "$unit.*" [$inst getName]] } {
+      $group addInst $inst
+      incr members
+    }
+  }
+  puts "Region $unit: $members cells"
+}
+
 # CHANNELS AND GAPS
 # The channels carry the pass-through, the commands, the ring hops and the
 # clock trunk; the gaps lead the pass-through and the crossing wires in. The
@@ -168,9 +194,14 @@ dict for { stage span } $stage_boxes {
 # limit, legalisation treated them as closed and moved the pass-through's
 # buffers to the strips, a millimetre away.
 set soft_boxes {}
-lappend soft_boxes [list [expr {$core_x0 + $stage_length}] $channel_y0 [lindex [dict get $stage_boxes u_pass_mid] 0] $channel_y1]
-lappend soft_boxes [list [expr {[lindex [dict get $stage_boxes u_pass_mid] 0] + $stage_length}] $channel_y0 \
-  [expr {$core_x1 - $stage_length}] $channel_y1]
+set free_x $core_x0
+foreach span [lsort -real -index 0 [concat {*}[dict values $stage_spans]]] {
+  lassign $span x0 x1
+  if { $x0 > $free_x } {
+    lappend soft_boxes [list $free_x $channel_y0 $x0 $channel_y1]
+  }
+  set free_x $x1
+}
 lappend soft_boxes [list $channel_x0 $south_y $channel_x1 $channel_y0]
 lappend soft_boxes [list $channel_x0 $channel_y1 $channel_x1 $row_top]
 foreach x_range [list [list $core_x0 $west_x] [list [expr {$east_x + $partition_width}] $core_x1]] {
@@ -181,3 +212,9 @@ foreach x_range [list [list $core_x0 $west_x] [list [expr {$east_x + $partition_
 foreach box $soft_boxes {
   create_blockage -region $box -soft
 }
+
+# Above the north partitions' pins the vertical channel only carries wires. A
+# hard blockage there keeps legalisation from spilling the north strip's cells
+# into its mouth, as it did next to the regions above.
+set pins_top [expr {$north_y + 760}]
+create_blockage -region [list $channel_x0 $pins_top $channel_x1 $row_top]

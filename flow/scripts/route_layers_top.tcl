@@ -8,9 +8,8 @@ source [file join [file dirname [info script]] floorplan_util.tcl]
 # router counts TopMetal1 at its rule pitch, a little over two wires a gcell,
 # and any cut leaves only one over the partitions, where the crossing streams
 # and partial sums have nothing else.
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.15
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal2 0.1
+set_global_routing_layer_adjustment Metal3-Metal5 0.05
 set_global_routing_layer_adjustment TopMetal1 0
 
 set block [ord::get_db_block]
@@ -24,6 +23,8 @@ set dense [list \
 foreach box $dense {
   set_global_routing_region_adjustment $box -layer Metal2 -adjustment 0.65
   set_global_routing_region_adjustment $box -layer Metal3 -adjustment 0.5
+  set_global_routing_region_adjustment $box -layer Metal4 -adjustment 0.15
+  set_global_routing_region_adjustment $box -layer Metal5 -adjustment 0.15
 }
 
 source [file join [file dirname [info script]] crossing_nets.tcl]
