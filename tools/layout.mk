@@ -11,13 +11,14 @@ LAYOUT_WORK := $(LAYOUT_ROOT)/build/layout
 QUAD_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/rxbf_quad/base
 TOP_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/rxbf/base
 QUAD_VIEWS := $(LAYOUT_WORK)/views/rxbf_quad
+QUAD_GDS := $(QUAD_RESULTS)/6_final.gds
 
 # laypnr takes the flow's OpenROAD commands; four threads and one seed for every run.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
 	QUAD_NETLIST=$(abspath $(QUAD_NETLIST)) QUAD_SDC=$(abspath $(QUAD_SDC)) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-	QUAD_VIEWS=$(QUAD_VIEWS)
+	QUAD_VIEWS=$(QUAD_VIEWS) QUAD_GDS=$(QUAD_GDS)
 ORFS_QUAD = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf_quad/config.mk \
 	-o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf/config.mk \
@@ -36,7 +37,7 @@ endef
 
 .PHONY: layout-quad-place layout-top-place layout-quad-detail layout-top-detail layout-quad-views layout-pictures \
 	layout-quad-final layout-quad-final-views \
-	layout-quad-from layout-top-from layout-top-global check-floorplan check-floorplan-top check-floorplan-bad
+	layout-quad-from layout-top-from layout-top-global layout-top-final check-floorplan check-floorplan-top check-floorplan-bad
 
 # NETLISTS
 # A new netlist or SDC restarts its level from the first stage.
@@ -149,6 +150,15 @@ layout-top-global: $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=global_timing \
 		CHECK_ODB=5_1_grt.odb CHECK_SDC=5_1_grt.sdc
 
+# TOP TO GDS
+# Detailed routing up to TopMetal1 with diodes beside the partitions' pins,
+# fillers and metal fill, the final report and DEF, and the GDS merged with the
+# partitions' and the SRAMs'; then timing on the final database.
+layout-top-final: $(TOP_RESULTS)/1_2_yosys.v
+	$(ORFS_TOP) finish
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=final_timing \
+		CHECK_ODB=6_final.odb CHECK_SDC=6_final.sdc
+
 # PICTURES
 # The layout viewer draws the placed DEF; openroad's save_image wrote no file here.
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
@@ -165,6 +175,10 @@ layout-pictures:
 		PICTURE_LAYERS="OUTLINE BLOCKS Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_WIDTH=640 PICTURE_HEIGHT=440 \
 			$(call picture,$(QUAD_RESULTS)/6_final.def,$(LAYOUT_ROOT)/runs/rxbf_quad-final.png,\
 			$(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef); fi
+	if [ -f $(TOP_RESULTS)/6_final.def ]; then \
+		PICTURE_LAYERS="OUTLINE BLOCKS Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_WIDTH=800 PICTURE_HEIGHT=640 \
+			$(call picture,$(TOP_RESULTS)/6_final.def,$(LAYOUT_ROOT)/runs/rxbf-route.png,\
+			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
 	if [ -f $(TOP_RESULTS)/3_3_place_gp.def ]; then \
 		PICTURE_LAYERS="OUTLINE CELLS BLOCKS PLACEMENT_BLK Metal3.PIN Metal4.PIN" $(call picture,$(TOP_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf-place.png,\
 			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
