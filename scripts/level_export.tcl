@@ -24,24 +24,6 @@ foreach master [lsort -unique [lmap inst [$block getInsts] { $inst getMaster }]]
   }
 }
 
-# A SPEF node is named net:index, which reads as an instance's pin where a net shares
-# an instance's name. Such nets are renamed where this script writes the SPEF.
-if { [info exists ::env(EXPORT_SPEF)] } {
-  set renamed 0
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if { [$block findInst $name] != "NULL" } {
-      set new "${name}_net"
-      while { [$block findNet $new] != "NULL" } {
-        append new _
-      }
-      $net rename $new
-      incr renamed
-    }
-  }
-  puts "EXPORT renamed $renamed nets that shared an instance's name"
-}
-
 write_verilog -remove_cells $physical $::env(EXPORT_NETLIST)
 
 # Wires estimated from the placement where the flow extracted none

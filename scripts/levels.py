@@ -94,7 +94,59 @@ def unannotated(log):
     return sum(int(count) for count in counts)
 
 
-def from_signoff(design, folder):
+def separate_names(text):
+    """The netlist with each wire that shares an instance's name renamed, and the names changed.
+
+    Verilator refuses such a wire, and the timer reads the SPEF node net:1 as pin 1 of the instance.
+    """
+    instances = set(re.findall(r"^\s*[A-Za-z_]\w*\s+([A-Za-z_]\w*)\s*\(", text, re.M))
+    wires = set(re.findall(r"^\s*wire\s+(?:\[\d+:\d+\]\s*)?([A-Za-z_]\w*)\s*;", text, re.M))
+    shared = instances & wires
+    if not shared:
+        return text, {}
+    pattern = re.compile(r"(?<![\w$\\.])(" + "|".join(map(re.escape, sorted(shared, key=len, reverse=True)))
+                         + r")(?![\w$])")
+    lines = []
+    for line in text.splitlines(keepends=True):
+        declared = re.match(r"^(\s*[A-Za-z_]\w*\s+)([A-Za-z_]\w*)(\s*\(.*)$", line, re.S)
+        if declared and declared.group(2) in shared and not line.lstrip().startswith(("wire", "assign")):
+            lines.append(declared.group(1) + declared.group(2) + pattern.sub(r"\1_net", declared.group(3)))
+        else:
+            lines.append(pattern.sub(r"\1_net", line))
+    return "".join(lines), {name: name + "_net" for name in shared}
+
+
+def rename_spef(source, target, renamed):
+    """A copy of the SPEF with the renamed nets, through its name map where it has one."""
+    with open(source) as stream:
+        lines = stream.readlines()
+    nets = set()
+    for line in lines:
+        if line.startswith("*D_NET "):
+            nets.add(line.split()[1])
+    mapped = {}
+    in_map = False
+    for number, line in enumerate(lines):
+        if line.startswith("*NAME_MAP"):
+            in_map = True
+            continue
+        if in_map:
+            fields = line.split()
+            if len(fields) == 2 and fields[0].startswith("*") and fields[0][1:].isdigit():
+                if fields[0] in nets and fields[1] in renamed:
+                    lines[number] = f"{fields[0]} {renamed[fields[1]]}\n"
+                    mapped[fields[1]] = True
+            elif fields:
+                in_map = False
+    plain = [name for name in renamed if name not in mapped and name in nets]
+    if plain:
+        pattern = re.compile(r"(?<![\w$\\.])(" + "|".join(map(re.escape, plain)) + r")(?=\s|:\d)")
+        lines = [pattern.sub(lambda match: renamed[match.group(1)], line) for line in lines]
+    with open(target, "w") as stream:
+        stream.writelines(lines)
+
+
+def from_signoff(design, folder, work):
     """A level as the sign-off run in folder extracted it: its netlist and each corner's SPEF."""
     report = folder / "report.json"
     if not report.is_file():
@@ -112,8 +164,21 @@ def from_signoff(design, folder):
     for path in [netlist, *spef.values()]:
         if not path.is_file():
             raise LevelError(f"missing file {path}")
-    return Level(design, str(layouts[0].parent), layouts[0].stem, netlist, spef,
-                 "wires extracted by sign-off, max RC at slow and min RC at fast", netlist.stat().st_mtime)
+    written = netlist.stat().st_mtime
+    text, renamed = separate_names(netlist.read_text())
+    if renamed:
+        out = work / design
+        out.mkdir(parents=True, exist_ok=True)
+        netlist = out / "signoff_final.v"
+        netlist.write_text(text)
+        for corner, path in list(spef.items()):
+            spef[corner] = out / f"signoff_{corner}.spef"
+            rename_spef(path, spef[corner], renamed)
+    level = Level(design, str(layouts[0].parent), layouts[0].stem, netlist, spef,
+                  "wires extracted by sign-off, max RC at slow and min RC at fast", written)
+    if renamed:
+        level.notes.append(f"{len(renamed)} nets of {design} share an instance's name and are renamed")
+    return level
 
 
 def from_flow(design, folder, work):
@@ -127,20 +192,22 @@ def from_flow(design, folder, work):
         raise LevelError(f"{layout} is older than {database.name}")
     out = work / design
     netlist = out / f"{stage}.v"
+    renamed_spef = out / f"{stage}.spef"
     flow_spef = folder / f"{stage}.spef"
     if flow_spef.is_file():
-        spef_path = flow_spef
+        source_spef = flow_spef
         wires = "wires extracted by the flow, one RC for both corners"
     else:
-        spef_path = out / f"{stage}.spef"
+        source_spef = out / f"{stage}.estimate.spef"
         wires = "wires estimated from the placement, one RC for both corners"
 
     # The export is kept while the same DEF stands.
-    outputs = [netlist] + ([] if flow_spef.is_file() else [spef_path])
     stamp = out / f"{stage}.source"
     identity = f"{layout.resolve()} {layout.stat().st_size} {layout.stat().st_mtime_ns}\n"
-    if any(not path.is_file() for path in outputs) or not stamp.is_file() or stamp.read_text() != identity:
-        stamp.unlink(missing_ok=True)
+    if not netlist.is_file() or not source_spef.is_file() or not stamp.is_file() or stamp.read_text() != identity:
+        for stale in (stamp, netlist, renamed_spef):
+            stale.unlink(missing_ok=True)
+        exported = out / f"{stage}.export.v"
         lefs = [PLATFORM / "lef" / "sg13g2_tech.lef", PLATFORM / "lef" / "sg13g2_stdcell.lef"]
         lefs += [PLATFORM / "lef" / f"{sram}.lef" for designs in SRAMS.values() for sram in designs]
         libraries = liberty("slow", SRAMS)
@@ -152,20 +219,27 @@ def from_flow(design, folder, work):
             "EXPORT_DEF": str(layout),
             "EXPORT_LEFS": " ".join(str(path) for path in unique_existing(lefs)),
             "EXPORT_LIBERTY": " ".join(str(path) for path in unique_existing(libraries)),
-            "EXPORT_NETLIST": str(netlist),
+            "EXPORT_NETLIST": str(exported),
             "EXPORT_RC": str(PLATFORM / "setRC.tcl"),
         }
         if not flow_spef.is_file():
-            environment["EXPORT_SPEF"] = str(spef_path)
+            environment["EXPORT_SPEF"] = str(source_spef)
         out.mkdir(parents=True, exist_ok=True)
         run_tool(["openroad", "-no_splash", "-no_init", "-threads", "4", "-exit", str(SCRIPTS / "level_export.tcl")],
                  out / f"{stage}.export.log", environment)
-        for path in outputs:
+        for path in (exported, source_spef):
             if not path.is_file():
                 raise LevelError(f"the export of {layout} wrote no {path.name}")
+        text, renamed = separate_names(exported.read_text())
+        netlist.write_text(text)
+        if renamed:
+            rename_spef(source_spef, renamed_spef, renamed)
         stamp.write_text(identity)
+    spef_path = renamed_spef if renamed_spef.is_file() else source_spef
     level = Level(design, str(folder), stage, netlist, {corner: spef_path for corner in CORNERS}, wires,
                   layout.stat().st_mtime)
+    if renamed_spef.is_file():
+        level.notes.append(f"nets of {design} that share an instance's name are renamed")
     later = [name for name in STAGES[:STAGES.index(stage)] if (folder / f"{name}.odb").is_file()]
     if later:
         level.notes.append(f"{design} has {later[0]}, which has no DEF for the open tools to read")
@@ -181,7 +255,7 @@ def resolve(design, path, work):
     if not folder.is_dir():
         raise LevelError(f"no folder {folder}")
     if (folder / "report.json").is_file():
-        return from_signoff(design, folder)
+        return from_signoff(design, folder, work)
     return from_flow(design, folder, work)
 
 

@@ -154,6 +154,11 @@ def main():
                 raise ScanError(f"missing file {args.partition_netlist}")
             (out / f"{partition}_stub.v").write_text(stub(args.partition_netlist.read_text(), partition))
             sources.append(out / f"{partition}_stub.v")
+        simulated, renamed = levels.separate_names(text)
+        if renamed:
+            netlist = out / "netlist.v"
+            netlist.write_text(simulated)
+            print(f"{len(renamed)} wires that share an instance's name are renamed for the simulator")
         sources += [netlist, BENCH]
         for path in sources:
             if not path.is_file():

@@ -11,6 +11,7 @@ CASES = REPOSITORY / "tests" / "cases"
 sys.path.insert(0, str(REPOSITORY / "scripts"))
 
 import clock_report
+import levels
 import scan_shift
 
 
@@ -144,3 +145,25 @@ def test_scan_shift_reads_port_widths():
     assert scan_shift.ports(text, "rxbf_quad")["scan_in"] == ("input", 2)
     with pytest.raises(scan_shift.ScanError):
         scan_shift.ports(text, "rxbf")
+
+
+def test_wires_that_share_an_instance_name_are_renamed_in_netlist_and_spef(tmp_path):
+    text = ("module rxbf (a, y);\n input a;\n output y;\n wire hop;\n"
+            " sg13g2_buf_1 hop (.A(a),\n    .X(hop));\n sg13g2_buf_1 last (.A(hop), .X(y));\nendmodule\n")
+    renamed_text, renamed = levels.separate_names(text)
+    assert renamed == {"hop": "hop_net"}
+    assert " wire hop_net;" in renamed_text and " sg13g2_buf_1 hop (.A(a)," in renamed_text
+    assert ".X(hop_net)" in renamed_text and ".A(hop_net)" in renamed_text
+    assert levels.separate_names(renamed_text) == (renamed_text, {})
+
+    mapped = tmp_path / "mapped.spef"
+    mapped.write_text("*NAME_MAP\n*1 hop\n*2 hop\n*3 last\n\n*D_NET *1 0.01\n*CONN\n*I *2:X O\n*I *3:A I\n"
+                      "*CAP\n1 *1:1 0.01\n*RES\n1 *2:X *1:1 5\n2 *1:1 *3:A 5\n*END\n")
+    plain = tmp_path / "plain.spef"
+    plain.write_text("*D_NET hop 0.01\n*CONN\n*I hop:X O\n*I last:A I\n*CAP\n1 hop:1 0.01\n*RES\n"
+                     "1 hop:X hop:1 5\n2 hop:1 last:A 5\n*END\n")
+    levels.rename_spef(mapped, tmp_path / "mapped_out.spef", renamed)
+    levels.rename_spef(plain, tmp_path / "plain_out.spef", renamed)
+    assert "*1 hop_net\n*2 hop\n" in (tmp_path / "mapped_out.spef").read_text()
+    out = (tmp_path / "plain_out.spef").read_text()
+    assert "*D_NET hop_net " in out and "*I hop:X O" in out and "1 hop:X hop_net:1 5" in out
