@@ -19,6 +19,7 @@ STIMULI = [
     dict(constant=2047),                                         # 3 full scale high
     dict(constant=-2048),                                        # 4 full scale low
     dict(amplitude=1800, doppler=9, gx=16, gy=16, seed=17),      # 5 tracked, echo from grid (2, 2)
+    dict(constant=0),                                            # 6 silence
 ]
 
 SLOPES = [
@@ -27,6 +28,8 @@ SLOPES = [
      [-29, -21, -12, -4, 4, 12, 21, 29]),                        # 1 narrower grid, 15 and 13 degrees
     ([-54, -39, -23, -8, 8, 23, 39, 54],
      [-54, -39, -23, -8, 8, 23, 39, 54]),                        # 2 the 25 degree grid, clamps at 6 taps
+    ([33, 24, 14, 5, -5, -14, -24, -33],
+     [29, 21, 12, 4, -4, -12, -21, -29]),                        # 3 narrower grid, mirrored
 ]
 
 # Only the ring run steers outside the window.
@@ -58,9 +61,9 @@ CONFIGS = [
     (0b101, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 4, 2),               # 1 workload, corner set
     (0b100, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 4, 2),               # 2 workload, replay off
     (0b101, 1, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 0),               # 3 single pulse
-    (0b101, 1, 1, 3, 12000, 18, 0xF0, 0, 1, 2, 1),               # 4 single pulse, second set
+    (0b101, 1, 1, 3, 12000, 18, 0xF0, 0, 3, 2, 1),               # 4 single pulse, second set
     (0b101, 2, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 1),               # 5 pairs
-    (0b101, 2, 0, 4, 20000, 16, 0x0F, 0, 2, 2, 2),               # 6 pairs, second set, clamping
+    (0b101, 2, 4, 0, 20000, 16, 0x0F, 0, 2, 2, 2),               # 6 pairs, second set, clamping
     (0b101, 4, 3, 1, 16384, 17, 0xFF, 0, 0, 2, 1),               # 7 early triggers
     (0b111, 1, 4, 0, 16384, 18, 0xFF, 0xFFFFFFFF, 0, 0, 0),      # 8 search, sweeping
     (0b011, 1, 0, 0, 16384, 18, 0xFF, 1000, 0, 0, 0),            # 9 search, tracking
@@ -68,6 +71,7 @@ CONFIGS = [
     (0b101, 2, 4, 3, 16384, 10, 0xFF, 0, 1, 1, 1),               # 11 4-row gates
     (0b101, 4, 1, 2, 8192, 18, 0xFF, 0, 0, 3, 2),                # 12 first beat
     (0b101, 1, 3, 2, 14000, 17, 0xFF, 0, 0, 0, 2),               # 13 single pulse, abandoned
+    (0b101, 2, 2, 2, 14000, 0, 0xFF, 0, 0, 2, 0),                # 14 silence, every bit of the gate sums
 ]
 
 # Each run is a list of steps: ("commit", config), ("pulse", stimulus, p, dropped),
@@ -109,6 +113,7 @@ RUNS = {
     ],
     "fullscale": [
         ("commit", 10), ("pulse", 3, 0, 0), ("pulse", 4, 1, 0),
+        ("commit", 14), ("pulse", 6, 2, 200), ("pulse", 6, 3, 100),
     ],
     "gates4": [
         ("commit", 11), ("pulse", 1, 0, 0), ("pulse", 0, 1, 0),

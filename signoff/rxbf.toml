@@ -151,3 +151,14 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "rxbf_seq"
+text = ["if (!offsets_pending && offsets_ready && !offsets_start)"]
+reason = "a record lasts at least 2,048 cycles and the beam search ends within 134 cycles of the last update before it, so the offsets are ready when the record ends and the sequencer never waits in SETTLE"
+
+[[coverage.exclude]]
+module = "rxbf_top_regs"
+text = ["end else if (return_index < 3'd3) begin"]
+reason = "ring frames come at least one idle cycle apart and every node keeps that gap, so a valid byte never follows byte 3 of a frame directly"

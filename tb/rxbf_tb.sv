@@ -73,7 +73,8 @@ module rxbf_tb;
       2: return '{0, 0, 300, 40, -5, 5, 3};           // faint
       3: return '{1, 2047, 0, 0, 0, 0, 0};            // full scale high
       4: return '{1, -2048, 0, 0, 0, 0, 0};           // full scale low
-      default: return '{0, 0, 1800, 9, 16, 16, 17};   // tracked, echo from grid (2, 2)
+      5: return '{0, 0, 1800, 9, 16, 16, 17};         // tracked, echo from grid (2, 2)
+      default: return '{1, 0, 0, 0, 0, 0, 0};         // silence
     endcase
   endfunction
 
@@ -84,6 +85,7 @@ module rxbf_tb;
     int wide [8] = '{-54, -39, -23, -8, 8, 23, 39, 54};          // 25 degrees, clamps at 6 taps
     if (table_index == 0) return standard[i];
     if (table_index == 1) return axis == 0 ? narrow_x[i] : narrow_y[i];
+    if (table_index == 3) return axis == 0 ? -narrow_x[i] : -narrow_y[i];
     return wide[i];
   endfunction
 
@@ -126,16 +128,17 @@ module rxbf_tb;
       1: return '{'b101, 4, 4, 3, 16384, 18, 'h3C, 0, 0, 4, 2};           // workload, corner set
       2: return '{'b100, 4, 4, 3, 16384, 18, 'h3C, 0, 0, 4, 2};           // workload, replay off
       3: return '{'b101, 1, 2, 2, 16384, 17, 'hFF, 0, 0, 0, 0};           // single pulse
-      4: return '{'b101, 1, 1, 3, 12000, 18, 'hF0, 0, 1, 2, 1};           // single pulse, second set
+      4: return '{'b101, 1, 1, 3, 12000, 18, 'hF0, 0, 3, 2, 1};           // single pulse, second set
       5: return '{'b101, 2, 2, 2, 16384, 17, 'hFF, 0, 0, 0, 1};           // pairs
-      6: return '{'b101, 2, 0, 4, 20000, 16, 'h0F, 0, 2, 2, 2};           // pairs, second set, clamping
+      6: return '{'b101, 2, 4, 0, 20000, 16, 'h0F, 0, 2, 2, 2};           // pairs, second set, clamping
       7: return '{'b101, 4, 3, 1, 16384, 17, 'hFF, 0, 0, 2, 1};           // early triggers
       8: return '{'b111, 1, 4, 0, 16384, 18, 'hFF, 'hFFFFFFFF, 0, 0, 0};  // search, sweeping
       9: return '{'b011, 1, 0, 0, 16384, 18, 'hFF, 1000, 0, 0, 0};        // search, tracking
       10: return '{'b101, 2, 2, 2, 0, 19, 'hFF, 0, 0, 2, 0};              // full scale, long gates saturate
       11: return '{'b101, 2, 4, 3, 16384, 10, 'hFF, 0, 1, 1, 1};          // 4-row gates
       12: return '{'b101, 4, 1, 2, 8192, 18, 'hFF, 0, 0, 3, 2};           // first beat
-      default: return '{'b101, 1, 3, 2, 14000, 17, 'hFF, 0, 0, 0, 2};     // single pulse, abandoned
+      13: return '{'b101, 1, 3, 2, 14000, 17, 'hFF, 0, 0, 0, 2};          // single pulse, abandoned
+      default: return '{'b101, 2, 2, 2, 14000, 0, 'hFF, 0, 0, 2, 0};      // silence, every bit of the gate sums
     endcase
   endfunction
 
@@ -152,6 +155,7 @@ module rxbf_tb;
       "reset_cfg": return 4;
       "ring": return 2;
       "backpressure": return 3;
+      "fullscale": return 2;
       "search": return 6;
       "idle": return 0;
       default: return 1;
@@ -344,6 +348,8 @@ module rxbf_tb;
   int pulse_phase;
   int pulse_pattern;
   longint drop_at [4];
+  longint burst_start;                           // every second cycle from here
+  int burst_count;
   bit record_on;
   longint record_start;
   int record_stimulus;
@@ -440,6 +446,9 @@ module rxbf_tb;
     end
     for (int i = 0; i < 4; i++)
       if (drop_at[i] == core_cycle) trigger = 1'b1;
+    if (core_cycle >= burst_start && core_cycle < burst_start + 2 * burst_count &&
+        (core_cycle - burst_start) % 2 == 0)
+      trigger = 1'b1;
 
     beat_valid = 1'b0;
     for (int k = 0; k < 4; k++) beat[k] = '0;
@@ -943,6 +952,11 @@ module rxbf_tb;
     drop_at[slot] = at;
   endtask
 
+  task automatic drop_burst(longint at, int count);
+    burst_start = at;
+    burst_count = count;
+  endtask
+
   // Counts a frame that a reset may drop as arrived once it has been cut.
   task automatic wait_frames(int count, real limit_ns = 400000.0);
     realtime start;
@@ -1124,6 +1138,16 @@ module rxbf_tb;
     fire(3, 0, 0, 1);
     learn_pulse_cycles();
     fire(4, 1, next_slot(), 1);
+
+    // Silence gives zero in every bit with no gate shift. The 200 and 100 triggers dropped
+    // meanwhile show as 255 in the header.
+    apply_config(14);
+    fire(6, 2, next_slot(), 1);
+    drop_burst(last_trigger + 1000, 200);
+    fire(6, 3, next_slot(), 1);
+    drop_burst(last_trigger + 9000, 100);
+    wait_frames(2);
+    check_reg(NODE_TOP, DROPPED, 300, "300 triggers dropped");
   endtask
 
   task automatic test_gates4();
@@ -1187,12 +1211,15 @@ module rxbf_tb;
     ready_mode = READY_HIGH;
     wait_ns(500.0);
     reg_write(NODE_TOP, SCORE_MASK, 'h12, 1'b1);
-    reg_write(2, WEIGHT + 3, 'h34, 1'b1);
+    for (int q = 1; q <= 4; q++) reg_write(q, WEIGHT + 3, 'h34, 1'b1);
     commit(1'b1);
     check_reg(NODE_TOP, COMMIT_STATUS, 2, "commit refused in a core reset");
     check_reg(NODE_TOP, SCORE_MASK, mirror_top[SCORE_MASK], "write refused in a core reset");
     check_reg(NODE_TOP, REFUSED, 2, "refusals in a core reset");
-    check_reg(2, REFUSED, 1, "refusals in a core reset");
+    for (int q = 1; q <= 4; q++) begin
+      check_reg(q, REFUSED, 1, "refusals in a core reset");
+      check_reg(q, WEIGHT + 3, mirror_quad[q - 1][3], "weight after a write refused in a core reset");
+    end
     raw_at_release = 1'b1;
     release_reset(0);
     wait_ns(3000.0);
@@ -1207,7 +1234,8 @@ module rxbf_tb;
 
   task automatic test_reset_sys();
     abandon_rule[0] = RESEND;
-    abandon_expected = 1;
+    abandon_rule[1] = RESEND;
+    abandon_expected = 2;
     ready_mode = READY_HOLD;
     hold_words = 100;
     apply_config(3);
@@ -1223,6 +1251,19 @@ module rxbf_tb;
     ready_mode = READY_HIGH;
     release_reset(1);
     fire(1, 2, next_slot());
+
+    // The last seven words of frame 1 wait in the FIFO, so the core has sent the whole frame.
+    wait_frames(1);
+    hold_words = 250;
+    ready_mode = READY_HOLD;
+    while (!(frame_open && frame_length == 250)) wait_ns(200.0);
+    wait_ns(2000.0);
+    @(negedge clk_sys);
+    #(3.1);
+    assert_reset(1);
+    wait_ns(2000.0);
+    ready_mode = READY_HIGH;
+    release_reset(1);
     wait_frames(3);
   endtask
 
@@ -1521,6 +1562,8 @@ module rxbf_tb;
     pulse_armed = 1'b0;
     pulse_at = -1;
     for (int i = 0; i < 4; i++) drop_at[i] = -1;
+    burst_start = -1;
+    burst_count = 0;
     record_on = 1'b0;
     record_end_time = 0;
     records_done = 0;
