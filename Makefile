@@ -31,8 +31,9 @@ bench: bench-quad bench-top
 bench-quad:
 	$(SIGNOFF) run signoff/rxbf_quad.toml --only lock,design,bench,mutants --out build/signoff-rxbf_quad-bench
 
+# The top's too, with its coverage.
 bench-top:
-	$(SIGNOFF) run signoff/rxbf.toml --only lock,design,bench --out build/signoff-rxbf-bench
+	$(SIGNOFF) run signoff/rxbf.toml --only lock,design,bench,coverage,mutants --out build/signoff-rxbf-bench
 
 # SYNTHESIS
 synth: synth-quad synth-top
