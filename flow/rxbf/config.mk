@@ -63,6 +63,13 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done_top.tcl
 # Hold into the SRAMs' inputs needs the larger margin.
 export HOLD_SLACK_MARGIN = 0.1
+# Setup repair keeps every buffer, so that each switching input port still
+# meets a buffer first; it had put the clk_sys reset synchronizer on the bare
+# port.
+export SKIP_BUFFER_REMOVAL = 1
+# Sign-off's maximum RC found up to 12% more load on the channels' long wires
+# than the estimates that repair works from.
+export CAP_MARGIN = 15
 
 # CLOCK TREE
 # The kit's fanout limit of eight binds the tree's leaves too. The first hook

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] floorplan_util.tcl]
+
 # PARTITION CROSSINGS
 # The north partitions' streams cross the south row, and the south partitions'
 # partial sums the north row, on TopMetal1, where the top has nothing else.
@@ -31,6 +33,35 @@ proc buffered_nets { net direction } {
   return $found
 }
 
+# A partial sum leaves its pin through a buffer in the horizontal channel,
+# since the partition's output alone reached 313 fF on the crossing, against
+# its limit of 300; returns the crossing net behind the buffer.
+proc partial_sum_driver { iterm } {
+  set net [$iterm getNet]
+  foreach load [$net getITerms] {
+    if { [string match crossing_driver* [[$load getInst] getName]] } {
+      return [[[$load getInst] findITerm X] getNet]
+    }
+  }
+  lassign [$iterm getAvgXY] found x y
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set name "crossing_driver_[llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] crossing_driver_*]]"
+  set driver [odb::dbInst_create $block $master $name]
+  set crossing [odb::dbNet_create $block "${name}_out"]
+  foreach load [$net getITerms] {
+    if { [$load isInputSignal] } {
+      $load disconnect
+      $load connect $crossing
+    }
+  }
+  [$driver findITerm A] connect $net
+  [$driver findITerm X] connect $crossing
+  $driver setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y + [to_dbu 2]}]
+  $driver setPlacementStatus FIRM
+  return $crossing
+}
+
 set crossing_nets {}
 set unbuffered {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -48,6 +79,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       lappend crossing_nets {*}[buffered_nets $net back]
       lappend unbuffered [$net getName]
     } elseif { !$north && [string match psum_* $pin] } {
+      set net [partial_sum_driver $iterm]
       lappend crossing_nets {*}[buffered_nets $net forward]
       lappend unbuffered [$net getName]
     }

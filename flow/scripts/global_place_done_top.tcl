@@ -81,71 +81,136 @@ proc group_by_place { items } {
   return $groups
 }
 
-set enable_net [[$block findBTerm scan_en] getNet]
-set loads {}
-foreach inst [$block getInsts] {
-  if { ![string match scan_en_tree_* [$inst getName]] } {
-    continue
-  }
-  set output [[$inst findITerm X] getNet]
-  foreach iterm [$output getITerms] {
-    if { [$iterm isInputSignal] && ![string match scan_en_tree_* [[$iterm getInst] getName]] } {
-      lappend loads $iterm
+# A tree in bands below a root net, from the loads that it reaches directly or
+# through plain buffers, which are removed; returns the number of buffers.
+proc band_tree { root prefix keep } {
+  set block [ord::get_db_block]
+  set loads {}
+  set buffers {}
+  set nets [list $root]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && ![$inst isDoNotTouch] } {
+        lappend buffers $inst
+        lappend nets [[$inst findITerm X] getNet]
+      } else {
+        lappend loads $iterm
+      }
     }
   }
-  $inst setDoNotTouch 0
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
-}
-foreach iterm [$enable_net getITerms] {
-  if { [$iterm isInputSignal] } {
-    lappend loads $iterm
+  foreach iterm $loads {
+    $iterm disconnect
   }
-}
-foreach iterm $loads {
-  $iterm disconnect
+  foreach inst $buffers {
+    set output [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+  }
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+  set level 0
+  set tree {}
+  while { [llength $loads] > 8 } {
+    set bands [dict create]
+    foreach load $loads {
+      dict lappend bands [band {*}[place_of $load]] $load
+    }
+    if { [dict size $bands] == 1 || [llength $loads] <= 8 * [dict size $bands] } {
+      set bands [dict create all $loads]
+    }
+    set next {}
+    set number 0
+    dict for { name members } $bands {
+      foreach group [group_by_place $members] {
+        set xs [lmap load $group { lindex [place_of $load] 0 }]
+        set ys [lmap load $group { lindex [place_of $load] 1 }]
+        set buffer_name "${prefix}_${level}_${number}"
+        set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+        set net [odb::dbNet_create $block "${buffer_name}.out"]
+        foreach load $group {
+          $load connect $net
+        }
+        [$buffer findITerm X] connect $net
+        $buffer setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
+          [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
+        $buffer setPlacementStatus PLACED
+        lappend tree $buffer_name
+        lappend next [$buffer findITerm A]
+        incr number
+      }
+    }
+    set loads $next
+    incr level
+  }
+  foreach load $loads {
+    $load connect $root
+  }
+  if { $keep } {
+    foreach name $tree {
+      set_dont_touch $name
+    }
+  }
+  return [llength $tree]
 }
 
-set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
-set level 0
-set tree {}
-while { [llength $loads] > 8 } {
-  set bands [dict create]
-  foreach load $loads {
-    dict lappend bands [band {*}[place_of $load]] $load
+# The port's own buffer stays, and the tree starts behind it.
+set enable_net [[$block findBTerm scan_en] getNet]
+set port_loads [lmap iterm [$enable_net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+if { [llength $port_loads] == 1 && [string match sg13g2_buf_* [[[[lindex $port_loads 0] getInst] getMaster] getName]] } {
+  set enable_net [[[[lindex $port_loads 0] getInst] findITerm X] getNet]
+}
+foreach inst [$block getInsts] {
+  if { [string match scan_en_tree_* [$inst getName]] } {
+    $inst setDoNotTouch 0
   }
-  if { [dict size $bands] == 1 || [llength $loads] <= 8 * [dict size $bands] } {
-    set bands [dict create all $loads]
-  }
-  set next {}
-  set number 0
-  dict for { name members } $bands {
-    foreach group [group_by_place $members] {
-      set xs [lmap load $group { lindex [place_of $load] 0 }]
-      set ys [lmap load $group { lindex [place_of $load] 1 }]
-      set buffer_name "scan_en_tree_${level}_${number}"
-      set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
-      set net [odb::dbNet_create $block "${buffer_name}.out"]
-      foreach load $group {
-        $load connect $net
+}
+puts "Scan enable: [band_tree $enable_net scan_en_tree 1] buffers, each group in one band"
+
+# RESET TREES
+# Repair had strung the core reset to the far pass-through stage through some
+# seventy buffers, 7.8 ns of them, and missed recovery there. Each reset that
+# reaches more than 64 clear or set pins gets a tree in bands as well.
+proc reset_loads { net } {
+  set count 0
+  set nets [list $net]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
       }
-      [$buffer findITerm X] connect $net
-      $buffer setLocation [expr {([tcl::mathfunc::max {*}$xs] + [tcl::mathfunc::min {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::max {*}$ys] + [tcl::mathfunc::min {*}$ys]) / 2}]
-      $buffer setPlacementStatus PLACED
-      lappend tree $buffer_name
-      lappend next [$buffer findITerm A]
-      incr number
+      set inst [$iterm getInst]
+      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] } {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif { [lsearch -exact {RESET_B SET_B} [[$iterm getMTerm] getName]] >= 0 } {
+        incr count
+      }
     }
   }
-  set loads $next
-  incr level
+  return $count
 }
-foreach load $loads {
-  $load connect $enable_net
+
+set roots {}
+foreach net [$block getNets] {
+  if { [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver [$iterm getInst]
+    }
+  }
+  if { $driver != "" && ![string match sg13g2_buf_* [[$driver getMaster] getName]] && [reset_loads $net] > 64 } {
+    lappend roots $net
+  }
 }
-foreach name $tree {
-  set_dont_touch $name
+foreach net $roots {
+  regsub -all {[^A-Za-z0-9]+} [$net getName] _ stem
+  puts "Reset [$net getName]: [band_tree $net reset_tree_$stem 0] buffers"
 }
-puts "Scan enable: [llength $tree] buffers on $level levels, each group in one band"
 global_connect

@@ -42,7 +42,8 @@ proc partition_leaves { inst view } {
 
 # TOP LEAVES
 # Registers and SRAMs reached from a branch, through the tree's buffers and the
-# clock gates.
+# clock gates, but for those behind a gate's own register buffer, which form a
+# branch of their own.
 proc branch_registers { net } {
   set found {}
   set nets [list $net]
@@ -54,7 +55,9 @@ proc branch_registers { net } {
       }
       set inst [$iterm getInst]
       set master [$inst getMaster]
-      if { [is_clock_gate $inst] } {
+      if { [string match clock_gated_* [$inst getName]] } {
+        continue
+      } elseif { [is_clock_gate $inst] } {
         lappend nets [[$inst findITerm GCLK] getNet]
       } elseif { [$master isSequential] || [$master isBlock] } {
         lappend found [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
@@ -78,12 +81,12 @@ proc mean_arrival { pins } {
 
 # BRANCHES
 # Every branch from the trunk's end: to a partition, to the registers of an
-# area, or to a clock gate.
+# area, to a clock gate, or to the registers beside a later gate.
 set branches [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if { [regexp {^clock_branch_(\w+)_0$} $name -> partition] } {
-    dict set branches $name [list partition [$block findInst $partition] [get_pins $partition/clk_core]]
+    dict set branches $name [list partition [$block findInst $partition] [get_pins clock_branch_${partition}_1/A]]
   } elseif { [regexp {^clock_tap_\w+_0$} $name] } {
     dict set branches $name [list registers [branch_registers [[$inst findITerm X] getNet]] [get_pins $name/A]]
   } elseif { [regexp {^clock_gate_\d+_0$} $name] } {
@@ -95,12 +98,7 @@ foreach inst [$block getInsts] {
         }
       }
     }
-    foreach iterm [[[$chain findITerm X] getNet] getITerms] {
-      if { [$iterm isInputSignal] } {
-        set gate [$iterm getInst]
-      }
-    }
-    dict set branches $name [list registers [branch_registers [[$inst findITerm X] getNet]] [get_pins [$gate getName]/CLK]]
+    dict set branches $name [list registers [branch_registers [[$inst findITerm X] getNet]] [get_pins [$chain getName]/A]]
   }
 }
 
@@ -113,11 +111,79 @@ proc branch_leaves { branch } {
 }
 set ::view $view
 
+# GATES WITH LATER GATES
+# The registers beside a later gate and those behind the later gates are evened
+# out first: the earlier side waits, the registers at their own buffer, the
+# later gates each ahead of its clock pin.
+proc later_gates { gate } {
+  set found {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while { [llength $nets] > 0 } {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { [is_clock_gate $inst] } {
+        lappend found $inst
+      } elseif { [string match clock_gated_* [$inst getName]] } {
+        continue
+      } elseif { [string match sg13g2_buf_* $master] } {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif { [string match sg13g2_inv_* $master] } {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc delay_cell { late } {
+  if { $late > 0.5 } {
+    return sg13g2_dlygate4sd3_1
+  } elseif { $late > 0.2 } {
+    return sg13g2_dlygate4sd1_1
+  }
+  return sg13g2_buf_2
+}
+
+dict for { head owner } $::gated_owners {
+  set beside [branch_registers [[[$block findInst $head] findITerm X] getNet]]
+  set gates [later_gates [$block findInst $owner]]
+  set behind {}
+  foreach gate $gates {
+    lappend behind {*}[branch_registers [[$gate findITerm GCLK] getNet]]
+  }
+  if { [llength $behind] == 0 } {
+    continue
+  }
+  set added 0
+  while { abs([set late [expr {[mean_arrival $behind] - [mean_arrival $beside]}]]) > 0.05 && $added < 12 } {
+    if { $late > 0 } {
+      lassign [[$block findInst $head] getLocation] x y
+      insert_buffer -buffer_cell [delay_cell $late] -load_pins [get_pins $head/A] \
+        -location [list [to_um $x] [expr {[to_um $y] + 4}]] -buffer_name clock_delay -net_name clock_delay
+    } else {
+      foreach gate $gates {
+        lassign [$gate getLocation] x y
+        insert_buffer -buffer_cell [delay_cell [expr {-$late}]] -load_pins [get_pins [$gate getName]/CLK] \
+          -location [list [to_um $x] [expr {[to_um $y] + 4}]] -buffer_name clock_delay -net_name clock_delay
+      }
+    }
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "Clock gate %s: %d registers beside %d later gates, %.3f ns apart, %d delay steps" $owner \
+    [llength $beside] [llength $gates] [expr {[mean_arrival $behind] - [mean_arrival $beside]}] $added]
+}
+
 # BALANCE
 # The latest branch sets the aim; every other branch is delayed, one cell at a
-# time, until its leaves are clocked with it: a partition's and a gate's next
-# to their clock pins, an area's at the start of its tree, so that the delay
-# cells stand apart.
+# time, until its leaves are clocked with it: a partition's and a gate's ahead
+# of the last buffer before their clock pins, which still drives the pin, an
+# area's at the start of its tree, so that the delay cells stand apart.
 set target 0.0
 dict for { head branch } $branches {
   set target [expr {max($target, [branch_leaves $branch])}]

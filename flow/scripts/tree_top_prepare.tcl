@@ -83,7 +83,9 @@ puts [format "Clock trunk: %d buffers to %.1f, %.1f um" [llength $trunk_points] 
 
 # PARTITION BRANCHES
 # Two buffers for each, the first at the trunk's end and the second halfway,
-# so that the four branches are alike.
+# so that the four branches are alike; they share one buffer at the trunk's
+# end, which keeps its fanout within eight.
+set partition_hub [buffer_path clock_partitions $trunk_end [list [list $channel_x $channel_y]]]
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
   lassign [$iterm getAvgXY] found x y
@@ -92,7 +94,7 @@ foreach iterm $partition_pins {
   set offset [expr {$x < $channel_x ? -3 : 3}]
   set points [list [list [expr {$channel_x + $offset}] [expr {$channel_y + ($y > $channel_y ? 2 : -2)}]] \
     [list [expr {$channel_x + $offset}] [expr {($channel_y + $y) / 2}]]]
-  set net [buffer_path "clock_branch_[$inst getName]" $trunk_end $points]
+  set net [buffer_path "clock_branch_[$inst getName]" $partition_hub $points]
   $iterm connect $net
 }
 
@@ -164,21 +166,67 @@ dict for { area place } $areas {
     }
     lappend tap_nets $tap
   }
+  # Gate branches leave in groups of seven, each group behind a buffer of its
+  # own, for the fanout limit.
   set area_gates [lmap iterm $gates { if { [area_of $iterm] == $area } { set iterm } else { continue } }]
-  foreach iterm $area_gates {
-    lassign [$iterm getAvgXY] found gate_x gate_y
-    set points [path_points $x $y [to_um $gate_x] [to_um $gate_y]]
-    $iterm connect [buffer_path "clock_gate_$gate_count" $hub $points]
-    incr gate_count
+  for { set first 0 } { $first < [llength $area_gates] } { incr first 7 } {
+    set group_hub [buffer_path "clock_${area}_gates_[expr {$first / 7}]" $hub [list [list $x $y]]]
+    foreach iterm [lrange $area_gates $first [expr {$first + 6}]] {
+      lassign [$iterm getAvgXY] found gate_x gate_y
+      set points [path_points $x $y [to_um $gate_x] [to_um $gate_y]]
+      $iterm connect [buffer_path "clock_gate_$gate_count" $group_hub $points]
+      incr gate_count
+    }
   }
   puts "Clock branch $area: [llength $members] registers and [llength $area_gates] clock gates"
+}
+
+# REGISTERS BESIDE LATER GATES
+# A gate that clocks registers and further gates gets a buffer in front of its
+# registers, so that they can wait for the registers behind the later gates:
+# behind the replay gate they had been clocked 0.6 ns before those.
+set gated_nets {}
+set gated_count 0
+set ::gated_owners [dict create]
+foreach inst [$block getInsts] {
+  if { ![is_clock_gate $inst] } {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if { $gated == "NULL" } {
+    continue
+  }
+  set registers {}
+  set later_gates 0
+  foreach iterm [$gated getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    if { [is_clock_gate [$iterm getInst]] } {
+      incr later_gates
+    } else {
+      lappend registers $iterm
+    }
+  }
+  if { $later_gates == 0 || [llength $registers] == 0 } {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set net [buffer_path "clock_gated_$gated_count" $gated [list [list [to_um $x] [expr {[to_um $y] + 4}]]]]
+  dict set ::gated_owners "clock_gated_${gated_count}_0" [$inst getName]
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend gated_nets $net
+  incr gated_count
 }
 
 # TREES
 # The tree builder builds below the branches' ends and below every clock gate,
 # and leaves the trunk and the partition branches as they stand. The other two
 # clocks get trees from their pins.
-set tree_nets $tap_nets
+set tree_nets [concat $tap_nets $gated_nets]
 foreach clock {clk_sys clk_cfg} {
   lappend tree_nets [[$block findBTerm $clock] getNet]
 }
