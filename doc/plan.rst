@@ -967,43 +967,43 @@ and the gate's setup, against about 1.2 ns that they take.
 
 ``scripts/clock_report.py`` measures these figures on the registers' clock
 pins at the slow corner with 5% OCV (``make clock-report`` and
-``make clock-report-quad``). Runs ``clock-first`` and ``clock-second`` are
-recorded in ``runs/``; in the later one the partition alone misses the skew
-limit and the top, at its tree stage, misses all three:
+``make clock-report-quad``). Runs ``clock-first``, ``clock-second`` and
+``clock-routed`` are recorded in ``runs/``. In ``clock-routed``, with both
+levels routed, insertion meets its limit and the skew and the root spread do
+not:
 
-.. list-table:: Measured, run ``clock-second``
+.. list-table:: Measured, run ``clock-routed``
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Partition alone, routed
-     - Top with four partitions, top at its tree
+     - Partition alone
+     - Top with four partitions
    * - insertion
      - 5.0 ns
      - 1.678 ns
-     - 5.645 ns
+     - 4.134 ns
    * - skew, flops and SRAMs
      - 0.7 ns
      - 1.147 ns
-     - 2.544 ns
+     - 1.607 ns
    * - skew, partition flops
      - 0.20 ns share, before OCV
      - 0.419 ns
-     -
+     - 0.669 ns, all four copies
    * - spread of the partition roots
      - 0.25 ns
      -
-     - 0.326 ns
+     - 0.265 ns
 
 Inside the partition the SRAMs are clocked about 1 ns ahead of the flops,
 which alone exceeds the block skew. The partition's flops spread by 0.42 ns
 with OCV, of which OCV on their 1.3 to 1.7 ns of insertion takes about
-0.15 ns. The four partition roots arrive within 6 ps of each other, and the
-judged spread of 0.326 ns is OCV on the roughly 2.75 ns of trunk and branch
-ahead of them. Under this definition the 0.25 ns limit needs the roots at
-about 2.5 ns or earlier.
-At the top the replay region is clocked about 1.1 ns after the partitions'
-flops.
+0.15 ns. The four partition roots arrive within 9 ps of each other, and the
+judged spread of 0.265 ns is OCV on the roughly 2.2 ns of trunk and branch
+ahead of them; under this definition the 0.25 ns limit needs the roots at
+about 2.1 ns or earlier. At the top the replay region alone spreads over
+1.285 ns, from 2.848 to 4.134 ns.
 
 Idle-energy budget
 ------------------
