@@ -73,11 +73,9 @@ export CAP_MARGIN = 15
 
 # CLOCK TREE
 # The kit's fanout limit of eight binds the tree's leaves too. The first hook
-# lays the clk_core trunk and branches and names the nets that get trees; the
-# skew bound is the top leaves' share.
+# lays the clk_core trunk and branches and names the nets that get trees.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_MAX_SKEW = 0.1
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_top_prepare.tcl
 # Timing is repaired once the port budgets follow the tree, in the step's last hook.
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -85,8 +83,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_top_done.tcl
 
 # ROUTE AND FINISH
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_top.tcl
-# About 40 gcell edges, at the mouths of the vertical channel, stay a track or
-# two over after 200 rounds; the detailed router takes them.
+# About 75 gcell edges, under the stream pins in the south strip and at the
+# north mouth of the vertical channel, stay a track or two over after 200
+# rounds; the detailed router takes them.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 200 -allow_congestion -verbose
 # Decap cells break the kit's Metal1 spacing rule next to the rails.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

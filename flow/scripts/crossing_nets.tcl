@@ -85,8 +85,13 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-set_net_routing -layers Metal5-TopMetal1 [get_nets [lmap net [lsort -unique $crossing_nets] { $net getName }]]
-puts "Partition crossings: [llength [lsort -unique $crossing_nets]] nets on Metal5 and TopMetal1"
+# The layer range itself is set by the layout tool's own hook, which reads
+# these names.
+set ::crossing_net_names [lmap net [lsort -unique $crossing_nets] { $net getName }]
+if { [env_var_exists_and_non_empty CROSSING_LAYERS_TCL] } {
+  source $::env(CROSSING_LAYERS_TCL)
+}
+puts "Partition crossings: [llength $::crossing_net_names] nets"
 
 # The crossings go unbuffered: the stream register or the partition's output
 # drives the 0.15 pF of a TopMetal1 crossing within its 0.3 pF limit, and a

@@ -210,7 +210,9 @@ foreach x_range [list [list $core_x0 $west_x] [list [expr {$east_x + $partition_
   lappend soft_boxes [list $x0 $channel_y1 $x1 $row_top]
 }
 foreach box $soft_boxes {
-  create_blockage -region $box -soft
+  lassign $box x0 y0 x1 y1
+  set blockage [odb::dbBlockage_create $block [to_dbu $x0] [to_dbu $y0] [to_dbu $x1] [to_dbu $y1]]
+  $blockage setSoft
 }
 
 # Above the north partitions' pins the vertical channel only carries wires. A

@@ -223,7 +223,6 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
-report_clock_latency
 report_clock_skew
 report_worst_slack -max
 report_worst_slack -min

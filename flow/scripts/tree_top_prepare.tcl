@@ -238,7 +238,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [concat [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -max_skew $::env(CTS_MAX_SKEW) -clk_nets [lmap net $tree_nets { $net getName }]]
+  -clk_nets [lmap net $tree_nets { $net getName }]] [env_var_or_empty TOP_TREE_ARGS]]
 puts "Clock trees: [llength $tree_nets] nets"
