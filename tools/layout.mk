@@ -21,7 +21,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	QUAD_VIEWS=$(QUAD_VIEWS) QUAD_GDS=$(QUAD_GDS)
 ORFS_QUAD = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf_quad/config.mk \
 	-o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
+# laypnr's tree builder takes the top leaves' share of the skew as its bound,
+# and its own layer ranges keep the partition crossings up on TopMetal1.
 ORFS_TOP = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf/config.mk \
+	TOP_TREE_ARGS='-max_skew 0.1' CROSSING_LAYERS_TCL=$(LAYOUT_ROOT)/tools/crossing_layers.tcl \
 	-o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 # DEF beside each stage's database, for sign-off and pictures.
