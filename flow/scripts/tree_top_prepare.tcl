@@ -7,9 +7,9 @@ set ::clock_step 250.0
 
 # Buffers from a net along a path of points, at most one step apart; returns
 # the last buffer's output net.
-proc buffer_path { name net points } {
+proc buffer_path { name net points { cell sg13g2_buf_8 } } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_8]
+  set master [[ord::get_db] findMaster $cell]
   set index 0
   foreach point $points {
     lassign $point x y
@@ -28,10 +28,13 @@ proc buffer_path { name net points } {
 
 # Points from one place to another, first along y, then along x, one step
 # apart; the last point is the end.
-proc path_points { x0 y0 x1 y1 } {
+proc path_points { x0 y0 x1 y1 { step 0 } } {
+  if { $step == 0 } {
+    set step $::clock_step
+  }
   set points {}
   set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
-  set count [expr {max(1, int(ceil($length / $::clock_step)))}]
+  set count [expr {max(1, int(ceil($length / $step)))}]
   for { set i 1 } { $i <= $count } { incr i } {
     set walked [expr {$length * $i / $count}]
     if { $walked <= abs($y1 - $y0) } {
@@ -77,8 +80,11 @@ foreach iterm [concat $partition_pins $sinks] {
 set pin_box [[$block findBTerm clk_core] getBBox]
 set pin_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
 set pin_y [expr {[to_um [$core yMax]] - 4}]
-set trunk_points [concat [list [list $pin_x $pin_y]] [path_points $pin_x $pin_y $channel_x $channel_y]]
-set trunk_end [buffer_path clock_trunk $port_net $trunk_points]
+# The trunk is common to every pair of sinks, but a check without credit for
+# the common path counts OCV on all of it ahead of the partition roots: it runs
+# on stronger buffers at longer steps, 0.4 ns shorter than on the branches' ones.
+set trunk_points [concat [list [list $pin_x $pin_y]] [path_points $pin_x $pin_y $channel_x $channel_y 400.0]]
+set trunk_end [buffer_path clock_trunk $port_net $trunk_points sg13g2_buf_16]
 puts [format "Clock trunk: %d buffers to %.1f, %.1f um" [llength $trunk_points] $channel_x $channel_y]
 
 # PARTITION BRANCHES
