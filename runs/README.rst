@@ -70,3 +70,13 @@ SRAMs and, at the top, the four partitions as one cell each.
      - not routed
      - 653,917
      - 23,331
+   * - `top-route-first <top-route-first.rst>`_ rxbf
+     - 1bf3e08
+     - GDS; slack and electrical sign-off
+     - +0.800
+     - 0
+     - +0.032
+     - 146 tracks on 62 gcell edges
+     - 0
+     - 872,077
+     - 34,678
