@@ -643,12 +643,16 @@ top land their pins on tracks too.
 Die and channels
 ~~~~~~~~~~~~~~~~
 
-The die holds two columns of partitions with a vertical channel of 40 um
-between them and a gap of 10.08 um on the west and east, where the
-pass-through pins fan into the horizontal channel. Its height follows from
-the 1.25:1 aspect. The two rows of partitions with the 40 um horizontal
-channel between them leave a north strip of about 0.32 mm and the south strip
-below.
+The die holds two rows of partitions with the 40 um horizontal channel between
+them, a south strip of 20 rows for the stream registers and a north strip of
+0.40 mm for the rest of the top's logic, which fills about half of it. Its
+width follows from the 1.25:1 aspect: two columns of partitions with a
+vertical channel of 40 um between them, and what is left split into the west
+and east gaps, where the pass-through pins fan into the horizontal channel.
+Soft placement blockages keep the placer out of the channels and gaps but for
+the pass-through stages, and a hard one closes the vertical channel above the
+north partitions' pins, so that they carry the top's wires and hold only
+their own cells, the tree's buffers and repair buffers.
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -656,15 +660,17 @@ below.
    * - Item
      - Value
    * - die
-     - 3220.48 x 2574.18 um (1.251:1)
+     - 3434.56 x 2748.06 um (1.250:1)
    * - core
-     - 3205.12 x 2559.06 um
+     - 3419.20 x 2732.94 um
    * - vertical and horizontal channel
      - 40 um each
+   * - west and east gaps
+     - 69.12 um each
    * - south strip
-     - 49.14 um
+     - 75.60 um
    * - north strip
-     - 322.88 um
+     - 402.26 um
 
 .. list-table:: Partition places
    :header-rows: 1
@@ -676,22 +682,25 @@ below.
    * - ``u_quad0``
      - south-west
      - R0
-     - 17.76, 56.70
+     - 76.80, 83.16
    * - ``u_quad1``
      - south-east
      - MY
-     - 1630.24, 56.70
+     - 1737.28, 83.16
    * - ``u_quad2``
      - north-west
      - R0
-     - 17.76, 1170.22
+     - 76.80, 1230.70
    * - ``u_quad3``
      - north-east
      - MY
-     - 1630.24, 1170.22
+     - 1737.28, 1230.70
 
 The three pass-through stages stand in regions of 400 x 40 um at the west
-end, the middle and the east end of the horizontal channel. Each
+end, the middle and the east end of the horizontal channel; the middle one is
+split in two halves either side of the crossing of the channels, which the
+clock trunk's end and its branches use. The beam sum and the offset unit stand
+in regions of the north strip right above the vertical channel's mouth. Each
 partition's three gate-enable registers stand beside its core clock pin, at
 the edge of the vertical channel.
 
@@ -735,14 +744,16 @@ Pins
        above it and the gate enables, resets, ring and scan below
    * - top
      - south
-     - ``smp_q0_*`` to ``smp_q3_*`` below the partitions' stream pins,
-       ``pulse_trig`` under the vertical channel
+     - each ``smp_q*`` bit right below its partition pin, the south and north
+       partitions' bits of one index 2.4 um apart; ``pulse_trig`` under the
+       vertical channel
    * - top
      - west
-     - ``raw_in_*`` at the mouth of the horizontal channel
+     - ``raw_in_*`` at the mouth of the horizontal channel, alternately on
+       Metal3 and Metal5 within its 40 um
    * - top
      - east
-     - ``raw_out_*`` at the mouth of the horizontal channel
+     - ``raw_out_*`` likewise
    * - top
      - north
      - ``clk_core`` over the vertical channel, with the other clocks, resets,
