@@ -47,6 +47,11 @@ nets by where their pins stand, gave five causes.
   runs put the offset unit and the beam sum's first registers, whose wires
   end at the channel, in the south strip.
 
+The hard blockages over the partitions did keep the placer's cells off them:
+after legalisation none stood there. The partitions' pins face where their
+data goes, the streams south, the partial sums north and the rest into the
+vertical channel; it was the top's pins and cells that did not follow.
+
 Fixes
 -----
 
