@@ -80,3 +80,13 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 872,077
      - 34,678
+   * - `quad-route-first <quad-route-first.rst>`_ rxbf_quad
+     - 679a530
+     - GDS; whole sign-off, SIGNOFF PASS
+     - +1.532
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 970,739
+     - 28,501
