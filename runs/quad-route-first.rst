@@ -7,7 +7,8 @@ signoff-quad``. The first two attempts ran on the netlist of the 8-tap window
 (5,043 scan flops): the first on the new stage scripts before two fixes that it
 called for, the second with them. The window then went to 6 taps, and the
 third attempt ran on the new netlist (23,909 cells, 4,659 registers) from
-commit 679a530. The sign-off record below is that of the third.
+commit 679a530, and passed the whole sign-off (`signoff-rxbf_quad
+<signoff-rxbf_quad.rst>`_).
 
 Stages
 ------
@@ -132,8 +133,8 @@ partition has to spare.
 The first run was stopped after its DRC had run for 70 minutes, since the
 second layout replaced it; by then all checks but DRC, equivalence and the
 record had passed or failed as above. The whole run on the second layout was
-stopped after four minutes, when the gate-level simulation and the RTL
-comparison failed on a netlist that no longer matched the 6-tap RTL. The
+stopped after about ten minutes, once the gate-level simulation and the RTL
+comparison had failed on a netlist that no longer matched the 6-tap RTL. The
 partition was synthesized again and laid out anew before the third run.
 
 Unchecked and open
