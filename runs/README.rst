@@ -71,7 +71,7 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 653,917
      - 23,331
    * - `top-route-first <top-route-first.rst>`_ rxbf
-     - 1bf3e08
+     - 9d8d9a3
      - GDS; slack and electrical sign-off
      - +0.800
      - 0

@@ -6,7 +6,7 @@ layout-top-place layout-top-global layout-top-final``, and through the slack
 and electrical items of sign-off. The last run used the top netlist of
 synthesis at 4493b41 (23,331 cells, 6,216 registers) and the views that the
 partition's route wrote, whose outline is 1620.48 x 1107.54 um; its scripts
-are those of commit 1bf3e08. Earlier runs of this record used the top netlist
+are those of commit 9d8d9a3. Earlier runs of this record used the top netlist
 from before commit 7a1f458 and two earlier partition outlines; their figures
 are comparable in kind only.
 
