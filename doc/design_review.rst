@@ -102,7 +102,10 @@ in ``tests/test_model.py``.
      - Skew budget split 0.30 ns OCV, 0.20 inside a partition, 0.10 between
        partition roots, 0.10 for the top's leaves. Every top branch starts at
        the trunk's end.
-     - the project's flat clock report at the slow corner (not yet run)
+     - ``make clock-report`` on the routed top with four routed partitions
+       (run ``top-route-first``): roots within 0.221 ns, but block skew
+       1.473 ns, because each partition clocks its SRAMs about 0.8 ns ahead
+       of its flops; listed in ``signoff/pending``
    * - R11
      - With gates only in the partitions, the top's pass-through, south strip
        and beam accumulators make idle power about 27% of full load.
@@ -110,8 +113,8 @@ in ``tests/test_model.py``.
      - A top regional gate over demodulation, gates and autocorrelation. Beam
        accumulators load one cycle in 16, the south strip and record path on
        beats, and the pass-through data on valid.
-     - the project's power script on the workload's idle and full windows
-       (not yet run)
+     - ``scripts/idle_power.py`` on the workload's idle and full windows of
+       the synthesized netlists (run ``idle-power``): 11.6%
    * - R12
      - 1.50 x 1.06 mm partitions in a 3.06 x 2.45 mm die leave a 0.24 mm top
        strip near 70% utilization, and two top SRAMs side by side close the
@@ -119,7 +122,8 @@ in ``tests/test_model.py``.
      - minor
      - Partitions about 1.53 x 1.04 mm, die about 3.11 x 2.49 mm, top strip
        0.32 mm, top SRAMs stacked at the west end.
-     - floorplan check of utilization per region; first placement of the top
+     - floorplan check of utilization; the top routed only with a 0.40 mm
+       north strip at the same aspect (run ``top-route-first``)
    * - S1
      - R0 and R1 in 32-bit fields overflow after a few strong pulses if full
        products are added. A steady z = (20000, 20000) wraps R1 after three
