@@ -14,7 +14,9 @@ proc buffer_path { name net points { cell sg13g2_buf_8 } } {
   foreach point $points {
     lassign $point x y
     set buffer [odb::dbInst_create $block $master "${name}_$index"]
-    set output [odb::dbNet_create $block "${name}_$index"]
+    # The net must not share its buffer's name, since the timer then reads
+    # the net's parasitic nodes as the buffer's pins and drops them.
+    set output [odb::dbNet_create $block "${name}_${index}_net"]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
