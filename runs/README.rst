@@ -90,3 +90,13 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 970,739
      - 28,501
+   * - `signoff-rxbf-partial <signoff-rxbf-partial.rst>`_ rxbf
+     - 5289dec
+     - GDS; every sign-off group but the decks passes
+     - +0.900
+     - 0
+     - +0.070
+     - not read
+     - not run
+     - 685,716 of cells
+     - 34,672

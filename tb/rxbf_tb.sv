@@ -1532,6 +1532,14 @@ module rxbf_tb;
     clk_core = 1'b0;
     clk_sys = 1'b0;
     clk_cfg = 1'b0;
+
+    // Resets fall once after time zero, because a simulator acts on an
+    // asynchronous reset only at its edge, and flops behind a closed clock gate
+    // see no clock edge that would apply a level held from the start.
+    rst_core_n = 1'b1;
+    rst_sys_n = 1'b1;
+    rst_cfg_n = 1'b1;
+    #1;
     rst_core_n = 1'b0;
     rst_sys_n = 1'b0;
     rst_cfg_n = 1'b0;

@@ -25,9 +25,9 @@ the pass-through in the horizontal channel.
 
 The design is **not signed off**. The partition `rxbf_quad` passes its whole
 sign-off (SIGNOFF PASS, run `signoff-rxbf_quad`). The top `rxbf` is routed to
-a merged GDS and passes the sign-off's slack and electrical checks, but its
-whole sign-off has not been run, and the block-wide clock skew misses its
-limit. Each figure below names the run that gave it, described in `runs/`,
+a merged GDS and passes every sign-off check that has been run on it, but its
+DRC and its whole sign-off in one run have not been run, and the block-wide
+clock skew misses its limit. Each figure below names the run that gave it, described in `runs/`,
 and the commit of that run's scripts and netlist.
 
 | Target | Limit | Measured | Run | Commit |
@@ -35,14 +35,14 @@ and the commit of that run's scripts and netlist.
 | Replay of one pulse | 8,192 cycles | 8,192 | bench `workload`, `make check` | d00b5c8 |
 | Pulse processing | at most 24,000 cycles | 15,968 | bench `workload`, `make check` | d00b5c8 |
 | Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, setup +1.532 ns, hold +0.087 ns | `signoff-rxbf_quad` | 679a530 |
-| Sign-off, `rxbf` | SIGNOFF PASS | not run whole; slack and electrical pass, setup +0.800 ns, hold +0.032 ns | `top-route-first` | 9d8d9a3 |
+| Sign-off, `rxbf` | SIGNOFF PASS | not run whole; every layout, timing, levels, logic, bench and goals check passes, setup +0.900 ns, hold +0.070 ns; DRC not run | `signoff-rxbf-partial` | 5289dec |
 | Flat timing across the hierarchy | no negative slack | setup +0.084 ns, hold +0.004 ns, both modes and corners, on an earlier routed top | `clock-routed` | 245bfb2 |
-| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.579 ns | `top-route-first` | 9d8d9a3 |
-| `clk_core` skew, block-wide | at most 0.7 ns | **1.473 ns** | `top-route-first` | 9d8d9a3 |
-| Partition clock roots | within 0.25 ns | 0.221 ns | `top-route-first` | 9d8d9a3 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.579 ns | `make clock-report` on the routed top | 5289dec |
+| `clk_core` skew, block-wide | at most 0.7 ns | **1.473 ns** | `make clock-report` on the routed top | 5289dec |
+| Partition clock roots | within 0.25 ns | 0.221 ns | `make clock-report` on the routed top | 5289dec |
 | Partition flops behind regional gates | at least 85% | 92.3% | `idle-power`, synthesized partition | 4493b41 |
 | Standard-cell idle power | at most 16% of full load | 11.6% on the synthesized netlists, no clock tree | `idle-power` | 4493b41 |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.04%; top not run | `signoff-rxbf_quad` | 679a530 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.04%, top 0.12% | `signoff-rxbf_quad`, `signoff-rxbf-partial` | 679a530, 5289dec |
 | Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6; the partitions' chains are not reachable from the top | `clock-routed` | 245bfb2 |
 
 The skew runs from the partitions' SRAMs, which their trees clock about
