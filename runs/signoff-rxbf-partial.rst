@@ -77,8 +77,10 @@ Separate runs on the same layout passed the logic group and lock (size,
 structure, equiv, rtl and crossings; ``--only logic,lock``), and design, bench
 and goals (``--only design,bench,goals``: replay 8,192 cycles, pulse 15,968).
 Not run on this layout: DRC, which took 103 minutes on the partition alone
-and would take longer on this die, and the whole sign-off in one run. LVS was
-started and had not finished when this record was written.
+and would take longer on this die, and the whole sign-off in one run. LVS
+(``--only lvs``) passed on the merged GDS in 1,336 s::
+
+    PASS  lvs          11 of 11 items passed, 1336 s
 
 Gate simulation (``--only design,bench,gatesim``) failed. On the first try
 every failing run read quadrant 2's ``CLAMPS`` as 0x6c2e right after reset

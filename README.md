@@ -36,7 +36,7 @@ and the commit of that run's scripts and netlist.
 | Replay of one pulse | 8,192 cycles | 8,192 | bench `workload`, `make check` | d00b5c8 |
 | Pulse processing | at most 24,000 cycles | 15,968 | bench `workload`, `make check` | d00b5c8 |
 | Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, setup +1.532 ns, hold +0.087 ns | `signoff-rxbf_quad` | 679a530 |
-| Sign-off, `rxbf` | SIGNOFF PASS | not run whole; every layout, timing, levels, logic, bench and goals check passes, setup +0.900 ns, hold +0.070 ns; gate simulation fails on the synthesized netlist; DRC not run | `signoff-rxbf-partial` | 5289dec, b0a72f1 |
+| Sign-off, `rxbf` | SIGNOFF PASS | not run whole; every layout, timing, levels, logic, bench and goals check passes, and LVS, setup +0.900 ns, hold +0.070 ns; gate simulation fails on the synthesized netlist; DRC not run | `signoff-rxbf-partial` | 5289dec, b0a72f1 |
 | Flat timing across the hierarchy | no negative slack | setup +0.084 ns, hold +0.004 ns, both modes and corners, on an earlier routed top | `clock-routed` | 245bfb2 |
 | `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.579 ns | `make clock-report` on the routed top | 5289dec |
 | `clk_core` skew, block-wide | at most 0.7 ns | **1.473 ns** | `make clock-report` on the routed top | 5289dec |
