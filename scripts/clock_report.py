@@ -72,6 +72,17 @@ def read_roots(path, partitions):
     return roots
 
 
+def read_common(path):
+    rows = read_table(path, ["pin", "late", "early"])
+    if len(rows) != 1:
+        raise ReportError(f"{path.name} holds {len(rows)} common points, not one")
+    row = rows[0]
+    late, early = arrival(row["late"], row["pin"]), arrival(row["early"], row["pin"])
+    if early > late:
+        raise ReportError(f"the common point {row['pin']} arrives earlier late than early")
+    return {"pin": row["pin"], "late": late, "early": early, "credit": late - early}
+
+
 def short_name(name, scope):
     if name.startswith(scope + "/"):
         name = name[len(scope) + 1:]
@@ -91,20 +102,22 @@ def region_of(sink, top, partitions):
     return scope, short_name(gates[-2], scope)
 
 
-def spread(items):
+def spread(items, credit=0.0):
+    """Latest late arrival, earliest early arrival and the skew between them, less
+    the OCV on the clock path that every sink shares."""
     late = max(item["late"] for item in items)
     early = min(item["early"] for item in items)
-    return late, early, late - early
+    return late, early, late - early - credit
 
 
-def regions(sinks, top, partitions):
+def regions(sinks, top, partitions, credit):
     grouped = {}
     for sink in sinks:
         grouped.setdefault(region_of(sink, top, partitions), []).append(sink)
     order = {name: index for index, name in enumerate([top, *partitions])}
     rows = []
     for (scope, name), members in sorted(grouped.items(), key=lambda item: (order[item[0][0]], item[0][1])):
-        late, early, skew = spread(members)
+        late, early, skew = spread(members, credit)
         rows.append({"scope": scope, "region": name, "sinks": len(members), "insertion": late,
                      "earliest": early, "skew": skew})
     return rows
@@ -156,8 +169,9 @@ def main():
         environment = levels.flat_environment(args.top, args.corner, found, sdc)
         environment.update({"CLOCK_NAME": args.clock, "CLOCK_PORT": args.clock,
                             "CLOCK_PARTITIONS": " ".join(partitions),
-                            "CLOCK_SINKS": str(out / "sinks.tsv"), "CLOCK_ROOTS": str(out / "roots.tsv")})
-        for stale in ("sinks.tsv", "roots.tsv"):
+                            "CLOCK_SINKS": str(out / "sinks.tsv"), "CLOCK_ROOTS": str(out / "roots.tsv"),
+                            "CLOCK_COMMON": str(out / "common.tsv")})
+        for stale in ("sinks.tsv", "roots.tsv", "common.tsv"):
             (out / stale).unlink(missing_ok=True)
         log = levels.run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
                                str(levels.SCRIPTS / "clock_report.tcl")], out / "sta.log", environment, args.timeout)
@@ -168,14 +182,18 @@ def main():
             raise ReportError(f"{missing} drivers have no parasitics, see {out / 'sta.log'}")
         sinks = read_sinks(out / "sinks.tsv")
         roots = read_roots(out / "roots.tsv", partitions)
+        common = read_common(out / "common.tsv")
     except (levels.LevelError, ReportError) as error:
         print(f"FAIL clock report of {args.top}: {error}")
         return 1
 
-    late, early, skew = spread(sinks)
+    credit = common["credit"]
+    late, early, skew = spread(sinks, credit)
     stages = ", ".join(f"{level.design} {level.stage}" for level in found.values())
     print(f"{args.clock} at the {args.corner} corner, 5% OCV, propagated clocks; stages {stages}")
-    rows = regions(sinks, args.top, partitions)
+    print(f"common clock path to {common['pin']}: late {common['late']:.3f} ns, early {common['early']:.3f} ns, "
+          f"{credit:.3f} ns of OCV credited to every pair of sinks")
+    rows = regions(sinks, args.top, partitions, credit)
     width = max(len(f"{row['scope']} {row['region']}") for row in rows)
     print(f"{'region':<{width}}  {'sinks':>6}  {'insertion':>9}  {'earliest':>9}  {'skew':>6}")
     for row in rows:
@@ -187,7 +205,8 @@ def main():
         for name in partitions:
             print(f"root {name}: late {roots[name]['late']:.3f} ns, early {roots[name]['early']:.3f} ns "
                   f"over {roots[name]['pins']} pins")
-        root_spread = max(root["late"] for root in roots.values()) - min(root["early"] for root in roots.values())
+        root_spread = (max(root["late"] for root in roots.values()) - min(root["early"] for root in roots.values())
+                       - credit)
         checks.append(("partition root spread", root_spread, args.max_root_spread))
 
     # The same spreads of late arrivals alone, where OCV on the shared trunk drops out
@@ -202,7 +221,8 @@ def main():
     summary = {"top": args.top, "clock": args.clock, "corner": args.corner,
                "levels": {level.design: {"stage": level.stage, "source": level.source, "wires": level.wires,
                                          "written": level.written} for level in found.values()},
-               "sinks": len(sinks), "earliest_ns": early, "regions": rows}
+               "sinks": len(sinks), "earliest_ns": early, "common_pin": common["pin"], "common_credit_ns": credit,
+               "regions": rows}
     for name, value, limit in checks:
         verdict = "pass" if value <= limit else "FAIL"
         failed |= verdict != "pass"

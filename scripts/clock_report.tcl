@@ -91,4 +91,44 @@ foreach instance $::env(CLOCK_PARTITIONS) {
   }
 }
 close $stream
+# COMMON PATH
+# From the clock port forward through buffers and inverters that are their net's
+# only load, to the first net that branches: its driver is on the clock path of
+# every sink, so OCV there is no skew.
+set common ""
+set common_name $::env(CLOCK_PORT)
+set net [get_nets $::env(CLOCK_PORT)]
+for { set depth 0 } { $depth < 64 } { incr depth } {
+  set loads {}
+  foreach pin [get_pins -of_objects $net] {
+    if { [get_property $pin direction] == "input" && ![get_property [get_cells -of_objects $pin] is_hierarchical] } {
+      lappend loads $pin
+    }
+  }
+  if { [llength $loads] != 1 } {
+    break
+  }
+  set cell [get_cells -of_objects [lindex $loads 0]]
+  set library_cell [get_lib_cells -of_objects $cell]
+  if { ![get_property $library_cell is_buffer] && ![get_property $library_cell is_inverter] } {
+    break
+  }
+  set outputs [get_pins -of_objects $cell -filter "direction == output"]
+  if { [llength $outputs] != 1 } {
+    break
+  }
+  set common [lindex $outputs 0]
+  set common_name [get_full_name $common]
+  set net [get_nets -of_objects $common]
+}
+set stream [open $::env(CLOCK_COMMON) w]
+puts $stream "pin\tlate\tearly"
+if { $common_name == $::env(CLOCK_PORT) } {
+  # Nothing but the port is shared, which earns no credit.
+  puts $stream [join [list $common_name 0.0 0.0] "\t"]
+} else {
+  puts $stream [join [list $common_name [get_property $common arrival_max_rise] \
+    [get_property $common arrival_min_rise]] "\t"]
+}
+close $stream
 puts "CLOCK done"

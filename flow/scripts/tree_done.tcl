@@ -2,9 +2,13 @@ source [file join [file dirname [info script]] floorplan_util.tcl]
 
 # SRAM CLOCKS
 # Each SRAM clock pin goes back on its clock's root net through a buffer beside
-# the pin, and the long wire from the root is buffered. The SRAMs are then
-# clocked ahead of the registers, which the read into the capture flops uses
-# and hold at the SRAM inputs can spare.
+# the pin. Delay cells then go in ahead of that buffer until the SRAM is clocked
+# with the mean of the partition's flops, since the block's skew counts SRAMs
+# and flops alike (0.20 ns inside a partition). Reads into the capture flops
+# keep their margin at the same clock, and hold at the SRAM inputs is repaired
+# below with the rest.
+set_propagated_clock [all_clocks]
+set sram_buffers {}
 foreach { iterm net } $::sram_clocks {
   $iterm connect $net
   set inst [$iterm getInst]
@@ -15,10 +19,59 @@ foreach { iterm net } $::sram_clocks {
   } else {
     set y [expr {[$box yMax] + [to_dbu 4]}]
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
-    -location [list [to_um $x] [to_um $y]] -buffer_name sram_clock -net_name sram_clock
+  set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [to_um $x] [to_um $y]] -buffer_name sram_clock -net_name sram_clock_net
+  lappend sram_buffers $pin [list [to_um $x] [to_um $y]]
 }
+# The SRAMs are balanced once the tree's long nets are buffered and the
+# buffers legal: before that the tree's arrivals read some 0.5 ns late.
 repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+
+proc mean_arrival { pins } {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+set flop_clocks {}
+foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+  if { ![string match RM_* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    lappend flop_clocks $pin
+  }
+}
+set target [mean_arrival $flop_clocks]
+foreach { pin location } $sram_buffers {
+  set added 0
+  while { [set late [expr {$target - [get_property $pin arrival_max_rise]}]] > 0.05 && $added < 8 } {
+    if { $late > 0.5 } {
+      set cell sg13g2_dlygate4sd3_1
+    } elseif { $late > 0.2 } {
+      set cell sg13g2_dlygate4sd1_1
+    } else {
+      set cell sg13g2_buf_2
+    }
+    # The buffer beside the pin keeps driving it; each delay cell goes ahead of
+    # the one before.
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set head [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    for { set i 0 } { $i < $added } { incr i } {
+      set driver [get_pins -of_objects [get_nets -of_objects $head] -filter "direction == output"]
+      set head [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+    }
+    lassign $location x y
+    insert_buffer -buffer_cell $cell -load_pins $head \
+      -location [list $x [expr {$y + 4 * ($added + 1)}]] -buffer_name sram_clock_delay -net_name sram_clock_delay_net
+    estimate_parasitics -placement
+    incr added
+  }
+  puts [format "SRAM clock %s: %.3f ns against the flops' mean %.3f ns, %d delay cells" [get_full_name $pin] \
+    [get_property $pin arrival_max_rise] $target $added]
+}
 detailed_placement
 global_connect
 
