@@ -68,6 +68,28 @@ def test_clock_report_refuses_unread_sinks(tmp_path):
         clock_report.read_sinks(sinks)
 
 
+# Two flops behind one chain of twelve buffers: the chain is common to both, so its
+# OCV is no skew between them.
+def test_clock_report_credits_the_common_path(tmp_path):
+    case = CASES / "clock_common"
+    run = script("clock_report.py", "--top", "rxbf_quad", "--source", f"rxbf_quad={case}",
+                 "--sdc", str(case / "clock.sdc"), "--out", str(tmp_path), "--max-skew", "0.05")
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert "common clock path to clock_shared_12/X" in run.stdout
+    summary = json.loads((tmp_path / "rxbf_quad" / "summary.json").read_text())
+    assert summary["common_credit_ns"] > 0.1
+    assert summary["skew_ns"] < 0.01
+
+
+def test_clock_report_refuses_a_bad_common_point(tmp_path):
+    common = tmp_path / "common.tsv"
+    header = "pin\tlate\tearly\n"
+    for body in ("", "a/X\t1.0\t1.2\n", "a/X\t1.0\t0.9\nb/X\t1.0\t0.9\n", "a/X\tnan\t0.9\n"):
+        common.write_text(header + body)
+        with pytest.raises(clock_report.ReportError):
+            clock_report.read_common(common)
+
+
 # FLAT TIMING
 # A path from a partition's flop through thirteen buffers to a top flop misses 1.5 ns.
 
