@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
 	QUAD_NETLIST=$(abspath $(QUAD_NETLIST)) QUAD_SDC=$(abspath $(QUAD_SDC)) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-	QUAD_VIEWS=$(QUAD_VIEWS) QUAD_GDS=$(QUAD_GDS)
+	QUAD_VIEWS=$(QUAD_VIEWS) QUAD_GDS=$(QUAD_GDS) QUAD_CHAINS=$(QUAD_RESULTS)/scan_chains.json
 ORFS_QUAD = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf_quad/config.mk \
 	-o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
 # laypnr's tree builder takes the top leaves' share of the skew as its bound,
