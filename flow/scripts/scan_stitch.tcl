@@ -146,7 +146,44 @@ proc band_order { flops } {
   return $ordered
 }
 
+# PARTITION PINS
+# SCAN_TAILS names, for each chain, the partition input that its first top flops
+# lead to, and SCAN_HEADS the partition output that its last top flops start from;
+# "-" keeps that end on the chain's port. What lies between is joined in the RTL.
 set chain_clocks $::env(SCAN_CHAINS)
+
+proc chain_pins { variable } {
+  set count [llength $::env(SCAN_CHAINS)]
+  if { ![info exists ::env($variable)] } {
+    return [lrepeat $count -]
+  }
+  set pins $::env($variable)
+  if { [llength $pins] != $count } {
+    error "$variable names [llength $pins] pins for $count chains"
+  }
+  set iterms {}
+  foreach pin $pins {
+    if { $pin == "-" } {
+      lappend iterms -
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if { $slash < 1 || $inst == "NULL" } {
+      error "$variable: no instance for $pin"
+    }
+    set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+    if { $iterm == "NULL" } {
+      error "$variable: no pin $pin"
+    }
+    lappend iterms $iterm
+  }
+  return $iterms
+}
+
+set tails [chain_pins SCAN_TAILS]
+set heads [chain_pins SCAN_HEADS]
+
 set chains [dict create]
 foreach clock [lsort -unique $chain_clocks] {
   set indices [lsearch -all -exact $chain_clocks $clock]
@@ -160,7 +197,17 @@ foreach clock [lsort -unique $chain_clocks] {
   foreach index $indices {
     set first [expr {$position * $total / $count}]
     set last [expr {($position + 1) * $total / $count - 1}]
-    dict set chains $index [band_order [lrange $flops $first $last]]
+    set slice [lrange $flops $first $last]
+    # A chain with partitions at both ends of its top flops walks the west half of
+    # its slice from north to south, to the partitions, and the east half back
+    # north, so that both of its scan pins on the north edge meet top flops.
+    if { [lindex $tails $index] != "-" && [lindex $heads $index] != "-" } {
+      set middle [expr {[llength $slice] / 2}]
+      dict set chains $index [list [lreverse [band_order [lrange $slice 0 [expr {$middle - 1}]]]] \
+        [band_order [lrange $slice $middle end]]]
+    } else {
+      dict set chains $index [list [band_order $slice]]
+    }
     incr position
   }
 }
@@ -170,18 +217,86 @@ foreach clock [dict keys $flops_of] {
   }
 }
 
-# A chain that would end on a synchronizer's first stage ends on its last other flop.
-dict for { index flops } $chains {
-  for { set i [expr {[llength $flops] - 1}] } { $i >= 0 } { incr i -1 } {
-    if { ![first_stage [lindex $flops $i] $clock_of] } {
-      break
+# A chain, or its top flops ahead of a partition, that would end on a
+# synchronizer's first stage ends on its last other flop.
+dict for { index parts } $chains {
+  set ordered {}
+  foreach flops $parts {
+    for { set i [expr {[llength $flops] - 1}] } { $i >= 0 } { incr i -1 } {
+      if { ![first_stage [lindex $flops $i] $clock_of] } {
+        break
+      }
+    }
+    if { $i < 0 } {
+      error "chain $index holds only synchronizer first stages"
+    }
+    set last [lindex $flops $i]
+    lappend ordered [concat [lreplace $flops $i $i] [list $last]]
+  }
+  dict set chains $index $ordered
+}
+
+# PARTITION CHAINS
+# Between a chain's partition input and its partition output, each partition
+# chain leads from its scan_out to the next partition's scan_in, as the RTL joins
+# them. Their lengths come from the partitions' own chain lists.
+proc pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc block_chain_lengths { } {
+  set lengths [dict create]
+  if { ![info exists ::env(SCAN_BLOCK_CHAINS)] } {
+    return $lengths
+  }
+  foreach file $::env(SCAN_BLOCK_CHAINS) {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if { ![regexp {"design": "([^"]+)"} $text -> design] } {
+      error "$file is not a chain list"
+    }
+    foreach { - index length } [regexp -all -inline \
+      {"index": (\d+), "clock": "[^"]*", "scan_in": "[^"]*", "scan_out": "[^"]*", "length": (\d+)} $text] {
+      dict set lengths $design $index $length
     }
   }
-  if { $i < 0 } {
-    error "chain $index holds only synchronizer first stages"
+  return $lengths
+}
+
+proc partition_chains { first head port lengths } {
+  set segments {}
+  set iterm $first
+  while { [llength $segments] < 64 } {
+    set inst [$iterm getInst]
+    set design [[$inst getMaster] getName]
+    if { ![regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain] } {
+      error "[pin_name $iterm] is not a partition's scan input"
+    }
+    if { ![dict exists $lengths $design $chain] } {
+      error "SCAN_BLOCK_CHAINS gives no chain $chain of $design"
+    }
+    lappend segments [list [$inst getName] $chain [dict get $lengths $design $chain]]
+    set output [$inst findITerm "scan_out\[$chain\]"]
+    set net [$output getNet]
+    set port_net [[[ord::get_db_block] findBTerm $port] getNet]
+    if { ($head != "-" && [pin_name $output] == [pin_name $head]) || ($head == "-" && $net == $port_net) } {
+      return $segments
+    }
+    set next ""
+    if { $net != "NULL" } {
+      foreach load [$net getITerms] {
+        if { [$load isInputSignal] && [regexp {^scan_in\[\d+\]$} [[$load getMTerm] getName]] } {
+          set next $load
+        }
+      }
+    }
+    if { $next == "" } {
+      error "[pin_name $output] leads to no partition scan input"
+    }
+    set iterm $next
   }
-  set tail [lindex $flops $i]
-  dict set chains $index [concat [lreplace $flops $i $i] [list $tail]]
+  error "the partition chains from [pin_name $first] do not end"
 }
 
 # STITCHING
@@ -232,11 +347,7 @@ proc drive_port { name net } {
   $bterm connect $net
 }
 
-set report [open $::env(RESULTS_DIR)/scan_chains.json w]
-puts $report "\{\"design\": \"$::env(DESIGN_NAME)\", \"chains\": \["
-foreach index [lsort -integer [dict keys $chains]] {
-  set flops [dict get $chains $index]
-  set previous [port_net "scan_in\[$index\]"]
+proc stitch { flops previous } {
   foreach flop $flops {
     set scan_data [$flop findITerm SCD]
     if { [$scan_data getNet] != "NULL" } {
@@ -245,17 +356,98 @@ foreach index [lsort -integer [dict keys $chains]] {
     $scan_data connect $previous
     set previous [net_of_output [$flop findITerm Q] "[$flop getName].scan_q"]
   }
-  drive_port "scan_out\[$index\]" $previous
+  return $previous
+}
+
+# The RTL takes a partition output that continues in the top straight to the
+# port, so the output moves to a net of its own before the port is taken over.
+proc head_net { iterm name } {
+  set net [$iterm getNet]
+  if { $net == "NULL" || [llength [$net getBTerms]] > 0 } {
+    if { $net != "NULL" } {
+      $iterm disconnect
+    }
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set block_lengths [block_chain_lengths]
+set report [open $::env(RESULTS_DIR)/scan_chains.json w]
+puts $report "\{\"design\": \"$::env(DESIGN_NAME)\", \"chains\": \["
+foreach index [lsort -integer [dict keys $chains]] {
+  set parts [dict get $chains $index]
+  set tail [lindex $tails $index]
+  set head [lindex $heads $index]
+  set port_in "scan_in\[$index\]"
+  set port_out "scan_out\[$index\]"
+  set before [lindex $parts 0]
+  set after {}
+  if { [llength $parts] == 2 } {
+    set after [lindex $parts 1]
+  } elseif { $head != "-" } {
+    lassign [list {} $before] before after
+  }
+
+  set previous [port_net $port_in]
+  set first $tail
+  if { $tail == "-" && $head != "-" } {
+    foreach load [$previous getITerms] {
+      if { [$load isInputSignal] && [regexp {^scan_in\[\d+\]$} [[$load getMTerm] getName]] } {
+        set first $load
+      }
+    }
+    if { $first == "-" } {
+      error "$port_in reaches no partition scan input"
+    }
+  }
+  set previous [stitch $before $previous]
+  set partitions {}
+  if { $first != "-" } {
+    if { $tail != "-" } {
+      $tail disconnect
+      $tail connect $previous
+    }
+    set partitions [partition_chains $first $head $port_out $block_lengths]
+  }
+  if { $head != "-" } {
+    set previous [stitch $after [head_net $head "scan_chain_${index}_head"]]
+  }
+  if { $first == "-" || $head != "-" } {
+    drive_port $port_out $previous
+  }
+
   set clock [lindex $chain_clocks $index]
+  set flops [concat $before $after]
+  set length [llength $flops]
+  set segments {}
+  if { [llength $partitions] > 0 } {
+    lappend segments "\{\"top\": [llength $before]\}"
+    foreach partition $partitions {
+      lassign $partition inst chain chain_length
+      lappend segments "\{\"instance\": \"$inst\", \"chain\": $chain, \"length\": $chain_length\}"
+      incr length $chain_length
+    }
+    lappend segments "\{\"top\": [llength $after]\}"
+  }
   set names {}
   # Names go out as the netlist spells them, without the database's escapes.
   foreach flop $flops {
     lappend names "\"[string map {\\ {} \" \\\"} [$flop getName]]\""
   }
   set separator [expr {$index == [lindex [lsort -integer [dict keys $chains]] end] ? "" : ","}]
-  puts $report "  \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"scan_in\[$index\]\",\
-\"scan_out\": \"scan_out\[$index\]\", \"length\": [llength $flops],\n   \"flops\": \[[join $names {, }]\]\}$separator"
-  puts "Scan chain $index on $clock: [llength $flops] flops"
+  if { [llength $segments] > 0 } {
+    puts $report "  \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"$port_in\",\
+\"scan_out\": \"$port_out\", \"length\": $length,\n   \"segments\": \[[join $segments {, }]\],\
+\n   \"flops\": \[[join $names {, }]\]\}$separator"
+    puts "Scan chain $index on $clock: $length flops, [llength $before] in the top,\
+[join [lmap partition $partitions { join [lrange $partition 0 1] { chain } }] {, }], [llength $after] in the top"
+  } else {
+    puts $report "  \{\"index\": $index, \"clock\": \"$clock\", \"scan_in\": \"$port_in\",\
+\"scan_out\": \"$port_out\", \"length\": $length,\n   \"flops\": \[[join $names {, }]\]\}$separator"
+    puts "Scan chain $index on $clock: $length flops"
+  }
 }
 puts $report "\]\}"
 close $report
