@@ -166,6 +166,9 @@ module rxbf
   // QUADRANT PARTITIONS
   // The partitions take the reset pins and synchronize them themselves, so they
   // leave reset in the same cycle as the top.
+  logic [3:0][QUAD_CHAINS-1:0] quad_scan_in;
+  logic [3:0][QUAD_CHAINS-1:0] quad_scan_out;
+
   rxbf_quad u_quad0 (
     .clk_core(clk_core),
     .clk_cfg(clk_cfg),
@@ -192,8 +195,8 @@ module rxbf
     .ring_out_valid(hop_valid[1]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out()
+    .scan_in(quad_scan_in[0]),
+    .scan_out(quad_scan_out[0])
   );
 
   rxbf_quad u_quad1 (
@@ -222,8 +225,8 @@ module rxbf
     .ring_out_valid(hop_valid[2]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out()
+    .scan_in(quad_scan_in[1]),
+    .scan_out(quad_scan_out[1])
   );
 
   rxbf_quad u_quad2 (
@@ -252,8 +255,8 @@ module rxbf
     .ring_out_valid(hop_valid[3]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out()
+    .scan_in(quad_scan_in[2]),
+    .scan_out(quad_scan_out[2])
   );
 
   rxbf_quad u_quad3 (
@@ -282,8 +285,8 @@ module rxbf
     .ring_out_valid(hop_valid[4]),
     .scan_en(scan_en),
     .test_mode(test_mode),
-    .scan_in('0),
-    .scan_out()
+    .scan_in(quad_scan_in[3]),
+    .scan_out(quad_scan_out[3])
   );
 
   // RESULT FIFO
@@ -318,7 +321,37 @@ module rxbf
   );
 
   // SCAN
-  // The chains are stitched after placement.
-  assign scan_out = '0;
+  // Chains 0 to 3 each pass through the three clk_core chains of one partition, and
+  // chain 5 through the clk_cfg chains of all four, down the vertical channel and up
+  // again. The top's own flops are stitched in after placement, ahead of the first
+  // partition pin and behind the last, so that each scan pin meets a top flop.
+  assign quad_scan_in[2][0] = scan_in[0];
+  assign quad_scan_in[2][1] = quad_scan_out[2][0];
+  assign quad_scan_in[2][2] = quad_scan_out[2][1];
+  assign scan_out[0] = quad_scan_out[2][2];
+
+  assign quad_scan_in[0][0] = scan_in[1];
+  assign quad_scan_in[0][1] = quad_scan_out[0][0];
+  assign quad_scan_in[0][2] = quad_scan_out[0][1];
+  assign scan_out[1] = quad_scan_out[0][2];
+
+  assign quad_scan_in[1][0] = scan_in[2];
+  assign quad_scan_in[1][1] = quad_scan_out[1][0];
+  assign quad_scan_in[1][2] = quad_scan_out[1][1];
+  assign scan_out[2] = quad_scan_out[1][2];
+
+  assign quad_scan_in[3][0] = scan_in[3];
+  assign quad_scan_in[3][1] = quad_scan_out[3][0];
+  assign quad_scan_in[3][2] = quad_scan_out[3][1];
+  assign scan_out[3] = quad_scan_out[3][2];
+
+  // chain 4 stays in the top
+  assign scan_out[4] = 1'b0;
+
+  assign quad_scan_in[2][3] = scan_in[5];
+  assign quad_scan_in[0][3] = quad_scan_out[2][3];
+  assign quad_scan_in[1][3] = quad_scan_out[0][3];
+  assign quad_scan_in[3][3] = quad_scan_out[1][3];
+  assign scan_out[5] = quad_scan_out[3][3];
 
 endmodule

@@ -50,6 +50,12 @@ export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/anchors_top.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_top.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_top_done.tcl
 export SCAN_CHAINS = clk_core clk_core clk_core clk_core clk_sys clk_cfg
+# Chains 0 to 3 and 5 pass through the partitions, which the RTL joins. The top's
+# flops of each such chain are stitched from its scan pin to the first partition
+# pin and from the last partition pin back to its scan pin.
+export SCAN_TAILS = u_quad2/scan_in[0] u_quad0/scan_in[0] u_quad1/scan_in[0] u_quad3/scan_in[0] - u_quad2/scan_in[3]
+export SCAN_HEADS = u_quad2/scan_out[2] u_quad0/scan_out[2] u_quad1/scan_out[2] u_quad3/scan_out[2] - u_quad3/scan_out[3]
+export SCAN_BLOCK_CHAINS = $(QUAD_CHAINS)
 
 # PLACE
 # The crossing nets keep to the upper layers in every step that repairs.
