@@ -28,8 +28,10 @@ scan-shift-quad: $(STAGE_DEFS)
 	python3 scripts/scan_shift.py --design rxbf_quad --source $(CHECK_QUAD_SOURCE) \
 		--chains $(QUAD_RESULTS)/scan_chains.json
 
+# The top shifts flat, through the partition's own netlist in each copy.
 scan-shift-top: $(STAGE_DEFS)
-	python3 scripts/scan_shift.py --design rxbf --source $(CHECK_TOP_SOURCE) --chains $(TOP_RESULTS)/scan_chains.json
+	python3 scripts/scan_shift.py --design rxbf --source $(CHECK_TOP_SOURCE) --chains $(TOP_RESULTS)/scan_chains.json \
+		--partition-source $(CHECK_QUAD_SOURCE) --partition-chains $(QUAD_RESULTS)/scan_chains.json
 
 gated-flops-quad:
 	python3 scripts/gated_flops.py $(QUAD_RESULTS)/6_final.v

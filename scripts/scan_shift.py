@@ -34,16 +34,47 @@ def ports(text, module):
     return found
 
 
-def stub(text, module):
-    declared = ports(text, module)
-    lines = [f"module {module} ({', '.join(declared)});"]
-    for name, (direction, width) in declared.items():
-        lines.append(f"  {direction} {'' if width == 1 else f'[{width - 1}:0] '}{name};")
-    lines.append("endmodule")
-    return "\n".join(lines) + "\n"
+def instances(text, design, module):
+    """Names of the instances of module in the design's netlist."""
+    match = re.search(r"^\s*module\s+" + re.escape(design) + r"\b(.*?)^\s*endmodule", text, re.M | re.S)
+    if not match:
+        raise ScanError(f"the netlist has no module {design}")
+    return re.findall(r"^\s*" + re.escape(module) + r"\s+(\S+)\s*\(", match.group(1), re.M)
 
 
-def read_chains(path, design):
+def check_segments(path, chain, partition_chains):
+    """The length of a chain that passes through partitions: its top flops and each partition chain."""
+    index = chain["index"]
+    segments = chain["segments"]
+    if len(segments) < 3 or "top" not in segments[0] or "top" not in segments[-1]:
+        raise ScanError(f"{path}: chain {index} does not begin and end in the top")
+    top = sum(segment["top"] for segment in segments if "top" in segment)
+    if top != len(chain["flops"]):
+        raise ScanError(f"{path}: chain {index} gives {top} top flops in its segments for {len(chain['flops'])}")
+    length = top
+    passed = []
+    for segment in segments[1:-1]:
+        if "top" in segment:
+            raise ScanError(f"{path}: chain {index} returns to the top between partitions")
+        name, number = segment["instance"], segment["chain"]
+        if partition_chains is None:
+            raise ScanError(f"{path}: chain {index} passes {name} chain {number}, and no partition chains were given")
+        if number not in partition_chains:
+            raise ScanError(f"{path}: chain {index} passes {name} chain {number}, which the partition does not have")
+        own = partition_chains[number]
+        if segment["length"] != own["length"]:
+            raise ScanError(f"{path}: chain {index} counts {name} chain {number} as {segment['length']} flops, "
+                            f"the partition as {own['length']}")
+        if own["clock"] != chain["clock"]:
+            raise ScanError(f"{path}: chain {index} on {chain['clock']} passes {name} chain {number} on {own['clock']}")
+        length += own["length"]
+        passed.append((name, number))
+    if chain["length"] != length:
+        raise ScanError(f"{path}: chain {index} gives length {chain['length']} for {length} flops")
+    return passed
+
+
+def read_chains(path, design, partition_chains=None):
     if not path.is_file():
         raise ScanError(f"missing file {path}")
     try:
@@ -57,7 +88,9 @@ def read_chains(path, design):
                 raise ScanError(f"{path}: chain {index} where chain {position} was expected")
             if chain["scan_in"] != f"scan_in[{index}]" or chain["scan_out"] != f"scan_out[{index}]":
                 raise ScanError(f"{path}: chain {index} runs from {chain['scan_in']} to {chain['scan_out']}")
-            if chain["length"] != len(chain["flops"]) or chain["length"] < 1:
+            if "segments" in chain:
+                chain["partitions"] = check_segments(path, chain, partition_chains)
+            elif chain["length"] != len(chain["flops"]) or chain["length"] < 1:
                 raise ScanError(f"{path}: chain {index} gives length {chain['length']} "
                                 f"for {len(chain['flops'])} flops")
     except (KeyError, TypeError, ValueError) as error:
@@ -65,6 +98,20 @@ def read_chains(path, design):
     if not chains:
         raise ScanError(f"{path} lists no chains")
     return chains
+
+
+def check_coverage(chains, names, partition_chains):
+    """Every chain of every partition copy is passed by exactly one top chain."""
+    passed = [segment for chain in chains for segment in chain.get("partitions", [])]
+    for name, number in sorted(set(passed)):
+        if passed.count((name, number)) > 1:
+            raise ScanError(f"{name} chain {number} is passed {passed.count((name, number))} times")
+        if name not in names:
+            raise ScanError(f"the chains pass {name}, which the netlist does not hold")
+    missing = [f"{name} chain {number}" for name in names for number in sorted(partition_chains)
+               if (name, number) not in passed]
+    if missing:
+        raise ScanError(f"{len(missing)} partition chains are not reached from the top: {', '.join(missing[:4])}")
 
 
 def dut_include(design, declared, chains):
@@ -117,8 +164,11 @@ def main():
     parser.add_argument("--source", help="a sign-off run's folder or the flow's results folder of the level")
     parser.add_argument("--netlist", type=Path, help="the stitched netlist, in place of --source")
     parser.add_argument("--chains", type=Path)
-    parser.add_argument("--partition-netlist", type=Path, default=levels.REPOSITORY / "build" / "rxbf_quad" / "synth.v",
-                        help="any netlist of rxbf_quad, whose ports stand in for the partitions at the top")
+    parser.add_argument("--partition-source", help="a sign-off run's folder or the flow's results folder of the "
+                        "partition, whose stitched netlist goes into each copy at the top")
+    parser.add_argument("--partition-netlist", type=Path, help="the partition's stitched netlist, in place of "
+                        "--partition-source")
+    parser.add_argument("--partition-chains", type=Path, help="the partition's own chain list")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", type=Path, default=levels.REPOSITORY / "build" / "checks" / "scan")
     parser.add_argument("--timeout", type=int, default=3600)
@@ -135,7 +185,12 @@ def main():
             for note in level.notes:
                 print(f"note: {note}")
         chains_path = args.chains or RESULTS / args.design / "base" / "scan_chains.json"
-        chains = read_chains(chains_path, args.design)
+        partition_chains = None
+        if args.design in levels.PARTITIONS:
+            partition = levels.PARTITIONS[args.design][0]
+            partition_path = args.partition_chains or RESULTS / partition / "base" / "scan_chains.json"
+            partition_chains = {chain["index"]: chain for chain in read_chains(partition_path, partition)}
+        chains = read_chains(chains_path, args.design, partition_chains)
         if not netlist.is_file():
             raise ScanError(f"missing file {netlist}")
         text = netlist.read_text()
@@ -147,13 +202,23 @@ def main():
         levels.run_tool([sys.executable, str(levels.SCRIPTS / "cell_models.py"), "--output", str(models)],
                         out / "cells.log")
         sources = [models, SRAM_MODELS / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-        sources += [SRAM_MODELS / f"{sram}.v" for sram in levels.SRAMS[args.design]]
+        designs = [args.design]
+        # The top is shifted flat, with the partition's stitched netlist in each copy.
         if args.design in levels.PARTITIONS:
-            partition = levels.PARTITIONS[args.design][0]
-            if not args.partition_netlist.is_file():
-                raise ScanError(f"missing file {args.partition_netlist}")
-            (out / f"{partition}_stub.v").write_text(stub(args.partition_netlist.read_text(), partition))
-            sources.append(out / f"{partition}_stub.v")
+            check_coverage(chains, instances(text, args.design, partition), partition_chains)
+            designs.append(partition)
+            if args.partition_netlist:
+                partition_netlist = args.partition_netlist
+            else:
+                level = levels.resolve(partition, args.partition_source or RESULTS / partition / "base",
+                                       args.out / "levels")
+                partition_netlist = level.netlist
+                print(f"level {level.design}: stage {level.stage} from {level.source}")
+            if not partition_netlist.is_file():
+                raise ScanError(f"missing file {partition_netlist}")
+            ports(partition_netlist.read_text(), partition)
+            sources.append(partition_netlist)
+        sources += [SRAM_MODELS / f"{sram}.v" for design in designs for sram in levels.SRAMS[design]]
         simulated, renamed = levels.separate_names(text)
         if renamed:
             netlist = out / "netlist.v"

@@ -162,6 +162,52 @@ def test_scan_shift_fails_without_chain_list(tmp_path):
     assert "missing file" in run.stdout
 
 
+# The top's chains pass one top flop, the same chain of two partition copies, and one or two top flops
+# more. The broken netlist takes chain 1 past the first copy, which then shifts in six cycles, not nine.
+TOP_CASE = CASES / "scan_shift_top"
+
+
+def top_scan_shift_case(tmp_path, netlist, chains=TOP_CASE / "scan_chains.json"):
+    return script("scan_shift.py", "--design", "rxbf", "--netlist", str(netlist), "--chains", str(chains),
+                  "--partition-netlist", str(CASES / "scan_shift" / "rxbf_quad.v"),
+                  "--partition-chains", str(CASES / "scan_shift" / "scan_chains.json"), "--out", str(tmp_path))
+
+
+def test_top_scan_shift_passes_through_partitions(tmp_path):
+    run = top_scan_shift_case(tmp_path, TOP_CASE / "rxbf.v")
+    assert run.returncode == 0, run.stdout
+    assert "CHAIN 0 length 8: PASS" in run.stdout and "CHAIN 1 length 9: PASS" in run.stdout
+
+
+def test_top_scan_shift_fails_on_skipped_partition_chain(tmp_path):
+    run = top_scan_shift_case(tmp_path, TOP_CASE / "rxbf_broken.v")
+    assert run.returncode == 1, run.stdout
+    assert "CHAIN 0 length 8: PASS" in run.stdout
+    assert "CHAIN 1 length 9: FAIL" in run.stdout
+
+
+def test_top_scan_shift_fails_on_partition_length_that_disagrees(tmp_path):
+    data = json.loads((TOP_CASE / "scan_chains.json").read_text())
+    data["chains"][0]["segments"][2]["length"] = 4
+    data["chains"][0]["length"] = 9
+    chains = tmp_path / "scan_chains.json"
+    chains.write_text(json.dumps(data))
+    run = top_scan_shift_case(tmp_path, TOP_CASE / "rxbf.v", chains)
+    assert run.returncode == 1
+    assert "counts u_quad1 chain 0 as 4 flops, the partition as 3" in run.stdout
+
+
+def test_top_scan_shift_fails_on_unreached_partition_chain(tmp_path):
+    data = json.loads((TOP_CASE / "scan_chains.json").read_text())
+    del data["chains"][1]["segments"][2]
+    data["chains"][1]["length"] = 6
+    chains = tmp_path / "scan_chains.json"
+    chains.write_text(json.dumps(data))
+    run = top_scan_shift_case(tmp_path, TOP_CASE / "rxbf.v", chains)
+    assert run.returncode == 1
+    assert "1 partition chains are not reached from the top: u_quad1 chain 1" in run.stdout
+
+
 def test_scan_shift_reads_port_widths():
     text = (CASES / "scan_shift" / "rxbf_quad.v").read_text()
     assert scan_shift.ports(text, "rxbf_quad")["scan_in"] == ("input", 2)
