@@ -317,22 +317,36 @@ def check_chains(report, layout, chains, settings):
                         nets.append((net_of.get((inst, "Y")), 1 - inverted))
             return (net_of.get(terminal), 0) in seen
 
-        broken = not reaches(net_of.get(("PIN", chain["scan_in"])), (flops[0], "SCD"))
-        for previous, flop in zip(flops, flops[1:]):
-            broken = broken or not reaches(net_of.get((previous, "Q")), (flop, "SCD"))
-        broken = broken or not reaches(net_of.get((flops[-1], "Q")), ("PIN", chain["scan_out"]))
-        report.check(not broken, "chain %d runs %s, its flops in order, %s" % (index, chain["scan_in"], chain["scan_out"]))
+        # A chain through partitions enters each partition chain at its scan_in and leaves at its scan_out.
+        steps = [(flop, "SCD", flop, "Q") for flop in flops]
+        if "segments" in chain:
+            before = chain["segments"][0].get("top", 0)
+            passed = [(segment["instance"], "scan_in[%d]" % segment["chain"],
+                       segment["instance"], "scan_out[%d]" % segment["chain"])
+                      for segment in chain["segments"] if "instance" in segment]
+            steps = steps[:before] + passed + steps[before:]
+        broken = not steps or not reaches(net_of.get(("PIN", chain["scan_in"])), steps[0][:2])
+        for previous, step in zip(steps, steps[1:]):
+            broken = broken or not reaches(net_of.get(previous[2:]), step[:2])
+        broken = broken or not steps or not reaches(net_of.get(steps[-1][2:]), ("PIN", chain["scan_out"]))
+        report.check(not broken, "chain %d runs %s, its flops%s in order, %s"
+                     % (index, chain["scan_in"], " and partition chains" if "segments" in chain else "",
+                        chain["scan_out"]))
 
-        last = flops[-1]
-        source = drivers.get(net_of.get((last, "D")))
+        # The top flop ahead of a partition is held to the same rule as the chain's last.
+        ends = [flops[-1]]
+        if "segments" in chain and chain["segments"][0].get("top", 0) > 0:
+            ends.append(flops[chain["segments"][0]["top"] - 1])
         first_stage = False
-        if source is not None:
-            master = layout["components"][source[0]]["master"]
-            if "tie" in master:
-                first_stage = True
-            elif source[1] == "Q":
-                source_root = clock_root(net_of.get((source[0], "CLK")), layout, drivers, net_of)
-                first_stage = source_root is not None and source_root != want
+        for last in ends:
+            source = drivers.get(net_of.get((last, "D")))
+            if source is not None:
+                master = layout["components"][source[0]]["master"]
+                if "tie" in master:
+                    first_stage = True
+                elif source[1] == "Q":
+                    source_root = clock_root(net_of.get((source[0], "CLK")), layout, drivers, net_of)
+                    first_stage = first_stage or (source_root is not None and source_root != want)
         report.check(not first_stage, "chain %d does not end on a synchronizer's first stage" % index)
 
 
