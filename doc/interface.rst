@@ -261,6 +261,54 @@ Pass-through
 c - 3 in which ``raw_in_valid`` was high, and zero if there was none since
 ``rst_core_n``.
 
+Scan chains
+~~~~~~~~~~~
+
+With ``scan_en`` and ``test_mode`` high and the three resets released, every
+chain moves one bit on each rising edge of its clock, from ``scan_in[i]`` to
+``scan_out[i]``, and a bit appears at ``scan_out[i]`` after as many edges as
+the chain has flops. Five of the six chains pass through the partitions. Each
+of these begins and ends with flops of the top and passes the partition
+chains between them in the order given.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Segments, from ``scan_in``
+     - Flops
+   * - 0
+     - ``clk_core``
+     - 699 top flops, ``u_quad2`` chains 0, 1 and 2, 699 top flops
+     - 5,851
+   * - 1
+     - ``clk_core``
+     - 699 top flops, ``u_quad0`` chains 0, 1 and 2, 699 top flops
+     - 5,851
+   * - 2
+     - ``clk_core``
+     - 699 top flops, ``u_quad1`` chains 0, 1 and 2, 699 top flops
+     - 5,851
+   * - 3
+     - ``clk_core``
+     - 699 top flops, ``u_quad3`` chains 0, 1 and 2, 700 top flops
+     - 5,852
+   * - 4
+     - ``clk_sys``
+     - 88 top flops
+     - 88
+   * - 5
+     - ``clk_cfg``
+     - 267 top flops, chain 3 of ``u_quad2``, ``u_quad0``, ``u_quad1`` and
+       ``u_quad3``, 268 top flops
+     - 1,359
+
+The partition's chains 0 and 1 hold 1,484 flops, chain 2 holds 1,485 and
+chain 3 holds 206. The figures are those of the stitched layout, whose
+``scan_chains.json`` lists every chain flop by flop, and they change when the
+layout is stitched again.
+
 Register ring
 ~~~~~~~~~~~~~
 

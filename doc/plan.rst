@@ -420,7 +420,7 @@ and about 0.4 ns for a buffered millimetre of TopMetal1.
      - in, out
      - chain clock
      - 2.0 ns
-     - the neighbouring chain segment at the top
+     - a top flop, or on clk_cfg the next partition's chain
 
 The stream budget is 0.45 ns of clock-to-output, 0.45 ns of wire and 0.7 ns
 of skew, with 0.9 ns to spare for the north-row copies. The command and enable
@@ -801,33 +801,55 @@ walked in bands from south to north. No chain mixes clocks or ends on a
 synchronizer's first stage. Scan enable reaches the flops through a buffer
 tree of fanout eight.
 
+At the top, chains 0 to 3 each pass through the three ``clk_core`` chains of
+one partition, and chain 5 through the ``clk_cfg`` chains of all four. The RTL
+joins the partition pins to each other and to the scan pins, and the stitch
+puts the top's flops in between. The scan pins stand on the north edge above
+the vertical channel, 1.2 mm from the north row's scan pins and 2.3 mm from
+the south row's, so we let every such chain begin and end in the top. The
+west half of its slice is walked from north to south up to the first
+partition pin, and the east half from south to north after the last one.
+Both walks meet the partitions from the south strip, 0.4 mm below the south
+row's pins and 1.6 mm below the north row's, so two chains take the longer
+hop whatever the pairing. The middle slices (chains 1 and 2), which lie beside
+the vertical channel, take the south partitions, and the outer slices take the
+north ones on their own side of the channel. Chain 5 runs down the channel's west side and up its
+east side, through ``u_quad2``, ``u_quad0``, ``u_quad1`` and ``u_quad3``.
+Chain 4 stays in the top.
+
 .. list-table:: Scan chains
    :header-rows: 1
 
    * - Level
      - Chains
      - Clock
+     - Segments
      - Flops each
    * - partition
      - 0 to 2
      - clk_core
-     - 1,223 to 1,224
+     - own flops
+     - 1,484 to 1,485
    * - partition
      - 3
      - clk_cfg
+     - own flops
      - 206
    * - top
      - 0 to 3
      - clk_core
-     - 1,534 to 1,535
+     - 1,398 or 1,399 top flops, split in halves around one partition's chains 0 to 2
+     - 5,851 to 5,852
    * - top
      - 4
      - clk_sys
-     - 92
+     - top flops
+     - 88
    * - top
      - 5
      - clk_cfg
-     - 535
+     - 535 top flops, split in halves around chain 3 of every partition
+     - 1,359
 
 Channel track use
 -----------------
