@@ -147,10 +147,10 @@ reason = "the held status word is captured only after its acknowledge has been s
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_quad*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement, between the scan pins and the partition chains that the RTL joins to them; the stitch rewires the partitions' first scan inputs, which the partitions ignore while scan_en is low"
 
 # COVERAGE
 [[coverage.exclude]]
