@@ -1005,8 +1005,14 @@ module rxbf_tb;
   task automatic start_run(bit in_test_mode = 1'b0);
     wait_ns(500.0);
     x_checks_on = 1'b1;
+
+    // A partition's reset synchronizer can start low, so the fall of the pins gives its
+    // flops no reset edge. Test mode opens every clock gate for a while so that the flops
+    // behind them take the reset level at a clock edge, as the ungated flops do.
+    test_mode = 1'b1;
+    wait_ns(1000.0);
     test_mode = in_test_mode;
-    wait_ns(1500.0);
+    wait_ns(500.0);
     release_reset(0);
     release_reset(1);
     release_reset(2);
