@@ -24,6 +24,13 @@ lef = "$quad_views/rxbf_quad.lef"
 gds = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.gds"
 lib = { slow = "$quad_views/rxbf_quad_slow.lib", typical = "$quad_views/rxbf_quad_typ.lib", fast = "$quad_views/rxbf_quad_fast.lib" }
 
+# DECKS
+# The kit's extra rules are left out, as a release run leaves them out over 10,000
+# cells: on the partition's 1.8 mm2 they ran for 95 minutes, and the top is five
+# times its area. The main rules run on the whole merged GDS.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"

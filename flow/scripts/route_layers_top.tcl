@@ -28,3 +28,8 @@ foreach box $dense {
 }
 
 source [file join [file dirname [info script]] crossing_nets.tcl]
+
+# The repairs after global routing sized the partial-sum drivers down to
+# sg13g2_buf_1, whose 0.3 pF limit a detoured crossing then broke (324 fF).
+# They keep the size that they were given.
+set_dont_touch [get_cells crossing_driver_*]
