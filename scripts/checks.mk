@@ -3,14 +3,14 @@
 # run's folder, which holds the routed netlist and its wires extracted at each corner.
 CHECK_QUAD_SOURCE ?= $(QUAD_RESULTS)
 CHECK_TOP_SOURCE ?= $(TOP_RESULTS)
-SIGNOFF_QUAD_OUT := build/signoff/rxbf_quad
-SIGNOFF_TOP_OUT := build/signoff/rxbf
+SIGNOFF_QUAD_OUT ?= build/signoff/rxbf_quad
+SIGNOFF_TOP_OUT ?= build/signoff/rxbf
 # A flow folder needs the DEF of its latest stage.
 STAGE_DEFS = $(if $(findstring signoff,$(CHECK_QUAD_SOURCE) $(CHECK_TOP_SOURCE)),,stage-defs)
 
 -include tools/stage_defs.mk
 
-.PHONY: signoff signoff-run-quad signoff-run-top clock-report clock-report-quad flat-timing \
+.PHONY: signoff signoff-checks signoff-run-quad signoff-run-top clock-report clock-report-quad flat-timing \
 	scan-shift scan-shift-quad scan-shift-top gated-flops-quad idle-power fourstate checks-bad
 
 clock-report-quad: $(STAGE_DEFS)
@@ -53,9 +53,16 @@ signoff-run-quad:
 	$(SIGNOFF) run signoff/rxbf_quad.toml --out $(SIGNOFF_QUAD_OUT)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/rxbf.toml --out $(SIGNOFF_TOP_OUT)
+	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --out $(SIGNOFF_TOP_OUT)
+
+SIGNOFF_CHECKS = clock-report-quad clock-report flat-timing scan-shift-quad scan-shift-top gated-flops-quad \
+	idle-power check-floorplan check-floorplan-top fourstate checks-bad
 
 signoff: layout-quad-final layout-top-final
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
-		signoff-run-quad signoff-run-top clock-report-quad clock-report flat-timing scan-shift-quad \
-		scan-shift-top gated-flops-quad idle-power check-floorplan check-floorplan-top fourstate checks-bad
+		signoff-run-quad signoff-run-top $(SIGNOFF_CHECKS)
+
+# The project's checks alone, on two whole runs that stand in their folders.
+signoff-checks:
+	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
+		$(SIGNOFF_CHECKS)

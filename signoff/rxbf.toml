@@ -5,6 +5,8 @@ design = "design.json"
 quad_views = "build/layout/views/rxbf_quad"
 layout = "build/layout/results/ihp-sg13g2/rxbf/base"
 final = "6_final"
+# The partition's whole run, which make signoff writes here; -D quad_run=FOLDER names another.
+quad_run = "build/signoff/rxbf_quad"
 
 [files]
 synth = "build/rxbf/synth.v"
@@ -23,6 +25,7 @@ name = "rxbf_quad"
 lef = "$quad_views/rxbf_quad.lef"
 gds = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.gds"
 lib = { slow = "$quad_views/rxbf_quad_slow.lib", typical = "$quad_views/rxbf_quad_typ.lib", fast = "$quad_views/rxbf_quad_fast.lib" }
+report = "$quad_run/report.json"
 
 # DECKS
 # The kit's extra rules are left out, as a release run leaves them out over 10,000
