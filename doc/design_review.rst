@@ -103,9 +103,9 @@ in ``tests/test_model.py``.
        partition roots, 0.10 for the top's leaves. Every top branch starts at
        the trunk's end.
      - ``make clock-report`` on the routed top with four routed partitions
-       (run ``top-route-first``): roots within 0.221 ns, but block skew
-       1.473 ns, because each partition clocks its SRAMs about 0.8 ns ahead
-       of its flops; listed in ``signoff/pending``
+       (run ``full-pass``): block skew 0.689 ns with OCV on the uncommon
+       paths, roots within 0.194 ns; the partitions now clock their SRAMs
+       with their flops, where they had been about 0.8 ns ahead
    * - R11
      - With gates only in the partitions, the top's pass-through, south strip
        and beam accumulators make idle power about 27% of full load.
