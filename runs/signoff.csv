@@ -1,4 +1,24 @@
 name,figure,value
+rxbf,bench_cycles,143077
+rxbf,bench_full_end_ns,1.10891e+06
+rxbf,bench_full_start_ns,310543
+rxbf,bench_idle_end_ns,1.17285e+06
+rxbf,bench_idle_start_ns,1.12375e+06
+rxbf,bench_pulse_cycles,15968
+rxbf,bench_replay_cycles,8192
+rxbf,cell_area_um2,695752
+rxbf,core_area_um2,9.34403e+06
+rxbf,die_area_um2,9.43838e+06
+rxbf,excepted_endpoints,2186
+rxbf,exceptions,25
+rxbf,hold_slack_ns,0.076941
+rxbf,max_delays_ns,14
+rxbf,period_ns,8.333
+rxbf,power_mw,57.4769
+rxbf,setup_slack_ns,0.826998
+rxbf,synth_cells,23240
+rxbf,timed_endpoints,31568
+rxbf,wire_length_um,3.03324e+06
 rxbf_quad,cell_area_um2,530367
 rxbf_quad,core_area_um2,1.75347e+06
 rxbf_quad,die_area_um2,1.79475e+06
