@@ -103,9 +103,11 @@ in ``tests/test_model.py``.
        partition roots, 0.10 for the top's leaves. Every top branch starts at
        the trunk's end.
      - ``make clock-report`` on the routed top with four routed partitions
-       (run ``full-pass``): block skew 0.689 ns with OCV on the uncommon
-       paths, roots within 0.194 ns; the partitions now clock their SRAMs
-       with their flops, where they had been about 0.8 ns ahead
+       (run ``full-pass``): with OCV on the uncommon paths, block skew
+       0.729 ns on sign-off's extraction (0.689 ns on the flow's), roots
+       within 0.204 ns; the partitions now clock their SRAMs with their
+       flops, where they had been about 0.8 ns ahead; listed in
+       ``signoff/pending``
    * - R11
      - With gates only in the partitions, the top's pass-through, south strip
        and beam accumulators make idle power about 27% of full load.

@@ -1015,41 +1015,54 @@ about 0.8 ns ahead of the flops, which alone broke the block skew; the read
 into the capture flops keeps 0.72 ns of setup slack at the same clock.
 
 Runs ``clock-first``, ``clock-second`` and ``clock-routed`` are recorded in
-``runs/``, and ``full-pass`` gives the figures of the layout that is signed
-off:
+``runs/``, and ``full-pass`` gives the figures of the signed-off layouts, on
+the flow's single RC and on sign-off's extraction, whose slow corner takes
+the maximum RC:
 
 .. list-table:: Measured, run ``full-pass``
    :header-rows: 1
 
    * - Figure
      - Limit
-     - Partition alone
-     - Top with four partitions
+     - Partition, flow RC
+     - Partition, sign-off RC
+     - Top, flow RC
+     - Top, sign-off RC
    * - insertion
      - 5.0 ns
      - 1.679 ns
+     - 1.793 ns
      - 4.111 ns
+     - 4.270 ns
    * - skew, flops and SRAMs
      - 0.7 ns
      - 0.429 ns
+     - 0.468 ns
      - 0.689 ns
+     - **0.729 ns**
    * - late arrivals alone
      - 0.20 ns inside a partition
      - 0.219 ns
+     - 0.244 ns
      - 0.289 ns
+     - 0.330 ns
    * - spread of the partition roots
      - 0.25 ns
      -
+     -
      - 0.194 ns
+     - 0.204 ns
 
-The top's skew runs from the west pass-through stage, clocked last at
-4.11 ns late, to registers behind the replay gate's later gates, at 3.34 ns
-early. The replay gate's 742 registers beside its 37 later gates hang on one
-buffer whose tree is about 0.55 ns slower than the later gates' trees, so each
-later gate waits behind a delay cell, and the branch balance holds every other
-branch to that latest one. The skew keeps 11 ps of its limit. Splitting those
+On sign-off's extraction the top's skew misses its limit by 29 ps. It runs
+from the west pass-through stage, clocked last at 4.27 ns late, to the result
+FIFO's words at 3.46 ns early. On the flow's RC the earliest are registers
+behind the replay gate's later gates. The replay gate's 742 registers beside
+its 37 later gates hang on one buffer whose tree is about 0.55 ns slower than
+the later gates' trees, so each later gate waits behind a delay cell, and the
+branch balance holds every other branch to that latest one. Splitting those
 registers into four groups, each on a buffered path of its own, made it worse
-(0.807 ns), since the paths added buffers and the gates still waited.
+(0.807 ns on the flow's RC), since the paths added buffers and the gates
+still waited.
 
 Idle-energy budget
 ------------------

@@ -100,3 +100,23 @@ SRAMs and, at the top, the four partitions as one cell each.
      - not run
      - 685,716 of cells
      - 34,672
+   * - `full-pass <full-pass.rst>`_ rxbf_quad
+     - 0d774c2
+     - GDS; whole sign-off, SIGNOFF PASS
+     - +0.736
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 530,367 of cells
+     - 29,533
+   * - `full-pass <full-pass.rst>`_ rxbf
+     - 74c4c48
+     - GDS; whole sign-off, SIGNOFF PASS
+     - +0.827
+     - 0
+     - +0.077
+     - 0 over the tracks
+     - 0
+     - 695,752 of cells
+     - 35,814

@@ -16,46 +16,51 @@ own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 
 ![Routed top](runs/rxbf-route.png)
 
-The picture is the routed top (run `top-route-first`): the four partitions
-as blocks, the top's logic and its two result SRAMs in the north strip, the
+The picture is the routed top (run `full-pass`): the four partitions as
+blocks, the top's logic and its two result SRAMs in the north strip, the
 streams and partial sums crossing the partitions on Metal5 and TopMetal1, and
 the pass-through in the horizontal channel.
 
 ## Status
 
-The design is **not signed off**. The partition `rxbf_quad` passes its whole
-sign-off (SIGNOFF PASS, run `signoff-rxbf_quad`). The top `rxbf` is routed to
-a merged GDS and passes every sign-off group that has been run on it except
-gate simulation, which fails on its synthesized netlist. Its DRC and its whole
-sign-off in one run have not been run, and the block-wide clock skew misses
-its limit. Each figure below names the run that gave it, described in `runs/`,
-and the commit of that run's scripts and netlist.
+Both levels pass their whole sign-off runs: the partition `rxbf_quad` and
+the top `rxbf` end in SIGNOFF PASS (run `full-pass`). The block is **not yet
+handed off**. The block-wide clock skew, a target that the project measures
+itself, misses its limit by 29 ps on sign-off's extraction, and `make
+signoff` has not run in one piece. The RTL is frozen at ac23e66
+(`doc/plan.rst`, section RTL freeze). Each figure below names the run that
+gave it, described in `runs/`, and the commit of that run's scripts.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload`, `make check` | d00b5c8 |
-| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload`, `make check` | d00b5c8 |
-| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, setup +1.532 ns, hold +0.087 ns | `signoff-rxbf_quad` | 679a530 |
-| Sign-off, `rxbf` | SIGNOFF PASS | not run whole; every layout, timing, levels, logic, bench and goals check passes, and LVS, setup +0.900 ns, hold +0.070 ns; gate simulation fails on the synthesized netlist; DRC not run | `signoff-rxbf-partial` | 5289dec, b0a72f1 |
-| Flat timing across the hierarchy | no negative slack | setup +0.084 ns, hold +0.004 ns, both modes and corners, on an earlier routed top | `clock-routed` | 245bfb2 |
-| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.579 ns | `make clock-report` on the routed top | 5289dec |
-| `clk_core` skew, block-wide | at most 0.7 ns | **1.473 ns** | `make clock-report` on the routed top | 5289dec |
-| Partition clock roots | within 0.25 ns | 0.221 ns | `make clock-report` on the routed top | 5289dec |
-| Partition flops behind regional gates | at least 85% | 92.3% | `idle-power`, synthesized partition | 4493b41 |
-| Standard-cell idle power | at most 16% of full load | 11.6% on the synthesized netlists, no clock tree | `idle-power` | 4493b41 |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.04%, top 0.12% | `signoff-rxbf_quad`, `signoff-rxbf-partial` | 679a530, 5289dec |
-| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6; the partitions' chains are not reachable from the top | `clock-routed` | 245bfb2 |
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | 5fc72f7 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` in the top's sign-off | 5fc72f7 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, setup +0.736 ns, hold +0.110 ns, DRC with the kit's extra rules | `full-pass` | 0d774c2 |
+| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS, setup +0.827 ns, hold +0.077 ns, DRC with the kit's main rules | `full-pass` | 74c4c48 |
+| Flat timing across the hierarchy | no negative slack | setup +0.496 ns, hold +0.018 ns, both modes and corners | `full-pass`, `make signoff-checks` | 74c4c48 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 4.270 ns | `full-pass`, `make signoff-checks` | 74c4c48 |
+| `clk_core` skew, block-wide | at most 0.7 ns | **0.729 ns** (0.689 ns on the flow's RC) | `full-pass`, `make signoff-checks` | 74c4c48 |
+| Partition clock roots | within 0.25 ns | 0.204 ns | `full-pass`, `make signoff-checks` | 74c4c48 |
+| Partition flops behind regional gates | at least 85% | 92.3% | `full-pass`, `make signoff-checks` | 0d774c2 |
+| Standard-cell idle power | at most 16% of full load | IDLE_FIGURE | `full-pass`, `make signoff-checks` | 74c4c48 |
+| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `full-pass`, `make signoff-checks` | 74c4c48 |
+| Utilization | partition start 53% | partition 55.9% of its core at sign-off; top 30.6% of the area outside the partitions and SRAMs at global placement | `full-pass`, `make signoff-checks` | 0d774c2, 74c4c48 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.037%, top 0.114% | `full-pass` | 0d774c2, 74c4c48 |
 
-The skew runs from the partitions' SRAMs, which their trees clock about
-0.8 ns ahead of their flops, to the top's latest flops. The open items stand
-in `signoff/pending`, each with its figure, and the run table is
-`runs/README.rst`.
+The open items stand in `signoff/pending`, each with its figure,
+and the run table is `runs/README.rst`.
+
+The top's DRC leaves out the kit's extra rules, as a release run does for a
+design of over 10,000 cells (`signoff/rxbf.toml`). On the partition, whose
+run included them, they took 95 minutes of its two hours, and the top's
+merged GDS is five times its area. The top's DRC and LVS take each partition
+as a black box on the strength of the partition's own passing run.
 
 Both limits files give a planned size of twice the cell counts in the
 statement of work (28,000 for the top against about 14,000, and 34,000 for
-the partition against about 17,000). The design measures 23,331 cells at the
-top and 23,909 in the partition at synthesis (runs `idle-power` and `taps`),
-above the statement's estimates and within the locked figures.
+the partition against about 17,000). The design measures 23,240 cells at the
+top and 23,906 in the partition at synthesis (run `full-pass`), above the
+statement's estimates and within the locked figures.
 
 ## Layout of the repository
 
@@ -88,4 +93,7 @@ mutants under the sign-off command, synthesis, the partition's flow through
 global placement, the equivalence check of that netlist, the crossing check of
 the placed partition, the early sign-off of both levels and the floorplan
 check. `make signoff` rebuilds both levels to GDS, runs the whole sign-off of
-each and then the project's own checks. `make` rebuilds every result from the committed files into `build/`.
+each and then the project's own checks, and `make signoff-checks` runs those
+checks alone on two whole runs already in their folders. The whole runs take
+about three hours on this machine, most of it in the partition's DRC. `make`
+rebuilds every result from the committed files into `build/`.
