@@ -1082,7 +1082,10 @@ instances.
 
 On the netlists of commit 4493b41 (``make synth-quad synth-top``, 6 taps) the
 idle window takes 4.66 mW and the full window 40.25 mW, a ratio of 11.6%
-(``runs/idle-power.rst``).
+(``runs/idle-power.rst``). The script takes the final netlists where they
+exist, and on those of run ``full-pass``, clock trees and repair buffers
+included, the idle window takes 8.16 mW and the full window 61.99 mW, a ratio
+of 13.2%.
 
 .. list-table:: Standard-cell power by group at 4493b41
    :header-rows: 1

@@ -42,7 +42,7 @@ gave it, described in `runs/`, and the commit of that run's scripts.
 | `clk_core` skew, block-wide | at most 0.7 ns | **0.729 ns** (0.689 ns on the flow's RC) | `full-pass`, `make signoff-checks` | 74c4c48 |
 | Partition clock roots | within 0.25 ns | 0.204 ns | `full-pass`, `make signoff-checks` | 74c4c48 |
 | Partition flops behind regional gates | at least 85% | 92.3% | `full-pass`, `make signoff-checks` | 0d774c2 |
-| Standard-cell idle power | at most 16% of full load | IDLE_FIGURE | `full-pass`, `make signoff-checks` | 74c4c48 |
+| Standard-cell idle power | at most 16% of full load | 13.2% on the final netlists, clock trees included | `full-pass`, `make signoff-checks` | 74c4c48 |
 | Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `full-pass`, `make signoff-checks` | 74c4c48 |
 | Utilization | partition start 53% | partition 55.9% of its core at sign-off; top 30.6% of the area outside the partitions and SRAMs at global placement | `full-pass`, `make signoff-checks` | 0d774c2, 74c4c48 |
 | Static IR drop | at most 1.5% a level, 3% in all | partition 0.037%, top 0.114% | `full-pass` | 0d774c2, 74c4c48 |
