@@ -47,12 +47,12 @@ gave it, described in `runs/`, and the commit of that run's scripts.
 | Utilization | partition start 53% | partition 55.9% of its core at sign-off; top 30.6% of the area outside the partitions and SRAMs at global placement | `full-pass`, `make signoff-checks` | 0d774c2, 74c4c48 |
 | Static IR drop | at most 1.5% a level, 3% in all | partition 0.037%, top 0.114% | `full-pass` | 0d774c2, 74c4c48 |
 
-The open items stand in `signoff/pending`, each with its figure,
-and the run table is `runs/README.rst`.
+The open items stand in `signoff/pending`, each with its figure, and the
+run table is `runs/README.rst`.
 
 The top's DRC leaves out the kit's extra rules, as a release run does for a
 design of over 10,000 cells (`signoff/rxbf.toml`). On the partition, whose
-run included them, they took 95 minutes of its two hours, and the top's
+run included them, they took most of its two hours of DRC, and the top's
 merged GDS is five times its area. The top's DRC and LVS take each partition
 as a black box on the strength of the partition's own passing run.
 
