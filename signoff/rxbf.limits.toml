@@ -73,3 +73,9 @@ max = 8192
 [[goal]]
 figure = "bench_pulse_cycles"
 max = 24000
+
+# Outline at RTL freeze: two rows of two partitions at 53% starting
+# utilization, 40 um channels, the north and south strips, 1.25:1.
+[[goal]]
+figure = "die_area_um2"
+max = 9460000

@@ -26,3 +26,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
+
+# Partition outline at RTL freeze: its cells, scan flops and three record
+# SRAMs at 53% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 1800000
