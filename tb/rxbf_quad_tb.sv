@@ -11,6 +11,7 @@ module rxbf_quad_tb;
   logic clk_cfg = 1'b0;
   logic rst_core_n = 1'b0;
   logic rst_cfg_n = 1'b0;
+  logic test_mode = 1'b1;
 
   always #(CORE_HALF) clk_core = ~clk_core;
   always #(CFG_HALF) clk_cfg = ~clk_cfg;
@@ -65,7 +66,7 @@ module rxbf_quad_tb;
     .ring_out_data (ring_out_data),
     .ring_out_valid(ring_out_valid),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (test_mode),
     .scan_in       (4'd0),
     .scan_out      (scan_out)
   );
@@ -541,6 +542,20 @@ module rxbf_quad_tb;
     repeat (4) @(posedge clk_cfg);
   endtask
 
+  // The shadows and REFUSED return to their reset values, and a staged commit survives.
+  task automatic reset_cfg();
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    refused_model = 0;
+    for (int j = 0; j < CHANNELS; j++) shadow_weight[j] = 255;
+    repeat (6) @(posedge clk_cfg);
+    for (int j = 0; j < CHANNELS; j++) ring_read(j, 255);
+    ring_read(int'(REG_REFUSED), 0);
+  endtask
+
   // WATCHDOG
   initial begin
     #(20_000_000);
@@ -558,6 +573,13 @@ module rxbf_quad_tb;
       staging_weight[j] = 255;
       active_weight[j] = 255;
     end
+
+    // A reset synchronizer can start low, and the pins then give its flops no reset edge, so a
+    // flop behind a closed clock gate keeps its start value. Test mode opens every gate and
+    // passes the reset pins straight through for the first microsecond, so each flop takes the
+    // reset level at a clock edge. The release itself still goes through the synchronizers.
+    repeat (10) @(posedge clk_cfg);
+    test_mode = 1'b0;
     repeat (3) @(posedge clk_cfg);
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
@@ -667,6 +689,16 @@ module rxbf_quad_tb;
     replay_set(3, 1, 16);
     apply();
     replay_set(2, 3, 8);
+    check_status();
+
+    // a cfg reset alone, with weights staged but not applied
+    $display("cfg reset");
+    write_weights(2);
+    ring_commit();
+    wait_commit_done();
+    reset_cfg();
+    apply();
+    replay_set(2, 2, 8);
     check_status();
 
     $display("%0d partials checked, %0d errors", checked, errors);
