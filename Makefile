@@ -7,7 +7,7 @@ include scripts/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top cells \
+.PHONY: all check model-test bench bench-quad bench-quad-random bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
 	signoff-quad signoff-quad-slack
 
@@ -17,7 +17,7 @@ all: model-test bench synth equiv layout-quad-place equiv-placed early-quad cros
 
 # The steps that every landing must pass, in order; the same list runs in CI.
 check:
-	bash scripts/run_checks.sh model-test bench-quad bench-top synth-quad layout-quad-place equiv-placed \
+	bash scripts/run_checks.sh model-test bench-quad bench-quad-random bench-top synth-quad layout-quad-place equiv-placed \
 	    early-quad crossings-quad layout-quad-views synth-top early-top check-floorplan check-floorplan-bad
 
 # MODEL
@@ -30,6 +30,11 @@ bench: bench-quad bench-top
 # The partition's bench passes, so its mutants run too.
 bench-quad:
 	$(SIGNOFF) run signoff/rxbf_quad.toml --only lock,design,bench,mutants --out build/signoff-rxbf_quad-bench
+
+# The partition's bench on its RTL from all ones and from random starts, every flop and latch
+# included, where the sign-off bench starts from zeros.
+bench-quad-random:
+	bash tb/random_starts.sh designs/rxbf_quad.json
 
 # The top's too, with its coverage.
 bench-top:
