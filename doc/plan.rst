@@ -609,8 +609,12 @@ read (the replay's capture gate and the engine's ``read_issued``).
 Floorplan
 ---------
 
-The floorplan scripts compute every figure below from the synthesized
-netlists and the partition's outline, so the numbers follow the netlists.
+The floorplan scripts compute both outlines from the synthesized netlists, so
+the figures follow the netlists. The tables below are those of run
+``full-pass``, the signed-off layout. ``python3 scripts/plan_figures.py --run
+full-pass`` writes them from both levels' outline reports and final DEFs, and
+with ``--signoff`` it first checks that each DEF is the one that the sign-off
+run read.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -622,23 +626,28 @@ snapped to whole sites and rows. A margin of two rows (7.56 um) on every side
 keeps the die on the tracks of both directions, so the mirrored copies at the
 top land their pins on tracks too.
 
-.. list-table:: Partition outline
+.. generated partition-outline: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: Partition outline, run ``full-pass``
    :header-rows: 1
 
    * - Item
      - Value
    * - synthesized cell area
-     - 367,434 um2
+     - 410,684 um2
    * - area added by scan flops
-     - 56,261 um2
+     - 67,626 um2
    * - three SRAMs
      - 450,307 um2
    * - core
-     - 1557.12 x 1058.40 um
+     - 1605.12 x 1092.42 um
    * - die
-     - 1572.48 x 1073.52 um
+     - 1620.48 x 1107.54 um
    * - starting utilization
-     - 53.03%
+     - 52.96% (target 53%)
+
+.. end generated partition-outline
 
 Die and channels
 ~~~~~~~~~~~~~~~~
@@ -654,7 +663,10 @@ the pass-through stages, and a hard one closes the vertical channel above the
 north partitions' pins, so that they carry the top's wires and hold only
 their own cells, the tree's buffers and repair buffers.
 
-.. list-table:: Top outline
+.. generated top-outline: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: Top outline, run ``full-pass``
    :header-rows: 1
 
    * - Item
@@ -663,8 +675,10 @@ their own cells, the tree's buffers and repair buffers.
      - 3434.56 x 2748.06 um (1.250:1)
    * - core
      - 3419.20 x 2732.94 um
+   * - partition
+     - 1620.48 x 1107.54 um
    * - vertical and horizontal channel
-     - 40 um each
+     - 40.00 um each
    * - west and east gaps
      - 69.12 um each
    * - south strip
@@ -672,7 +686,15 @@ their own cells, the tree's buffers and repair buffers.
    * - north strip
      - 402.26 um
 
-.. list-table:: Partition places
+.. end generated top-outline
+
+The top's rows hold whole sites and cover 3419.04 um of the core's width,
+which sign-off reports as the core width.
+
+.. generated partition-places: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: Partition places, run ``full-pass``
    :header-rows: 1
 
    * - Instance
@@ -696,6 +718,8 @@ their own cells, the tree's buffers and repair buffers.
      - MY
      - 1737.28, 1230.70
 
+.. end generated partition-places
+
 The three pass-through stages stand in regions of 400 x 40 um at the west
 end, the middle and the east end of the horizontal channel; the middle one is
 split in two halves either side of the crossing of the channels, which the
@@ -709,19 +733,55 @@ SRAM placement
 
 The record SRAMs form a column on the partition's west (outer) edge. Their
 pins all lie on one long edge, so the lowest (``u_rec0``) is mirrored (MX)
-and faces the middle one (``u_rec1``, R0) across a shared pin channel of
-241.92 um, and the highest (``u_rec2``, R0) sits in the north-west corner
-facing down into the channel below it. Each has a hard keep-out of 6 um on its
-pin edge and 12 um on the others. The 192 flops that take the read data
-straight from the pins stand in two rows along each pin edge, each under its
-own pin, and the four regional clock gates stand beside the core clock pin.
-Placement takes these cells as fixed and hands them back to legalisation
-after global placement.
+and faces the middle one (``u_rec1``, R0) across a shared pin channel, and
+the highest (``u_rec2``, R0) sits in the north-west corner facing down into
+the channel below it. Each has a hard keep-out of 6 um on its pin edge and
+12 um on the others. The 192 flops that take the read data straight from the
+pins stand in two rows along each pin edge, each under its own pin, and the
+four regional clock gates stand beside the core clock pin. Placement takes
+these cells as fixed and hands them back to legalisation after global
+placement.
 
 The two result SRAMs stack at the west end of the north strip, which keeps
 the mouth of the vertical channel free: ``u_acc1`` (MX) above the north row
 and ``u_acc0`` (R0) against the north edge, their pin edges facing a shared
 pin channel that opens east to the logic. They have the same keep-outs.
+
+.. generated sram-places: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: SRAM places, run ``full-pass``
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Orientation
+     - Lower left (um)
+   * - partition
+     - ``u_rec0``
+     - MX
+     - 7.68, 7.56
+   * - partition
+     - ``u_rec1``
+     - R0
+     - 7.68, 455.94
+   * - partition
+     - ``u_rec2``
+     - R0
+     - 7.68, 908.64
+   * - top
+     - ``u_acc0``
+     - R0
+     - 7.68, 2621.72
+   * - top
+     - ``u_acc1``
+     - MX
+     - 7.68, 2351.16
+
+The shared pin channel between facing SRAMs is 257.04 um high in the partition
+and 151.78 um in the top.
+
+.. end generated sram-places
 
 Pins
 ~~~~
