@@ -430,6 +430,13 @@ partition's clock root, about 1 ns before the mean register, and still has
 about 5 ns for its enable. The partial sums leave 0.6 ns of wire, 0.1 ns of
 setup and 0.7 ns of skew inside 3.0 ns.
 
+The signed-off partitions of run ``full-pass`` are larger, 1620.48 x
+1107.54 um. A stream then runs 1.15 mm from the south strip to its north-row
+copy, and a partial sum 1.15 mm across the north row, which adds about 0.02 ns
+to each wire. The streams' 0.9 ns to spare and the partial sums' 0.6 ns of wire
+both still cover it. Flat timing of that run on sign-off's extraction meets
+setup with +0.496 ns.
+
 A ring hop has no register between two nodes, and a node passes the two low
 bits of a frame's first byte through logic alone, since it marks the address
 check of the second byte on the first one as that leaves. Each side therefore
@@ -983,11 +990,16 @@ of 0.3, which gives 133 and 128.
      - 109 of 128
 
 The crossings take vertical tracks across the horizontal channel, of which
-its 3.1 mm length has several thousand. The streams of the north row
+its 3.42 mm length has several thousand. The streams of the north row
 (2 x 49 wires) and the partial sums of the south row (2 x 28 wires) cross the
 other row on TopMetal1. A partition's TopMetal1 strap pairs repeat every
-75.6 um and leave about 27 tracks between pairs, about 540 across the
-partition, and at most 49 of them are used over any one partition.
+75.6 um and leave 27 or 28 tracks between pairs. In run ``full-pass`` that
+makes 581 free tracks across the partition, counted from its abstract's
+straps and the TopMetal1 tracks. We planned for at most 49 crossing wires over
+any one partition. In the top's final DEF of that run the south partitions
+carry the 49 stream wires and one or two other nets, on up to 73 tracks
+(``u_quad1``), since a wire can change tracks on its way. The north
+partitions carry 33 and 36 nets on 44 and 52 tracks.
 
 Clock insertion and skew budget
 -------------------------------
@@ -1234,7 +1246,9 @@ taps) it gives:
 
 The record gate holds 205 flops, the replay gate 3,968 and the apply gate
 128. Outside them are the 128 staging registers behind the commit's own gate,
-the ring node on clk_cfg and 24 synchronizer and status flops.
+the ring node on clk_cfg and 24 synchronizer and status flops. The
+partition's final netlist of run ``full-pass``, scan flops and clock tree
+included, gives the same counts.
 
 IR drop split
 -------------
@@ -1243,7 +1257,8 @@ Static IR drop is at most 3% per rail. A partition's cells see the drop of
 the top's TopMetal2 grid to the partition's TopMetal1 pins plus the drop of
 the partition's own grid from those pins, so the two add. Each level is held
 to 1.5% (``ir_drop_pct`` in both limits files), which keeps their sum within
-3%.
+3%. In run ``full-pass`` sign-off measured 0.037% in the partition and 0.114%
+at the top.
 
 RTL freeze
 ----------
