@@ -1,12 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had only the
-requirements and the plan. They worked concrete cases through it and reported
-only faults that they could show with a failing case. A second reading of the
-plan against the requirements added cases S1 to S3. Each fault below was fixed
-in the specification before the RTL was written, and each serious one is
-covered by a named test or run.
+Before design work began, we read the plan against the requirements and
+worked each case below through it. A case is listed only where it fails in the
+plan as written. A second reading against the requirements added cases S1 to
+S3. Each fault below was fixed in the specification before the RTL of the
+units was written, and each serious one is covered by a named test or run.
 
 Bench runs are the ``+test=NAME`` runs of ``tb/rxbf_tb.sv``. Model tests are
 in ``tests/test_model.py``.
