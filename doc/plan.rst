@@ -430,6 +430,13 @@ partition's clock root, about 1 ns before the mean register, and still has
 about 5 ns for its enable. The partial sums leave 0.6 ns of wire, 0.1 ns of
 setup and 0.7 ns of skew inside 3.0 ns.
 
+The signed-off partitions of run ``full-pass`` are larger, 1620.48 x
+1107.54 um. A stream then runs 1.15 mm from the south strip to its north-row
+copy, and a partial sum 1.15 mm across the north row, which adds about 0.02 ns
+to each wire. The streams' 0.9 ns to spare and the partial sums' 0.6 ns of wire
+both still cover it. Flat timing of that run on sign-off's extraction meets
+setup with +0.496 ns.
+
 A ring hop has no register between two nodes, and a node passes the two low
 bits of a frame's first byte through logic alone, since it marks the address
 check of the second byte on the first one as that leaves. Each side therefore
@@ -609,8 +616,12 @@ read (the replay's capture gate and the engine's ``read_issued``).
 Floorplan
 ---------
 
-The floorplan scripts compute every figure below from the synthesized
-netlists and the partition's outline, so the numbers follow the netlists.
+The floorplan scripts compute both outlines from the synthesized netlists, so
+the figures follow the netlists. The tables below are those of run
+``full-pass``, the signed-off layout. ``python3 scripts/plan_figures.py --run
+full-pass`` writes them from both levels' outline reports and final DEFs, and
+with ``--signoff`` it first checks that each DEF is the one that the sign-off
+run read.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
@@ -622,23 +633,28 @@ snapped to whole sites and rows. A margin of two rows (7.56 um) on every side
 keeps the die on the tracks of both directions, so the mirrored copies at the
 top land their pins on tracks too.
 
-.. list-table:: Partition outline
+.. generated partition-outline: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: Partition outline, run ``full-pass``
    :header-rows: 1
 
    * - Item
      - Value
    * - synthesized cell area
-     - 367,434 um2
+     - 410,684 um2
    * - area added by scan flops
-     - 56,261 um2
+     - 67,626 um2
    * - three SRAMs
      - 450,307 um2
    * - core
-     - 1557.12 x 1058.40 um
+     - 1605.12 x 1092.42 um
    * - die
-     - 1572.48 x 1073.52 um
+     - 1620.48 x 1107.54 um
    * - starting utilization
-     - 53.03%
+     - 52.96% (target 53%)
+
+.. end generated partition-outline
 
 Die and channels
 ~~~~~~~~~~~~~~~~
@@ -654,7 +670,10 @@ the pass-through stages, and a hard one closes the vertical channel above the
 north partitions' pins, so that they carry the top's wires and hold only
 their own cells, the tree's buffers and repair buffers.
 
-.. list-table:: Top outline
+.. generated top-outline: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: Top outline, run ``full-pass``
    :header-rows: 1
 
    * - Item
@@ -663,8 +682,10 @@ their own cells, the tree's buffers and repair buffers.
      - 3434.56 x 2748.06 um (1.250:1)
    * - core
      - 3419.20 x 2732.94 um
+   * - partition
+     - 1620.48 x 1107.54 um
    * - vertical and horizontal channel
-     - 40 um each
+     - 40.00 um each
    * - west and east gaps
      - 69.12 um each
    * - south strip
@@ -672,7 +693,15 @@ their own cells, the tree's buffers and repair buffers.
    * - north strip
      - 402.26 um
 
-.. list-table:: Partition places
+.. end generated top-outline
+
+The top's rows hold whole sites and cover 3419.04 um of the core's width,
+which sign-off reports as the core width.
+
+.. generated partition-places: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: Partition places, run ``full-pass``
    :header-rows: 1
 
    * - Instance
@@ -696,6 +725,8 @@ their own cells, the tree's buffers and repair buffers.
      - MY
      - 1737.28, 1230.70
 
+.. end generated partition-places
+
 The three pass-through stages stand in regions of 400 x 40 um at the west
 end, the middle and the east end of the horizontal channel; the middle one is
 split in two halves either side of the crossing of the channels, which the
@@ -709,19 +740,55 @@ SRAM placement
 
 The record SRAMs form a column on the partition's west (outer) edge. Their
 pins all lie on one long edge, so the lowest (``u_rec0``) is mirrored (MX)
-and faces the middle one (``u_rec1``, R0) across a shared pin channel of
-241.92 um, and the highest (``u_rec2``, R0) sits in the north-west corner
-facing down into the channel below it. Each has a hard keep-out of 6 um on its
-pin edge and 12 um on the others. The 192 flops that take the read data
-straight from the pins stand in two rows along each pin edge, each under its
-own pin, and the four regional clock gates stand beside the core clock pin.
-Placement takes these cells as fixed and hands them back to legalisation
-after global placement.
+and faces the middle one (``u_rec1``, R0) across a shared pin channel, and
+the highest (``u_rec2``, R0) sits in the north-west corner facing down into
+the channel below it. Each has a hard keep-out of 6 um on its pin edge and
+12 um on the others. The 192 flops that take the read data straight from the
+pins stand in two rows along each pin edge, each under its own pin, and the
+four regional clock gates stand beside the core clock pin. Placement takes
+these cells as fixed and hands them back to legalisation after global
+placement.
 
 The two result SRAMs stack at the west end of the north strip, which keeps
 the mouth of the vertical channel free: ``u_acc1`` (MX) above the north row
 and ``u_acc0`` (R0) against the north edge, their pin edges facing a shared
 pin channel that opens east to the logic. They have the same keep-outs.
+
+.. generated sram-places: scripts/plan_figures.py writes this block from
+   run full-pass. Edit the script, not the block.
+
+.. list-table:: SRAM places, run ``full-pass``
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Orientation
+     - Lower left (um)
+   * - partition
+     - ``u_rec0``
+     - MX
+     - 7.68, 7.56
+   * - partition
+     - ``u_rec1``
+     - R0
+     - 7.68, 455.94
+   * - partition
+     - ``u_rec2``
+     - R0
+     - 7.68, 908.64
+   * - top
+     - ``u_acc0``
+     - R0
+     - 7.68, 2621.72
+   * - top
+     - ``u_acc1``
+     - MX
+     - 7.68, 2351.16
+
+The shared pin channel between facing SRAMs is 257.04 um high in the partition
+and 151.78 um in the top.
+
+.. end generated sram-places
 
 Pins
 ~~~~
@@ -923,11 +990,16 @@ of 0.3, which gives 133 and 128.
      - 109 of 128
 
 The crossings take vertical tracks across the horizontal channel, of which
-its 3.1 mm length has several thousand. The streams of the north row
+its 3.42 mm length has several thousand. The streams of the north row
 (2 x 49 wires) and the partial sums of the south row (2 x 28 wires) cross the
 other row on TopMetal1. A partition's TopMetal1 strap pairs repeat every
-75.6 um and leave about 27 tracks between pairs, about 540 across the
-partition, and at most 49 of them are used over any one partition.
+75.6 um and leave 27 or 28 tracks between pairs. In run ``full-pass`` that
+makes 581 free tracks across the partition, counted from its abstract's
+straps and the TopMetal1 tracks. We planned for at most 49 crossing wires over
+any one partition. In the top's final DEF of that run the south partitions
+carry the 49 stream wires and one or two other nets, on up to 73 tracks
+(``u_quad1``), since a wire can change tracks on its way. The north
+partitions carry 33 and 36 nets on 44 and 52 tracks.
 
 Clock insertion and skew budget
 -------------------------------
@@ -1174,7 +1246,9 @@ taps) it gives:
 
 The record gate holds 205 flops, the replay gate 3,968 and the apply gate
 128. Outside them are the 128 staging registers behind the commit's own gate,
-the ring node on clk_cfg and 24 synchronizer and status flops.
+the ring node on clk_cfg and 24 synchronizer and status flops. The
+partition's final netlist of run ``full-pass``, scan flops and clock tree
+included, gives the same counts.
 
 IR drop split
 -------------
@@ -1183,7 +1257,8 @@ Static IR drop is at most 3% per rail. A partition's cells see the drop of
 the top's TopMetal2 grid to the partition's TopMetal1 pins plus the drop of
 the partition's own grid from those pins, so the two add. Each level is held
 to 1.5% (``ir_drop_pct`` in both limits files), which keeps their sum within
-3%.
+3%. In run ``full-pass`` sign-off measured 0.037% in the partition and 0.114%
+at the top.
 
 RTL freeze
 ----------
