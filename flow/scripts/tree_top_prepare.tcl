@@ -190,9 +190,40 @@ dict for { area place } $areas {
 }
 
 # REGISTERS BESIDE LATER GATES
-# A gate that clocks registers and further gates gets a buffer in front of its
-# registers, so that they can wait for the registers behind the later gates:
-# behind the replay gate they had been clocked 0.6 ns before those.
+# A gate that clocks registers and further gates gets buffers in front of its
+# registers, so that they can wait for the registers behind the later gates.
+# Behind the replay gate they had been clocked 0.6 ns before those on one
+# buffer, and 742 of them on one seven-level tree came 0.55 ns after every
+# other branch. They are now split by location into groups of at most
+# 350 um a side, each on a buffer and a tree of its own at its centre.
+set ::group_span 350.0
+
+proc iterm_xy { iterm } {
+  lassign [$iterm getAvgXY] found x y
+  return [list [to_um $x] [to_um $y]]
+}
+
+proc location_groups { iterms } {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if { ($width <= $::group_span && $height <= $::group_span) || [llength $iterms] < 16 } {
+    return [list $iterms]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set keyed [lmap iterm $iterms { list [lindex [iterm_xy $iterm] $axis] $iterm }]
+  set sorted [lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [location_groups [lrange $sorted 0 [expr {$half - 1}]]] \
+    [location_groups [lrange $sorted $half end]]]
+}
+
 set gated_nets {}
 set gated_count 0
 set ::gated_owners [dict create]
@@ -219,16 +250,25 @@ foreach inst [$block getInsts] {
   if { $later_gates == 0 || [llength $registers] == 0 } {
     continue
   }
-  lassign [$inst getLocation] x y
-  set net [buffer_path "clock_gated_$gated_count" $gated [list [list [to_um $x] [expr {[to_um $y] + 4}]]]]
-  dict set ::gated_owners "clock_gated_${gated_count}_0" [$inst getName]
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $net
+  set groups [location_groups $registers]
+  foreach group $groups {
+    set xs [lmap iterm $group { lindex [iterm_xy $iterm] 0 }]
+    set ys [lmap iterm $group { lindex [iterm_xy $iterm] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set net [buffer_path "clock_gated_$gated_count" $gated [list [list $x $y]]]
+    dict lappend ::gated_owners [$inst getName] "clock_gated_${gated_count}_0"
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    lappend gated_nets $net
+    incr gated_count
   }
-  lappend gated_nets $net
-  incr gated_count
+  puts [format "Clock gate %s: %d registers beside %d later gates in %d groups" [$inst getName] \
+    [llength $registers] $later_gates [llength $groups]]
 }
+detailed_placement
 
 # TREES
 # The tree builder builds below the branches' ends and below every clock gate,
