@@ -154,11 +154,14 @@ layout-top-global: $(TOP_RESULTS)/1_2_yosys.v
 		CHECK_ODB=5_1_grt.odb CHECK_SDC=5_1_grt.sdc
 
 # TOP TO GDS
-# Detailed routing up to TopMetal1 with diodes beside the partitions' pins,
-# fillers and metal fill, the final report and DEF, and the GDS merged with the
-# partitions' and the SRAMs'; then timing on the final database.
+# Detailed routing up to TopMetal1 with diodes beside the partitions' pins and
+# fillers; the clock's branches rebalanced and hold repaired on extracted wires;
+# the final report and DEF, and the GDS merged with the partitions' and the
+# SRAMs'; then timing on the final database.
 layout-top-final: $(TOP_RESULTS)/1_2_yosys.v
-	$(ORFS_TOP) finish
+	$(ORFS_TOP) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc
+	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/clock_eco_top.tcl RUN_LOG_NAME_STEM=6_0_clock_eco
+	$(ORFS_TOP) do-6_final.sdc do-6_report do-gds
 	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=final_timing \
 		CHECK_ODB=6_final.odb CHECK_SDC=6_final.sdc
 
