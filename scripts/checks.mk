@@ -47,22 +47,26 @@ checks-bad:
 	python3 -m pytest -q tests/test_checks.py
 
 # SIGN-OFF
-# Every level from its netlist to GDS, both whole sign-off runs, then the project's
-# own checks on what those runs extracted. All steps run, and any failure fails.
+# Every level from its netlist to GDS, both whole sign-off runs with their figures
+# recorded, then the project's own checks on what those runs extracted. All steps
+# run, and any failure fails. The top is laid out while the partition's run goes
+# on, and the checks that read only the layouts run beside the top's sign-off.
+SIGNOFF_RECORD ?= --record
+
 signoff-run-quad:
-	$(SIGNOFF) run signoff/rxbf_quad.toml --out $(SIGNOFF_QUAD_OUT)
+	$(SIGNOFF) run signoff/rxbf_quad.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_QUAD_OUT)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --out $(SIGNOFF_TOP_OUT)
+	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT)
 
-SIGNOFF_CHECKS = clock-report-quad clock-report flat-timing scan-shift-quad scan-shift-top gated-flops-quad \
-	idle-power check-floorplan check-floorplan-top fourstate checks-bad
+LAYOUT_CHECKS = idle-power+gated-flops-quad+check-floorplan+check-floorplan-top+fourstate+checks-bad
+RUN_CHECKS = clock-report-quad+clock-report+flat-timing scan-shift-quad+scan-shift-top
 
-signoff: layout-quad-final layout-top-final
+signoff:
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
-		signoff-run-quad signoff-run-top $(SIGNOFF_CHECKS)
+		layout-quad-final layout-top-final+signoff-run-quad signoff-run-top+$(LAYOUT_CHECKS) $(RUN_CHECKS)
 
 # The project's checks alone, on two whole runs that stand in their folders.
 signoff-checks:
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
-		$(SIGNOFF_CHECKS)
+		$(LAYOUT_CHECKS) $(RUN_CHECKS)

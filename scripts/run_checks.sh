@@ -1,22 +1,39 @@
 #!/usr/bin/env bash
+# Steps joined by a plus sign run side by side, and the next step waits for all of them.
 set -u
 mkdir -p build/checks
 passed=0
 failed=0
 failures=()
 
-for step in "$@"; do
-  log=build/checks/$step.log
-  start=$SECONDS
-  if make --no-print-directory "$step" > "$log" 2>&1; then
+report() {
+  local step=$1 status=$2 seconds=$3
+  local log=build/checks/$step.log
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "PASS $step ($((SECONDS - start)) s)"
+    echo "PASS $step ($seconds s)"
   else
     failed=$((failed + 1))
     failures+=("$step")
-    echo "FAIL $step ($((SECONDS - start)) s), last lines of $log:"
+    echo "FAIL $step ($seconds s), last lines of $log:"
     tail -25 "$log" | sed 's/^/    /'
   fi
+}
+
+for group in "$@"; do
+  IFS=+ read -r -a steps <<< "$group"
+  pids=()
+  starts=()
+  for step in "${steps[@]}"; do
+    starts+=("$SECONDS")
+    make --no-print-directory "$step" > "build/checks/$step.log" 2>&1 &
+    pids+=("$!")
+  done
+  for index in "${!steps[@]}"; do
+    wait "${pids[$index]}"
+    status=$?
+    report "${steps[$index]}" "$status" $((SECONDS - ${starts[$index]}))
+  done
 done
 
 [ ${#failures[@]} -gt 0 ] && echo "failed: ${failures[*]}"

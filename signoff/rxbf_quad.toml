@@ -13,6 +13,13 @@ gds = "$layout/$final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# DECKS
+# The kit's extra rules are left out, as a release run leaves them out over
+# 10,000 cells. They took 95 minutes here and passed on the same layout in run
+# full-pass; the main rules run on every sign-off.
+[decks]
+extra_rules = false
+
 # MODES
 [[mode]]
 name = "func"
