@@ -58,6 +58,18 @@ def read_sinks(path):
     return sinks
 
 
+def read_gates(path):
+    gates = []
+    for row in read_table(path, ["pin", "cell", "late", "early", "gates"]):
+        late, early = arrival(row["late"], row["pin"]), arrival(row["early"], row["pin"])
+        trace = row["gates"].split()
+        if not trace:
+            raise ReportError(f"no clock path traced from {row['pin']}")
+        gates.append({"pin": row["pin"], "cell": row["cell"], "late": late, "early": early,
+                      "gates": [name for name in trace if name != "inverter"]})
+    return gates
+
+
 def read_roots(path, partitions):
     roots = {}
     for row in read_table(path, ["partition", "pin", "late", "early"]):
@@ -123,6 +135,47 @@ def regions(sinks, top, partitions, credit):
     return rows
 
 
+def unit_of(instance):
+    parts = instance.split(".")
+    return ".".join(parts[:2]) if parts[0] in ("u_core", "u_pass") and len(parts) > 2 else parts[0]
+
+
+def areas(sinks, gates, top, partitions, credit, places=None):
+    """Sinks by floorplan area: each partition's flops and SRAMs, the clock pin of each of its
+    regional gates (a gate with no gate above it), and the top's SRAMs and its flops by the
+    region where they are placed. The gates' pins count here only, never in the block's figures."""
+    grouped = {}
+    for kind, items in (("sink", sinks), ("gate", gates)):
+        for item in items:
+            instance = item["pin"].rsplit("/", 1)[0]
+            scope = next((name for name in partitions if instance.startswith(name + "/")), top)
+            if kind == "gate":
+                if item["gates"][:-1] or (partitions and scope == top):
+                    continue
+                name = "gate:" + short_name(instance, scope)
+            elif item["cell"].startswith("RM_"):
+                name = "record SRAMs" if scope in partitions else ("result SRAMs" if partitions else "SRAMs")
+            elif scope in partitions or places is None:
+                name = "flops"
+            elif instance not in places:
+                raise ReportError(f"{instance} is not placed in the top's layout")
+            else:
+                name = places[instance]
+            grouped.setdefault((scope, name), []).append(item)
+    order = [top, *partitions]
+    names = ["flops", "SRAMs", "record SRAMs", "result SRAMs", *levels.TOP_REGIONS]
+    rows = []
+    for (scope, name), members in sorted(grouped.items(), key=lambda item: (
+            order.index(item[0][0]), names.index(item[0][1]) if item[0][1] in names else len(names), item[0][1])):
+        late, early, skew = spread(members, credit)
+        units = []
+        if scope == top and places is not None:
+            units = sorted({unit_of(member["pin"].rsplit("/", 1)[0]) for member in members})
+        rows.append({"scope": scope, "area": name, "sinks": len(members), "insertion": late, "earliest": early,
+                     "skew": skew, "units": units})
+    return rows
+
+
 def rst_table(rows, caption):
     table = [["Level", "Region", "Sinks", "Insertion (ns)", "Earliest (ns)", "Skew (ns)"]]
     for row in rows:
@@ -143,7 +196,11 @@ def main():
                         help="a sign-off run's folder or the flow's results folder of each level")
     parser.add_argument("--clock", default="clk_core")
     parser.add_argument("--corner", default="slow", choices=sorted(levels.CORNERS))
-    parser.add_argument("--sdc", type=Path)
+    parser.add_argument("--mode", default="func", choices=["func", "shift"])
+    parser.add_argument("--sdc", type=Path, help="the level's constraints of the mode by default")
+    parser.add_argument("--areas", action="store_true",
+                        help="also group the sinks by floorplan area, the top's by where its layout places them")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--max-insertion", type=float, default=5.0)
     parser.add_argument("--max-skew", type=float, default=0.7)
     parser.add_argument("--max-root-spread", type=float, default=0.25)
@@ -165,15 +222,15 @@ def main():
             for note in found[design].notes:
                 print(f"note: {note}")
         partitions = levels.PARTITIONS[args.top][1] if args.top in levels.PARTITIONS else []
-        sdc = args.sdc or CONSTRAINTS / f"{args.top}.func.sdc"
+        sdc = args.sdc or CONSTRAINTS / f"{args.top}.{args.mode}.sdc"
         environment = levels.flat_environment(args.top, args.corner, found, sdc)
         environment.update({"CLOCK_NAME": args.clock, "CLOCK_PORT": args.clock,
                             "CLOCK_PARTITIONS": " ".join(partitions),
                             "CLOCK_SINKS": str(out / "sinks.tsv"), "CLOCK_ROOTS": str(out / "roots.tsv"),
-                            "CLOCK_COMMON": str(out / "common.tsv")})
-        for stale in ("sinks.tsv", "roots.tsv", "common.tsv"):
+                            "CLOCK_COMMON": str(out / "common.tsv"), "CLOCK_GATES": str(out / "gates.tsv")})
+        for stale in ("sinks.tsv", "roots.tsv", "common.tsv", "gates.tsv", "summary.json"):
             (out / stale).unlink(missing_ok=True)
-        log = levels.run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
+        log = levels.run_tool(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
                                str(levels.SCRIPTS / "clock_report.tcl")], out / "sta.log", environment, args.timeout)
         if "CLOCK done" not in log:
             raise ReportError(f"the timer stopped early, see {out / 'sta.log'}")
@@ -181,8 +238,14 @@ def main():
         if missing:
             raise ReportError(f"{missing} drivers have no parasitics, see {out / 'sta.log'}")
         sinks = read_sinks(out / "sinks.tsv")
-        roots = read_roots(out / "roots.tsv", partitions)
+        gates = read_gates(out / "gates.tsv")
+        # Only the partitions that the clock reaches have a root of it.
+        rooted = [name for name in partitions if any(sink["pin"].startswith(name + "/") for sink in sinks)]
+        roots = read_roots(out / "roots.tsv", rooted)
         common = read_common(out / "common.tsv")
+        places = None
+        if args.areas and partitions:
+            places, _ = levels.top_regions(found[args.top].layout, found[designs[1]].layout, partitions)
     except (levels.LevelError, ReportError) as error:
         print(f"FAIL clock report of {args.top}: {error}")
         return 1
@@ -190,7 +253,7 @@ def main():
     credit = common["credit"]
     late, early, skew = spread(sinks, credit)
     stages = ", ".join(f"{level.design} {level.stage}" for level in found.values())
-    print(f"{args.clock} at the {args.corner} corner, 5% OCV, propagated clocks; stages {stages}")
+    print(f"{args.clock} in {args.mode} mode at the {args.corner} corner, 5% OCV, propagated clocks; stages {stages}")
     print(f"common clock path to {common['pin']}: late {common['late']:.3f} ns, early {common['early']:.3f} ns, "
           f"{credit:.3f} ns of OCV credited to every pair of sinks")
     rows = regions(sinks, args.top, partitions, credit)
@@ -200,9 +263,20 @@ def main():
         print(f"{row['scope'] + ' ' + row['region']:<{width}}  {row['sinks']:>6}  {row['insertion']:>9.3f}  "
               f"{row['earliest']:>9.3f}  {row['skew']:>6.3f}")
 
+    area_rows = []
+    if args.areas:
+        try:
+            area_rows = areas(sinks, gates, args.top, partitions, credit, places)
+        except ReportError as error:
+            print(f"FAIL clock report of {args.top}: {error}")
+            return 1
+        for row in area_rows:
+            print(f"area {row['scope']} {row['area'].replace(' ', '_')} {row['sinks']} {row['insertion']:.3f} "
+                  f"{row['earliest']:.3f} {row['skew']:.3f}" + (f" {','.join(row['units'])}" if row["units"] else ""))
+
     checks = [("insertion", late, args.max_insertion), ("skew", skew, args.max_skew)]
-    if partitions:
-        for name in partitions:
+    if rooted:
+        for name in rooted:
             print(f"root {name}: late {roots[name]['late']:.3f} ns, early {roots[name]['early']:.3f} ns "
                   f"over {roots[name]['pins']} pins")
         root_spread = (max(root["late"] for root in roots.values()) - min(root["early"] for root in roots.values())
@@ -212,17 +286,17 @@ def main():
     # The same spreads of late arrivals alone, where OCV on the shared trunk drops out
     late_skew = late - min(sink["late"] for sink in sinks)
     print(f"late arrivals alone, not judged: skew {late_skew:.3f} ns", end="")
-    if partitions:
+    if rooted:
         late_roots = [root["late"] for root in roots.values()]
         print(f", partition root spread {max(late_roots) - min(late_roots):.3f} ns", end="")
     print()
 
     failed = False
-    summary = {"top": args.top, "clock": args.clock, "corner": args.corner,
+    summary = {"top": args.top, "clock": args.clock, "mode": args.mode, "corner": args.corner,
                "levels": {level.design: {"stage": level.stage, "source": level.source, "wires": level.wires,
                                          "written": level.written} for level in found.values()},
                "sinks": len(sinks), "earliest_ns": early, "common_pin": common["pin"], "common_credit_ns": credit,
-               "regions": rows}
+               "regions": rows, "areas": area_rows, "gates": gates}
     for name, value, limit in checks:
         verdict = "pass" if value <= limit else "FAIL"
         failed |= verdict != "pass"

@@ -75,14 +75,34 @@ foreach pin [all_registers -clock_pins -clock $clock] {
   incr count
 }
 close $stream
-puts "CLOCK sinks $count"
+
+# CLOCK GATES
+# The gating cells' own clock pins, which all_registers leaves out
+set stream [open $::env(CLOCK_GATES) w]
+puts $stream "pin\tcell\tlate\tearly\tgates"
+set gate_count 0
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ *lgcp*" *] {
+  set pin [get_pins [get_full_name $cell]/CLK]
+  if { [lsearch -exact [get_name [get_property $pin clocks]] $::env(CLOCK_NAME)] < 0 } {
+    continue
+  }
+  puts $stream [join [list [get_full_name $pin] [get_property $cell ref_name] [get_property $pin arrival_max_rise] \
+    [get_property $pin arrival_min_rise] [join [gates_above $pin] " "]] "\t"]
+  incr gate_count
+}
+close $stream
+puts "CLOCK sinks $count gates $gate_count"
 
 # PARTITION ROOTS
 # The cells on each partition's clock port net inside it, where its tree starts.
 set stream [open $::env(CLOCK_ROOTS) w]
 puts $stream "partition\tpin\tlate\tearly"
 foreach instance $::env(CLOCK_PARTITIONS) {
-  set net [get_nets $instance/$::env(CLOCK_PORT)]
+  # clk_sys stays at the top
+  set net [get_nets -quiet $instance/$::env(CLOCK_PORT)]
+  if { [llength $net] == 0 } {
+    continue
+  }
   foreach pin [get_pins -of_objects $net] {
     if { [get_property $pin direction] == "input" && ![get_property [get_cells -of_objects $pin] is_hierarchical] } {
       puts $stream [join [list $instance [get_full_name $pin] [get_property $pin arrival_max_rise] \
@@ -97,6 +117,7 @@ close $stream
 # every sink, so OCV there is no skew.
 set common ""
 set common_name $::env(CLOCK_PORT)
+set inverted 0
 set net [get_nets $::env(CLOCK_PORT)]
 for { set depth 0 } { $depth < 64 } { incr depth } {
   set loads {}
@@ -119,6 +140,7 @@ for { set depth 0 } { $depth < 64 } { incr depth } {
   }
   set common [lindex $outputs 0]
   set common_name [get_full_name $common]
+  set inverted [expr { $inverted ^ [get_property $library_cell is_inverter] }]
   set net [get_nets -of_objects $common]
 }
 set stream [open $::env(CLOCK_COMMON) w]
@@ -127,8 +149,10 @@ if { $common_name == $::env(CLOCK_PORT) } {
   # Nothing but the port is shared, which earns no credit.
   puts $stream [join [list $common_name 0.0 0.0] "\t"]
 } else {
-  puts $stream [join [list $common_name [get_property $common arrival_max_rise] \
-    [get_property $common arrival_min_rise]] "\t"]
+  # Behind an odd number of inverters the sinks' rising edge falls here.
+  set edge [expr { $inverted ? "fall" : "rise" }]
+  puts $stream [join [list $common_name [get_property $common arrival_max_$edge] \
+    [get_property $common arrival_min_$edge]] "\t"]
 }
 close $stream
 puts "CLOCK done"

@@ -1,3 +1,4 @@
+import hashlib
 import json
 import os
 import re
@@ -17,6 +18,8 @@ CORNERS = {
     "slow": {"name": "slow_1p08V_125C", "stdcell": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "rc": "max"},
     "fast": {"name": "fast_1p32V_m40C", "stdcell": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "rc": "min"},
 }
+# Power only; a level carries it where its run extracted it
+TYPICAL = {"typ": {"name": "typ_1p20V_25C", "stdcell": "typ_1p20V_25C", "sram": "typ_1p20V_25C", "rc": "typical"}}
 SRAMS = {"rxbf_quad": ["RM_IHPSG13_1P_512x64_c2_bm_bist"], "rxbf": ["RM_IHPSG13_1P_256x64_c2_bm_bist"]}
 PARTITIONS = {"rxbf": ("rxbf_quad", ["u_quad0", "u_quad1", "u_quad2", "u_quad3"])}
 
@@ -40,6 +43,7 @@ class Level:
     wires: str
     written: float = 0.0
     notes: list = field(default_factory=list)
+    layout: Path | None = None
 
     @property
     def tree(self):
@@ -51,10 +55,11 @@ class Level:
 
 
 def liberty(corner, designs):
-    files = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{CORNERS[corner]['stdcell']}.lib"]
+    names = {**CORNERS, **TYPICAL}[corner]
+    files = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{names['stdcell']}.lib"]
     for design in designs:
         for sram in SRAMS[design]:
-            files.append(KIT / "sg13g2_sram" / "lib" / f"{sram}_{CORNERS[corner]['sram']}.lib")
+            files.append(KIT / "sg13g2_sram" / "lib" / f"{sram}_{names['sram']}.lib")
     return unique_existing(files)
 
 
@@ -164,6 +169,9 @@ def from_signoff(design, folder, work):
     for path in [netlist, *spef.values()]:
         if not path.is_file():
             raise LevelError(f"missing file {path}")
+    for corner, names in TYPICAL.items():
+        if (folder / "parasitics" / f"{names['name']}.spef").is_file():
+            spef[corner] = folder / "parasitics" / f"{names['name']}.spef"
     written = netlist.stat().st_mtime
     text, renamed = separate_names(netlist.read_text())
     if renamed:
@@ -175,7 +183,8 @@ def from_signoff(design, folder, work):
             spef[corner] = out / f"signoff_{corner}.spef"
             rename_spef(path, spef[corner], renamed)
     level = Level(design, str(layouts[0].parent), layouts[0].stem, netlist, spef,
-                  "wires extracted by sign-off, max RC at slow and min RC at fast", written)
+                  "wires extracted by sign-off, max RC at slow and min RC at fast", written,
+                  layout=folder / "layout" / "final.def")
     if renamed:
         level.notes.append(f"{len(renamed)} nets of {design} share an instance's name and are renamed")
     return level
@@ -236,8 +245,8 @@ def from_flow(design, folder, work):
             rename_spef(source_spef, renamed_spef, renamed)
         stamp.write_text(identity)
     spef_path = renamed_spef if renamed_spef.is_file() else source_spef
-    level = Level(design, str(folder), stage, netlist, {corner: spef_path for corner in CORNERS}, wires,
-                  layout.stat().st_mtime)
+    level = Level(design, str(folder), stage, netlist, {corner: spef_path for corner in [*CORNERS, *TYPICAL]},
+                  wires, layout.stat().st_mtime, layout=layout)
     if renamed_spef.is_file():
         level.notes.append(f"nets of {design} that share an instance's name are renamed")
     later = [name for name in STAGES[:STAGES.index(stage)] if (folder / f"{name}.odb").is_file()]
@@ -280,3 +289,106 @@ def flat_environment(top, corner, levels, sdc):
         "FLAT_SDC": str(sdc),
         "FLAT_TREE": "1" if all(levels[design].tree for design in designs) else "0",
     }
+
+
+def run_identity(folder):
+    """What a sign-off run's report.json says of itself, with its layout and the hash it recorded."""
+    report = Path(folder) / "report.json"
+    if not report.is_file():
+        raise LevelError(f"{folder} holds no sign-off report")
+    data = json.loads(report.read_text())
+    missing = [key for key in ("name", "top", "version", "verdict", "inputs", "figures") if key not in data]
+    if missing:
+        raise LevelError(f"{report} lacks {', '.join(missing)}")
+    layouts = [(path, digest) for path, digest in data["inputs"].items() if path.endswith(".def")]
+    if len(layouts) != 1:
+        raise LevelError(f"{report} names {len(layouts)} layouts")
+    return {"folder": str(folder), "name": data["name"], "top": data["top"], "version": data["version"],
+            "verdict": data["verdict"], "release": data.get("release"), "early": bool(data.get("early")),
+            "commit": data.get("commit"), "layout": layouts[0][0], "layout_sha256": layouts[0][1],
+            "report_sha256": hashlib.sha256(report.read_bytes()).hexdigest(), "inputs": data["inputs"],
+            "figures": data["figures"]}
+
+
+def check_pair(top, partition):
+    """Refuse a partition run other than the one whose report the top's run read."""
+    named = [digest for path, digest in top["inputs"].items() if path.endswith("/report.json")]
+    if named and partition["report_sha256"] not in named:
+        raise LevelError(f"{top['folder']} read another partition run than {partition['folder']} "
+                         f"(report.json sha256 {partition['report_sha256'][:12]} is not among its inputs)")
+    return bool(named)
+
+
+# PLACES OF THE TOP'S CELLS
+TOP_REGIONS = ("north strip", "horizontal channel", "vertical channel and side gaps", "south strip")
+
+
+def def_die(path):
+    with open(path) as stream:
+        for line in stream:
+            match = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+            if match:
+                return [int(value) for value in match.groups()]
+            if line.startswith("COMPONENTS"):
+                break
+    raise LevelError(f"{path} has no rectangular DIEAREA")
+
+
+def def_components(path):
+    """Lower-left corner in database units of every placed component, and the units per micron."""
+    units = None
+    places = {}
+    inside = False
+    pattern = re.compile(r"^\s*- (\S+) (\S+)\s.*\+ (?:PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)")
+    with open(path) as stream:
+        for line in stream:
+            if not inside:
+                match = re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line)
+                if match:
+                    units = int(match.group(1))
+                inside = line.startswith("COMPONENTS")
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not line.lstrip().startswith("- "):
+                continue
+            match = pattern.match(line)
+            if not match:
+                raise LevelError(f"{Path(path).name}: component not placed: {line.strip()[:120]}")
+            places[match.group(1).replace("\\", "")] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    if units is None or not places:
+        raise LevelError(f"{path} has no units or no components")
+    return places, units
+
+
+def top_regions(top_def, partition_def, partitions):
+    """The region of each top cell: the strips north and south of the partitions, the horizontal
+    channel between their rows, and the vertical channel with the side gaps."""
+    places, units = def_components(top_def)
+    _, _, width, height = def_die(partition_def)
+    corners = {}
+    for name in partitions:
+        if name not in places:
+            raise LevelError(f"{top_def} does not place {name}")
+        corners[name] = places[name][1:]
+    bottoms = sorted({y for _, y in corners.values()})
+    if len(bottoms) != 2:
+        raise LevelError(f"the partitions stand in {len(bottoms)} rows, not two")
+    south_top, north_bottom = bottoms[0] + height, bottoms[1]
+    north_top = bottoms[1] + height
+    regions = {}
+    for name, (_, x, y) in places.items():
+        if name in corners:
+            continue
+        if y >= north_top:
+            regions[name] = "north strip"
+        elif y < bottoms[0]:
+            regions[name] = "south strip"
+        elif south_top <= y < north_bottom:
+            regions[name] = "horizontal channel"
+        else:
+            regions[name] = "vertical channel and side gaps"
+    bounds = {"north strip": f"above {north_top / units:.2f} um", "south strip": f"below {bottoms[0] / units:.2f} um",
+              "horizontal channel": f"{south_top / units:.2f} to {north_bottom / units:.2f} um",
+              "vertical channel and side gaps": "beside the partitions"}
+    return regions, bounds

@@ -81,6 +81,32 @@ def test_clock_report_credits_the_common_path(tmp_path):
     assert summary["skew_ns"] < 0.01
 
 
+def test_clock_report_groups_sinks_by_area(tmp_path):
+    case = CASES / "clock_common"
+    run = script("clock_report.py", "--top", "rxbf_quad", "--source", f"rxbf_quad={case}",
+                 "--sdc", str(case / "clock.sdc"), "--out", str(tmp_path), "--areas", "--threads", "1")
+    assert run.returncode == 0, run.stdout + run.stderr
+    assert "area rxbf_quad flops 2 1.497 1.323 0.000" in run.stdout.splitlines()
+    summary = json.loads((tmp_path / "rxbf_quad" / "summary.json").read_text())
+    assert summary["mode"] == "func" and summary["gates"] == []
+
+
+# Three inverters shared by every sink, then inverting branches, one through a clock gate: the
+# credit is taken on the edge that reaches the sinks rising, and the gate's own pin is reported apart.
+def test_clock_report_credits_an_inverted_common_path(tmp_path):
+    case = CASES / "clock_inverted"
+    run = script("clock_report.py", "--top", "rxbf_quad", "--source", f"rxbf_quad={case}",
+                 "--sdc", str(case / "clock.sdc"), "--out", str(tmp_path), "--areas", "--threads", "1")
+    assert run.returncode == 0, run.stdout + run.stderr
+    common = [line for line in run.stdout.splitlines() if line.startswith("common clock path to clock_shared_3/Y")]
+    assert common and float(common[0].split("late ")[1].split(" ns")[0]) < 1.0
+    summary = json.loads((tmp_path / "rxbf_quad" / "summary.json").read_text())
+    assert 0.0 < summary["common_credit_ns"] < 0.1
+    assert [gate["pin"] for gate in summary["gates"]] == ["u_replay_gate.u_cell/CLK"]
+    assert summary["sinks"] == 3
+    assert [(row["area"], row["sinks"]) for row in summary["areas"]] == [("flops", 3), ("gate:u_replay_gate", 1)]
+
+
 def test_clock_report_refuses_a_bad_common_point(tmp_path):
     common = tmp_path / "common.tsv"
     header = "pin\tlate\tearly\n"
