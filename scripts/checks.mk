@@ -11,7 +11,8 @@ STAGE_DEFS = $(if $(findstring signoff,$(CHECK_QUAD_SOURCE) $(CHECK_TOP_SOURCE))
 -include tools/stage_defs.mk
 
 .PHONY: signoff signoff-checks signoff-run-quad signoff-run-top clock-report clock-report-quad flat-timing \
-	scan-shift scan-shift-quad scan-shift-top gated-flops-quad idle-power fourstate checks-bad
+	scan-shift scan-shift-quad scan-shift-top gated-flops-quad idle-power fourstate checks-bad \
+	clock-doc
 
 clock-report-quad: $(STAGE_DEFS)
 	python3 scripts/clock_report.py --top rxbf_quad --source rxbf_quad=$(CHECK_QUAD_SOURCE)
@@ -38,6 +39,15 @@ gated-flops-quad:
 
 idle-power:
 	python3 scripts/idle_power.py
+
+# REPORTS
+# Documents generated from two whole sign-off runs that stand in their folders, named by
+# RUN_NAME.
+RUN_NAME ?=
+
+clock-doc:
+	python3 scripts/clock_doc.py --source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
+		--run "$(RUN_NAME)" --work build/clock-doc --doc doc/clock_report.rst
 
 fourstate:
 	bash tools/fourstate.sh
