@@ -12,7 +12,7 @@ STAGE_DEFS = $(if $(findstring signoff,$(CHECK_QUAD_SOURCE) $(CHECK_TOP_SOURCE))
 
 .PHONY: signoff signoff-checks signoff-run-quad signoff-run-top clock-report clock-report-quad flat-timing \
 	scan-shift scan-shift-quad scan-shift-top gated-flops-quad idle-power fourstate checks-bad \
-	clock-doc
+	clock-doc power-doc
 
 clock-report-quad: $(STAGE_DEFS)
 	python3 scripts/clock_report.py --top rxbf_quad --source rxbf_quad=$(CHECK_QUAD_SOURCE)
@@ -42,12 +42,16 @@ idle-power:
 
 # REPORTS
 # Documents generated from two whole sign-off runs that stand in their folders, named by
-# RUN_NAME.
+# RUN_NAME. The power report simulates the workload on the routed netlists, about 40 minutes.
 RUN_NAME ?=
 
 clock-doc:
 	python3 scripts/clock_doc.py --source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
 		--run "$(RUN_NAME)" --work build/clock-doc --doc doc/clock_report.rst
+
+power-doc:
+	python3 scripts/idle_power.py --source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
+		--run "$(RUN_NAME)" --work build/power/signoff --doc doc/power_report.rst
 
 fourstate:
 	bash tools/fourstate.sh
