@@ -66,7 +66,7 @@ statement's estimates and within the locked figures.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review |
+| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review, and the clock and power reports generated from a signed-off run |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-accurate Python reference model, its sweeps and the generators of test data |
 | `tb/` | the top's self-checking testbench and the partition's bench |
@@ -94,6 +94,10 @@ global placement, the equivalence check of that netlist, the crossing check of
 the placed partition, the early sign-off of both levels and the floorplan
 check. `make signoff` rebuilds both levels to GDS, runs the whole sign-off of
 each and then the project's own checks, and `make signoff-checks` runs those
-checks alone on two whole runs already in their folders. The whole runs take
+checks alone on two whole runs already in their folders. `make clock-doc` and
+`make power-doc`, given the same two folders and the run's name in
+`RUN_NAME`, regenerate two notes in `doc/`: the clock report by region
+(about 35 minutes) and the idle and full-load power by group (about 55
+minutes). The whole runs take
 about three hours on this machine, most of it in the partition's DRC. `make`
 rebuilds every result from the committed files into `build/`.
