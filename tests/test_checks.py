@@ -308,3 +308,23 @@ def test_clock_doc_fails_on_a_partition_run_the_top_did_not_read(tmp_path):
     run = clock_doc_case(tmp_path, case / "good", case=case)
     assert run.returncode == 1
     assert "holds no sign-off report" in run.stdout
+
+
+# WORST PATHS
+def run_worst_paths(case):
+    return subprocess.run([sys.executable, str(REPOSITORY / "scripts" / "worst_paths.py"), str(CASES / "worst_paths" / case)],
+                          capture_output=True, text=True)
+
+
+def test_worst_paths_orders_by_slack():
+    result = run_worst_paths("good")
+    assert result.returncode == 0, result.stdout
+    lines = [line for line in result.stdout.splitlines() if line.startswith("  ")]
+    assert lines[0].split()[0] == "-0.040"
+    assert "third_reg" in lines[0]
+
+
+def test_worst_paths_fails_on_a_path_without_endpoint():
+    result = run_worst_paths("bad")
+    assert result.returncode == 1
+    assert "without Endpoint" in result.stdout
