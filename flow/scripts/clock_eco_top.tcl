@@ -147,6 +147,8 @@ proc measure_delays { } {
 # whose change comes closest to the aim, with fewest edits. Cells taken out are
 # counted at their own delays on the extracted wires; the cell that drives the
 # point's pin stays unless the whole chain goes, so its load does not change.
+# A cell is never taken out for one of its own kind: the two differ only by the
+# mean that the new one is counted at, and such a swap left leaves unmoved.
 proc chain_edit { chain off delays } {
   set own [lmap inst $chain { chain_delay [list $inst] }]
   set count [expr {min([llength $chain], 8)}]
@@ -169,6 +171,15 @@ proc chain_edit { chain off delays } {
       continue
     }
     set mix [delay_mix [expr {max(0.0, $needed)}] $delays]
+    set swapped 0
+    foreach inst $removed {
+      if { [lsearch -exact $mix [[$inst getMaster] getName]] >= 0 } {
+        set swapped 1
+      }
+    }
+    if { $swapped } {
+      continue
+    }
     set added 0.0
     foreach master $mix {
       set added [expr {$added + [dict get $delays $master]}]
@@ -246,13 +257,13 @@ proc route_changes { before stem } {
 
 # REBALANCE ON EXTRACTED WIRES
 # The tree step balanced the branches on placement estimates, which the routed
-# branches miss by up to 0.2 ns. Each point off the aim by more than 30 ps gets
+# branches miss by up to 0.2 ns. Each point off the aim by more than 25 ps gets
 # its delay cells again, sized on the extracted wires. The aim is the points'
 # median, or higher where a point would still be later without delay cells.
 set ::end_nets {}
 extract_routed
 remove_fillers
-for { set round 1 } { $round <= 4 } { incr round } {
+for { set round 1 } { $round <= 6 } { incr round } {
   set points [nested_points [clock_points]]
   set delays [measure_delays]
   set leaves [dict create]
@@ -276,7 +287,7 @@ for { set round 1 } { $round <= 4 } { incr round } {
   dict for { head point } $points {
     lassign $point kind object end_pin
     set off [expr {$aim - [dict get $leaves $head]}]
-    if { abs($off) <= 0.03 } {
+    if { abs($off) <= 0.025 } {
       continue
     }
     set chain [delay_chain $end_pin]

@@ -4,6 +4,50 @@ source [file join [file dirname [info script]] clock_branches.tcl]
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# GROUP ROOTS
+# The tree builder hangs up to 16 leaf buffers straight on a small group's own
+# buffer, over the kit's fanout limit of eight. They are split by location
+# under buffers of their own.
+proc split_loads { net limit } {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list [to_um $x] [to_um $y] $iterm]
+    }
+  }
+  set count [llength $loads]
+  if { $count <= $limit } {
+    return 0
+  }
+  set xs [lmap load $loads { lindex $load 0 }]
+  set ys [lmap load $loads { lindex $load 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -real -index $axis $loads]
+  set parts [expr {int(ceil(double($count) / $limit))}]
+  set size [expr {int(ceil(double($count) / $parts))}]
+  for { set first 0 } { $first < $count } { incr first $size } {
+    set chunk [lrange $sorted $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 0 }]] / [llength $chunk]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $chunk { lindex $load 1 }]] / [llength $chunk]}]
+    set pins [lmap load $chunk { set iterm [lindex $load 2]; get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+      -buffer_name clock_split -net_name clock_split
+  }
+  return $parts
+}
+
+dict for { owner heads } $::gated_owners {
+  foreach head $heads {
+    set parts [split_loads [[[$block findInst $head] findITerm X] getNet] 8]
+    if { $parts > 0 } {
+      puts "Clock group $head: loads split under $parts buffers"
+    }
+  }
+}
+estimate_parasitics -placement
+
 set branches [top_branches]
 
 # GATES WITH LATER GATES
