@@ -100,6 +100,7 @@ layout-quad-final: $(QUAD_RESULTS)/1_2_yosys.v
 	$(ORFS_QUAD) do-6_final.sdc do-6_report do-gds
 	$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=route_timing \
 		CHECK_ODB=6_final.odb CHECK_SDC=6_final.sdc
+	$(call stage_defs,$(QUAD_RESULTS))
 	$(MAKE) -f $(LAYOUT_ROOT)/tools/layout.mk layout-quad-final-views
 
 layout-quad-final-views: $(QUAD_RESULTS)/6_final.odb
@@ -164,6 +165,7 @@ layout-top-final: $(TOP_RESULTS)/1_2_yosys.v
 	$(ORFS_TOP) do-6_final.sdc do-6_report do-gds
 	$(ORFS_TOP) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=final_timing \
 		CHECK_ODB=6_final.odb CHECK_SDC=6_final.sdc
+	$(call stage_defs,$(TOP_RESULTS))
 
 # PICTURES
 # The layout viewer draws the placed DEF; openroad's save_image wrote no file here.
