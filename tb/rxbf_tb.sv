@@ -249,6 +249,7 @@ module rxbf_tb;
     $display("ERROR at %0.1f ns: %s", $realtime, message);
     if (errors >= ERROR_LIMIT) begin
       $display("BENCH FAIL %0d errors, stopped at the limit", errors);
+      $error("bench failed");
       $finish;
     end
   endtask
