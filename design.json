@@ -90,7 +90,12 @@
       "+test=search",
       "+test=fullscale",
       "+test=gates4",
-      "+test=first_beat"
+      "+test=first_beat",
+      "+test=commit_order",
+      "+test=commit_start",
+      "+test=reset_commit",
+      "+test=status_read",
+      "+test=bank_free"
     ]
   },
   "spec": "doc/plan.rst",

@@ -138,6 +138,7 @@ module rxbf_tb;
       11: return '{'b101, 2, 4, 3, 16384, 10, 'hFF, 0, 1, 1, 1};          // 4-row gates
       12: return '{'b101, 4, 1, 2, 8192, 18, 'hFF, 0, 0, 3, 2};           // first beat
       13: return '{'b101, 1, 3, 2, 14000, 17, 'hFF, 0, 0, 0, 2};          // single pulse, abandoned
+      15: return '{'b111, 1, 1, 3, 16384, 18, 'hFF, 'hFFFFFFFF, 0, 0, 0};  // search, set loaded at (1, 3)
       default: return '{'b101, 2, 2, 2, 14000, 0, 'hFF, 0, 0, 2, 0};      // silence, every bit of the gate sums
     endcase
   endfunction
@@ -157,6 +158,10 @@ module rxbf_tb;
       "backpressure": return 3;
       "fullscale": return 2;
       "search": return 6;
+      "commit_order": return 4;
+      "commit_start": return 7;
+      "reset_commit": return 2;
+      "bank_free": return 4;
       "idle": return 0;
       default: return 1;
     endcase
@@ -349,8 +354,11 @@ module rxbf_tb;
   int pulse_phase;
   int pulse_pattern;
   longint drop_at [4];
-  longint burst_start;                           // every second cycle from here
+  longint burst_start;
   int burst_count;
+  int burst_step;                                // cycles between two triggers of the burst
+  realtime drop_times [$];                       // edges that sampled a dropped trigger
+  realtime core_step_time;
   bit record_on;
   longint record_start;
   int record_stimulus;
@@ -411,6 +419,7 @@ module rxbf_tb;
 
   task automatic core_step();
     bit trigger;
+    bit fired;
     bit beat_valid;
     logic [47:0] beat [4];
     logic [95:0] raw_data;
@@ -421,6 +430,7 @@ module rxbf_tb;
     int found;
 
     core_cycle = core_cycle + 1;
+    core_step_time = $realtime;
 
     // outputs of this cycle
     if (x_checks_on && $isunknown({raw_out_valid, scan_out}))
@@ -435,8 +445,10 @@ module rxbf_tb;
 
     // trigger and record
     trigger = 1'b0;
+    fired = 1'b0;
     if (pulse_armed && core_cycle == pulse_at) begin
       trigger = 1'b1;
+      fired = 1'b1;
       pulse_armed = 1'b0;
       record_on = 1'b1;
       record_start = core_cycle;
@@ -447,9 +459,11 @@ module rxbf_tb;
     end
     for (int i = 0; i < 4; i++)
       if (drop_at[i] == core_cycle) trigger = 1'b1;
-    if (core_cycle >= burst_start && core_cycle < burst_start + 2 * burst_count &&
-        (core_cycle - burst_start) % 2 == 0)
+    if (core_cycle >= burst_start && core_cycle < burst_start + burst_step * burst_count &&
+        (core_cycle - burst_start) % burst_step == 0)
       trigger = 1'b1;
+    if (trigger && !fired)
+      drop_times.push_back($realtime + core_period - high_phase(core_period));
 
     beat_valid = 1'b0;
     for (int k = 0; k < 4; k++) beat[k] = '0;
@@ -627,6 +641,7 @@ module rxbf_tb;
   logic [7:0] ring_rx [RING_MAX][4];
   bit ring_rx_valid [RING_MAX][4];
   longint ring_sent [RING_MAX];
+  realtime ring_sent_time [RING_MAX];
   int ring_count;
   bit ring_busy;
   bit ring_started;
@@ -682,7 +697,10 @@ module rxbf_tb;
       if (ring_gap_left > 0) begin
         ring_gap_left--;
       end else begin
-        if (ring_byte == 0) ring_sent[ring_index] = cfg_cycle;
+        if (ring_byte == 0) begin
+          ring_sent[ring_index] = cfg_cycle;
+          ring_sent_time[ring_index] = $realtime;
+        end
         valid = 1'b1;
         data = ring_tx[ring_index][ring_byte];
         ring_byte++;
@@ -859,8 +877,9 @@ module rxbf_tb;
     return gate_len_of(c.gates, address - GATE_LEN);
   endfunction
 
-  // Writes only the shadows that differ from the bench's copy, in one burst.
-  task automatic write_config(int index);
+  // Writes only the shadows that differ from the bench's copy, in one burst, with a commit
+  // one idle cycle behind the last write when asked.
+  task automatic write_config(int index, bit then_commit = 1'b0);
     config_t c;
     int node [RING_MAX];
     int address [RING_MAX];
@@ -886,7 +905,8 @@ module rxbf_tb;
           ring_add(q + 1, OP_WRITE, j, value[count]);
           count++;
         end
-    if (count == 0) return;
+    if (then_commit) ring_add(NODE_TOP, OP_COMMIT, 0, 0);
+    if (ring_count == 0) return;
     ring_run();
     for (int i = 0; i < count; i++) begin
       ring_expect(i, 1'b1, 1'b0, $sformatf("configuration %0d write of node %0d register %02h",
@@ -894,6 +914,7 @@ module rxbf_tb;
       if (node[i] == 0) mirror_top[address[i]] = value[i];
       else mirror_quad[node[i] - 1][address[i]] = value[i];
     end
+    if (then_commit) ring_expect(count, 1'b1, 1'b0, "commit right behind the writes");
   endtask
 
   task automatic apply_config(int index);
@@ -953,9 +974,10 @@ module rxbf_tb;
     drop_at[slot] = at;
   endtask
 
-  task automatic drop_burst(longint at, int count);
+  task automatic drop_burst(longint at, int count, int step = 2);
     burst_start = at;
     burst_count = count;
+    burst_step = step;
   endtask
 
   // Counts a frame that a reset may drop as arrived once it has been cut.
@@ -1520,6 +1542,278 @@ module rxbf_tb;
     check_reg(NODE_TOP, REFUSED, refused, "refused commits");
   endtask
 
+  // A write one idle cycle ahead of a commit is in its copy, a second commit replaces a staged
+  // one, and shadows written after a commit wait for the next commit.
+  task automatic test_commit_order();
+    int expected [4];
+    int position [4];
+    ready_mode = READY_RANDOM;
+    write_config(13, 1'b1);
+    check_pending_falls(ring_sent[ring_count - 1]);
+    fire(0, 0, 0);
+    learn_pulse_cycles();
+
+    apply_config(3);
+    apply_config(4);
+    fire(1, 1, next_slot());
+
+    apply_config(13);
+    write_config(3);
+    fire(0, 2, next_slot());
+    check_reg(NODE_TOP, PHASE_INC, mirror_top[PHASE_INC], "shadow written after a commit");
+    check_reg(4, WEIGHT + 15, mirror_quad[3][15], "weight written after a commit");
+    commit();
+    check_pending_falls(ring_sent[0]);
+    fire(2, 3, next_slot());
+
+    // reads and writes of one register in consecutive frames act in ring order
+    ring_clear();
+    ring_add(NODE_TOP, OP_READ, THRESH_LO, 0);
+    ring_add(NODE_TOP, OP_WRITE, THRESH_LO, 'h1111);
+    ring_add(NODE_TOP, OP_READ, THRESH_LO, 0);
+    ring_add(NODE_TOP, OP_WRITE, THRESH_LO, 'h2222);
+    ring_add(NODE_TOP, OP_WRITE, THRESH_LO, 'h3333);
+    ring_add(NODE_TOP, OP_READ, THRESH_LO, 0);
+    ring_add(3, OP_WRITE, WEIGHT + 5, 'h44);
+    ring_add(3, OP_READ, WEIGHT + 5, 0);
+    ring_run();
+    for (int i = 0; i < ring_count; i++) ring_expect(i, 1'b1, 1'b0, "frame of a read and write sequence");
+    expected = '{mirror_top[THRESH_LO], 'h1111, 'h3333, 'h44};
+    position = '{0, 2, 5, 7};
+    foreach (expected[k])
+      if (ring_whole(position[k]) && ring_value(position[k]) !== expected[k])
+        fail($sformatf("read in frame %0d of the sequence returned %04h, expected %04h", position[k],
+                       ring_value(position[k]), expected[k]));
+    mirror_top[THRESH_LO] = 'h3333;
+    mirror_quad[2][5] = 'h44;
+  endtask
+
+  // A commit still open at an ensemble's first trigger applies at the next ensemble, and a
+  // configuration staged before it is withdrawn.
+  task automatic test_commit_start();
+    ready_mode = READY_RANDOM;
+    apply_config(3);
+    fire(0, 0, 0);
+    learn_pulse_cycles();
+
+    apply_config(13);
+    write_config(4);
+    wait_core(next_slot());
+    ring_clear();
+    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
+    ring_add(NODE_TOP, OP_READ, COMMIT_STATUS, 0);
+    fork
+      ring_run();
+    join_none
+    // The top took the commit up two cycles ago, and the read behind it samples pending
+    // after the trigger.
+    wait (ring_started && ring_sent[0] >= 0);
+    while (cfg_cycle < ring_sent[0] + 6) @(negedge clk_cfg);
+    fire(0, 1, 0);
+    wait (!ring_busy);
+    ring_expect(0, 1'b1, 1'b0, "commit at an ensemble start");
+    ring_expect(1, 1'b1, 1'b0, "read behind the commit");
+    if (ring_whole(1) && ring_value(1) !== 1)
+      fail($sformatf("COMMIT_STATUS %04h behind the commit, so the trigger did not meet it",
+                     ring_value(1)));
+    check_pending_falls(ring_sent[0]);
+    fire(1, 2, next_slot());
+
+    // The set loaded by the apply at the trigger right after a sweeping ensemble wins over
+    // the sweep's move, although the search still runs.
+    apply_config(8);
+    fire(5, 3, next_slot());
+    apply_config(15);
+    fire(5, 4, next_slot());
+    fire(5, 5, next_slot());
+
+    // with replay off every trigger starts an ensemble
+    apply_config(2);
+    fire(1, 6, next_slot());
+    apply_config(3);
+    fire(0, 7, next_slot());
+  endtask
+
+  // Releases rst_core_n one nanosecond after a falling clk_cfg edge and sends one frame whose
+  // first byte is sampled at the given rising edge after the release, counting from 1.
+  task automatic core_release_frame(int op, int rising, bit refused);
+    assert_reset(0);
+    wait_ns(1000.0);
+    ring_clear();
+    if (op == OP_WRITE) ring_add(NODE_TOP, OP_WRITE, SCORE_MASK, mirror_top[SCORE_MASK], rising - 2);
+    else ring_add(NODE_TOP, OP_COMMIT, 0, 0, rising - 2);
+    @(negedge clk_cfg);
+    #(1.0);
+    rst_core_n = 1'b1;
+    ring_run();
+    ring_expect(0, !refused, refused, $sformatf("%s at edge %0d after a core release",
+                                                op == OP_WRITE ? "write" : "commit", rising));
+  endtask
+
+  task automatic test_reset_commit();
+    ready_mode = READY_HIGH;
+    apply_config(3);
+    fire(0, 0, 0);
+    learn_pulse_cycles();
+    wait_frames(1);
+
+    // a core reset while the commit travels the ring
+    write_config(6);
+    ring_clear();
+    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
+    fork
+      ring_run();
+    join_none
+    wait (ring_started && ring_sent[0] >= 0);
+    while (cfg_cycle < ring_sent[0] + 6) @(posedge clk_cfg);
+    #(13.0);
+    assert_reset(0);
+    wait (!ring_busy);
+    ring_expect(0, 1'b1, 1'b0, "commit taken up before the core reset");
+    check_reg(NODE_TOP, COMMIT_STATUS, 0, "commit abandoned in a core reset");
+    for (int q = 1; q <= 4; q++) check_reg(q, COMMIT_STATUS, 0, "quadrant in a core reset");
+    check_reg(NODE_TOP, FRAMES, 1, "FRAMES held in a core reset");
+
+    // triggers in the first two cycles after the release are ignored
+    release_reset(0);
+    drop(0, core_cycle + 1);
+    drop(1, core_cycle + 2);
+    fire(0, 1, core_cycle + 3);
+    if (last_trigger != core_release + 2) fail("the trigger did not come in the third cycle after the release");
+
+    // The pulse runs with the reset configuration, which moves no set and clamps nowhere.
+    wait_core(last_trigger + pulse_cycles + 200);
+    wait_ns(2000.0);
+    check_reg(NODE_TOP, DROPPED, 0, "triggers in the first two cycles after a core release");
+    check_reg(NODE_TOP, PULSE_CYCLES, int'(pulse_cycles), "pulse of the third cycle after a core release");
+    check_reg(NODE_TOP, FRAMES, 0, "FRAMES after a core reset");
+    check_reg(NODE_TOP, SEARCH, 'h22, "set after an abandoned commit");
+    for (int q = 1; q <= 4; q++) check_reg(q, CLAMPS, 0, "CLAMPS after an abandoned commit");
+
+    // edges of the refusals after a core release
+    write_config(3);
+    core_release_frame(OP_WRITE, 2, 1'b1);
+    core_release_frame(OP_WRITE, 3, 1'b0);
+    core_release_frame(OP_COMMIT, 6, 1'b1);
+    core_release_frame(OP_COMMIT, 7, 1'b0);
+    check_pending_falls(ring_sent[0]);
+    check_reg(NODE_TOP, REFUSED, 2, "refusals right after core releases");
+    fire(1, 2, 0);
+  endtask
+
+  // DROPPED read while triggers are dropped, and in the first frame after a cfg reset.
+  task automatic test_status_read();
+    realtime sampled;
+    int value;
+    int oldest;
+    int newest;
+    int moving;
+    ready_mode = READY_HIGH;
+    apply_config(3);
+    fire(0, 0, 0);
+    drop_burst(last_trigger + 500, 100, 61);
+    wait_core(last_trigger + 400);
+    ring_clear();
+    for (int i = 0; i < 110; i++) ring_add(NODE_TOP, OP_READ, DROPPED, 0);
+    ring_run();
+    moving = 0;
+    for (int i = 0; i < ring_count; i++) begin
+      ring_expect(i, 1'b1, 1'b0, "status read");
+      sampled = ring_sent_time[i] + 2 * cfg_period + cfg_period - high_phase(cfg_period);
+      oldest = 0;
+      newest = 0;
+      foreach (drop_times[k]) begin
+        if (drop_times[k] <= sampled - 1000.0) oldest++;
+        if (drop_times[k] <= sampled - 300.0) newest++;
+      end
+      value = ring_value(i);
+      if (oldest != newest) moving++;
+      if (value < oldest || value > newest)
+        fail($sformatf("DROPPED read %0d at %0.1f ns: %0d, outside %0d to %0d", i, sampled, value,
+                       oldest, newest));
+    end
+    $display("note: %0d of %0d reads fell while DROPPED changed", moving, ring_count);
+    if (moving < 80) fail($sformatf("only %0d reads fell while DROPPED changed", moving));
+    wait_frames(1);
+
+    // The ring takes its first frame in the sixth cycle after the release, and the snapshot
+    // has been renewed by then.
+    assert_reset(2);
+    wait_ns(1000.0);
+    ring_clear();
+    ring_add(NODE_TOP, OP_READ, DROPPED, 0, 5);
+    ring_add(NODE_TOP, OP_READ, FRAMES, 0);
+    ring_on_release = 1'b1;
+    fork
+      ring_run();
+    join_none
+    wait_ns(10.0);
+    release_reset(2);
+    wait (!ring_busy);
+    mirror_reset();
+    ring_expect(0, 1'b1, 1'b0, "status read in the first frame after a cfg reset");
+    ring_expect(1, 1'b1, 1'b0, "status read in the second frame after a cfg reset");
+    if (ring_whole(0) && ring_value(0) != 100)
+      fail($sformatf("DROPPED %0d in the first frame after a cfg reset", ring_value(0)));
+    if (ring_whole(1) && ring_value(1) != 1)
+      fail($sformatf("FRAMES %0d in the second frame after a cfg reset", ring_value(1)));
+  endtask
+
+  // Takes the last word of the frame held at the port at a known clk_sys edge, and fires the
+  // next ensemble's trigger two clk_core cycles after that edge or just before it.
+  task automatic release_and_fire(int index, int number, bit after);
+    realtime taken;
+    realtime sample;
+    int ahead;
+    @(negedge clk_sys);
+    #(1.0);
+    fork
+      begin
+        @(negedge clk_sys);
+        #(1.0);
+        hold_words = FRAME_WORDS;
+      end
+    join_none
+    // The third falling edge from here drives res_ready high and the rising edge after it
+    // takes the word.
+    taken = $realtime - 1.0 + 2 * sys_period + sys_period - high_phase(sys_period);
+    sample = core_step_time + core_period - high_phase(core_period);
+    ahead = 0;
+    if (after) begin
+      while (sample + ahead * core_period < taken + 2 * core_period + 0.1) ahead++;
+    end else begin
+      while (sample + (ahead + 1) * core_period < taken - 0.5) ahead++;
+    end
+    if (ahead < 3) fail("no time left to place the trigger");
+    fire(index, number, core_cycle + ahead);
+    $display("note: trigger sampled %0.3f ns after the edge that takes the last word",
+             sample + ahead * core_period - taken);
+  endtask
+
+  task automatic test_bank_free();
+    ready_mode = READY_HOLD;
+    hold_words = FRAME_WORDS - 1;
+    apply_config(3);
+    fire(0, 0, 0);
+    learn_pulse_cycles();
+    fire(2, 1, next_slot());
+    wait_core(last_trigger + pulse_cycles + 400);
+    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != 0)
+      fail("frame 0 does not wait with its last word while frame 1 is full");
+
+    release_and_fire(1, 2, 1'b1);
+    wait (frames_whole == 1);
+    hold_words = FRAME_WORDS - 1;
+    wait_core(last_trigger + pulse_cycles + 400);
+    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != 1)
+      fail("frame 1 does not wait with its last word while frame 2 is full");
+
+    release_and_fire(0, 3, 1'b0);
+    wait (frames_whole == 2);
+    ready_mode = READY_RANDOM;
+    fire(1, 4, next_slot());
+  endtask
+
   // Short run for the four-state start: reset, ring traffic and the pass-through only.
   task automatic test_idle();
     ready_mode = READY_RANDOM;
@@ -1579,6 +1873,8 @@ module rxbf_tb;
     for (int i = 0; i < 4; i++) drop_at[i] = -1;
     burst_start = -1;
     burst_count = 0;
+    burst_step = 2;
+    core_step_time = 0;
     record_on = 1'b0;
     record_end_time = 0;
     records_done = 0;
@@ -1670,6 +1966,11 @@ module rxbf_tb;
       "fullscale": test_fullscale();
       "gates4": test_gates4();
       "first_beat": test_first_beat();
+      "commit_order": test_commit_order();
+      "commit_start": test_commit_start();
+      "reset_commit": test_reset_commit();
+      "status_read": test_status_read();
+      "bank_free": test_bank_free();
       "idle": test_idle();
       default: fail($sformatf("unknown test %s", test));
     endcase
