@@ -95,7 +95,8 @@
       "+test=commit_start",
       "+test=reset_commit",
       "+test=status_read",
-      "+test=bank_free"
+      "+test=bank_free",
+      "+test=reset_overlap"
     ]
   },
   "spec": "doc/plan.rst",

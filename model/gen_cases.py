@@ -147,6 +147,10 @@ RUNS = {
         ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("pulse", 1, 2, 0),
         ("pulse_skipped", 0, 3), ("pulse", 1, 4, 0),
     ],
+    "reset_overlap": [
+        ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("reset_core",), ("commit", 3),
+        ("pulse", 1, 2, 0),
+    ],
 }
 
 

@@ -162,6 +162,7 @@ module rxbf_tb;
       "commit_start": return 7;
       "reset_commit": return 2;
       "bank_free": return 4;
+      "reset_overlap": return 3;
       "idle": return 0;
       default: return 1;
     endcase
@@ -1814,6 +1815,51 @@ module rxbf_tb;
     fire(1, 4, next_slot());
   endtask
 
+  // rst_sys_n four clk_core periods after the edge that takes the last word of frame 0, which
+  // is not sent again, then rst_sys_n and rst_core_n overlapping while frame 1 is half read.
+  task automatic test_reset_overlap();
+    realtime taken;
+    abandon_rule[1] = DROP;
+    abandon_expected = 1;
+    ready_mode = READY_HOLD;
+    hold_words = FRAME_WORDS - 1;
+    apply_config(3);
+    fire(0, 0, 0);
+    learn_pulse_cycles();
+    fire(2, 1, next_slot());
+    wait_core(last_trigger + pulse_cycles + 400);
+    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != 0)
+      fail("frame 0 does not wait with its last word while frame 1 is full");
+
+    // The next falling edge drives res_ready high and the rising edge after it takes the word.
+    @(negedge clk_sys);
+    #(1.0);
+    hold_words = FRAME_WORDS;
+    taken = $realtime - 1.0 + sys_period + sys_period - high_phase(sys_period);
+    #(taken + 4 * core_period + 0.5 - $realtime);
+    assert_reset(1);
+    if (frames_whole != 1) fail("the last word of frame 0 was not taken before the reset");
+    hold_words = 100;
+    wait_ns(2000.0);
+    release_reset(1);
+
+    while (!(frame_open && frame_length == 100)) wait_ns(200.0);
+    wait_ns(1000.0);
+    assert_reset(1);
+    wait_ns(1000.0);
+    assert_reset(0);
+    wait_ns(1000.0);
+    release_reset(1);
+    wait_ns(2000.0);
+    ready_mode = READY_HIGH;
+    release_reset(0);
+    wait_ns(3000.0);
+    check_reg(NODE_TOP, FRAMES, 0, "FRAMES after overlapping resets");
+    commit();
+    check_pending_falls(ring_sent[0]);
+    fire(1, 2, 0);
+  endtask
+
   // Short run for the four-state start: reset, ring traffic and the pass-through only.
   task automatic test_idle();
     ready_mode = READY_RANDOM;
@@ -1971,6 +2017,7 @@ module rxbf_tb;
       "reset_commit": test_reset_commit();
       "status_read": test_status_read();
       "bank_free": test_bank_free();
+      "reset_overlap": test_reset_overlap();
       "idle": test_idle();
       default: fail($sformatf("unknown test %s", test));
     endcase
