@@ -141,10 +141,12 @@ four cycles.
 Pulse and record
 ~~~~~~~~~~~~~~~~
 
-A pulse is accepted when ``pulse_trig`` is high and the block is idle. The
-first beat of the pulse's record may arrive in the trigger's own cycle or in
-any later cycle. The first 2,048 valid beats of each stream from then on are
-record rows 0 to 511. Beats outside a record are ignored.
+A pulse is accepted when ``pulse_trig`` is high and the block is idle. A
+trigger sampled at the first or second rising edge of ``clk_core`` after the
+release of ``rst_core_n`` is ignored and not counted, and one at the third is
+accepted. The first beat of the pulse's record may arrive in the trigger's own
+cycle or in any later cycle. The first 2,048 valid beats of each stream from
+then on are record rows 0 to 511. Beats outside a record are ignored.
 
 The block is idle again after the last autocorrelation update of the pulse.
 The status register ``PULSE_CYCLES`` gives N, the number of cycles from the
@@ -234,7 +236,9 @@ Two memory banks hold the autocorrelation, one accumulating while the other
 is read out. A bank is freed when the last word of its frame has been taken.
 An ensemble whose first pulse finds no free bank is not accumulated: it
 forms no frame and is counted in the next frame's header and in
-``SKIPPED``.
+``SKIPPED``. A first trigger sampled two ``clk_core`` cycles or more after the
+``clk_sys`` edge that takes the last word finds that bank free, and one
+sampled before that edge does not.
 
 A reset of one domain alone:
 
@@ -251,7 +255,8 @@ starts with a header is whole. Either reset clears the result FIFO of both
 sides, and ``res_valid`` falls as soon as either reset asserts, without
 waiting for an edge of ``clk_sys``. A frame whose last word was taken just as
 ``rst_sys_n`` asserted can be sent once more after the release, whole and
-with the same frame number.
+with the same frame number, unless ``rst_sys_n`` asserted four ``clk_core``
+periods or more after the ``clk_sys`` edge that took it.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -380,15 +385,18 @@ refused set by a quadrant node ends the commit at the top without a copy.
 A commit in flight when either reset asserts is abandoned: staging keeps its
 value, pending clears, and no copy follows the release.
 
-Commits are refused while ``rst_core_n`` is asserted and for up to eight
-``clk_cfg`` cycles after its release, and writes for up to three. A
-commit that the top takes up withdraws a staged configuration that has not
-been applied yet. If that commit is then refused by a quadrant node or
-abandoned, nothing is applied until a later commit completes, so no ensemble
-runs with the staging of two commits. A quadrant node that took an abandoned
-commit after a short ``clk_core`` reset may still copy it into
-its staging, but no apply uses that copy. A staged commit survives
-``rst_cfg_n`` and is applied as usual. ``rst_core_n`` drops it and returns the
+Commits and writes are refused while ``rst_core_n`` is asserted. Counting
+the first rising edge of ``clk_cfg`` after its release as edge 1, the top node
+refuses a write whose byte 0 it takes at edge 2 or earlier and carries out one
+from edge 3 on, and it refuses a commit up to edge 6 and takes one from edge 7
+on. A release too close to edge 1 for the synchronizer's recovery time counts
+from edge 2. A commit that the top takes up withdraws a staged configuration
+that has not been applied yet. If that commit is then refused by a quadrant
+node or abandoned, nothing is applied until a later commit completes, so no
+ensemble runs with the staging of two commits. A quadrant node that took an
+abandoned commit after a short ``clk_core`` reset may still copy it into its
+staging, but no apply uses that copy. A staged commit survives ``rst_cfg_n``
+and is applied as usual. ``rst_core_n`` drops it and returns the
 active registers to their reset values, while the shadows keep theirs.
 
 A commit is refused when any of these hold in the top's shadows: ``ENS_LEN``
@@ -396,11 +404,13 @@ is 0 or above 16, ``SET_POS`` has a column or row above 4, a gate is shorter
 than 4 rows or ends beyond row 512, or a gate starts before the end of the
 gate below it.
 
-Status registers hold a snapshot of the core's counters, renewed
-continuously through a request and acknowledge handshake, so a read returns
-values at most a few microseconds old, all from the same instant. The
-snapshot is renewed about every 0.6 us. While ``clk_core`` is in reset it
-keeps its last values.
+Status registers hold a snapshot of the core's counters, all from the same
+instant, renewed every six ``clk_cfg`` cycles through a request and
+acknowledge handshake. A read of a top register returns the counters as they
+stood 0.3 to 1.0 us before the rising ``clk_cfg`` edge that takes byte 2 of
+the read frame at ``ring_in_data``. While ``clk_core`` is in reset the
+snapshot keeps its last values, and the first frame that the ring takes after
+``rst_cfg_n`` already reads a renewed snapshot.
 
 ``COMMIT_STATUS`` bit 1 is set when a commit is refused, at the top for any
 reason or by a quadrant node, and cleared when the top takes up a commit.
@@ -559,26 +569,201 @@ Quadrant registers (nodes 1 to 4)
 Requests that meet
 ------------------
 
+Every place where two requests can meet on one register, bank, port or
+handshake is listed here with its outcome. Where the outcome depends on the
+relative phase of two clocks, the window in which the order is free is given,
+and the outcome on either side of it is fixed. The run named is the run of the
+top testbench (Top testbench, section Runs) that shows the outcome, or of the
+partition's bench where the case lies behind the partition's ports. Cycles
+after a release are counted from the first rising edge after it, as edge 1,
+for a release that meets the recovery time of that edge.
+
+Pulses and results
+~~~~~~~~~~~~~~~~~~
+
 .. list-table::
    :header-rows: 1
+   :widths: 30 50 20
 
    * - Case
      - Outcome
-   * - trigger while a pulse is in record, replay or update
-     - dropped and counted; the running pulse is untouched; the next
-       accepted pulse forms no lag-one product
-   * - first beat in the trigger's own cycle
-     - taken as beat 0 of row 0
-   * - commit while a commit is pending
-     - refused
-   * - shadow write while its node's commit is pending
+     - Run
+   * - trigger while a pulse is in record, replay or update, up to cycle
+       c0 + N - 1
+     - dropped, counted in ``DROPPED`` and in the header of the running
+       pulse's ensemble when it forms a frame; the running pulse is untouched,
+       and the next accepted pulse forms no lag-one product
+     - ``early_trigger``, ``fullscale``
+   * - trigger in cycle c0 + N
+     - accepted
+     - ``early_trigger``
+   * - trigger at clk_core edge 1 or 2 after the release of ``rst_core_n``
+     - ignored and not counted; a trigger at edge 3 is accepted
+     - ``reset_commit``
+   * - first beat in the trigger's own cycle, or later
+     - beat 0 of row 0 is the first valid beat from the trigger's cycle on
+     - ``first_beat``
+   * - valid beats outside a record and after the 2,048th
+     - ignored
+     - ``workload``
+   * - ``res_ready`` low across the end of an ensemble
+     - the frame waits, ``res_valid`` stays high and the word does not change;
+       the next ensemble takes the other bank
+     - ``backpressure``
+   * - an ensemble's first trigger while both banks hold frames that are not
+       taken
+     - the ensemble is skipped: its pulses run and count towards its length,
+       and it shows in ``SKIPPED`` and in the next header
+     - ``backpressure``
+   * - an ensemble's first trigger around the clk_sys edge that takes the last
+       word of a frame, while the other bank is full
+     - a trigger sampled two clk_core cycles or more after that edge finds the
+       frame's bank free; one sampled before that edge finds it full, and its
+       ensemble is skipped; in between the order is free
+     - ``bank_free``
+
+Register ring and commits
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Run
+   * - reads and writes of one register in consecutive frames
+     - carried out in ring order: a read returns the last write ahead of it
+     - ``commit_order``
+   * - shadow write one idle cycle ahead of a commit
+     - carried out, and part of the commit's copy at every node
+     - ``commit_order``
+   * - shadow write at the top while its commit is pending
      - refused and counted
+     - ``ring``
+   * - shadow write at a quadrant in the frames right behind a commit
+     - refused while that node's ``COMMIT_STATUS.pending`` is high; the frame
+       right behind the commit is refused, and for a frame that reaches the
+       node as pending falls the order is free
+     - partition bench ``workload``, ``ring``
+   * - commit while the top's commit is pending
+     - refused and counted; the pending commit goes on
+     - ``ring``
+   * - commit with a top shadow out of range
+     - refused by the top; no node copies, and ``COMMIT_STATUS`` reads 2
+     - ``ring``
+   * - second commit after the first has completed, before an apply
+     - its copy replaces the staged configuration, which is not applied
+     - ``commit_order``
+   * - shadow write after a commit has completed, before the apply
+     - changes the shadow only; the apply takes the commit's copy, and the
+       next commit takes the written value
+     - ``commit_order``, partition bench ``workload``
    * - commit in the middle of an ensemble
-     - staged at once, applied at the first pulse of the next ensemble
-   * - ``res_ready`` low across an ensemble end
-     - the frame waits; an ensemble that then finds no free bank is skipped
-   * - read of a status register while the counter changes
-     - returns the last complete snapshot
+     - staged, and applied at the first pulse of the next ensemble
+     - ``workload``, ``ring``
+   * - commit open at the top when an ensemble's first trigger is accepted
+     - nothing is applied at that trigger, and a configuration staged before
+       the commit has been withdrawn; the ensemble runs with the active
+       configuration, and the commit applies at the next ensemble's first
+       pulse. For a trigger within three clk_core cycles of the rise or fall
+       of the top's ``COMMIT_STATUS.pending`` the order is free
+     - ``commit_start``
+   * - ``CTRL.load_set`` applied at a trigger while the search of the
+       previous ensemble still runs
+     - the set moves to ``SET_POS`` once the search ends, in place of the
+       search's move, and the new ensemble uses ``SET_POS``
+     - ``commit_start``
+   * - commit while ``CTRL.replay`` is low
+     - applied at the next accepted trigger
+     - ``commit_start``
+   * - frame for another node, with operation none, or with done or refused
+       already set
+     - passes unchanged
+     - ``ring``
+
+Status registers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Run
+   * - read of a status register while its counter changes
+     - returns the counters of one snapshot, as they stood 0.3 to 1.0 us
+       before the rising clk_cfg edge that takes byte 2 of the read frame at
+       ``ring_in_data``
+     - ``status_read``
+   * - status read while ``rst_core_n`` is asserted
+     - returns the values from before the reset
+     - ``reset_commit``
+   * - status read in the first frame that the ring takes after
+       ``rst_cfg_n``
+     - returns the core's counters, not their reset values
+     - ``status_read``
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 50 20
+
+   * - Case
+     - Outcome
+     - Run
+   * - ``rst_core_n`` while a frame is read out and the other bank is full
+     - as in Result port
+     - ``reset_core``
+   * - ``rst_core_n`` during a pulse
+     - the pulse is abandoned and forms no frame
+     - ``reset_core``
+   * - ``rst_sys_n`` in the middle of a frame, and while the last words of a
+       frame wait in the FIFO
+     - as in Result port
+     - ``reset_sys``
+   * - ``rst_sys_n`` around the clk_sys edge that takes the last word of a
+       frame
+     - asserted four clk_core periods or more after that edge, the frame is
+       not sent again; asserted before it, the frame is sent again whole from
+       its header; in between the order is free
+     - ``reset_overlap``, ``reset_sys``
+   * - ``rst_sys_n`` and ``rst_core_n`` overlapping while a frame is read
+       out
+     - as for ``rst_core_n`` alone: the frame is dropped, and after both
+       releases the next word is the header of a new frame numbered from 0
+     - ``reset_overlap``
+   * - ``rst_cfg_n`` during a pulse, with a commit staged
+     - the pulse and its frame go on, and the staged commit is applied
+     - ``reset_cfg``
+   * - ``rst_cfg_n`` while a commit travels the ring
+     - the commit is abandoned, staging keeps its value and the shadows
+       return to their reset values
+     - ``reset_cfg``
+   * - ring frame in the first cycles after ``rst_cfg_n``
+     - a frame starting in the first cycle is dropped; one starting in the
+       sixth is taken
+     - ``reset_cfg``
+   * - ``rst_core_n`` while a commit travels the ring
+     - the commit is abandoned: the top's pending bit falls at once, no copy
+       follows the release, and the active configuration has its reset values
+     - ``reset_commit``
+   * - write or commit while ``rst_core_n`` is asserted
+     - refused and counted, at the top and at every quadrant
+     - ``reset_core``
+   * - write or commit reaching the top right after the release of
+       ``rst_core_n``
+     - a write taken at clk_cfg edge 2 or earlier is refused, and one from
+       edge 3 on is carried out; a commit is refused up to edge 6 and taken
+       from edge 7 on
+     - ``reset_commit``
+   * - pass-through at the release of ``rst_core_n``
+     - ``raw_out`` is zero until the first input taken after the release has
+       passed three stages
+     - ``reset_core``, ``reset_sys`` (in test mode)
 
 Partition ports (``rxbf_quad``)
 -------------------------------
