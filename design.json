@@ -91,12 +91,7 @@
       "+test=fullscale",
       "+test=gates4",
       "+test=first_beat",
-      "+test=commit_order",
-      "+test=commit_start",
-      "+test=reset_commit",
-      "+test=status_read",
-      "+test=bank_free",
-      "+test=reset_overlap"
+      "+test=meet"
     ]
   },
   "spec": "doc/plan.rst",

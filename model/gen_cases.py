@@ -75,6 +75,42 @@ CONFIGS = [
     (0b111, 1, 1, 3, 16384, 18, 0xFF, 0xFFFFFFFF, 0, 0, 0),      # 15 search, set loaded at (1, 3)
 ]
 
+# PARTS OF THE RUN meet
+# Each part starts from a reset of every domain.
+
+COMMIT_ORDER = [
+    ("commit", 13), ("pulse", 0, 0, 0), ("commit", 3), ("commit", 4), ("pulse", 1, 1, 0),
+    ("commit", 13), ("pulse", 0, 2, 0), ("commit", 3), ("pulse", 2, 3, 0),
+]
+
+# The commit of configuration 13 is withdrawn by the commit of 4, which is still open at
+# the trigger of pulse 1.
+COMMIT_START = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("commit", 4), ("pulse", 1, 2, 0),
+    ("commit", 8), ("pulse", 5, 3, 0), ("commit", 15), ("pulse", 5, 4, 0), ("pulse", 5, 5, 0),
+    ("commit", 2), ("pulse_replay_off", 1, 6), ("commit", 3), ("pulse", 0, 7, 0),
+]
+
+# The commit that the core reset abandons is left out, so pulse 1 runs with the reset values.
+RESET_COMMIT = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("reset_core",), ("pulse", 0, 1, 0),
+    ("reset_core",), ("commit", 3), ("pulse", 1, 2, 0),
+]
+
+STATUS_READ = [
+    ("commit", 3), ("pulse", 0, 0, 100),
+]
+
+BANK_FREE = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("pulse", 1, 2, 0),
+    ("pulse_skipped", 0, 3), ("pulse", 1, 4, 0),
+]
+
+RESET_OVERLAP = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("reset_core",), ("commit", 3),
+    ("pulse", 1, 2, 0),
+]
+
 # Each run is a list of steps: ("commit", config), ("pulse", stimulus, p, dropped),
 # ("pulse_skipped", stimulus, p), ("pulse_replay_off", stimulus, p), ("reset_core",),
 # ("expect",) to keep the frames of the pulses before it.
@@ -124,33 +160,9 @@ RUNS = {
         ("commit", 12), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("pulse", 0, 2, 0),
         ("pulse", 0, 3, 0),
     ],
-    "commit_order": [
-        ("commit", 13), ("pulse", 0, 0, 0), ("commit", 3), ("commit", 4), ("pulse", 1, 1, 0),
-        ("commit", 13), ("pulse", 0, 2, 0), ("commit", 3), ("pulse", 2, 3, 0),
-    ],
-    # The commit of configuration 13 is withdrawn by the commit of 4, which is still open at
-    # the trigger of pulse 1.
-    "commit_start": [
-        ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("commit", 4), ("pulse", 1, 2, 0),
-        ("commit", 8), ("pulse", 5, 3, 0), ("commit", 15), ("pulse", 5, 4, 0), ("pulse", 5, 5, 0),
-        ("commit", 2), ("pulse_replay_off", 1, 6), ("commit", 3), ("pulse", 0, 7, 0),
-    ],
-    # The commit that the core reset abandons is left out, so pulse 1 runs with the reset values.
-    "reset_commit": [
-        ("commit", 3), ("pulse", 0, 0, 0), ("reset_core",), ("pulse", 0, 1, 0),
-        ("reset_core",), ("commit", 3), ("pulse", 1, 2, 0),
-    ],
-    "status_read": [
-        ("commit", 3), ("pulse", 0, 0, 100),
-    ],
-    "bank_free": [
-        ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("pulse", 1, 2, 0),
-        ("pulse_skipped", 0, 3), ("pulse", 1, 4, 0),
-    ],
-    "reset_overlap": [
-        ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("reset_core",), ("commit", 3),
-        ("pulse", 1, 2, 0),
-    ],
+    "meet": (COMMIT_ORDER + [("reset_core",)] + COMMIT_START + [("reset_core",)] + STATUS_READ
+             + [("reset_core",)] + BANK_FREE + [("reset_core",)] + RESET_OVERLAP
+             + [("reset_core",)] + RESET_COMMIT),
 }
 
 

@@ -7,8 +7,7 @@ out=build/bench
 mkdir -p "$out/logs"
 
 default_tests=(workload reset_core reset_sys reset_cfg ring backpressure early_trigger search
-               fullscale gates4 first_beat commit_order commit_start reset_commit status_read bank_free
-               reset_overlap)
+               fullscale gates4 first_beat meet)
 
 # SOURCES
 mapfile -t sources < <(tb/sources.sh)

@@ -36,7 +36,7 @@ module rxbf_tb;
   localparam int ROWS = 512;
   localparam int INSTANT = 15;                   // core cycles per sample instant
   localparam int FRAME_WORDS = 257;
-  localparam int MAX_FRAMES = 8;
+  localparam int MAX_FRAMES = 24;
   localparam int RING_MAX = 160;
   localparam int ERROR_LIMIT = 40;
 
@@ -158,11 +158,7 @@ module rxbf_tb;
       "backpressure": return 3;
       "fullscale": return 2;
       "search": return 6;
-      "commit_order": return 4;
-      "commit_start": return 7;
-      "reset_commit": return 2;
-      "bank_free": return 4;
-      "reset_overlap": return 3;
+      "meet": return 21;
       "idle": return 0;
       default: return 1;
     endcase
@@ -1652,11 +1648,13 @@ module rxbf_tb;
   endtask
 
   task automatic test_reset_commit();
+    int base;
+    base = expect_index;
     ready_mode = READY_HIGH;
     apply_config(3);
     fire(0, 0, 0);
     learn_pulse_cycles();
-    wait_frames(1);
+    wait_frames(base + 1);
 
     // a core reset while the commit travels the ring
     write_config(6);
@@ -1709,6 +1707,9 @@ module rxbf_tb;
     int oldest;
     int newest;
     int moving;
+    int base;
+    base = expect_index;
+    drop_times.delete();
     ready_mode = READY_HIGH;
     apply_config(3);
     fire(0, 0, 0);
@@ -1735,7 +1736,7 @@ module rxbf_tb;
     end
     $display("note: %0d of %0d reads fell while DROPPED changed", moving, ring_count);
     if (moving < 80) fail($sformatf("only %0d reads fell while DROPPED changed", moving));
-    wait_frames(1);
+    wait_frames(base + 1);
 
     // The ring takes its first frame in the sixth cycle after the release, and the snapshot
     // has been renewed by then.
@@ -1792,6 +1793,8 @@ module rxbf_tb;
   endtask
 
   task automatic test_bank_free();
+    int base;
+    base = frames_whole;
     ready_mode = READY_HOLD;
     hold_words = FRAME_WORDS - 1;
     apply_config(3);
@@ -1799,18 +1802,18 @@ module rxbf_tb;
     learn_pulse_cycles();
     fire(2, 1, next_slot());
     wait_core(last_trigger + pulse_cycles + 400);
-    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != 0)
+    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != base)
       fail("frame 0 does not wait with its last word while frame 1 is full");
 
     release_and_fire(1, 2, 1'b1);
-    wait (frames_whole == 1);
+    wait (frames_whole == base + 1);
     hold_words = FRAME_WORDS - 1;
     wait_core(last_trigger + pulse_cycles + 400);
-    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != 1)
+    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != base + 1)
       fail("frame 1 does not wait with its last word while frame 2 is full");
 
     release_and_fire(0, 3, 1'b0);
-    wait (frames_whole == 2);
+    wait (frames_whole == base + 2);
     ready_mode = READY_RANDOM;
     fire(1, 4, next_slot());
   endtask
@@ -1819,8 +1822,10 @@ module rxbf_tb;
   // is not sent again, then rst_sys_n and rst_core_n overlapping while frame 1 is half read.
   task automatic test_reset_overlap();
     realtime taken;
-    abandon_rule[1] = DROP;
-    abandon_expected = 1;
+    int base;
+    base = frames_whole;
+    abandon_rule[base + 1] = DROP;
+    abandon_expected++;
     ready_mode = READY_HOLD;
     hold_words = FRAME_WORDS - 1;
     apply_config(3);
@@ -1828,7 +1833,7 @@ module rxbf_tb;
     learn_pulse_cycles();
     fire(2, 1, next_slot());
     wait_core(last_trigger + pulse_cycles + 400);
-    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != 0)
+    if (!frame_open || frame_length != FRAME_WORDS - 1 || frames_whole != base)
       fail("frame 0 does not wait with its last word while frame 1 is full");
 
     // The next falling edge drives res_ready high and the rising edge after it takes the word.
@@ -1838,7 +1843,7 @@ module rxbf_tb;
     taken = $realtime - 1.0 + sys_period + sys_period - high_phase(sys_period);
     #(taken + 4 * core_period + 0.5 - $realtime);
     assert_reset(1);
-    if (frames_whole != 1) fail("the last word of frame 0 was not taken before the reset");
+    if (frames_whole != base + 1) fail("the last word of frame 0 was not taken before the reset");
     hold_words = 100;
     wait_ns(2000.0);
     release_reset(1);
@@ -1858,6 +1863,36 @@ module rxbf_tb;
     commit();
     check_pending_falls(ring_sent[0]);
     fire(1, 2, 0);
+  endtask
+
+  // Resets all three domains once the frames of the part before have been taken.
+  task automatic restart(int frames);
+    wait_frames(frames);
+    wait_ns(4000.0);
+    assert_reset(0);
+    assert_reset(1);
+    assert_reset(2);
+    wait_ns(1000.0);
+    release_reset(2);
+    release_reset(1);
+    release_reset(0);
+    wait_ns(1000.0);
+    mirror_reset();
+  endtask
+
+  // Requests that meet, in six parts, each from a reset of every domain.
+  task automatic test_meet();
+    test_commit_order();
+    restart(4);
+    test_commit_start();
+    restart(11);
+    test_status_read();
+    restart(12);
+    test_bank_free();
+    restart(16);
+    test_reset_overlap();
+    restart(19);
+    test_reset_commit();
   endtask
 
   // Short run for the four-state start: reset, ring traffic and the pass-through only.
@@ -2012,12 +2047,7 @@ module rxbf_tb;
       "fullscale": test_fullscale();
       "gates4": test_gates4();
       "first_beat": test_first_beat();
-      "commit_order": test_commit_order();
-      "commit_start": test_commit_start();
-      "reset_commit": test_reset_commit();
-      "status_read": test_status_read();
-      "bank_free": test_bank_free();
-      "reset_overlap": test_reset_overlap();
+      "meet": test_meet();
       "idle": test_idle();
       default: fail($sformatf("unknown test %s", test));
     endcase
