@@ -599,7 +599,7 @@ Pulses and results
      - ``early_trigger``
    * - trigger at clk_core edge 1 or 2 after the release of ``rst_core_n``
      - ignored and not counted; a trigger at edge 3 is accepted
-     - ``reset_commit``
+     - ``meet``
    * - first beat in the trigger's own cycle, or later
      - beat 0 of row 0 is the first valid beat from the trigger's cycle on
      - ``first_beat``
@@ -620,7 +620,7 @@ Pulses and results
      - a trigger sampled two clk_core cycles or more after that edge finds the
        frame's bank free; one sampled before that edge finds it full, and its
        ensemble is skipped; in between the order is free
-     - ``bank_free``
+     - ``meet``
 
 Register ring and commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -634,10 +634,10 @@ Register ring and commits
      - Run
    * - reads and writes of one register in consecutive frames
      - carried out in ring order: a read returns the last write ahead of it
-     - ``commit_order``
+     - ``meet``
    * - shadow write one idle cycle ahead of a commit
      - carried out, and part of the commit's copy at every node
-     - ``commit_order``
+     - ``meet``
    * - shadow write at the top while its commit is pending
      - refused and counted
      - ``ring``
@@ -654,11 +654,11 @@ Register ring and commits
      - ``ring``
    * - second commit after the first has completed, before an apply
      - its copy replaces the staged configuration, which is not applied
-     - ``commit_order``
+     - ``meet``
    * - shadow write after a commit has completed, before the apply
      - changes the shadow only; the apply takes the commit's copy, and the
        next commit takes the written value
-     - ``commit_order``, partition bench ``workload``
+     - ``meet``, partition bench ``workload``
    * - commit in the middle of an ensemble
      - staged, and applied at the first pulse of the next ensemble
      - ``workload``, ``ring``
@@ -668,15 +668,15 @@ Register ring and commits
        configuration, and the commit applies at the next ensemble's first
        pulse. For a trigger within three clk_core cycles of the rise or fall
        of the top's ``COMMIT_STATUS.pending`` the order is free
-     - ``commit_start``
+     - ``meet``
    * - ``CTRL.load_set`` applied at a trigger while the search of the
        previous ensemble still runs
      - the set moves to ``SET_POS`` once the search ends, in place of the
        search's move, and the new ensemble uses ``SET_POS``
-     - ``commit_start``
+     - ``meet``
    * - commit while ``CTRL.replay`` is low
      - applied at the next accepted trigger
-     - ``commit_start``
+     - ``meet``
    * - frame for another node, with operation none, or with done or refused
        already set
      - passes unchanged
@@ -696,14 +696,14 @@ Status registers
      - returns the counters of one snapshot, as they stood 0.3 to 1.0 us
        before the rising clk_cfg edge that takes byte 2 of the read frame at
        ``ring_in_data``
-     - ``status_read``
+     - ``meet``
    * - status read while ``rst_core_n`` is asserted
      - returns the values from before the reset
-     - ``reset_commit``
+     - ``meet``
    * - status read in the first frame that the ring takes after
        ``rst_cfg_n``
      - returns the core's counters, not their reset values
-     - ``status_read``
+     - ``meet``
 
 Resets
 ~~~~~~
@@ -730,12 +730,12 @@ Resets
      - asserted four clk_core periods or more after that edge, the frame is
        not sent again; asserted before it, the frame is sent again whole from
        its header; in between the order is free
-     - ``reset_overlap``, ``reset_sys``
+     - ``meet``, ``reset_sys``
    * - ``rst_sys_n`` and ``rst_core_n`` overlapping while a frame is read
        out
      - as for ``rst_core_n`` alone: the frame is dropped, and after both
        releases the next word is the header of a new frame numbered from 0
-     - ``reset_overlap``
+     - ``meet``
    * - ``rst_cfg_n`` during a pulse, with a commit staged
      - the pulse and its frame go on, and the staged commit is applied
      - ``reset_cfg``
@@ -750,7 +750,7 @@ Resets
    * - ``rst_core_n`` while a commit travels the ring
      - the commit is abandoned: the top's pending bit falls at once, no copy
        follows the release, and the active configuration has its reset values
-     - ``reset_commit``
+     - ``meet``
    * - write or commit while ``rst_core_n`` is asserted
      - refused and counted, at the top and at every quadrant
      - ``reset_core``
@@ -759,7 +759,7 @@ Resets
      - a write taken at clk_cfg edge 2 or earlier is refused, and one from
        edge 3 on is carried out; a commit is refused up to edge 6 and taken
        from edge 7 on
-     - ``reset_commit``
+     - ``meet``
    * - pass-through at the release of ``rst_core_n``
      - ``raw_out`` is zero until the first input taken after the release has
        passed three stages
