@@ -1,0 +1,455 @@
+Integration of TAMBAQUI-RXBF
+============================
+
+TAMBAQUI-RXBF is delivered as one hard block, ``rxbf``, for IHP SG13G2. It
+holds four copies of the partition ``rxbf_quad`` and two result SRAMs, runs on
+three asynchronous clocks from one supply pair, and passes a 97-bit raw-sample
+bus from its west neighbour to its east neighbour in exactly three cycles.
+These notes give the integrator what the views do not say by themselves:
+where everything is on the die, what may cross it, and how the clocks, resets
+and test mode must be driven. The behaviour at the ports is in the Interface
+of TAMBAQUI-RXBF.
+
+Every figure below names the run it comes from. So far that is run
+``full-pass``, the layouts signed off from the scripts of 0d774c2 (partition)
+and 74c4c48 (top), and the figures will be taken again from the closure run.
+
+Views
+-----
+
+``make views`` writes the views into ``build/views/``. Each is read as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 41 41
+
+   * - View
+     - Contents
+     - How to read it
+   * - GDS
+     - the merged layout of the top, with the four partitions and the kit's
+       SRAMs filled in
+     - the only view with every shape; LVS and DRC of the top ran on it
+   * - LEF
+     - the abstract: outline, pins with their layers, the supply straps as
+       pins, and the layers closed over the die
+     - place and route the SoC against it; it is written from the final layout
+   * - Liberty, slow, typical and fast
+     - port timing of the routed block at 1.08 V 125 C, 1.20 V 25 C and
+       1.32 V -40 C, the corners of sign-off
+     - one file a corner, each written in a session of its own, with every
+       port's arcs against its clock pin
+   * - netlists
+     - the routed Verilog of the top with the partitions as instances of
+       ``rxbf_quad``, and the partition's own, both with scan stitched
+     - for gate-level simulation and equivalence; simulate with the kit's cell
+       models and the SRAM models, scan held off (``scan_en`` and
+       ``test_mode`` low)
+   * - SPEF, one a corner
+     - parasitics of the routed nets at each of the three corners
+     - read with the netlists and the Liberty of the same corner for timing
+       across the block's edge
+   * - SDC, func and shift
+     - the block's constraints in its two modes, with the port budgets of the
+       tables below
+     - the SoC's own constraints must give the ports at least these budgets
+
+Outline
+-------
+
+The die is a rectangle of 3434.56 x 2748.06 um (9.438 mm2, aspect 1.250). The
+core is inset 7.68 um on the west and east and 7.56 um on the south and north,
+and that margin holds only the pins' wires and the supply straps' ends. The
+partitions stand in two rows with a horizontal channel of 40 um between the
+rows and a vertical channel of 40 um between the columns. The south strip
+holds the stream registers under their pins, and the north strip the rest of
+the top's logic with the two result SRAMs at its west end.
+
+.. list-table:: Outline (full-pass, the top's outline report and final DEF)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 3434.56 x 2748.06 um
+   * - core
+     - 3419.20 x 2732.94 um
+   * - partition
+     - 1620.48 x 1107.54 um, four copies
+   * - ``u_quad0``, ``u_quad1``
+     - lower left at (76.80, 83.16) and (1737.28, 83.16) um, the east copy
+       mirrored
+   * - ``u_quad2``, ``u_quad3``
+     - lower left at (76.80, 1230.70) and (1737.28, 1230.70) um, the east
+       copy mirrored
+   * - horizontal channel
+     - y from 1190.70 to 1230.70 um
+   * - vertical channel
+     - x from 1697.28 to 1737.28 um
+   * - west and east gaps
+     - 69.12 um each
+   * - south strip
+     - 75.60 um
+   * - north strip
+     - 402.26 um
+   * - result SRAMs
+     - ``u_acc0`` at (7.68, 2621.72) um, ``u_acc1`` mirrored at (7.68,
+       2351.16) um
+
+Pins
+----
+
+Every signal pin is a 0.20 x 0.72 um shape on the die edge. The clocks,
+resets, ring, scan and result pins stand at a pitch of 4.8 um on the north
+edge, around ``clk_core``, which lies over the vertical channel. Each stream
+bit enters on the south edge right under its partition pin, so the bits of
+quadrants 0 and 2 (and of 1 and 3) interleave 2.4 um apart.
+
+.. list-table:: Pins by edge and layer (full-pass, final DEF)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - Span (um)
+   * - south
+     - Metal4
+     - ``smp_q0_*`` and ``smp_q2_*``, interleaved
+     - x 1007.52 to 1240.32
+   * - south
+     - Metal4
+     - ``pulse_trig``
+     - x 1717.44
+   * - south
+     - Metal4
+     - ``smp_q1_*`` and ``smp_q3_*``, interleaved
+     - x 2194.56 to 2427.36
+   * - north
+     - Metal4
+     - ``ring_in_*``, ``ring_out_*``, ``scan_en``, ``scan_in[5:0]``,
+       ``scan_out[5:0]``, ``test_mode``
+     - x 1525.92 to 1674.72
+   * - north
+     - Metal4
+     - ``clk_core``
+     - x 1717.44
+   * - north
+     - Metal4
+     - ``clk_sys``, ``clk_cfg``, ``rst_core_n``, ``rst_sys_n``, ``rst_cfg_n``
+     - x 1747.68 to 1766.88
+   * - north
+     - Metal4
+     - ``res_data[63:0]``, ``res_first``, ``res_ready``, ``res_valid``
+     - x 1839.84 to 2156.64
+   * - west
+     - Metal3, Metal5
+     - ``raw_in_data[95:0]``, ``raw_in_valid``
+     - y 1190.70 to 1231.02
+   * - east
+     - Metal3, Metal5
+     - ``raw_out_data[95:0]``, ``raw_out_valid``
+     - y 1190.70 to 1231.02
+   * - across the die
+     - TopMetal2
+     - ``VDD``, ``VSS``
+     - see Power
+
+Blockages and what may cross the block
+--------------------------------------
+
+The block routes its signals on Metal2 to TopMetal1 and keeps TopMetal2 for
+its supply. Every layer up to TopMetal1 is in use over the whole die (routed
+lengths of Metal2 462 mm, Metal3 966 mm, Metal4 416 mm, Metal5 949 mm and
+TopMetal1 240 mm, full-pass), so nothing of the SoC may be placed on the die
+or routed across it below TopMetal2.
+
+TopMetal2 holds only the supply straps, which run east to west in pairs (see
+Power). Between two pairs 44 um of TopMetal2 is free, less the one ``VDD``
+strap in the horizontal channel, so a neighbour may cross the block there,
+east to west only, at the kit's TopMetal2 spacing from the straps. The abstract closes what the layout does not leave free, and it is the
+view to route against.
+
+The die margin holds no cells. The block needs no halo of its own around the
+die, but a neighbour must leave the pin shapes and their tracks free on the
+edge it shares. The west and east edges carry pins only in the 40 um of the
+horizontal channel's mouth.
+
+Pass-through abutment
+---------------------
+
+``raw_out_valid`` in cycle c equals ``raw_in_valid`` in cycle c - 3, and the
+data follow it as the Interface of TAMBAQUI-RXBF gives. The bus is registered
+three times: at the west end, in the middle and at the east end of the
+horizontal channel, each stage in a 400 x 40 um region of its own. Along the
+channel its wires run on Metal3 and Metal5 (43.7 mm and 70.0 mm of the
+pass-through's 409 nets, full-pass).
+
+The pins line up across the block, so two copies, or a neighbour with the
+same pins, abut pin to pin. Bit i of ``raw_in_data`` and ``raw_out_data`` lies
+at y = 1190.70 + 0.84 floor(i / 2) um, on Metal3 for even i and on Metal5 for
+odd i, and ``raw_in_valid`` and ``raw_out_valid`` at y = 1231.02 um on Metal3.
+
+.. list-table:: Pass-through budgets (constraints of both modes)
+   :header-rows: 1
+
+   * - Port
+     - Budget
+   * - ``raw_in_data``, ``raw_in_valid``
+     - input delay 0.0 to 3.0 ns
+   * - ``raw_out_data``, ``raw_out_valid``
+     - output delay 0.0 to 3.0 ns
+
+The delays count from the block's mean ``clk_core`` arrival at its registers,
+3.862 ns after the pin at the slow corner, 2.429 ns at the typical and
+1.643 ns at the fast (full-pass, the top's sign-off). A neighbour on the
+same ``clk_core`` whose registers see the clock at that same time has 3.0 ns
+for its clock-to-output and the wire into ``raw_in``, and 3.0 ns for the wire
+from ``raw_out`` and its own setup. A neighbour whose clock arrives d later
+gains d on the first and loses it on the second, so its tree must be balanced
+to the block's within what the two budgets leave.
+
+Clocks and crossings
+--------------------
+
+.. list-table:: Clocks (functional constraints)
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty, setup and hold
+     - Mean arrival at the slow corner (full-pass)
+   * - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - 0.25 ns, 0.05 ns
+     - 3.862 ns at the top's registers
+   * - ``clk_sys``
+     - 20.833 ns (48 MHz)
+     - 0.625 ns, 0.05 ns
+     - 0.394 ns
+   * - ``clk_cfg``
+     - 100 ns (10 MHz)
+     - 3.0 ns, 0.05 ns
+     - 1.977 ns
+
+The three clocks are asynchronous to each other and need no relation of phase
+or frequency beyond their periods. In scan shift all three run at 40 ns. The
+``clk_core`` tree reaches every flop and SRAM of the block, the partitions'
+included, within 4.270 ns of the pin, with a block-wide skew of 0.729 ns
+against a target of 0.7 ns (full-pass, open item below).
+
+Every crossing goes through a synchronizer of two flops, or is qualified by
+one. The functional constraints bound each crossing path to 8.0 ns, one
+``clk_core`` period, counted without clock latency, so that the bits of a Gray
+pointer land within one receiving cycle of each other. Hold is not checked on
+crossings.
+
+.. list-table:: Crossings
+   :header-rows: 1
+   :widths: 20 45 20 15
+
+   * - From, to
+     - Signals
+     - Scheme
+     - Bound
+   * - reset pins, every domain
+     - ``rst_core_n``, ``rst_sys_n``, ``rst_cfg_n`` to their synchronizers at
+       the top and in each partition
+     - asserted asynchronously, released through two flops in each domain
+     - 6.0 ns from the pin at the top, 2.0 ns from the partition pin
+   * - clk_core, clk_sys
+     - result FIFO write pointer; the FIFO's words
+     - Gray pointer; words read only after the pointer that covers them has
+       passed its synchronizer
+     - 8.0 ns
+   * - clk_sys, clk_core
+     - result FIFO read pointer; a toggle for each frame taken; the reset
+       state of the other side
+     - Gray pointer; toggle; reset synchronizer
+     - 8.0 ns
+   * - clk_cfg, clk_core
+     - commit request; shadow registers; a commit open on the ring; status
+       snapshot request
+     - four-phase handshake; shadows copied only at the synchronized request
+       while shadow writes are refused; level; four-phase handshake
+     - 8.0 ns
+   * - clk_core, clk_cfg
+     - commit and status acknowledges; the held status word; the core's reset
+       state
+     - handshake; held word captured only after its acknowledge is
+       synchronized; reset synchronizer
+     - 8.0 ns
+
+``clk_sys`` and ``clk_cfg`` do not meet. Sign-off's crossing check passed on
+both levels in run ``full-pass``, with the schemes above declared in the
+sign-off configuration.
+
+Resets
+------
+
+Each clock has its own active-low reset pin. A reset is asserted
+asynchronously and released through two flops in each domain that uses it,
+the partitions included, so the pins need no relation to the clocks beyond
+the recovery of those flops. No order of release is required. At power-up the
+three pins are held low until the clocks run. After the releases:
+
+- the ring takes frames from the sixth ``clk_cfg`` cycle after ``rst_cfg_n``;
+- the top takes writes from the third and commits from the seventh rising
+  ``clk_cfg`` edge after ``rst_core_n``;
+- a trigger is accepted from the third ``clk_core`` cycle after
+  ``rst_core_n``.
+
+.. list-table:: One domain's reset
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Its own domain
+     - Other domains
+   * - ``rst_core_n``
+     - pulse abandoned, both banks emptied, active configuration to its reset
+       values and a staged one dropped, frame numbers restart at 0
+     - result FIFO cleared on both sides and ``res_valid`` low at once; writes
+       and commits refused, a commit in flight abandoned; status registers
+       hold their last values; shadows kept
+   * - ``rst_sys_n``
+     - result port idle while asserted
+     - result FIFO cleared on both sides; the core goes on and sends the frame
+       in progress again from its header; ring unaffected
+   * - ``rst_cfg_n``
+     - shadows, ``REFUSED`` and ``COMMIT_STATUS`` to their reset values, ring
+       frames dropped
+     - a commit in flight abandoned; a staged commit survives and is applied;
+       pulses and frames go on
+
+With ``test_mode`` high the synchronizers are bypassed and the reset pins act
+directly on every flop.
+
+Test mode and scan
+------------------
+
+``test_mode`` opens every clock gate and hands the reset pins straight to the
+flops; ``scan_en`` switches every scan flop to its scan input. To shift, hold
+both high and the three resets high, and run the three clocks at 25 MHz
+(40 ns), the period of the shift constraints. A reset pulse during shift
+clears the chains.
+
+The six chains begin and end at the top's pins. Chains 0 to 3 each pass
+through the three ``clk_core`` chains of one partition, and chain 5 through
+the ``clk_cfg`` chains of all four. Each chain runs on one clock and moves one
+bit a rising edge of it.
+
+.. list-table:: Scan chains (full-pass, the stitched layouts' chain lists)
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Segments, from ``scan_in``
+     - Flops
+     - Shift at 25 MHz
+   * - 0
+     - ``clk_core``
+     - 699 top, ``u_quad2`` chains 0 to 2 (1,484, 1,484, 1,485), 699 top
+     - 5,851
+     - 234.0 us
+   * - 1
+     - ``clk_core``
+     - 699 top, ``u_quad0`` chains 0 to 2, 699 top
+     - 5,851
+     - 234.0 us
+   * - 2
+     - ``clk_core``
+     - 699 top, ``u_quad1`` chains 0 to 2, 699 top
+     - 5,851
+     - 234.0 us
+   * - 3
+     - ``clk_core``
+     - 699 top, ``u_quad3`` chains 0 to 2, 700 top
+     - 5,852
+     - 234.1 us
+   * - 4
+     - ``clk_sys``
+     - 88 top
+     - 88
+     - 3.5 us
+   * - 5
+     - ``clk_cfg``
+     - 267 top, chain 3 (206 each) of ``u_quad2``, ``u_quad0``, ``u_quad1``,
+       ``u_quad3``, 268 top
+     - 1,359
+     - 54.4 us
+
+A full load of every chain takes 5,852 shift cycles, 234.1 us, and the
+project's shift check passed every chain end to end in run ``full-pass``. The
+scan pins have budgets of 0.0 to 2.0 ns in and out, against the mean arrival
+of the chain's clock. The chains change whenever the layout is stitched again.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal (1.08 V to 1.32 V over the
+corners), and ``VSS``. Both pins are the top's TopMetal2 straps, 4.0 um wide,
+running east to west across the die in pairs, ``VSS`` 12 um below ``VDD``,
+one pair every 60 um: 46 pairs with lower edges from y = 15.56 um (``VSS``)
+and 27.56 um (``VDD``) up, each from 7.68 um inside the west edge to 7.84 um
+inside the east edge. One more ``VDD`` strap lies in the horizontal channel at
+y = 1204.00 um, from 26.78 um inside the west edge. The SoC's grid joins the
+straps along their length or at their ends (full-pass, final DEF).
+
+.. list-table:: Grid
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Where
+   * - TopMetal2
+     - strap pairs, 4.0 um every 60 um, the supply pins
+     - across the die, joined to the partitions' and the top's TopMetal1
+   * - TopMetal1
+     - strap pairs, 2.2 um every 75.6 um
+     - the strips and channels; inside each partition its own, which are its
+       pins
+   * - Metal5
+     - straps, 2.0 um every 16 um
+     - over the SRAMs, on their Metal4 supply pins
+   * - Metal1
+     - rails, 0.44 um
+     - every row
+
+.. list-table:: Power and drop (full-pass, sign-off of each level)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - power on the workload, whole block
+     - 57.48 mW (36.49 mW of it in the partitions and SRAMs)
+   * - one partition on its own workload
+     - 8.93 mW
+   * - static drop, top
+     - 0.114% (1.37 mV), limit 1.5%
+   * - static drop, partition
+     - 0.037% (0.45 mV), limit 1.5%
+
+The top's drop takes every TopMetal2 strap as an ideal supply, and the
+partition's every TopMetal1 strap, so the two add and the SoC's grid adds its
+own drop up to the straps. The block's budget is 3% in all.
+
+Open items
+----------
+
+These stand in the sign-off's pending list at the time of run ``full-pass``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - State
+   * - block-wide ``clk_core`` skew
+     - 0.729 ns against 0.7 ns on sign-off's extraction (0.689 ns on the
+       flow's RC); insertion 4.270 ns and the partition roots 0.204 ns pass
+   * - ``make signoff`` in one piece
+     - its steps ran one by one on the layouts of run ``full-pass``
+   * - partition bench reset
+     - the partition's bench holds its resets low from time zero with the
+       regional gates closed, which only the netlist's power-on behaviour
+       makes safe
