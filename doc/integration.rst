@@ -167,8 +167,9 @@ or routed across it below TopMetal2.
 TopMetal2 holds only the supply straps, which run east to west in pairs (see
 Power). Between two pairs 44 um of TopMetal2 is free, less the one ``VDD``
 strap in the horizontal channel, so a neighbour may cross the block there,
-east to west only, at the kit's TopMetal2 spacing from the straps. The abstract closes what the layout does not leave free, and it is the
-view to route against.
+east to west only, at the kit's TopMetal2 spacing from the straps. The
+abstract closes what the layout does not leave free, and it is the view to
+route against.
 
 The die margin holds no cells. The block needs no halo of its own around the
 die, but a neighbour must leave the pin shapes and their tracks free on the
