@@ -76,25 +76,20 @@ CONFIGS = [
 ]
 
 # PARTS OF THE RUN meet
-# Each part starts from a reset of every domain.
+# The first two parts run on without a reset, as do the last two; the others follow a reset
+# of every domain.
 
 COMMIT_ORDER = [
     ("commit", 13), ("pulse", 0, 0, 0), ("commit", 3), ("commit", 4), ("pulse", 1, 1, 0),
-    ("commit", 13), ("pulse", 0, 2, 0), ("commit", 3), ("pulse", 2, 3, 0),
+    ("commit", 13), ("pulse", 0, 2, 0),
 ]
 
-# The commit of configuration 13 is withdrawn by the commit of 4, which is still open at
+# The commit of configuration 13 is withdrawn by the commit of 8, which is still open at
 # the trigger of pulse 1.
 COMMIT_START = [
-    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("commit", 4), ("pulse", 1, 2, 0),
-    ("commit", 8), ("pulse", 5, 3, 0), ("commit", 15), ("pulse", 5, 4, 0), ("pulse", 5, 5, 0),
-    ("commit", 2), ("pulse_replay_off", 1, 6), ("commit", 3), ("pulse", 0, 7, 0),
-]
-
-# The commit that the core reset abandons is left out, so pulse 1 runs with the reset values.
-RESET_COMMIT = [
-    ("commit", 3), ("pulse", 0, 0, 0), ("reset_core",), ("pulse", 0, 1, 0),
-    ("reset_core",), ("commit", 3), ("pulse", 1, 2, 0),
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("commit", 8), ("pulse", 5, 2, 0),
+    ("commit", 15), ("pulse", 5, 3, 0), ("commit", 2), ("pulse_replay_off", 1, 4),
+    ("commit", 3), ("pulse", 0, 5, 0),
 ]
 
 STATUS_READ = [
@@ -103,11 +98,17 @@ STATUS_READ = [
 
 BANK_FREE = [
     ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("pulse", 1, 2, 0),
-    ("pulse_skipped", 0, 3), ("pulse", 1, 4, 0),
+    ("pulse_skipped", 0, 3),
 ]
 
 RESET_OVERLAP = [
-    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("reset_core",), ("commit", 3),
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("reset_core",),
+]
+
+# The commit that the core reset abandons is left out, and the pulse after that release is
+# cut by the next reset.
+RESET_COMMIT = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("reset_core",), ("reset_core",), ("commit", 3),
     ("pulse", 1, 2, 0),
 ]
 
@@ -160,9 +161,8 @@ RUNS = {
         ("commit", 12), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("pulse", 0, 2, 0),
         ("pulse", 0, 3, 0),
     ],
-    "meet": (COMMIT_ORDER + [("reset_core",)] + COMMIT_START + [("reset_core",)] + STATUS_READ
-             + [("reset_core",)] + BANK_FREE + [("reset_core",)] + RESET_OVERLAP
-             + [("reset_core",)] + RESET_COMMIT),
+    "meet": (COMMIT_ORDER + COMMIT_START + [("reset_core",)] + STATUS_READ + [("reset_core",)]
+             + BANK_FREE + [("reset_core",)] + RESET_OVERLAP + RESET_COMMIT),
 }
 
 

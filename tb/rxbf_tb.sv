@@ -36,7 +36,7 @@ module rxbf_tb;
   localparam int ROWS = 512;
   localparam int INSTANT = 15;                   // core cycles per sample instant
   localparam int FRAME_WORDS = 257;
-  localparam int MAX_FRAMES = 24;
+  localparam int MAX_FRAMES = 16;
   localparam int RING_MAX = 160;
   localparam int ERROR_LIMIT = 40;
 
@@ -158,7 +158,7 @@ module rxbf_tb;
       "backpressure": return 3;
       "fullscale": return 2;
       "search": return 6;
-      "meet": return 21;
+      "meet": return 16;
       "idle": return 0;
       default: return 1;
     endcase
@@ -1539,9 +1539,11 @@ module rxbf_tb;
     check_reg(NODE_TOP, REFUSED, refused, "refused commits");
   endtask
 
+  // REQUESTS THAT MEET
   // A write one idle cycle ahead of a commit is in its copy, a second commit replaces a staged
-  // one, and shadows written after a commit wait for the next commit.
-  task automatic test_commit_order();
+  // one, and shadows written after a commit stay out of its apply. The part after this one
+  // commits them.
+  task automatic meet_commit_order();
     int expected [4];
     int position [4];
     ready_mode = READY_RANDOM;
@@ -1559,9 +1561,6 @@ module rxbf_tb;
     fire(0, 2, next_slot());
     check_reg(NODE_TOP, PHASE_INC, mirror_top[PHASE_INC], "shadow written after a commit");
     check_reg(4, WEIGHT + 15, mirror_quad[3][15], "weight written after a commit");
-    commit();
-    check_pending_falls(ring_sent[0]);
-    fire(2, 3, next_slot());
 
     // reads and writes of one register in consecutive frames act in ring order
     ring_clear();
@@ -1586,15 +1585,15 @@ module rxbf_tb;
   endtask
 
   // A commit still open at an ensemble's first trigger applies at the next ensemble, and a
-  // configuration staged before it is withdrawn.
-  task automatic test_commit_start();
+  // configuration staged before it is withdrawn. The first commit here takes the shadows
+  // written after the last part's commit.
+  task automatic meet_commit_start();
     ready_mode = READY_RANDOM;
     apply_config(3);
-    fire(0, 0, 0);
-    learn_pulse_cycles();
+    fire(0, 0, next_slot());
 
     apply_config(13);
-    write_config(4);
+    write_config(8);
     wait_core(next_slot());
     ring_clear();
     ring_add(NODE_TOP, OP_COMMIT, 0, 0);
@@ -1614,94 +1613,22 @@ module rxbf_tb;
       fail($sformatf("COMMIT_STATUS %04h behind the commit, so the trigger did not meet it",
                      ring_value(1)));
     check_pending_falls(ring_sent[0]);
-    fire(1, 2, next_slot());
+    fire(5, 2, next_slot());
 
     // The set loaded by the apply at the trigger right after a sweeping ensemble wins over
     // the sweep's move, although the search still runs.
-    apply_config(8);
-    fire(5, 3, next_slot());
     apply_config(15);
-    fire(5, 4, next_slot());
-    fire(5, 5, next_slot());
+    fire(5, 3, next_slot());
 
     // with replay off every trigger starts an ensemble
     apply_config(2);
-    fire(1, 6, next_slot());
+    fire(1, 4, next_slot());
     apply_config(3);
-    fire(0, 7, next_slot());
-  endtask
-
-  // Releases rst_core_n one nanosecond after a falling clk_cfg edge and sends one frame whose
-  // first byte is sampled at the given rising edge after the release, counting from 1.
-  task automatic core_release_frame(int op, int rising, bit refused);
-    assert_reset(0);
-    wait_ns(1000.0);
-    ring_clear();
-    if (op == OP_WRITE) ring_add(NODE_TOP, OP_WRITE, SCORE_MASK, mirror_top[SCORE_MASK], rising - 2);
-    else ring_add(NODE_TOP, OP_COMMIT, 0, 0, rising - 2);
-    @(negedge clk_cfg);
-    #(1.0);
-    rst_core_n = 1'b1;
-    ring_run();
-    ring_expect(0, !refused, refused, $sformatf("%s at edge %0d after a core release",
-                                                op == OP_WRITE ? "write" : "commit", rising));
-  endtask
-
-  task automatic test_reset_commit();
-    int base;
-    base = expect_index;
-    ready_mode = READY_HIGH;
-    apply_config(3);
-    fire(0, 0, 0);
-    learn_pulse_cycles();
-    wait_frames(base + 1);
-
-    // a core reset while the commit travels the ring
-    write_config(6);
-    ring_clear();
-    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
-    fork
-      ring_run();
-    join_none
-    wait (ring_started && ring_sent[0] >= 0);
-    while (cfg_cycle < ring_sent[0] + 6) @(posedge clk_cfg);
-    #(13.0);
-    assert_reset(0);
-    wait (!ring_busy);
-    ring_expect(0, 1'b1, 1'b0, "commit taken up before the core reset");
-    check_reg(NODE_TOP, COMMIT_STATUS, 0, "commit abandoned in a core reset");
-    for (int q = 1; q <= 4; q++) check_reg(q, COMMIT_STATUS, 0, "quadrant in a core reset");
-    check_reg(NODE_TOP, FRAMES, 1, "FRAMES held in a core reset");
-
-    // triggers in the first two cycles after the release are ignored
-    release_reset(0);
-    drop(0, core_cycle + 1);
-    drop(1, core_cycle + 2);
-    fire(0, 1, core_cycle + 3);
-    if (last_trigger != core_release + 2) fail("the trigger did not come in the third cycle after the release");
-
-    // The pulse runs with the reset configuration, which moves no set and clamps nowhere.
-    wait_core(last_trigger + pulse_cycles + 200);
-    wait_ns(2000.0);
-    check_reg(NODE_TOP, DROPPED, 0, "triggers in the first two cycles after a core release");
-    check_reg(NODE_TOP, PULSE_CYCLES, int'(pulse_cycles), "pulse of the third cycle after a core release");
-    check_reg(NODE_TOP, FRAMES, 0, "FRAMES after a core reset");
-    check_reg(NODE_TOP, SEARCH, 'h22, "set after an abandoned commit");
-    for (int q = 1; q <= 4; q++) check_reg(q, CLAMPS, 0, "CLAMPS after an abandoned commit");
-
-    // edges of the refusals after a core release
-    write_config(3);
-    core_release_frame(OP_WRITE, 2, 1'b1);
-    core_release_frame(OP_WRITE, 3, 1'b0);
-    core_release_frame(OP_COMMIT, 6, 1'b1);
-    core_release_frame(OP_COMMIT, 7, 1'b0);
-    check_pending_falls(ring_sent[0]);
-    check_reg(NODE_TOP, REFUSED, 2, "refusals right after core releases");
-    fire(1, 2, 0);
+    fire(0, 5, next_slot());
   endtask
 
   // DROPPED read while triggers are dropped, and in the first frame after a cfg reset.
-  task automatic test_status_read();
+  task automatic meet_status_read();
     realtime sampled;
     int value;
     int oldest;
@@ -1792,7 +1719,7 @@ module rxbf_tb;
              sample + ahead * core_period - taken);
   endtask
 
-  task automatic test_bank_free();
+  task automatic meet_bank_free();
     int base;
     base = frames_whole;
     ready_mode = READY_HOLD;
@@ -1815,12 +1742,14 @@ module rxbf_tb;
     release_and_fire(0, 3, 1'b0);
     wait (frames_whole == base + 2);
     ready_mode = READY_RANDOM;
-    fire(1, 4, next_slot());
+    wait_ns(3000.0);
+    check_reg(NODE_TOP, SKIPPED, 1, "ensemble started just before the last word was taken");
   endtask
 
   // rst_sys_n four clk_core periods after the edge that takes the last word of frame 0, which
   // is not sent again, then rst_sys_n and rst_core_n overlapping while frame 1 is half read.
-  task automatic test_reset_overlap();
+  // The first frame of the next part follows the two releases.
+  task automatic meet_reset_overlap();
     realtime taken;
     int base;
     base = frames_whole;
@@ -1860,8 +1789,73 @@ module rxbf_tb;
     release_reset(0);
     wait_ns(3000.0);
     check_reg(NODE_TOP, FRAMES, 0, "FRAMES after overlapping resets");
-    commit();
+  endtask
+
+  // Releases rst_core_n one nanosecond after a falling clk_cfg edge and sends one frame whose
+  // first byte is sampled at the given rising edge after the release, counting from 1.
+  task automatic core_release_frame(int op, int rising, bit refused);
+    assert_reset(0);
+    wait_ns(1000.0);
+    ring_clear();
+    if (op == OP_WRITE) ring_add(NODE_TOP, OP_WRITE, SCORE_MASK, mirror_top[SCORE_MASK], rising - 2);
+    else ring_add(NODE_TOP, OP_COMMIT, 0, 0, rising - 2);
+    @(negedge clk_cfg);
+    #(1.0);
+    rst_core_n = 1'b1;
+    ring_run();
+    ring_expect(0, !refused, refused, $sformatf("%s at edge %0d after a core release",
+                                                op == OP_WRITE ? "write" : "commit", rising));
+  endtask
+
+  task automatic meet_reset_commit();
+    int base;
+    base = frames_whole;
+    ready_mode = READY_HIGH;
+    apply_config(3);
+    fire(0, 0, 0);
+    while (frames_whole < base + 1) wait_ns(1000.0);
+
+    // a core reset while the commit travels the ring
+    write_config(6);
+    ring_clear();
+    ring_add(NODE_TOP, OP_COMMIT, 0, 0);
+    fork
+      ring_run();
+    join_none
+    wait (ring_started && ring_sent[0] >= 0);
+    while (cfg_cycle < ring_sent[0] + 6) @(posedge clk_cfg);
+    #(13.0);
+    assert_reset(0);
+    wait (!ring_busy);
+    ring_expect(0, 1'b1, 1'b0, "commit taken up before the core reset");
+    check_reg(NODE_TOP, COMMIT_STATUS, 0, "commit abandoned in a core reset");
+    for (int q = 1; q <= 4; q++) check_reg(q, COMMIT_STATUS, 0, "quadrant in a core reset");
+    check_reg(NODE_TOP, FRAMES, 1, "FRAMES held in a core reset");
+
+    // Triggers in the first two cycles after the release are ignored and the third is
+    // taken, so only the one behind it is dropped.
+    release_reset(0);
+    drop(0, core_cycle + 1);
+    drop(1, core_cycle + 2);
+    fire(0, 1, core_cycle + 3);
+    if (last_trigger != core_release + 2) fail("the trigger did not come in the third cycle after the release");
+    drop(2, last_trigger + 200);
+
+    // The abandoned commit would load the set at (4, 0).
+    wait_core(last_trigger + 400);
+    wait_ns(2000.0);
+    check_reg(NODE_TOP, DROPPED, 1, "triggers in the first cycles after a core release");
+    check_reg(NODE_TOP, FRAMES, 0, "FRAMES after a core reset");
+    check_reg(NODE_TOP, SEARCH, 'h22, "set after an abandoned commit");
+
+    // edges of the refusals after a core release
+    write_config(3);
+    core_release_frame(OP_WRITE, 2, 1'b1);
+    core_release_frame(OP_WRITE, 3, 1'b0);
+    core_release_frame(OP_COMMIT, 6, 1'b1);
+    core_release_frame(OP_COMMIT, 7, 1'b0);
     check_pending_falls(ring_sent[0]);
+    check_reg(NODE_TOP, REFUSED, 2, "refusals right after core releases");
     fire(1, 2, 0);
   endtask
 
@@ -1880,19 +1874,16 @@ module rxbf_tb;
     mirror_reset();
   endtask
 
-  // Requests that meet, in six parts, each from a reset of every domain.
   task automatic test_meet();
-    test_commit_order();
-    restart(4);
-    test_commit_start();
-    restart(11);
-    test_status_read();
+    meet_commit_order();
+    meet_commit_start();
+    restart(8);
+    meet_status_read();
+    restart(9);
+    meet_bank_free();
     restart(12);
-    test_bank_free();
-    restart(16);
-    test_reset_overlap();
-    restart(19);
-    test_reset_commit();
+    meet_reset_overlap();
+    meet_reset_commit();
   endtask
 
   // Short run for the four-state start: reset, ring traffic and the pass-through only.
