@@ -674,6 +674,11 @@ Register ring and commits
      - the set moves to ``SET_POS`` once the search ends, in place of the
        search's move, and the new ensemble uses ``SET_POS``
      - ``meet``
+   * - configuration applied at a trigger while the previous ensemble's
+       search still runs
+     - that search and its header use the finished ensemble's ``SCORE_MASK``
+       and threshold
+     - ``search``
    * - commit while ``CTRL.replay`` is low
      - applied at the next accepted trigger
      - ``meet``
