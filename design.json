@@ -90,7 +90,8 @@
       "+test=search",
       "+test=fullscale",
       "+test=gates4",
-      "+test=first_beat"
+      "+test=first_beat",
+      "+test=meet"
     ]
   },
   "spec": "doc/plan.rst",

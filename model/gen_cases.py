@@ -72,6 +72,44 @@ CONFIGS = [
     (0b101, 4, 1, 2, 8192, 18, 0xFF, 0, 0, 3, 2),                # 12 first beat
     (0b101, 1, 3, 2, 14000, 17, 0xFF, 0, 0, 0, 2),               # 13 single pulse, abandoned
     (0b101, 2, 2, 2, 14000, 0, 0xFF, 0, 0, 2, 0),                # 14 silence, every bit of the gate sums
+    (0b111, 1, 1, 3, 16384, 18, 0xFF, 0xFFFFFFFF, 0, 0, 0),      # 15 search, set loaded at (1, 3)
+]
+
+# PARTS OF THE RUN meet
+# The first two parts run on without a reset, as do the last two; the others follow a reset
+# of every domain.
+
+COMMIT_ORDER = [
+    ("commit", 13), ("pulse", 0, 0, 0), ("commit", 3), ("commit", 4), ("pulse", 1, 1, 0),
+    ("commit", 13), ("pulse", 0, 2, 0),
+]
+
+# The commit of configuration 13 is withdrawn by the commit of 8, which is still open at
+# the trigger of pulse 1.
+COMMIT_START = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("commit", 8), ("pulse", 5, 2, 0),
+    ("commit", 15), ("pulse", 5, 3, 0), ("commit", 2), ("pulse_replay_off", 1, 4),
+    ("commit", 3), ("pulse", 0, 5, 0),
+]
+
+STATUS_READ = [
+    ("commit", 3), ("pulse", 0, 0, 100),
+]
+
+BANK_FREE = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("pulse", 1, 2, 0),
+    ("pulse_skipped", 0, 3),
+]
+
+RESET_OVERLAP = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("pulse", 2, 1, 0), ("reset_core",),
+]
+
+# The commit that the core reset abandons is left out, and the pulse after that release is
+# cut by the next reset.
+RESET_COMMIT = [
+    ("commit", 3), ("pulse", 0, 0, 0), ("reset_core",), ("reset_core",), ("commit", 3),
+    ("pulse", 1, 2, 0),
 ]
 
 # Each run is a list of steps: ("commit", config), ("pulse", stimulus, p, dropped),
@@ -123,6 +161,8 @@ RUNS = {
         ("commit", 12), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("pulse", 0, 2, 0),
         ("pulse", 0, 3, 0),
     ],
+    "meet": (COMMIT_ORDER + COMMIT_START + [("reset_core",)] + STATUS_READ + [("reset_core",)]
+             + BANK_FREE + [("reset_core",)] + RESET_OVERLAP + RESET_COMMIT),
 }
 
 
