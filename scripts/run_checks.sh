@@ -23,16 +23,20 @@ report() {
 for group in "$@"; do
   IFS=+ read -r -a steps <<< "$group"
   pids=()
-  starts=()
   for step in "${steps[@]}"; do
-    starts+=("$SECONDS")
-    make --no-print-directory "$step" > "build/checks/$step.log" 2>&1 &
+    (
+      start=$SECONDS
+      make --no-print-directory "$step" > "build/checks/$step.log" 2>&1
+      status=$?
+      echo $((SECONDS - start)) > "build/checks/$step.seconds"
+      exit $status
+    ) &
     pids+=("$!")
   done
   for index in "${!steps[@]}"; do
     wait "${pids[$index]}"
     status=$?
-    report "${steps[$index]}" "$status" $((SECONDS - ${starts[$index]}))
+    report "${steps[$index]}" "$status" "$(cat "build/checks/${steps[$index]}.seconds")"
   done
 done
 
