@@ -120,3 +120,23 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 695,752 of cells
      - 35,814
+   * - `closure <closure.rst>`_ rxbf_quad
+     - 324ece3
+     - GDS; whole sign-off, SIGNOFF PASS, from ``make signoff``
+     - +0.736
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 530,367 of cells
+     - 29,533
+   * - `closure <closure.rst>`_ rxbf
+     - 324ece3
+     - GDS; whole sign-off, SIGNOFF PASS, from ``make signoff``
+     - +0.592
+     - 0
+     - +0.103
+     - 1 gcell edge short of its tracks at global route
+     - 0
+     - 716,610 of cells
+     - 38,649

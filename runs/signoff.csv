@@ -6,19 +6,19 @@ rxbf,bench_idle_end_ns,1.17285e+06
 rxbf,bench_idle_start_ns,1.12375e+06
 rxbf,bench_pulse_cycles,15968
 rxbf,bench_replay_cycles,8192
-rxbf,cell_area_um2,695752
+rxbf,cell_area_um2,716610
 rxbf,core_area_um2,9.34403e+06
 rxbf,die_area_um2,9.43838e+06
 rxbf,excepted_endpoints,2186
 rxbf,exceptions,25
-rxbf,hold_slack_ns,0.076941
+rxbf,hold_slack_ns,0.103482
 rxbf,max_delays_ns,14
 rxbf,period_ns,8.333
-rxbf,power_mw,57.4769
-rxbf,setup_slack_ns,0.826998
+rxbf,power_mw,57.2178
+rxbf,setup_slack_ns,0.592308
 rxbf,synth_cells,23240
 rxbf,timed_endpoints,31568
-rxbf,wire_length_um,3.03324e+06
+rxbf,wire_length_um,3.06106e+06
 rxbf_quad,cell_area_um2,530367
 rxbf_quad,core_area_um2,1.75347e+06
 rxbf_quad,die_area_um2,1.79475e+06
@@ -27,7 +27,7 @@ rxbf_quad,exceptions,20
 rxbf_quad,hold_slack_ns,0.109709
 rxbf_quad,max_delays_ns,10
 rxbf_quad,period_ns,8.333
-rxbf_quad,power_mw,8.92647
+rxbf_quad,power_mw,8.68658
 rxbf_quad,setup_slack_ns,0.736105
 rxbf_quad,synth_cells,23906
 rxbf_quad,timed_endpoints,19774

@@ -16,50 +16,52 @@ own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 
 ![Routed top](runs/rxbf-route.png)
 
-The picture is the routed top (run `full-pass`): the four partitions as
+The picture is the routed top (run `closure`): the four partitions as
 blocks, the top's logic and its two result SRAMs in the north strip, the
 streams and partial sums crossing the partitions on Metal5 and TopMetal1, and
 the pass-through in the horizontal channel.
 
 ## Status
 
-Both levels pass their whole sign-off runs: the partition `rxbf_quad` and
-the top `rxbf` end in SIGNOFF PASS (run `full-pass`). The block is **not yet
-handed off**. The block-wide clock skew, a target that the project measures
-itself, misses its limit by 29 ps on sign-off's extraction, and `make
-signoff` has not run in one piece. The RTL is frozen at ac23e66
-(`doc/plan.rst`, section RTL freeze). Each figure below names the run that
-gave it, described in `runs/`, and the commit of that run's scripts.
+One `make signoff` from a clean clone of 324ece3 rebuilt both levels from the
+frozen RTL (ac23e66, `doc/plan.rst`, section RTL freeze) to GDS, ran both
+whole sign-off runs and the project's checks, and ended with every step
+passed (run `closure`, `runs/closure.rst`). Both levels end in SIGNOFF PASS
+with their die-area goals, and `signoff/pending` is empty. The hand-off
+views, the release run and the integration documents are not finished: the
+views are built on a branch of work that is not yet part of `make`, and no
+`--release` run has been made. Each figure below names the run that gave it,
+described in `runs/`, and the commit that run was made from.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | 5fc72f7 |
-| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` in the top's sign-off | 5fc72f7 |
-| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, setup +0.736 ns, hold +0.110 ns, DRC with the kit's extra rules | `full-pass` | 0d774c2 |
-| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS, setup +0.827 ns, hold +0.077 ns, DRC with the kit's main rules | `full-pass` | 74c4c48 |
-| Flat timing across the hierarchy | no negative slack | setup +0.496 ns, hold +0.018 ns, both modes and corners | `full-pass`, `make signoff-checks` | 74c4c48 |
-| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 4.270 ns | `full-pass`, `make signoff-checks` | 74c4c48 |
-| `clk_core` skew, block-wide | at most 0.7 ns | **0.729 ns** (0.689 ns on the flow's RC) | `full-pass`, `make signoff-checks` | 74c4c48 |
-| Partition clock roots | within 0.25 ns | 0.204 ns | `full-pass`, `make signoff-checks` | 74c4c48 |
-| Partition flops behind regional gates | at least 85% | 92.3% | `full-pass`, `make signoff-checks` | 0d774c2 |
-| Standard-cell idle power | at most 16% of full load | 13.2% on the final netlists, clock trees included | `full-pass`, `make signoff-checks` | 74c4c48 |
-| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `full-pass`, `make signoff-checks` | 74c4c48 |
-| Utilization | partition start 53% | partition 55.9% of its core at sign-off; top 30.6% of the area outside the partitions and SRAMs at global placement | `full-pass`, `make signoff-checks` | 0d774c2, 74c4c48 |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.037%, top 0.114% | `full-pass` | 0d774c2, 74c4c48 |
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | 324ece3 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` in the top's sign-off | 324ece3 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, setup +0.736 ns, hold +0.110 ns, die 1,794,727 um2 against the goal of 1,800,000 | `closure` | 324ece3 |
+| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS, setup +0.592 ns, hold +0.103 ns, die 9,438,377 um2 against the goal of 9,460,000 | `closure` | 324ece3 |
+| Flat timing across the hierarchy | no negative slack | setup +0.244 ns, hold +0.001 ns, both modes and corners | `closure` | 324ece3 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.964 ns | `closure` | 324ece3 |
+| `clk_core` skew, block-wide | at most 0.7 ns | 0.694 ns | `closure` | 324ece3 |
+| Partition clock roots | within 0.25 ns | 0.192 ns | `closure` | 324ece3 |
+| Partition flops behind regional gates | at least 85% | 92.3% | `closure` | 324ece3 |
+| Standard-cell idle power | at most 16% of full load | 13.1% on the final netlists, clock trees included | `closure` | 324ece3 |
+| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `closure` | 324ece3 |
+| Utilization | partition start 53% | partition 55.9% of its core at sign-off | `closure` | 324ece3 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.036%, top 0.125% | `closure` | 324ece3 |
 
-The open items stand in `signoff/pending`, each with its figure, and the
-run table is `runs/README.rst`.
-
-The top's DRC leaves out the kit's extra rules, as a release run does for a
-design of over 10,000 cells (`signoff/rxbf.toml`). On the partition, whose
-run included them, they took most of its two hours of DRC, and the top's
-merged GDS is five times its area. The top's DRC and LVS take each partition
-as a black box on the strength of the partition's own passing run.
+The skew meets its limit by 6 ps and flat hold by 1 ps, on a layout that the
+flow reproduces exactly; `runs/closure.rst` gives the paths that set them and
+what would be tried next. Both DRC runs leave out the kit's extra rules, as a
+release run does for a design of over 10,000 cells (`signoff/rxbf.toml`,
+`signoff/rxbf_quad.toml`). The partition's layout is the same as in run
+`full-pass`, whose DRC ran the extra rules too and passed, in two hours. The
+top's DRC and LVS take each partition as a black box on the strength of the
+partition's own passing run.
 
 Both limits files give a planned size of twice the cell counts in the
 statement of work (28,000 for the top against about 14,000, and 34,000 for
 the partition against about 17,000). The design measures 23,240 cells at the
-top and 23,906 in the partition at synthesis (run `full-pass`), above the
+top and 23,906 in the partition at synthesis (run `closure`), above the
 statement's estimates and within the locked figures.
 
 ## Layout of the repository
@@ -98,6 +100,5 @@ checks alone on two whole runs already in their folders. `make clock-doc` and
 `make power-doc`, given the same two folders and the run's name in
 `RUN_NAME`, regenerate two notes in `doc/`: the clock report by region
 (about 35 minutes) and the idle and full-load power by group (about 55
-minutes). The whole runs take
-about three hours on this machine, most of it in the partition's DRC. `make`
-rebuilds every result from the committed files into `build/`.
+minutes). `make signoff` took 59 minutes on this machine from a clean clone.
+`make` rebuilds every result from the committed files into `build/`.
