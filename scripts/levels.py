@@ -15,6 +15,7 @@ VIEWS = REPOSITORY / "build" / "layout" / "views" / "rxbf_quad"
 # Signoff's corner names, with the kit's files for each
 CORNERS = {
     "slow": {"name": "slow_1p08V_125C", "stdcell": "slow_1p08V_125C", "sram": "slow_1p08V_125C", "rc": "max"},
+    "typ": {"name": "typ_1p20V_25C", "stdcell": "typ_1p20V_25C", "sram": "typ_1p20V_25C", "rc": "nom"},
     "fast": {"name": "fast_1p32V_m40C", "stdcell": "fast_1p32V_m40C", "sram": "fast_1p32V_m55C", "rc": "min"},
 }
 SRAMS = {"rxbf_quad": ["RM_IHPSG13_1P_512x64_c2_bm_bist"], "rxbf": ["RM_IHPSG13_1P_256x64_c2_bm_bist"]}
@@ -161,9 +162,10 @@ def from_signoff(design, folder, work):
         raise LevelError(f"{folder}/report.json names {len(layouts)} layouts")
     netlist = folder / "layout" / "final.v"
     spef = {corner: folder / "parasitics" / f"{CORNERS[corner]['name']}.spef" for corner in CORNERS}
-    for path in [netlist, *spef.values()]:
+    for path in [netlist, spef["slow"], spef["fast"]]:
         if not path.is_file():
             raise LevelError(f"missing file {path}")
+    spef = {corner: path for corner, path in spef.items() if path.is_file()}
     written = netlist.stat().st_mtime
     text, renamed = separate_names(netlist.read_text())
     if renamed:
@@ -259,12 +261,33 @@ def resolve(design, path, work):
     return from_flow(design, folder, work)
 
 
+def level_environment(top, corner, level, sdc):
+    """What scripts/level_load.tcl reads: the level alone, each partition by the Liberty view that the top reads."""
+    libraries = liberty(corner, [top])
+    if top in PARTITIONS:
+        libraries += unique_existing([VIEWS / f"{PARTITIONS[top][0]}_{corner}.lib"])
+    if corner not in level.spef:
+        raise LevelError(f"{top} has no parasitics at {corner}")
+    if not Path(level.spef[corner]).is_file():
+        raise LevelError(f"missing file {level.spef[corner]}")
+    return {
+        "LEVEL_TOP": top,
+        "LEVEL_LIBERTY": " ".join(str(path) for path in libraries),
+        "LEVEL_NETLIST": str(level.netlist),
+        "LEVEL_SPEF": str(level.spef[corner]),
+        "LEVEL_SDC": str(sdc),
+    }
+
+
 def flat_environment(top, corner, levels, sdc):
     """What scripts/flat_load.tcl reads: the top linked with each partition copy and every level's SPEF."""
     designs = [top] + ([PARTITIONS[top][0]] if top in PARTITIONS else [])
     missing = [design for design in designs if design not in levels]
     if missing:
         raise LevelError(f"no source for {', '.join(missing)}")
+    for design in designs:
+        if corner not in levels[design].spef:
+            raise LevelError(f"{design} has no parasitics at {corner}")
     spef = [("", levels[top].spef[corner])]
     if top in PARTITIONS:
         partition, instances = PARTITIONS[top]
