@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] flat_load.tcl]
+report_parasitic_annotation
+source [file join [file dirname [info script]] port_paths.tcl]
