@@ -9,7 +9,8 @@ SIGNOFF ?= signoff
 
 .PHONY: all check model-test bench bench-quad bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
-	signoff-quad signoff-quad-slack
+	signoff-quad signoff-quad-slack views views-gds views-netlist views-spef views-sdc views-check views-sdc-check \
+	views-update
 
 # Every result in flow order: the partition first, its views, then the top.
 all: model-test bench synth equiv layout-quad-place equiv-placed early-quad crossings-quad layout-quad-detail \
@@ -84,3 +85,80 @@ signoff-quad:
 
 signoff-quad-slack:
 	$(SIGNOFF) run signoff/rxbf_quad.toml --only slack,electrical --out build/signoff-rxbf_quad-slack
+
+# HAND-OFF VIEWS
+# Built into build/views/ from the signed-off layout: the flow's final results
+# and both levels' whole sign-off runs (SIGNOFF_TOP_OUT, SIGNOFF_QUAD_OUT), whose
+# inputs must still be the files on disk. The LEF, Liberty and SDC views are
+# committed in views/ as well; make views-update copies them there.
+VIEWS_DIR := build/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_TOP_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/base
+VIEWS_QUAD_LAYOUT := build/layout/results/ihp-sg13g2/rxbf_quad/base
+VIEWS_QUAD_ABSTRACT := build/layout/views/rxbf_quad
+VIEWS_CORNERS := slow typ fast
+VIEWS_MODES := func shift
+VIEWS_SDC := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_MODES:%=rxbf_$(corner).%.sdc))
+COMMITTED_VIEWS := rxbf.lef rxbf_quad.lef $(VIEWS_CORNERS:%=rxbf_%.lib) $(VIEWS_SDC)
+
+views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-check views-sdc-check
+
+$(VIEWS_WORK)/inputs.ok: $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_QUAD_OUT)/report.json \
+		$(VIEWS_TOP_LAYOUT)/6_final.gds $(VIEWS_TOP_LAYOUT)/6_final.def $(VIEWS_TOP_LAYOUT)/6_final.odb \
+		$(VIEWS_QUAD_LAYOUT)/6_final.gds $(VIEWS_QUAD_ABSTRACT)/rxbf_quad.lef scripts/views_inputs.py
+	mkdir -p $(@D)
+	python3 scripts/views_inputs.py --report $(SIGNOFF_TOP_OUT)/report.json --design rxbf \
+		--file $(VIEWS_TOP_LAYOUT)/6_final.gds --file $(VIEWS_QUAD_LAYOUT)/6_final.gds \
+		--file $(VIEWS_QUAD_ABSTRACT)/rxbf_quad.lef --partition-report $(SIGNOFF_QUAD_OUT)/report.json \
+		--database $(VIEWS_TOP_LAYOUT)/6_final.odb $(VIEWS_TOP_LAYOUT)/6_final.def
+	python3 scripts/views_inputs.py --report $(SIGNOFF_QUAD_OUT)/report.json --design rxbf_quad \
+		--file $(VIEWS_QUAD_LAYOUT)/6_final.gds
+	touch $@
+
+# The merged top with the partitions and SRAMs, as sign-off's DRC and LVS read it.
+views-gds: $(VIEWS_WORK)/inputs.ok
+	cp -p $(VIEWS_TOP_LAYOUT)/6_final.gds $(VIEWS_DIR)/rxbf.gds
+
+# Each level's final netlist, as gate simulation reads it and with supply pins
+# as LVS compares it.
+views-netlist: $(VIEWS_WORK)/inputs.ok
+	for form in v pg.v; do \
+		cp -p $(SIGNOFF_TOP_OUT)/layout/final.$$form $(VIEWS_DIR)/rxbf.$$form && \
+		cp -p $(SIGNOFF_QUAD_OUT)/layout/final.$$form $(VIEWS_DIR)/rxbf_quad.$$form || exit 1; \
+	done
+
+# Sign-off's extraction of each level: max RC at slow, nominal at typical, min RC at fast.
+views-spef: $(VIEWS_WORK)/inputs.ok
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		cp -p $(SIGNOFF_TOP_OUT)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/rxbf_$${corner%%:*}.spef && \
+		cp -p $(SIGNOFF_QUAD_OUT)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/rxbf_quad_$${corner%%:*}.spef || exit 1; \
+	done
+
+# One SDC a mode and corner, since the port budgets count from a clock arrival
+# that differs between corners.
+views-sdc: $(VIEWS_SDC:%=$(VIEWS_DIR)/%)
+
+$(VIEWS_DIR)/rxbf_%.func.sdc: constraints/rxbf.func.sdc $(VIEWS_WORK)/arrivals_%.func.tsv scripts/views_sdc.py
+	python3 scripts/views_sdc.py --constraints $< --corner $* --arrivals $(word 2,$^) --out $@
+
+$(VIEWS_DIR)/rxbf_%.shift.sdc: constraints/rxbf.shift.sdc $(VIEWS_WORK)/arrivals_%.shift.tsv scripts/views_sdc.py
+	python3 scripts/views_sdc.py --constraints $< --corner $* --arrivals $(word 2,$^) --out $@
+
+# The Liberty model against flat timing of both netlists on the port paths; an
+# open timer times both, in the functional mode.
+views-check: views-liberty views-sdc
+	python3 scripts/model_check.py \
+		$(foreach corner,$(VIEWS_CORNERS),--model $(corner)=$(VIEWS_DIR)/rxbf_$(corner).lib \
+			--sdc $(corner)=$(VIEWS_DIR)/rxbf_$(corner).func.sdc) \
+		--source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --out $(VIEWS_WORK)/model_check
+
+# Each SDC view against the committed SDC on the port paths of the top with its
+# partitions by their Liberty: inputs must time alike, outputs never better.
+views-sdc-check: $(VIEWS_WORK)/sdc_check/paths.ok
+	python3 scripts/sdc_check.py $(foreach mode,$(VIEWS_MODES),$(foreach corner,$(VIEWS_CORNERS),\
+		--pair $(mode)/$(corner)=$(VIEWS_WORK)/sdc_check/$(mode).$(corner).committed.tsv,$(VIEWS_WORK)/sdc_check/$(mode).$(corner).view.tsv))
+
+views-update: views
+	cp $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%) views/
+
+-include tools/views.mk

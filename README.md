@@ -77,6 +77,7 @@ statement's estimates and within the locked figures.
 | `signoff/` | sign-off configuration of each level, locked limits and the pending list |
 | `tools/` | everything that names the team's synthesis, place and route, simulation and equivalence tools |
 | `runs/` | the table of runs, run records and layout pictures |
+| `views/` | the hand-off LEF, Liberty and SDC views, written by `make views` |
 
 ## Building and testing
 
@@ -97,3 +98,57 @@ each and then the project's own checks, and `make signoff-checks` runs those
 checks alone on two whole runs already in their folders. The whole runs take
 about three hours on this machine, most of it in the partition's DRC. `make`
 rebuilds every result from the committed files into `build/`.
+
+## Hand-off views
+
+`make views` builds the integrator's views of the signed-off block into
+`build/views/`. It reads the flow's final results of both levels under
+`build/layout/` and the two whole sign-off runs that `SIGNOFF_TOP_OUT` and
+`SIGNOFF_QUAD_OUT` name (by default `build/signoff/rxbf` and
+`build/signoff/rxbf_quad`, where `make signoff` writes them). It refuses to
+start unless both runs passed and the GDS files, the top's DEF and the
+partition's abstract are still the files those runs read. Each view has its
+own target.
+
+| View | Files in `build/views/` | Target | Committed in `views/` |
+|---|---|---|---|
+| GDS | `rxbf.gds`, the merged top with the partitions and SRAMs that DRC and LVS passed | `make views-gds` | no |
+| LEF | `rxbf.lef`, the top's abstract, and `rxbf_quad.lef`, the partition's abstract as the top reads it | `make views-lef` | yes |
+| Liberty | `rxbf_slow.lib`, `rxbf_typ.lib`, `rxbf_fast.lib` | `make views-liberty` | yes |
+| Netlist | `rxbf.v` and `rxbf_quad.v` as gate simulation reads them, `rxbf.pg.v` and `rxbf_quad.pg.v` with supply pins as LVS compares them | `make views-netlist` | no |
+| SPEF | `rxbf_CORNER.spef` and `rxbf_quad_CORNER.spef`, sign-off's extraction with max RC at slow, nominal RC at typical and min RC at fast | `make views-spef` | no |
+| SDC | `rxbf_CORNER.func.sdc` and `rxbf_CORNER.shift.sdc` | `make views-sdc` | yes |
+
+The abstract closes Metal1 to TopMetal1 over the whole die and gives every
+signal pin with its layer and place. TopMetal2 carries only the supply
+straps, which are the `VDD` and `VSS` pins, so the chip can route between
+them on that layer.
+
+The Liberty model is written from both levels' final netlists with
+sign-off's parasitics, flat, in the functional mode and one corner per
+session. Its constraints leave out the driving cells, which would add the
+clock port's driver to every arc.
+
+The SDC views stand alone. They source no file and give every port delay as
+a number against the clock port, and they keep every exception of
+`constraints/` with its reason. The committed constraints count each port
+budget from the clock pin of the register nearest the clock's mean arrival.
+That arrival differs between corners, so there is one SDC for each mode and
+corner, with the arrival that the top with its partitions gives at that
+corner. Inputs then time as the committed constraints do. Outputs lose the
+timer's credit for the clock path that the reference register shares with
+the output's register, so they are slightly pessimistic.
+
+Two checks end `make views`. `make views-check` times the port paths of
+each port group on the Liberty model and flat on both netlists, both in the
+open timer under the same SDC view, and fails where the slack differs by
+more than 20 ps. `make views-sdc-check` times every port of the top, with
+its partitions by their Liberty, under the committed SDC and under each SDC
+view. It fails where an input's slack differs by more than 2 ps or an
+output's slack is more than 2 ps better under the view.
+
+The committed views must be rebuilt from every new layout. Once that
+layout has passed sign-off, `make views-update` rebuilds the views and
+copies the LEF, Liberty and SDC views into `views/` for a commit, and the
+`rebuilt` check of each level's sign-off shows whether the committed views
+still equal the built ones.
