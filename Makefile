@@ -90,7 +90,7 @@ signoff-quad-slack:
 # Built into build/views/ from the signed-off layout: the flow's final results
 # and both levels' whole sign-off runs (SIGNOFF_TOP_OUT, SIGNOFF_QUAD_OUT), whose
 # inputs must still be the files on disk. The LEF, Liberty and SDC views are
-# committed in views/ as well; make views-update copies them there.
+# committed in views/ as well, and make views-update copies them there.
 VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_TOP_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/base
@@ -119,8 +119,8 @@ $(VIEWS_WORK)/inputs.ok: $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_QUAD_OUT)/repo
 views-gds: $(VIEWS_WORK)/inputs.ok
 	cp -p $(VIEWS_TOP_LAYOUT)/6_final.gds $(VIEWS_DIR)/rxbf.gds
 
-# Each level's final netlist, as gate simulation reads it and with supply pins
-# as LVS compares it.
+# Each level's final netlist as gate simulation reads it, and with supply pins
+# from the database that LVS compares the GDS with.
 views-netlist: $(VIEWS_WORK)/inputs.ok
 	for form in v pg.v; do \
 		cp -p $(SIGNOFF_TOP_OUT)/layout/final.$$form $(VIEWS_DIR)/rxbf.$$form && \

@@ -115,7 +115,7 @@ own target.
 | GDS | `rxbf.gds`, the merged top with the partitions and SRAMs that DRC and LVS passed | `make views-gds` | no |
 | LEF | `rxbf.lef`, the top's abstract, and `rxbf_quad.lef`, the partition's abstract as the top reads it | `make views-lef` | yes |
 | Liberty | `rxbf_slow.lib`, `rxbf_typ.lib`, `rxbf_fast.lib` | `make views-liberty` | yes |
-| Netlist | `rxbf.v` and `rxbf_quad.v` as gate simulation reads them, `rxbf.pg.v` and `rxbf_quad.pg.v` with supply pins as LVS compares them | `make views-netlist` | no |
+| Netlist | `rxbf.v` and `rxbf_quad.v` as gate simulation reads them, and `rxbf.pg.v` and `rxbf_quad.pg.v` with supply pins, from the database that LVS compares the GDS with | `make views-netlist` | no |
 | SPEF | `rxbf_CORNER.spef` and `rxbf_quad_CORNER.spef`, sign-off's extraction with max RC at slow, nominal RC at typical and min RC at fast | `make views-spef` | no |
 | SDC | `rxbf_CORNER.func.sdc` and `rxbf_CORNER.shift.sdc` | `make views-sdc` | yes |
 
