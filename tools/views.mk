@@ -1,6 +1,7 @@
-# HAND-OFF VIEWS: LEF AND LIBERTY
-# laypnr writes the top's abstract from its final database, and its timing
-# model and clock arrivals from both levels' netlists with sign-off's parasitics.
+# HAND-OFF VIEWS
+# laypnr writes the top's abstract from its final database, its timing model
+# from both levels' netlists with sign-off's parasitics, and the clock arrivals
+# and port paths that the SDC views and their check need.
 .PHONY: views-lef views-liberty
 
 VIEWS_MODEL_SDC := $(VIEWS_WORK)/rxbf.func.model.sdc
@@ -9,6 +10,7 @@ define run_view
 	$(1) nice $(LAYPNR) -no_init -threads 4 -exit $(2) > $(3) 2>&1 || { tail -20 $(3); rm -f $@; exit 1; }
 endef
 
+# LEF
 views-lef: $(VIEWS_DIR)/rxbf.lef $(VIEWS_DIR)/rxbf_quad.lef
 
 $(VIEWS_DIR)/rxbf.lef: $(VIEWS_TOP_LAYOUT)/6_final.odb $(VIEWS_WORK)/inputs.ok flow/scripts/abstract_top.tcl
@@ -19,6 +21,7 @@ $(VIEWS_DIR)/rxbf_quad.lef: $(VIEWS_QUAD_ABSTRACT)/rxbf_quad.lef $(VIEWS_WORK)/i
 	{ echo "# Copied by make views-lef from the abstract that the top was signed off with, written by flow/scripts/write_views.tcl"; \
 		sed '1{/^# generated-by: laypnr/d}' $<; } > $@
 
+# LIBERTY
 views-liberty: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/rxbf_%.lib)
 
 # The model is written without the driving cells, which would count the clock
