@@ -86,7 +86,7 @@ def test_sdc_view_needs_each_clock_arrival(tmp_path):
 
 # INPUTS OF THE VIEWS
 
-def signed_off(tmp_path, verdict="PASS"):
+def signed_off(tmp_path, verdict="PASS", failed=()):
     layout = tmp_path / "build" / "final.gds"
     layout.parent.mkdir(parents=True)
     layout.write_bytes(b"layout")
@@ -96,7 +96,9 @@ def signed_off(tmp_path, verdict="PASS"):
     inputs = {"build/final.gds": hashlib.sha256(b"layout").hexdigest(),
               "build/signoff-quad/report.json": hashlib.sha256(b"{}").hexdigest()}
     report = tmp_path / "report.json"
-    report.write_text(json.dumps({"top": "rxbf", "verdict": verdict, "not_run": [], "inputs": inputs}))
+    checks = {name: {"status": "fail" if name in failed else "pass"} for name in ("slack", "lvs", "rebuilt")}
+    report.write_text(json.dumps({"top": "rxbf", "verdict": verdict, "not_run": [], "checks": checks,
+                                  "inputs": inputs}))
     return report, partition
 
 
@@ -124,6 +126,17 @@ def test_views_inputs_fail_on_an_open_run(tmp_path):
     run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="OPEN"))
     assert run.returncode == 1
     assert "ends in OPEN" in run.stdout
+
+
+def test_views_inputs_take_a_run_that_failed_only_on_its_views(tmp_path):
+    run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="FAIL", failed=("rebuilt",)))
+    assert run.returncode == 0, run.stdout
+
+
+def test_views_inputs_fail_on_a_run_that_failed_on_more(tmp_path):
+    run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="FAIL", failed=("rebuilt", "slack")))
+    assert run.returncode == 1
+    assert "failed: rebuilt, slack" in run.stdout
 
 
 def test_views_inputs_fail_on_another_partition_run(tmp_path):
