@@ -28,10 +28,17 @@ lib = { slow = "$quad_views/rxbf_quad_slow.lib", typical = "$quad_views/rxbf_qua
 report = "$quad_run/report.json"
 
 # HAND-OFF VIEWS
-# make views writes these from the signed-off layout, into build/views.
+# make views writes these into build/views from this level's whole run, so they
+# differ from the committed ones after every new layout until they are committed
+# again. The partition's abstract is listed here rather than at its own level,
+# whose run must pass before the top's can.
 [[rebuilt]]
 committed = "views/rxbf.lef"
 built = "build/views/rxbf.lef"
+
+[[rebuilt]]
+committed = "views/rxbf_quad.lef"
+built = "build/views/rxbf_quad.lef"
 
 [[rebuilt]]
 committed = "views/rxbf_*.lib"

@@ -13,12 +13,6 @@ gds = "$layout/$final.gds"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
-# HAND-OFF VIEWS
-# The abstract that the top was routed and signed off with, as make views copies it.
-[[rebuilt]]
-committed = "views/rxbf_quad.lef"
-built = "build/views/rxbf_quad.lef"
-
 # MODES
 [[mode]]
 name = "func"

@@ -105,10 +105,10 @@ rebuilds every result from the committed files into `build/`.
 `build/views/`. It reads the flow's final results of both levels under
 `build/layout/` and the two whole sign-off runs that `SIGNOFF_TOP_OUT` and
 `SIGNOFF_QUAD_OUT` name (by default `build/signoff/rxbf` and
-`build/signoff/rxbf_quad`, where `make signoff` writes them). It refuses to
-start unless both runs passed and the GDS files, the top's DEF and the
-partition's abstract are still the files those runs read. Each view has its
-own target.
+`build/signoff/rxbf_quad`, where `make signoff` writes them). It first
+checks that both runs passed, the top's `rebuilt` check aside, and that the
+GDS files, the top's DEF and the partition's abstract are still the files
+those runs read. Each view has its own target.
 
 | View | Files in `build/views/` | Target | Committed in `views/` |
 |---|---|---|---|
@@ -161,8 +161,14 @@ flat for the model and view less committed SDC for the outputs.
 | `ring_*` | -6.7, -5.8, -5.2 | -7.3, -5.3, -5.1 | -258, -165, -124 |
 | `scan_out*` | | | -233, -204, -185 |
 
-The committed views must be rebuilt from every new layout. Once that
-layout has passed sign-off, `make views-update` rebuilds the views and
-copies the LEF, Liberty and SDC views into `views/` for a commit, and the
-`rebuilt` check of each level's sign-off shows whether the committed views
-still equal the built ones.
+The committed views must be rebuilt from every new layout, the final
+closure layout included. The `rebuilt` check of the top's sign-off compares
+them with the ones in `build/views/`, so the top's whole run on a new layout
+fails that check alone, and `make views` accepts such a run. `make
+views-update` then rebuilds the views and copies the LEF, Liberty and SDC
+views into `views/` for a commit, after which
+
+    signoff run signoff/rxbf.toml --only rebuilt --out build/signoff-rxbf-rebuilt
+
+shows them equal. For a run in another folder, `make views SIGNOFF_TOP_OUT=...
+SIGNOFF_QUAD_OUT=...` names both runs.
