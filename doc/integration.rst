@@ -10,9 +10,11 @@ where everything is on the die, what may cross it, and how the clocks, resets
 and test mode must be driven. The behaviour at the ports is in the Interface
 of TAMBAQUI-RXBF.
 
-Every figure below names the run it comes from. So far that is run
-``full-pass``, the layouts signed off from the scripts of 0d774c2 (partition)
-and 74c4c48 (top), and the figures will be taken again from the closure run.
+Every figure below names the run it comes from, which is run ``closure``, one
+``make signoff`` from a clean clone of 324ece3. The partition's layout is the
+one of run ``full-pass``. The top was laid out again with a new clock tree, a
+hold repair and new routing, and its outline, pins, supply grid and scan
+chains are the same as in ``full-pass``.
 
 Views
 -----
@@ -66,7 +68,7 @@ rows and a vertical channel of 40 um between the columns. The south strip
 holds the stream registers under their pins, and the north strip the rest of
 the top's logic with the two result SRAMs at its west end.
 
-.. list-table:: Outline (full-pass, the top's outline report and final DEF)
+.. list-table:: Outline (closure, the top's outline report and final DEF)
    :header-rows: 1
 
    * - Item
@@ -106,7 +108,7 @@ edge, around ``clk_core``, which lies over the vertical channel. Each stream
 bit enters on the south edge right under its partition pin, so the bits of
 quadrants 0 and 2 (and of 1 and 3) interleave 2.4 um apart.
 
-.. list-table:: Pins by edge and layer (full-pass, final DEF)
+.. list-table:: Pins by edge and layer (closure, final DEF)
    :header-rows: 1
 
    * - Edge
@@ -160,8 +162,8 @@ Blockages and what may cross the block
 
 The block routes its signals on Metal2 to TopMetal1 and keeps TopMetal2 for
 its supply. Every layer up to TopMetal1 is in use over the whole die (routed
-lengths of Metal2 462 mm, Metal3 966 mm, Metal4 416 mm, Metal5 949 mm and
-TopMetal1 240 mm, full-pass), so nothing of the SoC may be placed on the die
+lengths of Metal2 469 mm, Metal3 976 mm, Metal4 420 mm, Metal5 955 mm and
+TopMetal1 241 mm, closure), so nothing of the SoC may be placed on the die
 or routed across it below TopMetal2.
 
 TopMetal2 holds only the supply straps, which run east to west in pairs (see
@@ -183,8 +185,8 @@ Pass-through abutment
 data follow it as the Interface of TAMBAQUI-RXBF gives. The bus is registered
 three times: at the west end, in the middle and at the east end of the
 horizontal channel, each stage in a 400 x 40 um region of its own. Along the
-channel its wires run on Metal3 and Metal5 (43.7 mm and 70.0 mm of the
-pass-through's 409 nets, full-pass).
+channel its wires run on Metal3 and Metal5 (43.9 mm and 71.1 mm of the
+pass-through's 409 nets, closure).
 
 The pins line up across the block, so two copies, or a neighbour with the
 same pins, abut pin to pin. Bit i of ``raw_in_data`` and ``raw_out_data`` lies
@@ -202,8 +204,8 @@ odd i, and ``raw_in_valid`` and ``raw_out_valid`` at y = 1231.02 um on Metal3.
      - output delay 0.0 to 3.0 ns
 
 The delays count from the block's mean ``clk_core`` arrival at its registers,
-3.862 ns after the pin at the slow corner, 2.429 ns at the typical and
-1.643 ns at the fast (full-pass, the top's sign-off). A neighbour on the
+3.516 ns after the pin at the slow corner, 2.212 ns at the typical and
+1.491 ns at the fast (closure, the top's sign-off). A neighbour on the
 same ``clk_core`` whose registers see the clock at that same time has 3.0 ns
 for its clock-to-output and the wire into ``raw_in``, and 3.0 ns for the wire
 from ``raw_out`` and its own setup. A neighbour whose clock arrives d later
@@ -219,25 +221,28 @@ Clocks and crossings
    * - Clock
      - Period
      - Uncertainty, setup and hold
-     - Mean arrival at the slow corner (full-pass)
+     - Mean arrival at the slow corner (closure)
    * - ``clk_core``
      - 8.333 ns (120 MHz)
      - 0.25 ns, 0.05 ns
-     - 3.862 ns at the top's registers
+     - 3.516 ns at the top's registers
    * - ``clk_sys``
      - 20.833 ns (48 MHz)
      - 0.625 ns, 0.05 ns
-     - 0.394 ns
+     - 0.405 ns
    * - ``clk_cfg``
      - 100 ns (10 MHz)
      - 3.0 ns, 0.05 ns
-     - 1.977 ns
+     - 1.969 ns
 
 The three clocks are asynchronous to each other and need no relation of phase
 or frequency beyond their periods. In scan shift all three run at 40 ns. The
 ``clk_core`` tree reaches every flop and SRAM of the block, the partitions'
-included, within 4.270 ns of the pin, with a block-wide skew of 0.729 ns
-against a target of 0.7 ns (full-pass, open item below).
+included, within 3.964 ns of the pin, with a block-wide skew of 0.694 ns
+against a limit of 0.7 ns, and a spread of 0.192 ns over the four
+partitions' clock roots against 0.25 ns (closure, on sign-off's extraction at
+the slow corner with OCV). The skew meets its limit by only 6 ps (see Open
+items).
 
 Every crossing goes through a synchronizer of two flops, or is qualified by
 one. The functional constraints bound each crossing path to 8.0 ns, one
@@ -282,7 +287,7 @@ crossings.
      - 8.0 ns
 
 ``clk_sys`` and ``clk_cfg`` do not meet. Sign-off's crossing check passed on
-both levels in run ``full-pass``, with the schemes above declared in the
+both levels in run ``closure``, with the schemes above declared in the
 sign-off configuration.
 
 Resets
@@ -340,7 +345,7 @@ through the three ``clk_core`` chains of one partition, and chain 5 through
 the ``clk_cfg`` chains of all four. Each chain runs on one clock and moves one
 bit a rising edge of it.
 
-.. list-table:: Scan chains (full-pass, the stitched layouts' chain lists)
+.. list-table:: Scan chains (closure, the stitched layouts' chain lists)
    :header-rows: 1
 
    * - Chain
@@ -381,7 +386,7 @@ bit a rising edge of it.
      - 54.4 us
 
 A full load of every chain takes 5,852 shift cycles, 234.1 us, and the
-project's shift check passed every chain end to end in run ``full-pass``. The
+project's shift check passed every chain end to end in run ``closure``. The
 scan pins have budgets of 0.0 to 2.0 ns in and out, against the mean arrival
 of the chain's clock. The chains change whenever the layout is stitched again.
 
@@ -395,7 +400,7 @@ one pair every 60 um: 46 pairs with lower edges from y = 15.56 um (``VSS``)
 and 27.56 um (``VDD``) up, each from 7.68 um inside the west edge to 7.84 um
 inside the east edge. One more ``VDD`` strap lies in the horizontal channel at
 y = 1204.00 um, from 26.78 um inside the west edge. The SoC's grid joins the
-straps along their length or at their ends (full-pass, final DEF).
+straps along their length or at their ends (closure, final DEF).
 
 .. list-table:: Grid
    :header-rows: 1
@@ -417,19 +422,19 @@ straps along their length or at their ends (full-pass, final DEF).
      - rails, 0.44 um
      - every row
 
-.. list-table:: Power and drop (full-pass, sign-off of each level)
+.. list-table:: Power and drop (closure, sign-off of each level)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the workload, whole block
-     - 57.48 mW (36.49 mW of it in the partitions and SRAMs)
+     - 57.22 mW (35.53 mW of it in the partitions and SRAMs)
    * - one partition on its own workload
-     - 8.93 mW
+     - 8.69 mW
    * - static drop, top
-     - 0.114% (1.37 mV), limit 1.5%
+     - 0.125% (1.50 mV), limit 1.5%
    * - static drop, partition
-     - 0.037% (0.45 mV), limit 1.5%
+     - 0.036% (0.43 mV), limit 1.5%
 
 The top's drop takes every TopMetal2 strap as an ideal supply, and the
 partition's every TopMetal1 strap, so the two add and the SoC's grid adds its
@@ -438,19 +443,22 @@ own drop up to the straps. The block's budget is 3% in all.
 Open items
 ----------
 
-These stand in the sign-off's pending list at the time of run ``full-pass``.
+Sign-off's pending list has been empty since run ``closure``. These items are
+still open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - block-wide ``clk_core`` skew
-     - 0.729 ns against 0.7 ns on sign-off's extraction (0.689 ns on the
-       flow's RC); insertion 4.270 ns and the partition roots 0.204 ns pass
-   * - ``make signoff`` in one piece
-     - its steps ran one by one on the layouts of run ``full-pass``
-   * - partition bench reset
-     - the partition's bench holds its resets low from time zero with the
-       regional gates closed, which only the netlist's power-on behaviour
-       makes safe
+   * - hand-off views
+     - ``make views`` writes them, but sign-off's rebuilt check does not yet
+       compare them, because the committed views cannot yet be built ahead
+       of the top's run
+   * - release run
+     - no sign-off run with ``--release`` has been made
+   * - thin margins
+     - the block-wide ``clk_core`` skew meets its limit by 6 ps (0.694 ns
+       against 0.7 ns on sign-off's extraction), and flat hold across the
+       hierarchy by 1 ps (+0.001 ns, ``u_core.u_corr.write_pair[1]`` into the
+       address of ``u_acc0`` at the fast corner)
