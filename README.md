@@ -152,19 +152,19 @@ its partitions by their Liberty, under the committed SDC and under each SDC
 view. It fails where an input's slack differs by more than 2 ps or an
 output's slack is more than 2 ps better under the view.
 
-On the views of run `full-pass` both checks pass. The model's slack on the
-port paths lies within 13 ps of flat timing at every corner, and the SDC
-views give the inputs' slack of the committed SDC within 0.5 ps. The
-figures below are the worst at each of slow, typical and fast, model less
-flat for the model and view less committed SDC for the outputs.
+On the views of run `closure` both checks pass. The model's slack on 126
+port paths lies within 13.2 ps of flat timing at every corner, and the SDC
+views give the inputs' slack of the committed SDC within 0.5 ps over 5,865
+paths. The figures below are the worst at each of slow, typical and fast,
+model less flat for the model and view less committed SDC for the outputs.
 
 | Port group | Model, setup (ps) | Model, hold (ps) | SDC view, outputs (ps) |
 |---|---|---|---|
-| `smp_*` inputs | +1.7, +1.5, +1.1 | -2.3, -2.3, -1.3 | |
-| `raw_in_*` and `raw_out_*` | -7.6, -1.7, -1.2 | -2.1, -1.5, -1.2 | -83, -55, -40 |
-| `res_*` | -12.7, -10.7, -10.9 | +6.9, +5.9, +6.0 | -88, -60, -45 |
-| `ring_*` | -6.7, -5.8, -5.2 | -7.3, -5.3, -5.1 | -258, -165, -124 |
-| `scan_out*` | | | -233, -204, -185 |
+| `smp_*` inputs | +1.5, +1.2, +1.1 | -2.4, -2.0, -1.3 | |
+| `raw_in_*` and `raw_out_*` | -3.0, -2.0, -1.3 | -2.7, -1.5, -1.2 | -85, -56, -40 |
+| `res_*` | -12.9, -13.2, -12.9 | +8.4, +7.2, +7.5 | -90, -61, -45 |
+| `ring_*` | -6.9, -5.2, -4.8 | -6.2, -4.5, -5.2 | -232, -165, -124 |
+| `scan_out*` | | | -232, -195, -139 |
 
 The committed views must be rebuilt from every new layout: `make
 views-update` rebuilds them and copies the LEF, Liberty and SDC views into
