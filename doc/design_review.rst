@@ -101,12 +101,13 @@ in ``tests/test_model.py``.
      - Skew budget split 0.30 ns OCV, 0.20 inside a partition, 0.10 between
        partition roots, 0.10 for the top's leaves. Every top branch starts at
        the trunk's end.
-     - ``make clock-report`` on the routed top with four routed partitions
-       (run ``full-pass``): with OCV on the uncommon paths, block skew
-       0.729 ns on sign-off's extraction (0.689 ns on the flow's), roots
-       within 0.204 ns; the partitions now clock their SRAMs with their
-       flops, where they had been about 0.8 ns ahead; listed in
-       ``signoff/pending``
+     - ``make clock-report`` on the routed top with four routed partitions:
+       with OCV on the uncommon paths, block skew 0.729 ns on sign-off's
+       extraction in run ``full-pass``, then 0.694 ns in run ``closure``
+       with the replay registers in location groups and the branches
+       rebalanced on extracted wires; roots within 0.192 ns; the partitions
+       clock their SRAMs with their flops, where they had been about 0.8 ns
+       ahead
    * - R11
      - With gates only in the partitions, the top's pass-through, south strip
        and beam accumulators make idle power about 27% of full load.
