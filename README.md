@@ -44,7 +44,7 @@ described in `runs/`, and the commit that run was made from.
 | `clk_core` skew, block-wide | at most 0.7 ns | 0.694 ns | `closure` | 324ece3 |
 | Partition clock roots | within 0.25 ns | 0.192 ns | `closure` | 324ece3 |
 | Partition flops behind regional gates | at least 85% | 92.3% | `closure` | 324ece3 |
-| Standard-cell idle power | at most 16% of full load | 13.1% on the final netlists, clock trees included | `closure` | 324ece3 |
+| Standard-cell idle power | at most 16% of full load | 13.1% on the final netlists, clock trees included; 13.5% with the typical corner's extracted wires (`doc/power_report.rst`) | `closure` | 324ece3 |
 | Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `closure` | 324ece3 |
 | Utilization | partition start 53% | partition 55.9% of its core at sign-off | `closure` | 324ece3 |
 | Static IR drop | at most 1.5% a level, 3% in all | partition 0.036%, top 0.125% | `closure` | 324ece3 |
