@@ -92,12 +92,16 @@ signoff-quad-slack:
 	$(SIGNOFF) run signoff/rxbf_quad.toml --only slack,electrical --out build/signoff-rxbf_quad-slack
 
 # HAND-OFF VIEWS
-# Built into build/views/ from the signed-off layout: the flow's final results
-# and both levels' whole sign-off runs (SIGNOFF_TOP_OUT, SIGNOFF_QUAD_OUT), whose
-# inputs must still be the files on disk. The LEF, Liberty and SDC views are
-# committed in views/ as well, and make views-update copies them there.
+# Built into build/views/ from the routed layout, ahead of the top's whole
+# sign-off run, whose rebuilt check compares the committed views in views/ with
+# them. They read the flow's final results, the partition's whole sign-off run
+# (SIGNOFF_QUAD_OUT) and a run of the top's parasitics check alone
+# (VIEWS_TOP_RUN), which extracts the top's wires as the whole run does and
+# writes its final netlists. make views-update copies the LEF, Liberty and SDC
+# views into views/ for a commit.
 VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_TOP_RUN ?= build/signoff-views/rxbf
 VIEWS_TOP_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/base
 VIEWS_QUAD_LAYOUT := build/layout/results/ihp-sg13g2/rxbf_quad/base
 VIEWS_QUAD_ABSTRACT := build/layout/views/rxbf_quad
@@ -105,20 +109,34 @@ VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_SDC := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_MODES:%=rxbf_$(corner).%.sdc))
 COMMITTED_VIEWS := rxbf.lef rxbf_quad.lef $(VIEWS_CORNERS:%=rxbf_%.lib) $(VIEWS_SDC)
+# The files that the top's extraction reads, and those that the whole run
+# reads besides, which must be the same files there.
+VIEWS_EXTRACTED_FILES := $(VIEWS_TOP_LAYOUT)/6_final.def $(VIEWS_QUAD_ABSTRACT)/rxbf_quad.lef \
+	$(VIEWS_CORNERS:%=$(VIEWS_QUAD_ABSTRACT)/rxbf_quad_%.lib)
+VIEWS_LAYOUT_FILES := $(VIEWS_EXTRACTED_FILES) $(VIEWS_TOP_LAYOUT)/6_final.gds $(VIEWS_QUAD_LAYOUT)/6_final.gds
 
 views: views-gds views-lef views-liberty views-netlist views-spef views-sdc views-check views-sdc-check
 
-$(VIEWS_WORK)/inputs.ok: $(SIGNOFF_TOP_OUT)/report.json $(SIGNOFF_QUAD_OUT)/report.json \
-		$(VIEWS_TOP_LAYOUT)/6_final.gds $(VIEWS_TOP_LAYOUT)/6_final.def $(VIEWS_TOP_LAYOUT)/6_final.odb \
-		$(VIEWS_QUAD_LAYOUT)/6_final.gds $(VIEWS_QUAD_ABSTRACT)/rxbf_quad.lef scripts/views_inputs.py
+# The top's wires extracted by sign-off alone, from the final layout and the
+# partition's abstract and Liberty views.
+$(VIEWS_TOP_RUN)/report.json: $(VIEWS_EXTRACTED_FILES) constraints/rxbf.func.sdc constraints/rxbf.shift.sdc \
+		signoff/rxbf.toml $(SIGNOFF_QUAD_OUT)/report.json
+	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only parasitics --out $(VIEWS_TOP_RUN)
+
+$(VIEWS_WORK)/inputs.ok: $(VIEWS_TOP_RUN)/report.json $(SIGNOFF_QUAD_OUT)/report.json $(VIEWS_LAYOUT_FILES) \
+		$(VIEWS_TOP_LAYOUT)/6_final.odb scripts/views_inputs.py
 	mkdir -p $(@D)
-	python3 scripts/views_inputs.py --report $(SIGNOFF_TOP_OUT)/report.json --design rxbf \
-		--file $(VIEWS_TOP_LAYOUT)/6_final.gds --file $(VIEWS_QUAD_LAYOUT)/6_final.gds \
-		--file $(VIEWS_QUAD_ABSTRACT)/rxbf_quad.lef --partition-report $(SIGNOFF_QUAD_OUT)/report.json \
-		--database $(VIEWS_TOP_LAYOUT)/6_final.odb $(VIEWS_TOP_LAYOUT)/6_final.def
+	python3 scripts/views_inputs.py --report $(VIEWS_TOP_RUN)/report.json --only parasitics --design rxbf \
+		$(VIEWS_EXTRACTED_FILES:%=--file %) --database $(VIEWS_TOP_LAYOUT)/6_final.odb $(VIEWS_TOP_LAYOUT)/6_final.def
 	python3 scripts/views_inputs.py --report $(SIGNOFF_QUAD_OUT)/report.json --design rxbf_quad \
 		--file $(VIEWS_QUAD_LAYOUT)/6_final.gds
 	touch $@
+
+# After the top's whole run: it passed on the files that the views were made
+# from, and on the partition run that they read.
+views-signed-off:
+	python3 scripts/views_inputs.py --report $(SIGNOFF_TOP_OUT)/report.json --design rxbf \
+		$(VIEWS_LAYOUT_FILES:%=--file %) --partition-report $(SIGNOFF_QUAD_OUT)/report.json
 
 # The merged top with the partitions and SRAMs, as sign-off's DRC and LVS read it.
 views-gds: $(VIEWS_WORK)/inputs.ok
@@ -128,14 +146,14 @@ views-gds: $(VIEWS_WORK)/inputs.ok
 # from the database that LVS compares the GDS with.
 views-netlist: $(VIEWS_WORK)/inputs.ok
 	for form in v pg.v; do \
-		cp -p $(SIGNOFF_TOP_OUT)/layout/final.$$form $(VIEWS_DIR)/rxbf.$$form && \
+		cp -p $(VIEWS_TOP_RUN)/layout/final.$$form $(VIEWS_DIR)/rxbf.$$form && \
 		cp -p $(SIGNOFF_QUAD_OUT)/layout/final.$$form $(VIEWS_DIR)/rxbf_quad.$$form || exit 1; \
 	done
 
 # Sign-off's extraction of each level: max RC at slow, nominal at typical, min RC at fast.
 views-spef: $(VIEWS_WORK)/inputs.ok
 	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-		cp -p $(SIGNOFF_TOP_OUT)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/rxbf_$${corner%%:*}.spef && \
+		cp -p $(VIEWS_TOP_RUN)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/rxbf_$${corner%%:*}.spef && \
 		cp -p $(SIGNOFF_QUAD_OUT)/parasitics/$${corner#*:}.spef $(VIEWS_DIR)/rxbf_quad_$${corner%%:*}.spef || exit 1; \
 	done
 
@@ -155,7 +173,7 @@ views-check: views-liberty views-sdc
 	python3 scripts/model_check.py \
 		$(foreach corner,$(VIEWS_CORNERS),--model $(corner)=$(VIEWS_DIR)/rxbf_$(corner).lib \
 			--sdc $(corner)=$(VIEWS_DIR)/rxbf_$(corner).func.sdc) \
-		--source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --out $(VIEWS_WORK)/model_check
+		--source rxbf=$(VIEWS_TOP_RUN) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --out $(VIEWS_WORK)/model_check
 
 # Each SDC view against the committed SDC on the port paths of the top with its
 # partitions by their Liberty: inputs must time alike, outputs never better.

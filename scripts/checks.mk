@@ -61,10 +61,13 @@ checks-bad:
 	python3 -m pytest -q tests/test_checks.py
 
 # SIGN-OFF
-# Every level from its netlist to GDS, both whole sign-off runs with their figures
-# recorded, then the project's own checks on what those runs extracted. All steps
-# run, and any failure fails. The top is laid out while the partition's run goes
-# on, and the checks that read only the layouts run beside the top's sign-off.
+# Every level from its netlist to GDS, the partition's whole sign-off run, the
+# hand-off views from the layout, the top's whole run (whose rebuilt check
+# compares the committed views with those just built), with both runs' figures
+# recorded, then the project's own checks on what those runs extracted. All
+# steps run, and any failure fails. The top is laid out while the partition's
+# run goes on, and the checks that read only the layouts run beside the top's
+# sign-off.
 SIGNOFF_RECORD ?= --record
 
 signoff-run-quad:
@@ -78,7 +81,8 @@ RUN_CHECKS = clock-report-quad+clock-report+flat-timing scan-shift-quad+scan-shi
 
 signoff:
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
-		layout-quad-final layout-top-final+signoff-run-quad signoff-run-top+$(LAYOUT_CHECKS) $(RUN_CHECKS)
+		layout-quad-final layout-top-final+signoff-run-quad views signoff-run-top+$(LAYOUT_CHECKS) \
+		views-signed-off+$(RUN_CHECKS)
 
 # The project's checks alone, on two whole runs that stand in their folders.
 signoff-checks:

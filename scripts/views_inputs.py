@@ -18,8 +18,10 @@ def digest(path):
     return sha.hexdigest()
 
 
-def check(report_path, design, files, partition_report=None):
-    """Each file is the one that the passing sign-off run in report_path read, and so is the partition's report."""
+def check(report_path, design, files, partition_report=None, only=None):
+    """Each file is the one that the sign-off run in report_path read, and so is the partition's report.
+
+    The run is a whole run that passed or, with only, a run of that check alone in which it passed."""
     if not report_path.is_file():
         raise InputError(f"no sign-off report {report_path}")
     try:
@@ -28,15 +30,21 @@ def check(report_path, design, files, partition_report=None):
         raise InputError(f"{report_path} is not JSON: {error}")
     if report.get("top") != design:
         raise InputError(f"{report_path} is a run of {report.get('top')}, not {design}")
-    if report.get("early") or report.get("not_run"):
-        raise InputError(f"{report_path} is not a whole run")
-    # The rebuilt check compares the committed views with the ones that this
-    # build writes, so it fails on every new layout until they are committed.
+    if report.get("early"):
+        raise InputError(f"{report_path} is an early run")
     checks = report.get("checks", {})
-    failed = sorted(name for name, check in checks.items() if check.get("status") not in ("pass", "n/a"))
-    if report.get("verdict") != "PASS" and (not failed or failed != ["rebuilt"]):
-        raise InputError(f"{report_path} ends in {report.get('verdict')}, not PASS"
-                         + (f" (failed: {', '.join(failed)})" if failed else ""))
+    if only is None:
+        if report.get("not_run"):
+            raise InputError(f"{report_path} is not a whole run")
+        failed = sorted(name for name, check in checks.items() if check.get("status") not in ("pass", "n/a"))
+        if report.get("verdict") != "PASS":
+            raise InputError(f"{report_path} ends in {report.get('verdict')}, not PASS"
+                             + (f" (failed: {', '.join(failed)})" if failed else ""))
+    else:
+        if only not in checks:
+            raise InputError(f"{report_path} did not run {only}")
+        if checks[only].get("status") != "pass":
+            raise InputError(f"{only} did not pass in {report_path}: {checks[only].get('status')}")
     inputs = report.get("inputs", {})
     for path in files:
         key = path.as_posix()
@@ -59,7 +67,9 @@ def check(report_path, design, files, partition_report=None):
 
 def main():
     parser = argparse.ArgumentParser(description="The views' inputs are the ones that sign-off passed.")
-    parser.add_argument("--report", type=Path, required=True, help="report.json of a whole sign-off run")
+    parser.add_argument("--report", type=Path, required=True, help="report.json of a sign-off run")
+    parser.add_argument("--only", metavar="CHECK", help="the run was of this check alone, which must have passed; "
+                        "without it the run must be whole and pass")
     parser.add_argument("--design", required=True)
     parser.add_argument("--file", type=Path, action="append", default=[],
                         help="an input of that run, by its path from the project's root")
@@ -70,7 +80,7 @@ def main():
 
     try:
         count = check(args.report, args.design, args.file + [layout for _, layout in args.database],
-                      args.partition_report)
+                      args.partition_report, args.only)
         for database, layout in args.database:
             if not database.is_file():
                 raise InputError(f"missing file {database}")

@@ -27,6 +27,21 @@ gds = "build/layout/results/ihp-sg13g2/rxbf_quad/base/6_final.gds"
 lib = { slow = "$quad_views/rxbf_quad_slow.lib", typical = "$quad_views/rxbf_quad_typ.lib", fast = "$quad_views/rxbf_quad_fast.lib" }
 report = "$quad_run/report.json"
 
+# HAND-OFF VIEWS
+# make views writes them from the routed layout and a run of the parasitics check
+# alone, ahead of this run; views/ holds the committed copies.
+[[rebuilt]]
+committed = "views/rxbf*.lef"
+built = "build/views/rxbf*.lef"
+
+[[rebuilt]]
+committed = "views/rxbf_*.lib"
+built = "build/views/rxbf_*.lib"
+
+[[rebuilt]]
+committed = "views/rxbf_*.sdc"
+built = "build/views/rxbf_*.sdc"
+
 # DECKS
 # The kit's extra rules are left out, as a release run leaves them out over 10,000
 # cells: on the partition's 1.8 mm2 they ran for 95 minutes, and the top is five

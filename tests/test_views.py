@@ -86,7 +86,7 @@ def test_sdc_view_needs_each_clock_arrival(tmp_path):
 
 # INPUTS OF THE VIEWS
 
-def signed_off(tmp_path, verdict="PASS", failed=()):
+def signed_off(tmp_path, verdict="PASS", failed=(), only=None):
     layout = tmp_path / "build" / "final.gds"
     layout.parent.mkdir(parents=True)
     layout.write_bytes(b"layout")
@@ -96,15 +96,18 @@ def signed_off(tmp_path, verdict="PASS", failed=()):
     inputs = {"build/final.gds": hashlib.sha256(b"layout").hexdigest(),
               "build/signoff-quad/report.json": hashlib.sha256(b"{}").hexdigest()}
     report = tmp_path / "report.json"
-    checks = {name: {"status": "fail" if name in failed else "pass"} for name in ("slack", "lvs", "rebuilt")}
-    report.write_text(json.dumps({"top": "rxbf", "verdict": verdict, "not_run": [], "checks": checks,
+    names = (only,) if only else ("parasitics", "slack", "lvs", "rebuilt")
+    checks = {name: {"status": "fail" if name in failed else "pass"} for name in names}
+    not_run = ["slack", "lvs", "rebuilt"] if only else []
+    report.write_text(json.dumps({"top": "rxbf", "verdict": verdict, "not_run": not_run, "checks": checks,
                                   "inputs": inputs}))
     return report, partition
 
 
-def views_inputs(tmp_path, report, partition):
+def views_inputs(tmp_path, report, partition, only=None):
     return subprocess.run([sys.executable, str(REPOSITORY / "scripts" / "views_inputs.py"), "--report", str(report),
-                           "--design", "rxbf", "--file", "build/final.gds", "--partition-report", str(partition)],
+                           "--design", "rxbf", "--file", "build/final.gds", "--partition-report", str(partition)]
+                          + (["--only", only] if only else []),
                           capture_output=True, text=True, cwd=tmp_path)
 
 
@@ -128,15 +131,34 @@ def test_views_inputs_fail_on_an_open_run(tmp_path):
     assert "ends in OPEN" in run.stdout
 
 
-def test_views_inputs_take_a_run_that_failed_only_on_its_views(tmp_path):
+def test_views_inputs_fail_on_a_run_that_failed_on_its_views(tmp_path):
     run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="FAIL", failed=("rebuilt",)))
+    assert run.returncode == 1
+    assert "failed: rebuilt" in run.stdout
+
+
+def test_views_inputs_take_a_run_of_the_extraction_alone(tmp_path):
+    run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="PARTIAL", only="parasitics"), only="parasitics")
     assert run.returncode == 0, run.stdout
 
 
-def test_views_inputs_fail_on_a_run_that_failed_on_more(tmp_path):
-    run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="FAIL", failed=("rebuilt", "slack")))
+def test_views_inputs_fail_on_a_partial_run_taken_as_whole(tmp_path):
+    run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="PARTIAL", only="parasitics"))
     assert run.returncode == 1
-    assert "failed: rebuilt, slack" in run.stdout
+    assert "not a whole run" in run.stdout
+
+
+def test_views_inputs_fail_on_an_extraction_that_failed(tmp_path):
+    run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="FAIL", only="parasitics", failed=("parasitics",)),
+                       only="parasitics")
+    assert run.returncode == 1
+    assert "parasitics did not pass" in run.stdout
+
+
+def test_views_inputs_fail_on_a_run_without_the_extraction(tmp_path):
+    run = views_inputs(tmp_path, *signed_off(tmp_path, verdict="PARTIAL", only="slack"), only="parasitics")
+    assert run.returncode == 1
+    assert "did not run parasitics" in run.stdout
 
 
 def test_views_inputs_fail_on_another_partition_run(tmp_path):

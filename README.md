@@ -106,14 +106,20 @@ minutes). `make signoff` took 59 minutes on this machine from a clean clone.
 
 ## Hand-off views
 
-`make views` builds the integrator's views of the signed-off block into
-`build/views/`. It reads the flow's final results of both levels under
-`build/layout/` and the two whole sign-off runs that `SIGNOFF_TOP_OUT` and
-`SIGNOFF_QUAD_OUT` name (by default `build/signoff/rxbf` and
-`build/signoff/rxbf_quad`, where `make signoff` writes them). It first
-checks that both runs passed, the top's `rebuilt` check aside, and that the
-GDS files, the top's DEF and the partition's abstract are still the files
-those runs read. Each view has its own target.
+`make views` builds the integrator's views of the routed block into
+`build/views/`, ahead of the top's whole sign-off run. It reads the flow's
+final results of both levels under `build/layout/`, the partition's whole
+sign-off run that `SIGNOFF_QUAD_OUT` names (by default
+`build/signoff/rxbf_quad`, where `make signoff` writes it) and a run of the
+top's `parasitics` check alone in `VIEWS_TOP_RUN` (by default
+`build/signoff-views/rxbf`, which `make views` runs when the layout is newer),
+whose extraction and final netlists are the ones that the whole run makes
+from the same layout. It first checks that the partition's run passed and
+read the partition's GDS as it stands, and that the top's extraction passed
+and read the top's DEF and the partition's abstract and Liberty views as they
+stand. After the top's
+whole run, `make views-signed-off` checks that it passed on the same files
+and partition run. Each view has its own target.
 
 | View | Files in `build/views/` | Target | Committed in `views/` |
 |---|---|---|---|
@@ -168,10 +174,7 @@ model less flat for the model and view less committed SDC for the outputs.
 
 The committed views must be rebuilt from every new layout: `make
 views-update` rebuilds them and copies the LEF, Liberty and SDC views into
-`views/` for a commit. For a run in another folder, `make views
-SIGNOFF_TOP_OUT=... SIGNOFF_QUAD_OUT=...` names both runs. Sign-off's
-`rebuilt` check does not compare them yet. The Liberty and SDC views are
-built from the top's whole run, which that check is part of, so a run on a
-new layout would fail it until its views were committed, and `make signoff`
-could not end in SIGNOFF PASS. Building the committed views from the layout
-alone, ahead of the top's run, is open.
+`views/` for a commit. The top's sign-off configuration lists them under
+`rebuilt`, so its whole run compares each committed view with the one that
+`make views` has just built from the layout under sign-off, and fails until
+the views of a new layout are committed.
