@@ -32,7 +32,7 @@ $(VIEWS_MODEL_SDC): constraints/rxbf.func.sdc
 
 $(VIEWS_WORK)/flat_%.env: $(VIEWS_WORK)/inputs.ok scripts/flat_env.py scripts/levels.py
 	python3 scripts/flat_env.py --top rxbf --corner $* --sdc constraints/rxbf.func.sdc \
-		--source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --work $(VIEWS_WORK)/levels --out $@
+		--source rxbf=$(VIEWS_TOP_RUN) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --work $(VIEWS_WORK)/levels --out $@
 
 $(VIEWS_DIR)/rxbf_%.lib: $(VIEWS_WORK)/flat_%.env $(VIEWS_MODEL_SDC) flow/scripts/timing_model_top.tcl scripts/flat_load.tcl
 	$(call run_view,. $< && FLAT_SDC=$(VIEWS_MODEL_SDC) VIEW_LIBERTY=$@ VIEW_LIBRARY=rxbf_$*,\
