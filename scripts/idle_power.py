@@ -269,8 +269,8 @@ def analyse(level, netlist_files, saif, binary, spef=None, cells=None, threads=T
     if spef:
         libraries = levels.liberty(CORNER, level["netlists"])
     else:
-        libraries = [liberty.default_stdcell_liberty()]
-        libraries += [KIT / "sg13g2_sram" / "lib" / f"{macro}_typ_1p20V_25C.lib" for macro in level["macros"]]
+        libraries = [levels.LIBERTY / "sg13g2_stdcell_typ_1p20V_25C.lib"]
+        libraries += [levels.LIBERTY / f"{macro}_typ_1p20V_25C.lib" for macro in level["macros"]]
     environment = dict(os.environ,
                        POWER_LIBERTY=" ".join(str(path) for path in libraries),
                        POWER_NETLISTS=" ".join(str(path) for path in netlist_files),

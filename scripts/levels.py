@@ -11,6 +11,10 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 SCRIPTS = REPOSITORY / "scripts"
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
+# The flow and sign-off time with the platform's copy of the kit's Liberty. It is an
+# older revision than the kit's own, and the top's worst paths read 0.35 ns apart in
+# setup and 0.1 ns in hold between the two.
+LIBERTY = PLATFORM / "lib"
 VIEWS = REPOSITORY / "build" / "layout" / "views" / "rxbf_quad"
 
 # Signoff's corner names, with the kit's files for each
@@ -57,10 +61,10 @@ class Level:
 
 def liberty(corner, designs):
     names = {**CORNERS, **TYPICAL}[corner]
-    files = [KIT / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{names['stdcell']}.lib"]
+    files = [LIBERTY / f"sg13g2_stdcell_{names['stdcell']}.lib"]
     for design in designs:
         for sram in SRAMS[design]:
-            files.append(KIT / "sg13g2_sram" / "lib" / f"{sram}_{names['sram']}.lib")
+            files.append(LIBERTY / f"{sram}_{names['sram']}.lib")
     return unique_existing(files)
 
 
