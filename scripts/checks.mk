@@ -69,12 +69,14 @@ checks-bad:
 # run goes on, and the checks that read only the layouts run beside the top's
 # sign-off.
 SIGNOFF_RECORD ?= --record
+# --release for a release: the same checks with the release bars, and nothing may be open.
+SIGNOFF_RELEASE ?=
 
 signoff-run-quad:
-	$(SIGNOFF) run signoff/rxbf_quad.toml $(SIGNOFF_RECORD) --out $(SIGNOFF_QUAD_OUT)
+	$(SIGNOFF) run signoff/rxbf_quad.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_QUAD_OUT)
 
 signoff-run-top:
-	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) $(SIGNOFF_RECORD) --out $(SIGNOFF_TOP_OUT)
+	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_TOP_OUT)
 
 LAYOUT_CHECKS = idle-power+gated-flops-quad+check-floorplan+check-floorplan-top+fourstate+checks-bad
 RUN_CHECKS = clock-report-quad+clock-report+flat-timing scan-shift-quad+scan-shift-top
