@@ -36,6 +36,18 @@ if ! sources=$(tb/sources.sh "$design_json"); then
 fi
 mapfile -t sources <<< "$sources"
 
+# The project's own checks that the sign-off bench may not hold come in through these two.
+read -r -a extra_files <<< "${BENCH_FILES:-}"
+read -r -a extra_plusargs <<< "${BENCH_PLUSARGS:-}"
+for name in "${extra_files[@]}"; do
+  if [[ ! -f $name ]]; then
+    echo "no bench file $name"
+    echo "0 passed, 1 failed"
+    exit 1
+  fi
+done
+sources+=("${extra_files[@]}")
+
 out=build/random-starts/$top
 mkdir -p "$out/logs"
 
@@ -70,7 +82,7 @@ for entry in "${runs[@]}"; do
     log="$out/logs/${name//[^A-Za-z0-9_=,.-]/_}.log"
     started=$(date +%s%N)
     # shellcheck disable=SC2086
-    timeout 300 "$out/obj/bench" "${start_args[@]}" $entry "+period_ns=$period_ns" > "$log" 2>&1
+    timeout 300 "$out/obj/bench" "${start_args[@]}" $entry "${extra_plusargs[@]}" "+period_ns=$period_ns" > "$log" 2>&1
     status=$?
     milliseconds=$((($(date +%s%N) - started) / 1000000))
     last=$(grep -v '^- ' "$log" | grep -v '^$' | tail -n 1)

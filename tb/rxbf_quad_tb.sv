@@ -85,11 +85,29 @@ module rxbf_quad_tb;
   longint      core_cycle = 0;
   longint      expected_psum [$];
   longint      issue_cycle [$];
+  realtime     clamp_time [$];                     // history of clamp_model
+  int          clamp_value [$];
+  realtime     data_edge = 0;                      // edge that took byte 2 of the last frame
+  int          macro_accesses = 0;                 // record writes and fetches in rows 0 to 511
+  int          macro_edges [string];               // enabled clock edges of each record macro
   logic [31:0] random_state = 32'h1ACE_B00C;
 
   function automatic void fail(string message);
     if (errors < 20) $display("ERROR at %0t: %s", $time, message);
     errors++;
+  endfunction
+
+  function automatic void set_clamp_model(int value);
+    clamp_model = value;
+    clamp_time.push_back($realtime);
+    clamp_value.push_back(value);
+  endfunction
+
+  function automatic int clamps_at(realtime moment);
+    for (int k = clamp_time.size() - 1; k >= 0; k--) begin
+      if (clamp_time[k] <= moment) return clamp_value[k];
+    end
+    return 0;
   endfunction
 
   function automatic logic [31:0] next_random();
@@ -169,7 +187,7 @@ module rxbf_quad_tb;
         expected_psum.push_back(partial_beam(int'(quad_id), int'($signed(rep_sx)), int'($signed(rep_sy)),
                                              model_offset, advances, clamped));
         issue_cycle.push_back(core_cycle);
-        clamp_model = clamp_model + clamped > 65535 ? 65535 : clamp_model + clamped;
+        if (clamped > 0) set_clamp_model(clamp_model + clamped > 65535 ? 65535 : clamp_model + clamped);
       end
       if (rep_start && cg_rep_en) begin
         advances = 0;
@@ -230,6 +248,7 @@ module rxbf_quad_tb;
         ring_in_data = '0;
       end
       @(posedge clk_cfg);
+      if (cycle < schedule.size() && cycle % 5 == 2) data_edge = $realtime;
       if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data))) begin
         fail("unknown ring output");
       end
@@ -281,11 +300,30 @@ module rxbf_quad_tb;
     end
   endtask
 
-  task automatic ring_read(int addr, int expected);
+  task automatic ring_read(int addr, int expected, string what = "");
     logic [31:0] received;
     ring_frame({header(int'(quad_id) + 1, OP_READ, 1'b0, 1'b0), 8'(addr), 16'hDEAD}, received);
     if (received != {header(int'(quad_id) + 1, OP_READ, 1'b0, 1'b1), 8'(addr), 16'(expected)}) begin
-      fail($sformatf("read address %0h: frame %0h back, expected data %0h", addr, received, expected));
+      fail($sformatf("%sread address %0h: frame %0h back, expected data %0h", what, addr, received, expected));
+    end
+  endtask
+
+  // The read must return the count as it stood 0.3 to 1.0 us before the edge that took byte 2.
+  // The partition counts a command a few cycles after the bench does, so the older bound is
+  // moved back by the partition's latency.
+  task automatic timed_clamps_read(output bit counting);
+    logic [31:0] received;
+    int          newest;
+    int          oldest;
+    ring_frame({header(int'(quad_id) + 1, OP_READ, 1'b0, 1'b0), 8'(REG_CLAMPS), 16'hDEAD}, received);
+    newest = clamps_at(data_edge - 300.0);
+    oldest = clamps_at(data_edge - 1000.0 - LATENCY * 2.0 * CORE_HALF);
+    counting = newest != oldest;
+    if (received[31:16] != {header(int'(quad_id) + 1, OP_READ, 1'b0, 1'b1), 8'(REG_CLAMPS)}) begin
+      fail($sformatf("timed CLAMPS read: frame %0h back", received));
+    end else if (int'(received[15:0]) > newest || int'(received[15:0]) < oldest) begin
+      fail($sformatf("CLAMPS %0d read at %0.1f ns, where 0.3 to 1.0 us before gives %0d to %0d",
+                     received[15:0], data_edge, oldest, newest));
     end
   endtask
 
@@ -373,6 +411,26 @@ module rxbf_quad_tb;
     apply();
   endtask
 
+  // RECORD MACRO ACCESSES
+  // Each macro must be enabled only for a row write or a row fetch, because the idle power
+  // assumes the macros stay disabled outside their accesses. No pin of the partition shows
+  // this, and the sign-off bench may not look inside, so only runs given +watch_macros and
+  // tb/rxbf_quad_macro_watch.sv, which counts each macro's enabled edges, check it.
+  bit watch_macros = $test$plusargs("watch_macros");
+
+  task automatic check_macro_accesses(string when);
+    if (!watch_macros) return;
+    if (macro_edges.num() != 3) begin
+      fail($sformatf("%0d record macros watched", macro_edges.num()));
+    end
+    foreach (macro_edges[name]) begin
+      if (macro_edges[name] != macro_accesses) begin
+        fail($sformatf("%s enabled at %0d edges for %0d accesses, %s", name, macro_edges[name],
+                       macro_accesses, when));
+      end
+    end
+  endtask
+
   // RECORD
   // kind 0 random samples, 1 all +2047, 2 all -2048; a record cut short is left running
   task automatic record_pulse(int kind, bit first_in_start, int beats = ROWS * BEATS);
@@ -407,6 +465,7 @@ module rxbf_quad_tb;
         smp_data[12*i +: 12] = 12'(value);
         memory[row][4*beat+i] = value;
       end
+      if (beat == BEATS - 1) macro_accesses++;
     end
     if (beats < ROWS * BEATS) return;
     // a beat right after the last one belongs to no record
@@ -418,6 +477,7 @@ module rxbf_quad_tb;
     smp_valid = 1'b0;
     @(negedge clk_core);
     cg_rec_en = 1'b0;
+    check_macro_accesses("after a record");
   endtask
 
   // REPLAY
@@ -438,6 +498,9 @@ module rxbf_quad_tb;
   task automatic replay(int sx [], int sy [], int offset, int rows);
     int beams;
     beams = sx.size();
+    for (int row = offset; row <= offset + TAPS + rows; row++) begin
+      if (row >= 0 && row < ROWS) macro_accesses++;
+    end
     @(negedge clk_core);
     cg_rep_en = 1'b1;
     @(negedge clk_core);
@@ -471,6 +534,7 @@ module rxbf_quad_tb;
     if (expected_psum.size() != 0) begin
       fail($sformatf("%0d partials missing", expected_psum.size()));
     end
+    check_macro_accesses("after a replay");
   endtask
 
   function automatic void set_beams(int column, int row, output int sx [], output int sy []);
@@ -511,6 +575,7 @@ module rxbf_quad_tb;
     rep_advance = 1'b0;
     rep_valid = 1'b0;
     repeat (LATENCY + 4) @(negedge clk_core);
+    check_macro_accesses("with every gate closed");
   endtask
 
   task automatic use_quadrant(int q);
@@ -534,7 +599,7 @@ module rxbf_quad_tb;
     ring_write(int'(quad_id) + 1, 3, 17, 1'b1);
     @(negedge clk_core);
     rst_core_n = 1'b1;
-    clamp_model = 0;
+    set_clamp_model(0);
     for (int j = 0; j < CHANNELS; j++) begin
       staging_weight[j] = 255;
       active_weight[j] = 255;
@@ -555,6 +620,56 @@ module rxbf_quad_tb;
     for (int j = 0; j < CHANNELS; j++) ring_read(j, 255);
     ring_read(int'(REG_REFUSED), 0);
   endtask
+
+  // The core stays in reset through a cfg reset, so no snapshot is taken and CLAMPS keeps
+  // its reset value until the core's release.
+  task automatic reset_both();
+    @(negedge clk_core);
+    rst_core_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b0;
+    repeat (4) @(posedge clk_cfg);
+    @(negedge clk_cfg);
+    rst_cfg_n = 1'b1;
+    refused_model = 0;
+    for (int j = 0; j < CHANNELS; j++) shadow_weight[j] = 255;
+    repeat (6) @(posedge clk_cfg);
+    ring_read(int'(REG_CLAMPS), 0, "CLAMPS before any snapshot: ");
+    repeat (20) @(posedge clk_cfg);
+    ring_read(int'(REG_CLAMPS), 0, "CLAMPS before any snapshot: ");
+    ring_write(int'(quad_id) + 1, 3, 17, 1'b1);
+    ring_read(int'(REG_REFUSED), 1);
+    @(negedge clk_core);
+    rst_core_n = 1'b1;
+    set_clamp_model(0);
+    for (int j = 0; j < CHANNELS; j++) begin
+      staging_weight[j] = 255;
+      active_weight[j] = 255;
+    end
+    repeat (4) @(posedge clk_cfg);
+  endtask
+
+  // TIMED STATUS READS
+  // While timed_reads_on is high, CLAMPS is read over and over, with a gap that steps through
+  // every phase of the snapshot handshake.
+  bit timed_reads_on = 1'b0;
+  bit timed_read_busy = 1'b0;
+  int timed_reads = 0;
+  int counting_reads = 0;
+
+  initial begin
+    forever begin
+      bit counting;
+      wait (timed_reads_on);
+      timed_read_busy = 1'b1;
+      timed_clamps_read(counting);
+      timed_reads++;
+      counting_reads += int'(counting);
+      repeat (timed_reads % 6) @(posedge clk_cfg);
+      timed_read_busy = 1'b0;
+    end
+  end
 
   // WATCHDOG
   initial begin
@@ -584,6 +699,9 @@ module rxbf_quad_tb;
     rst_core_n = 1'b1;
     rst_cfg_n = 1'b1;
     repeat (3) @(posedge clk_cfg);
+
+    // a start of ones can enable the macros at the first edge, before the reset acts
+    foreach (macro_edges[name]) macro_edges[name] = 0;
 
     // identity, reset values and frames for other nodes
     for (int q = 0; q < 4; q++) begin
@@ -662,9 +780,20 @@ module rxbf_quad_tb;
     replay(sx, sy, 31, 8);
     check_status();
 
-    // every channel clamped for long enough to saturate the count
+    // every channel clamped for long enough to saturate the count, with CLAMPS read meanwhile
+    // at every phase of the snapshot handshake
     set_beams(2, 2, sx, sy);
+    timed_reads_on = 1'b1;
     replay(sx, sy, 31, 260);
+    timed_reads_on = 1'b0;
+    wait (!timed_read_busy);
+    $display("%0d timed reads of CLAMPS, %0d while it counted", timed_reads, counting_reads);
+    if (counting_reads < 12) fail("too few timed reads of CLAMPS while it counted");
+    check_status();
+
+    // both resets, clk_cfg released first
+    $display("both resets");
+    reset_both();
     check_status();
 
     // full scale with weight 255, first beat after rec_start
@@ -701,6 +830,8 @@ module rxbf_quad_tb;
     replay_set(2, 2, 8);
     check_status();
 
+    check_macro_accesses("at the end");
+    if (watch_macros) $display("%0d accesses of each record macro", macro_accesses);
     $display("%0d partials checked, %0d errors", checked, errors);
     if (errors == 0 && checked > 0) begin
       $display("BENCH PASS");
