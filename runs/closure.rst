@@ -315,3 +315,39 @@ Unchecked and open
 - The partition's DRC ran without the kit's extra rules (above).
 - Flat timing reads hold about 0.1 ns thinner than the top's own sign-off on
   the same wires; the cause is not yet found.
+
+Later finding
+-------------
+
+The project's own timing checks in this run (flat timing, the clock report,
+the views' timing model and clock arrivals) read the kit's own standard-cell
+Liberty, a newer revision than the platform copy that the flow and sign-off
+time with. Timed again on this run's layout and extraction with sign-off's
+Liberty, after commit 8af6518:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Kit's Liberty, as above
+     - Sign-off's Liberty
+   * - flat setup, worst
+     - +0.244 ns
+     - +0.592 ns
+   * - flat hold, worst (``u_core.u_corr.u_acc0`` ``A_ADDR[2]``, fast)
+     - +0.001 ns
+     - +0.103 ns
+   * - ``clk_core`` skew, block-wide
+     - 0.694 ns
+     - 0.552 ns
+   * - ``clk_core`` insertion
+     - 3.964 ns
+     - 3.883 ns
+   * - partition root spread
+     - 0.192 ns
+     - 0.170 ns
+
+Flat timing then equals the top's own sign-off on its worst setup and hold
+paths, so the 0.1 ns that flat hold read thinner came from the library and
+not from the layout. The thin margins above are therefore not those of the
+layout; run ``release-1.0`` gives the figures on sign-off's Liberty.
