@@ -68,9 +68,11 @@ checks-bad:
 # steps run, and any failure fails. The top is laid out while the partition's
 # run goes on, and the checks that read only the layouts run beside the top's
 # sign-off.
-SIGNOFF_RECORD ?= --record
-# --release for a release: the same checks with the release bars, and nothing may be open.
+# SIGNOFF_RELEASE=--release for a release: the same checks with the release bars, and
+# nothing may be open. A release compares its figures with runs/signoff.csv and
+# records none.
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD ?= $(if $(SIGNOFF_RELEASE),,--record)
 
 signoff-run-quad:
 	$(SIGNOFF) run signoff/rxbf_quad.toml $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_QUAD_OUT)
