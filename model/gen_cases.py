@@ -73,6 +73,7 @@ CONFIGS = [
     (0b101, 1, 3, 2, 14000, 17, 0xFF, 0, 0, 0, 2),               # 13 single pulse, abandoned
     (0b101, 2, 2, 2, 14000, 0, 0xFF, 0, 0, 2, 0),                # 14 silence, every bit of the gate sums
     (0b111, 1, 1, 3, 16384, 18, 0xFF, 0xFFFFFFFF, 0, 0, 0),      # 15 search, set loaded at (1, 3)
+    (0b101, 1, 3, 4, 16384, 17, 0xFF, 0, 0, 0, 1),               # 16 far tap of the last pair
 ]
 
 # PARTS OF THE RUN meet
@@ -154,7 +155,8 @@ RUNS = {
         ("commit", 14), ("pulse", 6, 2, 200), ("pulse", 6, 3, 100),
     ],
     "gates4": [
-        ("commit", 11), ("pulse", 1, 0, 0), ("pulse", 0, 1, 0),
+        ("commit", 11), ("pulse", 1, 0, 0), ("pulse", 0, 1, 0), ("commit", 16),
+        ("pulse", 0, 2, 0),
     ],
     "idle": [],
     "first_beat": [

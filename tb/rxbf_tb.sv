@@ -139,6 +139,7 @@ module rxbf_tb;
       12: return '{'b101, 4, 1, 2, 8192, 18, 'hFF, 0, 0, 3, 2};           // first beat
       13: return '{'b101, 1, 3, 2, 14000, 17, 'hFF, 0, 0, 0, 2};          // single pulse, abandoned
       15: return '{'b111, 1, 1, 3, 16384, 18, 'hFF, 'hFFFFFFFF, 0, 0, 0};  // search, set loaded at (1, 3)
+      16: return '{'b101, 1, 3, 4, 16384, 17, 'hFF, 0, 0, 0, 1};           // far tap of the last pair
       default: return '{'b101, 2, 2, 2, 14000, 0, 'hFF, 0, 0, 2, 0};      // silence, every bit of the gate sums
     endcase
   endfunction
@@ -157,6 +158,7 @@ module rxbf_tb;
       "ring": return 2;
       "backpressure": return 3;
       "fullscale": return 2;
+      "gates4": return 2;
       "search": return 6;
       "meet": return 16;
       "idle": return 0;
@@ -1182,6 +1184,11 @@ module rxbf_tb;
     fire(1, 0, 0, 7, 1);
     learn_pulse_cycles();
     fire(0, 1, next_slot(), 7, 1);
+
+    // At the set (3, 4) channel 13 of quadrant 0 steers beams 0 and 4 by 4 whole taps and a
+    // fraction, so its last tap pair takes the far tap.
+    apply_config(16);
+    fire(0, 2, next_slot(), 7, 1);
   endtask
 
   task automatic test_search();
