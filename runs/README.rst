@@ -140,3 +140,25 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 716,610 of cells
      - 38,649
+   * - `release-1.0 <release-1.0.rst>`_ rxbf_quad
+     - d4db261
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS, from ``make
+       signoff``; layout equal to ``closure``
+     - +0.736
+     - 0
+     - +0.110
+     - 0
+     - 0
+     - 530,367 of cells
+     - 29,533
+   * - `release-1.0 <release-1.0.rst>`_ rxbf
+     - d4db261
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS, from ``make
+       signoff``; layout equal to ``closure``
+     - +0.592
+     - 0
+     - +0.103
+     - 1 gcell edge short of its tracks at global route
+     - 0
+     - 716,610 of cells
+     - 38,649
