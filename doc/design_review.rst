@@ -105,7 +105,9 @@ in ``tests/test_model.py``.
        with OCV on the uncommon paths, block skew 0.729 ns on sign-off's
        extraction in run ``full-pass``, then 0.694 ns in run ``closure``
        with the replay registers in location groups and the branches
-       rebalanced on extracted wires; roots within 0.192 ns; the partitions
+       rebalanced on extracted wires, roots within 0.192 ns; on the same
+       layout timed with sign-off's Liberty, 0.552 ns and roots within
+       0.170 ns in run ``release-1.0``; the partitions
        clock their SRAMs with their flops, where they had been about 0.8 ns
        ahead
    * - R11

@@ -10,11 +10,11 @@ where everything is on the die, what may cross it, and how the clocks, resets
 and test mode must be driven. The behaviour at the ports is in the Interface
 of TAMBAQUI-RXBF.
 
-Every figure below names the run it comes from, which is run ``closure``, one
-``make signoff`` from a clean clone of 324ece3. The partition's layout is the
-one of run ``full-pass``. The top was laid out again with a new clock tree, a
-hold repair and new routing, and its outline, pins, supply grid and scan
-chains are the same as in ``full-pass``.
+Every figure below names the run it comes from, which is run
+``release-1.0``, one ``make signoff`` with sign-off's release bars from a
+clean clone of d4db261, the commit tagged ``v1.0``. Its layouts are byte for
+byte those of run ``closure``, so the figures read off the layout are the
+same in both.
 
 Views
 -----
@@ -68,7 +68,7 @@ rows and a vertical channel of 40 um between the columns. The south strip
 holds the stream registers under their pins, and the north strip the rest of
 the top's logic with the two result SRAMs at its west end.
 
-.. list-table:: Outline (closure, the top's outline report and final DEF)
+.. list-table:: Outline (release-1.0, the top's outline report and final DEF)
    :header-rows: 1
 
    * - Item
@@ -108,7 +108,7 @@ edge, around ``clk_core``, which lies over the vertical channel. Each stream
 bit enters on the south edge right under its partition pin, so the bits of
 quadrants 0 and 2 (and of 1 and 3) interleave 2.4 um apart.
 
-.. list-table:: Pins by edge and layer (closure, final DEF)
+.. list-table:: Pins by edge and layer (release-1.0, final DEF)
    :header-rows: 1
 
    * - Edge
@@ -163,7 +163,7 @@ Blockages and what may cross the block
 The block routes its signals on Metal2 to TopMetal1 and keeps TopMetal2 for
 its supply. Every layer up to TopMetal1 is in use over the whole die (routed
 lengths of Metal2 469 mm, Metal3 976 mm, Metal4 420 mm, Metal5 955 mm and
-TopMetal1 241 mm, closure), so nothing of the SoC may be placed on the die
+TopMetal1 241 mm, release-1.0), so nothing of the SoC may be placed on the die
 or routed across it below TopMetal2.
 
 TopMetal2 holds only the supply straps, which run east to west in pairs (see
@@ -186,7 +186,7 @@ data follow it as the Interface of TAMBAQUI-RXBF gives. The bus is registered
 three times: at the west end, in the middle and at the east end of the
 horizontal channel, each stage in a 400 x 40 um region of its own. Along the
 channel its wires run on Metal3 and Metal5 (43.9 mm and 71.1 mm of the
-pass-through's 409 nets, closure).
+pass-through's 409 nets, release-1.0).
 
 The pins line up across the block, so two copies, or a neighbour with the
 same pins, abut pin to pin. Bit i of ``raw_in_data`` and ``raw_out_data`` lies
@@ -205,7 +205,7 @@ odd i, and ``raw_in_valid`` and ``raw_out_valid`` at y = 1231.02 um on Metal3.
 
 The delays count from the block's mean ``clk_core`` arrival at its registers,
 3.516 ns after the pin at the slow corner, 2.212 ns at the typical and
-1.491 ns at the fast (closure, the top's sign-off). A neighbour on the
+1.491 ns at the fast (release-1.0, the top's sign-off). A neighbour on the
 same ``clk_core`` whose registers see the clock at that same time has 3.0 ns
 for its clock-to-output and the wire into ``raw_in``, and 3.0 ns for the wire
 from ``raw_out`` and its own setup. A neighbour whose clock arrives d later
@@ -221,7 +221,7 @@ Clocks and crossings
    * - Clock
      - Period
      - Uncertainty, setup and hold
-     - Mean arrival at the slow corner (closure)
+     - Mean arrival at the slow corner (release-1.0)
    * - ``clk_core``
      - 8.333 ns (120 MHz)
      - 0.25 ns, 0.05 ns
@@ -238,11 +238,11 @@ Clocks and crossings
 The three clocks are asynchronous to each other and need no relation of phase
 or frequency beyond their periods. In scan shift all three run at 40 ns. The
 ``clk_core`` tree reaches every flop and SRAM of the block, the partitions'
-included, within 3.964 ns of the pin, with a block-wide skew of 0.694 ns
-against a limit of 0.7 ns, and a spread of 0.192 ns over the four
-partitions' clock roots against 0.25 ns (closure, on sign-off's extraction at
-the slow corner with OCV). The skew meets its limit by only 6 ps (see Open
-items).
+included, within 3.883 ns of the pin, with a block-wide skew of 0.552 ns
+against a limit of 0.7 ns, and a spread of 0.170 ns over the four
+partitions' clock roots against 0.25 ns (release-1.0, on sign-off's
+extraction at the slow corner with OCV, and sign-off's Liberty). The Clock
+report by region gives each region's figures.
 
 Every crossing goes through a synchronizer of two flops, or is qualified by
 one. The functional constraints bound each crossing path to 8.0 ns, one
@@ -287,7 +287,7 @@ crossings.
      - 8.0 ns
 
 ``clk_sys`` and ``clk_cfg`` do not meet. Sign-off's crossing check passed on
-both levels in run ``closure``, with the schemes above declared in the
+both levels in run ``release-1.0``, with the schemes above declared in the
 sign-off configuration.
 
 Resets
@@ -345,7 +345,7 @@ through the three ``clk_core`` chains of one partition, and chain 5 through
 the ``clk_cfg`` chains of all four. Each chain runs on one clock and moves one
 bit a rising edge of it.
 
-.. list-table:: Scan chains (closure, the stitched layouts' chain lists)
+.. list-table:: Scan chains (release-1.0, the stitched layouts' chain lists)
    :header-rows: 1
 
    * - Chain
@@ -386,7 +386,7 @@ bit a rising edge of it.
      - 54.4 us
 
 A full load of every chain takes 5,852 shift cycles, 234.1 us, and the
-project's shift check passed every chain end to end in run ``closure``. The
+project's shift check passed every chain end to end in run ``release-1.0``. The
 scan pins have budgets of 0.0 to 2.0 ns in and out, against the mean arrival
 of the chain's clock. The chains change whenever the layout is stitched again.
 
@@ -400,7 +400,7 @@ one pair every 60 um: 46 pairs with lower edges from y = 15.56 um (``VSS``)
 and 27.56 um (``VDD``) up, each from 7.68 um inside the west edge to 7.84 um
 inside the east edge. One more ``VDD`` strap lies in the horizontal channel at
 y = 1204.00 um, from 26.78 um inside the west edge. The SoC's grid joins the
-straps along their length or at their ends (closure, final DEF).
+straps along their length or at their ends (release-1.0, final DEF).
 
 .. list-table:: Grid
    :header-rows: 1
@@ -422,19 +422,19 @@ straps along their length or at their ends (closure, final DEF).
      - rails, 0.44 um
      - every row
 
-.. list-table:: Power and drop (closure, sign-off of each level)
+.. list-table:: Power and drop (release-1.0, sign-off of each level)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the workload, whole block
-     - 57.22 mW (35.53 mW of it in the partitions and SRAMs)
+     - 56.77 mW (35.08 mW of it in the partitions and SRAMs)
    * - one partition on its own workload
-     - 8.69 mW
+     - 8.57 mW
    * - static drop, top
      - 0.125% (1.50 mV), limit 1.5%
    * - static drop, partition
-     - 0.036% (0.43 mV), limit 1.5%
+     - 0.035% (0.42 mV), limit 1.5%
 
 The top's drop takes every TopMetal2 strap as an ideal supply, and the
 partition's every TopMetal1 strap, so the two add and the SoC's grid adds its
@@ -443,22 +443,22 @@ own drop up to the straps. The block's budget is 3% in all.
 Open items
 ----------
 
-Sign-off's pending list has been empty since run ``closure``. These items are
-still open.
+Sign-off's pending list has been empty since run ``closure``, and run
+``release-1.0`` passed under the release bars. These items are still open.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - State
-   * - hand-off views
-     - ``make views`` writes them, but sign-off's rebuilt check does not yet
-       compare them, because the committed views cannot yet be built ahead
-       of the top's run
-   * - release run
-     - no sign-off run with ``--release`` has been made
-   * - thin margins
-     - the block-wide ``clk_core`` skew meets its limit by 6 ps (0.694 ns
-       against 0.7 ns on sign-off's extraction), and flat hold across the
-       hierarchy by 1 ps (+0.001 ns, ``u_core.u_corr.write_pair[1]`` into the
-       address of ``u_acc0`` at the fast corner)
+   * - the kit's extra DRC rules
+     - not run at either level: sign-off leaves them out of a release of
+       over 10,000 cells; the partition's layout passed them in run
+       ``full-pass``, the top's never ran them
+   * - metal density
+     - not checked: the block carries no metal fill; the SoC's fill must
+       cover it, within the layers that Blockages leaves to the SoC
+   * - antenna rules across the partitions' edges
+     - sign-off's antenna check and the kit's antenna rules passed; the
+       stricter reading of the kit's rules, which counts a driver that only a
+       higher metal joins, was not run on the top's GDS

@@ -1115,9 +1115,12 @@ routing.
 Runs ``clock-first``, ``clock-second`` and ``clock-routed`` are recorded in
 ``runs/``, ``full-pass`` gives the figures before these changes and
 ``closure`` after them, on the flow's single RC and on sign-off's extraction,
-whose slow corner takes the maximum RC:
+whose slow corner takes the maximum RC. Run ``release-1.0`` has the layout of
+``closure`` byte for byte; its figures come from the same check reading
+sign-off's Liberty, where the earlier runs read the kit's newer revision of
+the cell library:
 
-.. list-table:: Measured, runs ``full-pass`` and ``closure``
+.. list-table:: Measured, runs ``full-pass``, ``closure`` and ``release-1.0``
    :header-rows: 1
 
    * - Figure
@@ -1125,35 +1128,42 @@ whose slow corner takes the maximum RC:
      - Partition, sign-off RC
      - Top, ``full-pass``, sign-off RC
      - Top, ``closure``, sign-off RC
+     - Top, ``release-1.0``, sign-off RC and Liberty
    * - insertion
      - 5.0 ns
-     - 1.793 ns
+     - 1.793 ns (1.726 ns in ``release-1.0``)
      - 4.270 ns
      - 3.964 ns
+     - 3.883 ns
    * - skew, flops and SRAMs
      - 0.7 ns
-     - 0.468 ns
+     - 0.468 ns (0.355 ns in ``release-1.0``)
      - **0.729 ns**
      - 0.694 ns
+     - 0.552 ns
    * - late arrivals alone
      - 0.20 ns inside a partition
-     - 0.244 ns
+     - 0.244 ns (0.210 ns in ``release-1.0``)
      - 0.330 ns
      - 0.326 ns
+     - 0.280 ns
    * - spread of the partition roots
      - 0.25 ns
      -
      - 0.204 ns
      - 0.192 ns
+     - 0.170 ns
 
-The partition did not change between the two runs. The skew runs from the partitions' record registers,
-latest at 3.964 ns, to the replay gate's registers at the top, earliest at
-3.185 ns. Sign-off's extraction puts the partitions' leaves about 0.06 ns
-later against the top's than the flow's wires and the partition's views do,
-so that 6 ps of margin is what is left. Rebalancing on wires scaled to
-sign-off's corners, with or without views written on scaled wires, moved the
-partitions later still (0.764 and 0.749 ns). ``runs/closure.rst`` gives the
-trials.
+The partition did not change between the runs. In ``closure`` the skew ran
+from the partitions' record registers, latest at 3.964 ns, to the replay
+gate's registers at the top, earliest at 3.185 ns; in ``release-1.0`` from
+the same record registers at 3.883 ns to the same top registers at 3.259 ns.
+On the kit's library, sign-off's extraction put the partitions' leaves about
+0.06 ns later against the top's than the flow's wires and the partition's
+views did, so that 6 ps of margin was left; on sign-off's Liberty the margin
+is 148 ps. Rebalancing on wires scaled to sign-off's corners, with or without
+views written on scaled wires, moved the partitions later still (0.764 and
+0.749 ns on the kit's library). ``runs/closure.rst`` gives the trials.
 
 Idle-energy budget
 ------------------

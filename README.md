@@ -16,52 +16,71 @@ own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 
 ![Routed top](runs/rxbf-route.png)
 
-The picture is the routed top (run `closure`): the four partitions as
-blocks, the top's logic and its two result SRAMs in the north strip, the
-streams and partial sums crossing the partitions on Metal5 and TopMetal1, and
-the pass-through in the horizontal channel.
+The picture is the routed top (runs `closure` and `release-1.0`, whose
+layouts are the same): the four partitions as blocks, the top's logic and its
+two result SRAMs in the north strip, the streams and partial sums crossing
+the partitions on Metal5 and TopMetal1, and the pass-through in the
+horizontal channel.
 
 ## Status
 
-One `make signoff` from a clean clone of 324ece3 rebuilt both levels from the
-frozen RTL (ac23e66, `doc/plan.rst`, section RTL freeze) to GDS, ran both
-whole sign-off runs and the project's checks, and ended with every step
-passed (run `closure`, `runs/closure.rst`). Both levels end in SIGNOFF PASS
-with their die-area goals, and `signoff/pending` is empty. The hand-off
-views, the release run and the integration documents are not finished: the
-views are built on a branch of work that is not yet part of `make`, and no
-`--release` run has been made. Each figure below names the run that gave it,
-described in `runs/`, and the commit that run was made from.
+Release 1.0 is made. One `make signoff SIGNOFF_RELEASE=--release` from a
+clean clone of d4db261 (tagged `v1.0`) rebuilt both levels from the RTL to
+GDS, built the hand-off views, ran both whole sign-off runs with `--release`
+and then the project's own checks, and ended with every step passed (run
+`release-1.0`, `runs/release-1.0.rst`). Both levels end in SIGNOFF PASS
+under the release bars, with the lock check passed, the committed views
+found equal to the ones built from the layout (`rebuilt`), the figures
+within the record of run `closure`, and their die-area goals met.
+`signoff/pending` is empty. The clock report (`doc/clock_report.rst`) and
+the power report (`doc/power_report.rst`) are generated from that run, and
+the integration notes (`doc/integration.rst`) and the interface
+(`doc/interface.rst`) give its figures. The layouts are byte for byte those
+of run `closure`.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | 324ece3 |
-| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` in the top's sign-off | 324ece3 |
-| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, setup +0.736 ns, hold +0.110 ns, die 1,794,727 um2 against the goal of 1,800,000 | `closure` | 324ece3 |
-| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS, setup +0.592 ns, hold +0.103 ns, die 9,438,377 um2 against the goal of 9,460,000 | `closure` | 324ece3 |
-| Flat timing across the hierarchy | no negative slack | setup +0.244 ns, hold +0.001 ns, both modes and corners | `closure` | 324ece3 |
-| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.964 ns | `closure` | 324ece3 |
-| `clk_core` skew, block-wide | at most 0.7 ns | 0.694 ns | `closure` | 324ece3 |
-| Partition clock roots | within 0.25 ns | 0.192 ns | `closure` | 324ece3 |
-| Partition flops behind regional gates | at least 85% | 92.3% | `closure` | 324ece3 |
-| Standard-cell idle power | at most 16% of full load | 13.1% on the final netlists, clock trees included; 13.5% with the typical corner's extracted wires (`doc/power_report.rst`) | `closure` | 324ece3 |
-| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `closure` | 324ece3 |
-| Utilization | partition start 53% | partition 55.9% of its core at sign-off | `closure` | 324ece3 |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.036%, top 0.125% | `closure` | 324ece3 |
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | d4db261 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` in the top's sign-off | d4db261 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.736 ns, hold +0.110 ns, die 1,794,746 um2 against the goal of 1,800,000 | `release-1.0` | d4db261 |
+| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.592 ns, hold +0.103 ns, die 9,438,377 um2 against the goal of 9,460,000 | `release-1.0` | d4db261 |
+| Flat timing across the hierarchy | no negative slack | setup +0.592 ns, hold +0.103 ns, both modes and corners | `release-1.0` | d4db261 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.883 ns | `release-1.0` | d4db261 |
+| `clk_core` skew, block-wide | at most 0.7 ns | 0.552 ns | `release-1.0` | d4db261 |
+| Partition clock roots | within 0.25 ns | 0.170 ns | `release-1.0` | d4db261 |
+| Partition flops behind regional gates | at least 85% | 92.3% | `release-1.0` | d4db261 |
+| Standard-cell idle power | at most 16% of full load | 13.2% on the final netlists, clock trees included; 13.6% with the typical corner's extracted wires (`doc/power_report.rst`) | `release-1.0` | d4db261 |
+| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `release-1.0` | d4db261 |
+| Utilization | partition start 53% | partition 55.9% of its core at sign-off | `release-1.0` | d4db261 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.035%, top 0.125% | `release-1.0` | d4db261 |
+| Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal in sign-off's `rebuilt` check; Liberty model within 11.5 ps of flat timing on 126 paths | `release-1.0` | d4db261 |
 
-The skew meets its limit by 6 ps and flat hold by 1 ps, on a layout that the
-flow reproduces exactly; `runs/closure.rst` gives the paths that set them and
-what would be tried next. Both DRC runs leave out the kit's extra rules, as a
-release run does for a design of over 10,000 cells (`signoff/rxbf.toml`,
-`signoff/rxbf_quad.toml`). The partition's layout is the same as in run
-`full-pass`, whose DRC ran the extra rules too and passed, in two hours. The
-top's DRC and LVS take each partition as a black box on the strength of the
-partition's own passing run.
+The project's own timing checks (flat timing, the clock report, the views'
+model) read sign-off's Liberty since commit 8af6518. In run `closure` they
+read the kit's newer revision of the cell library and gave, on the same
+layout, a skew of 0.694 ns and a flat hold of +0.001 ns; those thin margins
+came from the library and not from the layout (`runs/closure.rst`, Later
+finding).
+
+What is not checked, and why:
+
+- The kit's extra DRC rules were not run at either level: sign-off leaves
+  them out of a release of over 10,000 cells (`signoff/rxbf.toml`,
+  `signoff/rxbf_quad.toml`). The partition's layout passed them in run
+  `full-pass`, in two hours; the top's never ran them.
+- The metal density rules were not checked: the layouts carry no metal
+  fill, and the flow has no fill step.
+- The top's DRC and LVS take each partition as a black box on the strength
+  of the partition's own passing run.
+- Four of the top's mutants and one of the partition's survive sign-off's
+  mutant check, within its bars. The top's four are argued equivalent at the
+  ports in `tb/README.rst`, not proved; the partition's one (the macro
+  enable held at 1) changes no port.
 
 Both limits files give a planned size of twice the cell counts in the
 statement of work (28,000 for the top against about 14,000, and 34,000 for
 the partition against about 17,000). The design measures 23,240 cells at the
-top and 23,906 in the partition at synthesis (run `closure`), above the
+top and 23,906 in the partition at synthesis (run `release-1.0`), above the
 statement's estimates and within the locked figures.
 
 ## Layout of the repository
@@ -100,8 +119,10 @@ each and then the project's own checks, and `make signoff-checks` runs those
 checks alone on two whole runs already in their folders. `make clock-doc` and
 `make power-doc`, given the same two folders and the run's name in
 `RUN_NAME`, regenerate two notes in `doc/`: the clock report by region
-(about 35 minutes) and the idle and full-load power by group (about 55
-minutes). `make signoff` took 59 minutes on this machine from a clean clone.
+(11 minutes in run `release-1.0`) and the idle and full-load power by group
+(51 minutes). `make signoff SIGNOFF_RELEASE=--release` took 72 minutes on this
+machine from a clean clone, with both notes built beside it; a release
+records no figures, and a plain `make signoff` renews `runs/signoff.csv`.
 `make` rebuilds every result from the committed files into `build/`.
 
 ## Hand-off views
@@ -158,19 +179,20 @@ its partitions by their Liberty, under the committed SDC and under each SDC
 view. It fails where an input's slack differs by more than 2 ps or an
 output's slack is more than 2 ps better under the view.
 
-On the views of run `closure` both checks pass. The model's slack on 126
-port paths lies within 13.2 ps of flat timing at every corner, and the SDC
-views give the inputs' slack of the committed SDC within 0.5 ps over 5,865
-paths. The figures below are the worst at each of slow, typical and fast,
-model less flat for the model and view less committed SDC for the outputs.
+In run `release-1.0` both checks pass on views equal to the committed
+ones, byte for byte. The model's slack on 126 port paths lies within 11.5 ps
+of flat timing at every corner, and the SDC views give the inputs' slack of
+the committed SDC within 0.5 ps over 5,865 paths. The figures below are the
+worst at each of slow, typical and fast, model less flat for the model and
+view less committed SDC for the outputs, over both modes.
 
 | Port group | Model, setup (ps) | Model, hold (ps) | SDC view, outputs (ps) |
 |---|---|---|---|
-| `smp_*` inputs | +1.5, +1.2, +1.1 | -2.4, -2.0, -1.3 | |
-| `raw_in_*` and `raw_out_*` | -3.0, -2.0, -1.3 | -2.7, -1.5, -1.2 | -85, -56, -40 |
-| `res_*` | -12.9, -13.2, -12.9 | +8.4, +7.2, +7.5 | -90, -61, -45 |
-| `ring_*` | -6.9, -5.2, -4.8 | -6.2, -4.5, -5.2 | -232, -165, -124 |
-| `scan_out*` | | | -232, -195, -139 |
+| `smp_*` inputs | +1.8, +1.2, +1.2 | -2.0, -1.4, -1.3 | |
+| `raw_in_*` and `raw_out_*` | -2.8, -1.8, -1.2 | -2.5, -1.3, -1.0 | -71, -46, -31 |
+| `res_*` | -11.5, -11.2, -11.1 | +10.4, +9.9, +10.0 | -40, -26, -18 |
+| `ring_*` | -6.2, -4.8, -4.0 | -5.6, -4.4, -5.9 | -131, -85, -57 |
+| `scan_out*` | | | -221, -84, -67 |
 
 The committed views must be rebuilt from every new layout: `make
 views-update` rebuilds them and copies the LEF, Liberty and SDC views into
