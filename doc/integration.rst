@@ -459,6 +459,7 @@ Sign-off's pending list has been empty since run ``closure``, and run
      - not checked: the block carries no metal fill; the SoC's fill must
        cover it, within the layers that Blockages leaves to the SoC
    * - antenna rules across the partitions' edges
-     - sign-off's antenna check and the kit's antenna rules passed; the
-       stricter reading of the kit's rules, which counts a driver that only a
-       higher metal joins, was not run on the top's GDS
+     - sign-off's antenna check passed; a stricter reading of the kit's
+       antenna deck, which credits no diode that only a higher metal joins,
+       found no violation on the merged GDS of run ``release-1.0``, but was
+       run by hand and is not part of ``make``

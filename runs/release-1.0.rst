@@ -255,6 +255,23 @@ corners, one path per endpoint. They are the paths of run ``closure``
 Register names are shortened by their mapping suffix (``$_DFF_PP0_`` and the
 like).
 
+Antenna rules on the merged top, stricter reading
+-------------------------------------------------
+
+Sign-off's antenna check and the kit's antenna deck count a diode as
+protecting a net even where only a higher metal joins the diode to the gate,
+so a wire that crosses a partition's edge can break the rule in the GDS while
+both pass. The kit's KLayout antenna deck was run by hand on this run's
+merged top GDS (``build/views/rxbf.gds``, partitions and SRAMs included),
+in a run-time copy outside the repository changed so that a diode of more
+than 0.16 um2 clears a net's ratio only on the layers up to which it is
+already joined to the gate, and every other net is held to the limit
+without a diode. It took 1,285 s on one core and reported no violation in any of
+its 31 rules. The same copy, given a 0.5 um2 gate under a 40 x 40 um
+Metal1 plate with no diode, reported it under the plain ratio rule of
+Metal1 and of every layer above, so it does flag such a net. This check is
+not part of ``make``.
+
 Not checked and open
 --------------------
 
