@@ -72,6 +72,11 @@ What is not checked, and why:
   fill, and the flow has no fill step.
 - The top's DRC and LVS take each partition as a black box on the strength
   of the partition's own passing run.
+- Synthesis still maps and times with the kit's newer revision of the
+  cell library, while the layout, sign-off and the project's checks time
+  with the platform's copy. The layout repairs and sign-off judges on the
+  platform's copy, so the figures above stand; synthesis's own slack
+  estimates (`runs/README.rst`) read the other revision.
 - Four of the top's mutants and one of the partition's survive sign-off's
   mutant check, within its bars. The top's four are argued equivalent at the
   ports in `tb/README.rst`, not proved; the partition's one (the macro
