@@ -456,8 +456,13 @@ Sign-off's pending list has been empty since run ``closure``, and run
        over 10,000 cells; the partition's layout passed them in run
        ``full-pass``, the top's never ran them
    * - metal density
-     - not checked: the block carries no metal fill; the SoC's fill must
-       cover it, within the layers that Blockages leaves to the SoC
+     - sign-off does not check it, and the block carries no fill. The kit's
+       density deck, run by hand on the merged GDS of run ``release-1.0``,
+       fails the global minima of every layer but GatPoly: Activ 29.6%
+       (35%), Metal1 25.8%, Metal2 12.3%, Metal3 14.9%, Metal4 13.3% and
+       Metal5 10.1% (35% each), TopMetal1 10.0% and TopMetal2 13.5% (25%
+       each), and 13 to 48 windows of 800 um a side per metal under 25%.
+       The SoC's fill step must fill the block's area on every layer
    * - antenna rules across the partitions' edges
      - sign-off's antenna check passed; a stricter reading of the kit's
        antenna deck, which credits no diode that only a higher metal joins,

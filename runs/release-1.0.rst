@@ -278,9 +278,24 @@ Not checked and open
 - The kit's extra DRC rules were not run at either level: sign-off leaves
   them out of a release of over 10,000 cells. The partition's layout passed
   them in run ``full-pass`` (7,388 s); the top's never ran them.
-- The metal density rules were not checked at either level: the layouts
-  carry no metal fill, and no fill step is part of the flow. The SoC's fill
-  over the block, or a fill step here, is left to the integration.
+- Sign-off checked no density at either level: the layouts carry no fill,
+  and no fill step is part of the flow. The kit's density rules, run by
+  hand with its own runner (density only, 8 threads, 1,961 s) on the merged
+  top GDS, fail as expected of a layout without fill::
+
+      Activ      Density % = 29.62%  [Min = 35.00%,  Max = 55.00%]
+      GatPoly    Density % = 19.12%  [Min = 15.00%]
+      Metal1     Density % = 25.84%  [Min = 35.00%,  Max = 60.00%]
+      Metal2     Density % = 12.28%  [Min = 35.00%,  Max = 60.00%]
+      Metal3     Density % = 14.85%  [Min = 35.00%,  Max = 60.00%]
+      Metal4     Density % = 13.32%  [Min = 35.00%,  Max = 60.00%]
+      Metal5     Density % = 10.06%  [Min = 35.00%,  Max = 60.00%]
+      TopMetal1  Density % =  9.99%  [Min = 25.00%,  Max = 70.00%]
+      TopMetal2  Density % = 13.47%  [Min = 25.00%,  Max = 70.00%]
+
+  with the global rules AFil.g, M1.j to M5.j, TM1.c and TM2.c and the
+  800 um window rules M1Fil.h to M5Fil.h (13, 48, 47, 47 and 48 windows)
+  violated. The fill over the block is left to the integration.
 - Both DRC and LVS runs of the top take each partition and each SRAM as a
   black box, on the strength of the partition's own passing run and the
   kit's SRAM.

@@ -68,8 +68,11 @@ What is not checked, and why:
   them out of a release of over 10,000 cells (`signoff/rxbf.toml`,
   `signoff/rxbf_quad.toml`). The partition's layout passed them in run
   `full-pass`, in two hours; the top's never ran them.
-- The metal density rules were not checked: the layouts carry no metal
-  fill, and the flow has no fill step.
+- Sign-off did not check density: the layouts carry no fill, and the flow
+  has no fill step. The kit's density deck, run by hand on the release's
+  merged top GDS, fails the minimum densities of Activ and of Metal1 to
+  TopMetal2 (Metal5 10.1% against 35%, for one); the integrator's fill must
+  cover the block (`doc/integration.rst`, Open items).
 - The top's DRC and LVS take each partition as a black box on the strength
   of the partition's own passing run.
 - Synthesis still maps and times with the kit's newer revision of the
