@@ -454,7 +454,9 @@ Sign-off's pending list has been empty since run ``closure``, and run
    * - the kit's extra DRC rules
      - not run at either level: sign-off leaves them out of a release of
        over 10,000 cells; the partition's layout passed them in run
-       ``full-pass``, the top's never ran them
+       ``full-pass``; on the flat merged top a run by hand had not ended
+       after 85 minutes, and the kit's main rules there found only its SRAMs'
+       pin shapes off the 5 nm grid
    * - metal density
      - sign-off does not check it, and the block carries no fill. The kit's
        density deck, run by hand on the merged GDS of run ``release-1.0``,

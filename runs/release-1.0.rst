@@ -272,12 +272,31 @@ Metal1 plate with no diode, reported it under the plain ratio rule of
 Metal1 and of every layer above, so it does flag such a net. This check is
 not part of ``make``.
 
+The kit's DRC on the merged top, flat
+-------------------------------------
+
+Sign-off's DRC of the top takes each partition and each SRAM as a black box.
+The kit's own DRC runner was run by hand on this run's merged top GDS
+(``build/views/rxbf.gds``), flat with the partitions and the kit's SRAMs
+filled in, with every rule table but density (run apart, above), in eight
+parts. It is not part of ``make``.
+
+- The 37 tables of the main rules (``activ`` to ``vian``, ``latchup``,
+  ``angle``, ``offgrid`` and the rest) ended within 1,425 s and found one
+  class only: 14,336 ``metal1_pin_Offgrid`` markers, 1,024 in each of the
+  14 SRAMs (three in each partition, two at the top). The same table run on
+  the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` GDS alone gives the same
+  1,024, so they are the kit's macro's pin shapes, not the block's.
+- The table of the extra rules (``sg13g2_maximal``), which runs on one core,
+  had not finished after 85 minutes, and its result is not known.
+
 Not checked and open
 --------------------
 
 - The kit's extra DRC rules were not run at either level: sign-off leaves
   them out of a release of over 10,000 cells. The partition's layout passed
-  them in run ``full-pass`` (7,388 s); the top's never ran them.
+  them in run ``full-pass`` (7,388 s); on the top they were started by hand
+  on the flat merged GDS and had not ended (above).
 - Sign-off checked no density at either level: the layouts carry no fill,
   and no fill step is part of the flow. The kit's density rules, run by
   hand with its own runner (density only, 8 threads, 1,961 s) on the merged
@@ -296,9 +315,10 @@ Not checked and open
   with the global rules AFil.g, M1.j to M5.j, TM1.c and TM2.c and the
   800 um window rules M1Fil.h to M5Fil.h (13, 48, 47, 47 and 48 windows)
   violated. The fill over the block is left to the integration.
-- Both DRC and LVS runs of the top take each partition and each SRAM as a
+- Sign-off's DRC and LVS of the top take each partition and each SRAM as a
   black box, on the strength of the partition's own passing run and the
-  kit's SRAM.
+  kit's SRAM. The kit's main DRC rules on the flat merged GDS (above) found
+  only the kit's SRAM pin shapes off the 5 nm grid; no flat LVS was run.
 - Four of the top's mutants and one of the partition's survive; the top's
   four are argued equivalent at the ports in ``tb/README.rst``, not proved,
   and the partition's one changes no port.

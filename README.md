@@ -67,7 +67,10 @@ What is not checked, and why:
 - The kit's extra DRC rules were not run at either level: sign-off leaves
   them out of a release of over 10,000 cells (`signoff/rxbf.toml`,
   `signoff/rxbf_quad.toml`). The partition's layout passed them in run
-  `full-pass`, in two hours; the top's never ran them.
+  `full-pass`, in two hours; a run of them by hand on the flat merged top
+  had not ended after 85 minutes. The kit's main rules on that flat GDS,
+  partitions and SRAMs included, found only the kit's SRAM pin shapes off
+  the 5 nm grid (`runs/release-1.0.rst`).
 - Sign-off did not check density: the layouts carry no fill, and the flow
   has no fill step. The kit's density deck, run by hand on the release's
   merged top GDS, fails the minimum densities of Activ and of Metal1 to
