@@ -455,7 +455,7 @@ Sign-off's pending list has been empty since run ``closure``, and run
      - not run at either level: sign-off leaves them out of a release of
        over 10,000 cells; the partition's layout passed them in run
        ``full-pass``; on the flat merged top a run by hand had not ended
-       after 85 minutes, and the kit's main rules there found only its SRAMs'
+       after three hours, and the kit's main rules there found only its SRAMs'
        pin shapes off the 5 nm grid
    * - metal density
      - sign-off does not check it, and the block carries no fill. The kit's

@@ -288,7 +288,8 @@ parts. It is not part of ``make``.
   the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` GDS alone gives the same
   1,024, so they are the kit's macro's pin shapes, not the block's.
 - The table of the extra rules (``sg13g2_maximal``), which runs on one core,
-  had not finished after 85 minutes, and its result is not known.
+  had not finished after three hours (02:35 to 05:35 UTC), when it was
+  stopped, and its result is not known.
 
 Not checked and open
 --------------------

@@ -68,7 +68,7 @@ What is not checked, and why:
   them out of a release of over 10,000 cells (`signoff/rxbf.toml`,
   `signoff/rxbf_quad.toml`). The partition's layout passed them in run
   `full-pass`, in two hours; a run of them by hand on the flat merged top
-  had not ended after 85 minutes. The kit's main rules on that flat GDS,
+  had not ended after three hours and was stopped. The kit's main rules on that flat GDS,
   partitions and SRAMs included, found only the kit's SRAM pin shapes off
   the 5 nm grid (`runs/release-1.0.rst`).
 - Sign-off did not check density: the layouts carry no fill, and the flow
