@@ -10,19 +10,23 @@ SIGNOFF ?= signoff
 .PHONY: all check model-test bench bench-quad bench-quad-random bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
 	signoff-quad signoff-quad-slack views views-gds views-netlist views-spef views-sdc views-check views-sdc-check \
-	views-update
+	views-update python-packages
 
 # Every result in flow order: the partition first, its views, then the top.
 all: model-test bench synth equiv layout-quad-place equiv-placed early-quad crossings-quad layout-quad-detail \
 	layout-quad-views early-top layout-top-place layout-top-detail check-floorplan check-floorplan-top layout-pictures
 
 # The steps that every landing must pass, in order; the same list runs in CI.
-check:
+check: python-packages
 	bash scripts/run_checks.sh model-test bench-quad bench-quad-random bench-top synth-quad layout-quad-place equiv-placed \
 	    early-quad crossings-quad layout-quad-views synth-top early-top check-floorplan check-floorplan-bad
 
+# PYTHON PACKAGES
+python-packages:
+	python3 scripts/require.py requirements.txt
+
 # MODEL
-model-test:
+model-test: python-packages
 	python3 -m pytest -q tests
 
 # TESTBENCHES

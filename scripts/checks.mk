@@ -57,7 +57,7 @@ fourstate:
 	bash tools/fourstate.sh
 
 # Each bad case must fail its check; this target passes only if every one does.
-checks-bad:
+checks-bad: python-packages
 	python3 -m pytest -q tests/test_checks.py
 
 # SIGN-OFF
@@ -83,12 +83,12 @@ signoff-run-top:
 LAYOUT_CHECKS = idle-power+gated-flops-quad+check-floorplan+check-floorplan-top+fourstate+checks-bad
 RUN_CHECKS = clock-report-quad+clock-report+flat-timing scan-shift-quad+scan-shift-top
 
-signoff:
+signoff: python-packages
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
 		layout-quad-final layout-top-final+signoff-run-quad views signoff-run-top+$(LAYOUT_CHECKS) \
 		views-signed-off+$(RUN_CHECKS)
 
 # The project's checks alone, on two whole runs that stand in their folders.
-signoff-checks:
+signoff-checks: python-packages
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
 		$(LAYOUT_CHECKS) $(RUN_CHECKS)

@@ -117,6 +117,23 @@ The project needs the tools listed in `tools/README.rst`, the IHP SG13G2 kit
 in `$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, and the sign-off
 command `signoff`, which is the project's sign-off.
 
+The model, the tests and the scripts in `scripts/` and `tools/` run in the
+`python3` found on `PATH`, which must be Python 3.11 or newer. The model needs
+NumPy and the tests need pytest, both listed in `requirements.txt`, and the
+scripts use the standard library alone:
+
+    pip install -r requirements.txt
+
+`make check`, `make signoff`, `make signoff-checks`, `make model-test` and
+`make checks-bad` start with `make python-packages`, which names each missing
+package and stops before any step runs. The layout pictures
+(`flow/scripts/picture.py`) and the flow's GDS merge run in KLayout's own
+Python and need only its `pya` module. OpenROAD-flow-scripts reads its
+settings with the Python in `$PYTHON_EXE` (`/usr/bin/python3` when it is
+unset), which must have PyYAML. The sign-off command runs in the Python that
+its launcher names, with NumPy and the `klayout` package. The flow's scripts
+are Tcl, so OpenROAD's Python is not used.
+
 The test command, which CI runs through `.ci/run`, is
 
     make check
