@@ -1,10 +1,11 @@
 # LIBRARIES
-PDK_ROOT ?= /opt/pdk
-KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-STDCELL_SLOW_LIB := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+STDCELL_SLOW_LIB := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 QUAD_SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 TOP_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
-sram_slow_lib = $(KIT)/sg13g2_sram/lib/$(1)_slow_1p08V_125C.lib
+sram_slow_lib = $(PLATFORM_LIB)/$(1)_slow_1p08V_125C.lib
 
 # SOURCES
 json_files = $(if $(wildcard $(1)),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1)))

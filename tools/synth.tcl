@@ -1,19 +1,20 @@
 set top $::env(SYNTH_TOP)
 set out $::env(SYNTH_OUT)
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 file mkdir $out
 
 # LIBRARIES
+# The platform's copy of the kit's views, which layout and sign-off time with.
 # The standard cells come first because the first library sets the units.
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 foreach macro $::env(SYNTH_MACROS) {
-    read_liberty $kit/sg13g2_sram/lib/${macro}_slow_1p08V_125C.lib
+    read_liberty $platform/lib/${macro}_slow_1p08V_125C.lib
 }
 
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $platform/lef/sg13g2_tech.lef
+read_lef $platform/lef/sg13g2_stdcell.lef
 foreach macro $::env(SYNTH_MACROS) {
-    read_lef $kit/sg13g2_sram/lef/$macro.lef
+    read_lef $platform/lef/$macro.lef
 }
 
 # CELLS
