@@ -41,7 +41,7 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # BUILD
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 # REPORTS
 report_results > $out/results.rpt
