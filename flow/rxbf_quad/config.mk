@@ -51,6 +51,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
+# The placed loads share tie cells in the last hook; a separation above zero
+# keeps repair_design from merging those again.
+export TIE_SEPARATION = 1
 # Hold into the SRAMs' inputs needs the larger margin.
 export HOLD_SLACK_MARGIN = 0.1
 # Setup repair keeps every buffer, so that each switching input port still
