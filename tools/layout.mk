@@ -13,12 +13,17 @@ TOP_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/rxbf/base
 QUAD_VIEWS := $(LAYOUT_WORK)/views/rxbf_quad
 QUAD_GDS := $(QUAD_RESULTS)/6_final.gds
 
+# laypnr's hold repair pads ends that meet the margin narrowly unless told to
+# mend only the ends that miss it; the margins themselves are in the configs.
+HOLD_REPAIR_ARGS := -hold_missed_only
+
 # laypnr takes the flow's OpenROAD commands; four threads and one seed for every run.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(LAYOUT_WORK) OPENROAD_EXE=$(LAYPNR) NUM_CORES=4 \
 	QUAD_NETLIST=$(abspath $(QUAD_NETLIST)) QUAD_SDC=$(abspath $(QUAD_SDC)) \
 	TOP_NETLIST=$(abspath $(TOP_NETLIST)) TOP_SDC=$(abspath $(TOP_SDC)) \
-	QUAD_VIEWS=$(QUAD_VIEWS) QUAD_GDS=$(QUAD_GDS) QUAD_CHAINS=$(QUAD_RESULTS)/scan_chains.json
+	QUAD_VIEWS=$(QUAD_VIEWS) QUAD_GDS=$(QUAD_GDS) QUAD_CHAINS=$(QUAD_RESULTS)/scan_chains.json \
+	HOLD_REPAIR_ARGS=$(HOLD_REPAIR_ARGS)
 ORFS_QUAD = $(ORFS) DESIGN_CONFIG=$(LAYOUT_ROOT)/flow/rxbf_quad/config.mk \
 	-o $(QUAD_RESULTS)/1_2_yosys.v -o $(QUAD_RESULTS)/1_2_yosys.sdc
 # laypnr's tree builder takes the top leaves' share of the skew as its bound,
