@@ -70,8 +70,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done_top.tcl
 # The placed loads share tie cells in that hook; a separation above zero keeps
 # repair_design from merging those again.
 export TIE_SEPARATION = 1
-# Hold into the SRAMs' inputs needs the larger margin.
-export HOLD_SLACK_MARGIN = 0.1
+# The SDC's hold uncertainty is the specification's 50 ps. The repair margins
+# cover only what a stage's wires miss against sign-off's extraction: some on
+# the placed estimate of the tree step, a little on the routed and extracted
+# design. The global route step mends only ends that miss, since the routed
+# repair follows it.
+export TREE_HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = -0.001
+export ROUTED_HOLD_SLACK_MARGIN = 0.03
 # Setup repair keeps every buffer, so that each switching input port still
 # meets a buffer first; it had put the clk_sys reset synchronizer on the bare
 # port.

@@ -54,8 +54,14 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_done.tcl
 # The placed loads share tie cells in the last hook; a separation above zero
 # keeps repair_design from merging those again.
 export TIE_SEPARATION = 1
-# Hold into the SRAMs' inputs needs the larger margin.
-export HOLD_SLACK_MARGIN = 0.1
+# The SDC's hold uncertainty is the specification's 50 ps. The repair margins
+# cover only what a stage's wires miss against sign-off's extraction: some on
+# the placed estimate of the tree step, a little on the routed and extracted
+# design. The global route step mends only ends that miss, since the routed
+# repair follows it.
+export TREE_HOLD_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = -0.001
+export ROUTED_HOLD_SLACK_MARGIN = 0.03
 # Setup repair keeps every buffer, so that each switching input port still
 # meets a buffer first; it had put the reset synchronizer on the bare port.
 export SKIP_BUFFER_REMOVAL = 1
@@ -65,6 +71,8 @@ export SKIP_BUFFER_REMOVAL = 1
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_prepare.tcl
+# The SRAMs are clocked this far ahead of the mean of the flops.
+export SRAM_CLOCK_LEAD = 0.10
 # Timing is repaired once the port budgets follow the tree, in the step's last hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/tree_done.tcl

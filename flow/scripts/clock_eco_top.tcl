@@ -332,7 +332,7 @@ puts [format "Clock points after the rebalance: leaves from %.3f to %.3f ns" [li
 # short scan paths between branches that the tree step balanced at the slow one.
 global_route -start_incremental
 set before [placement_state]
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN) {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 route_changes $before hold_eco
 

@@ -18,7 +18,7 @@ proc routed_misses { } {
   set setup [worst_slack -max]
   set hold [worst_slack -min]
   puts [format "Routed timing: setup %.3f ns, hold %.3f ns" $setup $hold]
-  return [expr {$setup < 0 || $hold < $::env(HOLD_SLACK_MARGIN) / 2.0}]
+  return [expr {$setup < 0 || $hold < $::env(ROUTED_HOLD_SLACK_MARGIN) / 2.0}]
 }
 
 extract_routed
@@ -36,7 +36,8 @@ if { [routed_misses] } {
 
   remove_fillers
   global_route -start_incremental
-  repair_timing_helper
+  set ::env(HOLD_SLACK_MARGIN) $::env(ROUTED_HOLD_SLACK_MARGIN)
+  repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
   detailed_placement
 
   set touched {}

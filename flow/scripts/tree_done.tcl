@@ -3,10 +3,11 @@ source [file join [file dirname [info script]] floorplan_util.tcl]
 # SRAM CLOCKS
 # Each SRAM clock pin goes back on its clock's root net through a buffer beside
 # the pin. Delay cells then go in ahead of that buffer until the SRAM is clocked
-# with the mean of the partition's flops, since the block's skew counts SRAMs
-# and flops alike (0.20 ns inside a partition). Reads into the capture flops
-# keep their margin at the same clock, and hold at the SRAM inputs is repaired
-# below with the rest.
+# a set lead before the mean of the partition's flops. The block's skew counts
+# SRAMs and flops alike (0.20 ns inside a partition), so the lead stays small;
+# it gives the reads into the capture flops more time, and the SRAM inputs the
+# hold that they would otherwise take from delay cells on every data pin.
+# Their setup, from the address on, has several nanoseconds to spare.
 set_propagated_clock [all_clocks]
 set sram_buffers {}
 foreach { iterm net } $::sram_clocks {
@@ -44,7 +45,7 @@ foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
     lappend flop_clocks $pin
   }
 }
-set target [mean_arrival $flop_clocks]
+set target [expr {[mean_arrival $flop_clocks] - $::env(SRAM_CLOCK_LEAD)}]
 foreach { pin location } $sram_buffers {
   set added 0
   while { [set late [expr {$target - [get_property $pin arrival_max_rise]}]] > 0.05 && $added < 8 } {
@@ -69,7 +70,7 @@ foreach { pin location } $sram_buffers {
     estimate_parasitics -placement
     incr added
   }
-  puts [format "SRAM clock %s: %.3f ns against the flops' mean %.3f ns, %d delay cells" [get_full_name $pin] \
+  puts [format "SRAM clock %s: %.3f ns against a target of %.3f ns, %d delay cells" [get_full_name $pin] \
     [get_property $pin arrival_max_rise] $target $added]
 }
 detailed_placement
@@ -84,7 +85,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SETUP AND HOLD
-repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_SLACK_MARGIN)
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

@@ -137,7 +137,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # SETUP AND HOLD
-repair_timing_helper
+set ::env(HOLD_SLACK_MARGIN) $::env(TREE_HOLD_SLACK_MARGIN)
+repair_timing_helper {*}$::env(HOLD_REPAIR_ARGS)
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
