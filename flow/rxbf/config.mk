@@ -90,7 +90,9 @@ export CAP_MARGIN = 15
 # The kit's fanout limit of eight binds the tree's leaves too. The first hook
 # lays the clk_core trunk and branches and names the nets that get trees.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+# Clusters of 60 um held four or five registers under each leaf buffer; at
+# 100 um they fill towards the limit of eight, with fewer levels.
+export CTS_CLUSTER_DIAMETER = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_top_prepare.tcl
 # Timing is repaired once the port budgets follow the tree, in the step's last hook.
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -69,7 +69,9 @@ export SKIP_BUFFER_REMOVAL = 1
 # CLOCK TREE
 # The kit's fanout limit of eight binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_CLUSTER_DIAMETER = 60
+# Clusters of 60 um held four or five registers under each leaf buffer; at
+# 100 um they fill towards the limit of eight, with fewer levels.
+export CTS_CLUSTER_DIAMETER = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/tree_prepare.tcl
 # The SRAMs are clocked this far ahead of the mean of the flops.
 export SRAM_CLOCK_LEAD = 0.10
