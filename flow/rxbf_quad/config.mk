@@ -28,6 +28,9 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline_quad.tcl
 export OUTLINE_UTILIZATION = 0.53
 export OUTLINE_ASPECT = 0.68
 export OUTLINE_MARGIN = 7.56
+# Release 1.0's core, which the outline keeps; the utilization and aspect above
+# sized it.
+export OUTLINE_CORE = 1605.12 1092.42
 # Synthesis buffered for its own estimate of the wires; placement buffers again
 # from real distances, and the floorplan skips a slow repair of the old buffers.
 export REMOVE_ABC_BUFFERS = 1

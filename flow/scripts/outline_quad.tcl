@@ -22,18 +22,23 @@ foreach inst [$block getInsts] {
 }
 
 # CORE AT THE STARTING UTILIZATION
+# A released outline is kept as it stands; the integration has placed it.
 set utilization $::env(OUTLINE_UTILIZATION)
 set aspect $::env(OUTLINE_ASPECT)
-set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
-set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+if { [env_var_exists_and_non_empty OUTLINE_CORE] } {
+  lassign $::env(OUTLINE_CORE) core_width core_height
+} else {
+  set core_area [expr {($cell_area + $scan_area + $macro_area) / $utilization}]
+  set site_width 0.48
+  set row_height 3.78
+  set core_width [expr {$site_width * round(sqrt($core_area / $aspect) / $site_width)}]
+  set core_height [expr {$row_height * round($core_area / $core_width / $row_height)}]
+}
 
 # Margins of whole rows and sites keep the die on the tracks of both directions,
 # so that the mirrored copies at the top land their pins on tracks too.
 set margin_y $::env(OUTLINE_MARGIN)
-set margin_x [expr {$site_width * round($margin_y / $site_width)}]
+set margin_x [expr {0.48 * round($margin_y / 0.48)}]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
