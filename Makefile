@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 .PHONY: all check model-test bench bench-quad bench-quad-random bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
 	signoff-quad signoff-quad-slack views views-gds views-netlist views-spef views-sdc views-check views-sdc-check \
-	views-update python-packages
+	views-update python-packages drc-extra-quad drc-extra-top
 
 # Every result in flow order: the partition first, its views, then the top.
 all: model-test bench synth equiv layout-quad-place equiv-placed early-quad crossings-quad layout-quad-detail \
@@ -95,6 +95,16 @@ signoff-quad:
 
 signoff-quad-slack:
 	$(SIGNOFF) run signoff/rxbf_quad.toml --only slack,electrical --out build/signoff-rxbf_quad-slack
+
+# THE KIT'S EXTRA DRC RULES
+# A release over 10,000 cells leaves them out of the whole sign-off, so each level's
+# final layout gets a DRC run with them of its own. They run on one core, for hours;
+# the top's needs the partition's whole run.
+drc-extra-quad:
+	$(SIGNOFF) run signoff/rxbf_quad.drc.toml --only drc --out build/signoff-drc-extra/rxbf_quad
+
+drc-extra-top:
+	$(SIGNOFF) run signoff/rxbf.drc.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only drc --out build/signoff-drc-extra/rxbf
 
 # HAND-OFF VIEWS
 # Built into build/views/ from the routed layout, ahead of the top's whole
