@@ -29,6 +29,38 @@ foreach pattern {raw_in_* raw_out_*} stage {u_pass_west u_pass_east} {
   puts "Region $stage: $joined port buffers joined"
 }
 
+# PORT BUFFERS
+# Placement drew some port buffers towards their logic, up to 2.6 mm from the
+# pin, which leaves that wire on the port and in the pin's load in the timing
+# view. Each buffer more than 50 um from its pin goes next to it; legalisation
+# follows.
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
+    continue
+  }
+  set pin [$bterm getBBox]
+  set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { ![regexp {^(input|output)[0-9]+$} [$inst getName]] || [$inst getGroup] != "NULL" } {
+      continue
+    }
+    set master [$inst getMaster]
+    set x [expr {min(max($pin_x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+    set y [expr {min(max($pin_y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+    lassign [$inst getLocation] old_x old_y
+    if { abs($old_x - $x) + abs($old_y - $y) > [ord::microns_to_dbu 50] } {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "Port buffers: $moved moved next to their pins"
+
 # SCAN ENABLE TREE
 # The tree's groups of eight came from columns as tall as the die, so a group at
 # the end of a column took loads in both strips and its net crossed a
