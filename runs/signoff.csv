@@ -6,29 +6,29 @@ rxbf,bench_idle_end_ns,1.17285e+06
 rxbf,bench_idle_start_ns,1.12375e+06
 rxbf,bench_pulse_cycles,15968
 rxbf,bench_replay_cycles,8192
-rxbf,cell_area_um2,716610
+rxbf,cell_area_um2,664500
 rxbf,core_area_um2,9.34403e+06
 rxbf,die_area_um2,9.43838e+06
 rxbf,excepted_endpoints,2186
 rxbf,exceptions,25
-rxbf,hold_slack_ns,0.103482
+rxbf,hold_slack_ns,0.014835
 rxbf,max_delays_ns,14
 rxbf,period_ns,8.333
-rxbf,power_mw,57.2178
-rxbf,setup_slack_ns,0.592308
-rxbf,synth_cells,23240
+rxbf,power_mw,55.6436
+rxbf,setup_slack_ns,0.669588
+rxbf,synth_cells,22726
 rxbf,timed_endpoints,31568
-rxbf,wire_length_um,3.06106e+06
-rxbf_quad,cell_area_um2,530367
+rxbf,wire_length_um,2.8733e+06
+rxbf_quad,cell_area_um2,511327
 rxbf_quad,core_area_um2,1.75347e+06
 rxbf_quad,die_area_um2,1.79475e+06
 rxbf_quad,excepted_endpoints,994
 rxbf_quad,exceptions,20
-rxbf_quad,hold_slack_ns,0.109709
+rxbf_quad,hold_slack_ns,0.045395
 rxbf_quad,max_delays_ns,10
 rxbf_quad,period_ns,8.333
-rxbf_quad,power_mw,8.68658
-rxbf_quad,setup_slack_ns,0.736105
-rxbf_quad,synth_cells,23906
+rxbf_quad,power_mw,8.53901
+rxbf_quad,setup_slack_ns,0.934954
+rxbf_quad,synth_cells,23198
 rxbf_quad,timed_endpoints,19774
-rxbf_quad,wire_length_um,1.32257e+06
+rxbf_quad,wire_length_um,1.3112e+06
