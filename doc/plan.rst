@@ -1106,8 +1106,9 @@ routing.
   times the top on its extracted wires. Every branch, later gate and register
   group more than 25 ps off the aim has delay cells taken out or added ahead
   of its chain, with ECO routing after each round, in up to six rounds. It then
-  repairs hold on the extracted wires with the flow's 0.1 ns margin, as the
-  last repair of the layout, so that no clock moves after it. Delay cells
+  repairs hold on the extracted wires with a 0.03 ns margin (see Cell
+  library and repair margins), as the last repair of the layout, so that no
+  clock moves after it. Delay cells
   balanced at the slow corner run faster at the fast corner than the buffers
   of another branch, and the scan paths between such branches are the ones
   that this repair serves. The final report and the GDS follow.
@@ -1278,6 +1279,61 @@ The record gate holds 205 flops, the replay gate 3,968 and the apply gate
 the ring node on clk_cfg and 24 synchronizer and status flops. The
 partition's final netlist of run ``full-pass``, scan flops and clock tree
 included, gives the same counts.
+
+Cell library and repair margins
+-------------------------------
+
+Synthesis, placement, routing, the hand-off Liberty and sign-off all read
+the platform's copy of the kit's views, cell library revision 0.1.3. The
+kit's ``libs.ref`` holds revision 0.1.4, whose delays differ. Sign-off's
+Liberty is given, so the flow follows it, and a netlist is never sized on one
+model and signed off on the other.
+
+The SDC carries the specification's hold uncertainty of 50 ps, and sign-off
+adds 5% OCV. A hold repair margin only has to cover what a stage's wires
+miss against sign-off's extraction, so the margins fall as the wires become
+real:
+
+.. list-table:: Hold repair margins
+   :header-rows: 1
+
+   * - Stage
+     - Margin
+     - Wires
+   * - clock tree (``tree_done.tcl``, ``tree_top_done.tcl``)
+     - 0.05 ns
+     - placement estimate
+   * - global route
+     - ends that miss only
+     - global route estimate
+   * - routed repair (``route_eco.tcl``, ``clock_eco_top.tcl``)
+     - 0.03 ns
+     - extracted
+
+Each repair mends only ends that miss its margin. Release 1.0 took 0.1 ns at
+every stage and let the repair pad ends that met it narrowly, which cost
+1,401 hold cells in each partition and 6,090 at the top.
+
+Most hold cells left in a partition sit before the SRAMs' data pins, which
+need 0.25 to 0.34 ns of hold at the fast corner for sharp edges. The SRAMs
+are therefore clocked 0.1 ns ahead of the mean of the partition's flops
+(``SRAM_CLOCK_LEAD``), which also gives their reads the same time more. Their
+inputs' setup, from the address on, has several nanoseconds to spare, and
+the lead stays within the partition's share of the block skew.
+
+Tie cells and clock clusters
+----------------------------
+
+IHP's flops all have a reset pin, so each register without a functional
+reset ties its ``RESET_B`` high, about 4,300 pins in a partition and 1,200 at
+the top. After global placement the tied pins of each region are taken in
+40 um bands, and every run of up to eight pins within 100 um shares one tie
+cell. Eight is the kit's fanout limit, so a level needs at least one tie cell
+for every eight tied pins.
+
+The clock trees' leaf clusters may span 100 um. At 60 um most leaf buffers
+of a partition drove four or five registers. At 100 um they fill towards the
+fanout limit of eight, with fewer levels and a shorter insertion.
 
 IR drop split
 -------------
