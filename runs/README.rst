@@ -162,3 +162,25 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 716,610 of cells
      - 38,649
+   * - `release-1.1 <release-1.1.rst>`_ rxbf_quad
+     - 1b49de8
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS, from ``make
+       signoff``; layout equal to that of ``make signoff`` at 8ecebd5
+     - +0.935
+     - 0
+     - +0.045
+     - 2 tracks on 2 gcell edges at global route, none short
+     - 0
+     - 511,327 of cells
+     - 26,805
+   * - `release-1.1 <release-1.1.rst>`_ rxbf
+     - 1b49de8
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS, from ``make
+       signoff``; layout equal to that of ``make signoff`` at 8ecebd5
+     - +0.670
+     - 0
+     - +0.015
+     - 1 gcell edge short of its tracks at global route
+     - 0
+     - 664,500 of cells
+     - 31,555
