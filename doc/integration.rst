@@ -10,11 +10,14 @@ where everything is on the die, what may cross it, and how the clocks, resets
 and test mode must be driven. The behaviour at the ports is in the Interface
 of TAMBAQUI-RXBF.
 
-Every figure below names the run it comes from, which is run
-``release-1.0``, one ``make signoff`` with sign-off's release bars from a
-clean clone of d4db261, the commit tagged ``v1.0``. Its layouts are byte for
-byte those of run ``closure``, so the figures read off the layout are the
-same in both.
+Every figure below names the run it comes from. Most come from run
+``release-1.1``: one ``make signoff`` from a clean clone of 8ecebd5, which
+recorded both levels' figures, and one ``make signoff`` with sign-off's
+release bars from a clean clone of 1b49de8 (tagged ``v1.1``), whose layouts
+were the same byte for byte. Its layouts have fewer tie, hold, clock and
+repair cells than those of run ``release-1.0``, but the die, the partition's
+outline, the pins and the supply straps are the same in the final DEFs of
+both, byte for byte.
 
 Views
 -----
@@ -68,7 +71,7 @@ rows and a vertical channel of 40 um between the columns. The south strip
 holds the stream registers under their pins, and the north strip the rest of
 the top's logic with the two result SRAMs at its west end.
 
-.. list-table:: Outline (release-1.0, the top's outline report and final DEF)
+.. list-table:: Outline (release-1.1, the top's outline report and final DEF)
    :header-rows: 1
 
    * - Item
@@ -108,7 +111,7 @@ edge, around ``clk_core``, which lies over the vertical channel. Each stream
 bit enters on the south edge right under its partition pin, so the bits of
 quadrants 0 and 2 (and of 1 and 3) interleave 2.4 um apart.
 
-.. list-table:: Pins by edge and layer (release-1.0, final DEF)
+.. list-table:: Pins by edge and layer (release-1.1, final DEF)
    :header-rows: 1
 
    * - Edge
@@ -162,8 +165,8 @@ Blockages and what may cross the block
 
 The block routes its signals on Metal2 to TopMetal1 and keeps TopMetal2 for
 its supply. Every layer up to TopMetal1 is in use over the whole die (routed
-lengths of Metal2 469 mm, Metal3 976 mm, Metal4 420 mm, Metal5 955 mm and
-TopMetal1 241 mm, release-1.0), so nothing of the SoC may be placed on the die
+lengths of Metal2 467 mm, Metal3 888 mm, Metal4 443 mm, Metal5 832 mm and
+TopMetal1 244 mm, release-1.1), so nothing of the SoC may be placed on the die
 or routed across it below TopMetal2.
 
 TopMetal2 holds only the supply straps, which run east to west in pairs (see
@@ -185,8 +188,8 @@ Pass-through abutment
 data follow it as the Interface of TAMBAQUI-RXBF gives. The bus is registered
 three times: at the west end, in the middle and at the east end of the
 horizontal channel, each stage in a 400 x 40 um region of its own. Along the
-channel its wires run on Metal3 and Metal5 (43.9 mm and 71.1 mm of the
-pass-through's 409 nets, release-1.0).
+channel its wires run on Metal3 and Metal5 (58.0 mm and 71.4 mm of the
+pass-through's 409 nets, release-1.1).
 
 The pins line up across the block, so two copies, or a neighbour with the
 same pins, abut pin to pin. Bit i of ``raw_in_data`` and ``raw_out_data`` lies
@@ -204,13 +207,14 @@ odd i, and ``raw_in_valid`` and ``raw_out_valid`` at y = 1231.02 um on Metal3.
      - output delay 0.0 to 3.0 ns
 
 The delays count from the block's mean ``clk_core`` arrival at its registers,
-3.516 ns after the pin at the slow corner, 2.212 ns at the typical and
-1.491 ns at the fast (release-1.0, the top's sign-off). A neighbour on the
-same ``clk_core`` whose registers see the clock at that same time has 3.0 ns
-for its clock-to-output and the wire into ``raw_in``, and 3.0 ns for the wire
-from ``raw_out`` and its own setup. A neighbour whose clock arrives d later
-gains d on the first and loses it on the second, so its tree must be balanced
-to the block's within what the two budgets leave.
+3.484 ns after the pin at the slow corner, 2.192 ns at the typical and
+1.479 ns at the fast (release-1.1, the arrivals that the SDC views are
+written from). A neighbour on the same ``clk_core`` whose registers see the
+clock at that same time has 3.0 ns for its clock-to-output and the wire into
+``raw_in``, and 3.0 ns for the wire from ``raw_out`` and its own setup. A
+neighbour whose clock arrives d later gains d on the first and loses it on
+the second, so its tree must be balanced to the block's within what the two
+budgets leave.
 
 Clocks and crossings
 --------------------
@@ -221,26 +225,26 @@ Clocks and crossings
    * - Clock
      - Period
      - Uncertainty, setup and hold
-     - Mean arrival at the slow corner (release-1.0)
+     - Mean arrival at the slow corner (release-1.1)
    * - ``clk_core``
      - 8.333 ns (120 MHz)
      - 0.25 ns, 0.05 ns
-     - 3.516 ns at the top's registers
+     - 3.484 ns at the top's registers
    * - ``clk_sys``
      - 20.833 ns (48 MHz)
      - 0.625 ns, 0.05 ns
-     - 0.405 ns
+     - 0.410 ns
    * - ``clk_cfg``
      - 100 ns (10 MHz)
      - 3.0 ns, 0.05 ns
-     - 1.969 ns
+     - 1.063 ns
 
 The three clocks are asynchronous to each other and need no relation of phase
 or frequency beyond their periods. In scan shift all three run at 40 ns. The
 ``clk_core`` tree reaches every flop and SRAM of the block, the partitions'
-included, within 3.883 ns of the pin, with a block-wide skew of 0.552 ns
-against a limit of 0.7 ns, and a spread of 0.170 ns over the four
-partitions' clock roots against 0.25 ns (release-1.0, on sign-off's
+included, within 3.894 ns of the pin, with a block-wide skew of 0.623 ns
+against a limit of 0.7 ns, and a spread of 0.209 ns over the four
+partitions' clock roots against 0.25 ns (release-1.1, on sign-off's
 extraction at the slow corner with OCV, and sign-off's Liberty). The Clock
 report by region gives each region's figures.
 
@@ -287,7 +291,7 @@ crossings.
      - 8.0 ns
 
 ``clk_sys`` and ``clk_cfg`` do not meet. Sign-off's crossing check passed on
-both levels in run ``release-1.0``, with the schemes above declared in the
+both levels in run ``release-1.1``, with the schemes above declared in the
 sign-off configuration.
 
 Resets
@@ -345,7 +349,7 @@ through the three ``clk_core`` chains of one partition, and chain 5 through
 the ``clk_cfg`` chains of all four. Each chain runs on one clock and moves one
 bit a rising edge of it.
 
-.. list-table:: Scan chains (release-1.0, the stitched layouts' chain lists)
+.. list-table:: Scan chains (release-1.1, the stitched layouts' chain lists)
    :header-rows: 1
 
    * - Chain
@@ -386,7 +390,7 @@ bit a rising edge of it.
      - 54.4 us
 
 A full load of every chain takes 5,852 shift cycles, 234.1 us, and the
-project's shift check passed every chain end to end in run ``release-1.0``. The
+project's shift check passed every chain end to end in run ``release-1.1``. The
 scan pins have budgets of 0.0 to 2.0 ns in and out, against the mean arrival
 of the chain's clock. The chains change whenever the layout is stitched again.
 
@@ -400,7 +404,7 @@ one pair every 60 um: 46 pairs with lower edges from y = 15.56 um (``VSS``)
 and 27.56 um (``VDD``) up, each from 7.68 um inside the west edge to 7.84 um
 inside the east edge. One more ``VDD`` strap lies in the horizontal channel at
 y = 1204.00 um, from 26.78 um inside the west edge. The SoC's grid joins the
-straps along their length or at their ends (release-1.0, final DEF).
+straps along their length or at their ends (release-1.1, final DEF).
 
 .. list-table:: Grid
    :header-rows: 1
@@ -422,19 +426,19 @@ straps along their length or at their ends (release-1.0, final DEF).
      - rails, 0.44 um
      - every row
 
-.. list-table:: Power and drop (release-1.0, sign-off of each level)
+.. list-table:: Power and drop (release-1.1, sign-off of each level)
    :header-rows: 1
 
    * - Figure
      - Value
    * - power on the workload, whole block
-     - 56.77 mW (35.08 mW of it in the partitions and SRAMs)
+     - 55.64 mW (34.94 mW of it in the partitions and SRAMs)
    * - one partition on its own workload
-     - 8.57 mW
+     - 8.54 mW
    * - static drop, top
-     - 0.125% (1.50 mV), limit 1.5%
+     - 0.132% (1.59 mV), limit 1.5%
    * - static drop, partition
-     - 0.035% (0.42 mV), limit 1.5%
+     - 0.039% (0.46 mV), limit 1.5%
 
 The top's drop takes every TopMetal2 strap as an ideal supply, and the
 partition's every TopMetal1 strap, so the two add and the SoC's grid adds its
@@ -443,8 +447,9 @@ own drop up to the straps. The block's budget is 3% in all.
 Open items
 ----------
 
-Sign-off's pending list has been empty since run ``closure``, and run
-``release-1.0`` passed under the release bars. These items are still open.
+Sign-off's pending list has been empty since run ``closure``. Run
+``release-1.1`` passed sign-off at both levels under the release bars.
+These items are still open.
 
 .. list-table::
    :header-rows: 1
@@ -452,21 +457,24 @@ Sign-off's pending list has been empty since run ``closure``, and run
    * - Item
      - State
    * - the kit's extra DRC rules
-     - not run at either level: sign-off leaves them out of a release of
-       over 10,000 cells; the partition's layout passed them in run
-       ``full-pass``; on the flat merged top a run by hand had not ended
-       after three hours, and the kit's main rules there found only its SRAMs'
-       pin shapes off the 5 nm grid
+     - left out of the whole sign-off of a release over 10,000 cells. Run
+       apart on the layouts of run ``release-1.1``, they passed on the
+       partition (sign-off's DRC alone, 42 minutes); on the top, both
+       sign-off's DRC with the partitions as black boxes and the kit's
+       runner on the flat merged GDS had not ended when this was written
+       (``runs/release-1.1.rst``)
    * - metal density
      - sign-off does not check it, and the block carries no fill. The kit's
-       density deck, run by hand on the merged GDS of run ``release-1.0``,
-       fails the global minima of every layer but GatPoly: Activ 29.6%
-       (35%), Metal1 25.8%, Metal2 12.3%, Metal3 14.9%, Metal4 13.3% and
-       Metal5 10.1% (35% each), TopMetal1 10.0% and TopMetal2 13.5% (25%
-       each), and 13 to 48 windows of 800 um a side per metal under 25%.
+       density deck, run by hand on the merged GDS of run ``release-1.0`` and
+       not yet on that of ``release-1.1``, fails the global minima of every
+       layer but GatPoly: Activ 29.6% (35%), Metal1 25.8%, Metal2 12.3%,
+       Metal3 14.9%, Metal4 13.3% and Metal5 10.1% (35% each), TopMetal1
+       10.0% and TopMetal2 13.5% (25% each), and 13 to 48 windows of 800 um a
+       side per metal under 25%.
        The SoC's fill step must fill the block's area on every layer
    * - antenna rules across the partitions' edges
-     - sign-off's antenna check passed; a stricter reading of the kit's
-       antenna deck, which credits no diode that only a higher metal joins,
-       found no violation on the merged GDS of run ``release-1.0``, but was
-       run by hand and is not part of ``make``
+     - sign-off's antenna check passed at both levels in run
+       ``release-1.1``; a stricter reading of the kit's antenna deck, which
+       credits no diode that only a higher metal joins, found no violation on
+       the merged GDS of run ``release-1.1``, but was run by hand and is not
+       part of ``make``

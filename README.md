@@ -16,83 +16,144 @@ own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 
 ![Routed top](runs/rxbf-route.png)
 
-The picture is the routed top (runs `closure` and `release-1.0`, whose
-layouts are the same): the four partitions as blocks, the top's logic and its
+The picture is the routed top (run `release-1.1`): the four partitions as blocks, the top's logic and its
 two result SRAMs in the north strip, the streams and partial sums crossing
 the partitions on Metal5 and TopMetal1, and the pass-through in the
 horizontal channel.
 
 ## Status
 
-Release 1.0 is made. One `make signoff SIGNOFF_RELEASE=--release` from a
-clean clone of d4db261 (tagged `v1.0`) rebuilt both levels from the RTL to
-GDS, built the hand-off views, ran both whole sign-off runs with `--release`
-and then the project's own checks, and ended with every step passed (run
-`release-1.0`, `runs/release-1.0.rst`). Both levels end in SIGNOFF PASS
-under the release bars, with the lock check passed, the committed views
-found equal to the ones built from the layout (`rebuilt`), the figures
-within the record of run `closure`, and their die-area goals met.
+Release 1.1 is made. It keeps every target of release 1.0 and takes out cells
+that served no limit: one `make signoff` from a clean clone recorded both
+levels' figures, `make views` rebuilt the hand-off views from the same
+layouts, and one `make signoff SIGNOFF_RELEASE=--release` from a clean clone
+of 1b49de8 (tagged `v1.1`) rebuilt both levels from the RTL to GDS and ended
+with every step passed (run `release-1.1`, `runs/release-1.1.rst`). Both
+levels end in SIGNOFF PASS under the release bars, with the lock check
+passed, the committed views found equal to the ones built from the layout,
+the figures within the record and the die-area goals met.
 `signoff/pending` is empty. The clock report (`doc/clock_report.rst`) and
 the power report (`doc/power_report.rst`) are generated from that run, and
-the integration notes (`doc/integration.rst`) and the interface
-(`doc/interface.rst`) give its figures. The layouts are byte for byte those
-of run `closure`.
+the integration notes (`doc/integration.rst`) give its figures.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
-| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | d4db261 |
-| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` in the top's sign-off | d4db261 |
-| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.736 ns, hold +0.110 ns, die 1,794,746 um2 against the goal of 1,800,000 | `release-1.0` | d4db261 |
-| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.592 ns, hold +0.103 ns, die 9,438,377 um2 against the goal of 9,460,000 | `release-1.0` | d4db261 |
-| Flat timing across the hierarchy | no negative slack | setup +0.592 ns, hold +0.103 ns, both modes and corners | `release-1.0` | d4db261 |
-| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.883 ns | `release-1.0` | d4db261 |
-| `clk_core` skew, block-wide | at most 0.7 ns | 0.552 ns | `release-1.0` | d4db261 |
-| Partition clock roots | within 0.25 ns | 0.170 ns | `release-1.0` | d4db261 |
-| Partition flops behind regional gates | at least 85% | 92.3% | `release-1.0` | d4db261 |
-| Standard-cell idle power | at most 16% of full load | 13.2% on the final netlists, clock trees included; 13.6% with the typical corner's extracted wires (`doc/power_report.rst`) | `release-1.0` | d4db261 |
-| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `release-1.0` | d4db261 |
-| Utilization | partition start 53% | partition 55.9% of its core at sign-off | `release-1.0` | d4db261 |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.035%, top 0.125% | `release-1.0` | d4db261 |
-| Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal in sign-off's `rebuilt` check; Liberty model within 11.5 ps of flat timing on 126 paths | `release-1.0` | d4db261 |
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | 1b49de8 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` in the top's sign-off | 1b49de8 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.935 ns, hold +0.045 ns, die 1,794,746 um2 against the goal of 1,800,000 | `release-1.1` | 1b49de8 |
+| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.670 ns, hold +0.015 ns, die 9,438,377 um2 against the goal of 9,460,000 | `release-1.1` | 1b49de8 |
+| Flat timing across the hierarchy | no negative slack | setup +0.127 ns, hold +0.015 ns, both modes and corners (the setup path is below) | `release-1.1` | 1b49de8 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.894 ns | `release-1.1` | 1b49de8 |
+| `clk_core` skew, block-wide | at most 0.7 ns | 0.623 ns | `release-1.1` | 1b49de8 |
+| Partition clock roots | within 0.25 ns | 0.209 ns | `release-1.1` | 1b49de8 |
+| Partition flops behind regional gates | at least 85% | 92.3% | `release-1.1` | 1b49de8 |
+| Standard-cell idle power | at most 16% of full load | 13.1% on the final netlists, clock trees included (7.872 mW against 60.312 mW at full load, 61.210 mW in release 1.0); 13.3% with the typical corner's extracted wires (9.298 against 69.850 mW; 13.6% and 70.878 mW in release 1.0, `doc/power_report.rst`) | `release-1.1` | 1b49de8 |
+| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `release-1.1` | 1b49de8 |
+| Utilization | partition start 53% | partition start 52.6% in release 1.0's outline, 54.8% of its core at sign-off | `release-1.1` | 1b49de8 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.039%, top 0.132% | `release-1.1` | 1b49de8 |
+| Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal in sign-off's `rebuilt` check; Liberty model within 9.9 ps of flat timing on 126 paths | `release-1.1` | 1b49de8 |
 
-The project's own timing checks (flat timing, the clock report, the views'
-model) read sign-off's Liberty since commit 8af6518. In run `closure` they
-read the kit's newer revision of the cell library and gave, on the same
-layout, a skew of 0.694 ns and a flat hold of +0.001 ns; those thin margins
-came from the library and not from the layout (`runs/closure.rst`, Later
-finding).
+### Release 1.0 against 1.1
+
+Cells are the placed cells of each level's sign-off database, fillers and
+macros aside, by `scripts/cell_classes.py`. Release 1.0's layouts were rebuilt
+here from d4db261 byte for byte.
+
+| | `rxbf_quad` 1.0 | `rxbf_quad` 1.1 | `rxbf` 1.0 | `rxbf` 1.1 |
+|---|---|---|---|---|
+| logic, flops included | 23,248 | 22,440 | 22,147 | 21,497 |
+| tie cells | 1,225 | 621 | 606 | 209 |
+| hold cells | 1,401 | 390 | 6,090 | 522 |
+| timing and electrical repair | 1,408 | 1,521 | 4,039 | 4,295 |
+| port buffers | 136 | 135 | 547 | 547 |
+| clock tree | 1,325 | 907 | 2,961 | 2,229 |
+| scan-enable and reset trees | 691 | 691 | 1,698 | 1,702 |
+| antenna diodes | 99 | 100 | 561 | 554 |
+| placed cells | 29,533 | 26,805 (-9.2%) | 38,649 | 31,555 (-18.4%) |
+| setup, sign-off | +0.736 ns | +0.935 ns | +0.592 ns | +0.670 ns |
+| hold, sign-off | +0.110 ns | +0.045 ns | +0.103 ns | +0.015 ns |
+| power on the workload, sign-off | 8.574 mW | 8.539 mW | 56.768 mW | 55.644 mW |
+| `clk_core` insertion | 1.726 ns | 1.628 ns | 3.883 ns | 3.894 ns |
+| `clk_core` skew | 0.355 ns | 0.419 ns | 0.552 ns | 0.623 ns |
+
+Aims of the release that were not met, each after three attempts:
+
+- Placed cells at least 15% fewer at each level: the top has 18.4% fewer,
+  the partition 9.2%. The aim counted on the partition's 4,709 tie cells,
+  which is their number after the floorplan; at sign-off release 1.0 held
+  1,225, since placement's repair had already merged most of them. The
+  partition's logic, 84% of its cells, fell 3.5% with synthesis at high
+  effort.
+- Tie cells at most a tenth of release 1.0's: the partition keeps 621 and
+  the top 209, 13.2% and 14.2% of the counts after the floorplan (4,709 and
+  1,467), or 51% and 34% of release 1.0's sign-off counts. Nearly every tied
+  pin is the reset pin of a register without a functional reset, and the
+  kit's fanout limit of eight allows no fewer than one tie cell for every
+  eight such pins (about 590 in the partition).
+- Hold cells at most a quarter of release 1.0's: the top keeps 522 of 6,090,
+  the partition 390 of 1,401 (27.8%). 357 of the partition's are on paths
+  into the SRAMs' data pins, which need 0.25 to 0.34 ns of hold at the fast
+  corner. A larger clock lead for the SRAMs (0.15 ns) gave more hold cells,
+  not fewer, and more block skew.
+
+The top's timing and electrical repair cells serve its slew, capacitance and
+fanout limits; placement without timing drive moved them to a later step and
+kept their number. Its clock tree's inverters (1,392, from 2,078) are the
+drivers of its leaf clusters; a tree without inverters needed as many
+buffers.
 
 What is not checked, and why:
 
-- The kit's extra DRC rules were not run at either level: sign-off leaves
-  them out of a release of over 10,000 cells (`signoff/rxbf.toml`,
-  `signoff/rxbf_quad.toml`). The partition's layout passed them in run
-  `full-pass`, in two hours; a run of them by hand on the flat merged top
-  had not ended after three hours and was stopped. The kit's main rules on that flat GDS,
-  partitions and SRAMs included, found only the kit's SRAM pin shapes off
-  the 5 nm grid (`runs/release-1.0.rst`).
+- The whole sign-off leaves the kit's extra DRC rules out of a release of
+  over 10,000 cells. Run apart through `make drc-extra-quad` on the release's
+  partition layout, they passed in 42 minutes. On the top they were started apart too, both through sign-off
+  with the partitions as black boxes and by hand on the flat merged GDS, and
+  neither had ended when this was written (`runs/release-1.1.rst`).
 - Sign-off did not check density: the layouts carry no fill, and the flow
-  has no fill step. The kit's density deck, run by hand on the release's
-  merged top GDS, fails the minimum densities of Activ and of Metal1 to
-  TopMetal2 (Metal5 10.1% against 35%, for one); the integrator's fill must
-  cover the block (`doc/integration.rst`, Open items).
+  has no fill step. The kit's density deck, run by hand on release 1.0's
+  merged top GDS, failed the minimum densities of Activ and of Metal1 to
+  TopMetal2; the integrator's fill must cover the block
+  (`doc/integration.rst`, Open items).
 - The top's DRC and LVS take each partition as a black box on the strength
   of the partition's own passing run.
-- Synthesis still maps and times with the kit's newer revision of the
-  cell library, while the layout, sign-off and the project's checks time
-  with the platform's copy. The layout repairs and sign-off judges on the
-  platform's copy, so the figures above stand; synthesis's own slack
-  estimates (`runs/README.rst`) read the other revision.
+- Sign-off's comparison of the partition's final netlist with its RTL proves
+  all but 3 of its 14,866 compare points; those three adder-tree bits, whose
+  logic synthesis at high effort restructured, rest on 20,000 random cycles.
+  The project's own equivalence check proves the synthesized and the placed
+  netlists equal to the RTL in full.
 - Four of the top's mutants and one of the partition's survive sign-off's
   mutant check, within its bars. The top's four are argued equivalent at the
   ports in `tb/README.rst`, not proved; the partition's one (the macro
   enable held at 1) changes no port.
+- The top's hold slack at sign-off is +0.015 ns, at the fast corner, against
+  the flow's own +0.044 ns on the same layout; the routed repair's margin of
+  0.03 ns left 15 ps.
+- Flat timing's worst setup path, +0.127 ns, runs from `rst_core_n` through
+  34 buffers of the top's reset distribution to the first stage of a
+  partition's reset synchronizer, under the SDC's 6 ns bound on that
+  crossing. The top's own sign-off reads the partition by its Liberty view,
+  where the bound ends at the partition's pin against the view's setup time,
+  and gives +0.841 ns on that path; its worst is +0.670 ns elsewhere. In
+  release 1.0 flat timing and the top's sign-off both gave +0.592 ns.
 
 Both limits files give a planned size of twice the cell counts in the
 statement of work (28,000 for the top against about 14,000, and 34,000 for
-the partition against about 17,000). The design measures 23,240 cells at the
-top and 23,906 in the partition at synthesis (run `release-1.0`), above the
+the partition against about 17,000). The design measures 22,726 cells at the
+top and 23,198 in the partition at synthesis (run `release-1.1`), above the
 statement's estimates and within the locked figures.
+
+### Releases
+
+A tag does not travel with a branch, so each release is listed here.
+
+| Release | Commit | Run | What changed |
+|---|---|---|---|
+| 1.0 | d4db261 (tag `v1.0`) | `release-1.0` | first release, both levels signed off |
+| 1.1 | 1b49de8 (tag `v1.1`) | `release-1.1` | one cell library through the flow, shared tie cells, hold repair margins at each stage, wider clock leaf clusters, SRAM clock lead, synthesis at high effort, port buffers at their pins; 9.2% fewer placed cells in the partition and 18.4% at the top, with every 1.0 target kept |
+
+Release 1.0 still builds from d4db261 with its own scripts: its layouts,
+rebuilt here from a clean clone of that commit, are byte for byte those of
+run `release-1.0`.
 
 ## Layout of the repository
 
@@ -147,10 +208,14 @@ each and then the project's own checks, and `make signoff-checks` runs those
 checks alone on two whole runs already in their folders. `make clock-doc` and
 `make power-doc`, given the same two folders and the run's name in
 `RUN_NAME`, regenerate two notes in `doc/`: the clock report by region
-(11 minutes in run `release-1.0`) and the idle and full-load power by group
-(51 minutes). `make signoff SIGNOFF_RELEASE=--release` took 72 minutes on this
-machine from a clean clone, with both notes built beside it; a release
+(13 minutes in run `release-1.1`) and the idle and full-load power by
+group (55 minutes). `make signoff SIGNOFF_RELEASE=--release` took
+83 minutes on this machine from a clean clone, with both notes built
+beside it; a release
 records no figures, and a plain `make signoff` renews `runs/signoff.csv`.
+`make drc-extra-quad` and `make drc-extra-top` run sign-off's DRC of each
+level's final layout with the kit's extra rules, which a release of this
+size leaves out of the whole run; the top's needs the partition's whole run.
 `make` rebuilds every result from the committed files into `build/`.
 
 ## Hand-off views
@@ -207,20 +272,20 @@ its partitions by their Liberty, under the committed SDC and under each SDC
 view. It fails where an input's slack differs by more than 2 ps or an
 output's slack is more than 2 ps better under the view.
 
-In run `release-1.0` both checks pass on views equal to the committed
-ones, byte for byte. The model's slack on 126 port paths lies within 11.5 ps
-of flat timing at every corner, and the SDC views give the inputs' slack of
-the committed SDC within 0.5 ps over 5,865 paths. The figures below are the
-worst at each of slow, typical and fast, model less flat for the model and
-view less committed SDC for the outputs, over both modes.
+In run `release-1.1` both checks pass on views equal to the committed
+ones. The model's slack on 126 port paths lies within 9.9 ps of flat timing
+at every corner, and the SDC views give the inputs' slack of the committed
+SDC within 0.5 ps over 5,865 paths. The figures below are the worst at each
+of slow, typical and fast, model less flat for the model and view less
+committed SDC for the outputs, over both modes.
 
 | Port group | Model, setup (ps) | Model, hold (ps) | SDC view, outputs (ps) |
 |---|---|---|---|
-| `smp_*` inputs | +1.8, +1.2, +1.2 | -2.0, -1.4, -1.3 | |
-| `raw_in_*` and `raw_out_*` | -2.8, -1.8, -1.2 | -2.5, -1.3, -1.0 | -71, -46, -31 |
-| `res_*` | -11.5, -11.2, -11.1 | +10.4, +9.9, +10.0 | -40, -26, -18 |
-| `ring_*` | -6.2, -4.8, -4.0 | -5.6, -4.4, -5.9 | -131, -85, -57 |
-| `scan_out*` | | | -221, -84, -67 |
+| `smp_*` inputs | +1.6, +1.7, +1.3 | -1.7, -1.9, -1.4 | |
+| `raw_in_*` and `raw_out_*` | -3.8, -1.8, -1.3 | +2.2, -1.4, -1.1 | -72, -46, -32 |
+| `res_*` | -8.7, -7.9, -6.3 | -8.1, -6.8, -6.0 | -41, -26, -18 |
+| `ring_*` | -3.2, -3.4, -2.1 | -9.9, -6.0, -3.4 | -74, -38, -33 |
+| `scan_out*` | | | -252, -46, -67 |
 
 The committed views must be rebuilt from every new layout: `make
 views-update` rebuilds them and copies the LEF, Liberty and SDC views into
