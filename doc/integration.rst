@@ -459,18 +459,18 @@ These items are still open.
    * - the kit's extra DRC rules
      - left out of the whole sign-off of a release over 10,000 cells. Run
        apart on the layouts of run ``release-1.1``, they passed on the
-       partition (sign-off's DRC alone, 42 minutes); on the top, both
-       sign-off's DRC with the partitions as black boxes and the kit's
-       runner on the flat merged GDS had not ended when this was written
+       partition (sign-off's DRC alone, 42 minutes) and on the top with the
+       partitions as black boxes (150 minutes). On the flat merged top GDS
+       the kit's runner found only its SRAMs' pin shapes off the 5 nm grid
+       with the main rules, and its extra rules had not ended after three hours and were stopped, with no result
        (``runs/release-1.1.rst``)
    * - metal density
      - sign-off does not check it, and the block carries no fill. The kit's
-       density deck, run by hand on the merged GDS of run ``release-1.0`` and
-       not yet on that of ``release-1.1``, fails the global minima of every
-       layer but GatPoly: Activ 29.6% (35%), Metal1 25.8%, Metal2 12.3%,
-       Metal3 14.9%, Metal4 13.3% and Metal5 10.1% (35% each), TopMetal1
-       10.0% and TopMetal2 13.5% (25% each), and 13 to 48 windows of 800 um a
-       side per metal under 25%.
+       density deck, run by hand on the merged GDS of run ``release-1.1``,
+       fails the global minima of every layer but GatPoly: Activ 29.4% (35%),
+       Metal1 25.5%, Metal2 12.1%, Metal3 14.7%, Metal4 13.3% and Metal5 9.8%
+       (35% each), TopMetal1 10.0% and TopMetal2 13.5% (25% each), and 13 to
+       48 windows of 800 um a side per metal under 25%.
        The SoC's fill step must fill the block's area on every layer
    * - antenna rules across the partitions' edges
      - sign-off's antenna check passed at both levels in run

@@ -409,10 +409,14 @@ from them by the same flow:
   2,522 s, the kit's SRAMs as black boxes.
 - The top, ``signoff run signoff/rxbf.drc.toml --only drc``
   (``make drc-extra-top``), the partitions and SRAMs as black boxes as in
-  the whole run: started at 15:21 UTC with one core for each of its six parts; four parts had ended by 15:57, and two were still running at 17:45 UTC, when this record was written. It has not passed.
+  the whole run: PASS, 3 of 3 items, in 8,998 s, its six parts of the extra
+  rules on one core each.
 - The flat merged top, partitions and SRAMs filled in, by the kit's own
-  runner by hand (every table but density, ``--mp=4``, 3 h time-out):
-  started at 15:55 UTC; the main tables had ended, and the extra rules table was still running at 17:45 UTC. It has not passed.
+  runner by hand (every table but density, ``--mp=4``, a 3 h time-out,
+  started at 15:55 UTC): the main tables ended and found one class only,
+  14,336 ``metal1_pin_Offgrid`` markers, 1,024 in each of the 14 SRAMs, the
+  kit's macro pin shapes as in release 1.0. The extra rules table
+  (``sg13g2_maximal``), which runs on one core, had not ended after three hours (15:55 to 18:55 UTC), when its time-out stopped it. Its result is not known, and it has not passed.
 
 The stricter reading of the kit's antenna deck (a diode clears a net only on
 the layers up to which it already joins the gate), run by hand on the
@@ -421,8 +425,20 @@ rules in 1,538 s on one core. An earlier try of the flat run with the
 runner's ``--table=sg13g2_maximal`` alone ran no rule at all (its front and
 back end switches were off) and is not counted.
 
-Density was not run again: the layouts still carry no fill, and the kit's
-density deck failed release 1.0's merged GDS on every metal.
+The kit's density deck (density only, 8 threads, 1,810 s) fails the merged
+top GDS, which carries no fill, as it failed release 1.0's::
+
+    Activ      Density % = 29.39%  [Min = 35.00%,  Max = 55.00%]
+    GatPoly    Density % = 19.29%  [Min = 15.00%]
+    Metal1     Density % = 25.49%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 12.12%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 14.73%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 13.33%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % =  9.78%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 10.04%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 13.47%  [Min = 25.00%,  Max = 70.00%]
+
+with 13, 48, 48, 47 and 48 windows of 800 um under 25% on Metal1 to Metal5.
 
 Not checked and open
 --------------------
@@ -431,7 +447,7 @@ Not checked and open
   tie cells at both levels (13.2% and 14.2% of the counts after the
   floorplan, against 10%), and hold cells in the partition (27.8%, against
   25%). The README gives their causes.
-- The top's extra DRC rules on the flat merged GDS, as above.
+- The kit's extra rules on the flat merged top GDS, as above.
 - Density is not checked by sign-off, and the block carries no fill.
 - The top's DRC and LVS take the partitions and SRAMs as black boxes.
 - Sign-off's comparison of the partition with its RTL rests 3 of 14,866

@@ -105,15 +105,17 @@ buffers.
 What is not checked, and why:
 
 - The whole sign-off leaves the kit's extra DRC rules out of a release of
-  over 10,000 cells. Run apart through `make drc-extra-quad` on the release's
-  partition layout, they passed in 42 minutes. On the top they were started apart too, both through sign-off
-  with the partitions as black boxes and by hand on the flat merged GDS, and
-  neither had ended when this was written (`runs/release-1.1.rst`).
+  over 10,000 cells. Run apart on the release's layouts through sign-off,
+  they passed on the partition (`make drc-extra-quad`, 42 minutes) and on the
+  top with the partitions as black boxes (`make drc-extra-top`, 150
+  minutes). On the flat merged top GDS, by the kit's runner by hand, the
+  main rules found only the kit's SRAM pin shapes off the 5 nm grid, and the
+  extra rules had not ended after three hours and were stopped; their result is not known (`runs/release-1.1.rst`).
 - Sign-off did not check density: the layouts carry no fill, and the flow
-  has no fill step. The kit's density deck, run by hand on release 1.0's
-  merged top GDS, failed the minimum densities of Activ and of Metal1 to
-  TopMetal2; the integrator's fill must cover the block
-  (`doc/integration.rst`, Open items).
+  has no fill step. The kit's density deck, run by hand on the release's
+  merged top GDS, fails the minimum densities of Activ and of Metal1 to
+  TopMetal2 (Metal5 9.8% against 35%, for one); the integrator's fill must
+  cover the block (`doc/integration.rst`, Open items).
 - The top's DRC and LVS take each partition as a black box on the strength
   of the partition's own passing run.
 - Sign-off's comparison of the partition's final netlist with its RTL proves
