@@ -199,7 +199,8 @@ word 2p+2 is row 2p+1 of pair p = 16 g + b (gate g, beam b).
    * - 11
      - the best score was below the threshold
    * - 10:0
-     - zero
+     - saturated gate results of this ensemble, saturating at 2,047 (zero in
+       release 1.1)
 
 .. list-table:: Pair words
    :header-rows: 1
@@ -222,6 +223,24 @@ word 2p+2 is row 2p+1 of pair p = 16 g + b (gate g, beam b).
    * - row 2p+1
      - 31:0
      - imaginary part of R1, signed
+
+A gate result (zI, zQ) is saturated when the gate sum of I or the gate sum
+of Q, or both, shifted right by ``GATE_SHIFT``, lies outside -32,768 to
+32,767, so that the stored value was clamped. Each pulse of an accumulated ensemble gives 128 results, one a
+beam and gate, and the header's count covers every result of the ensemble's
+pulses, one count a result whatever the number of its clamped parts. An
+ensemble of 16 pulses has 2,048 results, so the field reads 2,047 when all of
+them saturate, and 2,047 therefore means 2,047 or more. A frame whose
+ensemble saturated nothing reads 0, as in release 1.1. The count is taken with
+the ``GATE_SHIFT`` that the ensemble ran with, which is the one applied at its
+first pulse.
+
+The count is fixed when the ensemble's last pulse ends. If that pulse's last
+autocorrelation update falls in cycle c0 + N - 1, the count enters the bank's
+header at the clk_core edge that ends cycle c0 + N. A trigger in that same
+cycle c0 + N, the earliest that is accepted, starts the next ensemble, whose
+count clears at the edge that ends cycle c0 + N + 2. The frame is formed
+later, once the beam search has run, and takes the fixed count.
 
 Words leave in order. ``res_valid`` stays high until the word is taken, and
 neither data nor ``res_first`` change while it waits. Frames follow each
@@ -621,6 +640,31 @@ Pulses and results
        frame's bank free; one sampled before that edge finds it full, and its
        ensemble is skipped; in between the order is free
      - ``meet``
+   * - first trigger of the next ensemble in cycle c0 + N of the last pulse,
+       before the previous frame is formed
+     - the previous frame's header keeps its own ensemble's count; the new
+       ensemble counts from zero
+     - ``saturation``
+   * - gate results that saturate in a skipped ensemble
+     - not counted anywhere; the next frame's count covers only its own
+       ensemble
+     - ``saturation``
+   * - configuration with a new ``GATE_SHIFT`` applied at an ensemble's first
+       pulse
+     - every result of that ensemble is judged with the new shift; the header
+       of a frame formed earlier, and still waiting, keeps its own count
+     - ``saturation``
+   * - ``rst_core_n`` in the middle of an ensemble
+     - the ensemble and its count are abandoned; the next frame counts its
+       own ensemble from its first pulse
+     - ``saturation_reset``
+   * - frame sent again after ``rst_sys_n``
+     - the header carries the same count as the first time
+     - ``saturation_reset``
+   * - frames of the two banks back to back, under ``res_ready`` low
+     - each header carries the count of its own ensemble, whatever the order
+       in which the frames are taken
+     - ``saturation``
 
 Register ring and commits
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -376,6 +376,44 @@ dropped in a pulse recorded without replay, or in a skipped ensemble, show
 only in ``DROPPED``. The skipped count covers the ensembles skipped since
 the previous frame was formed.
 
+Saturation count
+----------------
+
+From release 1.2 the header's bits 10:0 count the gate results of the
+ensemble that saturated. The count is added by an ECO on the routed top of
+release 1.1 (see Release 1.2 ECO), so it is built from the fewest cells that
+can sit beside logic that exists:
+
+- ``rxbf_gates`` registers a flag beside ``final_valid``'s successor: it is
+  high for one cycle when the result that the holding bank takes saturated,
+  from the same shifted sums that the clamp reads. Registering it keeps the
+  variable shift and the range test out of the counter's cycle.
+- ``rxbf_seq`` keeps an 11-bit count that clears when an accumulated ensemble
+  starts, at the same edge that gives the ensemble its bank, and adds 1 for
+  each flag while the engine owns a bank, stopping at 2,047.
+- ``rxbf_readout`` copies the count into the closing bank's header register
+  on ``header_load``, beside the other fields, so a frame sent again after
+  ``rst_sys_n`` has the same count, and the banks never mix.
+
+``header_load`` is high in the cycle after the last update of the ensemble's
+last pulse, and the copy is taken at the end of that cycle, the same edge at
+which the header's other fields are taken. The frame is formed 134 cycles
+later, from the bank's header register. The last result of a pulse is flagged
+at least 54 cycles before ``update_done`` (beam 15 enters the holding bank 15
+cycles after ``gate_end``, and its flag one cycle later), so no result of the
+ensemble arrives after the copy. A trigger in that cycle, the earliest that
+is accepted, reaches the start of its ensemble two cycles later, so the count
+clears two edges after the copy. ``header_bank`` is the bank of the ensemble
+that closed, held until the next ensemble closes, so a new ensemble in the
+other bank does not change it.
+
+The 34 new flops (flag, count and two header copies) are on ``clk_core``
+without a clock gate, with their enables as multiplexers and the core reset,
+since the ECO hangs them on leaves of the existing tree. They are scan flops
+and join the top's ``clk_core`` chain whose flops lie nearest. The ECO
+(see Release 1.2 ECO) gives the chain, the leaves and the resulting chain
+lengths.
+
 Partition budgets
 -----------------
 
@@ -1355,3 +1393,29 @@ busy cycle (1e4a030) from row S2 of the design review, and the scan connections
 (ac23e66) from partition chains that could not be shifted from the top's pins.
 From here on an RTL change needs a reason from a report, a review finding or a
 failing test, and is made as an ECO on the frozen design.
+
+Release 1.2 ECO
+---------------
+
+Release 1.2 adds the saturation count to the routed top of release 1.1 and
+leaves the partition as it is. The frozen design's RTL, bench and scripts
+stay unchanged, so that make still rebuilds release 1.1's layouts. The
+change is made in four steps, each a make target under ``build/eco/``:
+
+- The patches in ``eco/`` (RTL, testbench and reference model) are applied
+  to a copy of the sources, and the patched top is synthesized as release
+  1.1 was.
+- Release 1.1's routed top is rebuilt by the frozen scripts, and its final
+  DEF must equal the one of run ``release-1.1`` byte for byte.
+- The ECO script compares the patched netlist with the routed one register
+  by register, copies the fan-in cone of every new or changed register into
+  the routed database, places the new cells in free sites next to the logic
+  they serve with every other cell locked, hangs the new flops on nearby
+  ``clk_core`` leaves that have room under the fanout limit, splices them
+  into the nearest chain, and reroutes only the nets whose pins changed.
+- Setup and hold are repaired on the ECO's own nets with sign-off's
+  parasitics, and the GDS and extraction are redone.
+
+Its sign-off configuration keeps the locked limits of the top and adds a
+``[frozen]`` table on release 1.1's routed DEF that holds ports, pins, pin
+order, outline, placement and the clock tree, with each exception named.
