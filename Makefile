@@ -200,3 +200,21 @@ views-update: views
 	cp $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%) views/
 
 -include tools/views.mk
+
+# ECO RELEASE 1.2
+# The frozen design's sources stay as they are; the patches in eco/ are applied
+# to a copy, whose reference model writes the bench's expected frames again.
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_DESIGN := $(ECO_DIR)/design.json
+
+.PHONY: eco-sources eco-bench
+
+eco-sources: $(ECO_DESIGN)
+
+$(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_sources.py design.json $(TOP_RTL) $(wildcard tb/*.sv model/*.py tests/cases/*.hex)
+	python3 scripts/eco_sources.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
+
+eco-bench: python-packages $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/rxbf_saturation.toml --only lock,design,bench,coverage,mutants --out build/signoff-rxbf_saturation-bench
