@@ -83,3 +83,21 @@ $(QUAD_PLACED_NETLIST): $$(QUAD_RESULTS)/3_3_place_gp.odb tools/write_netlist.tc
 $(QUAD_EQUIV_DIR)/placed/pass: $(QUAD_PLACED_NETLIST) $(QUAD_NETLIST) tools/equiv.rxbf_quad.yaml tools/drop_ports.py
 	$(call equiv_job,rxbf_quad,$(QUAD_PLACED_NETLIST),$(QUAD_SYNTH_DIR)/stages,$(QUAD_EQUIV_DIR)/placed,,$(QUAD_SRAM))
 	touch $@
+
+# ECO RELEASE 1.2
+# The patched top, synthesized from the patched copy of the sources as the frozen top was.
+ECO_TOP_SYNTH_DIR := build/eco/rxbf/synth
+ECO_TOP_NETLIST := build/eco/rxbf/synth.v
+ECO_TOP_RTL = $(call json_files,build/eco/design.json)
+
+.PHONY: eco-synth
+eco-synth: $(ECO_TOP_NETLIST)
+
+$(ECO_TOP_NETLIST): tools/synth.tcl build/eco/design.json $(TOP_SDC)
+	rm -rf $(ECO_TOP_SYNTH_DIR)
+	mkdir -p $(ECO_TOP_SYNTH_DIR)
+	SYNTH_TOP=rxbf SYNTH_OUT=$(ECO_TOP_SYNTH_DIR) SYNTH_MACROS="$(TOP_SRAM)" SYNTH_BLACKBOXES="rxbf_quad" \
+	SYNTH_FILES="$(ECO_TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
+	gatesyn tools/synth.tcl > $(ECO_TOP_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_TOP_SYNTH_DIR)/synth.log; exit 1)
+	cp $(ECO_TOP_SYNTH_DIR)/synth.v $@
+	grep -h "FLOW-04[012]" $(ECO_TOP_SYNTH_DIR)/synth.log
