@@ -117,6 +117,8 @@ drc-extra-top:
 VIEWS_DIR := build/views
 VIEWS_WORK := $(VIEWS_DIR)/work
 VIEWS_TOP_RUN ?= build/signoff-views/rxbf
+VIEWS_CONFIG ?= signoff/rxbf.toml
+VIEWS_COMMITTED ?= views
 VIEWS_TOP_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/base
 VIEWS_QUAD_LAYOUT := build/layout/results/ihp-sg13g2/rxbf_quad/base
 VIEWS_QUAD_ABSTRACT := build/layout/views/rxbf_quad
@@ -135,8 +137,8 @@ views: views-gds views-lef views-liberty views-netlist views-spef views-sdc view
 # The top's wires extracted by sign-off alone, from the final layout and the
 # partition's abstract and Liberty views.
 $(VIEWS_TOP_RUN)/report.json: $(VIEWS_EXTRACTED_FILES) constraints/rxbf.func.sdc constraints/rxbf.shift.sdc \
-		signoff/rxbf.toml $(SIGNOFF_QUAD_OUT)/report.json
-	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only parasitics --out $(VIEWS_TOP_RUN)
+		$(VIEWS_CONFIG) $(SIGNOFF_QUAD_OUT)/report.json
+	$(SIGNOFF) run $(VIEWS_CONFIG) -D quad_run=$(SIGNOFF_QUAD_OUT) --only parasitics --out $(VIEWS_TOP_RUN)
 
 $(VIEWS_WORK)/inputs.ok: $(VIEWS_TOP_RUN)/report.json $(SIGNOFF_QUAD_OUT)/report.json $(VIEWS_LAYOUT_FILES) \
 		$(VIEWS_TOP_LAYOUT)/6_final.odb scripts/views_inputs.py
@@ -197,7 +199,8 @@ views-sdc-check: $(VIEWS_WORK)/sdc_check/paths.ok
 		--pair $(mode)/$(corner)=$(VIEWS_WORK)/sdc_check/$(mode).$(corner).committed.tsv,$(VIEWS_WORK)/sdc_check/$(mode).$(corner).view.tsv))
 
 views-update: views
-	cp $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%) views/
+	mkdir -p $(VIEWS_COMMITTED)
+	cp $(COMMITTED_VIEWS:%=$(VIEWS_DIR)/%) $(VIEWS_COMMITTED)/
 
 -include tools/views.mk
 
@@ -209,7 +212,33 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-sources eco-bench
+.PHONY: eco-sources eco-bench eco-start
+
+# The ECO starts from release 1.1's routed top as the frozen scripts rebuild it,
+# which must be the database of run release-1.1 byte for byte.
+RELEASE_1_1_TOP_DEF_SHA256 := 7ed98c5bd5e5f38c00fabdb27651e9b2cf4bcf4dfea8a72155818dd2ab30661e
+ECO_START_DEF ?= $(TOP_RESULTS)/6_final.def
+
+eco-start:
+	echo "$(RELEASE_1_1_TOP_DEF_SHA256)  $(ECO_START_DEF)" | sha256sum --check --strict
+
+# Hand-off views of the ECO'd top, built as the frozen top's are; views/saturation
+# holds the committed copies.
+ECO_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/saturation
+ECO_VIEWS_VARS = VIEWS_DIR=$(ECO_DIR)/views VIEWS_TOP_RUN=build/signoff-views/rxbf_saturation \
+	VIEWS_TOP_LAYOUT=$(ECO_LAYOUT) VIEWS_CONFIG=signoff/rxbf_saturation.toml VIEWS_COMMITTED=views/saturation \
+	SIGNOFF_TOP_OUT=$(SIGNOFF_ECO_OUT)
+
+.PHONY: eco-views eco-views-update eco-views-signed-off
+
+eco-views:
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
+
+eco-views-update:
+	$(MAKE) --no-print-directory views-update $(ECO_VIEWS_VARS)
+
+eco-views-signed-off:
+	$(MAKE) --no-print-directory views-signed-off $(ECO_VIEWS_VARS)
 
 eco-sources: $(ECO_DESIGN)
 

@@ -5,6 +5,7 @@ CHECK_QUAD_SOURCE ?= $(QUAD_RESULTS)
 CHECK_TOP_SOURCE ?= $(TOP_RESULTS)
 SIGNOFF_QUAD_OUT ?= build/signoff/rxbf_quad
 SIGNOFF_TOP_OUT ?= build/signoff/rxbf
+SIGNOFF_ECO_OUT ?= build/signoff/rxbf_saturation
 # A flow folder needs the DEF of its latest stage.
 STAGE_DEFS = $(if $(findstring signoff,$(CHECK_QUAD_SOURCE) $(CHECK_TOP_SOURCE)),,stage-defs)
 
@@ -79,6 +80,27 @@ signoff-run-quad:
 
 signoff-run-top:
 	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_TOP_OUT)
+
+signoff-run-eco:
+	$(SIGNOFF) run signoff/rxbf_saturation.toml -D quad_run=$(SIGNOFF_QUAD_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
+		--out $(SIGNOFF_ECO_OUT)
+
+# THE ECO'D TOP
+# The same project checks on release 1.2's top, from its whole sign-off run and
+# the partition's.
+ECO_CHECKS_OUT := build/checks/saturation
+
+clock-report-eco:
+	python3 scripts/clock_report.py --top rxbf --source rxbf=$(SIGNOFF_ECO_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
+		--out $(ECO_CHECKS_OUT)/clock
+
+flat-timing-eco:
+	python3 scripts/flat_timing.py --source rxbf=$(SIGNOFF_ECO_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
+		--out $(ECO_CHECKS_OUT)/flat
+
+scan-shift-eco:
+	python3 scripts/scan_shift.py --design rxbf --source $(SIGNOFF_ECO_OUT) --chains $(ECO_LAYOUT)/scan_chains.json \
+		--partition-source $(SIGNOFF_QUAD_OUT) --partition-chains $(QUAD_RESULTS)/scan_chains.json --out $(ECO_CHECKS_OUT)/scan
 
 LAYOUT_CHECKS = idle-power+gated-flops-quad+check-floorplan+check-floorplan-top+fourstate+checks-bad
 RUN_CHECKS = clock-report-quad+clock-report+flat-timing scan-shift-quad+scan-shift-top
