@@ -212,7 +212,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-sources eco-bench eco-start
+.PHONY: eco-sources eco-bench eco-start eco-model-test
 
 # The ECO starts from release 1.1's routed top as the frozen scripts rebuild it,
 # which must be the database of run release-1.1 byte for byte.
@@ -242,8 +242,11 @@ eco-views-signed-off:
 
 eco-sources: $(ECO_DESIGN)
 
-$(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_sources.py design.json $(TOP_RTL) $(wildcard tb/*.sv model/*.py tests/cases/*.hex)
+$(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_sources.py design.json $(TOP_RTL) $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/*.hex)
 	python3 scripts/eco_sources.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
+
+eco-model-test: python-packages $(ECO_DESIGN)
+	python3 -m pytest -q $(ECO_SRC)/tests/test_model.py $(ECO_SRC)/tests/test_saturation.py
 
 eco-bench: python-packages $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rxbf_saturation.toml --only lock,design,bench,coverage,mutants --out build/signoff-rxbf_saturation-bench

@@ -9,7 +9,7 @@ import subprocess
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
-COPIED = ["rtl", "tb", "model", "tests/cases", "design.json"]
+COPIED = ["rtl", "tb", "model", "tests", "design.json"]
 
 
 def copy_sources(out):
