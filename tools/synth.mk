@@ -46,13 +46,13 @@ $(TOP_NETLIST): tools/synth.tcl $(TOP_RTL) $(TOP_SDC)
 QUAD_EQUIV_DIR := build/rxbf_quad/equiv
 TOP_EQUIV_DIR := build/rxbf/equiv
 
-# equiv_job: level, netlist, stages folder, run folder, black boxes, macro
+# equiv_job: level, netlist, stages folder, run folder, black boxes, macro, RTL (the level's by default)
 define equiv_job
 	rm -rf $(4)
 	mkdir -p $(4)/in
 	gatesyn ref --top $(1) --lib $(STDCELL_SLOW_LIB) --lib $(call sram_slow_lib,$(6)) \
 	    $(foreach box,$(5),--blackbox $(box)) --remove-port scan_out \
-	    --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(if $(5),$(TOP_RTL),$(QUAD_RTL)) > $(4)/ref.log 2>&1 \
+	    --findings $(4)/in/ref.findings -o $(4)/in/ref.v $(or $(7),$(if $(5),$(TOP_RTL),$(QUAD_RTL))) > $(4)/ref.log 2>&1 \
 	    || (tail -20 $(4)/ref.log; exit 1)
 	python3 tools/drop_ports.py --top $(1) --port scan_out $(2) > $(4)/in/net.v
 	cp -r $(3) $(4)/in/stages
@@ -101,3 +101,13 @@ $(ECO_TOP_NETLIST): tools/synth.tcl build/eco/design.json $(TOP_SDC)
 	gatesyn tools/synth.tcl > $(ECO_TOP_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_TOP_SYNTH_DIR)/synth.log; exit 1)
 	cp $(ECO_TOP_SYNTH_DIR)/synth.v $@
 	grep -h "FLOW-04[012]" $(ECO_TOP_SYNTH_DIR)/synth.log
+
+# The patched netlist against the patched RTL, in full.
+ECO_EQUIV_DIR := build/eco/rxbf/equiv
+
+.PHONY: eco-equiv
+eco-equiv: $(ECO_EQUIV_DIR)/synth/pass
+
+$(ECO_EQUIV_DIR)/synth/pass: $(ECO_TOP_NETLIST) tools/equiv.rxbf.yaml tools/drop_ports.py
+	$(call equiv_job,rxbf,$(ECO_TOP_NETLIST),$(ECO_TOP_SYNTH_DIR)/stages,$(ECO_EQUIV_DIR)/synth,rxbf_quad,$(TOP_SRAM),$(ECO_TOP_RTL))
+	touch $@
