@@ -30,19 +30,47 @@ lib = { slow = "$quad_views/rxbf_quad_slow.lib", typical = "$quad_views/rxbf_qua
 report = "$quad_run/report.json"
 
 # HAND-OFF VIEWS
-# make views writes them from the routed layout and a run of the parasitics check
-# alone, ahead of this run; views/ holds the committed copies.
+# make eco-views writes them from the ECO'd layout and a run of the parasitics
+# check alone, ahead of this run; views/saturation holds the committed copies.
 [[rebuilt]]
-committed = "views/rxbf*.lef"
-built = "build/views/rxbf*.lef"
+committed = "views/saturation/rxbf*.lef"
+built = "$eco/views/rxbf*.lef"
 
 [[rebuilt]]
-committed = "views/rxbf_*.lib"
-built = "build/views/rxbf_*.lib"
+committed = "views/saturation/rxbf_*.lib"
+built = "$eco/views/rxbf_*.lib"
 
 [[rebuilt]]
-committed = "views/rxbf_*.sdc"
-built = "build/views/rxbf_*.sdc"
+committed = "views/saturation/rxbf_*.sdc"
+built = "$eco/views/rxbf_*.sdc"
+
+# FROZEN
+# Release 1.1's routed top, which make rebuilds and checks byte for byte before the ECO.
+[frozen]
+start = "build/layout/results/ihp-sg13g2/rxbf/base/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "a functional ECO on the signed-off top: only the saturation count's cells are added, placed in free sites with every start cell locked"
+
+# ECO GOALS
+# From the patch's synthesized difference: 34 registers and 140 cells more, of
+# which 88 drive only the new registers, and 11 header bits whose multiplexers
+# into the result FIFO change. The bounds leave room for the scan flops' hookup,
+# buffers at full nets and the repair of the new paths, and for no more.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 300
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "nets_rerouted"
+max = 400
 
 # DECKS
 # The kit's extra rules are left out, as a release run leaves them out over 10,000
