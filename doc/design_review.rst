@@ -152,3 +152,70 @@ in ``tests/test_model.py``.
      - ``res_first`` marks each header. A header ends and invalidates any
        incomplete frame.
      - bench run ``reset_core`` with a consumer that keeps running
+
+Saturation count
+----------------
+
+The saturation count of release 1.2 (plan, Saturation count) changes the
+architecture, so its specification was read against the requirements and
+the plan before the RTL patch was written, with the cases below. Rows E1 to
+E7 were fixed in the specification first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The specification did not give the cycle of the header copy. Read as
+       the frame's forming, 134 cycles after the last update, a trigger in
+       cycle c0 + N starts the next ensemble and clears the count first, so
+       the frame reads 0.
+     - serious
+     - The count is copied at ``header_load``, at the edge that ends cycle
+       c0 + N, and the next ensemble clears it two edges later. The interface
+       gives both cycles and a row for the case.
+     - bench run ``backpressure,saturation`` (a trigger at c0 + N after an
+       ensemble that read 2,047)
+   * - E2
+     - The 34 flops were in no scan chain, and the chain tables would no
+       longer hold.
+     - serious
+     - They are scan flops on ``clk_core`` and join the nearest top chain;
+       the chain tables give the lengths after the ECO.
+     - scan shift through every chain of the ECO'd top (``scan-shift-eco``)
+   * - E3
+     - A leaf that already drives eight sinks breaks the fanout limit when a
+       new flop joins it, and a load added after the last hold repair moves
+       the clock.
+     - minor
+     - The ECO takes only leaves with room under the limit, and the ECO'd
+       top is timed and signed off again on its own extraction.
+     - sign-off of the ECO'd top (electrical and slack); clock report
+   * - E4
+     - The plan named an ECO section that it did not have.
+     - minor
+     - Plan, Release 1.2 ECO.
+     - none needed
+   * - E5
+     - "I or Q" could be read as the demodulated samples instead of the gate
+       sums.
+     - note
+     - The interface speaks of the shifted gate sums.
+     - model test ``test_saturated_results_either_part``
+   * - E6
+     - The flag's path from the 39-bit sums through the variable shift and
+       range test into an 11-bit increment has no budget.
+     - note
+     - The flag is registered in ``rxbf_gates``, so the count's cycle starts
+       at a flop.
+     - sign-off slack of the ECO'd top
+   * - E7
+     - A reading of 2,047 can mean 2,047 or 2,048 results.
+     - note
+     - The interface says so.
+     - bench run ``backpressure,saturation`` (2,048 results read as 2,047)
