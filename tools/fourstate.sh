@@ -3,12 +3,13 @@ set -u -o pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
-out=build/bench/fourstate
+# FOURSTATE_DESIGN names another design file, such as the ECO's patched copy.
+out=${FOURSTATE_OUT:-build/bench/fourstate}
 mkdir -p "$out"
 
 {
   echo -DFUNCTIONAL
-  tb/sources.sh
+  tb/sources.sh ${FOURSTATE_DESIGN:-}
 } > "$out/files.f"
 
 if (($# == 0)); then set -- idle; fi
