@@ -18,7 +18,8 @@ all: model-test bench synth equiv layout-quad-place equiv-placed early-quad cros
 
 # The steps that every landing must pass, in order; the same list runs in CI.
 check: python-packages
-	bash scripts/run_checks.sh model-test bench-quad bench-quad-random bench-top synth-quad layout-quad-place equiv-placed \
+	bash scripts/run_checks.sh model-test bench-quad bench-quad-random bench-top eco-model-test eco-bench-ci \
+	    synth-quad layout-quad-place equiv-placed \
 	    early-quad crossings-quad layout-quad-views synth-top early-top check-floorplan check-floorplan-bad
 
 # PYTHON PACKAGES
@@ -212,7 +213,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-sources eco-bench eco-start eco-model-test
+.PHONY: eco-sources eco-bench eco-bench-ci eco-start eco-model-test fourstate-eco
 
 # The ECO starts from release 1.1's routed top as the frozen scripts rebuild it,
 # which must be the database of run release-1.1 byte for byte.
@@ -247,6 +248,13 @@ $(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_sources.py design.json $(TOP_RTL) $(wi
 
 eco-model-test: python-packages $(ECO_DESIGN)
 	python3 -m pytest -q $(ECO_SRC)/tests/test_model.py $(ECO_SRC)/tests/test_saturation.py
+
+fourstate-eco: $(ECO_DESIGN)
+	FOURSTATE_DESIGN=$(ECO_DESIGN) FOURSTATE_OUT=$(ECO_DIR)/fourstate bash tools/fourstate.sh
+
+# CI runs the ECO's bench on the patched RTL, without its coverage and mutants.
+eco-bench-ci: python-packages $(ECO_DESIGN)
+	$(SIGNOFF) run signoff/rxbf_saturation.toml --only lock,design,bench --out build/signoff-rxbf_saturation-ci
 
 eco-bench: python-packages $(ECO_DESIGN)
 	$(SIGNOFF) run signoff/rxbf_saturation.toml --only lock,design,bench,coverage,mutants --out build/signoff-rxbf_saturation-bench
