@@ -215,3 +215,35 @@ check-floorplan-bad:
 		--chains $(LAYOUT_ROOT)/tests/cases/floorplan_bad/scan_chains.json \
 		--config $(LAYOUT_ROOT)/flow/rxbf_quad/config.mk \
 		--outline $(LAYOUT_ROOT)/tests/cases/floorplan_bad/outline.json
+
+# ECO RELEASE 1.2
+# The patched top is built on release 1.1's routed top, whose final DEF must be
+# the released one: the patch between the two netlists is copied into that
+# database and routed again where it changed, the final report and GDS follow,
+# and the final netlist is checked against the patched one.
+# Synthesis's own name for the patched netlist, where its make file is read, so
+# that make builds it.
+ECO_TOP_PATCHED ?= $(or $(ECO_TOP_NETLIST),$(LAYOUT_ROOT)/build/eco/rxbf/synth.v)
+ECO_VARIANT := saturation
+ECO_RESULTS := $(LAYOUT_WORK)/results/ihp-sg13g2/rxbf/$(ECO_VARIANT)
+ECO_LOGS := $(LAYOUT_WORK)/logs/ihp-sg13g2/rxbf/$(ECO_VARIANT)
+ECO_CELLS := --liberty $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	--lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef
+ORFS_ECO = $(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT)
+
+.PHONY: layout-eco
+
+# eco-start, in the Makefile, checks the start against run release-1.1.
+layout-eco: eco-start $(ECO_TOP_PATCHED) $(TOP_NETLIST)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	set -o pipefail; python3 $(LAYOUT_ROOT)/scripts/eco_patch.py --frozen $(TOP_NETLIST) --patched $(ECO_TOP_PATCHED) \
+		--routed $(TOP_RESULTS)/6_final.v $(ECO_CELLS) \
+		--out $(ECO_RESULTS)/eco_patch.json --tcl $(ECO_RESULTS)/eco_patch.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_patch.log
+	$(ORFS_ECO) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/eco_patch.tcl RUN_LOG_NAME_STEM=6_0_eco \
+		ECO_START_VARIANT=base ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl ECO_START_CHAINS=$(TOP_RESULTS)/scan_chains.json
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ORFS_ECO) do-6_report do-gds
+	set -o pipefail; python3 $(LAYOUT_ROOT)/scripts/eco_patch.py --patched $(ECO_TOP_PATCHED) $(ECO_CELLS) \
+		--layout $(ECO_RESULTS)/6_final.v 2>&1 | tee $(ECO_LOGS)/6_final_eco_check.log
+	$(ORFS_ECO) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=final_timing \
+		CHECK_ODB=6_final.odb CHECK_SDC=6_final.sdc
