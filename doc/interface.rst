@@ -304,12 +304,14 @@ chains between them in the order given.
      - Flops
    * - 0
      - ``clk_core``
-     - 699 top flops, ``u_quad2`` chains 0, 1 and 2, 699 top flops
-     - 5,851
+     - 699 top flops, ``u_quad2`` chains 0, 1 and 2, 732 top flops (699
+       in release 1.1)
+     - 5,884 (5,851)
    * - 1
      - ``clk_core``
-     - 699 top flops, ``u_quad0`` chains 0, 1 and 2, 699 top flops
-     - 5,851
+     - 699 top flops, ``u_quad0`` chains 0, 1 and 2, 700 top flops (699
+       in release 1.1)
+     - 5,852 (5,851)
    * - 2
      - ``clk_core``
      - 699 top flops, ``u_quad1`` chains 0, 1 and 2, 699 top flops
@@ -329,7 +331,9 @@ chains between them in the order given.
      - 1,359
 
 The partition's chains 0 and 1 hold 1,484 flops, chain 2 holds 1,485 and
-chain 3 holds 206. The figures are those of the stitched layout, whose
+chain 3 holds 206. Release 1.2's ECO joins its 34 new flops to the chains
+of the nearest top flops, 33 to chain 0 and one to chain 1. The figures are
+those of the stitched layout, whose
 ``scan_chains.json`` lists every chain flop by flop, and they change when the
 layout is stitched again.
 
