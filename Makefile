@@ -191,7 +191,8 @@ views-check: views-liberty views-sdc
 	python3 scripts/model_check.py \
 		$(foreach corner,$(VIEWS_CORNERS),--model $(corner)=$(VIEWS_DIR)/rxbf_$(corner).lib \
 			--sdc $(corner)=$(VIEWS_DIR)/rxbf_$(corner).func.sdc) \
-		--source rxbf=$(VIEWS_TOP_RUN) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --out $(VIEWS_WORK)/model_check
+		--source rxbf=$(VIEWS_TOP_RUN) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --out $(VIEWS_WORK)/model_check \
+		$(if $(VIEWS_RESET_ARCS),--reset-inputs)
 
 # Each SDC view against the committed SDC on the port paths of the top with its
 # partitions by their Liberty: inputs must time alike, outputs never better.
@@ -224,11 +225,13 @@ eco-start:
 	echo "$(RELEASE_1_1_TOP_DEF_SHA256)  $(ECO_START_DEF)" | sha256sum --check --strict
 
 # Hand-off views of the ECO'd top, built as the frozen top's are; views/saturation
-# holds the committed copies.
+# holds the committed copies. The ECO'd top reads the partition views whose reset
+# arcs hold the partition's clock insertion delay (make layout-quad-reset-views),
+# and its own views and their check carry the same correction.
 ECO_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/saturation
 ECO_VIEWS_VARS = VIEWS_DIR=$(ECO_DIR)/views VIEWS_TOP_RUN=build/signoff-views/rxbf_saturation \
 	VIEWS_TOP_LAYOUT=$(ECO_LAYOUT) VIEWS_CONFIG=signoff/rxbf_saturation.toml VIEWS_COMMITTED=views/saturation \
-	SIGNOFF_TOP_OUT=$(SIGNOFF_ECO_OUT)
+	SIGNOFF_TOP_OUT=$(SIGNOFF_ECO_OUT) VIEWS_QUAD_ABSTRACT=build/layout/views/rxbf_quad_resets VIEWS_RESET_ARCS=1
 
 .PHONY: eco-views eco-views-update eco-views-signed-off
 

@@ -22,6 +22,11 @@ GROUPS = {
     "ring ports": ["ring_in_data[0]", "ring_in_data[7]", "ring_in_valid",
                    "ring_out_data[0]", "ring_out_data[7]", "ring_out_valid"],
 }
+# Release 1.2's views carry the clock insertion delay in their reset arcs, which
+# --reset-inputs checks. The resets are bounded by set_max_delay alone and have
+# no hold relation, so neither the model nor flat timing may find an early path.
+RESET_GROUP = {"reset inputs": ["rst_core_n", "rst_sys_n", "rst_cfg_n"]}
+SETUP_ONLY = set(RESET_GROUP)
 CHECKS = ("setup", "hold")
 HEADER = "port\tcheck\tslack\tarrival\trequired\tendpoint"
 
@@ -104,11 +109,15 @@ def read_paths(path):
     return rows
 
 
-def port_names():
-    return [port for ports in GROUPS.values() for port in ports]
+def port_groups(resets):
+    return {**GROUPS, **RESET_GROUP} if resets else GROUPS
 
 
-def time_model(model, corner, sdc, out, timeout):
+def port_names(groups):
+    return [port for ports in groups.values() for port in ports]
+
+
+def time_model(model, corner, sdc, out, timeout, groups):
     cell, ports = ports_of(model)
     folder = out / corner
     folder.mkdir(parents=True, exist_ok=True)
@@ -121,7 +130,7 @@ def time_model(model, corner, sdc, out, timeout):
         "MODEL_WRAPPER": str(netlist),
         "MODEL_TOP": f"{cell}_model",
         "MODEL_SDC": str(sdc),
-        "PORT_NAMES": " ".join(port_names()),
+        "PORT_NAMES": " ".join(port_names(groups)),
         "PORT_PATHS": str(table),
     }
     log = levels.run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
@@ -131,13 +140,13 @@ def time_model(model, corner, sdc, out, timeout):
     return read_paths(table)
 
 
-def time_flat(corner, found, sdc, out, timeout):
+def time_flat(corner, found, sdc, out, timeout, groups):
     folder = out / corner
     folder.mkdir(parents=True, exist_ok=True)
     table = folder / "flat.tsv"
     table.unlink(missing_ok=True)
     environment = levels.flat_environment("rxbf", corner, found, sdc)
-    environment.update({"PORT_NAMES": " ".join(port_names()), "PORT_PATHS": str(table)})
+    environment.update({"PORT_NAMES": " ".join(port_names(groups)), "PORT_PATHS": str(table)})
     log = levels.run_tool(["sta", "-no_init", "-no_splash", "-threads", "4", "-exit",
                            str(levels.SCRIPTS / "flat_paths.tcl")], folder / "flat.log", environment, timeout)
     if "PATHS done" not in log:
@@ -148,16 +157,21 @@ def time_flat(corner, found, sdc, out, timeout):
     return read_paths(table)
 
 
-def compare(corner, model, flat, tolerance):
+def compare(corner, model, flat, tolerance, groups):
     """One row for each port and check, and the rows that differ by more than the tolerance (ns)."""
     rows, failures = [], []
-    for group, ports in GROUPS.items():
+    for group, ports in groups.items():
         for port in ports:
             for check in CHECKS:
                 key = (port, check)
                 if key not in model or key not in flat:
                     raise CheckError(f"{port} {check} at {corner} is missing from a table")
                 ours, theirs = model[key], flat[key]
+                if group in SETUP_ONLY and check == "hold":
+                    if ours is not None or theirs is not None:
+                        failures.append(f"{corner} {port} hold: a path {'flat' if ours is None else 'on the model'}, "
+                                        f"where none is constrained")
+                    continue
                 if ours is None and theirs is None:
                     failures.append(f"{corner} {port} {check}: no path, on the model or flat")
                     continue
@@ -266,9 +280,9 @@ def walk(node):
             yield from walk(child)
 
 
-def write_case(folder, corner, model, sdc, flat_table):
+def write_case(folder, corner, model, sdc, flat_table, groups):
     """A small copy of one corner's model with the recorded flat paths, and the same model with one arc changed."""
-    ports = set(port_names())
+    ports = set(port_names(groups))
     source = Path(model).as_posix()
     for bad in (False, True):
         root, cell = trim(model, ports)
@@ -298,10 +312,13 @@ def main():
     parser.add_argument("--tolerance-ps", type=float, default=20.0)
     parser.add_argument("--out", type=Path, default=levels.REPOSITORY / "build" / "views" / "work" / "model_check")
     parser.add_argument("--timeout", type=int, default=3600)
+    parser.add_argument("--reset-inputs", action="store_true",
+                        help="also check the reset inputs, whose arcs must hold the clock insertion delay")
     parser.add_argument("--write-case", type=Path, metavar="FOLDER",
                         help="also write a small case of the first corner, good and with one arc changed, for the tests")
     args = parser.parse_args()
 
+    groups = port_groups(args.reset_inputs)
     try:
         models = dict(item.split("=", 1) for item in args.model)
         tables = dict(item.split("=", 1) for item in args.flat_table)
@@ -325,17 +342,17 @@ def main():
         for corner, model in models.items():
             if not Path(model).is_file():
                 raise CheckError(f"missing file {model}")
-            timed = time_model(model, corner, constraints[corner], args.out, args.timeout)
+            timed = time_model(model, corner, constraints[corner], args.out, args.timeout, groups)
             if corner in tables:
                 flat = read_paths(Path(tables[corner]))
             else:
-                flat = time_flat(corner, found, constraints[corner], args.out, args.timeout)
-            corner_rows, corner_failures = compare(corner, timed, flat, args.tolerance_ps / 1000)
+                flat = time_flat(corner, found, constraints[corner], args.out, args.timeout, groups)
+            corner_rows, corner_failures = compare(corner, timed, flat, args.tolerance_ps / 1000, groups)
             rows += corner_rows
             failures += corner_failures
             if args.write_case and corner == next(iter(models)):
                 table = Path(tables[corner]) if corner in tables else args.out / corner / "flat.tsv"
-                write_case(args.write_case, corner, model, constraints[corner], table)
+                write_case(args.write_case, corner, model, constraints[corner], table, groups)
     except (CheckError, levels.LevelError, ValueError) as error:
         print(f"FAIL Liberty model against flat timing: {error}")
         return 1
@@ -343,7 +360,7 @@ def main():
     print(f"{'corner':<6} {'group':<17} {'check':<6} {'paths':>5} {'worst model - flat (ps)':>24} "
           f"{'mean (ps)':>10}")
     for corner in models:
-        for group in GROUPS:
+        for group in groups:
             for check in CHECKS:
                 values = [row["difference"] for row in rows
                           if (row["corner"], row["group"], row["check"]) == (corner, group, check)]

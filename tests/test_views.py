@@ -171,14 +171,16 @@ def test_views_inputs_fail_on_another_partition_run(tmp_path):
 
 # LIBERTY MODEL AGAINST FLAT TIMING
 # A corner of the model cut down to the checked ports and the clocks, with the flat
-# paths that its run recorded; the bad copy has one arc 60 ps slower.
+# paths that its run recorded; the bad copy has one arc 60 ps slower. The model's
+# reset arcs hold the clock insertion delay; the uncorrected copy is release 1.1's
+# view of the same layout, whose reset arcs leave it out.
 
 MODEL_CASE = CASES / "model_check"
 
 
-def check_case(tmp_path, model):
+def check_case(tmp_path, model, *options, flat=MODEL_CASE / "flat_slow.tsv"):
     return script("model_check.py", "--model", f"slow={model}", "--sdc", f"slow={MODEL_CASE / 'rxbf_slow.func.sdc'}",
-                  "--flat-table", f"slow={MODEL_CASE / 'flat_slow.tsv'}", "--out", str(tmp_path))
+                  "--flat-table", f"slow={flat}", "--out", str(tmp_path), *options)
 
 
 def test_model_check_passes_on_the_recorded_model(tmp_path):
@@ -192,6 +194,37 @@ def test_model_check_fails_on_a_changed_arc(tmp_path):
     assert run.returncode == 1, run.stdout
     assert re.search(r"differs: slow res_valid setup", run.stdout)
     assert "FAIL Liberty model against flat timing: 42 paths, 1 beyond 20 ps" in run.stdout
+
+
+def test_model_check_passes_reset_inputs_with_insertion_delay(tmp_path):
+    run = check_case(tmp_path, MODEL_CASE / "rxbf_slow.lib", "--reset-inputs")
+    assert run.returncode == 0, run.stdout
+    assert re.search(r"slow   reset inputs      setup      3 ", run.stdout)
+    assert "PASS Liberty model against flat timing: 45 paths" in run.stdout
+
+
+def test_model_check_fails_on_reset_arcs_without_insertion_delay(tmp_path):
+    run = check_case(tmp_path, MODEL_CASE / "uncorrected" / "rxbf_slow.lib", "--reset-inputs")
+    assert run.returncode == 1, run.stdout
+    for port in ("rst_core_n", "rst_sys_n", "rst_cfg_n"):
+        assert f"differs: slow {port} setup" in run.stdout
+    assert "FAIL Liberty model against flat timing: 45 paths, 3 beyond 20 ps" in run.stdout
+
+
+def test_model_check_leaves_reset_inputs_out_by_default(tmp_path):
+    run = check_case(tmp_path, MODEL_CASE / "uncorrected" / "rxbf_slow.lib")
+    assert run.returncode == 0, run.stdout
+    assert "reset inputs" not in run.stdout
+    assert "PASS Liberty model against flat timing: 42 paths" in run.stdout
+
+
+def test_model_check_fails_on_a_reset_hold_path(tmp_path):
+    flat = tmp_path / "flat_slow.tsv"
+    flat.write_text((MODEL_CASE / "flat_slow.tsv").read_text().replace(
+        "rst_core_n\thold\tnone\t\t\t", "rst_core_n\thold\t0.2\t1.0\t0.8\tu_quad0/u_core_reset_sync.meta/RESET_B"))
+    run = check_case(tmp_path, MODEL_CASE / "rxbf_slow.lib", "--reset-inputs", flat=flat)
+    assert run.returncode == 1, run.stdout
+    assert "differs: slow rst_core_n hold: a path flat, where none is constrained" in run.stdout
 
 
 def test_model_check_fails_on_a_port_the_model_lacks(tmp_path):
