@@ -247,3 +247,39 @@ layout-eco: eco-start $(ECO_TOP_PATCHED) $(TOP_NETLIST)
 		--layout $(ECO_RESULTS)/6_final.v 2>&1 | tee $(ECO_LOGS)/6_final_eco_check.log
 	$(ORFS_ECO) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=final_timing \
 		CHECK_ODB=6_final.odb CHECK_SDC=6_final.sdc
+# PARTITION VIEWS WITH RESET ARCS
+# For tools/layout.mk, after layout-quad-final-views. Release 1.2's top reads
+# these in place of QUAD_VIEWS, whose files release 1.1 keeps. Each corner's
+# Liberty is written again from the routed partition in a session of its own,
+# on sign-off's parasitics where the partition's run has them (the parasitics
+# check must have passed on this 6_final.def), else on the flow's. The abstract
+# is the one that the top was laid out with.
+QUAD_RESET_VIEWS := $(LAYOUT_WORK)/views/rxbf_quad_resets
+RESET_VIEWS_SIGNOFF := $(abspath $(LAYOUT_ROOT)/$(or $(SIGNOFF_QUAD_OUT),build/signoff/rxbf_quad))
+
+.PHONY: layout-quad-reset-views
+
+layout-quad-reset-views: $(QUAD_RESULTS)/6_final.odb $(QUAD_VIEWS)/rxbf_quad.lef
+	mkdir -p $(QUAD_RESET_VIEWS)/logs
+	grep -v '^ *set_driving_cell' $(QUAD_SDC) > $(QUAD_RESET_VIEWS)/views.sdc
+	if [ -f $(RESET_VIEWS_SIGNOFF)/report.json ]; then \
+		cd $(LAYOUT_ROOT) && python3 scripts/views_inputs.py --report $(RESET_VIEWS_SIGNOFF)/report.json \
+			--only parasitics --design rxbf_quad \
+			--database $(QUAD_RESULTS:$(LAYOUT_ROOT)/%=%)/6_final.odb $(QUAD_RESULTS:$(LAYOUT_ROOT)/%=%)/6_final.def \
+			|| exit 1; \
+		echo "reset views: parasitics of the sign-off run in $(RESET_VIEWS_SIGNOFF)"; \
+	else \
+		echo "reset views: no sign-off run in $(RESET_VIEWS_SIGNOFF), so the flow's parasitics"; \
+	fi
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+		spef=$(RESET_VIEWS_SIGNOFF)/parasitics/$${corner#*:}.spef; \
+		[ -f $(RESET_VIEWS_SIGNOFF)/report.json ] || spef=$(QUAD_RESULTS)/6_final.spef; \
+		[ -f $$spef ] || { echo "reset views: missing file $$spef"; exit 1; }; \
+		$(ORFS_QUAD) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/write_reset_views.tcl \
+			RUN_LOG_NAME_STEM=reset_views_$${corner%%:*} LOG_DIR=$(QUAD_RESET_VIEWS)/logs \
+			CORNERS=$${corner%%:*} VIEW_CORNER=$${corner%%:*} VIEW_SDC=$(QUAD_RESET_VIEWS)/views.sdc \
+			RESET_VIEW_SPEF=$$spef RESET_VIEWS=$(QUAD_RESET_VIEWS) > /dev/null \
+			|| { tail -20 $(QUAD_RESET_VIEWS)/logs/reset_views_$${corner%%:*}.log; exit 1; }; \
+		grep '^reset arc' $(QUAD_RESET_VIEWS)/logs/reset_views_$${corner%%:*}.log; \
+	done
+	cp -p $(QUAD_VIEWS)/rxbf_quad.lef $(QUAD_RESET_VIEWS)/rxbf_quad.lef

@@ -34,8 +34,11 @@ $(VIEWS_WORK)/flat_%.env: $(VIEWS_WORK)/inputs.ok scripts/flat_env.py scripts/le
 	python3 scripts/flat_env.py --top rxbf --corner $* --sdc constraints/rxbf.func.sdc \
 		--source rxbf=$(VIEWS_TOP_RUN) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) --work $(VIEWS_WORK)/levels --out $@
 
-$(VIEWS_DIR)/rxbf_%.lib: $(VIEWS_WORK)/flat_%.env $(VIEWS_MODEL_SDC) flow/scripts/timing_model_top.tcl scripts/flat_load.tcl
-	$(call run_view,. $< && FLAT_SDC=$(VIEWS_MODEL_SDC) VIEW_LIBERTY=$@ VIEW_LIBRARY=rxbf_$*,\
+# VIEWS_RESET_ARCS=1 puts the clock insertion delay into the reset pin arcs, as
+# release 1.2's views have it; release 1.1's are written without.
+$(VIEWS_DIR)/rxbf_%.lib: $(VIEWS_WORK)/flat_%.env $(VIEWS_MODEL_SDC) flow/scripts/timing_model_top.tcl \
+		flow/scripts/reset_arcs.tcl scripts/flat_load.tcl
+	$(call run_view,. $< && FLAT_SDC=$(VIEWS_MODEL_SDC) VIEW_LIBERTY=$@ VIEW_LIBRARY=rxbf_$* VIEWS_RESET_ARCS=$(VIEWS_RESET_ARCS),\
 		flow/scripts/timing_model_top.tcl,$(VIEWS_WORK)/rxbf_$*.lib.log)
 
 # CLOCK ARRIVALS
