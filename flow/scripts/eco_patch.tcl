@@ -510,14 +510,42 @@ proc driver_of_inst { inst } {
   return ""
 }
 
+# A leaf's slew grows with its wire, so a flop takes the leaf whose driver is
+# nearest, and a leaf takes at most two new flops.
+proc nearest_leaf { nets point limit } {
+  lassign $point x y
+  set best ""
+  set best_distance 1e30
+  foreach net $nets {
+    if { [fanout $net] >= $limit || [dict get $::leaf_added $net] >= $::leaf_added_limit } {
+      continue
+    }
+    lassign [inst_center [[driver_of $net] getInst]] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best != "" } {
+    dict incr ::leaf_added $best
+  }
+  return $best
+}
+set ::leaf_added_limit 2
+set ::leaf_added [dict create]
+
 set scan_root [[$block findBTerm scan_en] getNet]
 foreach register [dict get $patch registers] {
   set inst [dict get $new_insts [dict get $register name]]
   set clock [dict get $register clock]
   if { ![info exists leaves($clock)] } {
     set leaves($clock) [clock_leaves $clock]
+    foreach net $leaves($clock) {
+      dict set ::leaf_added $net 0
+    }
   }
-  set leaf [nearest_net $leaves($clock) [inst_center $inst] $fanout_limit]
+  set leaf [nearest_leaf $leaves($clock) [inst_center $inst] $fanout_limit]
   if { $leaf == "" } {
     error "no leaf of $clock has room for [dict get $register name]"
   }
@@ -530,8 +558,10 @@ foreach register [dict get $patch registers] {
       }
     }
   }
-  puts [format "ECO: %s on clock leaf %s, %.1f um away" [dict get $register name] [$leaf getName] \
-    [to_um [net_distance $leaf [inst_center $inst]]]]
+  lassign [inst_center $inst] fx fy
+  lassign [inst_center [[driver_of $leaf] getInst]] lx ly
+  puts [format "ECO: %s on clock leaf %s, %.1f um from its driver" [dict get $register name] [$leaf getName] \
+    [to_um [expr {abs($fx - $lx) + abs($fy - $ly)}]]]
   attach_to_tree [$inst findITerm SCE] $scan_root {^sg13g2_buf_}
   lappend ::eco_endpoints [$inst findITerm D]
 }
