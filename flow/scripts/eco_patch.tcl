@@ -510,18 +510,16 @@ proc driver_of_inst { inst } {
   return ""
 }
 
-# A leaf's slew grows with its wire, so a flop takes the leaf whose driver is
-# nearest, and a leaf takes at most two new flops.
+# A flop takes the nearest leaf with room, and a leaf takes at most three new
+# flops: six on one leaf of the north strip took its slew over the limit.
 proc nearest_leaf { nets point limit } {
-  lassign $point x y
   set best ""
   set best_distance 1e30
   foreach net $nets {
     if { [fanout $net] >= $limit || [dict get $::leaf_added $net] >= $::leaf_added_limit } {
       continue
     }
-    lassign [inst_center [[driver_of $net] getInst]] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    set distance [net_distance $net $point]
     if { $distance < $best_distance } {
       set best $net
       set best_distance $distance
@@ -532,7 +530,7 @@ proc nearest_leaf { nets point limit } {
   }
   return $best
 }
-set ::leaf_added_limit 2
+set ::leaf_added_limit 3
 set ::leaf_added [dict create]
 
 set scan_root [[$block findBTerm scan_en] getNet]
