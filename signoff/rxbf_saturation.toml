@@ -50,7 +50,17 @@ built = "$eco/views/rxbf_*.sdc"
 [frozen]
 start = "build/layout/results/ihp-sg13g2/rxbf/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "a functional ECO on the signed-off top: only the saturation count's cells are added, placed in free sites with every start cell locked"
+# Removed: the gates that cleared header bits 10:0 into the result FIFO, with the
+# buffers that repair had put behind them. Added to the clock tree: the 34 new
+# flops, each on an existing clk_core leaf.
+except = [
+  "_24071_", "_24073_", "_24075_", "_24080_", "_24082_", "_24085_", "_24086_", "_24089_", "_24093_", "_24095_",
+  "fanout7413", "fanout7414", "fanout7415", "fanout7416", "fanout7418",
+  "rebuffer6121", "rebuffer6122", "rebuffer6129", "rebuffer6134", "rebuffer6146", "rebuffer6147",
+  "remap8041", "remap8042",
+  "u_core.u_gates.saturated*", "u_core.u_seq.saturations*", "u_core.u_readout.g_header*saturation_fields*",
+]
+reason = "a functional ECO on the signed-off top: the saturation count's cells are added in free sites with every start cell locked, the logic that zeroed header bits 10:0 is removed, and the new flops join existing clock leaves"
 
 # ECO GOALS
 # From the patch's synthesized difference: 34 registers and 140 cells more, of
