@@ -492,7 +492,11 @@ def main():
                         help="analyse the windows that the last traced run in the working folder wrote")
     parser.add_argument("--threads", type=int, default=THREADS, help="threads of the power analysis")
     parser.add_argument("--work", type=Path, help="working folder, build/power/LEVEL by default")
+    parser.add_argument("--bench", help="testbench file in place of tb/rxbf_tb.sv, such as the ECO's patched copy")
     args = parser.parse_args()
+    if args.bench:
+        for level in LEVELS.values():
+            level["bench"] = args.bench
 
     level = dict(LEVELS[args.level], top=args.level)
     work = args.work or REPOSITORY / "build" / "power" / args.level
