@@ -214,7 +214,7 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-sources eco-bench eco-bench-ci eco-start eco-model-test fourstate-eco
+.PHONY: eco-sources eco-bench eco-bench-ci eco-start eco-model-test fourstate-eco mutant-proofs
 
 # The ECO starts from release 1.1's routed top as the frozen scripts rebuild it,
 # which must be the database of run release-1.1 byte for byte.
@@ -254,6 +254,11 @@ eco-model-test: python-packages $(ECO_DESIGN)
 
 fourstate-eco: $(ECO_DESIGN)
 	FOURSTATE_DESIGN=$(ECO_DESIGN) FOURSTATE_OUT=$(ECO_DIR)/fourstate bash tools/fourstate.sh
+
+# The top's surviving mutants of release 1.1 against the released RTL, by
+# sequential equivalence on a miter; outside CI, about an hour with 3 and 17.
+mutant-proofs:
+	python3 scripts/mutant_proofs.py --jobs 2
 
 # CI runs the ECO's bench on the patched RTL, without its coverage and mutants.
 eco-bench-ci: python-packages $(ECO_DESIGN)
