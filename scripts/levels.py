@@ -1,4 +1,5 @@
 import hashlib
+import tomllib
 import json
 import os
 import re
@@ -166,7 +167,7 @@ def from_signoff(design, folder, work):
         raise LevelError(f"{folder} is a sign-off run of {data.get('top')}, not {design}")
     if data.get("early"):
         raise LevelError(f"{folder} is an early sign-off run, with no extracted wires")
-    layouts = [Path(path) for path in data.get("inputs", {}) if path.endswith(".def")]
+    layouts = [Path(path) for path in run_layouts(data)]
     if len(layouts) != 1:
         raise LevelError(f"{folder}/report.json names {len(layouts)} layouts")
     netlist = folder / "layout" / "final.v"
@@ -324,7 +325,7 @@ def run_identity(folder):
     missing = [key for key in ("name", "top", "version", "verdict", "inputs", "figures") if key not in data]
     if missing:
         raise LevelError(f"{report} lacks {', '.join(missing)}")
-    layouts = [(path, digest) for path, digest in data["inputs"].items() if path.endswith(".def")]
+    layouts = [(path, data["inputs"][path]) for path in run_layouts(data)]
     if len(layouts) != 1:
         raise LevelError(f"{report} names {len(layouts)} layouts")
     return {"folder": str(folder), "name": data["name"], "top": data["top"], "version": data["version"],
@@ -332,6 +333,16 @@ def run_identity(folder):
             "commit": data.get("commit"), "layout": layouts[0][0], "layout_sha256": layouts[0][1],
             "report_sha256": hashlib.sha256(report.read_bytes()).hexdigest(), "inputs": data["inputs"],
             "figures": data["figures"]}
+
+
+def run_layouts(data):
+    """The layouts that a run judged, less the start of its [frozen] table, which an ECO's run reads too."""
+    layouts = [path for path in data.get("inputs", {}) if path.endswith(".def")]
+    config = REPOSITORY / "signoff" / f"{data.get('name')}.toml"
+    if len(layouts) > 1 and config.is_file():
+        start = tomllib.loads(config.read_text()).get("frozen", {}).get("start")
+        layouts = [path for path in layouts if path != start]
+    return layouts
 
 
 def check_pair(top, partition):
