@@ -1399,23 +1399,89 @@ Release 1.2 ECO
 
 Release 1.2 adds the saturation count to the routed top of release 1.1 and
 leaves the partition as it is. The frozen design's RTL, bench and scripts
-stay unchanged, so that make still rebuilds release 1.1's layouts. The
-change is made in four steps, each a make target under ``build/eco/``:
+stay unchanged, so that make still rebuilds release 1.1's layouts, byte for
+byte. The change is made in these steps, each a make target:
 
-- The patches in ``eco/`` (RTL, testbench and reference model) are applied
-  to a copy of the sources, and the patched top is synthesized as release
-  1.1 was.
-- Release 1.1's routed top is rebuilt by the frozen scripts, and its final
-  DEF must equal the one of run ``release-1.1`` byte for byte.
-- The ECO script compares the patched netlist with the routed one register
-  by register, copies the fan-in cone of every new or changed register into
-  the routed database, places the new cells in free sites next to the logic
-  they serve with every other cell locked, hangs the new flops on nearby
-  ``clk_core`` leaves that have room under the fanout limit, splices them
-  into the nearest chain, and reroutes only the nets whose pins changed.
-- Setup and hold are repaired on the ECO's own nets with sign-off's
-  parasitics, and the GDS and extraction are redone.
+- ``eco-sources`` applies the patches in ``eco/`` (RTL, reference model,
+  testbench and model tests) to a copy of the sources in ``build/eco/src``,
+  where the patched model writes the bench's expected frames again.
+  ``eco-synth`` synthesizes the patched top as release 1.1's was. Synthesis
+  is deterministic: the unpatched copy gives release 1.1's netlist byte for
+  byte.
+- ``eco-start`` requires the final DEF of the rebuilt top to be that of run
+  ``release-1.1`` (SHA-256 7ed98c5b...661e).
+- ``layout-eco`` runs ``scripts/eco_patch.py`` and
+  ``flow/scripts/eco_patch.tcl``, then the flow's final report and GDS for
+  the ``saturation`` variant.
 
-Its sign-off configuration keeps the locked limits of the top and adds a
-``[frozen]`` table on release 1.1's routed DEF that holds ports, pins, pin
-order, outline, placement and the clock tree, with each exception named.
+No tool computes a functional patch, so ``eco_patch.py`` finds it. It pairs
+the registers, ports and macro pins of the two netlists by name, and then
+pairs every net of the patched netlist with a net of release 1.1's that
+gives the same values over 4,096 random patterns of those leaves. Matching
+gate by gate would not serve: synthesis rebuilt unrelated logic, and 4,260
+register inputs differed in structure. What is left unpaired is the patch:
+34 new registers, 88 changed inputs (``u_res_fifo.g_word[*].word[10:0]``)
+and 110 gates, which tap 64 existing nets. The patterns are evidence, not a
+proof; sign-off's equivalence checks are the proof, and ``eco_patch.py
+--layout`` compares the final netlist with the patched one register by
+register.
+
+The ECO script then changes the routed database:
+
+- Fillers are removed. New cells are placed at the centroid of what they
+  connect and legalized with every other cell locked, so no start cell
+  moves.
+- A new load joins the nearest net of its source's buffer tree that has room
+  under the fanout limit of eight, or a new buffer where none has.
+- Each new flop is a scan flop on the nearest ungated ``clk_core`` leaf with
+  room, at most three new flops a leaf. Six on one leaf raised its clock
+  slew to 152 ps at the typical corner, over the 150 ps limit.
+- Each new flop joins the chain of the nearest top flop: 33 go into chain 0
+  and one into chain 1.
+- The logic that held header bits 10:0 at zero is removed, with the buffers
+  behind it.
+- Only the nets whose pins changed lose their wires before the incremental
+  global and detailed route. Hold is repaired on the ECO's own ends with
+  delay cells, and the fillers go back.
+
+The ECO is judged on sign-off's own extraction. The flow's extraction gives
+hold about 29 ps better than sign-off's at the fast corner. On the same
+netlist, SDC, derates and uncertainty, only the parasitics differ: the
+sign-off files have a median 5.6 times the resistance of the flow's, which
+slows the capture clock of the worst hold path most. So the ECO keeps the
+same 0.03 ns margin as the routed repair, and its sign-off run is what
+counts. ``flow/scripts/eco_patch.tcl`` accepts other parasitics through
+``ECO_PARASITICS_TCL``.
+
+Its sign-off configuration, ``signoff/rxbf_saturation.toml``, includes the
+locked limits of the top unchanged. Its ``[frozen]`` table on release 1.1's
+routed DEF keeps ports, pins, pin order, outline, placement and the clock
+tree. It lists the 23 removed cells and the 34 new clock sinks as
+exceptions. Its goals bound the change from the patch's synthesized
+difference, written before the first ECO run: no cell moved, at most 300
+cells added, 40 removed and 400 nets rerouted.
+
+Reset arcs
+~~~~~~~~~~
+
+The partition's Liberty views put the partition's own clock insertion delay
+inside the recovery arcs of ``rst_core_n`` and ``rst_cfg_n``, because the
+model refers every check to the clock pin. The top bounds the raw resets by
+a ``set_max_delay`` that ignores clock latency, so timed with the view the
+path into ``u_quad0/rst_core_n`` showed 1.29 ns more slack than flat timing
+(+0.127 ns). The ECO'd top reads views whose reset arcs add that delay back
+(``layout-quad-reset-views``, from sign-off's parasitics). The top's own
+views carry the same correction, and the views check compares the reset
+inputs with flat timing too. Release 1.1's views are unchanged.
+
+Open item: reset distribution
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The raw ``rst_core_n`` reaches the partitions through a chain of 34 repair
+buffers, 5.41 ns of its 6 ns bound. That chain is what repair left, not a
+designed structure, and the frozen database keeps it in release 1.2. For the
+next layout release we propose a reset tree of its own: one buffer at the
+port in the south strip, a trunk up the vertical channel on Metal5, and one
+buffer at each pair of partition reset pins, placed before global placement
+and kept from repair, with the 6 ns bound then budgeted as about 2 ns of
+trunk and 2 ns inside each partition.
