@@ -19,6 +19,36 @@ repair cells than those of run ``release-1.0``, but the die, the partition's
 outline, the pins and the supply straps are the same in the final DEFs of
 both, byte for byte.
 
+Release 1.2
+-----------
+
+Release 1.2 changes one function. Bits 10:0 of each frame's header count the
+gate results of its ensemble that saturated (Interface of TAMBAQUI-RXBF,
+Result port), where release 1.1 sent zeros. A consumer that ignored those
+bits needs no change. The block was changed by an ECO on release 1.1's
+routed top, and the partition is release 1.1's.
+
+What the integrator sees of it:
+
+- Pins, pin layers and shapes, pin order, the outline and the supply straps
+  are those of release 1.1. The sign-off run of the ECO'd top compared them
+  with release 1.1's routed DEF and found no change.
+- The LEF differs from release 1.1's only in the antenna figures of
+  ``scan_en``, whose tree now also drives the 34 new scan flops.
+- The SDC views keep every constraint. Their port budgets moved by at most
+  2 ps, with the clock arrivals at the port registers.
+- The Liberty views time the reset inputs against flat timing. Their
+  recovery arcs at ``rst_core_n``, ``rst_sys_n`` and ``rst_cfg_n`` now hold
+  the block's clock insertion delay, which release 1.1's left out (3.29 ns,
+  0.27 ns and 0.91 ns more at the slow corner). Timed with release 1.1's
+  views, the raw resets looked up to 3.3 ns safer than they are.
+- Scan chain 0 is 33 flops longer (5,884) and chain 1 one flop longer
+  (5,852).
+
+``make eco-views`` writes release 1.2's views into ``build/eco/views/``, and
+``views/saturation/`` holds the committed copies. The figures of release 1.2
+come from the sign-off runs named in the README.
+
 Views
 -----
 
