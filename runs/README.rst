@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each row is one run from a clean checkout of the commit named. Synthesis
+Each row is one run from a clean checkout of the commit named, or, for the
+ECO's first runs, from the working tree at that commit. Synthesis
 times its netlist at the slow corner (1.08 V, 125 C) with ideal clocks and
 wires estimated from fan-out, before any repair, so its slack is an estimate.
 Hold, overflow and DRC are not measured before layout. Cells count the
@@ -184,3 +185,25 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 664,500 of cells
      - 31,555
+   * - `eco-first <eco-first.rst>`_ rxbf_saturation, first run
+     - 37d4c61
+     - ECO'd GDS; whole sign-off, FAIL on frozen (the expected changes not
+       yet listed), clock slew at the typical corner (152 ps on one leaf),
+       views and record
+     - passed, figures not kept
+     - 0
+     - passed
+     - incremental route, no overflow
+     - 0
+     - not kept
+     - not kept
+   * - `eco-first <eco-first.rst>`_ rxbf_saturation, second run
+     - 3af4497
+     - ECO'd GDS; whole sign-off, 32 of 33 passed, record not yet written
+     - +0.106
+     - 0
+     - +0.015
+     - incremental route, no overflow
+     - 0
+     - 667,607 of cells
+     - 31,690
