@@ -23,6 +23,25 @@ horizontal channel.
 
 ## Status
 
+Release 1.2 is under way: an ECO on release 1.1's routed top that puts in
+bits 10:0 of every frame header the number of the ensemble's gate results
+that saturated (`doc/interface.rst`, Result port; plan, Saturation count and
+Release 1.2 ECO). The patches in `eco/` change the RTL, the reference model,
+the testbench and the model tests in a copy under `build/eco/`; the frozen
+sources and scripts still rebuild release 1.1 byte for byte. `make
+layout-eco` copies the patch into the routed top in about two minutes, and
+`signoff/rxbf_saturation.toml` signs the ECO'd top off with the top's locked
+limits and a `[frozen]` table on release 1.1's routed DEF. Its second
+whole run from the working tree at 3af4497 passed 32 of 33 checks, all but
+the record that it had not yet written (`runs/eco-first.rst`): 158 cells
+added, 23 removed, none moved or resized, 318 nets rerouted; setup +0.106 ns
+(the raw reset into `u_quad0`, now timed by the views as flat timing times
+it), hold +0.015 ns. On that run the project's checks of the ECO'd top
+passed: `clk_core` insertion 3.901 ns, skew 0.630 ns, partition roots within
+0.213 ns, flat timing setup +0.107 ns and hold +0.015 ns, scan shift through
+all six chains. The release run has not been made; until it is, release 1.1
+below is the signed-off state.
+
 Release 1.1 is made. It keeps every target of release 1.0 and takes out cells
 that served no limit: one `make signoff` from a clean clone recorded both
 levels' figures, `make views` rebuilt the hand-off views from the same
