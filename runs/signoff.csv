@@ -32,3 +32,23 @@ rxbf_quad,setup_slack_ns,0.934954
 rxbf_quad,synth_cells,23198
 rxbf_quad,timed_endpoints,19774
 rxbf_quad,wire_length_um,1.3112e+06
+rxbf_saturation,bench_cycles,143077
+rxbf_saturation,bench_full_end_ns,1.10891e+06
+rxbf_saturation,bench_full_start_ns,310543
+rxbf_saturation,bench_idle_end_ns,1.17285e+06
+rxbf_saturation,bench_idle_start_ns,1.12375e+06
+rxbf_saturation,bench_pulse_cycles,15968
+rxbf_saturation,bench_replay_cycles,8192
+rxbf_saturation,cell_area_um2,667607
+rxbf_saturation,core_area_um2,9.34403e+06
+rxbf_saturation,die_area_um2,9.43838e+06
+rxbf_saturation,excepted_endpoints,2186
+rxbf_saturation,exceptions,25
+rxbf_saturation,hold_slack_ns,0.014749
+rxbf_saturation,max_delays_ns,14
+rxbf_saturation,period_ns,8.333
+rxbf_saturation,power_mw,55.893
+rxbf_saturation,setup_slack_ns,0.10641
+rxbf_saturation,synth_cells,22866
+rxbf_saturation,timed_endpoints,31738
+rxbf_saturation,wire_length_um,2.89131e+06
