@@ -192,6 +192,10 @@ layout-pictures:
 		PICTURE_LAYERS="OUTLINE BLOCKS Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_WIDTH=800 PICTURE_HEIGHT=640 \
 			$(call picture,$(TOP_RESULTS)/6_final.def,$(LAYOUT_ROOT)/runs/rxbf-route.png,\
 			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
+	if [ -f $(LAYOUT_WORK)/results/ihp-sg13g2/rxbf/saturation/6_final.def ]; then \
+		PICTURE_LAYERS="OUTLINE BLOCKS Metal2 Metal3 Metal4 Metal5 TopMetal1" PICTURE_WIDTH=800 PICTURE_HEIGHT=640 \
+			$(call picture,$(LAYOUT_WORK)/results/ihp-sg13g2/rxbf/saturation/6_final.def,$(LAYOUT_ROOT)/runs/rxbf_saturation-route.png,\
+			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
 	if [ -f $(TOP_RESULTS)/3_3_place_gp.def ]; then \
 		PICTURE_LAYERS="OUTLINE CELLS BLOCKS PLACEMENT_BLK Metal3.PIN Metal4.PIN" $(call picture,$(TOP_RESULTS)/3_3_place_gp.def,$(LAYOUT_ROOT)/runs/rxbf-place.png,\
 			$(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(QUAD_VIEWS)/rxbf_quad.lef); fi
