@@ -207,3 +207,36 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 667,607 of cells
      - 31,690
+   * - `release-1.2 <release-1.2.rst>`_ rxbf_quad
+     - 1876f6e
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS, from ``make
+       signoff``; layout equal to that of run ``release-1.1``
+     - +0.935
+     - 0
+     - +0.045
+     - as in ``release-1.1``
+     - 0
+     - 511,327 of cells
+     - 26,805
+   * - `release-1.2 <release-1.2.rst>`_ rxbf
+     - 1876f6e
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS; layout equal to
+       that of run ``release-1.1``
+     - +0.670
+     - 0
+     - +0.015
+     - as in ``release-1.1``
+     - 0
+     - 664,500 of cells
+     - 31,555
+   * - `release-1.2 <release-1.2.rst>`_ rxbf_saturation
+     - 1876f6e
+     - ECO'd GDS; whole sign-off with ``--release``, SIGNOFF PASS; layout
+       equal to that of the working tree's record run
+     - +0.106
+     - 0
+     - +0.015
+     - incremental route, no overflow
+     - 0
+     - 667,607 of cells
+     - 31,690
