@@ -41,7 +41,9 @@ as in release 1.1, and `rxbf_saturation` (the ECO'd top, with the top's
 locked limits and a `[frozen]` table on release 1.1's routed DEF).
 `signoff/pending` is empty. The ECO'd top's figures were recorded from the
 working tree on the same layout, not by a whole run of a clean clone (run
-record).
+record). The clock report (`doc/clock_report.rst`) and the power report
+(`doc/power_report.rst`) are generated from run `release-1.2` for the ECO'd
+top (`make clock-doc-eco`, `make power-doc-eco`).
 
 | Target | Limit | Measured, ECO'd top | Run | Commit |
 |---|---|---|---|---|
@@ -109,9 +111,8 @@ with every step passed (run `release-1.1`, `runs/release-1.1.rst`). Both
 levels end in SIGNOFF PASS under the release bars, with the lock check
 passed, the committed views found equal to the ones built from the layout,
 the figures within the record and the die-area goals met.
-`signoff/pending` is empty. The clock report (`doc/clock_report.rst`) and
-the power report (`doc/power_report.rst`) are generated from that run, and
-the integration notes (`doc/integration.rst`) give its figures.
+`signoff/pending` is empty. The clock and power reports were generated from
+that run until release 1.2.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
