@@ -214,7 +214,11 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_DESIGN := $(ECO_DIR)/design.json
 
-.PHONY: eco-sources eco-bench eco-bench-ci eco-start eco-model-test fourstate-eco mutant-proofs
+.PHONY: eco eco-sources eco-bench eco-bench-ci eco-start eco-model-test fourstate-eco mutant-proofs
+
+# The ECO'd top of release 1.2, once make layout-quad-final layout-top-final has
+# rebuilt release 1.1's routed top, which eco-start checks.
+eco: layout-eco
 
 # The ECO starts from release 1.1's routed top as the frozen scripts rebuild it,
 # which must be the database of run release-1.1 byte for byte.
