@@ -305,7 +305,7 @@ patches in `eco/` to a copy of the sources in `build/eco/src` and writes the
 bench's expected frames again from the patched model; `make eco-synth`
 synthesizes the patched top, and `make eco-equiv` proves it equal to the
 patched RTL. `make eco-start` requires the rebuilt top's final DEF to be
-release 1.1's, and `make layout-eco` changes that routed top into the ECO'd
+release 1.1's, and `make eco` (`make layout-eco`) changes that routed top into the ECO'd
 one. `make eco-views` and `make eco-views-update` build and commit its views
 (`views/saturation/`), and `make eco-bench`, `make eco-model-test` and `make
 fourstate-eco` run its bench, model tests and four-state run; CI runs the
