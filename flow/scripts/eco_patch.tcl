@@ -3,85 +3,40 @@ set start $::env(ECO_START_VARIANT)
 load_design ../$start/6_final.odb ../$start/6_final.sdc
 source [file join [file dirname [info script]] floorplan_util.tcl]
 source [file join [file dirname [info script]] scan_cells.tcl]
+source [file join [file dirname [info script]] eco_util.tcl]
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set started [clock seconds]
 
-# EXTRACTED WIRES
-# The flow's own extraction; ECO_PARASITICS_TCL may define extract_routed again
-# to read other parasitics.
-proc extract_routed { stem } {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef $::env(RESULTS_DIR)/$stem.spef
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-if { [info exists ::env(ECO_PARASITICS_TCL)] } {
-  source $::env(ECO_PARASITICS_TCL)
-}
-
 extract_routed 6_0_eco_start
 set slack_before [list [worst_slack -max] [worst_slack -min]]
 puts [format "Start timing: setup %.3f ns, hold %.3f ns" {*}$slack_before]
+
+# The worst setup slack of the paths that each clock net's registers launch, at
+# the start: a flop added to a leaf slows that leaf's clock, and so every path
+# that its registers launch.
+set ::launch_slack [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  set q [$inst findITerm Q]
+  if { $clock_pin == "NULL" || $q == "NULL" || [$inst findITerm D] == "NULL" } {
+    continue
+  }
+  if { [$clock_pin getNet] == "NULL" || [$q getNet] == "NULL" } {
+    continue
+  }
+  set name [[$clock_pin getNet] getName]
+  set slack [get_property [sta::db_to_sta_pin $q] slack_max]
+  if { ![dict exists $::launch_slack $name] || $slack < [dict get $::launch_slack $name] } {
+    dict set ::launch_slack $name $slack
+  }
+}
 
 # PATCH
 set stream [open $::env(ECO_PATCH)]
 set patch [read $stream]
 close $stream
-
-proc db_name { name } {
-  return [string map {[ \\[ ] \\]} $name]
-}
-
-proc loads_of { net } {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] == "INPUT" } {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
-proc fanout { net } {
-  set count [llength [loads_of $net]]
-  foreach bterm [$net getBTerms] {
-    if { [$bterm getIoType] == "OUTPUT" } {
-      incr count
-    }
-  }
-  return $count
-}
-
-proc driver_of { net } {
-  foreach iterm [$net getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Every net whose pins change loses its wires before the incremental route.
-set ::touched [dict create]
-proc touch { net } {
-  if { $net != "NULL" } {
-    dict set ::touched [$net getName] $net
-  }
-}
-
-proc connect { iterm net } {
-  touch [$iterm getNet]
-  if { [$iterm getNet] != "NULL" } {
-    $iterm disconnect
-  }
-  $iterm connect $net
-  touch $net
-}
 
 # START STATE
 remove_fillers
@@ -135,11 +90,6 @@ foreach cell [dict get $patch cells] {
 # PLACEMENT
 # Each new cell goes to the centroid of the existing cells it connects and of
 # its new neighbours, found by repeated averaging.
-proc inst_center { inst } {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc source_point { source } {
   if { [dict exists $source port] } {
     set bterm [[ord::get_db_block] findBTerm [dict get $source port]]
@@ -251,24 +201,6 @@ dict for { name inst } $new_insts {
   set master [$inst getMaster]
   $inst setLocation [expr {round($x - [$master getWidth] / 2)}] [expr {round($y - [$master getHeight] / 2)}]
   $inst setPlacementStatus PLACED
-}
-
-# LEGAL PLACES
-# Only the cells just added move: all others are locked meanwhile.
-proc legalize { free } {
-  set held {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if { [lsearch -exact $free $inst] < 0 } {
-      lappend held [list $inst [$inst getPlacementStatus]]
-      $inst setPlacementStatus LOCKED
-    }
-  }
-  detailed_placement
-  foreach item $held {
-    lassign $item inst status
-    $inst setPlacementStatus $status
-  }
-  check_placement -verbose
 }
 
 # CONNECTIONS TO EXISTING NETS
@@ -501,22 +433,33 @@ proc clock_leaves { port } {
   return $leaves
 }
 
-proc driver_of_inst { inst } {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getIoType] == "OUTPUT" && [$iterm getNet] != "NULL" } {
-      return $iterm
-    }
-  }
-  return ""
-}
-
 # A flop takes the nearest leaf with room, and a leaf takes at most three new
-# flops: six on one leaf of the north strip took its slew over the limit.
+# flops: six on one leaf of the north strip took its slew over the limit. A
+# leaf driven by a cell of drive strength under 4, or whose registers launch a
+# path with under 1 ns of setup slack, takes none: in the first ECO run three
+# new flops on a leaf driven by an sg13g2_inv_2 delayed its registers' launch
+# by 0.19 ns, on the block's worst register path.
+set ::leaf_min_drive 4
+set ::leaf_min_launch_slack 1.0
+proc leaf_eligible { net } {
+  set driver [driver_of $net]
+  if { $driver == "" || ![regexp {_(\d+)$} [[[$driver getInst] getMaster] getName] -> drive] } {
+    return 0
+  }
+  if { $drive < $::leaf_min_drive } {
+    return 0
+  }
+  set name [$net getName]
+  if { [dict exists $::launch_slack $name] && [dict get $::launch_slack $name] < $::leaf_min_launch_slack } {
+    return 0
+  }
+  return 1
+}
 proc nearest_leaf { nets point limit } {
   set best ""
   set best_distance 1e30
   foreach net $nets {
-    if { [fanout $net] >= $limit || [dict get $::leaf_added $net] >= $::leaf_added_limit } {
+    if { [fanout $net] >= $limit || [dict get $::leaf_added $net] >= $::leaf_added_limit || ![leaf_eligible $net] } {
       continue
     }
     set distance [net_distance $net $point]
@@ -542,6 +485,8 @@ foreach register [dict get $patch registers] {
     foreach net $leaves($clock) {
       dict set ::leaf_added $net 0
     }
+    set eligible [llength [lmap net $leaves($clock) { if { [leaf_eligible $net] } { set net } else { continue } }]]
+    puts "ECO: $clock has [llength $leaves($clock)] ungated leaves, $eligible of them with a strong driver and launch slack"
   }
   set leaf [nearest_leaf $leaves($clock) [inst_center $inst] $fanout_limit]
   if { $leaf == "" } {
@@ -558,7 +503,8 @@ foreach register [dict get $patch registers] {
   }
   lassign [inst_center $inst] fx fy
   lassign [inst_center [[driver_of $leaf] getInst]] lx ly
-  puts [format "ECO: %s on clock leaf %s, %.1f um from its driver" [dict get $register name] [$leaf getName] \
+  puts [format "ECO: %s on clock leaf %s (%s, launch slack %.3f ns), %.1f um from its driver" [dict get $register name] \
+    [$leaf getName] [[[[driver_of $leaf] getInst] getMaster] getName] [dict get $::launch_slack [$leaf getName]] \
     [to_um [expr {abs($fx - $lx) + abs($fy - $ly)}]]]
   attach_to_tree [$inst findITerm SCE] $scan_root {^sg13g2_buf_}
   lappend ::eco_endpoints [$inst findITerm D]
@@ -729,79 +675,24 @@ foreach inst [concat [dict values $new_insts] $::added_buffers $::added_ties] {
   }
 }
 
-# ROUTING
-proc reroute { stem } {
-  set count 0
-  dict for { name net } $::touched {
-    if { [$net isSpecial] } {
-      continue
-    }
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr count
-  }
-  set ::touched [dict create]
-  puts "ECO $stem: $count nets routed again"
-  global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_${stem}_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-  extract_routed 6_0_$stem
-  return $count
-}
-set rerouted [reroute eco]
+set ::rerouted [reroute eco]
 
-# TIMING OF THE ECO'S OWN ENDS
-proc eco_slacks { } {
-  set setup 1e30
-  set hold 1e30
-  foreach iterm $::eco_endpoints {
-    set pin [sta::db_to_sta_pin $iterm]
-    set setup [expr {min($setup, [get_property $pin slack_max])}]
-    set hold [expr {min($hold, [get_property $pin slack_min])}]
-  }
-  return [list $setup $hold]
-}
 set ::eco_endpoints [lsort -unique $::eco_endpoints]
 puts [format "ECO ends after routing: %d, setup %.3f ns, hold %.3f ns" [llength $::eco_endpoints] {*}[eco_slacks]]
 
 # HOLD
 # Ends that miss the margin get delay cells ahead of the pin, one round at a
-# time on the extracted wires.
+# time on the flow's extracted wires. A later stage (eco_signoff_repair.tcl)
+# judges the same ends on sign-off's parasitics.
 set hold_margin $::env(ROUTED_HOLD_SLACK_MARGIN)
-set hold_cells 0
 for { set round 1 } { $round <= 4 } { incr round } {
-  set misses {}
-  foreach iterm $::eco_endpoints {
-    set pin [sta::db_to_sta_pin $iterm]
-    if { [get_property $pin slack_min] < $hold_margin } {
-      lappend misses $iterm
-    }
-  }
-  if { [llength $misses] == 0 } {
+  set missed [hold_round $hold_margin hold_$round eco_hold]
+  if { $missed == 0 } {
     break
   }
-  global_route -start_incremental
-  set added {}
-  foreach iterm $misses {
-    set pin [sta::db_to_sta_pin $iterm]
-    set short [expr {$hold_margin - [get_property $pin slack_min]}]
-    set master [expr {$short > 0.15 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-    touch [$iterm getNet]
-    lassign [inst_center [$iterm getInst]] x y
-    insert_buffer -buffer_cell $master -load_pins [list $pin] \
-      -location [list [to_um $x] [to_um $y]] -buffer_name eco_hold -net_name eco_hold
-    set cell [[driver_of [$iterm getNet]] getInst]
-    lappend added $cell
-    incr hold_cells
-    foreach cell_iterm [$cell getITerms] {
-      touch [$cell_iterm getNet]
-    }
-  }
-  legalize $added
-  incr rerouted [reroute hold_$round]
-  puts [format "ECO ends after hold round %d: %d missed, setup %.3f ns, hold %.3f ns" $round [llength $misses] \
-    {*}[eco_slacks]]
+  puts [format "ECO ends after hold round %d: %d missed, setup %.3f ns, hold %.3f ns" $round $missed {*}[eco_slacks]]
 }
+write_endpoints $::env(RESULTS_DIR)/eco_endpoints.txt
 
 # FINISH
 repair_antennas
@@ -826,13 +717,13 @@ dict for { name entry } $state {
 set slack_after [list [worst_slack -max] [worst_slack -min]]
 lassign [eco_slacks] eco_setup eco_hold
 puts "ECO summary"
-puts "  cells added: [expr {[dict size $new_insts] + [llength $::added_buffers] + [llength $::added_ties] + $hold_cells}]\
+puts "  cells added: [expr {[dict size $new_insts] + [llength $::added_buffers] + [llength $::added_ties] + $::hold_cells}]\
 ([dict size $new_insts] from the patch, [llength $::added_buffers] fanout buffers, [llength $::added_ties] ties,\
-$hold_cells hold cells)"
+$::hold_cells hold cells)"
 puts "  cells removed: [llength $removed]"
 puts "  cells resized: $resized"
 puts "  cells moved: $moved"
-puts "  nets routed again: $rerouted"
+puts "  nets routed again: $::rerouted"
 puts [format "  setup: %.3f ns before, %.3f ns after; ECO ends %.3f ns" [lindex $slack_before 0] [lindex $slack_after 0] $eco_setup]
 puts [format "  hold: %.3f ns before, %.3f ns after; ECO ends %.3f ns" [lindex $slack_before 1] [lindex $slack_after 1] $eco_hold]
 puts "  run time: [expr {[clock seconds] - $started}] s"
