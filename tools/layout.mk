@@ -237,9 +237,16 @@ ORFS_ECO = $(ORFS_TOP) FLOW_VARIANT=$(ECO_VARIANT)
 
 .PHONY: layout-eco
 
-# eco-start, in the Makefile, checks the start against run release-1.1.
+# eco-start, in the Makefile, checks the start against run release-1.1. The
+# repair rounds on sign-off's parasitics read the partition's whole run and its
+# views with reset arcs (make signoff-run-quad layout-quad-reset-views).
+ECO_REPAIR_RUNS := $(LAYOUT_ROOT)/build/signoff-eco-repair
+
 layout-eco: eco-start $(ECO_TOP_PATCHED) $(TOP_NETLIST)
+	test -f $(SIGNOFF_QUAD_OUT)/report.json || { echo "layout-eco: no partition run in $(SIGNOFF_QUAD_OUT)"; exit 1; }
+	test -f $(QUAD_RESET_VIEWS)/rxbf_quad.lef || { echo "layout-eco: no partition views in $(QUAD_RESET_VIEWS)"; exit 1; }
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/eco_repair_*.txt
 	set -o pipefail; python3 $(LAYOUT_ROOT)/scripts/eco_patch.py --frozen $(TOP_NETLIST) --patched $(ECO_TOP_PATCHED) \
 		--routed $(TOP_RESULTS)/6_final.v $(ECO_CELLS) \
 		--out $(ECO_RESULTS)/eco_patch.json --tcl $(ECO_RESULTS)/eco_patch.tcl 2>&1 | tee $(ECO_LOGS)/6_0_eco_patch.log
@@ -247,6 +254,16 @@ layout-eco: eco-start $(ECO_TOP_PATCHED) $(TOP_NETLIST)
 		ECO_START_VARIANT=base ECO_PATCH=$(ECO_RESULTS)/eco_patch.tcl ECO_START_CHAINS=$(TOP_RESULTS)/scan_chains.json
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ORFS_ECO) do-6_report do-gds
+	for round in 1 2 3; do \
+		$(SIGNOFF) run signoff/rxbf_saturation.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only parasitics \
+			--out $(ECO_REPAIR_RUNS)/round$$round > $(ECO_LOGS)/6_0_eco_parasitics_$$round.log 2>&1 \
+			|| { tail -20 $(ECO_LOGS)/6_0_eco_parasitics_$$round.log; exit 1; }; \
+		$(ORFS_ECO) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/eco_signoff_repair.tcl RUN_LOG_NAME_STEM=6_0_eco_repair_$$round \
+			ECO_REPAIR_ROUND=$$round ECO_SIGNOFF_PARASITICS=$(abspath $(ECO_REPAIR_RUNS))/round$$round/parasitics || exit 1; \
+		grep -q '^missed 0$$' $(ECO_RESULTS)/eco_repair_$$round.txt && break; \
+		[ $$round -lt 3 ] || { echo "layout-eco: ECO ends still miss hold on sign-off's parasitics after 3 rounds"; exit 1; }; \
+		cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_final.sdc && $(ORFS_ECO) do-6_report do-gds || exit 1; \
+	done
 	set -o pipefail; python3 $(LAYOUT_ROOT)/scripts/eco_patch.py --patched $(ECO_TOP_PATCHED) $(ECO_CELLS) \
 		--layout $(ECO_RESULTS)/6_final.v 2>&1 | tee $(ECO_LOGS)/6_final_eco_check.log
 	$(ORFS_ECO) run RUN_SCRIPT=$(LAYOUT_ROOT)/flow/scripts/route_timing.tcl RUN_LOG_NAME_STEM=final_timing \
