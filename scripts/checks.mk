@@ -121,14 +121,16 @@ scan-shift-eco:
 LAYOUT_CHECKS = gated-flops-quad+check-floorplan+check-floorplan-top+fourstate+checks-bad
 RUN_CHECKS = clock-report-quad+clock-report+flat-timing scan-shift-quad+scan-shift-top
 
-# Release 1.2 adds the ECO'd top: its layout from release 1.1's, the partition's
-# views with reset arcs, its views, its whole run, and the same project checks.
+# Release 1.2 adds the ECO'd top: the partition's views with reset arcs, then its
+# layout from release 1.1's (whose repair rounds read sign-off's parasitics of
+# the top and the partition's whole run), its views, its whole run, and the same
+# project checks.
 ECO_LAYOUT_CHECKS = fourstate-eco+idle-power-eco
 ECO_RUN_CHECKS = eco-views-signed-off+clock-report-eco+flat-timing-eco+scan-shift-eco
 
 signoff: python-packages
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
-		layout-quad-final layout-top-final+signoff-run-quad layout-eco+layout-quad-reset-views views+eco-views \
+		layout-quad-final layout-top-final+signoff-run-quad layout-quad-reset-views layout-eco views+eco-views \
 		signoff-run-top+signoff-run-eco+$(LAYOUT_CHECKS) \
 		views-signed-off+idle-power+$(ECO_LAYOUT_CHECKS)+$(ECO_RUN_CHECKS)+$(RUN_CHECKS)
 
