@@ -79,19 +79,19 @@ set_output_delay -clock clk_sys -max 1.610 [get_ports {scan_out[4]}]
 set_output_delay -clock clk_sys -min -0.431 [get_ports {scan_out[4]}]
 
 # CLK_CFG PORTS
-# clk_cfg reaches that register 1.010 ns (early) to 1.117 ns (late) after the port at slow.
+# clk_cfg reaches that register 1.010 ns (early) to 1.116 ns (late) after the port at slow.
 
 # north edge: register ring, whose path through the nodes must fit the shift period
-set_input_delay -clock clk_cfg -max 16.117 [get_ports {ring_in_data* ring_in_valid}]
+set_input_delay -clock clk_cfg -max 16.116 [get_ports {ring_in_data* ring_in_valid}]
 set_input_delay -clock clk_cfg -min 1.010 [get_ports {ring_in_data* ring_in_valid}]
 set_output_delay -clock clk_cfg -max 13.990 [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay -clock clk_cfg -min -1.117 [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -clock clk_cfg -min -1.116 [get_ports {ring_out_data* ring_out_valid}]
 
 # scan chain 5
-set_input_delay -clock clk_cfg -max 3.117 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_cfg -max 3.116 [get_ports {scan_in[5]}]
 set_input_delay -clock clk_cfg -min 1.010 [get_ports {scan_in[5]}]
 set_output_delay -clock clk_cfg -max 0.990 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_cfg -min -1.117 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_cfg -min -1.116 [get_ports {scan_out[5]}]
 
 # CLK_CORE AND CLK_SYS CROSSINGS
 # Gray pointers, the restart and frame handshakes and the result words cross here. A bound of one
