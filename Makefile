@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 .PHONY: all check model-test bench bench-quad bench-quad-random bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
 	signoff-quad signoff-quad-slack views views-gds views-netlist views-spef views-sdc views-check views-sdc-check \
-	views-update python-packages drc-extra-quad drc-extra-top
+	views-update python-packages drc-extra-quad drc-extra-top drc-extra-eco
 
 # Every result in flow order: the partition first, its views, then the top.
 all: model-test bench synth equiv layout-quad-place equiv-placed early-quad crossings-quad layout-quad-detail \
@@ -106,6 +106,10 @@ drc-extra-quad:
 
 drc-extra-top:
 	$(SIGNOFF) run signoff/rxbf.drc.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only drc --out build/signoff-drc-extra/rxbf
+
+drc-extra-eco:
+	$(SIGNOFF) run signoff/rxbf_saturation.drc.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only drc \
+		--out build/signoff-drc-extra/rxbf_saturation
 
 # HAND-OFF VIEWS
 # Built into build/views/ from the routed layout, ahead of the top's whole

@@ -1412,7 +1412,10 @@ byte. The change is made in these steps, each a make target:
   ``release-1.1`` (SHA-256 7ed98c5b...661e).
 - ``layout-eco`` runs ``scripts/eco_patch.py`` and
   ``flow/scripts/eco_patch.tcl``, then the flow's final report and GDS for
-  the ``saturation`` variant.
+  the ``saturation`` variant, then repair rounds on sign-off's parasitics
+  (``flow/scripts/eco_signoff_repair.tcl``). It needs the partition's whole
+  sign-off run and its views with reset arcs, which ``make signoff`` makes
+  first.
 
 No tool computes a functional patch, so ``eco_patch.py`` finds it. It pairs
 the registers, ports and macro pins of the two netlists by name, and then
@@ -1435,7 +1438,13 @@ The ECO script then changes the routed database:
   under the fanout limit of eight, or a new buffer where none has.
 - Each new flop is a scan flop on the nearest ungated ``clk_core`` leaf with
   room, at most three new flops a leaf. Six on one leaf raised its clock
-  slew to 152 ps at the typical corner, over the 150 ps limit.
+  slew to 152 ps at the typical corner, over the 150 ps limit. A leaf takes
+  none if its driver is weaker than drive strength 4 or if its registers
+  launch a path with under 1 ns of setup slack. Without that rule three new
+  flops went on a leaf driven by an ``sg13g2_inv_2`` that launches the
+  block's worst register path, and that path lost 0.2 ns. With it, 71 of
+  the 78 ungated leaves qualify, and the new flops sit up to 390 um of wire
+  from their leaf drivers.
 - Each new flop joins the chain of the nearest top flop: 33 go into chain 0
   and one into chain 1.
 - The logic that held header bits 10:0 at zero is removed, with the buffers
@@ -1444,14 +1453,22 @@ The ECO script then changes the routed database:
   global and detailed route. Hold is repaired on the ECO's own ends with
   delay cells, and the fillers go back.
 
-The ECO is judged on sign-off's own extraction. The flow's extraction gives
-hold about 29 ps better than sign-off's at the fast corner. On the same
-netlist, SDC, derates and uncertainty, only the parasitics differ: the
-sign-off files have a median 5.6 times the resistance of the flow's, which
-slows the capture clock of the worst hold path most. So the ECO keeps the
-same 0.03 ns margin as the routed repair, and its sign-off run is what
-counts. ``flow/scripts/eco_patch.tcl`` accepts other parasitics through
-``ECO_PARASITICS_TCL``.
+The flow's extraction gives hold about 29 ps better than sign-off's at the
+fast corner. On the same netlist, SDC, derates and uncertainty, only the
+parasitics differ: the sign-off files have a median 5.6 times the
+resistance of the flow's, which slows the capture clock of the worst hold
+path most. The ECO's repair therefore ends on sign-off's parasitics. After
+the ECO stage, ``make`` has sign-off's parasitics check extract the ECO'd
+top (``--only parasitics``), and ``eco_signoff_repair.tcl`` reads those
+files at the slow and fast corners and judges the ECO's own ends, which are
+the new flops' data pins, the changed pins and the data and scan pins of
+every flop on a leaf that took a new flop. An end under the 0.03 ns margin
+gets a delay cell and its nets are routed again, and the round repeats on a
+new extraction, up to three rounds. Setup on those ends is checked and
+stops the flow if missed. In release 1.2.1 the first round found the ends at
++0.031 ns of hold and +1.673 ns of setup, so it added nothing, and the
+whole top read +0.015 ns of hold, as sign-off reads it. A trial with a
+0.06 ns margin added 21 delay cells and routed 42 nets again.
 
 Its sign-off configuration, ``signoff/rxbf_saturation.toml``, includes the
 locked limits of the top unchanged. Its ``[frozen]`` table on release 1.1's

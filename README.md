@@ -306,7 +306,11 @@ bench's expected frames again from the patched model; `make eco-synth`
 synthesizes the patched top, and `make eco-equiv` proves it equal to the
 patched RTL. `make eco-start` requires the rebuilt top's final DEF to be
 release 1.1's, and `make eco` (`make layout-eco`) changes that routed top into the ECO'd
-one. `make eco-views` and `make eco-views-update` build and commit its views
+one. Its repair rounds read sign-off's parasitics of the ECO'd top, so it
+needs the partition's whole run (`make signoff-run-quad`) and the
+partition's views with reset arcs (`make layout-quad-reset-views`) first, as
+`make signoff` orders them. `make drc-extra-eco` runs sign-off's DRC of the
+ECO'd top with the kit's extra rules. `make eco-views` and `make eco-views-update` build and commit its views
 (`views/saturation/`), and `make eco-bench`, `make eco-model-test` and `make
 fourstate-eco` run its bench, model tests and four-state run; CI runs the
 bench and model tests. `make signoff` builds and signs off the ECO'd top
