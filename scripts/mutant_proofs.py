@@ -65,8 +65,9 @@ def stub(path):
     sys.exit(f"{path}: no module header")
 
 
-def netlist(rtl, folder, name, cut, clones=()):
+def netlist(rtl, folder, name, cut, clones=(), top=None, signals=()):
     design = json.loads((ROOT / "design.json").read_text())
+    top = top or design["top"]
     folder = folder.resolve()
     folder.mkdir(parents=True, exist_ok=True)
     files = []
@@ -86,15 +87,16 @@ def netlist(rtl, folder, name, cut, clones=()):
     script = folder / f"{name}.ys"
     script.write_text(
         f"read_verilog -sv {CASES / 'cells.v'}\n"
-        f"read_slang --top {design['top']} --single-unit --empty-blackboxes --ignore-timing --ignore-assertions "
+        f"read_slang --top {top} --single-unit --empty-blackboxes --ignore-timing --ignore-assertions "
         + " ".join(str(file) for file in files) + "\n"
-        f"hierarchy -top {design['top']}\n"
+        f"hierarchy -top {top}\n"
         "proc\n"
         "flatten\n"
-        + "".join(f"tee -q -o {name}_cut_{module}.txt select -list t:{module}\n" for module in cut) +
-        f"expose -evert {cells}\n"
+        + "".join(f"tee -q -o {name}_cut_{module}.txt select -list t:{module}\n" for module in cut)
+        + (f"expose -evert {cells}\n" if cut else "")
+        + (f"expose {' '.join('w:' + signal for signal in signals)}\n" if signals else "") +
         "opt_clean\n"
-        f"rename {design['top']} {name}\n"
+        f"rename {top} {name}\n"
         f"hierarchy -top {name} -purge_lib\n"
         f"write_rtlil {name}.il\n")
     if run(["yosys", "-q", "-l", f"{name}.log", str(script)], folder, f"{name}.out") != 0:
@@ -135,48 +137,59 @@ def sram_terms(instance):
             f"(!({gold('enable')} && {gold('write')}) || {same('wdata')})"]
 
 
-def miter(folder, gold, gate, types, assume):
-    if sorted(gold) != sorted(gate):
+def hierarchical(rule):
+    return re.sub(r"(?<![\w'])[A-Za-z_]\w*(?:\.\w+)+", lambda match: escaped(match.group(0)), rule)
+
+
+def miter(folder, gold, gate, types, mutant):
+    if gate is not None and sorted(gold) != sorted(gate):
         sys.exit("the two netlists differ in their ports")
     inputs = [(width, name) for direction, width, name in gold if direction == "input"]
     outputs = [(width, name) for direction, width, name in gold if direction == "output"]
+    names = {name for width, name in inputs}
     lines = ["module miter ("]
     lines += [f"  input wire [{width - 1}:0] {escaped(name)}," for width, name in inputs[:-1]]
     lines += [f"  input wire [{inputs[-1][0] - 1}:0] {escaped(inputs[-1][1])}", ");"]
-    for design in ("gold", "gate"):
+    for design in ("gold", "gate") if gate is not None else ("gold",):
         lines += [f"  wire [{width - 1}:0] {escaped(design + '.' + name)};" for width, name in outputs]
         connections = [f".{escaped(name)}({escaped(name)})" for width, name in inputs]
         connections += [f".{escaped(name)}({escaped(design + '.' + name)})" for width, name in outputs]
         lines.append(f"  {design} u_{design} (" + ", ".join(connections) + ");")
 
-    terms = []
-    for width, name in outputs:
-        instance = name.rsplit(".", 1)[0] if "." in name else None
-        if types.get(instance) in SRAM_MODULES:
-            continue
-        terms.append(f"({escaped('gold.' + name)} == {escaped('gate.' + name)})")
-    for instance in sorted({instance for instance, module in types.items() if module in SRAM_MODULES}):
-        terms += sram_terms(instance)
+    terms = [hierarchical(rule) for rule in mutant.get("check", [])]
+    if gate is not None:
+        for width, name in outputs:
+            instance = name.rsplit(".", 1)[0] if "." in name else None
+            if types.get(instance) in SRAM_MODULES:
+                continue
+            terms.append(f"({escaped('gold.' + name)} == {escaped('gate.' + name)})")
+        for instance in sorted({instance for instance, module in types.items() if module in SRAM_MODULES}):
+            terms += sram_terms(instance)
 
+    # Scan and test mode stay off, and every reset is asserted in the first step.
+    modes = [f"!{name}" for name in ("test_mode", "scan_en") if name in names]
+    resets = [f"!{name}" for name in mutant.get("resets", ["rst_core_n", "rst_sys_n", "rst_cfg_n"])]
+    lines += [f"  {hierarchical(line)}" for line in mutant.get("monitor", [])]
     lines += [
-        "  reg start = 1'b1;",
-        "  always @($global_clock) start <= 1'b0;",
+        "  reg first_step = 1'b1;",
+        "  always @($global_clock) first_step <= 1'b0;",
         "  wire same = " + " &&\n    ".join(terms) + ";",
         "  always @* begin",
-        "    assume (!test_mode && !scan_en);",
-        "    if (start) assume (!rst_core_n && !rst_sys_n && !rst_cfg_n);",
     ]
-    lines += [f"    assume ({rule});" for rule in assume]
+    if modes:
+        lines.append(f"    assume ({' && '.join(modes)});")
+    lines.append(f"    if (first_step) assume ({' && '.join(resets)});")
+    lines += [f"    assume ({hierarchical(rule)});" for rule in mutant.get("assume", [])]
     lines += ["    assert (same);", "  end", "endmodule", ""]
     (folder / "miter.sv").write_text("\n".join(lines))
 
 
 # PROOF
-def model(folder, free):
+def model(folder, free, lemma=False):
     script = folder / "model.ys"
     script.write_text(
         "read_rtlil gold.il\n"
-        "read_rtlil gate.il\n"
+        + ("" if lemma else "read_rtlil gate.il\n") +
         "read_verilog -formal miter.sv\n"
         "hierarchy -top miter\n"
         "proc\n"
@@ -237,14 +250,19 @@ def check(mutant, build, seconds):
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
     started = time.time()
+    lemma = mutant["expect"] in ("holds", "fails")
     clones = mutate(ROOT / "rtl", folder / "rtl", mutant)
     mutate(ROOT / "rtl", folder / "gold_rtl", mutant, gold=True)
     cut = mutant["cut"]
-    netlist(folder / "gold_rtl", folder, "gold", cut, clones)
-    netlist(folder / "rtl", folder, "gate", cut, clones)
-    miter(folder, ports(folder / "gold.il", "gold"), ports(folder / "gate.il", "gate"),
-          cut_types(folder, "gold", cut), mutant.get("assume", []))
-    model(folder, mutant.get("free", []))
+    top = mutant.get("top")
+    signals = mutant.get("signals", [])
+    netlist(folder / "gold_rtl", folder, "gold", cut, clones, top, signals)
+    gate = None
+    if not lemma:
+        netlist(folder / "rtl", folder, "gate", cut, clones, top, signals)
+        gate = ports(folder / "gate.il", "gate")
+    miter(folder, ports(folder / "gold.il", "gold"), gate, cut_types(folder, "gold", cut), mutant)
+    model(folder, mutant.get("free", []), lemma)
     verdict, log = prove(folder, seconds)
     if verdict == "different" and (folder / "cex.aiw").exists():
         trace(folder)
@@ -262,15 +280,31 @@ def main():
 
     mutants = tomllib.loads(arguments.mutants.read_text())["mutant"]
     if arguments.names:
-        mutants = [mutant for mutant in mutants if mutant["name"] in arguments.names]
+        wanted = set(arguments.names)
+        for _ in mutants:
+            for mutant in mutants:
+                if mutant["name"] in wanted:
+                    wanted.update(mutant.get("lemmas", []))
+        mutants = [mutant for mutant in mutants if mutant["name"] in wanted]
 
     with ThreadPoolExecutor(arguments.jobs) as pool:
         results = list(pool.map(lambda mutant: check(mutant, arguments.build, arguments.seconds), mutants))
 
+    # A proof under lemmas passes only where each lemma passes too.
     failed = 0
+    passed = {}
     for mutant, (verdict, log, seconds) in zip(mutants, results):
-        expected = "proved" if mutant["expect"] == "equivalent" else "different"
-        status = "PASS" if verdict == expected else "FAIL"
+        expected = "proved" if mutant["expect"] in ("equivalent", "holds") else "different"
+        passed[mutant["name"]] = verdict == expected
+    lemmas = {mutant["name"]: mutant.get("lemmas", []) for mutant in mutants}
+    for _ in mutants:
+        for name in passed:
+            passed[name] = passed[name] and all(passed.get(lemma, False) for lemma in lemmas[name])
+    for mutant, (verdict, log, seconds) in zip(mutants, results):
+        missing = [name for name in lemmas[mutant["name"]] if not passed.get(name, False)]
+        status = "PASS" if passed[mutant["name"]] and not missing else "FAIL"
+        if missing:
+            verdict += " (lemma " + ", ".join(missing) + " not passed)"
         failed += status == "FAIL"
         print(f"{status}  {mutant['name']:<11} {mutant['place']:<28} {verdict:<10} {seconds:7.1f} s  {arguments.build / mutant['name'] / log}")
     print(f"{len(mutants) - failed} passed, {failed} failed")
