@@ -216,10 +216,11 @@ def model(folder, free, lemma=False):
 
 def prove(folder, seconds):
     run(["yosys-abc", "-c", "read_aiger model.aig; fold; strash; print_stats; dprove -v; write_cex -a cex.aiw"], folder, "dprove.log", seconds)
-    text = (folder / "dprove.log").read_text()
-    if "Networks are equivalent" in text:
+    # A deep counterexample is reported in capitals.
+    text = (folder / "dprove.log").read_text().lower()
+    if "networks are equivalent" in text:
         return "proved", "dprove.log"
-    if "Networks are not equivalent" in text:
+    if "networks are not equivalent" in text:
         return "different", "dprove.log"
 
     # Latch correspondence first, so that the property search sees only what the change reaches.
