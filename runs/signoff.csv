@@ -39,16 +39,16 @@ rxbf_saturation,bench_idle_end_ns,1.17285e+06
 rxbf_saturation,bench_idle_start_ns,1.12375e+06
 rxbf_saturation,bench_pulse_cycles,15968
 rxbf_saturation,bench_replay_cycles,8192
-rxbf_saturation,cell_area_um2,667607
+rxbf_saturation,cell_area_um2,667549
 rxbf_saturation,core_area_um2,9.34403e+06
 rxbf_saturation,die_area_um2,9.43838e+06
 rxbf_saturation,excepted_endpoints,2186
 rxbf_saturation,exceptions,25
-rxbf_saturation,hold_slack_ns,0.014749
+rxbf_saturation,hold_slack_ns,0.01445
 rxbf_saturation,max_delays_ns,14
 rxbf_saturation,period_ns,8.333
-rxbf_saturation,power_mw,55.893
-rxbf_saturation,setup_slack_ns,0.10641
+rxbf_saturation,power_mw,55.9072
+rxbf_saturation,setup_slack_ns,0.120446
 rxbf_saturation,synth_cells,22866
 rxbf_saturation,timed_endpoints,31738
-rxbf_saturation,wire_length_um,2.89131e+06
+rxbf_saturation,wire_length_um,2.89218e+06
