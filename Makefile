@@ -264,7 +264,8 @@ fourstate-eco: $(ECO_DESIGN)
 	FOURSTATE_DESIGN=$(ECO_DESIGN) FOURSTATE_OUT=$(ECO_DIR)/fourstate bash tools/fourstate.sh
 
 # The top's surviving mutants of release 1.1 against the released RTL, by
-# sequential equivalence on a miter; outside CI, about an hour with 3 and 17.
+# sequential equivalence on a miter; outside CI, about 25 minutes. Mutant 17
+# ends undecided with and without the streams' rule, and fails the target.
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --jobs 2
 
