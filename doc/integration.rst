@@ -45,8 +45,15 @@ What the integrator sees of it:
 - Scan chain 0 is 33 flops longer (5,884) and chain 1 one flop longer
   (5,852).
 
-``make eco-views`` writes release 1.2's views into ``build/eco/views/``, and
-``views/saturation/`` holds the committed copies. The figures of release 1.2
+Release 1.2.1 is the same function on a second ECO layout, in which the new
+flops join stronger clock leaves. Against release 1.2 its LEF differs only
+in the antenna figures of ``scan_en``, the SDC budgets of the ``clk_cfg`` ports
+at the slow corner move by 1 ps, and the Liberty arcs move with the layout.
+Pins, shapes, the outline and the chain lengths are those of release 1.2.
+
+``make eco-views`` writes the views of the ECO'd top into
+``build/eco/views/``, and ``views/saturation/`` holds the committed copies of
+release 1.2.1. The figures of release 1.2
 come from the sign-off runs named in the README.
 
 Views
