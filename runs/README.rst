@@ -240,3 +240,48 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 667,607 of cells
      - 31,690
+   * - `record-1.2.1 <release-1.2.1.rst>`_ rxbf_saturation
+     - 1d3b0fb
+     - ECO'd GDS with the leaf rule and the repair round on sign-off's
+       parasitics; whole sign-off, SIGNOFF PASS when run again alone after
+       the first was killed for memory; figures recorded
+     - +0.120
+     - 0
+     - +0.014
+     - incremental route, no overflow
+     - 0
+     - 667,549 of cells
+     - 31,686
+   * - `release-1.2.1 <release-1.2.1.rst>`_ rxbf_quad
+     - a155616
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS, from ``make
+       signoff``; layout equal to that of run ``release-1.1``
+     - +0.935
+     - 0
+     - +0.045
+     - as in ``release-1.1``
+     - 0
+     - 511,327 of cells
+     - 26,805
+   * - `release-1.2.1 <release-1.2.1.rst>`_ rxbf
+     - a155616
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS; layout equal to
+       that of run ``release-1.1``
+     - +0.670
+     - 0
+     - +0.015
+     - as in ``release-1.1``
+     - 0
+     - 664,500 of cells
+     - 31,555
+   * - `release-1.2.1 <release-1.2.1.rst>`_ rxbf_saturation
+     - a155616
+     - ECO'd GDS; whole sign-off with ``--release``, SIGNOFF PASS; layout
+       equal to that of run ``record-1.2.1``
+     - +0.120
+     - 0
+     - +0.014
+     - incremental route, no overflow
+     - 0
+     - 667,549 of cells
+     - 31,686

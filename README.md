@@ -16,89 +16,102 @@ own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 
 ![Routed top](runs/rxbf_saturation-route.png)
 
-The picture is the routed top of release 1.2 (run `release-1.2`, `make
+The picture is the routed top of release 1.2.1 (run `release-1.2.1`, `make
 layout-pictures`): the four partitions as blocks, the top's logic and its
 two result SRAMs in the north strip, the streams and partial sums crossing
 the partitions on Metal5 and TopMetal1, and the pass-through in the
 horizontal channel. It differs from release 1.1's (`runs/rxbf-route.png`)
-by the ECO's 158 added and 23 removed cells in the north strip.
+by the ECO's 154 added and 23 removed cells in the north strip.
 
 ## Status
 
-Release 1.2 is made. It adds one function by an ECO on release 1.1's routed
-top: bits 10:0 of every frame header count the gate results of the
-ensemble that saturated (`doc/interface.rst`, Result port; plan, Saturation
-count and Release 1.2 ECO). The patches in `eco/` change the RTL, the
-reference model, the testbench and the model tests in a copy under
-`build/eco/`; the frozen sources and scripts still rebuild release 1.1 byte
-for byte, and `make layout-eco` copies the patch into its routed top. One
-`make signoff SIGNOFF_RELEASE=--release` from a clean clone of 1876f6e
-(tagged `v1.2`) rebuilt the partition, release 1.1's top and the ECO'd top,
-and ended with every step passed (run `release-1.2`,
-`runs/release-1.2.rst`). All three levels end in SIGNOFF PASS under the
-release bars: `rxbf_quad` and `rxbf` (release 1.1's top on its own layout)
-as in release 1.1, and `rxbf_saturation` (the ECO'd top, with the top's
-locked limits and a `[frozen]` table on release 1.1's routed DEF).
-`signoff/pending` is empty. The ECO'd top's figures were recorded from the
-working tree on the same layout, not by a whole run of a clean clone (run
-record). The clock report (`doc/clock_report.rst`) and the power report
-(`doc/power_report.rst`) are generated from run `release-1.2` for the ECO'd
-top (`make clock-doc-eco`, `make power-doc-eco`).
+Release 1.2.1 is made. It has the one function that release 1.2 added by an
+ECO on release 1.1's routed top: bits 10:0 of every frame header count the
+gate results of the ensemble that saturated (`doc/interface.rst`, Result
+port; plan, Saturation count and Release 1.2 ECO). Against release 1.2 the
+ECO hangs its new flops only on clock leaves with a strong driver and launch
+slack, so release 1.1's worst register path keeps its +0.67 ns, and its
+repair ends on sign-off's parasitics (`runs/release-1.2.1.rst`). The patches
+in `eco/` change the RTL, the reference model, the testbench and the model
+tests in a copy under `build/eco/`; the frozen sources and scripts still
+rebuild release 1.1 byte for byte, and `make layout-eco` copies the patch
+into its routed top. One `make signoff` from a clean clone of 1d3b0fb
+recorded the ECO'd top's figures (run `record-1.2.1`, with its one step that
+the machine's memory stopped run again alone), and one `make signoff
+SIGNOFF_RELEASE=--release` from a clean clone of a155616 (tagged `v1.2.1`)
+rebuilt the partition, release 1.1's top and the ECO'd top and ended with
+all 27 steps passed in 105 minutes (run `release-1.2.1`). All three levels
+end in SIGNOFF PASS under the release bars, the lock check included:
+`rxbf_quad` and `rxbf` (release 1.1's top on its own layout) as in release
+1.1, and `rxbf_saturation` (the ECO'd top, with the top's locked limits and
+a `[frozen]` table on release 1.1's routed DEF). `signoff/pending` is empty.
+The clock report (`doc/clock_report.rst`) and the power report
+(`doc/power_report.rst`) are generated from run `release-1.2.1` for the
+ECO'd top (`make clock-doc-eco`, `make power-doc-eco`).
 
 | Target | Limit | Measured, ECO'd top | Run | Commit |
 |---|---|---|---|---|
-| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the ECO'd top's sign-off | 1876f6e |
-| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` | 1876f6e |
-| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.935 ns, hold +0.045 ns, die 1,794,746 um2 against the goal of 1,800,000 | `release-1.2` | 1876f6e |
-| Sign-off, ECO'd top | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.106 ns, hold +0.015 ns, die 9,438,377 um2 against the goal of 9,460,000 | `release-1.2` | 1876f6e |
-| Sign-off, release 1.1's top on its own layout | SIGNOFF PASS | SIGNOFF PASS with `--release`, setup +0.670 ns, hold +0.015 ns | `release-1.2` | 1876f6e |
-| ECO bounds | no start cell moved; at most 300 cells added, 40 removed, 400 nets rerouted | 0 moved, 158 added, 23 removed, 0 resized, 318 nets rerouted | `release-1.2` | 1876f6e |
-| Flat timing across the hierarchy | no negative slack | setup +0.107 ns, hold +0.015 ns, both modes, slow and fast | `release-1.2` | 1876f6e |
-| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.901 ns | `release-1.2` | 1876f6e |
-| `clk_core` skew, block-wide | at most 0.7 ns | 0.630 ns | `release-1.2` | 1876f6e |
-| Partition clock roots | within 0.25 ns | 0.213 ns | `release-1.2` | 1876f6e |
-| Partition flops behind regional gates | at least 85% | 92.3% (partition unchanged) | `release-1.2` | 1876f6e |
-| Standard-cell idle power | at most 16% of full load | 13.6% with the typical corner's extracted wires, clock trees included (9.541 against 70.099 mW at full load; release 1.1 13.3%, 9.298 against 69.850 mW) | `release-1.2` | 1876f6e |
-| Scan shift through every chain | every chain | partition 4 of 4, ECO'd top 6 of 6 through all 16 partition chains | `release-1.2` | 1876f6e |
-| Static IR drop | at most 1.5% a level, 3% in all | partition 0.039%, ECO'd top 0.132% | `release-1.2` | 1876f6e |
-| Hand-off views | built by `make eco-views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included | `release-1.2` | 1876f6e |
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the ECO'd top's sign-off | a155616 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` | a155616 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed, setup +0.935 ns, hold +0.045 ns, die 1,794,746 um2 against the goal of 1,800,000 | `release-1.2.1` | a155616 |
+| Sign-off, ECO'd top | SIGNOFF PASS | SIGNOFF PASS with `--release`, 33 passed, setup +0.120 ns, hold +0.014 ns, die 9,438,377 um2 against the goal of 9,460,000 | `release-1.2.1` | a155616 |
+| Sign-off, release 1.1's top on its own layout | SIGNOFF PASS | SIGNOFF PASS with `--release`, 32 passed, setup +0.670 ns, hold +0.015 ns | `release-1.2.1` | a155616 |
+| ECO bounds | no start cell moved; at most 300 cells added, 40 removed, 400 nets rerouted | 0 moved, 154 added, 23 removed, 0 resized, 318 nets rerouted | `release-1.2.1` | a155616 |
+| Flat timing across the hierarchy | no negative slack | setup +0.121 ns, hold +0.014 ns, both modes, slow and fast | `release-1.2.1` | a155616 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.903 ns | `release-1.2.1` | a155616 |
+| `clk_core` skew, block-wide | at most 0.7 ns | 0.632 ns | `release-1.2.1` | a155616 |
+| Partition clock roots | within 0.25 ns | 0.214 ns | `release-1.2.1` | a155616 |
+| Partition flops behind regional gates | at least 85% | 92.3% (partition unchanged) | `release-1.2.1` | a155616 |
+| Standard-cell idle power | at most 16% of full load | 13.6% with the typical corner's extracted wires, clock trees included (9.556 against 70.113 mW at full load; release 1.1's top 13.1% on its final netlists, 7.872 against 60.312 mW) | `release-1.2.1` | a155616 |
+| Scan shift through every chain | every chain | partition 4 of 4, ECO'd top 6 of 6 through all 16 partition chains (chain 0 5,884 flops, chain 1 5,852) | `release-1.2.1` | a155616 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.039%, ECO'd top 0.132% | `release-1.2.1` | a155616 |
+| Hand-off views | built by `make eco-views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included; SDC views within 2 ps on 5,865 paths | `release-1.2.1` | a155616 |
 
-### Release 1.1 against 1.2
+### Release 1.1, 1.2 and 1.2.1
 
-| | `rxbf` 1.1 | ECO'd top 1.2 |
-|---|---|---|
-| header bits 10:0 | zero | saturated gate results, up to 2,047 |
-| placed cells | 31,555 | 31,690 |
-| setup, sign-off | +0.670 ns | +0.106 ns |
-| hold, sign-off | +0.015 ns | +0.015 ns |
-| flat timing, setup | +0.127 ns | +0.107 ns |
-| power on the workload, sign-off | 55.644 mW | 55.893 mW |
-| `clk_core` insertion and skew | 3.894, 0.623 ns | 3.901, 0.630 ns |
-| scan chains 0 and 1 | 5,851 and 5,851 flops | 5,884 and 5,852 flops |
-| layout time | 279 s, `layout-top-final` | 77 s, `layout-eco` |
+| | `rxbf` 1.1 | ECO'd top 1.2 | ECO'd top 1.2.1 |
+|---|---|---|---|
+| header bits 10:0 | zero | saturated gate results, up to 2,047 | as 1.2 |
+| placed cells | 31,555 | 31,690 | 31,686 |
+| setup, sign-off | +0.670 ns | +0.106 ns | +0.120 ns |
+| worst register path, setup | +0.670 ns | +0.47 ns | +0.671 ns |
+| hold, sign-off | +0.015 ns | +0.015 ns | +0.014 ns |
+| flat timing, setup | +0.127 ns | +0.107 ns | +0.121 ns |
+| power on the workload, sign-off | 55.644 mW | 55.893 mW | 55.907 mW |
+| `clk_core` insertion and skew | 3.894, 0.623 ns | 3.901, 0.630 ns | 3.903, 0.632 ns |
+| scan chains 0 and 1 | 5,851 and 5,851 flops | 5,884 and 5,852 flops | as 1.2 |
+| ECO's hold repair judged on | | the flow's extraction | sign-off's parasitics |
+| layout time | 260 s, `layout-top-final`, in run `release-1.2.1` | 77 s, `layout-eco`, in run `release-1.2` | 137 s, `layout-eco` with its repair round, in run `release-1.2.1` |
 
-Setup fell for two causes. The ECO'd top reads the partition's views with
-their reset arcs corrected, so the raw reset into `u_quad0/rst_core_n` is
-timed as flat timing times it (plan, Reset arcs). Release 1.1's worst path
-(`u_seq.search_start` to `u_corr.first_low[22]`) lost 0.2 ns, to +0.47 ns,
-because three of the new flops joined its launch flop's weak clock leaf.
+The ECO'd top's setup is set by the raw reset into `u_quad0/rst_core_n`,
+which the ECO'd top times with the partition's views with their reset arcs
+corrected, as flat timing times it (plan, Reset arcs). Release 1.1's views,
+without the correction, showed that path 1.29 ns safer than flat timing.
 
-Open items and what was not checked in release 1.2:
+Open items and what was not checked in release 1.2.1:
 
-- Mutants 3 and 17 of the top are undecided by `make mutant-proofs` after
-  over 100 minutes each; mutants 8 and 94 are proved equivalent to the
-  released RTL at the top's ports.
-- The kit's extra DRC rules did not run on the ECO'd top. On release 1.1's
-  flat merged top they ran out of memory in flat mode (33 GB, 63 minutes)
-  and had not ended in three hours in deep mode.
-- The ECO's hold repair reads the flow's extraction, which gives hold about
-  29 ps better than sign-off's at the fast corner; sign-off judges the
-  result.
-- The new flops' choice of clock leaf costs release 1.1's worst register path
-  0.2 ns (above).
+- Mutant 17 of the top is undecided by `make mutant-proofs`, with and
+  without the streams' interface rule (about 1,340 s each); a bench copy
+  that breaks that rule shows it different. Mutants 3, 8 and 94 are proved
+  equivalent to the released RTL at the top's ports, 3 in three parts whose
+  joining step is argued (`tb/README.rst`).
+- The kit's extra DRC rules on the flat merged top (partitions and SRAMs
+  filled in) have never ended: on release 1.1's top, started at the start
+  of a session in deep mode, they had not ended after 4 h 35 min. Through
+  sign-off, with the partitions and SRAMs as black boxes, they passed on the
+  ECO'd top (`make drc-extra-eco`, 9,791 s), as on release 1.1's top and
+  on the partition.
 - Density is not checked and the layouts carry no fill, as in release 1.1.
 - The raw reset still reaches the partitions through 34 repair buffers; the
   plan proposes a reset tree for the next layout release.
+
+### Release 1.2
+
+Release 1.2 (1876f6e, tag `v1.2`, run `release-1.2`, `runs/release-1.2.rst`)
+first made the ECO and was signed off at every level with `--release`. Its
+new flops loaded a weak clock leaf, which cost release 1.1's worst register
+path 0.2 ns, its hold repair read the flow's extraction, and its record came
+from the working tree. Release 1.2.1 replaces it.
 
 ### Release 1.1
 
@@ -231,6 +244,7 @@ A tag does not travel with a branch, so each release is listed here.
 | 1.0 | d4db261 (tag `v1.0`) | `release-1.0` | first release, both levels signed off |
 | 1.1 | 1b49de8 (tag `v1.1`) | `release-1.1` | one cell library through the flow, shared tie cells, hold repair margins at each stage, wider clock leaf clusters, SRAM clock lead, synthesis at high effort, port buffers at their pins; 9.2% fewer placed cells in the partition and 18.4% at the top, with every 1.0 target kept |
 | 1.2 | 1876f6e (tag `v1.2`) | `release-1.2` | ECO on release 1.1's routed top: the saturation count in header bits 10:0, 158 cells added and 23 removed, none moved; the partition's and the top's views with reset arcs |
+| 1.2.1 | a155616 (tag `v1.2.1`) | `release-1.2.1` | the same ECO with new flops only on strong clock leaves with launch slack, and its repair judged on sign-off's parasitics: 154 cells added and 23 removed, none moved; release 1.1's worst register path back to +0.67 ns |
 
 Release 1.0 still builds from d4db261 with its own scripts: its layouts,
 rebuilt here from a clean clone of that commit, are byte for byte those of
@@ -314,10 +328,11 @@ ECO'd top with the kit's extra rules. `make eco-views` and `make eco-views-updat
 (`views/saturation/`), and `make eco-bench`, `make eco-model-test` and `make
 fourstate-eco` run its bench, model tests and four-state run; CI runs the
 bench and model tests. `make signoff` builds and signs off the ECO'd top
-beside the other two levels (about 2 hours with `--release` from a clean
-clone, on a busy machine), and `make clock-doc-eco` and `make power-doc-eco`
+beside the other two levels (105 minutes with `--release` from a clean
+clone in run `release-1.2.1`), and `make clock-doc-eco` and `make power-doc-eco`
 regenerate the two notes from its run. `make mutant-proofs` runs the
-sequential equivalence of the top's four surviving mutants, outside CI.
+sequential equivalence of the top's four surviving mutants, outside CI, in
+about 25 minutes; it fails, since mutant 17 ends undecided.
 
 ## Hand-off views
 
