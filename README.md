@@ -94,7 +94,7 @@ Open items and what was not checked in release 1.2.1:
   without the streams' interface rule (about 1,340 s each); a bench copy
   that breaks that rule shows it different. Mutants 3, 8 and 94 are proved
   equivalent to the released RTL at the top's ports, 3 in three parts whose
-  joining step is argued (`tb/README.rst`).
+  joining step is argued (`doc/mutant_proofs.rst`).
 - The kit's extra DRC rules on the flat merged top (partitions and SRAMs
   filled in) have never ended: on release 1.1's top, started at the start
   of a session in deep mode, they had not ended after 4 h 35 min. Through
