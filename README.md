@@ -255,10 +255,10 @@ run `release-1.0`. Release 1.1's layouts, rebuilt from a clean clone of
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review, and the clock and power reports generated from a signed-off run |
+| `doc/` | the plan (specification, floorplan and clocking), the interface, the design review, the proofs of the top's surviving mutants, and the clock and power reports generated from a signed-off run |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-accurate Python reference model, its sweeps and the generators of test data |
-| `tb/` | the top's self-checking testbench and the partition's bench |
+| `tb/` | the top's self-checking testbench and the partition's bench, as released and locked; later changes to the bench are patches in `eco/` |
 | `tests/` | model and script tests, with their cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
