@@ -156,11 +156,12 @@ def miter(folder, gold, gate, types, mutant):
         connections += [f".{escaped(name)}({escaped(design + '.' + name)})" for width, name in outputs]
         lines.append(f"  {design} u_{design} (" + ", ".join(connections) + ");")
 
-    terms = [hierarchical(rule) for rule in mutant.get("check", [])]
+    # Outputs named in ignore are compared only through the entry's check terms.
+    terms = [f"({hierarchical(rule)})" for rule in mutant.get("check", [])]
     if gate is not None:
         for width, name in outputs:
             instance = name.rsplit(".", 1)[0] if "." in name else None
-            if types.get(instance) in SRAM_MODULES:
+            if types.get(instance) in SRAM_MODULES or name in mutant.get("ignore", []):
                 continue
             terms.append(f"({escaped('gold.' + name)} == {escaped('gate.' + name)})")
         for instance in sorted({instance for instance, module in types.items() if module in SRAM_MODULES}):
