@@ -138,7 +138,7 @@ def sram_terms(instance):
 
 
 def hierarchical(rule):
-    return re.sub(r"(?<![\w'])[A-Za-z_]\w*(?:\.\w+)+", lambda match: escaped(match.group(0)), rule)
+    return re.sub(r"(?<![\w'\\])[A-Za-z_]\w*(?:\.\w+)+", lambda match: escaped(match.group(0)), rule)
 
 
 def miter(folder, gold, gate, types, mutant):
