@@ -138,7 +138,7 @@ def sram_terms(instance):
 
 
 def hierarchical(rule):
-    return re.sub(r"(?<![\w'\\])[A-Za-z_]\w*(?:\.\w+)+", lambda match: escaped(match.group(0)), rule)
+    return re.sub(r"(?<![\w'\\.])[A-Za-z_]\w*(?:\.\w+)+", lambda match: escaped(match.group(0)), rule)
 
 
 def miter(folder, gold, gate, types, mutant):
@@ -215,7 +215,15 @@ def model(folder, free, lemma=False):
         sys.exit(f"{folder}/model.log: the miter did not build")
 
 
-def prove(folder, seconds):
+def prove(folder, seconds, induction=0):
+    # Induction that keeps the assumptions as constraints, for a property made inductive by its terms.
+    # A network that it leaves, taken as combinational, must have no way to assert the property.
+    if induction:
+        commands = f"read_aiger model.aig; print_stats; scorr -c -F {induction} -v; fold; strash; print_stats; iprove -v"
+        run(["yosys-abc", "-c", commands], folder, "induction.log", seconds)
+        if re.search(r"^UNSATISFIABLE", (folder / "induction.log").read_text(), re.M):
+            return "proved", "induction.log"
+
     run(["yosys-abc", "-c", "read_aiger model.aig; fold; strash; print_stats; dprove -v; write_cex -a cex.aiw"], folder, "dprove.log", seconds)
     # A deep counterexample is reported in capitals.
     text = (folder / "dprove.log").read_text().lower()
@@ -265,7 +273,7 @@ def check(mutant, build, seconds):
         gate = ports(folder / "gate.il", "gate")
     miter(folder, ports(folder / "gold.il", "gold"), gate, cut_types(folder, "gold", cut), mutant)
     model(folder, mutant.get("free", []), lemma)
-    verdict, log = prove(folder, seconds)
+    verdict, log = prove(folder, seconds, mutant.get("induction", 0))
     if verdict == "different" and (folder / "cex.aiw").exists():
         trace(folder)
     return verdict, log, time.time() - started
