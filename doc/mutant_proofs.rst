@@ -23,24 +23,158 @@ What it proves
   blocks' outputs left free, given that a replay brings at most nine gate
   ends (one of them in flight at its start), which is proved on the gate
   unit alone. The step that joins the three results is argued, not checked.
+- Mutant 17, a south window that stays open after a record, under the
+  streams' rule (the four streams carry their beats in the same cycles):
+  proved on the south strip, the sequencer and the four record units
+  together, with every other block cut, given a lemma on the released top.
+  The entries and the reasons are given below.
+
+Mutant 17 under the streams' rule
+---------------------------------
+
+In the mutant a stream's window stays open once a record has opened it. After
+the record the south strip keeps passing beats to the partitions, and its beat
+counter wraps, so ``closing`` and ``record_done`` fire again every 2,048
+beats. At the next accepted trigger both strips restart their windows and
+counts alike. Nothing of this reaches the top's ports, for two reasons:
+
+- The sequencer reads ``record_done`` only in its record state. There, under
+  the streams' rule, every window was open in the cycle before, so both strips
+  count alike and give the same ``record_done``.
+- A partition records a beat only while it records or is started. Its record
+  ends with the 2,048th beat, which arrives two cycles after its window
+  closes, and its next start comes two cycles after the next trigger is
+  taken. The extra beats come in between, and the record unit ignores them and
+  their data.
+
+We check this in the following entries:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Model
+     - What it shows
+   * - ``17-lemma``
+     - released top, all but the south strip, sequencer and record units cut
+     - in the record state every window was open in the cycle before; a
+       partition neither records nor starts where its window was closed and
+       no trigger was taken two cycles earlier
+   * - ``17-south``
+     - south strip, mutated against released
+     - ``record_done`` alike where every window was open in the cycle
+       before; the released beats and their data, plus extra beats only where
+       no window was open and no trigger taken two cycles earlier
+   * - ``17-record``
+     - record unit, fed extra beats and other data
+     - with extra beats only while it neither records nor starts, and other
+       data outside the released beats, its writes are unchanged
+   * - ``17-join``
+     - mutated against released top, with the blocks of ``17-lemma`` cut
+     - equal at the inputs of every cut block, given the lemma
+
+The lemma needs further terms to be inductive. The main one counts, for each
+stream, the beats that its partition has taken or has in flight (rows written,
+the current beat, a pending write and the two delay stages), which must equal
+the south strip's beat count. The others tie the sequencer's state to the
+windows, the record gate enables and the partitions' recording flags, keep the
+four streams and the five core reset synchronizers alike, and hold the
+windows shut in reset. ``17-south`` and ``17-join`` use the same terms for the
+two strips: where a released window is open, the mutated one is open with the
+same count, and the delay stages hold the same data wherever the released
+strip has a beat in them.
+
+``17-lemma``, ``17-south`` and ``17-record`` show the two reasons piece by
+piece, and ``17-join`` checks the step that joins them. The usual searches
+had not decided ``17-join`` when we stopped them (the property search at frame
+72 after 270 s). The entry sets ``induction = 4``: latch correspondence with
+four frames, with the assumptions kept as constraints, runs first, and the
+entry is proved where the network that it leaves can't assert the property
+even with its registers free. That decides ``17-join`` in about a minute.
+
+Argued, not checked:
+
+- The lemma's terms can be assumed in ``17-join``, since both use the same
+  released netlist and the same cut blocks. Every trace of ``17-join``'s
+  released side is one that the lemma covers.
+- Equality at the cut blocks gives equality at the top's ports, since the cut
+  blocks are the same in both designs. Every entry with cut blocks rests on
+  this.
+
+Measured with three jobs (``--seconds 600``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Verdict
+     - Time
+   * - ``17-south``
+     - proved
+     - 2.9 s
+   * - ``17-lemma``
+     - proved
+     - 76.4 s
+   * - ``17-record``
+     - proved
+     - 25.8 s
+   * - ``17-join``
+     - proved
+     - 69.2 s
+   * - ``bad-17-south``
+     - different
+     - 1.3 s
+   * - ``bad-17-lemma``
+     - different
+     - 1.5 s
+   * - ``bad-17-record``
+     - different
+     - 0.5 s
+   * - ``bad-17-join``
+     - different
+     - 104.5 s
+
+Entry options
+-------------
+
+- ``check`` terms are each bracketed. Before, a term containing ``||``
+  swallowed the terms joined after it, so ``3-lemma`` was checked as a far
+  weaker property than its terms state. With the brackets ``3-lemma`` still
+  holds (294.6 s), as do ``3`` (3.6 s) and ``3-gates`` (21.5 s), and
+  ``bad-3-lemma`` still fails (0.6 s).
+- ``ignore`` lists outputs, exported signals among them, that are compared
+  only through the entry's ``check`` terms.
+- A ``check`` term can name an escaped signal, such as
+  ``\gold.g_delay[0].middle`` for a register inside a generate block, which
+  ``signals`` exports as ``g_delay\[0\].middle``.
+- ``induction`` sets the frames of the induction described above.
 
 What it does not prove
 ----------------------
 
-- Mutant 17, a south window that stays open after a record, stays
-  undecided: with the streams' rule (the four streams carry their beats in
-  the same cycles) as an assumption and without it, the search ends
-  undecided after about 1,340 s each. A bench copy with stream 3 one cycle
+- Mutant 17 over the whole top, by the usual searches: both entries stay in
+  as listed misses. ``17-streams`` (with the streams' rule as an assumption)
+  ends undecided after about 1,340 s. ``17`` (without the rule) expects
+  different and also ends undecided: a bench copy with stream 3 one cycle
   behind the other three, which the interface forbids, shows the mutant
-  different, since ``record_done`` then never comes. ``make mutant-proofs``
-  therefore fails: 10 entries pass, the two entries of mutant 17 fail. It is
-  a listed miss.
+  different, since ``record_done`` then never comes, but that trace is some
+  29,000 cycles deep. ``make mutant-proofs`` therefore still fails on these
+  two entries.
+- The streams' rule itself is an interface rule. It is assumed, never
+  checked.
 
 Checks of the check
 -------------------
 
-The same file holds five entries that must come out against the proof: two
-mutants that do show at the ports (``bad-pass``, ``bad-start``), one with a
-term that does matter (``bad-3``), and two lemmas that are false
-(``bad-3-lemma``, ``bad-3-gates``). Each is expected to be shown different
-or to fail, so a miter or a lemma check that could not fail would show here.
+The same file holds nine entries that must come out against the proof: three
+mutants that do show (``bad-pass``, ``bad-start`` at the ports, and
+``bad-17-south`` at the south strip, with its partition delay one stage
+short), two miters with a term or an assumption that does matter
+(``bad-3``, ``bad-17-record`` with extra beats allowed while the record is
+open), one joining miter with the short delay (``bad-17-join``, under the same
+assumptions and induction as ``17-join``), and three lemmas that are false or
+are checked on a broken strip (``bad-3-lemma``, ``bad-3-gates``, and
+``bad-17-lemma``, whose south strip leaves the beat of the accepting cycle
+uncounted). Each is expected to be shown different or to fail, so a miter or
+a lemma check that could not fail would show here. ``bad-17-join`` also shows
+that the assumptions of ``17-join`` leave the mutated side free to differ.
