@@ -91,6 +91,9 @@ had not decided ``17-join`` when we stopped them (the property search at frame
 four frames, with the assumptions kept as constraints, runs first, and the
 entry is proved where the network that it leaves can't assert the property
 even with its registers free. That decides ``17-join`` in about a minute.
+With only the cut blocks of ``17-streams`` (the core's other blocks kept,
+19,652 registers in the model), the same induction had not ended at its
+900 s limit, and we stopped that run.
 
 Argued, not checked:
 
