@@ -264,8 +264,9 @@ fourstate-eco: $(ECO_DESIGN)
 	FOURSTATE_DESIGN=$(ECO_DESIGN) FOURSTATE_OUT=$(ECO_DIR)/fourstate bash tools/fourstate.sh
 
 # The top's surviving mutants of release 1.1 against the released RTL, by
-# sequential equivalence on a miter; outside CI, about 25 minutes. Mutant 17
-# ends undecided with and without the streams' rule, and fails the target.
+# sequential equivalence on a miter; outside CI, about 31 minutes. Mutant 17
+# over the whole top ends undecided with and without the streams' rule, and
+# fails the target; its parts under the rule pass.
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --jobs 2
 

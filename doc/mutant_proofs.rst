@@ -7,7 +7,7 @@ legal input can show at the top's ports. ``make mutant-proofs``
 (``scripts/mutant_proofs.py``, with the mutants and lemmas in
 ``tests/cases/mutant_proofs/mutants.toml``) checks those reasons by
 sequential equivalence of a miter of each mutated RTL against the released
-RTL. It runs outside CI, in about 25 minutes with two jobs.
+RTL. It runs outside CI, in about 31 minutes with two jobs.
 
 What it proves
 --------------
@@ -162,7 +162,8 @@ What it does not prove
   behind the other three, which the interface forbids, shows the mutant
   different, since ``record_done`` then never comes, but that trace is some
   29,000 cycles deep. ``make mutant-proofs`` therefore still fails on these
-  two entries.
+  two entries: 18 entries pass and these two fail (17 after 1,339.9 s,
+  17-streams after 1,347.7 s).
 - The streams' rule itself is an interface rule. It is assumed, never
   checked.
 

@@ -332,7 +332,8 @@ beside the other two levels (105 minutes with `--release` from a clean
 clone in run `release-1.2.1`), and `make clock-doc-eco` and `make power-doc-eco`
 regenerate the two notes from its run. `make mutant-proofs` runs the
 sequential equivalence of the top's four surviving mutants, outside CI, in
-about 25 minutes; it fails, since mutant 17 ends undecided.
+about 31 minutes; it fails, since mutant 17 over the whole top ends
+undecided, though its parts under the streams' rule are proved.
 
 ## Hand-off views
 
