@@ -138,7 +138,7 @@ def sram_terms(instance):
 
 
 def hierarchical(rule):
-    return re.sub(r"(?<![\w'])[A-Za-z_]\w*(?:\.\w+)+", lambda match: escaped(match.group(0)), rule)
+    return re.sub(r"(?<![\w'\\.])[A-Za-z_]\w*(?:\.\w+)+", lambda match: escaped(match.group(0)), rule)
 
 
 def miter(folder, gold, gate, types, mutant):
@@ -156,11 +156,12 @@ def miter(folder, gold, gate, types, mutant):
         connections += [f".{escaped(name)}({escaped(design + '.' + name)})" for width, name in outputs]
         lines.append(f"  {design} u_{design} (" + ", ".join(connections) + ");")
 
-    terms = [hierarchical(rule) for rule in mutant.get("check", [])]
+    # Outputs named in ignore are compared only through the entry's check terms.
+    terms = [f"({hierarchical(rule)})" for rule in mutant.get("check", [])]
     if gate is not None:
         for width, name in outputs:
             instance = name.rsplit(".", 1)[0] if "." in name else None
-            if types.get(instance) in SRAM_MODULES:
+            if types.get(instance) in SRAM_MODULES or name in mutant.get("ignore", []):
                 continue
             terms.append(f"({escaped('gold.' + name)} == {escaped('gate.' + name)})")
         for instance in sorted({instance for instance, module in types.items() if module in SRAM_MODULES}):
@@ -214,7 +215,15 @@ def model(folder, free, lemma=False):
         sys.exit(f"{folder}/model.log: the miter did not build")
 
 
-def prove(folder, seconds):
+def prove(folder, seconds, induction=0):
+    # Induction that keeps the assumptions as constraints, for a property made inductive by its terms.
+    # A network that it leaves, taken as combinational, must have no way to assert the property.
+    if induction:
+        commands = f"read_aiger model.aig; print_stats; scorr -c -F {induction} -v; fold; strash; print_stats; iprove -v"
+        run(["yosys-abc", "-c", commands], folder, "induction.log", seconds)
+        if re.search(r"^UNSATISFIABLE", (folder / "induction.log").read_text(), re.M):
+            return "proved", "induction.log"
+
     run(["yosys-abc", "-c", "read_aiger model.aig; fold; strash; print_stats; dprove -v; write_cex -a cex.aiw"], folder, "dprove.log", seconds)
     # A deep counterexample is reported in capitals.
     text = (folder / "dprove.log").read_text().lower()
@@ -264,7 +273,7 @@ def check(mutant, build, seconds):
         gate = ports(folder / "gate.il", "gate")
     miter(folder, ports(folder / "gold.il", "gold"), gate, cut_types(folder, "gold", cut), mutant)
     model(folder, mutant.get("free", []), lemma)
-    verdict, log = prove(folder, seconds)
+    verdict, log = prove(folder, seconds, mutant.get("induction", 0))
     if verdict == "different" and (folder / "cex.aiw").exists():
         trace(folder)
     return verdict, log, time.time() - started
