@@ -104,38 +104,77 @@ Argued, not checked:
   blocks are the same in both designs. Every entry with cut blocks rests on
   this.
 
-Measured with three jobs (``--seconds 600``):
+The figures come from one run of the command of ``make mutant-proofs`` (two
+jobs, ``--seconds 600``, a build folder of its own) on commit 88f9c0a, whose
+script and entries are those of this file's commit, from 07:21 to 07:52 UTC
+on 2026-12-23: 18 entries passed and 2 failed.
 
 .. list-table::
    :header-rows: 1
 
    * - Entry
      - Verdict
-     - Time
+     - Time (s)
+   * - ``3``
+     - proved
+     - 2.6
+   * - ``3-lemma``
+     - proved
+     - 275.2
+   * - ``3-gates``
+     - proved
+     - 18.5
+   * - ``8``
+     - proved
+     - 165.3
+   * - ``17``
+     - undecided (expects different)
+     - 1,339.9
+   * - ``17-streams``
+     - undecided
+     - 1,347.7
    * - ``17-south``
      - proved
-     - 2.9 s
+     - 3.3
    * - ``17-lemma``
      - proved
-     - 76.4 s
+     - 81.3
    * - ``17-record``
      - proved
-     - 25.8 s
+     - 30.7
    * - ``17-join``
      - proved
-     - 69.2 s
+     - 71.9
+   * - ``94``
+     - proved
+     - 126.0
+   * - ``bad-pass``
+     - different
+     - 33.9
+   * - ``bad-start``
+     - different
+     - 30.7
+   * - ``bad-3-lemma``
+     - different
+     - 0.6
+   * - ``bad-3``
+     - different
+     - 3.7
+   * - ``bad-3-gates``
+     - different
+     - 20.8
    * - ``bad-17-south``
      - different
-     - 1.3 s
+     - 1.1
    * - ``bad-17-lemma``
      - different
-     - 1.5 s
+     - 1.2
    * - ``bad-17-record``
      - different
-     - 0.5 s
+     - 0.3
    * - ``bad-17-join``
      - different
-     - 104.5 s
+     - 103.4
 
 Entry options
 -------------

@@ -164,6 +164,14 @@ What changed since release 1.2:
    bench copy with one stream a cycle behind the others, which the
    interface forbids, shows it different. ``make mutant-proofs``: 10
    passed, 2 failed (17 and 17-streams, undecided), in 26 minutes.
+
+   Correction, after this run: the script joined an entry's check terms
+   without brackets, so a term with ``||`` swallowed the terms after it and
+   the core's rule for mutant 3 was checked as a far weaker property than
+   written (hence its 7 s). With the terms bracketed the rule still holds
+   (275 s), and mutant 3 stands proved (``doc/mutant_proofs.rst``, with the
+   run that measured it). The same run proves mutant 17 in parts under the
+   streams' rule; the two whole-top entries of 17 stay undecided.
 5. The kit's rules on release 1.1's flat merged top were started at the
    start of this session, by the kit's own runner (deep mode, ``--mp=2``,
    six threads for the decks that take them, density left out, at a low

@@ -90,11 +90,20 @@ without the correction, showed that path 1.29 ns safer than flat timing.
 
 Open items and what was not checked in release 1.2.1:
 
-- Mutant 17 of the top is undecided by `make mutant-proofs`, with and
-  without the streams' interface rule (about 1,340 s each); a bench copy
-  that breaks that rule shows it different. Mutants 3, 8 and 94 are proved
-  equivalent to the released RTL at the top's ports, 3 in three parts whose
-  joining step is argued (`doc/mutant_proofs.rst`).
+- Mutant 17 of the top over the whole top is undecided by `make
+  mutant-proofs`, with and without the streams' interface rule (about
+  1,340 s each), and the target fails on those two entries, which stay in
+  as listed misses. Under the streams' rule it is proved in four parts (the
+  south strip, the record unit, a lemma on the released top and the miter
+  that joins them, with the core's other blocks cut); that the lemma may be
+  assumed in the joining miter, and that equality at the cut blocks gives
+  equality at the ports, are argued. A bench copy that breaks the rule shows
+  it different. Mutants 3, 8 and 94 are proved equivalent to the released
+  RTL at the top's ports, 3 in three parts whose joining step is argued
+  (`doc/mutant_proofs.rst`, run of 2026-12-23 on 88f9c0a: 18 entries
+  passed, 2 failed). Until that run the script joined each entry's check
+  terms without brackets, which had weakened the core's rule for mutant 3;
+  it holds as written.
 - The kit's extra DRC rules on the flat merged top (partitions and SRAMs
   filled in) have never ended: on release 1.1's top, started at the start
   of a session in deep mode, they had not ended after 4 h 35 min. Through
