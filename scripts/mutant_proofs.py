@@ -147,12 +147,20 @@ def miter(folder, gold, gate, types, mutant):
     inputs = [(width, name) for direction, width, name in gold if direction == "input"]
     outputs = [(width, name) for direction, width, name in gold if direction == "output"]
     names = {name for width, name in inputs}
+    designs = ("gold", "gate") if gate is not None else ("gold",)
+
+    # Inputs named in split are free in each copy on their own.
+    split = mutant.get("split", [])
+    if not set(split) <= names:
+        sys.exit(f"split names no input: {', '.join(sorted(set(split) - names))}")
+    declared = [(width, name) for width, name in inputs if name not in split]
+    declared += [(width, f"{design}.{name}") for width, name in inputs if name in split for design in designs]
     lines = ["module miter ("]
-    lines += [f"  input wire [{width - 1}:0] {escaped(name)}," for width, name in inputs[:-1]]
-    lines += [f"  input wire [{inputs[-1][0] - 1}:0] {escaped(inputs[-1][1])}", ");"]
-    for design in ("gold", "gate") if gate is not None else ("gold",):
+    lines += [f"  input wire [{width - 1}:0] {escaped(name)}," for width, name in declared[:-1]]
+    lines += [f"  input wire [{declared[-1][0] - 1}:0] {escaped(declared[-1][1])}", ");"]
+    for design in designs:
         lines += [f"  wire [{width - 1}:0] {escaped(design + '.' + name)};" for width, name in outputs]
-        connections = [f".{escaped(name)}({escaped(name)})" for width, name in inputs]
+        connections = [f".{escaped(name)}({escaped(design + '.' + name if name in split else name)})" for width, name in inputs]
         connections += [f".{escaped(name)}({escaped(design + '.' + name)})" for width, name in outputs]
         lines.append(f"  {design} u_{design} (" + ", ".join(connections) + ");")
 
@@ -164,8 +172,10 @@ def miter(folder, gold, gate, types, mutant):
             if types.get(instance) in SRAM_MODULES or name in mutant.get("ignore", []):
                 continue
             terms.append(f"({escaped('gold.' + name)} == {escaped('gate.' + name)})")
+        # An SRAM named in ignore is compared only through the check terms too.
         for instance in sorted({instance for instance, module in types.items() if module in SRAM_MODULES}):
-            terms += sram_terms(instance)
+            if instance not in mutant.get("ignore", []):
+                terms += sram_terms(instance)
 
     # Scan and test mode stay off, and every reset is asserted in the first step.
     modes = [f"!{name}" for name in ("test_mode", "scan_en") if name in names]
