@@ -2,9 +2,9 @@ Proofs of the top's surviving mutants
 =====================================
 
 The bench notes (``tb/README.rst``, locked with the released bench) give why
-four of the top's surviving mutants of release 1.1 change nothing that a
-legal input can show at the top's ports. ``make mutant-proofs``
-(``scripts/mutant_proofs.py``, with the mutants and lemmas in
+four of the top's surviving mutants of release 1.1, and the partition's one,
+change nothing that a legal input can show at the ports. ``make
+mutant-proofs`` (``scripts/mutant_proofs.py``, with the mutants and lemmas in
 ``tests/cases/mutant_proofs/mutants.toml``) checks those reasons by
 sequential equivalence of a miter of each mutated RTL against the released
 RTL. It runs outside CI, in about 31 minutes with two jobs.
@@ -28,6 +28,11 @@ What it proves
   proved on the south strip, the sequencer and the four record units
   together, with every other block cut, given a lemma on the released top.
   The entries and the reasons are given below.
+- Mutant 10 of the partition, the record SRAMs' enable held at 1, under the
+  partition's command rules: proved at the partition's ports with the SRAMs
+  and the blocks behind the tap window cut, given each copy's read data equal
+  after a cycle in which the released SRAM was enabled. That step, which
+  joins the miter to the SRAM, is argued from the SRAM's behaviour.
 
 Mutant 17 under the streams' rule
 ---------------------------------
@@ -103,6 +108,85 @@ Argued, not checked:
 - Equality at the cut blocks gives equality at the top's ports, since the cut
   blocks are the same in both designs. Every entry with cut blocks rests on
   this.
+
+Mutant 10 at the partition's ports
+----------------------------------
+
+The three record SRAMs of a partition share one enable, ``macro_enable =
+write | read``, and run on ``clk_core``. The mutant holds it at 1, so where
+the released SRAMs idle, the mutated ones read the row under the replay
+pointer (``macro_row`` is ``read_row`` while ``write`` is low). Nothing of
+this reaches the ports, for two reasons:
+
+- A read with ``write`` low changes no contents, so the two copies' SRAMs
+  hold the same rows as long as they write alike.
+- The replay's capture registers take ``read_data`` only at the edge after a
+  fetch. Under the command rules the pointer has not moved since the fetch,
+  so where the row is in range both SRAMs read it in the fetch cycle. Where
+  it is out of range, the capture flag puts zero into the window whatever
+  the capture registers took.
+
+Entry ``10`` checks this on ``rxbf_quad`` as the miter's top. The SRAM
+wrappers are cut, and so are the delay unit, the channels, the adder tree and
+the ring node, which are the same in both copies and are compared at their
+inputs. The SRAMs are named in ``ignore``, so their pins are compared by the
+entry's own terms instead of the usual ones, which ask for equal enables:
+
+- the same clock in both copies;
+- where the released SRAM is enabled, the mutated one is enabled with the
+  same ``write`` and ``addr``;
+- the two copies write in the same cycles, and with the same ``wdata``.
+
+Each copy reads its own free ``rdata`` (the entry's ``split`` list). A
+monitor register holds the released enable of the last ``clk_core`` edge,
+and the two ``rdata`` are assumed equal only where it is high. Elsewhere they
+are free and may differ, which covers both the released SRAM's held output
+and the mutated SRAM's extra read.
+
+Two command rules of the partition (interface, Partition ports) are assumed:
+
+- a ``rep_start`` or ``rep_advance`` never comes in the cycle after one;
+- ``cg_rep_en`` is high in the cycle of each and in the three cycles after.
+
+Both are needed. Without either, the released partition itself can capture
+a row that its SRAMs did not read: two moves on consecutive edges of the
+replay clock (two cycles in a row, or two cycles apart with the replay gate
+closed at the edge between) take the capture flag from the moved pointer
+while the fetch cycle's row was out of range, so the released window takes
+the SRAMs' held output and the mutated one takes the row under the pointer.
+The sequencer keeps both rules: advances come four cycles apart in the fill
+and one every 16 commands in the replay, and the replay gate is open from the
+cycle before the start until two cycles after the last ``psum_valid``.
+
+``10`` is proved in about six minutes: the first search ends undecided after
+262 s, and the property search then proves it in 75 s on 3,545 registers.
+With only the SRAMs cut (15,670 registers) the two searches had not decided
+it after 740 s. Cutting the record unit as well gave no gain (324 s), so it
+stays in the miter.
+
+Checked by ``10``, given the command rules and the read data assumption: the
+inputs of every cut block are equal in both copies, and the SRAMs' pins meet
+the terms above in every cycle.
+
+Argued, not checked:
+
+- The step that joins the miter to the SRAM. Both copies' SRAMs start from
+  the same contents, as the miter takes every uninitialised register alike.
+  Since the two write in the same cycles with the same address and data, and
+  a read leaves the contents, they hold the same rows in every cycle. After
+  an edge at which the released SRAM was enabled, the mutated one made the
+  same access on the same contents, so both give the same ``rdata``, which is
+  the assumption. This rests on the SRAM's behaviour (a read with ``enable``
+  high and ``write`` low updates ``rdata`` at the edge, with ``enable`` low
+  ``rdata`` holds), not on a model of the macro.
+- The command rules are interface rules and are assumed, not checked on the
+  top's sequencer.
+- Equality at the cut blocks gives equality at the partition's ports, as for
+  every entry with cut blocks.
+
+The mutant does change the SRAMs' power, since they are enabled in every
+cycle. The random-start runs of the bench catch it by counting enabled
+edges. No port shows it, and the proof is on the ports only.
 
 The figures come from one run of the command of ``make mutant-proofs`` (two
 jobs, ``--seconds 600``, a build folder of its own) on commit 88f9c0a, whose
@@ -190,6 +274,11 @@ Entry options
   ``\gold.g_delay[0].middle`` for a register inside a generate block, which
   ``signals`` exports as ``g_delay\[0\].middle``.
 - ``induction`` sets the frames of the induction described above.
+- ``split`` lists inputs, outputs of cut blocks among them, that each copy
+  takes as a free input of its own (``gold.u_rec0.rdata`` and
+  ``gate.u_rec0.rdata``), so that assumptions can relate the two.
+- An SRAM instance named in ``ignore`` is compared only through the entry's
+  ``check`` terms, without the usual SRAM terms.
 
 What it does not prove
 ----------------------
@@ -204,12 +293,14 @@ What it does not prove
   two entries: 18 entries pass and these two fail (17 after 1,339.9 s,
   17-streams after 1,347.7 s).
 - The streams' rule itself is an interface rule. It is assumed, never
-  checked.
+  checked, as are the partition's command rules of mutant 10.
+- The SRAM's behaviour behind mutant 10's read data assumption is argued.
+  No entry models the macro.
 
 Checks of the check
 -------------------
 
-The same file holds nine entries that must come out against the proof: three
+The same file holds twelve entries that must come out against the proof: three
 mutants that do show (``bad-pass``, ``bad-start`` at the ports, and
 ``bad-17-south`` at the south strip, with its partition delay one stage
 short), two miters with a term or an assumption that does matter
@@ -218,6 +309,9 @@ open), one joining miter with the short delay (``bad-17-join``, under the same
 assumptions and induction as ``17-join``), and three lemmas that are false or
 are checked on a broken strip (``bad-3-lemma``, ``bad-3-gates``, and
 ``bad-17-lemma``, whose south strip leaves the beat of the accepting cycle
-uncounted). Each is expected to be shown different or to fail, so a miter or
-a lemma check that could not fail would show here. ``bad-17-join`` also shows
+uncounted), and three copies of the miter of mutant 10, each with one
+assumption dropped (``bad-10-read`` with ``rdata`` free in every cycle,
+``bad-10-move`` and ``bad-10-gate`` each without one command rule). Each is
+expected to be shown different or to fail, so a miter or a lemma check that
+could not fail would show here. ``bad-17-join`` also shows
 that the assumptions of ``17-join`` leave the mutated side free to differ.
