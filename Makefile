@@ -263,10 +263,10 @@ eco-model-test: python-packages $(ECO_DESIGN)
 fourstate-eco: $(ECO_DESIGN)
 	FOURSTATE_DESIGN=$(ECO_DESIGN) FOURSTATE_OUT=$(ECO_DIR)/fourstate bash tools/fourstate.sh
 
-# The top's surviving mutants of release 1.1 against the released RTL, by
-# sequential equivalence on a miter; outside CI, about 31 minutes. Mutant 17
-# over the whole top ends undecided with and without the streams' rule, and
-# fails the target; its parts under the rule pass.
+# The top's and the partition's surviving mutants of release 1.1 against the
+# released RTL, by sequential equivalence on a miter; outside CI, about 35
+# minutes. Mutant 17 over the whole top ends undecided with and without the
+# streams' rule, and fails the target; its parts under the rule pass.
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --jobs 2
 

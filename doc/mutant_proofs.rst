@@ -7,7 +7,7 @@ change nothing that a legal input can show at the ports. ``make
 mutant-proofs`` (``scripts/mutant_proofs.py``, with the mutants and lemmas in
 ``tests/cases/mutant_proofs/mutants.toml``) checks those reasons by
 sequential equivalence of a miter of each mutated RTL against the released
-RTL. It runs outside CI, in about 31 minutes with two jobs.
+RTL. It runs outside CI, in about 35 minutes with two jobs.
 
 What it proves
 --------------
@@ -158,11 +158,11 @@ The sequencer keeps both rules: advances come four cycles apart in the fill
 and one every 16 commands in the replay, and the replay gate is open from the
 cycle before the start until two cycles after the last ``psum_valid``.
 
-``10`` is proved in about six minutes: the first search ends undecided after
-262 s, and the property search then proves it in 75 s on 3,545 registers.
-With only the SRAMs cut (15,670 registers) the two searches had not decided
-it after 740 s. Cutting the record unit as well gave no gain (324 s), so it
-stays in the miter.
+``10`` is proved in about seven minutes: the first search ends undecided after
+292 s, and the property search then proves it in 86 s on 3,545 registers.
+With only the SRAMs cut (15,670 registers) the two searches, limited to
+300 s each, had not decided it after 740 s. Cutting the record unit as well
+gave no gain (324 s under the same limit), so it stays in the miter.
 
 Checked by ``10``, given the command rules and the read data assumption: the
 inputs of every cut block are equal in both copies, and the SRAMs' pins meet
@@ -189,9 +189,9 @@ cycle. The random-start runs of the bench catch it by counting enabled
 edges. No port shows it, and the proof is on the ports only.
 
 The figures come from one run of the command of ``make mutant-proofs`` (two
-jobs, ``--seconds 600``, a build folder of its own) on commit 88f9c0a, whose
-script and entries are those of this file's commit, from 07:21 to 07:52 UTC
-on 2026-12-23: 18 entries passed and 2 failed.
+jobs, ``--seconds 600``, a build folder of its own) on commit 7e27953, whose
+script and entries are those of this file's commit, from 08:37 to 09:12 UTC
+on 2026-12-23: 22 entries passed and 2 failed.
 
 .. list-table::
    :header-rows: 1
@@ -201,64 +201,76 @@ on 2026-12-23: 18 entries passed and 2 failed.
      - Time (s)
    * - ``3``
      - proved
-     - 2.6
+     - 3.1
    * - ``3-lemma``
      - proved
-     - 275.2
+     - 287.6
    * - ``3-gates``
      - proved
-     - 18.5
+     - 21.2
    * - ``8``
      - proved
-     - 165.3
+     - 183.6
+   * - ``10``
+     - proved
+     - 406.7
    * - ``17``
      - undecided (expects different)
-     - 1,339.9
+     - 1,346.2
    * - ``17-streams``
      - undecided
-     - 1,347.7
+     - 1,348.3
    * - ``17-south``
      - proved
-     - 3.3
+     - 2.9
    * - ``17-lemma``
      - proved
-     - 81.3
+     - 80.3
    * - ``17-record``
      - proved
-     - 30.7
+     - 28.4
    * - ``17-join``
      - proved
-     - 71.9
+     - 69.2
    * - ``94``
      - proved
-     - 126.0
+     - 113.1
    * - ``bad-pass``
      - different
-     - 33.9
+     - 28.0
    * - ``bad-start``
      - different
-     - 30.7
+     - 24.3
    * - ``bad-3-lemma``
      - different
-     - 0.6
+     - 0.5
    * - ``bad-3``
      - different
-     - 3.7
+     - 3.3
    * - ``bad-3-gates``
      - different
-     - 20.8
+     - 20.4
    * - ``bad-17-south``
      - different
-     - 1.1
+     - 1.0
    * - ``bad-17-lemma``
      - different
      - 1.2
    * - ``bad-17-record``
      - different
-     - 0.3
+     - 0.4
    * - ``bad-17-join``
      - different
-     - 103.4
+     - 100.8
+   * - ``bad-10-read``
+     - different
+     - 2.5
+   * - ``bad-10-move``
+     - different
+     - 2.6
+   * - ``bad-10-gate``
+     - different
+     - 2.6
 
 Entry options
 -------------
@@ -290,8 +302,8 @@ What it does not prove
   behind the other three, which the interface forbids, shows the mutant
   different, since ``record_done`` then never comes, but that trace is some
   29,000 cycles deep. ``make mutant-proofs`` therefore still fails on these
-  two entries: 18 entries pass and these two fail (17 after 1,339.9 s,
-  17-streams after 1,347.7 s).
+  two entries: 22 entries pass and these two fail (17 after 1,346.2 s,
+  17-streams after 1,348.3 s).
 - The streams' rule itself is an interface rule. It is assumed, never
   checked, as are the partition's command rules of mutant 10.
 - The SRAM's behaviour behind mutant 10's read data assumption is argued.

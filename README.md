@@ -99,8 +99,9 @@ Open items and what was not checked in release 1.2.1:
   assumed in the joining miter, and that equality at the cut blocks gives
   equality at the ports, are argued. A bench copy that breaks the rule shows
   it different. Mutants 3, 8 and 94 are proved equivalent to the released
-  RTL at the top's ports, 3 in three parts whose joining step is argued
-  (`doc/mutant_proofs.rst`, run of 2026-12-23 on 88f9c0a: 18 entries
+  RTL at the top's ports, 3 in three parts whose joining step is argued,
+  and the partition's mutant 10 at the partition's ports
+  (`doc/mutant_proofs.rst`, run of 2026-12-23 on 7e27953: 22 entries
   passed, 2 failed). Until that run the script joined each entry's check
   terms without brackets, which had weakened the core's rule for mutant 3;
   it holds as written.
@@ -225,8 +226,12 @@ What is not checked, and why:
   netlists equal to the RTL in full.
 - Four of the top's mutants and one of the partition's survive sign-off's
   mutant check, within its bars. The top's four are argued equivalent at the
-  ports in `tb/README.rst`, not proved; the partition's one (the macro
-  enable held at 1) changes no port.
+  ports in `tb/README.rst` and proved as the item above gives. The
+  partition's one (the macro enable held at 1) is proved equivalent at the
+  partition's ports under its command rules, with the SRAMs and the blocks
+  behind the tap window cut. That the SRAMs' read data is equal after a
+  cycle in which the released SRAM was enabled is assumed in the miter and
+  argued from the SRAM's behaviour, and the command rules are assumed.
 - The top's hold slack at sign-off is +0.015 ns, at the fast corner, against
   the flow's own +0.044 ns on the same layout; the routed repair's margin of
   0.03 ns left 15 ps.
@@ -340,9 +345,10 @@ bench and model tests. `make signoff` builds and signs off the ECO'd top
 beside the other two levels (105 minutes with `--release` from a clean
 clone in run `release-1.2.1`), and `make clock-doc-eco` and `make power-doc-eco`
 regenerate the two notes from its run. `make mutant-proofs` runs the
-sequential equivalence of the top's four surviving mutants, outside CI, in
-about 31 minutes; it fails, since mutant 17 over the whole top ends
-undecided, though its parts under the streams' rule are proved.
+sequential equivalence of the top's four surviving mutants and the
+partition's one, outside CI, in about 35 minutes; it fails, since mutant 17
+over the whole top ends undecided, though its parts under the streams' rule
+are proved.
 
 ## Hand-off views
 
