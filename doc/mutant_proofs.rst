@@ -32,7 +32,9 @@ What it proves
   partition's command rules: proved at the partition's ports with the SRAMs
   and the blocks behind the tap window cut, given each copy's read data equal
   after a cycle in which the released SRAM was enabled. That step, which
-  joins the miter to the SRAM, is argued from the SRAM's behaviour.
+  joins the miter to the SRAM, is argued from the SRAM's behaviour. The
+  command rules are checked on the released top for each partition, from
+  the last core reset on.
 
 Mutant 17 under the streams' rule
 ---------------------------------
@@ -158,6 +160,35 @@ The sequencer keeps both rules: advances come four cycles apart in the fill
 and one every 16 commands in the replay, and the replay gate is open from the
 cycle before the start until two cycles after the last ``psum_valid``.
 
+We check both rules on the released top in entry ``10-rules``, from reset,
+for ``quad_rep_start[k]``, ``quad_rep_advance[k]`` and ``quad_cg_rep_en[k]``
+of each partition (k = 0 to 3). The model keeps the sequencer, the south
+strip, the beam sum, the search pass, the reset synchronizers and the
+partitions' replay, delay and adder tree units, and cuts every other block.
+No input rule of the top is needed. The lemma needs further terms to be
+inductive:
+
+- moves, commands and the replay gate follow the sequencer's state and count
+  (the start in the first fill cycle, an advance every four fill cycles and
+  with every 16th command);
+- during the replay the beam sum's sample count plus the commands in flight
+  in the partitions' valid stages equals the commands given, so the beam sum
+  counts the last partial 12 cycles after the last advance and the gate
+  closes two cycles later;
+- a search, whose end stops the replay clock, is over 132 cycles after its
+  start, and no stream has taken more than 132 beats of a record by then, so
+  a search never ends in a replay.
+
+``10-rules`` is proved by the first search in about a minute, on a model of
+362 registers after the clock model.
+
+The lemma's history of moves is cleared by a core reset, since the reset
+closes the replay gate at once. Entry ``10`` keeps its history through a
+reset, and in that form the rule is false on the top: ``bad-10-rules-reset``
+asserts ``rst_core_n`` in the cycle after a start. ``10-rules`` therefore
+proves the rules only from the last core reset on, which is less than ``10``
+assumes, so ``10`` does not name it under ``lemmas``.
+
 ``10`` is proved in about seven minutes: the first search ends undecided after
 292 s, and the property search then proves it in 86 s on 3,545 registers.
 With only the SRAMs cut (15,670 registers) the two searches, limited to
@@ -166,7 +197,9 @@ gave no gain (324 s under the same limit), so it stays in the miter.
 
 Checked by ``10``, given the command rules and the read data assumption: the
 inputs of every cut block are equal in both copies, and the SRAMs' pins meet
-the terms above in every cycle.
+the terms above in every cycle. Checked by ``10-rules``: both command rules on
+the released top, for every partition, in every cycle after the last core
+reset.
 
 Argued, not checked:
 
@@ -179,8 +212,14 @@ Argued, not checked:
   the assumption. This rests on the SRAM's behaviour (a read with ``enable``
   high and ``write`` low updates ``rdata`` at the edge, with ``enable`` low
   ``rdata`` holds), not on a model of the macro.
-- The command rules are interface rules and are assumed, not checked on the
-  top's sequencer.
+- The step that joins ``10-rules`` to the assumption of ``10``. Entry ``10``
+  models one ``rxbf_quad``, whose command inputs are the top's signals for
+  its k, and the lemma covers those of all four partitions.
+- A core reset in the three cycles after a move, which ``10`` assumes away.
+  The reset reaches both copies' partitions in the same step and clears the
+  replay unit's fetch, capture and shift stages, so no row fetched before it
+  is captured or shifted into the window. From the reset on, ``10-rules``
+  holds.
 - Equality at the cut blocks gives equality at the partition's ports, as for
   every entry with cut blocks.
 
@@ -272,6 +311,27 @@ on 2026-12-23: 22 entries passed and 2 failed.
      - different
      - 2.6
 
+The entries of the command rules come from a run of the same command on
+commit 5229e29, with only ``10-rules``, ``bad-10-rules`` and
+``bad-10-rules-reset`` named, from 09:26:59 to 09:27:57 UTC on 2026-12-23:
+3 entries passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Entry
+     - Verdict
+     - Time (s)
+   * - ``10-rules``
+     - proved
+     - 57.8
+   * - ``bad-10-rules``
+     - different
+     - 11.9
+   * - ``bad-10-rules-reset``
+     - different
+     - 5.1
+
 Entry options
 -------------
 
@@ -305,15 +365,16 @@ What it does not prove
   two entries: 22 entries pass and these two fail (17 after 1,346.2 s,
   17-streams after 1,348.3 s).
 - The streams' rule itself is an interface rule. It is assumed, never
-  checked, as are the partition's command rules of mutant 10.
+  checked. The partition's command rules of mutant 10 are checked on the top
+  only from the last core reset on.
 - The SRAM's behaviour behind mutant 10's read data assumption is argued.
   No entry models the macro.
 
 Checks of the check
 -------------------
 
-The same file holds twelve entries that must come out against the proof: three
-mutants that do show (``bad-pass``, ``bad-start`` at the ports, and
+The same file holds fourteen entries that must come out against the proof:
+three mutants that do show (``bad-pass``, ``bad-start`` at the ports, and
 ``bad-17-south`` at the south strip, with its partition delay one stage
 short), two miters with a term or an assumption that does matter
 (``bad-3``, ``bad-17-record`` with extra beats allowed while the record is
@@ -323,7 +384,11 @@ are checked on a broken strip (``bad-3-lemma``, ``bad-3-gates``, and
 ``bad-17-lemma``, whose south strip leaves the beat of the accepting cycle
 uncounted), and three copies of the miter of mutant 10, each with one
 assumption dropped (``bad-10-read`` with ``rdata`` free in every cycle,
-``bad-10-move`` and ``bad-10-gate`` each without one command rule). Each is
+``bad-10-move`` and ``bad-10-gate`` each without one command rule), and two
+checks of ``10-rules`` on a copy whose record ends after four beats, so that
+a replay starts some 15 cycles after reset (``bad-10-rules``, with the false
+rule that no move comes in the four cycles after one, and
+``bad-10-rules-reset``, with the history kept through a core reset). Each is
 expected to be shown different or to fail, so a miter or a lemma check that
 could not fail would show here. ``bad-17-join`` also shows
 that the assumptions of ``17-join`` leave the mutated side free to differ.
