@@ -231,7 +231,10 @@ What is not checked, and why:
   partition's ports under its command rules, with the SRAMs and the blocks
   behind the tap window cut. That the SRAMs' read data is equal after a
   cycle in which the released SRAM was enabled is assumed in the miter and
-  argued from the SRAM's behaviour, and the command rules are assumed.
+  argued from the SRAM's behaviour. The command rules are checked on the
+  released top for each partition from the last core reset on. A core reset
+  in the three cycles after a replay move, and the step that joins the check
+  on the top to the partition's proof, are argued.
 - The top's hold slack at sign-off is +0.015 ns, at the fast corner, against
   the flow's own +0.044 ns on the same layout; the routed repair's margin of
   0.03 ns left 15 ps.
