@@ -184,8 +184,8 @@ inductive:
 
 The lemma's history of moves is cleared by a core reset, since the reset
 closes the replay gate at once. Entry ``10`` keeps its history through a
-reset, and in that form the rule is false on the top: ``bad-10-rules-reset``
-asserts ``rst_core_n`` in the cycle after a start. ``10-rules`` therefore
+reset, and in that form the rule is false on the top: the trace of
+``bad-10-rules-reset`` asserts ``rst_core_n`` in the cycle after a start. ``10-rules`` therefore
 proves the rules only from the last core reset on, which is less than ``10``
 assumes, so ``10`` does not name it under ``lemmas``.
 
