@@ -1,6 +1,12 @@
 .DEFAULT_GOAL := all
 SHELL := bash
 
+# The released testbench stays as it is; the patches in eco/bench/ are applied to
+# a copy in build/bench/, which the top's sign-off configuration names.
+BENCH_DIR := build/bench
+BENCH_PATCHES := $(sort $(wildcard eco/bench/*.patch))
+BENCH_TB := $(BENCH_DIR)/tb/rxbf_tb.sv
+
 include tools/synth.mk
 -include tools/layout.mk
 include scripts/checks.mk
@@ -10,7 +16,7 @@ SIGNOFF ?= signoff
 .PHONY: all check model-test bench bench-quad bench-quad-random bench-top synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
 	signoff-quad signoff-quad-slack views views-gds views-netlist views-spef views-sdc views-check views-sdc-check \
-	views-update python-packages drc-extra-quad drc-extra-top drc-extra-eco
+	views-update python-packages drc-extra-quad drc-extra-top
 
 # Every result in flow order: the partition first, its views, then the top.
 all: model-test bench synth equiv layout-quad-place equiv-placed early-quad crossings-quad layout-quad-detail \
@@ -18,7 +24,7 @@ all: model-test bench synth equiv layout-quad-place equiv-placed early-quad cros
 
 # The steps that every landing must pass, in order; the same list runs in CI.
 check: python-packages
-	bash scripts/run_checks.sh model-test bench-quad bench-quad-random bench-top eco-model-test eco-bench-ci \
+	bash scripts/run_checks.sh model-test bench-sources bench-quad bench-quad-random bench-top \
 	    synth-quad layout-quad-place equiv-placed \
 	    early-quad crossings-quad layout-quad-views synth-top early-top check-floorplan check-floorplan-bad
 
@@ -44,7 +50,7 @@ bench-quad-random:
 	BENCH_FILES=tb/rxbf_quad_macro_watch.sv BENCH_PLUSARGS=+watch_macros bash tb/random_starts.sh designs/rxbf_quad.json
 
 # The top's too, with its coverage.
-bench-top:
+bench-top: $(BENCH_TB)
 	$(SIGNOFF) run signoff/rxbf.toml --only lock,design,bench,coverage,mutants --out build/signoff-rxbf-bench
 
 # SYNTHESIS
@@ -79,8 +85,9 @@ early-quad:
 early-quad-synth: $(QUAD_NETLIST)
 	$(SIGNOFF) run signoff/rxbf_quad.toml --early $(QUAD_NETLIST) --out build/signoff-rxbf_quad-early-synth
 
-early-top: $(TOP_NETLIST)
-	$(SIGNOFF) run signoff/rxbf.toml --early $(TOP_NETLIST) --out build/signoff-rxbf-early
+early-top: $(TOP_NETLIST) $(BENCH_TB)
+	$(SIGNOFF) run signoff/rxbf.toml --early $(TOP_NETLIST) -D quad_views=build/layout/views/rxbf_quad \
+		--out build/signoff-rxbf-early
 
 # CROSSINGS
 # Judged on the placed partition, whose scan chains are stitched, in place of the final layout.
@@ -107,10 +114,6 @@ drc-extra-quad:
 drc-extra-top:
 	$(SIGNOFF) run signoff/rxbf.drc.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only drc --out build/signoff-drc-extra/rxbf
 
-drc-extra-eco:
-	$(SIGNOFF) run signoff/rxbf_saturation.drc.toml -D quad_run=$(SIGNOFF_QUAD_OUT) --only drc \
-		--out build/signoff-drc-extra/rxbf_saturation
-
 # HAND-OFF VIEWS
 # Built into build/views/ from the routed layout, ahead of the top's whole
 # sign-off run, whose rebuilt check compares the committed views in views/ with
@@ -126,7 +129,9 @@ VIEWS_CONFIG ?= signoff/rxbf.toml
 VIEWS_COMMITTED ?= views
 VIEWS_TOP_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/base
 VIEWS_QUAD_LAYOUT := build/layout/results/ihp-sg13g2/rxbf_quad/base
-VIEWS_QUAD_ABSTRACT := build/layout/views/rxbf_quad
+# The partition's views whose reset arcs hold its clock insertion delay (make layout-quad-reset-views).
+VIEWS_QUAD_ABSTRACT := build/layout/views/rxbf_quad_resets
+VIEWS_RESET_ARCS ?= 1
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES := func shift
 VIEWS_SDC := $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_MODES:%=rxbf_$(corner).%.sdc))
@@ -210,58 +215,13 @@ views-update: views
 
 -include tools/views.mk
 
-# ECO RELEASE 1.2
-# The frozen design's sources stay as they are; the patches in eco/ are applied
-# to a copy, whose reference model writes the bench's expected frames again.
-ECO_DIR := build/eco
-ECO_SRC := $(ECO_DIR)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_DESIGN := $(ECO_DIR)/design.json
+# BENCH
+.PHONY: bench-sources mutant-proofs
 
-.PHONY: eco eco-sources eco-bench eco-bench-ci eco-start eco-model-test fourstate-eco mutant-proofs
+bench-sources: $(BENCH_TB)
 
-# The ECO'd top of release 1.2, once make layout-quad-final layout-top-final has
-# rebuilt release 1.1's routed top, which eco-start checks.
-eco: layout-eco
-
-# The ECO starts from release 1.1's routed top as the frozen scripts rebuild it,
-# which must be the database of run release-1.1 byte for byte.
-RELEASE_1_1_TOP_DEF_SHA256 := 7ed98c5bd5e5f38c00fabdb27651e9b2cf4bcf4dfea8a72155818dd2ab30661e
-ECO_START_DEF ?= $(TOP_RESULTS)/6_final.def
-
-eco-start:
-	echo "$(RELEASE_1_1_TOP_DEF_SHA256)  $(ECO_START_DEF)" | sha256sum --check --strict
-
-# Hand-off views of the ECO'd top, built as the frozen top's are; views/saturation
-# holds the committed copies. The ECO'd top reads the partition views whose reset
-# arcs hold the partition's clock insertion delay (make layout-quad-reset-views),
-# and its own views and their check carry the same correction.
-ECO_LAYOUT := build/layout/results/ihp-sg13g2/rxbf/saturation
-ECO_VIEWS_VARS = VIEWS_DIR=$(ECO_DIR)/views VIEWS_TOP_RUN=build/signoff-views/rxbf_saturation \
-	VIEWS_TOP_LAYOUT=$(ECO_LAYOUT) VIEWS_CONFIG=signoff/rxbf_saturation.toml VIEWS_COMMITTED=views/saturation \
-	SIGNOFF_TOP_OUT=$(SIGNOFF_ECO_OUT) VIEWS_QUAD_ABSTRACT=build/layout/views/rxbf_quad_resets VIEWS_RESET_ARCS=1
-
-.PHONY: eco-views eco-views-update eco-views-signed-off
-
-eco-views:
-	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
-
-eco-views-update:
-	$(MAKE) --no-print-directory views-update $(ECO_VIEWS_VARS)
-
-eco-views-signed-off:
-	$(MAKE) --no-print-directory views-signed-off $(ECO_VIEWS_VARS)
-
-eco-sources: $(ECO_DESIGN)
-
-$(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_sources.py design.json $(TOP_RTL) $(wildcard tb/*.sv model/*.py tests/*.py tests/cases/*.hex)
-	python3 scripts/eco_sources.py --out $(ECO_SRC) --design $@ $(ECO_PATCHES)
-
-eco-model-test: python-packages $(ECO_DESIGN)
-	python3 -m pytest -q $(ECO_SRC)/tests/test_model.py $(ECO_SRC)/tests/test_saturation.py
-
-fourstate-eco: $(ECO_DESIGN)
-	FOURSTATE_DESIGN=$(ECO_DESIGN) FOURSTATE_OUT=$(ECO_DIR)/fourstate bash tools/fourstate.sh
+$(BENCH_TB): $(BENCH_PATCHES) scripts/bench_sources.py $(wildcard tb/* tb/models/*)
+	python3 scripts/bench_sources.py --out $(BENCH_DIR) $(BENCH_PATCHES)
 
 # The top's and the partition's surviving mutants of release 1.1 against the
 # released RTL, by sequential equivalence on a miter; outside CI, about 35
@@ -269,10 +229,3 @@ fourstate-eco: $(ECO_DESIGN)
 # streams' rule, and fails the target; its parts under the rule pass.
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --jobs 2
-
-# CI runs the ECO's bench on the patched RTL, without its coverage and mutants.
-eco-bench-ci: python-packages $(ECO_DESIGN)
-	$(SIGNOFF) run signoff/rxbf_saturation.toml --only lock,design,bench --out build/signoff-rxbf_saturation-ci
-
-eco-bench: python-packages $(ECO_DESIGN)
-	$(SIGNOFF) run signoff/rxbf_saturation.toml --only lock,design,bench,coverage,mutants --out build/signoff-rxbf_saturation-bench

@@ -72,7 +72,7 @@
   "bench": {
     "top": "rxbf_tb",
     "files": [
-      "tb/rxbf_tb.sv"
+      "build/bench/tb/rxbf_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -81,11 +81,11 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core",
+      "+test=reset_core,saturation_reset",
       "+test=reset_sys",
       "+test=reset_cfg",
       "+test=ring",
-      "+test=backpressure",
+      "+test=backpressure,saturation",
       "+test=early_trigger",
       "+test=search",
       "+test=fullscale",

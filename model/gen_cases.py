@@ -60,9 +60,9 @@ CONFIGS = [
     (0b101, 4, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 1),               # 0 workload, first ensemble
     (0b101, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 4, 2),               # 1 workload, corner set
     (0b100, 4, 4, 3, 16384, 18, 0x3C, 0, 0, 4, 2),               # 2 workload, replay off
-    (0b101, 1, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 0),               # 3 single pulse
+    (0b101, 1, 2, 2, 16384, 15, 0xFF, 0, 0, 0, 0),               # 3 single pulse, saturating
     (0b101, 1, 1, 3, 12000, 18, 0xF0, 0, 3, 2, 1),               # 4 single pulse, second set
-    (0b101, 2, 2, 2, 16384, 17, 0xFF, 0, 0, 0, 1),               # 5 pairs
+    (0b101, 2, 2, 2, 16384, 15, 0xFF, 0, 0, 0, 1),               # 5 pairs, saturating
     (0b101, 2, 4, 0, 20000, 16, 0x0F, 0, 2, 2, 2),               # 6 pairs, second set, clamping
     (0b101, 4, 3, 1, 16384, 17, 0xFF, 0, 0, 2, 1),               # 7 early triggers
     (0b111, 1, 4, 0, 16384, 18, 0xFF, 0xFFFFFFFF, 0, 0, 0),      # 8 search, sweeping
@@ -74,6 +74,9 @@ CONFIGS = [
     (0b101, 2, 2, 2, 14000, 0, 0xFF, 0, 0, 2, 0),                # 14 silence, every bit of the gate sums
     (0b111, 1, 1, 3, 16384, 18, 0xFF, 0xFFFFFFFF, 0, 0, 0),      # 15 search, set loaded at (1, 3)
     (0b101, 1, 3, 4, 16384, 17, 0xFF, 0, 0, 0, 1),               # 16 far tap of the last pair
+    (0b101, 16, 2, 2, 16384, 0, 0xFF, 0, 0, 0, 0),               # 17 sixteen pulses, every result saturates
+    (0b101, 1, 3, 1, 16384, 17, 0xFF, 0, 0, 2, 1),               # 18 single pulse, one result saturates
+    (0b101, 2, 2, 2, 16384, 0, 0xFF, 0, 0, 0, 1),                # 19 pairs, every result saturates
 ]
 
 # PARTS OF THE RUN meet
@@ -143,8 +146,8 @@ RUNS = {
         ("pulse_skipped", 1, 2), ("pulse", 1, 3, 0), ("pulse", 0, 4, 0), ("pulse", 0, 5, 0),
     ],
     "early_trigger": [
-        ("commit", 7), ("pulse", 0, 0, 1), ("pulse", 0, 1, 0), ("pulse", 0, 2, 2),
-        ("pulse", 0, 3, 0),
+        ("commit", 7), ("pulse", 1, 0, 1), ("pulse", 1, 1, 0), ("pulse", 1, 2, 2),
+        ("pulse", 1, 3, 0),
     ],
     "search": [
         ("commit", 8), ("pulse", 5, 0, 0), ("pulse", 5, 1, 0), ("pulse", 5, 2, 0),
@@ -162,6 +165,14 @@ RUNS = {
     "first_beat": [
         ("commit", 12), ("pulse", 0, 0, 0), ("pulse", 0, 1, 0), ("pulse", 0, 2, 0),
         ("pulse", 0, 3, 0),
+    ],
+    "saturation": (
+        [("commit", 17)] + [("pulse", 1, p, 0) for p in range(16)]
+        + [("commit", 18), ("pulse", 1, 1, 0), ("commit", 19), ("pulse_skipped", 0, 2),
+           ("commit", 18), ("pulse", 0, 3, 0), ("pulse", 2, 4, 0)]),
+    "saturation_reset": [
+        ("commit", 5), ("pulse", 1, 0, 0), ("pulse", 0, 1, 0), ("pulse", 1, 2, 0),
+        ("reset_core",), ("commit", 5), ("pulse", 2, 3, 0), ("pulse", 1, 4, 0),
     ],
     "meet": (COMMIT_ORDER + COMMIT_START + [("reset_core",)] + STATUS_READ + [("reset_core",)]
              + BANK_FREE + [("reset_core",)] + RESET_OVERLAP + RESET_COMMIT),
@@ -232,7 +243,7 @@ def describe(name, frames):
         print(f"{name:14s} frame {header >> 48 & 0xFFFF:3d} skipped {header >> 40 & 0xFF} "
               f"dropped {header >> 32 & 0xFF} lag-one {header >> 27 & 0x1F} "
               f"pulses {header >> 22 & 0x1F} set ({header >> 19 & 7}, {header >> 16 & 7}) "
-              f"best {header >> 12 & 0xF} below {header >> 11 & 1}")
+              f"best {header >> 12 & 0xF} below {header >> 11 & 1} saturated {header & 0x7FF}")
 
 
 def main():

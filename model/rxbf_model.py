@@ -26,6 +26,7 @@ Z_BITS = 16
 CORR_BITS = 32
 CORR_SHIFT = 5
 MAX_ENSEMBLE = 16
+SATURATED_MAX = 2047
 TILES = ((0, 0), (4, 0), (0, 4), (4, 4))
 
 COSINE = np.array(cosine_table(), dtype=np.int64)
@@ -35,7 +36,7 @@ __all__ = [
     "Config", "Tracker", "PassThrough", "PulseTrace", "package_taps",
     "stimulus", "stimulus_record", "constant_record", "write_sine_hex",
     "element_of", "pulse_datapath", "autocorrelation_update", "search_move",
-    "header_word", "pair_words", "round5",
+    "header_word", "pair_words", "round5", "saturated_results",
 ]
 
 
@@ -174,6 +175,7 @@ class PulseTrace:
     quadrature: np.ndarray        # Q[s, b]
     gate_sums: np.ndarray         # [gate, beam, I or Q] before the shift
     z: np.ndarray                 # [gate, beam, I or Q], 16 bits
+    saturated: np.ndarray = None  # [gate, beam], z clamped in I, Q or both
     first: bool = False
     lag_one: bool = False
     accumulated: bool = False
@@ -215,6 +217,12 @@ def integrate_gates(in_phase, quadrature, gate_start, gate_len, gate_shift):
     return sums, saturate(sums >> gate_shift, Z_BITS)
 
 
+def saturated_results(gate_sums, gate_shift):
+    shifted = np.asarray(gate_sums) >> gate_shift
+    limit = 1 << (Z_BITS - 1)
+    return ((shifted < -limit) | (shifted >= limit)).any(axis=-1)
+
+
 def pulse_datapath(record, config, set_column, set_row, taps):
     delays = set_delays(config.slope_x, config.slope_y, set_column, set_row)
     offsets = quadrant_offsets(delays)
@@ -229,7 +237,8 @@ def pulse_datapath(record, config, set_column, set_row, taps):
                                    config.gate_len, config.gate_shift)
     assert fits_signed(gate_sums, GATE_ACC_BITS)
     return PulseTrace(set_column, set_row, delays, offsets, whole, fraction, clamped,
-                      partials, beam_sums, in_phase, quadrature, gate_sums, z)
+                      partials, beam_sums, in_phase, quadrature, gate_sums, z,
+                      saturated_results(gate_sums, config.gate_shift))
 
 
 # AUTOCORRELATION
@@ -265,7 +274,7 @@ def autocorrelation_update(bank, pair, z_in_phase, z_quadrature, first, lag_one)
 # RESULT FRAME
 
 def header_word(frame_number, skipped, dropped, lag_one, pulses, set_column, set_row,
-                best_beam, below_threshold):
+                best_beam, below_threshold, saturated=0):
     return ((frame_number & 0xFFFF) << 48
             | min(skipped, 255) << 40
             | min(dropped, 255) << 32
@@ -274,7 +283,8 @@ def header_word(frame_number, skipped, dropped, lag_one, pulses, set_column, set
             | (set_column & 7) << 19
             | (set_row & 7) << 16
             | (best_beam & 0xF) << 12
-            | int(below_threshold) << 11)
+            | int(below_threshold) << 11
+            | min(saturated, SATURATED_MAX))
 
 
 def pair_words(r0, z_in_phase, z_quadrature, r1_real, r1_imag):
@@ -334,6 +344,7 @@ class Tracker:
         self.bank = Bank()
         self.lag_one_count = 0
         self.dropped_in_ensemble = 0
+        self.saturated_in_ensemble = 0
         self.skipped_since_frame = 0
         self.frame_number = 0
         self.frames_waiting = 0
@@ -399,6 +410,7 @@ class Tracker:
             self.ensemble_row = self.set_row
             self.lag_one_count = 0
             self.dropped_in_ensemble = 0
+            self.saturated_in_ensemble = 0
             if self.ensemble_skipped:
                 self.skipped_since_frame += 1
                 self.skipped_total = min(self.skipped_total + 1, 0xFFFF)
@@ -420,6 +432,7 @@ class Tracker:
                     autocorrelation_update(self.bank, 16 * g + b, int(trace.z[g, b, 0]),
                                            int(trace.z[g, b, 1]), trace.first, trace.lag_one)
             self.lag_one_count += int(trace.lag_one)
+            self.saturated_in_ensemble += int(trace.saturated.sum())
 
         self.position += 1
         if self.position < self.ensemble_len:
@@ -436,7 +449,7 @@ class Tracker:
         words = [header_word(self.frame_number, self.skipped_since_frame,
                              self.dropped_in_ensemble, self.lag_one_count,
                              self.ensemble_len, self.ensemble_column, self.ensemble_row,
-                             best, below)]
+                             best, below, self.saturated_in_ensemble)]
         for pair in range(PAIRS):
             words.extend(pair_words(self.bank.r0[pair], self.bank.z_in_phase[pair],
                                     self.bank.z_quadrature[pair], self.bank.r1_real[pair],

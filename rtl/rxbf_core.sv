@@ -102,6 +102,8 @@ module rxbf_core
   logic        header_bank;
   logic [31:0] header_fields;
   logic [1:0]  bank_full;
+  logic        saturated;
+  logic [10:0] saturations;
 
   rxbf_seq u_seq (
     .clk             (clk_core),
@@ -144,6 +146,8 @@ module rxbf_core
     .header_bank     (header_bank),
     .header_fields   (header_fields),
     .bank_full       (bank_full),
+    .saturated       (saturated),
+    .saturations     (saturations),
     .dropped         (status.dropped),
     .skipped         (status.skipped),
     .pulse_cycles    (status.pulse_cycles)
@@ -203,6 +207,7 @@ module rxbf_core
 
   rxbf_gates u_gates (
     .clk       (replay_clk),
+    .clk_core  (clk_core),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
     .start     (replay_start),
@@ -214,7 +219,8 @@ module rxbf_core
     .iq_valid  (iq_valid),
     .hold_index(hold_index),
     .hold_z    (hold_z),
-    .gate_end  (gate_end)
+    .gate_end  (gate_end),
+    .saturated (saturated)
   );
 
   // AUTOCORRELATION
@@ -291,6 +297,7 @@ module rxbf_core
     .header_fields(header_fields),
     .frame_ready  (search_done),
     .frame_fields ({best_beam, below}),
+    .saturations  (saturations),
     .bank_full    (bank_full),
     .readout_read (readout_read),
     .readout_bank (readout_bank),

@@ -3,6 +3,7 @@ module rxbf_gates
   import rxbf_pkg::*;
 (
   input  logic                          clk,          // replay region clock
+  input  logic                          clk_core,
   input  logic                          rst_n,
   input  logic                          test_mode,
   input  logic                          start,
@@ -14,7 +15,8 @@ module rxbf_gates
   input  logic                          iq_valid,
   input  logic [3:0]                    hold_index,
   output logic [2*Z_W-1:0]              hold_z,       // zI in the upper half
-  output logic                          gate_end      // result of beam 0 enters the bank
+  output logic                          gate_end,     // result of beam 0 enters the bank
+  output logic                          saturated     // the result the bank took was clamped
 );
 
   // GATE OF THE NEXT STEP
@@ -152,6 +154,19 @@ module rxbf_gates
 
   assign z_in_phase = saturate(shifted_in_phase);
   assign z_quadrature = saturate(shifted_quadrature);
+
+  // SATURATION FLAG
+  function automatic logic clamped(input logic signed [GATE_ACC_W-1:0] value);
+    return (value > GATE_ACC_W'(2 ** (Z_W - 1) - 1)) || (value < -GATE_ACC_W'(2 ** (Z_W - 1)));
+  endfunction
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= final_valid & (clamped(shifted_in_phase) | clamped(shifted_quadrature));
+    end
+  end
 
   // HOLDING BANK
   logic [2*Z_W-1:0] hold [BEAMS];

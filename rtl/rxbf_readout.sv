@@ -8,6 +8,7 @@ module rxbf_readout (
   input  logic [31:0]  header_fields,    // header bits 47:16
   input  logic         frame_ready,      // search done, the bank holds a whole frame
   input  logic [4:0]   frame_fields,     // header bits 15:11
+  input  logic [10:0]  saturations,      // header bits 10:0
   output logic [1:0]   bank_full,
   output logic         readout_read,
   output logic         readout_bank,
@@ -33,7 +34,7 @@ module rxbf_readout (
 
   state_t           state;
   logic [8:0]       row;                 // next row to read, 256 after the last
-  logic [1:0][36:0] header;
+  logic [1:0][47:0] header;
   logic [15:0]      frame_number;
   logic             offering;
   logic             taken;
@@ -43,6 +44,7 @@ module rxbf_readout (
     logic        fields_clk;
     logic [31:0] fields;
     logic [4:0]  search_fields;
+    logic [10:0] saturation_fields;
 
     rxbf_clock_gate u_gate (
       .clk        (clk),
@@ -67,7 +69,15 @@ module rxbf_readout (
       end
     end
 
-    assign header[i] = {fields, search_fields};
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        saturation_fields <= '0;
+      end else if (header_load && header_bank == 1'(i)) begin
+        saturation_fields <= saturations;
+      end
+    end
+
+    assign header[i] = {fields, search_fields, saturation_fields};
   end
 
   // Frames leave in the order they were formed, so the frame on offer is the oldest
@@ -80,7 +90,7 @@ module rxbf_readout (
   assign taken = fifo_valid & fifo_ready;
   assign fifo_first = (state == HEADER);
   assign fifo_last = (state == ROW) & row[8];
-  assign fifo_data = (state == HEADER) ? {frame_number, header[readout_bank], 11'd0} : readout_rdata;
+  assign fifo_data = (state == HEADER) ? {frame_number, header[readout_bank]} : readout_rdata;
   assign readout_read = taken & ~row[8];
   assign readout_addr = row[7:0];
 

@@ -49,6 +49,8 @@ module rxbf_seq
   output logic                        header_bank,
   output logic [31:0]                 header_fields,
   input  logic [1:0]                  bank_full,
+  input  logic                        saturated,
+  output logic [10:0]                 saturations,
 
   output logic [15:0]                 dropped,
   output logic [15:0]                 skipped,
@@ -421,6 +423,17 @@ module rxbf_seq
     end else begin
       header_fields <= {ensemble_skipped, ensemble_drops_next, lag_count_next, cfg.ens_len,
                         set_x, set_y};
+    end
+  end
+
+  // SATURATION COUNT
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      saturations <= '0;
+    end else if (state == START && cfg.replay && starting && bank_available) begin
+      saturations <= '0;
+    end else if (engine_owns && saturated && saturations != 11'h7FF) begin
+      saturations <= saturations + 1'b1;
     end
   end
 

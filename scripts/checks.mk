@@ -5,7 +5,6 @@ CHECK_QUAD_SOURCE ?= $(QUAD_RESULTS)
 CHECK_TOP_SOURCE ?= $(TOP_RESULTS)
 SIGNOFF_QUAD_OUT ?= build/signoff/rxbf_quad
 SIGNOFF_TOP_OUT ?= build/signoff/rxbf
-SIGNOFF_ECO_OUT ?= build/signoff/rxbf_saturation
 # A flow folder needs the DEF of its latest stage.
 STAGE_DEFS = $(if $(findstring signoff,$(CHECK_QUAD_SOURCE) $(CHECK_TOP_SOURCE)),,stage-defs)
 
@@ -13,8 +12,7 @@ STAGE_DEFS = $(if $(findstring signoff,$(CHECK_QUAD_SOURCE) $(CHECK_TOP_SOURCE))
 
 .PHONY: signoff signoff-checks signoff-run-quad signoff-run-top clock-report clock-report-quad flat-timing \
 	scan-shift scan-shift-quad scan-shift-top gated-flops-quad idle-power fourstate checks-bad \
-	clock-doc power-doc signoff-run-eco clock-report-eco flat-timing-eco scan-shift-eco idle-power-eco \
-	clock-doc-eco power-doc-eco
+	clock-doc power-doc
 
 clock-report-quad: $(STAGE_DEFS)
 	python3 scripts/clock_report.py --top rxbf_quad --source rxbf_quad=$(CHECK_QUAD_SOURCE)
@@ -39,9 +37,9 @@ scan-shift-top: $(STAGE_DEFS)
 gated-flops-quad:
 	python3 scripts/gated_flops.py $(QUAD_RESULTS)/6_final.v
 
-# Release 1.1's final netlists by name, since the ECO'd top's is newer.
-idle-power:
-	python3 scripts/idle_power.py --netlist $(TOP_RESULTS)/6_final.v --netlist $(QUAD_RESULTS)/6_final.v
+idle-power: $(BENCH_TB)
+	python3 scripts/idle_power.py --netlist $(TOP_RESULTS)/6_final.v --netlist $(QUAD_RESULTS)/6_final.v \
+		--bench $(BENCH_TB)
 
 # REPORTS
 # Documents generated from two whole sign-off runs that stand in their folders, named by
@@ -52,20 +50,11 @@ clock-doc:
 	python3 scripts/clock_doc.py --source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
 		--run "$(RUN_NAME)" --work build/clock-doc --doc doc/clock_report.rst
 
-power-doc:
+power-doc: $(BENCH_TB)
 	python3 scripts/idle_power.py --source rxbf=$(SIGNOFF_TOP_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
-		--run "$(RUN_NAME)" --work build/power/signoff --doc doc/power_report.rst
+		--bench $(BENCH_TB) --run "$(RUN_NAME)" --work build/power/signoff --doc doc/power_report.rst
 
-# The same reports of release 1.2, from the ECO'd top's whole run in place of release 1.1's.
-clock-doc-eco:
-	python3 scripts/clock_doc.py --source rxbf=$(SIGNOFF_ECO_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
-		--run "$(RUN_NAME)" --work build/clock-doc-eco --doc doc/clock_report.rst
-
-power-doc-eco:
-	python3 scripts/idle_power.py --source rxbf=$(SIGNOFF_ECO_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
-		--bench $(ECO_SRC)/tb/rxbf_tb.sv --run "$(RUN_NAME)" --work build/power/signoff-eco --doc doc/power_report.rst
-
-fourstate:
+fourstate: $(BENCH_TB)
 	bash tools/fourstate.sh
 
 # Each bad case must fail its check; this target passes only if every one does.
@@ -92,49 +81,15 @@ signoff-run-quad:
 signoff-run-top:
 	$(SIGNOFF) run signoff/rxbf.toml -D quad_run=$(SIGNOFF_QUAD_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) --out $(SIGNOFF_TOP_OUT)
 
-signoff-run-eco:
-	$(SIGNOFF) run signoff/rxbf_saturation.toml -D quad_run=$(SIGNOFF_QUAD_OUT) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) \
-		--out $(SIGNOFF_ECO_OUT)
-
-# THE ECO'D TOP
-# The same project checks on release 1.2's top, from its whole sign-off run and
-# the partition's.
-ECO_CHECKS_OUT := build/checks/saturation
-
-clock-report-eco:
-	python3 scripts/clock_report.py --top rxbf --source rxbf=$(SIGNOFF_ECO_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
-		--out $(ECO_CHECKS_OUT)/clock
-
-flat-timing-eco:
-	python3 scripts/flat_timing.py --source rxbf=$(SIGNOFF_ECO_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
-		--out $(ECO_CHECKS_OUT)/flat
-
-# The workload of the ECO's patched bench on the ECO'd top and the partition.
-idle-power-eco:
-	python3 scripts/idle_power.py --source rxbf=$(SIGNOFF_ECO_OUT) --source rxbf_quad=$(SIGNOFF_QUAD_OUT) \
-		--bench $(ECO_SRC)/tb/rxbf_tb.sv --work build/power/saturation
-
-scan-shift-eco:
-	python3 scripts/scan_shift.py --design rxbf --source $(SIGNOFF_ECO_OUT) --chains $(ECO_LAYOUT)/scan_chains.json \
-		--partition-source $(SIGNOFF_QUAD_OUT) --partition-chains $(QUAD_RESULTS)/scan_chains.json --out $(ECO_CHECKS_OUT)/scan
-
 LAYOUT_CHECKS = gated-flops-quad+check-floorplan+check-floorplan-top+fourstate+checks-bad
 RUN_CHECKS = clock-report-quad+clock-report+flat-timing scan-shift-quad+scan-shift-top
 
-# Release 1.2 adds the ECO'd top: the partition's views with reset arcs, then its
-# layout from release 1.1's (whose repair rounds read sign-off's parasitics of
-# the top and the partition's whole run), its views, its whole run, and the same
-# project checks.
-ECO_LAYOUT_CHECKS = fourstate-eco+idle-power-eco
-ECO_RUN_CHECKS = eco-views-signed-off+clock-report-eco+flat-timing-eco+scan-shift-eco
-
 signoff: python-packages
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
-		layout-quad-final layout-top-final+signoff-run-quad layout-quad-reset-views layout-eco views+eco-views \
-		signoff-run-top+signoff-run-eco+$(LAYOUT_CHECKS) \
-		views-signed-off+idle-power+$(ECO_LAYOUT_CHECKS)+$(ECO_RUN_CHECKS)+$(RUN_CHECKS)
+		bench-sources layout-quad-final layout-top-final+signoff-run-quad layout-quad-reset-views views \
+		signoff-run-top+$(LAYOUT_CHECKS) views-signed-off+idle-power+$(RUN_CHECKS)
 
 # The project's checks alone, on two whole runs that stand in their folders.
 signoff-checks: python-packages
 	CHECK_QUAD_SOURCE=$(SIGNOFF_QUAD_OUT) CHECK_TOP_SOURCE=$(SIGNOFF_TOP_OUT) bash scripts/run_checks.sh \
-		$(LAYOUT_CHECKS)+idle-power+$(ECO_LAYOUT_CHECKS) $(ECO_RUN_CHECKS)+$(RUN_CHECKS)
+		bench-sources $(LAYOUT_CHECKS)+idle-power views-signed-off+$(RUN_CHECKS)

@@ -2,7 +2,8 @@ include = "signoff/rxbf.limits.toml"
 design = "design.json"
 
 [vars]
-quad_views = "build/layout/views/rxbf_quad"
+# The partition's views whose reset arcs hold its clock insertion delay (make layout-quad-reset-views)
+quad_views = "build/layout/views/rxbf_quad_resets"
 layout = "build/layout/results/ihp-sg13g2/rxbf/base"
 final = "6_final"
 # The partition's whole run, which make signoff writes here; -D quad_run=FOLDER names another.
