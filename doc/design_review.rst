@@ -92,7 +92,8 @@ in ``tests/test_model.py``.
        write a bank whose readout is pending.
      - serious
      - A bank is freed only when its readout has ended. An ensemble that finds
-       no free bank is skipped and counted in the next frame.
+       no free bank is skipped and counted in the header of the next ensemble
+       that forms a frame.
      - bench run ``backpressure``
    * - R10
      - OCV on the uncommon clock paths, a partition's own skew, root spread

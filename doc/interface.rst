@@ -183,7 +183,8 @@ word 2p+2 is row 2p+1 of pair p = 16 g + b (gate g, beam b).
    * - 63:48
      - frame number, from 0 after ``rst_core_n``, wrapping
    * - 47:40
-     - ensembles skipped since the previous frame, saturating at 255
+     - ensembles skipped between the previous accumulated ensemble and this
+       one, saturating at 255
    * - 39:32
      - triggers dropped during this ensemble, saturating at 255
    * - 31:27
@@ -253,11 +254,11 @@ has been taken, so the result FIFO never holds words of two frames.
 
 Two memory banks hold the autocorrelation, one accumulating while the other
 is read out. A bank is freed when the last word of its frame has been taken.
-An ensemble whose first pulse finds no free bank is not accumulated: it
-forms no frame and is counted in the next frame's header and in
-``SKIPPED``. A first trigger sampled two ``clk_core`` cycles or more after the
-``clk_sys`` edge that takes the last word finds that bank free, and one
-sampled before that edge does not.
+An ensemble whose first pulse finds no free bank is not accumulated and
+forms no frame. It is counted in ``SKIPPED`` and in the header of the next
+ensemble that forms a frame. A first trigger sampled two ``clk_core`` cycles
+or more after the ``clk_sys`` edge that takes the last word finds that bank
+free, and one sampled before that edge does not.
 
 A reset of one domain alone:
 
@@ -636,7 +637,8 @@ Pulses and results
    * - an ensemble's first trigger while both banks hold frames that are not
        taken
      - the ensemble is skipped: its pulses run and count towards its length,
-       and it shows in ``SKIPPED`` and in the next header
+       and it is counted in ``SKIPPED`` and in the header of the next
+       ensemble that forms a frame
      - ``backpressure``
    * - an ensemble's first trigger around the clk_sys edge that takes the last
        word of a frame, while the other bank is full

@@ -373,8 +373,8 @@ so the next ensemble starts where it would have without the skip.
 The header counts the triggers dropped from the ensemble's first accepted
 trigger to the last autocorrelation update of its last pulse. Triggers
 dropped in a pulse recorded without replay, or in a skipped ensemble, show
-only in ``DROPPED``. The skipped count covers the ensembles skipped since
-the previous frame was formed.
+only in ``DROPPED``. The skipped count covers the ensembles skipped between
+the previous accumulated ensemble and this one.
 
 Saturation count
 ----------------
