@@ -283,8 +283,8 @@ Pass-through
 
 ``raw_out_valid`` in cycle c equals ``raw_in_valid`` in cycle c - 3.
 ``raw_out_data`` in cycle c equals the ``raw_in_data`` of the last cycle up to
-c - 3 in which ``raw_in_valid`` was high, and zero if there was none since
-``rst_core_n``.
+c - 3 in which ``raw_in_valid`` was high, and zero if no input has been
+taken since ``rst_core_n``.
 
 Scan chains
 ~~~~~~~~~~~
@@ -389,8 +389,10 @@ read-only or unmapped, or ``clk_core`` is in reset. Refused
 writes are counted in ``REFUSED``. Reads of unmapped addresses return zero
 and set done. Other frames pass unchanged.
 
-A node writes its register, or starts its commit, only once the whole frame
-has passed it. A frame cut short is passed on as it is and not acted on.
+A node writes its register or starts its commit only once the whole frame
+has passed it, so a frame cut short writes no register and starts no commit.
+It is passed on, but its byte 0 may carry done or refused, and a read's bytes
+2 and 3 may be replaced.
 After ``rst_cfg_n`` is released the ring takes frames from the sixth
 ``clk_cfg`` cycle on. A frame that reaches a node still in reset, or that a
 reset cuts, is dropped from that node on and does not come back in part.
@@ -399,25 +401,28 @@ A commit (node field ignored) copies every node's shadow registers into its
 staging registers, which take effect together at the first pulse of the next
 ensemble. The top node sets done, or sets refused when the top's commit is
 pending, a shadow register is out of range (below), or ``clk_core`` is in
-reset. Each quadrant node then commits unless refused is set. The top starts
-its own copy when the frame comes back through the top, after every quadrant
-node has started its copy. A node's ``COMMIT_STATUS.pending`` is high from
-the commit until its copy is done; shadow writes to it are refused meanwhile.
-The top's pending bit falls within eight ``clk_cfg`` cycles after the last
-byte of the commit frame has left ``ring_out``. A frame that comes back with
-refused set by a quadrant node ends the commit at the top without a copy.
+reset. Each quadrant node then commits unless refused is set. A quadrant
+node never refuses a commit. The top starts its own copy when the frame comes
+back through the top, after every quadrant node has started its copy. A
+node's ``COMMIT_STATUS.pending`` is high from the commit until its copy is
+done, and shadow writes to it are refused meanwhile. A quadrant's pending bit
+falls within eight ``clk_cfg`` cycles after its node takes the commit frame's
+last byte, and the top's within eight ``clk_cfg`` cycles after that byte has
+left ``ring_out``.
 A commit in flight when either reset asserts is abandoned: staging keeps its
 value, pending clears, and no copy follows the release.
 
-Commits and writes are refused while ``rst_core_n`` is asserted. Counting
-the first rising edge of ``clk_cfg`` after its release as edge 1, the top node
-refuses a write whose byte 0 it takes at edge 2 or earlier and carries out one
-from edge 3 on, and it refuses a commit up to edge 6 and takes one from edge 7
-on. A release too close to edge 1 for the synchronizer's recovery time counts
-from edge 2. A commit that the top takes up withdraws a staged configuration
-that has not been applied yet. If that commit is then refused by a quadrant
-node or abandoned, nothing is applied until a later commit completes, so no
-ensemble runs with the staging of two commits. A quadrant node that took an
+Counting the first rising edge of ``clk_cfg`` after the release of
+``rst_core_n`` as edge 1, the top node refuses a write whose byte 0 it takes
+at edge 2 or earlier and carries out one from edge 3 on, and it refuses a
+commit up to edge 6 and takes one from edge 7 on. A release too close to
+edge 1 for the synchronizer's recovery time counts from edge 2. A commit that
+the top takes up withdraws a staged configuration that has not been applied
+yet. The top takes a commit up at the ``clk_cfg`` edge after the one that
+takes its byte 3, and for a ``rst_cfg_n`` within three ``clk_core`` cycles
+after that edge the order is free. If that commit is then abandoned, nothing
+is applied until a later commit completes, so no ensemble runs with the
+staging of two commits. A quadrant node that took an
 abandoned commit after a short ``clk_core`` reset may still copy it into its
 staging, but no apply uses that copy. A staged commit survives ``rst_cfg_n``
 and is applied as usual. ``rst_core_n`` drops it and returns the
@@ -436,8 +441,8 @@ the read frame at ``ring_in_data``. While ``clk_core`` is in reset the
 snapshot keeps its last values, and the first frame that the ring takes after
 ``rst_cfg_n`` already reads a renewed snapshot.
 
-``COMMIT_STATUS`` bit 1 is set when a commit is refused, at the top for any
-reason or by a quadrant node, and cleared when the top takes up a commit.
+``COMMIT_STATUS`` bit 1 is set when the top refuses a commit, for any
+reason, and cleared when the top takes up a commit.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -799,25 +804,31 @@ Resets
        return to their reset values
      - ``reset_cfg``
    * - ring frame in the first cycles after ``rst_cfg_n``
-     - a frame starting in the first cycle is dropped; one starting in the
-       sixth is taken
+     - a frame starting in the first cycle is dropped, one starting in the
+       second to fifth cycle is dropped or taken, whole, and one starting in
+       the sixth is taken
      - ``reset_cfg``
    * - ``rst_core_n`` while a commit travels the ring
      - the commit is abandoned: the top's pending bit falls at once, no copy
        follows the release, and the active configuration has its reset values
      - ``meet``
    * - write or commit while ``rst_core_n`` is asserted
-     - refused and counted, at the top and at every quadrant
+     - a write is refused and counted by its node, and a commit by the top.
+       A quadrant node sees the assertion through a synchronizer, so a write
+       that reaches it at one of the first three clk_cfg edges after the
+       assertion may still be carried out
      - ``reset_core``
    * - write or commit reaching the top right after the release of
        ``rst_core_n``
-     - a write taken at clk_cfg edge 2 or earlier is refused, and one from
-       edge 3 on is carried out; a commit is refused up to edge 6 and taken
-       from edge 7 on
+     - the top refuses a write taken at clk_cfg edge 2 or earlier and carries
+       out one from edge 3 on, and it refuses a commit up to edge 6 and takes
+       one from edge 7 on. A quadrant node carries out a write whose byte 0
+       the top takes from edge 3 on, and for one taken earlier the outcome is
+       free
      - ``meet``
    * - pass-through at the release of ``rst_core_n``
-     - ``raw_out`` is zero until the first input taken after the release has
-       passed three stages
+     - ``raw_out`` is zero until the input taken at clk_core edge 3 after
+       the release (edge 1 with ``test_mode`` high) has passed three stages
      - ``reset_core``, ``reset_sys`` (in test mode)
 
 Partition ports (``rxbf_quad``)
