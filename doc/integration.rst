@@ -375,11 +375,12 @@ directly on every flop.
 Test mode and scan
 ------------------
 
-``test_mode`` opens every clock gate and hands the reset pins straight to the
-flops; ``scan_en`` switches every scan flop to its scan input. To shift, hold
-both high and the three resets high, and run the three clocks at 25 MHz
-(40 ns), the period of the shift constraints. A reset pulse during shift
-clears the chains.
+``test_mode`` is for scan. It opens every clock gate and hands the reset pins
+straight to the flops, so with it high only the scan chains and the reset
+bypass are specified at the ports. ``scan_en`` switches every scan flop to
+its scan input. To shift, hold both high and the three resets high, and run
+the three clocks at 25 MHz (40 ns), the period of the shift constraints. A
+reset pulse during shift clears the chains.
 
 The six chains begin and end at the top's pins. Chains 0 to 3 each pass
 through the three ``clk_core`` chains of one partition, and chain 5 through

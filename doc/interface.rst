@@ -32,8 +32,11 @@ at 40 ns.
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_sys_n``,
 ``rst_cfg_n``). A reset is asserted asynchronously and released through a
-two-stage synchronizer in each level that uses it. With ``test_mode`` high the
-synchronizers are bypassed and the reset pins act directly.
+two-stage synchronizer in each level that uses it.
+
+``test_mode`` is for scan. With it high the synchronizers are bypassed and the
+reset pins act directly. It also opens every clock gate, so with it high only
+the scan chains and the reset bypass are specified at the ports.
 
 Top ports (``rxbf``)
 --------------------
@@ -136,7 +139,8 @@ Stream k carries quadrant k. Every sample instant brings four beats, one per
 local row: beat b holds local channels 4b to 4b+3, with channel 4b+i in bits
 ``[12i+11:12i]``. Beats of one instant need not be adjacent, but the four
 streams carry their beats in the same cycles, and an instant takes at least
-four cycles.
+four cycles. Instants may follow each other with no gap, so a beat may come in
+every cycle.
 
 Pulse and record
 ~~~~~~~~~~~~~~~~
@@ -147,6 +151,10 @@ release of ``rst_core_n`` is ignored and not counted, and one at the third is
 accepted. The first beat of the pulse's record may arrive in the trigger's own
 cycle or in any later cycle. The first 2,048 valid beats of each stream from
 then on are record rows 0 to 511. Beats outside a record are ignored.
+
+A record waits for its beats without a time limit. Until every stream has
+delivered its 2,048th beat the block is busy and drops every trigger, and only
+``rst_core_n`` ends the record.
 
 The block is idle again after the last autocorrelation update of the pulse.
 The status register ``PULSE_CYCLES`` gives N, the number of cycles from the
@@ -163,9 +171,9 @@ lag-one sequence.
 A pulse without replay has no update, so it ends with its record, five
 cycles after the cycle in which the last stream delivers its 2,048th valid
 beat. A replayed pulse whose last gate ends before row 511 ends with its
-replay instead, when that comes after its last update. ``PULSE_CYCLES``
-counts to the end of every accepted pulse in this sense, so the rule above
-holds for every pulse.
+replay instead, 13 cycles after its last beam sample, when that comes after
+its last update. ``PULSE_CYCLES`` counts to the end of every accepted pulse in
+this sense, so the rule above holds for every pulse.
 
 Result port
 ~~~~~~~~~~~
@@ -276,7 +284,9 @@ sides, and ``res_valid`` falls as soon as either reset asserts, without
 waiting for an edge of ``clk_sys``. A frame whose last word was taken just as
 ``rst_sys_n`` asserted can be sent once more after the release, whole and
 with the same frame number, unless ``rst_sys_n`` asserted four ``clk_core``
-periods or more after the ``clk_sys`` edge that took it.
+periods or more after the ``clk_sys`` edge that took it. A frame is sent again
+after ``rst_sys_n`` only while its bank is still full, and it then keeps that
+bank until its last word is taken again.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -542,7 +552,7 @@ Top registers (node 0)
      - 15:0
      - 0
      - cycles from the last accepted trigger to its last autocorrelation
-       update, both counted
+       update, both counted, saturating
    * - 0x36
      - ``REFUSED``
      - 15:0
@@ -555,8 +565,10 @@ Top registers (node 0)
      - set position for the next ensemble and the last search result
 
 Registers 0x00 to 0x27 are shadows: a read returns the shadow, and the
-active value changes only at an apply. The block is built with 6 taps, whose
-default slope table is -37, -27, -16, -5, 5, 16, 27, 37 on both axes.
+active value changes only at an apply. A read returns zero above a
+register's field, and the slopes are not sign-extended. The block is built
+with 6 taps, whose default slope table is -37, -27, -16, -5, 5, 16, 27, 37 on
+both axes.
 
 Quadrant registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -731,8 +743,8 @@ Register ring and commits
      - ``meet``
    * - configuration applied at a trigger while the previous ensemble's
        search still runs
-     - that search and its header use the finished ensemble's ``SCORE_MASK``
-       and threshold
+     - that search and its header use the finished ensemble's
+       ``CTRL.search``, ``SCORE_MASK`` and threshold
      - ``search``
    * - commit while ``CTRL.replay`` is low
      - applied at the next accepted trigger

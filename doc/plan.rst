@@ -340,17 +340,19 @@ selects. The best beam is the one with the highest score, the lowest index on
 a tie. If its score is at least the threshold, the set moves one step towards
 it on each axis where it lies on the set's edge (u or v of 0 moves down, 3
 moves up), clamped to 0 to 4. Otherwise the set moves to the next of the four
-tiles (0, 0), (4, 0), (0, 4), (4, 4), in that order, starting with the first
-after reset. The new position applies from the next ensemble. A skipped
-ensemble moves nothing.
+tiles (column, row) (0, 0), (4, 0), (0, 4), (4, 4), in that order, starting
+with the first after reset. The new position applies from the next ensemble.
+A skipped ensemble moves nothing.
 
 The header's best beam and its below-threshold bit are formed for every
 accumulated ensemble, from that ensemble's ``SCORE_MASK`` and threshold,
 whether or not ``CTRL.search`` is set. The sweep order advances only on a
-sweep, so a recenter between two sweeps leaves it where it was. The move
-starts from the set of the ensemble just finished, which the header shows.
-``SEARCH`` gives the position for the next ensemble, the last best beam, and
-the sweep bit when the last search swept.
+sweep, so a recenter between two sweeps leaves it where it was. A sweep whose
+move ``CTRL.load_set`` replaces still advances the order. The move starts from
+the set of the ensemble just finished, which the header shows. ``SEARCH``
+gives the position for the next ensemble, the last best beam, and the sweep
+bit when the last search swept. With ``CTRL.search`` low, ``SEARCH`` still
+takes each ensemble's best beam, with the sweep bit clear.
 
 Ensembles and configuration
 ---------------------------
