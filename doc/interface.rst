@@ -32,8 +32,11 @@ at 40 ns.
 
 Each clock has its own active-low reset (``rst_core_n``, ``rst_sys_n``,
 ``rst_cfg_n``). A reset is asserted asynchronously and released through a
-two-stage synchronizer in each level that uses it. With ``test_mode`` high the
-synchronizers are bypassed and the reset pins act directly.
+two-stage synchronizer in each level that uses it.
+
+``test_mode`` is for scan. With it high the synchronizers are bypassed and the
+reset pins act directly. It also opens every clock gate, so with it high only
+the scan chains and the reset bypass are specified at the ports.
 
 Top ports (``rxbf``)
 --------------------
@@ -136,7 +139,8 @@ Stream k carries quadrant k. Every sample instant brings four beats, one per
 local row: beat b holds local channels 4b to 4b+3, with channel 4b+i in bits
 ``[12i+11:12i]``. Beats of one instant need not be adjacent, but the four
 streams carry their beats in the same cycles, and an instant takes at least
-four cycles.
+four cycles. Instants may follow each other with no gap, so a beat may come in
+every cycle.
 
 Pulse and record
 ~~~~~~~~~~~~~~~~
@@ -147,6 +151,10 @@ release of ``rst_core_n`` is ignored and not counted, and one at the third is
 accepted. The first beat of the pulse's record may arrive in the trigger's own
 cycle or in any later cycle. The first 2,048 valid beats of each stream from
 then on are record rows 0 to 511. Beats outside a record are ignored.
+
+A record waits for its beats without a time limit. Until every stream has
+delivered its 2,048th beat the block is busy and drops every trigger, and only
+``rst_core_n`` ends the record.
 
 The block is idle again after the last autocorrelation update of the pulse.
 The status register ``PULSE_CYCLES`` gives N, the number of cycles from the
@@ -163,9 +171,9 @@ lag-one sequence.
 A pulse without replay has no update, so it ends with its record, five
 cycles after the cycle in which the last stream delivers its 2,048th valid
 beat. A replayed pulse whose last gate ends before row 511 ends with its
-replay instead, when that comes after its last update. ``PULSE_CYCLES``
-counts to the end of every accepted pulse in this sense, so the rule above
-holds for every pulse.
+replay instead, 13 cycles after its last beam sample, when that comes after
+its last update. ``PULSE_CYCLES`` counts to the end of every accepted pulse in
+this sense, so the rule above holds for every pulse.
 
 Result port
 ~~~~~~~~~~~
@@ -183,7 +191,8 @@ word 2p+2 is row 2p+1 of pair p = 16 g + b (gate g, beam b).
    * - 63:48
      - frame number, from 0 after ``rst_core_n``, wrapping
    * - 47:40
-     - ensembles skipped since the previous frame, saturating at 255
+     - ensembles skipped between the previous accumulated ensemble and this
+       one, saturating at 255
    * - 39:32
      - triggers dropped during this ensemble, saturating at 255
    * - 31:27
@@ -253,11 +262,11 @@ has been taken, so the result FIFO never holds words of two frames.
 
 Two memory banks hold the autocorrelation, one accumulating while the other
 is read out. A bank is freed when the last word of its frame has been taken.
-An ensemble whose first pulse finds no free bank is not accumulated: it
-forms no frame and is counted in the next frame's header and in
-``SKIPPED``. A first trigger sampled two ``clk_core`` cycles or more after the
-``clk_sys`` edge that takes the last word finds that bank free, and one
-sampled before that edge does not.
+An ensemble whose first pulse finds no free bank is not accumulated and
+forms no frame. It is counted in ``SKIPPED`` and in the header of the next
+ensemble that forms a frame. A first trigger sampled two ``clk_core`` cycles
+or more after the ``clk_sys`` edge that takes the last word finds that bank
+free, and one sampled before that edge does not.
 
 A reset of one domain alone:
 
@@ -275,15 +284,17 @@ sides, and ``res_valid`` falls as soon as either reset asserts, without
 waiting for an edge of ``clk_sys``. A frame whose last word was taken just as
 ``rst_sys_n`` asserted can be sent once more after the release, whole and
 with the same frame number, unless ``rst_sys_n`` asserted four ``clk_core``
-periods or more after the ``clk_sys`` edge that took it.
+periods or more after the ``clk_sys`` edge that took it. A frame is sent again
+after ``rst_sys_n`` only while its bank is still full, and it then keeps that
+bank until its last word is taken again.
 
 Pass-through
 ~~~~~~~~~~~~
 
 ``raw_out_valid`` in cycle c equals ``raw_in_valid`` in cycle c - 3.
 ``raw_out_data`` in cycle c equals the ``raw_in_data`` of the last cycle up to
-c - 3 in which ``raw_in_valid`` was high, and zero if there was none since
-``rst_core_n``.
+c - 3 in which ``raw_in_valid`` was high, and zero if no input has been
+taken since ``rst_core_n``.
 
 Scan chains
 ~~~~~~~~~~~
@@ -388,8 +399,10 @@ read-only or unmapped, or ``clk_core`` is in reset. Refused
 writes are counted in ``REFUSED``. Reads of unmapped addresses return zero
 and set done. Other frames pass unchanged.
 
-A node writes its register, or starts its commit, only once the whole frame
-has passed it. A frame cut short is passed on as it is and not acted on.
+A node writes its register or starts its commit only once the whole frame
+has passed it, so a frame cut short writes no register and starts no commit.
+It is passed on, but its byte 0 may carry done or refused, and a read's bytes
+2 and 3 may be replaced.
 After ``rst_cfg_n`` is released the ring takes frames from the sixth
 ``clk_cfg`` cycle on. A frame that reaches a node still in reset, or that a
 reset cuts, is dropped from that node on and does not come back in part.
@@ -398,25 +411,28 @@ A commit (node field ignored) copies every node's shadow registers into its
 staging registers, which take effect together at the first pulse of the next
 ensemble. The top node sets done, or sets refused when the top's commit is
 pending, a shadow register is out of range (below), or ``clk_core`` is in
-reset. Each quadrant node then commits unless refused is set. The top starts
-its own copy when the frame comes back through the top, after every quadrant
-node has started its copy. A node's ``COMMIT_STATUS.pending`` is high from
-the commit until its copy is done; shadow writes to it are refused meanwhile.
-The top's pending bit falls within eight ``clk_cfg`` cycles after the last
-byte of the commit frame has left ``ring_out``. A frame that comes back with
-refused set by a quadrant node ends the commit at the top without a copy.
+reset. Each quadrant node then commits unless refused is set. A quadrant
+node never refuses a commit. The top starts its own copy when the frame comes
+back through the top, after every quadrant node has started its copy. A
+node's ``COMMIT_STATUS.pending`` is high from the commit until its copy is
+done, and shadow writes to it are refused meanwhile. A quadrant's pending bit
+falls within eight ``clk_cfg`` cycles after its node takes the commit frame's
+last byte, and the top's within eight ``clk_cfg`` cycles after that byte has
+left ``ring_out``.
 A commit in flight when either reset asserts is abandoned: staging keeps its
 value, pending clears, and no copy follows the release.
 
-Commits and writes are refused while ``rst_core_n`` is asserted. Counting
-the first rising edge of ``clk_cfg`` after its release as edge 1, the top node
-refuses a write whose byte 0 it takes at edge 2 or earlier and carries out one
-from edge 3 on, and it refuses a commit up to edge 6 and takes one from edge 7
-on. A release too close to edge 1 for the synchronizer's recovery time counts
-from edge 2. A commit that the top takes up withdraws a staged configuration
-that has not been applied yet. If that commit is then refused by a quadrant
-node or abandoned, nothing is applied until a later commit completes, so no
-ensemble runs with the staging of two commits. A quadrant node that took an
+Counting the first rising edge of ``clk_cfg`` after the release of
+``rst_core_n`` as edge 1, the top node refuses a write whose byte 0 it takes
+at edge 2 or earlier and carries out one from edge 3 on, and it refuses a
+commit up to edge 6 and takes one from edge 7 on. A release too close to
+edge 1 for the synchronizer's recovery time counts from edge 2. A commit that
+the top takes up withdraws a staged configuration that has not been applied
+yet. The top takes a commit up at the ``clk_cfg`` edge after the one that
+takes its byte 3, and for a ``rst_cfg_n`` within three ``clk_core`` cycles
+after that edge the order is free. If that commit is then abandoned, nothing
+is applied until a later commit completes, so no ensemble runs with the
+staging of two commits. A quadrant node that took an
 abandoned commit after a short ``clk_core`` reset may still copy it into its
 staging, but no apply uses that copy. A staged commit survives ``rst_cfg_n``
 and is applied as usual. ``rst_core_n`` drops it and returns the
@@ -435,8 +451,8 @@ the read frame at ``ring_in_data``. While ``clk_core`` is in reset the
 snapshot keeps its last values, and the first frame that the ring takes after
 ``rst_cfg_n`` already reads a renewed snapshot.
 
-``COMMIT_STATUS`` bit 1 is set when a commit is refused, at the top for any
-reason or by a quadrant node, and cleared when the top takes up a commit.
+``COMMIT_STATUS`` bit 1 is set when the top refuses a commit, for any
+reason, and cleared when the top takes up a commit.
 
 Top registers (node 0)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -536,7 +552,7 @@ Top registers (node 0)
      - 15:0
      - 0
      - cycles from the last accepted trigger to its last autocorrelation
-       update, both counted
+       update, both counted, saturating
    * - 0x36
      - ``REFUSED``
      - 15:0
@@ -549,8 +565,10 @@ Top registers (node 0)
      - set position for the next ensemble and the last search result
 
 Registers 0x00 to 0x27 are shadows: a read returns the shadow, and the
-active value changes only at an apply. The block is built with 6 taps, whose
-default slope table is -37, -27, -16, -5, 5, 16, 27, 37 on both axes.
+active value changes only at an apply. A read returns zero above a
+register's field, and the slopes are not sign-extended. The block is built
+with 6 taps, whose default slope table is -37, -27, -16, -5, 5, 16, 27, 37 on
+both axes.
 
 Quadrant registers (nodes 1 to 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,7 +654,8 @@ Pulses and results
    * - an ensemble's first trigger while both banks hold frames that are not
        taken
      - the ensemble is skipped: its pulses run and count towards its length,
-       and it shows in ``SKIPPED`` and in the next header
+       and it is counted in ``SKIPPED`` and in the header of the next
+       ensemble that forms a frame
      - ``backpressure``
    * - an ensemble's first trigger around the clk_sys edge that takes the last
        word of a frame, while the other bank is full
@@ -724,8 +743,8 @@ Register ring and commits
      - ``meet``
    * - configuration applied at a trigger while the previous ensemble's
        search still runs
-     - that search and its header use the finished ensemble's ``SCORE_MASK``
-       and threshold
+     - that search and its header use the finished ensemble's
+       ``CTRL.search``, ``SCORE_MASK`` and threshold
      - ``search``
    * - commit while ``CTRL.replay`` is low
      - applied at the next accepted trigger
@@ -797,25 +816,31 @@ Resets
        return to their reset values
      - ``reset_cfg``
    * - ring frame in the first cycles after ``rst_cfg_n``
-     - a frame starting in the first cycle is dropped; one starting in the
-       sixth is taken
+     - a frame starting in the first cycle is dropped, one starting in the
+       second to fifth cycle is dropped or taken, whole, and one starting in
+       the sixth is taken
      - ``reset_cfg``
    * - ``rst_core_n`` while a commit travels the ring
      - the commit is abandoned: the top's pending bit falls at once, no copy
        follows the release, and the active configuration has its reset values
      - ``meet``
    * - write or commit while ``rst_core_n`` is asserted
-     - refused and counted, at the top and at every quadrant
+     - a write is refused and counted by its node, and a commit by the top.
+       A quadrant node sees the assertion through a synchronizer, so a write
+       that reaches it at one of the first three clk_cfg edges after the
+       assertion may still be carried out
      - ``reset_core``
    * - write or commit reaching the top right after the release of
        ``rst_core_n``
-     - a write taken at clk_cfg edge 2 or earlier is refused, and one from
-       edge 3 on is carried out; a commit is refused up to edge 6 and taken
-       from edge 7 on
+     - the top refuses a write taken at clk_cfg edge 2 or earlier and carries
+       out one from edge 3 on, and it refuses a commit up to edge 6 and takes
+       one from edge 7 on. A quadrant node carries out a write whose byte 0
+       the top takes from edge 3 on, and for one taken earlier the outcome is
+       free
      - ``meet``
    * - pass-through at the release of ``rst_core_n``
-     - ``raw_out`` is zero until the first input taken after the release has
-       passed three stages
+     - ``raw_out`` is zero until the input taken at clk_core edge 3 after
+       the release (edge 1 with ``test_mode`` high) has passed three stages
      - ``reset_core``, ``reset_sys`` (in test mode)
 
 Partition ports (``rxbf_quad``)
