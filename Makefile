@@ -220,7 +220,7 @@ views-update: views
 
 bench-sources: $(BENCH_TB)
 
-$(BENCH_TB): $(BENCH_PATCHES) scripts/bench_sources.py $(wildcard tb/* tb/models/*)
+$(BENCH_TB): $(BENCH_PATCHES) scripts/bench_sources.py $(wildcard tb/* tb/models/* tests/cases/*.hex)
 	python3 scripts/bench_sources.py --out $(BENCH_DIR) $(BENCH_PATCHES)
 
 # The top's and the partition's surviving mutants of release 1.1 against the

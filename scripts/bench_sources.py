@@ -21,6 +21,8 @@ def main():
         shutil.rmtree(out)
     out.mkdir(parents=True)
     shutil.copytree(ROOT / "tb", out / "tb")
+    # The bench reads its expected results from tests/cases beside its own folder.
+    shutil.copytree(ROOT / "tests" / "cases", out / "tests" / "cases")
 
     for patch in args.patches:
         result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--no-backup-if-mismatch",
