@@ -4,22 +4,23 @@ module rxbf_commit_sync (
   input  logic rst_cfg_n,
   input  logic clk_core,
   input  logic rst_core_n,
+  input  logic test_mode,
 
   input  logic start,                              // clk_cfg, ignored while pending or core_reset
   output logic pending,                            // clk_cfg
   output logic core_reset,                         // clk_cfg, clk_core is or was just in reset
+  output logic core_stopped,                       // clk_cfg, also one cycle for a short core reset
   output logic copy                                // clk_core, one cycle
 );
 
-  // Either reset clears both ends of the handshake at once, so a request can
-  // never outlive a reset and fire a copy after the release. At each release
-  // every flop of the handshake already holds the value it is loading.
-  logic link_rst_n;
-
-  assign link_rst_n = rst_cfg_n & rst_core_n;
-
   // CORE RESET SEEN IN CLK_CFG
+  // The core reset enters clk_cfg only through synchronizers: its level, and a
+  // caught edge that also finds a reset shorter than a clk_cfg cycle, so the
+  // request is abandoned at a clk_cfg edge.
   logic core_running;
+  logic core_caught_n;
+  logic core_caught_seen_n;
+  logic core_caught_was_n;
 
   rxbf_sync u_core_running_sync (
     .clk(clk_cfg),
@@ -28,17 +29,40 @@ module rxbf_commit_sync (
     .q(core_running)
   );
 
+  rxbf_reset_sync u_core_reset_catch (
+    .clk(clk_cfg),
+    .rst_in_n(rst_core_n),
+    .test_mode(test_mode),
+    .rst_out_n(core_caught_n)
+  );
+
+  rxbf_sync u_core_caught_sync (
+    .clk(clk_cfg),
+    .rst_n(rst_cfg_n),
+    .d(core_caught_n),
+    .q(core_caught_seen_n)
+  );
+
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      core_caught_was_n <= 1'b0;
+    end else begin
+      core_caught_was_n <= core_caught_seen_n;
+    end
+  end
+
   assign core_reset = !core_running;
+  assign core_stopped = !core_running | (core_caught_was_n & !core_caught_seen_n);
 
   // REQUEST
   logic request;
   logic acknowledge;
   logic acknowledge_synced;
 
-  always_ff @(posedge clk_cfg or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
       request <= 1'b0;
-    end else if (acknowledge_synced) begin
+    end else if (acknowledge_synced || core_stopped) begin
       request <= 1'b0;
     end else if (start && !pending && core_running) begin
       request <= 1'b1;
@@ -49,29 +73,39 @@ module rxbf_commit_sync (
 
   rxbf_sync u_acknowledge_sync (
     .clk(clk_cfg),
-    .rst_n(link_rst_n),
+    .rst_n(rst_cfg_n),
     .d(acknowledge),
     .q(acknowledge_synced)
   );
 
   // ACKNOWLEDGE AND COPY
+  // The configuration reset clears the request's synchronizer at once, so a
+  // request that it cuts is not copied. The acknowledge keeps its value, so the
+  // two clears can never open a copy. After a core reset the request still
+  // standing from before it is acknowledged but not copied.
+  logic request_link_rst_n;
   logic request_synced;
+  logic armed;
+
+  assign request_link_rst_n = rst_cfg_n & rst_core_n;
 
   rxbf_sync u_request_sync (
     .clk(clk_core),
-    .rst_n(link_rst_n),
+    .rst_n(request_link_rst_n),
     .d(request),
     .q(request_synced)
   );
 
-  always_ff @(posedge clk_core or negedge link_rst_n) begin
-    if (!link_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       acknowledge <= 1'b0;
+      armed <= 1'b0;
     end else begin
       acknowledge <= request_synced;
+      armed <= armed | !request_synced;
     end
   end
 
-  assign copy = request_synced & !acknowledge;
+  assign copy = request_synced & !acknowledge & armed;
 
 endmodule

@@ -87,9 +87,13 @@ module rxbf_quad_regs
     .rst_cfg_n (rst_cfg_n),
     .clk_core  (clk_core),
     .rst_core_n(rst_core_n),
+    .test_mode (test_mode),
     .start     (commit_strobe),
     .pending   (pending),
     .core_reset(core_reset),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .core_stopped(),
+    /* verilator lint_on PINCONNECTEMPTY */
     .copy      (copy)
   );
 

@@ -2,7 +2,8 @@
 module rxbf_ring_port
   import rxbf_pkg::*;
 #(
-  parameter int SHADOW_COUNT = 40                  // writable addresses 0 to SHADOW_COUNT-1
+  parameter int SHADOW_COUNT = 40,                 // writable addresses 0 to SHADOW_COUNT-1
+  parameter bit ORIGIN = 1'b0                      // the top's node, which takes commits up
 ) (
   input  logic        clk_cfg,
   input  logic        rst_cfg_n,
@@ -58,6 +59,7 @@ module rxbf_ring_port
   logic       read_hit;
   logic       write_hit;
   logic       commit_hit;
+  logic       commit_passed;
 
   assign head_node = ring_in_data[7:5];
   assign head_op = ring_in_data[4:3];
@@ -67,7 +69,18 @@ module rxbf_ring_port
 
   assign read_hit = head_open && head_op == OP_READ;
   assign write_hit = head_open && head_op == OP_WRITE;
-  assign commit_hit = in_index == 3'd0 && head_op == OP_COMMIT && !head_refused;
+  // The top takes up a commit whose flags are clear and sets done; a quadrant
+  // node copies only a commit that the top has taken up. A commit that reaches
+  // the top with done already set is passed unchanged at the ports, but leaves
+  // the top with done clear, so that no quadrant copies it; the top's return
+  // stage sets done again.
+  if (ORIGIN) begin : g_origin
+    assign commit_hit = in_index == 3'd0 && head_op == OP_COMMIT && !head_refused && !head_done;
+    assign commit_passed = in_index == 3'd0 && head_op == OP_COMMIT && !head_refused && head_done;
+  end else begin : g_node
+    assign commit_hit = in_index == 3'd0 && head_op == OP_COMMIT && !head_refused && head_done;
+    assign commit_passed = 1'b0;
+  end
 
   // ADDRESS CHECK OF A WRITE
   // The address arrives one cycle after the header has been registered, so the
@@ -123,7 +136,7 @@ module rxbf_ring_port
       if (in_index == 3'd0) begin
         out_data <= {ring_in_data[7:2],
                      ring_in_data[1] | (write_hit & write_refused) | (commit_hit & commit_refused),
-                     ring_in_data[0] | read_hit | (commit_hit & !commit_refused)};
+                     (ring_in_data[0] & !commit_passed) | read_hit | (commit_hit & !commit_refused)};
       end else if (in_index == 3'd2 && frame_read) begin
         out_data <= read_data[15:8];
       end else if (in_index == 3'd3 && frame_read) begin

@@ -62,7 +62,8 @@ module rxbf_top_regs
   logic        refused_commit;
 
   rxbf_ring_port #(
-    .SHADOW_COUNT(40)
+    .SHADOW_COUNT(40),
+    .ORIGIN(1'b1)
   ) u_port (
     .clk_cfg(clk_cfg),
     .rst_cfg_n(rst_cfg_n),
@@ -127,25 +128,19 @@ module rxbf_top_regs
   end
 
   // CLK_CORE RESET SEEN IN CLK_CFG
-  // Any clk_core reset, however short, clears the open commit at once and keeps
-  // commits refused until four clk_cfg cycles after the synchronized release.
-  // The decision taken from byte 0 is therefore void if a reset came before the
-  // strobe of the same frame.
+  // The commit handshake gives the core reset at clk_cfg edges. Commits stay
+  // refused until four clk_cfg cycles after the synchronized release.
+  logic       core_reset;
   logic       core_running;
-  logic       commit_rst_n;
+  logic       core_stopped;
   logic [3:0] core_quiet;
 
-  rxbf_reset_sync u_core_running_sync (
-    .clk(clk_cfg),
-    .rst_in_n(rst_core_n),
-    .test_mode(test_mode),
-    .rst_out_n(core_running)
-  );
+  assign core_running = !core_reset;
 
-  assign commit_rst_n = rst_cfg_n & core_running;
-
-  always_ff @(posedge clk_cfg or negedge commit_rst_n) begin
-    if (!commit_rst_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      core_quiet <= '0;
+    end else if (core_stopped) begin
       core_quiet <= '0;
     end else begin
       core_quiet <= {core_quiet[2:0], 1'b1};
@@ -159,17 +154,19 @@ module rxbf_top_regs
   logic copy_pending;
   logic copy;
   logic commit_returned;
-  logic commit_returned_refused;
   logic last_refused;
 
-  always_ff @(posedge clk_cfg or negedge commit_rst_n) begin
-    if (!commit_rst_n) begin
+  always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
+    if (!rst_cfg_n) begin
+      commit_open <= 1'b0;
+      copy_started <= 1'b0;
+    end else if (core_stopped) begin
       commit_open <= 1'b0;
       copy_started <= 1'b0;
     end else if (commit_strobe && core_quiet[3]) begin
       commit_open <= 1'b1;
       copy_started <= 1'b0;
-    end else if (commit_returned_refused || (copy_started && !copy_pending)) begin
+    end else if (copy_started && !copy_pending) begin
       commit_open <= 1'b0;
       copy_started <= 1'b0;
     end else if (copy_start) begin
@@ -182,7 +179,7 @@ module rxbf_top_regs
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       last_refused <= 1'b0;
-    end else if (refused_commit || (commit_returned_refused && commit_open)) begin
+    end else if (refused_commit) begin
       last_refused <= 1'b1;
     end else if (commit_strobe) begin
       last_refused <= 1'b0;
@@ -197,9 +194,11 @@ module rxbf_top_regs
     .rst_cfg_n(rst_cfg_n),
     .clk_core(clk_core),
     .rst_core_n(rst_core_n),
+    .test_mode(test_mode),
     .start(copy_start),
     .pending(copy_pending),
-    .core_reset(),
+    .core_reset(core_reset),
+    .core_stopped(core_stopped),
     .copy(copy)
   );
 
@@ -277,6 +276,7 @@ module rxbf_top_regs
   logic [2:0] from_quad_index;
   logic       returning_commit;
   logic       returning_refused;
+  logic       passed_commit;
 
   always_comb begin
     if (!from_quad_valid) begin
@@ -290,6 +290,9 @@ module rxbf_top_regs
     end
   end
 
+  // a commit with both flags clear here is one that the top passed with done set
+  assign passed_commit = from_quad_index == 3'd0 && from_quad_data[4:3] == OP_COMMIT && from_quad_data[1:0] == 2'b00;
+
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       ring_out_data <= '0;
@@ -298,7 +301,7 @@ module rxbf_top_regs
       returning_commit <= 1'b0;
       returning_refused <= 1'b0;
     end else begin
-      ring_out_data <= from_quad_data;
+      ring_out_data <= {from_quad_data[7:1], from_quad_data[0] | passed_commit};
       ring_out_valid <= from_quad_valid;
       return_index <= from_quad_index;
       if (from_quad_index == 3'd0) begin
@@ -308,16 +311,15 @@ module rxbf_top_regs
     end
   end
 
-  // A commit that the top refused comes back without done and is ignored here.
-  // The outcome is taken one cycle after the last byte, so the top's request
-  // follows the last quadrant node's by one clk_cfg cycle.
+  // Only the commit that the top took up comes back with done set and refused
+  // clear, since no quadrant node refuses one. The outcome is taken one cycle
+  // after the last byte, so the top's request follows the last quadrant node's
+  // by one clk_cfg cycle.
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       commit_returned <= 1'b0;
-      commit_returned_refused <= 1'b0;
     end else begin
       commit_returned <= from_quad_index == 3'd3 && returning_commit && !returning_refused;
-      commit_returned_refused <= from_quad_index == 3'd3 && returning_commit && returning_refused;
     end
   end
 
@@ -337,10 +339,29 @@ module rxbf_top_regs
     staging <= shadow;
   end
 
-  // A new commit withdraws a staged one that is still waiting. The partitions
-  // may copy the new shadows before the commit fails, and the old staging must
-  // then not be applied beside them.
-  logic inflight_seen;
+  // A copy is staged only once three clk_core cycles have passed without the
+  // configuration reset, which may have cut the copy or reset the shadows under
+  // it. A new commit withdraws a staged one that is still waiting. The
+  // partitions may copy the new shadows before the commit fails, and the old
+  // staging must then not be applied beside them.
+  logic       cfg_caught_n;
+  logic       cfg_running;
+  logic [2:0] copy_confirm;
+  logic       inflight_seen;
+
+  rxbf_reset_sync u_cfg_reset_catch (
+    .clk(clk_core),
+    .rst_in_n(rst_cfg_n),
+    .test_mode(test_mode),
+    .rst_out_n(cfg_caught_n)
+  );
+
+  rxbf_sync u_cfg_running_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(cfg_caught_n),
+    .q(cfg_running)
+  );
 
   rxbf_sync u_inflight_sync (
     .clk(clk_core),
@@ -351,11 +372,13 @@ module rxbf_top_regs
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      copy_confirm <= '0;
       inflight_seen <= 1'b0;
       cfg_staged <= 1'b0;
     end else begin
+      copy_confirm <= {copy_confirm[1:0], copy} & {3{cfg_running}};
       inflight_seen <= cfg_inflight;
-      if (copy) begin
+      if (copy_confirm[2] && cfg_running) begin
         cfg_staged <= 1'b1;
       end else if (cfg_apply || (cfg_inflight && !inflight_seen)) begin
         cfg_staged <= 1'b0;
