@@ -409,10 +409,12 @@ reset cuts, is dropped from that node on and does not come back in part.
 
 A commit (node field ignored) copies every node's shadow registers into its
 staging registers, which take effect together at the first pulse of the next
-ensemble. The top node sets done, or sets refused when the top's commit is
-pending, a shadow register is out of range (below), or ``clk_core`` is in
-reset. Each quadrant node then commits unless refused is set. A quadrant
-node never refuses a commit. The top starts its own copy when the frame comes
+ensemble. The top node takes up a commit whose done and refused bits are
+clear and sets done, or sets refused when the top's commit is pending, a
+shadow register is out of range (below), or ``clk_core`` is in reset. A
+commit frame that reaches the top with done or refused already set passes
+unchanged, and no node copies or counts it. Each quadrant node commits the
+frame that the top took up, and never refuses a commit. The top starts its own copy when the frame comes
 back through the top, after every quadrant node has started its copy. A
 node's ``COMMIT_STATUS.pending`` is high from the commit until its copy is
 done, and shadow writes to it are refused meanwhile. A quadrant's pending bit
@@ -420,7 +422,9 @@ falls within eight ``clk_cfg`` cycles after its node takes the commit frame's
 last byte, and the top's within eight ``clk_cfg`` cycles after that byte has
 left ``ring_out``.
 A commit in flight when either reset asserts is abandoned: staging keeps its
-value, pending clears, and no copy follows the release.
+value, pending clears, and no copy follows the release. The top stages its
+copy three ``clk_core`` cycles after making it, and a ``rst_cfg_n`` before
+then abandons the copy too.
 
 Counting the first rising edge of ``clk_cfg`` after the release of
 ``rst_core_n`` as edge 1, the top node refuses a write whose byte 0 it takes
@@ -821,14 +825,16 @@ Resets
        the sixth is taken
      - ``reset_cfg``
    * - ``rst_core_n`` while a commit travels the ring
-     - the commit is abandoned: the top's pending bit falls at once, no copy
-       follows the release, and the active configuration has its reset values
+     - the commit is abandoned: the top's pending bit falls at one of the
+       first three clk_cfg edges after the assertion, no copy follows the
+       release, and the active configuration has its reset values
      - ``meet``
    * - write or commit while ``rst_core_n`` is asserted
      - a write is refused and counted by its node, and a commit by the top.
-       A quadrant node sees the assertion through a synchronizer, so a write
-       that reaches it at one of the first three clk_cfg edges after the
-       assertion may still be carried out
+       Every node sees the assertion through a synchronizer, so a write that
+       reaches a node at one of the first three clk_cfg edges after the
+       assertion may still be carried out, and a commit that the top takes up
+       then is abandoned
      - ``reset_core``
    * - write or commit reaching the top right after the release of
        ``rst_core_n``
