@@ -9,14 +9,14 @@ module rxbf_commit_sync (
   input  logic start,                              // clk_cfg, ignored while pending or core_reset
   output logic pending,                            // clk_cfg
   output logic core_reset,                         // clk_cfg, clk_core is or was just in reset
-  output logic core_stopped,                       // clk_cfg, also one cycle for a short core reset
+  output logic core_caught,                        // clk_cfg, one cycle for each core reset, however short
   output logic copy                                // clk_core, one cycle
 );
 
   // CORE RESET SEEN IN CLK_CFG
   // The core reset enters clk_cfg only through synchronizers: its level, and a
-  // caught edge that also finds a reset shorter than a clk_cfg cycle, so the
-  // request is abandoned at a clk_cfg edge.
+  // caught edge that also finds a reset shorter than a clk_cfg cycle, which
+  // abandons the request at a clk_cfg edge.
   logic core_running;
   logic core_caught_n;
   logic core_caught_seen_n;
@@ -52,7 +52,7 @@ module rxbf_commit_sync (
   end
 
   assign core_reset = !core_running;
-  assign core_stopped = !core_running | (core_caught_was_n & !core_caught_seen_n);
+  assign core_caught = core_caught_was_n & !core_caught_seen_n;
 
   // REQUEST
   logic request;
@@ -62,7 +62,7 @@ module rxbf_commit_sync (
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
       request <= 1'b0;
-    end else if (acknowledge_synced || core_stopped) begin
+    end else if (acknowledge_synced || core_caught) begin
       request <= 1'b0;
     end else if (start && !pending && core_running) begin
       request <= 1'b1;

@@ -92,7 +92,7 @@ module rxbf_quad_regs
     .pending   (pending),
     .core_reset(core_reset),
     /* verilator lint_off PINCONNECTEMPTY */
-    .core_stopped(),
+    .core_caught(),
     /* verilator lint_on PINCONNECTEMPTY */
     .copy      (copy)
   );

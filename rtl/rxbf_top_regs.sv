@@ -132,10 +132,12 @@ module rxbf_top_regs
   // refused until four clk_cfg cycles after the synchronized release.
   logic       core_reset;
   logic       core_running;
+  logic       core_caught;
   logic       core_stopped;
   logic [3:0] core_quiet;
 
   assign core_running = !core_reset;
+  assign core_stopped = core_reset | core_caught;
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
@@ -198,7 +200,7 @@ module rxbf_top_regs
     .start(copy_start),
     .pending(copy_pending),
     .core_reset(core_reset),
-    .core_stopped(core_stopped),
+    .core_caught(core_caught),
     .copy(copy)
   );
 

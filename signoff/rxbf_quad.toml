@@ -84,14 +84,13 @@ reason = "asserted asynchronously and released through a two-stage synchronizer 
 scheme = "reset"
 from = ["u_cfg_reset_sync.held"]
 modes = ["func"]
-reason = "either synchronized reset clears both ends of the commit handshake, so no request outlives a reset"
+reason = "the configuration reset clears the clk_core synchronizer of the commit request, so no request outlives it; the acknowledge, which only the core reset clears, keeps its value, so the two clears cannot open a copy"
 
 [[crossing]]
-scheme = "other"
+scheme = "reset"
 from = ["u_core_reset_sync.held"]
-to = ["u_regs.u_commit_sync.request", "u_regs.u_commit_sync.u_acknowledge_sync.meta", "u_regs.u_commit_sync.u_acknowledge_sync.q"]
 modes = ["func"]
-reason = "the core reset also clears the clk_cfg end of the commit handshake, which holds zero at the release and loads zero unless a commit starts in that same clk_cfg cycle"
+reason = "the core reset enters clk_cfg only through a reset synchronizer that it clears, which catches a reset of any length, and the commit logic reads that synchronizer through a second one"
 
 [[crossing]]
 scheme = "synchroniser"
