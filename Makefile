@@ -40,13 +40,13 @@ model-test: python-packages
 bench: bench-quad bench-top
 
 # The partition's bench passes, so its mutants run too.
-bench-quad:
+bench-quad: $(BENCH_TB)
 	$(SIGNOFF) run signoff/rxbf_quad.toml --only lock,design,bench,mutants --out build/signoff-rxbf_quad-bench
 
 # The partition's bench on its RTL from all ones and from random starts, every flop and latch
 # included, where the sign-off bench starts from zeros. These runs also count the record
 # macros' accesses, which the sign-off bench may not see.
-bench-quad-random:
+bench-quad-random: $(BENCH_TB)
 	BENCH_FILES=tb/rxbf_quad_macro_watch.sv BENCH_PLUSARGS=+watch_macros bash tb/random_starts.sh designs/rxbf_quad.json
 
 # The top's too, with its coverage.

@@ -28,7 +28,7 @@
   ],
   "bench": {
     "top": "rxbf_quad_tb",
-    "files": ["tb/rxbf_quad_tb.sv"],
+    "files": ["build/bench/tb/rxbf_quad_tb.sv"],
     "inc": [],
     "data": [],
     "seconds": 1,
