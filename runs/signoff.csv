@@ -19,19 +19,19 @@ rxbf,setup_slack_ns,0.669588
 rxbf,synth_cells,22726
 rxbf,timed_endpoints,31568
 rxbf,wire_length_um,2.8733e+06
-rxbf_quad,cell_area_um2,512397
+rxbf_quad,cell_area_um2,513337
 rxbf_quad,core_area_um2,1.75347e+06
 rxbf_quad,die_area_um2,1.79475e+06
 rxbf_quad,excepted_endpoints,992
 rxbf_quad,exceptions,20
-rxbf_quad,hold_slack_ns,0.031499
+rxbf_quad,hold_slack_ns,0.040989
 rxbf_quad,max_delays_ns,10
 rxbf_quad,period_ns,8.333
-rxbf_quad,power_mw,8.51837
-rxbf_quad,setup_slack_ns,0.91014
-rxbf_quad,synth_cells,23332
+rxbf_quad,power_mw,8.54357
+rxbf_quad,setup_slack_ns,0.878005
+rxbf_quad,synth_cells,23259
 rxbf_quad,timed_endpoints,19802
-rxbf_quad,wire_length_um,1.30288e+06
+rxbf_quad,wire_length_um,1.30739e+06
 rxbf_saturation,bench_cycles,143077
 rxbf_saturation,bench_full_end_ns,1.10891e+06
 rxbf_saturation,bench_full_start_ns,310543

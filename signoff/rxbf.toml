@@ -119,11 +119,10 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["u_core_reset_sync.held"]
-to = ["u_top_regs.u_commit_sync.request", "u_top_regs.u_commit_sync.u_acknowledge_sync.meta", "u_top_regs.u_commit_sync.u_acknowledge_sync.q"]
-modes = ["func"]
-reason = "the core reset also clears the clk_cfg end of the commit handshake; at its release no commit is open, since the synchronized core state holds the commit state in reset for two more clk_cfg cycles, so these flops load zero"
+to = ["u_top_regs.u_commit_sync.u_core_running_sync.meta"]
+reason = "the core domain's reset state, seen by the commit logic in clk_cfg"
 
 [[crossing]]
 scheme = "reset"

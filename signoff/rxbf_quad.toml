@@ -81,6 +81,12 @@ modes = ["func"]
 reason = "asserted asynchronously and released through a two-stage synchronizer in each domain"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset_sync.held"]
+to = ["u_regs.u_commit_sync.u_core_running_sync.meta"]
+reason = "the core domain's reset state, seen by the commit logic in clk_cfg"
+
+[[crossing]]
 scheme = "reset"
 from = ["u_cfg_reset_sync.held"]
 modes = ["func"]
@@ -101,11 +107,6 @@ reason = "commit request and acknowledge between clk_cfg and clk_core"
 scheme = "synchroniser"
 from = ["u_regs.u_clamps_sync.request", "u_regs.u_clamps_sync.acknowledge"]
 reason = "status snapshot request and acknowledge between clk_cfg and clk_core"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core_reset_sync.held"]
-reason = "the core domain's reset state, seen by the commit logic in clk_cfg"
 
 [[crossing]]
 scheme = "qualified"
