@@ -24,47 +24,112 @@ module rxbf_res_fifo (
   localparam int WORD_W = 66;                      // data, first, last
 
   // RESETS OF BOTH SIDES
-  // Either reset clears the pointers of both sides at once, so the two sides
-  // always start again from equal pointers. Each side leaves reset on its own
-  // clock, which is safe because a pointer moves only one Gray bit at a time.
+  // Each reset clears only the flops of its own side. The other side sees it as a level,
+  // through a reset synchronizer that catches short pulses and two more flops, and clears its
+  // own pointer and state at its clock edges. The pointer synchronizers have three stages, one
+  // more than that level, so that a pointer cleared by a reset never arrives ahead of it.
+  logic sys_reset_caught_n;                        // clk_core, asserted asynchronously
   logic sys_running;                               // clk_core
+  logic core_reset_caught_n;                       // clk_sys, asserted asynchronously
   logic core_running;                              // clk_sys
-  logic core_side_rst_n;
-  logic sys_side_rst_n;
 
-  rxbf_reset_sync u_sys_running_sync (
+  rxbf_reset_sync u_sys_reset_catch (
     .clk(clk_core),
     .rst_in_n(rst_sys_n),
     .test_mode(test_mode),
-    .rst_out_n(sys_running)
+    .rst_out_n(sys_reset_caught_n)
   );
 
-  rxbf_reset_sync u_core_running_sync (
+  rxbf_sync u_sys_running_sync (
+    .clk(clk_core),
+    .rst_n(1'b1),
+    .d(sys_reset_caught_n),
+    .q(sys_running)
+  );
+
+  rxbf_reset_sync u_core_reset_catch (
     .clk(clk_sys),
     .rst_in_n(rst_core_n),
     .test_mode(test_mode),
-    .rst_out_n(core_running)
+    .rst_out_n(core_reset_caught_n)
   );
 
-  assign core_side_rst_n = rst_core_n & sys_running;
-  assign sys_side_rst_n = rst_sys_n & core_running;
+  rxbf_sync u_core_running_sync (
+    .clk(clk_sys),
+    .rst_n(1'b1),
+    .d(core_reset_caught_n),
+    .q(core_running)
+  );
+
+  // HANDSHAKES AFTER A RESET
+  // After its own reset a side waits until it has seen the other side's view of that reset
+  // fall and rise again. By then the other side has cleared its pointer, and on the sys side
+  // the taken toggle, so no stale pointer or toggle is sampled.
+  logic core_running_echo;                         // clk_core
+  logic core_echo_low;
+  logic core_acknowledged;
+  logic core_active;
+  logic sys_running_echo;                          // clk_sys
+  logic sys_echo_low;
+  logic sys_acknowledged;
+  logic sys_active;
+
+  rxbf_sync u_core_running_echo_sync (
+    .clk(clk_core),
+    .rst_n(1'b1),
+    .d(core_running),
+    .q(core_running_echo)
+  );
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      core_echo_low <= 1'b0;
+      core_acknowledged <= 1'b0;
+    end else begin
+      if (!core_running_echo) begin
+        core_echo_low <= 1'b1;
+      end
+      if (core_echo_low && core_running_echo) begin
+        core_acknowledged <= 1'b1;
+      end
+    end
+  end
+
+  assign core_active = core_acknowledged && sys_running;
+
+  rxbf_sync u_sys_running_echo_sync (
+    .clk(clk_sys),
+    .rst_n(1'b1),
+    .d(sys_running),
+    .q(sys_running_echo)
+  );
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      sys_echo_low <= 1'b0;
+      sys_acknowledged <= 1'b0;
+    end else begin
+      if (!sys_running_echo) begin
+        sys_echo_low <= 1'b1;
+      end
+      if (sys_echo_low && sys_running_echo) begin
+        sys_acknowledged <= 1'b1;
+      end
+    end
+  end
+
+  assign sys_active = sys_acknowledged && core_running;
 
   // RESTART REQUEST
-  rxbf_sync u_restart_sync (
-    .clk(clk_core),
-    .rst_n(rst_core_n),
-    .d(!sys_running),
-    .q(fifo_restart)
-  );
+  assign fifo_restart = !sys_running;
 
   // WRITE POINTER
   logic [3:0] write_count;
   logic [3:0] write_gray;
-  logic [3:0] read_count;                          // clk_sys
   logic [3:0] read_gray;                           // clk_sys
+  logic [3:0] read_gray_stage;
   logic [3:0] read_gray_synced;
   logic [3:0] read_count_synced;
-  logic       accepting;
   logic       full;
   logic       push;
 
@@ -75,20 +140,19 @@ module rxbf_res_fifo (
   end
 
   assign full = write_count[2:0] == read_count_synced[2:0] && write_count[3] != read_count_synced[3];
-  assign fifo_ready = accepting && !full;
+  assign fifo_ready = core_active && !full;
   assign push = fifo_valid && fifo_ready;
 
-  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
-      accepting <= 1'b0;
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       write_count <= '0;
       write_gray <= '0;
-    end else begin
-      accepting <= 1'b1;
-      if (push) begin
-        write_count <= write_count + 4'd1;
-        write_gray <= (write_count + 4'd1) ^ ((write_count + 4'd1) >> 1);
-      end
+    end else if (!core_active) begin
+      write_count <= '0;
+      write_gray <= '0;
+    end else if (push) begin
+      write_count <= write_count + 4'd1;
+      write_gray <= (write_count + 4'd1) ^ ((write_count + 4'd1) >> 1);
     end
   end
 
@@ -96,10 +160,22 @@ module rxbf_res_fifo (
     .WIDTH(4)
   ) u_read_pointer_sync (
     .clk(clk_core),
-    .rst_n(core_side_rst_n),
+    .rst_n(rst_core_n),
     .d(read_gray),
-    .q(read_gray_synced)
+    .q(read_gray_stage)
   );
+
+  // The last stage holds zero while the side is idle, so that it starts from the pointer that
+  // the sys side cleared before it acknowledged.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      read_gray_synced <= '0;
+    end else if (!core_active) begin
+      read_gray_synced <= '0;
+    end else begin
+      read_gray_synced <= read_gray_stage;
+    end
+  end
 
   // STORAGE
   // One clock gate per word. A word is read in clk_sys only once the write
@@ -125,6 +201,8 @@ module rxbf_res_fifo (
   end
 
   // READ POINTER
+  logic [3:0] read_count;
+  logic [3:0] write_gray_stage;
   logic [3:0] write_gray_synced;
   logic       empty;
   logic       load;
@@ -133,16 +211,29 @@ module rxbf_res_fifo (
     .WIDTH(4)
   ) u_write_pointer_sync (
     .clk(clk_sys),
-    .rst_n(sys_side_rst_n),
+    .rst_n(rst_sys_n),
     .d(write_gray),
-    .q(write_gray_synced)
+    .q(write_gray_stage)
   );
 
-  assign empty = read_gray == write_gray_synced;
-  assign load = !empty && (!res_valid || res_ready);
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      write_gray_synced <= '0;
+    end else if (!sys_active) begin
+      write_gray_synced <= '0;
+    end else begin
+      write_gray_synced <= write_gray_stage;
+    end
+  end
 
-  always_ff @(posedge clk_sys or negedge sys_side_rst_n) begin
-    if (!sys_side_rst_n) begin
+  assign empty = read_gray == write_gray_synced;
+  assign load = sys_active && !empty && (!res_valid || res_ready);
+
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      read_count <= '0;
+      read_gray <= '0;
+    end else if (!sys_active) begin
       read_count <= '0;
       read_gray <= '0;
     end else if (load) begin
@@ -152,10 +243,15 @@ module rxbf_res_fifo (
   end
 
   // OUTPUT REGISTER
+  // A core reset alone clears the port at clk_sys edges, once it has passed the synchronizer.
   logic res_last;
 
-  always_ff @(posedge clk_sys or negedge sys_side_rst_n) begin
-    if (!sys_side_rst_n) begin
+  always_ff @(posedge clk_sys or negedge rst_sys_n) begin
+    if (!rst_sys_n) begin
+      res_valid <= 1'b0;
+      res_first <= 1'b0;
+      res_last <= 1'b0;
+    end else if (!sys_active) begin
       res_valid <= 1'b0;
       res_first <= 1'b0;
       res_last <= 1'b0;
@@ -174,12 +270,14 @@ module rxbf_res_fifo (
   end
 
   // FRAME TAKEN
+  // The toggle is cleared only by the core reset as seen in clk_sys. A clear by rst_sys_n
+  // would look to the core like a frame taken, and free the bank that is to be sent again.
   logic taken_toggle;                              // clk_sys
   logic taken_toggle_synced;
   logic taken_toggle_seen;
 
-  always_ff @(posedge clk_sys or negedge sys_side_rst_n) begin
-    if (!sys_side_rst_n) begin
+  always_ff @(posedge clk_sys) begin
+    if (!core_running) begin
       taken_toggle <= 1'b0;
     end else if (res_valid && res_ready && res_last) begin
       taken_toggle <= !taken_toggle;
@@ -188,19 +286,19 @@ module rxbf_res_fifo (
 
   rxbf_sync u_taken_sync (
     .clk(clk_core),
-    .rst_n(core_side_rst_n),
+    .rst_n(rst_core_n),
     .d(taken_toggle),
     .q(taken_toggle_synced)
   );
 
-  always_ff @(posedge clk_core or negedge core_side_rst_n) begin
-    if (!core_side_rst_n) begin
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
       taken_toggle_seen <= 1'b0;
     end else begin
       taken_toggle_seen <= taken_toggle_synced;
     end
   end
 
-  assign frame_taken = taken_toggle_synced ^ taken_toggle_seen;
+  assign frame_taken = core_acknowledged && taken_toggle_synced != taken_toggle_seen;
 
 endmodule
