@@ -133,12 +133,19 @@ reason = "a domain's synchronized reset enters another domain only through synch
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_res_fifo.write_gray", "u_res_fifo.read_gray"]
-reason = "Gray pointers of the result FIFO"
+stages = 3
+gated_by = ["u_res_fifo.core_acknowledged", "u_res_fifo.u_sys_running_sync.q", "u_res_fifo.sys_acknowledged", "u_res_fifo.u_core_running_sync.q"]
+reason = "Gray pointers of the result FIFO, one stage longer than the other side's reset level, so that a pointer cleared by a reset never arrives ahead of that level; the last stage holds zero while its side waits"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_res_fifo.taken_toggle"]
-reason = "toggle for each frame taken by the processor"
+reason = "toggle for each frame taken by the processor, cleared only by the core reset as seen in clk_sys"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_res_fifo.u_core_running_sync.q", "u_res_fifo.u_sys_running_sync.q"]
+reason = "each side's synchronized view of the other side's reset, sent back so that a side leaves its own reset only after the other side has seen it"
 
 [[crossing]]
 scheme = "qualified"
