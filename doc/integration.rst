@@ -285,8 +285,8 @@ partitions' clock roots against 0.25 ns (release-1.1, on sign-off's
 extraction at the slow corner with OCV, and sign-off's Liberty). The Clock
 report by region gives each region's figures.
 
-Every crossing goes through a synchronizer of two flops, or is qualified by
-one. The functional constraints bound each crossing path to 8.0 ns, one
+Every crossing goes through a synchronizer of two or three flops, or is
+qualified by one. The functional constraints bound each crossing path to 8.0 ns, one
 ``clk_core`` period, counted without clock latency, so that the bits of a Gray
 pointer land within one receiving cycle of each other. Hold is not checked on
 crossings.
@@ -305,26 +305,32 @@ crossings.
      - asserted asynchronously, released through two flops in each domain
      - 6.0 ns from the pin at the top, 2.0 ns from the partition pin
    * - clk_core, clk_sys
-     - result FIFO write pointer; the FIFO's words
-     - Gray pointer; words read only after the pointer that covers them has
-       passed its synchronizer
+     - result FIFO write pointer; the FIFO's words; the core reset; the core
+       side's view of the sys reset, sent back
+     - Gray pointer through three flops; words read only after the pointer
+       that covers them has passed its synchronizer; reset synchronizer and
+       two flops; two flops
      - 8.0 ns
    * - clk_sys, clk_core
-     - result FIFO read pointer; a toggle for each frame taken; the reset
-       state of the other side
-     - Gray pointer; toggle; reset synchronizer
+     - result FIFO read pointer; a toggle for each frame taken; the sys
+       reset; the sys side's view of the core reset, sent back
+     - Gray pointer through three flops; toggle; reset synchronizer and two
+       flops; two flops
      - 8.0 ns
    * - clk_cfg, clk_core
      - commit request; shadow registers; a commit open on the ring; status
-       snapshot request
-     - four-phase handshake; shadows copied only at the synchronized request
-       while shadow writes are refused; level; four-phase handshake
+       snapshot request; the configuration reset, for the top's staging
+     - four-phase handshake, whose synchronizer the configuration reset
+       clears; shadows copied only at the synchronized request while shadow
+       writes are refused; level; four-phase handshake; reset synchronizer
+       and two flops
      - 8.0 ns
    * - clk_core, clk_cfg
-     - commit and status acknowledges; the held status word; the core's reset
-       state
+     - commit and status acknowledges; the held status word; the core reset,
+       at the top and in every partition
      - handshake; held word captured only after its acknowledge is
-       synchronized; reset synchronizer
+       synchronized; its level through two flops, and a reset synchronizer
+       that catches short resets through two more
      - 8.0 ns
 
 ``clk_sys`` and ``clk_cfg`` do not meet. Sign-off's crossing check passed on
@@ -356,21 +362,30 @@ three pins are held low until the clocks run. After the releases:
    * - ``rst_core_n``
      - pulse abandoned, both banks emptied, active configuration to its reset
        values and a staged one dropped, frame numbers restart at 0
-     - result FIFO cleared on both sides and ``res_valid`` low at once; writes
-       and commits refused, a commit in flight abandoned; status registers
-       hold their last values; shadows kept
+     - result FIFO cleared on both sides, ``res_valid`` low from the third
+       rising ``clk_sys`` edge (the fourth at worst); writes and commits
+       refused from the third ``clk_cfg`` edge, a commit in flight abandoned;
+       status registers hold their last values; shadows kept
    * - ``rst_sys_n``
      - result port idle while asserted
-     - result FIFO cleared on both sides; the core goes on and sends the frame
-       in progress again from its header; ring unaffected
+     - result FIFO cleared on both sides, the core side at its third
+       ``clk_core`` edge; the core goes on and sends the frame in progress
+       again from its header; ring unaffected
    * - ``rst_cfg_n``
      - shadows, ``REFUSED`` and ``COMMIT_STATUS`` to their reset values, ring
        frames dropped
-     - a commit in flight abandoned; a staged commit survives and is applied;
-       pulses and frames go on
+     - a commit in flight abandoned, and a copy that the top made in the
+       three ``clk_core`` cycles before not staged; a staged commit survives
+       and is applied; pulses and frames go on
 
-With ``test_mode`` high the synchronizers are bypassed and the reset pins act
-directly on every flop.
+A reset clears only its own domain's flops and the reset synchronizers that
+catch it in the other domains. Each other domain reads such a synchronizer
+through two more flops and clears its own state at its own clock edges, so no
+reset moves a signal of a domain that it does not reset between that
+domain's edges.
+
+With ``test_mode`` high the reset synchronizers are bypassed and the reset
+pins act directly on every flop that has a reset.
 
 Test mode and scan
 ------------------

@@ -34,8 +34,8 @@ Each clock has its own active-low reset (``rst_core_n``, ``rst_sys_n``,
 ``rst_cfg_n``). A reset is asserted asynchronously and released through a
 two-stage synchronizer in each level that uses it.
 
-``test_mode`` is for scan. With it high the synchronizers are bypassed and the
-reset pins act directly. It also opens every clock gate, so with it high only
+``test_mode`` is for scan. With it high the reset synchronizers are bypassed
+and the reset pins act directly. It also opens every clock gate, so with it high only
 the scan chains and the reset bypass are specified at the ports.
 
 Top ports (``rxbf``)
@@ -274,14 +274,17 @@ A reset of one domain alone:
   asserted. After release the frame in progress is sent again from its
   header. No word of a later frame is lost.
 - ``rst_core_n`` alone: the frame in progress is abandoned and both banks
-  are emptied. ``res_valid`` is low while the reset is asserted. The next
-  frame starts with ``res_first`` high. A consumer must treat a header as the
+  are emptied. ``res_valid`` and ``res_first`` fall at the third rising
+  ``clk_sys`` edge after the assertion (the fourth for an assertion within
+  the setup and hold window of the first), and until then the port may still
+  offer words of the abandoned frame. They stay low while the reset is
+  asserted. The next frame starts with ``res_first`` high. A consumer must treat a header as the
   end of any incomplete frame and discard that frame.
 
 In both cases no word is sent twice within one frame, and every frame that
 starts with a header is whole. Either reset clears the result FIFO of both
-sides, and ``res_valid`` falls as soon as either reset asserts, without
-waiting for an edge of ``clk_sys``. A frame whose last word was taken just as
+sides. ``res_valid`` and ``res_first`` change only at rising edges of
+``clk_sys``, but ``rst_sys_n`` clears them as soon as it asserts. A frame whose last word was taken just as
 ``rst_sys_n`` asserted can be sent once more after the release, whole and
 with the same frame number, unless ``rst_sys_n`` asserted four ``clk_core``
 periods or more after the ``clk_sys`` edge that took it. A frame is sent again

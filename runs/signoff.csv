@@ -27,7 +27,7 @@ rxbf_quad,exceptions,20
 rxbf_quad,hold_slack_ns,0.040989
 rxbf_quad,max_delays_ns,10
 rxbf_quad,period_ns,8.333
-rxbf_quad,power_mw,8.54357
+rxbf_quad,power_mw,8.42108
 rxbf_quad,setup_slack_ns,0.878005
 rxbf_quad,synth_cells,23259
 rxbf_quad,timed_endpoints,19802
