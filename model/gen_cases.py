@@ -174,6 +174,11 @@ RUNS = {
         ("commit", 5), ("pulse", 1, 0, 0), ("pulse", 0, 1, 0), ("pulse", 1, 2, 0),
         ("reset_core",), ("commit", 5), ("pulse", 2, 3, 0), ("pulse", 1, 4, 0),
     ],
+    # The first pulse runs with the reset values, so it ends no ensemble.
+    "ring_done_set": [
+        ("pulse", 0, 0, 0), ("reset_core",), ("commit", 3), ("pulse", 0, 0, 0),
+    ],
+    "result_core_reset": [("commit", 3), ("pulse", 0, 0, 0, "lost"), ("reset_core",)],
     "meet": (COMMIT_ORDER + COMMIT_START + [("reset_core",)] + STATUS_READ + [("reset_core",)]
              + BANK_FREE + [("reset_core",)] + RESET_OVERLAP + RESET_COMMIT),
 }
