@@ -81,10 +81,10 @@
     "seconds": 20,
     "plusargs": [
       "+test=workload",
-      "+test=reset_core,saturation_reset",
+      "+test=reset_core,saturation_reset,result_core_reset",
       "+test=reset_sys",
       "+test=reset_cfg",
-      "+test=ring",
+      "+test=ring,ring_done_set",
       "+test=backpressure,saturation",
       "+test=early_trigger",
       "+test=search",
