@@ -13,7 +13,7 @@ include scripts/checks.mk
 
 SIGNOFF ?= signoff
 
-.PHONY: all check model-test bench bench-quad bench-quad-random bench-top synth synth-quad synth-top cells \
+.PHONY: all check model-test bench bench-quad bench-quad-random bench-top bench-units synth synth-quad synth-top cells \
 	early early-quad early-quad-synth early-top crossings-quad equiv equiv-quad equiv-top equiv-placed \
 	signoff-quad signoff-quad-slack views views-gds views-netlist views-spef views-sdc views-check views-sdc-check \
 	views-update python-packages drc-extra-quad drc-extra-top
@@ -24,7 +24,7 @@ all: model-test bench synth equiv layout-quad-place equiv-placed early-quad cros
 
 # The steps that every landing must pass, in order; the same list runs in CI.
 check: python-packages
-	bash scripts/run_checks.sh model-test bench-sources bench-quad bench-quad-random bench-top \
+	bash scripts/run_checks.sh model-test bench-sources bench-quad bench-quad-random bench-top bench-units \
 	    synth-quad layout-quad-place equiv-placed \
 	    early-quad crossings-quad layout-quad-views synth-top early-top check-floorplan check-floorplan-bad
 
@@ -52,6 +52,11 @@ bench-quad-random: $(BENCH_TB)
 # The top's too, with its coverage.
 bench-top: $(BENCH_TB)
 	$(SIGNOFF) run signoff/rxbf.toml --only lock,design,bench,coverage,mutants --out build/signoff-rxbf-bench
+
+# Unit benches of the bench copy, whose reset clears reach the flops through
+# branches of different delay.
+bench-units: $(BENCH_TB)
+	bash tools/units.sh
 
 # SYNTHESIS
 synth: synth-quad synth-top

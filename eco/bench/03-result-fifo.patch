@@ -1,54 +1,3 @@
-diff -Nru a/tb/rxbf_tb.sv b/tb/rxbf_tb.sv
---- a/tb/rxbf_tb.sv	2026-12-23 18:35:51.543794190 +0000
-+++ b/tb/rxbf_tb.sv	2026-12-23 18:35:51.715946498 +0000
-@@ -549,7 +549,8 @@
-   logic [63:0] held_data;
-   int reset_events;
-   int reset_events_seen;
--  realtime reset_time;
-+  realtime core_reset_time;
-+  realtime sys_reset_time;
- 
-   task automatic take_word();
-     int expected_at;
-@@ -616,8 +617,11 @@
-     if (x_checks_on && $isunknown({res_valid, res_first}))
-       fail($sformatf("res_valid %b or res_first %b unknown", res_valid, res_first));
-     if (checks_on) begin
--      if (in_reset && $realtime - reset_time > 1.0 && res_valid === 1'b1)
--        fail("res_valid high while a reset is asserted");
-+      // rst_sys_n clears the port at once, and rst_core_n at the third or fourth clk_sys edge
-+      if (!rst_sys_n && $realtime - sys_reset_time > 1.0 && res_valid === 1'b1)
-+        fail("res_valid high while rst_sys_n is asserted");
-+      if (!rst_core_n && $realtime - core_reset_time > 4 * sys_period && res_valid === 1'b1)
-+        fail("res_valid high four clk_sys periods after rst_core_n asserted");
-       if (held_valid && !reset_seen &&
-           (res_valid !== 1'b1 || res_first !== held_first || res_data !== held_data))
-         fail($sformatf("a waiting word changed: %b %b %h after %b %h", res_valid, res_first,
-@@ -994,10 +998,9 @@
- 
-   // RESETS
-   task automatic assert_reset(int domain);
--    if (domain < 2) begin
--      reset_time = $realtime;
--      reset_events++;
--    end
-+    if (domain == 0) core_reset_time = $realtime;
-+    if (domain == 1) sys_reset_time = $realtime;
-+    if (domain < 2) reset_events++;
-     case (domain)
-       0: rst_core_n = 1'b0;
-       1: rst_sys_n = 1'b0;
-@@ -2137,7 +2140,8 @@
-     held_data = '0;
-     reset_events = 0;
-     reset_events_seen = 0;
--    reset_time = 0;
-+    core_reset_time = 0;
-+    sys_reset_time = 0;
-     ring_count = 0;
-     ring_busy = 1'b0;
-     ring_started = 1'b0;
 diff -Nru a/tb/units/rxbf_res_fifo_tb.f b/tb/units/rxbf_res_fifo_tb.f
 --- a/tb/units/rxbf_res_fifo_tb.f	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/units/rxbf_res_fifo_tb.f	2026-12-23 18:35:51.547992182 +0000
