@@ -3,22 +3,22 @@ rxbf,bench_cycles,143077
 rxbf,bench_full_end_ns,1.10891e+06
 rxbf,bench_full_start_ns,310543
 rxbf,bench_idle_end_ns,1.17285e+06
-rxbf,bench_idle_start_ns,1.12375e+06
+rxbf,bench_idle_start_ns,1.12377e+06
 rxbf,bench_pulse_cycles,15968
 rxbf,bench_replay_cycles,8192
-rxbf,cell_area_um2,664500
+rxbf,cell_area_um2,674839
 rxbf,core_area_um2,9.34403e+06
 rxbf,die_area_um2,9.43838e+06
-rxbf,excepted_endpoints,2186
+rxbf,excepted_endpoints,2192
 rxbf,exceptions,25
-rxbf,hold_slack_ns,0.014835
+rxbf,hold_slack_ns,0.001085
 rxbf,max_delays_ns,14
 rxbf,period_ns,8.333
-rxbf,power_mw,55.6436
-rxbf,setup_slack_ns,0.669588
-rxbf,synth_cells,22726
-rxbf,timed_endpoints,31568
-rxbf,wire_length_um,2.8733e+06
+rxbf,power_mw,55.3171
+rxbf,setup_slack_ns,0.721295
+rxbf,synth_cells,23032
+rxbf,timed_endpoints,31864
+rxbf,wire_length_um,2.86863e+06
 rxbf_quad,cell_area_um2,513337
 rxbf_quad,core_area_um2,1.75347e+06
 rxbf_quad,die_area_um2,1.79475e+06
