@@ -43,7 +43,9 @@ idle-power: $(BENCH_TB)
 
 # REPORTS
 # Documents generated from two whole sign-off runs that stand in their folders, named by
-# RUN_NAME. The power report simulates the workload on the routed netlists, about 40 minutes.
+# RUN_NAME. The power report simulates the workload on the routed netlists twice, over six
+# replayed and two idle pulse intervals, and analyses both windows at two corners: about
+# 100 minutes, an hour of it building the bench.
 RUN_NAME ?=
 
 clock-doc:

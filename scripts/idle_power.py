@@ -22,31 +22,41 @@ SRAM_MODELS = KIT / "sg13g2_sram" / "verilog"
 LIMIT = 16.0
 THREADS = 4
 
+# A pulse interval at 5 kHz is 24,000 clk_core cycles. The bench spaces its triggers by it and
+# follows the replayed pulses with two whole intervals whose pulses are recorded alone.
+PULSE_INTERVAL = 24000
+IDLE_PULSES = 2
+# The patched bench looks for its expected results beside its own copy, so they are named.
+WORKLOAD = ["+test=workload", f"+pulse_interval={PULSE_INTERVAL}", f"+idle_pulses={IDLE_PULSES}",
+            f"+cases={REPOSITORY / 'tests' / 'cases'}/"]
+
 LEVELS = {
     "rxbf": {
-        "bench": "tb/rxbf_tb.sv",
+        "bench": "build/bench/tb/rxbf_tb.sv",
         "bench_top": "rxbf_tb",
         "scope": "rxbf_tb/dut",
         "netlists": ["rxbf", "rxbf_quad"],
         "sdc": "constraints/rxbf.func.sdc",
         "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
-        "plusargs": ["+test=workload", "+period_ns=8.333"],
+        "plusargs": [*WORKLOAD, "+period_ns=8.333"],
     },
     # The partition alone: its netlist in place of its RTL under the top's RTL.
     "rxbf_quad": {
-        "bench": "tb/rxbf_tb.sv",
+        "bench": "build/bench/tb/rxbf_tb.sv",
         "bench_top": "rxbf_tb",
         "scope": "rxbf_tb/dut/u_quad0",
         "netlists": ["rxbf_quad"],
         "rtl_but": "rtl/rxbf_quad.sv",
         "sdc": "constraints/rxbf_quad.func.sdc",
         "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist"],
-        "plusargs": ["+test=workload", "+period_ns=8.333"],
+        "plusargs": [*WORKLOAD, "+period_ns=8.333"],
     },
 }
 DESIGN = REPOSITORY / "design.json"
 WINDOWS = ("full", "idle")
-CORNER = "typ"
+# The limit holds at the slow corner; the typical one is given beside it.
+CORNERS = ("slow", "typ")
+CORNER = CORNERS[0]
 CLASSES = ("clock", "register", "logic")
 CLASS_NAMES = {"clock": "clock tree", "register": "registers", "logic": "logic"}
 
@@ -254,23 +264,26 @@ def breakdown(cells, regions, partitions):
 def check_classes(cells, groups):
     """The classes must add up to the power report's own groups."""
     sums = {name: 0.0 for name in CLASSES + ("macro", "physical")}
+    counts = dict.fromkeys(sums, 0)
     for cell in cells:
         sums[cell["class"]] += cell["total"]
-    pairs = [("Clock", sums["clock"] + sums["physical"]), ("Sequential", sums["register"]),
-             ("Combinational", sums["logic"]), ("Macro", sums["macro"])]
-    # The report adds its groups up in single precision, about 1e-5 off the cells' own sum.
-    for group, value in pairs:
+        counts[cell["class"]] += 1
+    pairs = [("Clock", sums["clock"] + sums["physical"], counts["clock"] + counts["physical"]),
+             ("Sequential", sums["register"], counts["register"]),
+             ("Combinational", sums["logic"], counts["logic"]), ("Macro", sums["macro"], counts["macro"])]
+    # The report adds its groups up in single precision, so a group of many small cells can be
+    # off its cells' own sum by up to their count times the unit roundoff (2^-24) of that sum.
+    for group, value, count in pairs:
         reported = groups.get(group, 0.0)
-        if abs(value - reported) > 1e-4 * max(abs(reported), 1e-3):
+        if abs(value - reported) > max(1e-4 * max(abs(reported), 1e-3), count * 2.0 ** -24 * abs(value)):
             raise PowerError(f"cells of the {group} group add up to {value:.6e} W, the report says {reported:.6e} W")
 
 
-def analyse(level, netlist_files, saif, binary, spef=None, cells=None, threads=THREADS):
-    if spef:
-        libraries = levels.liberty(CORNER, level["netlists"])
-    else:
-        libraries = [levels.LIBERTY / "sg13g2_stdcell_typ_1p20V_25C.lib"]
-        libraries += [levels.LIBERTY / f"{macro}_typ_1p20V_25C.lib" for macro in level["macros"]]
+def analyse(level, netlist_files, saif, binary, corner, spef=None, cells=None, threads=THREADS):
+    try:
+        libraries = levels.liberty(corner, level["netlists"])
+    except levels.LevelError as error:
+        raise PowerError(str(error))
     environment = dict(os.environ,
                        POWER_LIBERTY=" ".join(str(path) for path in libraries),
                        POWER_NETLISTS=" ".join(str(path) for path in netlist_files),
@@ -284,7 +297,7 @@ def analyse(level, netlist_files, saif, binary, spef=None, cells=None, threads=T
     command = [binary, "-no_init", "-exit"]
     if Path(binary).name in ("openroad", "sta"):
         command += ["-threads", str(threads)]
-    log = saif.with_suffix(".power.log")
+    log = saif.with_suffix(f".{corner}.power.log")
     report = run(command + [str(SCRIPTS / "power.tcl")], log, env=environment)
     if spef:
         try:
@@ -316,8 +329,9 @@ def signoff_levels(level, sources, work):
             raise PowerError(str(error))
         if identities[design]["top"] != design or identities[design]["early"]:
             raise PowerError(f"{sources[design]} is not a whole sign-off run of {design}")
-        if CORNER not in found[design].spef:
-            raise PowerError(f"{sources[design]} has no {levels.TYPICAL[CORNER]['name']} parasitics")
+        for corner in CORNERS:
+            if corner not in found[design].spef:
+                raise PowerError(f"{sources[design]} has no {levels.CORNERS[corner]['name']} parasitics")
         print(f"level {found[design].describe()}")
     top, partition = level["netlists"]
     try:
@@ -327,26 +341,53 @@ def signoff_levels(level, sources, work):
     return found, identities, paired
 
 
-def bench_periods(figures):
-    """clk_sys and clk_cfg periods in the bench's source, which must be the signed-off ones."""
+def signed_periods(identity):
+    """Each clock's period as the top's run timed it, or from the design's clock table where the
+    run timed nothing, as a run of its parasitics alone."""
+    clocks = ("clk_core", "clk_sys", "clk_cfg")
+    figures = identity["figures"]
+    recorded = [clock for clock in clocks if f"period_{clock}_ns" in figures]
+    if recorded:
+        if len(recorded) != len(clocks):
+            raise PowerError(f"{identity['folder']} records the periods of {', '.join(recorded)} alone")
+        return {clock: float(figures[f"period_{clock}_ns"]) for clock in clocks}, True
+    table = {clock["port"]: clock["period_ns"] for clock in json.loads(DESIGN.read_text())["clocks"]}
+    missing = [clock for clock in clocks if clock not in table]
+    if missing:
+        raise PowerError(f"{DESIGN.name} gives no period of {', '.join(missing)}")
+    print(f"{identity['folder']} records no clock periods; they are taken from {DESIGN.name}")
+    return {clock: float(table[clock]) for clock in clocks}, False
+
+
+def bench_periods(periods):
+    """clk_sys and clk_cfg periods in the bench's source, which must be the ones given."""
     text = (REPOSITORY / LEVELS["rxbf"]["bench"]).read_text()
-    periods = {}
+    found = {}
     for clock in ("sys", "cfg"):
         match = re.search(rf"^\s*{clock}_period = ([\d.]+);", text, re.M)
         if match is None:
             raise PowerError(f"no {clock}_period in {LEVELS['rxbf']['bench']}")
-        periods[f"clk_{clock}"] = float(match.group(1))
-        recorded = figures.get(f"period_clk_{clock}_ns")
-        if recorded is None or abs(recorded - periods[f"clk_{clock}"]) > 1e-6:
-            raise PowerError(f"the bench runs clk_{clock} at {match.group(1)} ns, sign-off at {recorded} ns")
-    return periods
+        found[f"clk_{clock}"] = float(match.group(1))
+        if abs(periods[f"clk_{clock}"] - found[f"clk_{clock}"]) > 1e-6:
+            raise PowerError(f"the bench runs clk_{clock} at {match.group(1)} ns, not at "
+                             f"{periods[f'clk_{clock}']} ns")
+    return found
 
 
-def report_windows(figures):
-    """The windows that the sign-off run's bench recorded on the RTL."""
-    text = "".join(f"FIGURE {name[len('bench_'):]} {value:.0f}\n" for name, value in figures.items()
-                   if re.fullmatch(r"bench_(full|idle)_(start|end)_ns", name))
-    return bench_windows(text)[0]
+def whole_intervals(windows, figures, period):
+    """Each window's number of pulse intervals, which must be whole."""
+    if figures.get("pulse_interval") != str(PULSE_INTERVAL):
+        raise PowerError(f"the bench spaced its triggers by {figures.get('pulse_interval')} cycles, "
+                         f"not {PULSE_INTERVAL}")
+    counts = {}
+    for name, (start, end) in windows.items():
+        cycles = (end - start) / period
+        counts[name] = round(cycles / PULSE_INTERVAL)
+        # The bench prints whole nanoseconds, well inside half a cycle.
+        if counts[name] < 1 or abs(cycles - counts[name] * PULSE_INTERVAL) > 0.5:
+            raise PowerError(f"the {name} window is {cycles:,.1f} clk_core cycles, not whole intervals of "
+                             f"{PULSE_INTERVAL:,}")
+    return counts
 
 
 # DOCUMENT
@@ -370,17 +411,23 @@ def region_label(name):
 def write_doc(path, summary):
     top, partition = summary["runs"]["rxbf"], summary["runs"]["rxbf_quad"]
     windows = summary["windows"]
-    full, idle = summary["power"]["full"], summary["power"]["idle"]
+    intervals = summary["intervals"]
+    interval = summary["pulse_interval"]
+    power = summary["power"]
+    full, idle = power[CORNER]["full"], power[CORNER]["idle"]
     period = summary["period_ns"]
-    ratio = summary["ratio_pct"]
+    ratios = summary["ratio_pct"]
+    ratio = ratios[CORNER]
+    names = summary["corners"]
     pair = ("The top's run read the partition's run named here, whose report.json it records by hash."
             if summary["pair_checked"] else "The top's report names no partition run, so the pair is unchecked.")
     commits = [identity["commit"] for identity in (top, partition) if identity.get("commit")]
     lines = ["Idle and full-load power", "========================", "",
              f"This note is generated by ``scripts/idle_power.py`` (``make power-doc``) from run "
-             f"``{summary['run']}``. It gives the standard-cell power of the block in the workload's full-load "
-             "and idle windows, by partition instance, top region and class of cell, with the SRAMs apart. "
-             f"Standard-cell idle power must stay at or below {LIMIT:.0f}% of full load.", "",
+             f"``{summary['run']}``. It gives the standard-cell power of the block over whole pulse intervals "
+             "at full load and in idle, by partition instance, top region and class of cell, with the SRAMs "
+             f"apart. Standard-cell idle power must stay at or below {LIMIT:.0f}% of full load at the slow "
+             "corner.", "",
              "Run", "---", "",
              "The routed netlists and the wires that sign-off extracted are read from these sign-off runs. "
              + pair + (f" Commits recorded: {', '.join(commits)}." if commits else
@@ -390,42 +437,57 @@ def write_doc(path, summary):
              f"``{identity['layout']}``, sha256 {identity['layout_sha256'][:12]}"]
             for label, identity in (("top", top), ("partition", partition))]
     lines += rst_table(["Level", "Sign-off folder", "Run", "Layout"], rows)
-    lines += [f"Power is analysed at the typical corner ({summary['corner']}) on the typical RC extraction, "
-              "with propagated clocks and every pin's activity taken from the simulation of its window. "
-              f"clk_core runs at the signed-off period of {period:.3f} ns, set by the bench's argument, and "
-              f"clk_sys and clk_cfg at the bench's own {summary['bench_periods']['clk_sys']:g} ns and "
-              f"{summary['bench_periods']['clk_cfg']:g} ns, which are also the signed-off ones.", "",
+    clocks = summary["bench_periods"]
+    if summary["periods_signed_off"]:
+        timing = (f"clk_core runs at the signed-off period of {period:.3f} ns, set by the bench's argument, and "
+                  f"clk_sys and clk_cfg at the bench's own {clocks['clk_sys']:g} ns and {clocks['clk_cfg']:g} ns, "
+                  "which are also the signed-off ones.")
+    else:
+        timing = (f"The top's run timed no clock, so clk_core runs at the design's period of {period:.3f} ns, "
+                  f"set by the bench's argument, and clk_sys and clk_cfg at the bench's own "
+                  f"{clocks['clk_sys']:g} ns and {clocks['clk_cfg']:g} ns, which are also the design's.")
+    lines += [f"Power is analysed at the slow corner ({names['slow']}) on sign-off's max-RC extraction, where "
+              f"the limit applies, and at the typical corner ({names['typ']}) on its nominal extraction beside "
+              "it, with propagated clocks and every pin's activity taken from the simulation of its window. "
+              + timing, "",
               "Windows", "-------", "",
               "The workload runs on the routed netlists of both levels with zero-delay cell models, from reset "
-              "to its last frame, in ensembles of four pulses. The full-load window runs from the trigger of the "
-              "third pulse to one pulse slot after the trigger of the eighth, which ends the second ensemble, so "
-              "each of its pulse intervals is recorded and replayed. A configuration with replay off is "
-              "committed during the second ensemble and applies from the ninth pulse. The idle window runs "
-              "from the later of the last frame's end and the ninth pulse's trigger to the end of that pulse's "
-              "record. The sign-off run's bench printed both windows on the RTL, and the bench printed the same "
-              "ones on the netlists. The simulator counts each window's toggles from the first time step at or "
+              f"to the end of its idle intervals, in ensembles of four pulses whose triggers come {interval:,} "
+              "clk_core cycles apart, the pulse interval at 5 kHz. The full-load window runs from the trigger of the third "
+              f"pulse over {intervals['full']} intervals, to one interval after the trigger of the eighth, which "
+              "ends the second ensemble, so each of its pulses is recorded and replayed. A configuration with "
+              "replay off is committed during the second ensemble and applies from the ninth pulse. The idle "
+              f"window runs from the ninth pulse's trigger over {intervals['idle']} intervals, each of whose "
+              "pulses is recorded and not replayed. The bench requires the second ensemble's frame to have "
+              "left before the idle window starts. A first run of the bench printed both windows, and the traced "
+              "run printed the same ones. The simulator counts each window's toggles from the first time step at or "
               "after its start to the first at or after its end.", ""]
     rows = []
     for name in WINDOWS:
         start, end = windows[name]
         rows.append([name, f"{start:,.0f}", f"{end:,.0f}", f"{(end - start) / 1e3:,.1f}",
-                     f"{(end - start) / period:,.0f}", f"{(end - start) / period / summary['pulse_cycles']:.2f}"])
+                     f"{(end - start) / period:,.0f}", str(intervals[name])])
     lines += rst_table(["Window", "Start (ns)", "End (ns)", "Length (us)", "clk_core cycles", "Pulse intervals"],
                        rows)
-    idle_share = (windows["idle"][1] - windows["idle"][0]) / period / summary["pulse_cycles"]
-    lines += [f"A pulse interval is {summary['pulse_cycles']:,} cycles, of which replay takes "
-              f"{summary['replay_cycles']:,}. The idle window holds the record alone, {idle_share:.2f} of "
-              "its pulse interval. The rest of that interval, after the record, is not simulated, since the "
-              "workload ends there. The analysis annotated "
+    lines += [f"A pulse's work takes {summary['pulse_cycles']:,} cycles from its trigger (``PULSE_CYCLES``), "
+              f"of which replay takes {summary['replay_cycles']:,}, so a full-load interval waits "
+              f"{interval - summary['pulse_cycles']:,} cycles for the next trigger. An idle interval holds the "
+              "pulse's record and then waits. The analysis annotated "
               f"{full['annotated']:,} pins from each window and left {full['unannotated']} (full) and "
               f"{idle['unannotated']} (idle) to the default activity.", "",
               "Ratio", "-----", ""]
-    lines += rst_table(["Figure", "Limit", "Full load (mW)", "Idle (mW)", "Measured"],
-                       [["standard-cell idle power over full load", f"{LIMIT:.0f}%", milliwatts(full["cells"]),
-                         milliwatts(idle["cells"]), f"{ratio:.1f}%" if ratio <= LIMIT else f"**{ratio:.1f}%**"]])
-    lines += [f"The ratio {'meets' if ratio <= LIMIT else 'misses'} its limit. It is formed from the power "
-              "report's totals, which add the cells in single precision, so the tables below, which add each "
-              "cell's own figure, can differ from them in the last digit.", "",
+    rows = []
+    for corner in CORNERS:
+        measured = f"{ratios[corner]:.1f}%"
+        if corner == CORNER and ratios[corner] > LIMIT:
+            measured = f"**{measured}**"
+        rows.append([f"{corner} ({names[corner]})", f"{LIMIT:.0f}%" if corner == CORNER else "none",
+                     milliwatts(power[corner]["full"]["cells"]), milliwatts(power[corner]["idle"]["cells"]),
+                     measured])
+    lines += rst_table(["Corner", "Limit", "Full load (mW)", "Idle (mW)", "Idle over full"], rows)
+    lines += [f"At the slow corner the ratio {'meets' if ratio <= LIMIT else 'misses'} its limit. It is formed "
+              "from the power report's totals, which add the cells in single precision, so the tables below, "
+              "which add each cell's own figure, can differ from them in the last digit.", "",
               "Standard cells by group", "-----------------------", "",
               "A cell whose outputs all carry a clock is clock tree (buffers, inverters, delay cells and clock "
               "gates), a flop or latch off the clock network is a register, and every other cell with an output "
@@ -434,10 +496,11 @@ def write_doc(path, summary):
               f"partitions ({summary['bounds']['north strip']}), the horizontal channel between the two rows "
               f"({summary['bounds']['horizontal channel']}), which holds the pass-through stages and the clock "
               "trunk's end, the vertical channel with the west and east gaps, or the south strip "
-              f"({summary['bounds']['south strip']}). Antenna diodes have no output and draw "
-              f"{summary['physical_nw']:.0f} nW of leakage, which only the totals count.", ""]
+              f"({summary['bounds']['south strip']}). The tables by region are at the slow corner. Antenna "
+              f"diodes have no output and draw {summary['physical_nw'][CORNER]:.0f} nW of leakage there, which "
+              "only the totals count.", ""]
     for name in WINDOWS:
-        table = summary["groups"][name]
+        table = summary["groups"][CORNER][name]
         sums = dict.fromkeys(CLASSES, 0.0)
         rows = []
         for region, classes in table.items():
@@ -449,18 +512,21 @@ def write_doc(path, summary):
         lines += rst_table(["Region", *[f"{CLASS_NAMES[kind].capitalize()} (mW)" for kind in CLASSES],
                             "Total (mW)"], rows, f"{name.capitalize()} window")
     rows = []
-    for kind in CLASSES:
-        values = [sum(classes[kind] for classes in summary["groups"][name].values()) for name in WINDOWS]
-        rows.append([CLASS_NAMES[kind], *[milliwatts(value) for value in values],
-                     f"{100 * values[1] / values[0]:.1f}%"])
-    lines += rst_table(["Class", "Full (mW)", "Idle (mW)", "Idle over full"], rows, "By class")
+    for corner in CORNERS:
+        for kind in CLASSES:
+            values = [sum(classes[kind] for classes in summary["groups"][corner][name].values())
+                      for name in WINDOWS]
+            rows.append([CLASS_NAMES[kind], corner, *[milliwatts(value) for value in values],
+                         f"{100 * values[1] / values[0]:.1f}%"])
+    lines += rst_table(["Class", "Corner", "Full (mW)", "Idle (mW)", "Idle over full"], rows, "By class")
     lines += ["SRAMs", "-----", "",
-              "The SRAMs take the same activity and stay out of the ratio.", ""]
-    places = sorted(summary["srams"]["full"], key=lambda region: (not region.startswith("u_"), region))
+              "The SRAMs take the same activity and stay out of the ratio. They are given at the slow corner.", ""]
+    srams = summary["srams"][CORNER]
+    places = sorted(srams["full"], key=lambda region: (not region.startswith("u_"), region))
     rows = [[region_label(region) if region.startswith("u_") else f"top, {region}",
-             str(summary["srams"]["full"][region][0]), milliwatts(summary["srams"]["full"][region][1]),
-             milliwatts(summary["srams"]["idle"][region][1])] for region in places]
-    rows.append(["total", str(sum(count for count, _ in summary["srams"]["full"].values())),
+             str(srams["full"][region][0]), milliwatts(srams["full"][region][1]),
+             milliwatts(srams["idle"][region][1])] for region in places]
+    rows.append(["total", str(sum(count for count, _ in srams["full"].values())),
                  milliwatts(full["macros"]), milliwatts(idle["macros"])])
     lines += rst_table(["Region", "SRAMs", "Full (mW)", "Idle (mW)"], rows)
     lines += ["Limits of the method", "--------------------", "",
@@ -477,7 +543,7 @@ def main():
                         help="netlists to simulate and analyse; the newest of each level under build/ "
                              "by default")
     parser.add_argument("--source", action="append", default=[], metavar="DESIGN=FOLDER",
-                        help="a whole sign-off run of each level, whose netlist, typical SPEF and layout "
+                        help="a sign-off run of each level, whose netlist, slow and typical SPEF and layout "
                              "are used in place of --netlist")
     parser.add_argument("--run", help="name of the run that the sign-off folders hold, for --doc")
     parser.add_argument("--doc", type=Path, help="write the breakdown by group as reStructuredText here")
@@ -492,14 +558,15 @@ def main():
                         help="analyse the windows that the last traced run in the working folder wrote")
     parser.add_argument("--threads", type=int, default=THREADS, help="threads of the power analysis")
     parser.add_argument("--work", type=Path, help="working folder, build/power/LEVEL by default")
-    parser.add_argument("--bench", help="testbench file in place of tb/rxbf_tb.sv, such as the ECO's patched copy")
+    parser.add_argument("--bench", help="testbench file in place of the patched copy that make bench-sources "
+                                        "writes to build/bench/tb/rxbf_tb.sv")
     args = parser.parse_args()
     if args.bench:
         for level in LEVELS.values():
             level["bench"] = args.bench
 
     level = dict(LEVELS[args.level], top=args.level)
-    work = args.work or REPOSITORY / "build" / "power" / args.level
+    work = (args.work or REPOSITORY / "build" / "power" / args.level).resolve()
     work.mkdir(parents=True, exist_ok=True)
     summary = {"level": args.level, "run": args.run}
 
@@ -510,19 +577,19 @@ def main():
             raise PowerError("--doc needs --source for both levels and --run")
 
         # NETLISTS
-        spef = None
+        spef = dict.fromkeys(CORNERS)
         found = None
         if args.source:
             found, identities, paired = signoff_levels(level, dict(item.split("=", 1) for item in args.source), work)
             top, partition = level["netlists"]
             paths = [found[name].netlist for name in level["netlists"]]
-            spef = [("", found[top].spef[CORNER])]
-            spef += [(instance, found[partition].spef[CORNER]) for instance in levels.PARTITIONS[top][1]]
+            for corner in CORNERS:
+                spef[corner] = [("", found[top].spef[corner])]
+                spef[corner] += [(instance, found[partition].spef[corner]) for instance in levels.PARTITIONS[top][1]]
             recorded = identities[top]["figures"]
-            if "period_clk_core_ns" not in recorded:
-                raise PowerError(f"{identities[top]['folder']} records no clk_core period")
-            level["plusargs"] = ["+test=workload", f"+period_ns={recorded['period_clk_core_ns']}"]
-            summary["bench_periods"] = bench_periods(recorded)
+            periods, summary["periods_signed_off"] = signed_periods(identities[top])
+            level["plusargs"] = [*WORKLOAD, f"+period_ns={periods['clk_core']}"]
+            summary["bench_periods"] = bench_periods(periods)
         else:
             paths = args.netlist or [netlists.latest_netlist(name) for name in level["netlists"]]
         missing = [name for name, path in zip(level["netlists"], paths) if path is None]
@@ -531,20 +598,32 @@ def main():
         for path in paths:
             print(f"netlist {path}")
         netlist_files = merged_netlists(paths, work)
+        period = float(next(item for item in level["plusargs"] if item.startswith("+period_ns=")).split("=")[1])
 
-        # BENCH ON THE NETLIST
-        # A sign-off run has the windows from its bench on the RTL, which saves one run of the
-        # netlist; the traced run must then print the same ones.
+        # WINDOWS
+        # A first run of the bench finds the windows, and the traced run must print the same ones.
         if args.trial:
             windows = {"trial": tuple(args.trial)}
-        elif found:
-            windows = report_windows(identities[level["netlists"][0]]["figures"])
         else:
-            bench = build_bench(level, netlist_files, work)
-            output = run([str(bench), *level["plusargs"]], work / "windows.log")
+            if args.reuse_activity:
+                log = work / "activity.log"
+                output = log.read_text() if log.is_file() else ""
+            else:
+                log = work / "windows.log"
+                bench = build_bench(level, netlist_files, work)
+                output = run([str(bench), *level["plusargs"]], log)
             if "BENCH PASS" not in output:
-                raise PowerError(f"the bench did not pass on the netlist, see {work / 'windows.log'}")
+                raise PowerError(f"the bench did not pass on the netlist, see {log}")
             windows, figures = bench_windows(output)
+            intervals = whole_intervals(windows, figures, period)
+            if found:
+                for key in ("pulse_cycles", "replay_cycles"):
+                    signed_off = recorded.get(f"bench_{key}")
+                    if signed_off is not None and int(signed_off) != int(figures[key]):
+                        raise PowerError(f"the bench printed {key} {figures[key]}, the top's sign-off "
+                                         f"recorded {signed_off:.0f}")
+
+        # ACTIVITY OF EACH WINDOW
         saifs = {name: work / f"{name}.saif" for name in windows}
         order = sorted(windows, key=lambda name: windows[name][0])
         marks = [f"+power_window={saifs[name]},{windows[name][0]},{windows[name][1]}" for name in order]
@@ -570,23 +649,26 @@ def main():
                 keep_bench_scope(saif, level["bench_top"])
             stamp.write_text(traced)
 
-        # POWER OF EACH WINDOW
-        results = {}
-        groups = {}
-        cells_of = {}
+        # POWER OF EACH WINDOW AND CORNER
+        results = {corner: {} for corner in CORNERS}
+        groups = {corner: {} for corner in CORNERS}
+        cells_of = {corner: {} for corner in CORNERS}
         split = (args.groups or args.source) and args.level == "rxbf"
-        print(f"{'window':<8} {'from ns':>10} {'to ns':>10} {'cells mW':>10} {'macros mW':>10} "
+        print(f"{'window':<8} {'corner':<6} {'from ns':>10} {'to ns':>10} {'cells mW':>10} {'macros mW':>10} "
               f"{'annotated':>10} {'without':>8}")
         for name in order:
-            cells = work / f"{name}.cells.tsv" if split else None
-            results[name] = analyse(level, netlist_files, saifs[name], args.binary, spef, cells, args.threads)
-            if split:
-                cells_of[name] = read_cells(cells)
-                check_classes(cells_of[name], results[name]["rows"])
-                groups[name] = cell_groups(cells_of[name])
-            print(f"{name:<8} {windows[name][0]:>10.0f} {windows[name][1]:>10.0f} "
-                  f"{results[name]['cells'] * 1e3:>10.4f} {results[name]['macros'] * 1e3:>10.4f} "
-                  f"{results[name]['annotated']:>10} {results[name]['unannotated']:>8}")
+            for corner in CORNERS:
+                cells = work / f"{name}.{corner}.cells.tsv" if split else None
+                result = analyse(level, netlist_files, saifs[name], args.binary, corner, spef[corner], cells,
+                                 args.threads)
+                results[corner][name] = result
+                if split:
+                    cells_of[corner][name] = read_cells(cells)
+                    check_classes(cells_of[corner][name], result["rows"])
+                    groups[corner][name] = cell_groups(cells_of[corner][name])
+                print(f"{name:<8} {corner:<6} {windows[name][0]:>10.0f} {windows[name][1]:>10.0f} "
+                      f"{result['cells'] * 1e3:>10.4f} {result['macros'] * 1e3:>10.4f} "
+                      f"{result['annotated']:>10} {result['unannotated']:>8}")
 
         # REGIONS AND CLASSES
         if args.source:
@@ -598,42 +680,51 @@ def main():
                 raise PowerError(str(error))
             summary.update(runs={name: {key: value for key, value in identities[name].items()
                                         if key not in ("inputs", "figures")} for name in identities},
-                           pair_checked=paired, corner=levels.TYPICAL[CORNER]["name"], bounds=bounds,
-                           groups={}, srams={})
-            for name in order:
-                table, srams, physical = breakdown(cells_of[name], regions, partitions)
-                summary["groups"][name] = table
-                summary["srams"][name] = srams
-                summary["physical_nw"] = physical * 1e9
-                print(f"{name} window, clock tree/registers/logic in mW:")
-                for region, classes in table.items():
-                    print(f"  {region:<32} " + " ".join(f"{classes[kind] * 1e3:>8.3f}" for kind in CLASSES))
+                           pair_checked=paired, bounds=bounds,
+                           corners={corner: levels.CORNERS[corner]["name"] for corner in CORNERS},
+                           groups={corner: {} for corner in CORNERS}, srams={corner: {} for corner in CORNERS},
+                           physical_nw={})
+            for corner in CORNERS:
+                for name in order:
+                    table, srams, physical = breakdown(cells_of[corner][name], regions, partitions)
+                    summary["groups"][corner][name] = table
+                    summary["srams"][corner][name] = srams
+                    summary["physical_nw"][corner] = physical * 1e9
+                    print(f"{name} window at {corner}, clock tree/registers/logic in mW:")
+                    for region, classes in table.items():
+                        print(f"  {region:<32} " + " ".join(f"{classes[kind] * 1e3:>8.3f}" for kind in CLASSES))
     except PowerError as error:
         print(f"FAIL: {error}")
         return 1
 
     # GROUPS
-    if args.groups and groups:
-        print(f"{'group':<48} " + " ".join(f"{name + ' mW':>10}" for name in order))
-        for group, _ in GROUPS:
-            print(f"{group:<48} " + " ".join(f"{groups[name][group] * 1e3:>10.4f}" for name in order))
+    if split:
+        for corner in CORNERS:
+            print(f"{'group at ' + corner:<48} " + " ".join(f"{name + ' mW':>10}" for name in order))
+            for group, _ in GROUPS:
+                print(f"{group:<48} " + " ".join(f"{groups[corner][name][group] * 1e3:>10.4f}" for name in order))
 
     if args.trial:
         print("trial window only: no ratio formed")
         return 0
 
     # RATIO
-    ratio = 100.0 * results["idle"]["cells"] / results["full"]["cells"]
-    verdict = "PASS" if ratio <= LIMIT else "FAIL"
-    print(f"pulse_cycles {figures.get('pulse_cycles', '?')}, replay_cycles {figures.get('replay_cycles', '?')}")
-    print(f"standard-cell idle power is {ratio:.1f}% of full load (at most {LIMIT:.0f}%): {verdict}")
+    ratios = {corner: 100.0 * results[corner]["idle"]["cells"] / results[corner]["full"]["cells"]
+              for corner in CORNERS}
+    verdict = "PASS" if ratios[CORNER] <= LIMIT else "FAIL"
+    print(f"pulse_cycles {figures['pulse_cycles']}, replay_cycles {figures['replay_cycles']}, "
+          + ", ".join(f"{name} window {intervals[name]} intervals of {PULSE_INTERVAL}" for name in order))
+    for corner in CORNERS[1:]:
+        print(f"at {levels.CORNERS[corner]['name']}, standard-cell idle power is {ratios[corner]:.1f}% of full load")
+    print(f"at {levels.CORNERS[CORNER]['name']}, standard-cell idle power is {ratios[CORNER]:.1f}% of full load "
+          f"(at most {LIMIT:.0f}%): {verdict}")
     if args.source:
-        period = re.search(r"^note: test workload, clk_core ([\d.]+) ns$", output, re.M)
-        if period is None:
-            print("FAIL: the bench printed no clk_core period")
+        printed_period = re.search(r"^note: test workload, clk_core ([\d.]+) ns$", output, re.M)
+        if printed_period is None or abs(float(printed_period.group(1)) - period) > 1e-3:
+            print("FAIL: the bench printed no clk_core period, or another one than it was given")
             return 1
-        summary.update(windows=windows, power=results, ratio_pct=ratio, verdict=verdict,
-                       period_ns=float(period.group(1)),
+        summary.update(windows=windows, intervals=intervals, power=results, ratio_pct=ratios, verdict=verdict,
+                       period_ns=period, pulse_interval=PULSE_INTERVAL,
                        pulse_cycles=int(figures["pulse_cycles"]), replay_cycles=int(figures["replay_cycles"]))
         (work / "summary.json").write_text(json.dumps(summary, indent=1) + "\n")
         if args.doc:

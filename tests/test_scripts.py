@@ -82,6 +82,21 @@ def test_idle_power_needs_both_windows():
     assert windows == {"full": (100.0, 900.0), "idle": (950.0, 1200.0)}
 
 
+def test_idle_power_takes_whole_pulse_intervals():
+    period = 8.333
+    figures = {"pulse_interval": "24000"}
+    windows = {"full": (439863.0, 439863.0 + 144000 * period), "idle": (1639840.0, 1639840.0 + 48000 * period)}
+    assert idle_power.whole_intervals(windows, figures, period) == {"full": 6, "idle": 2}
+    with pytest.raises(idle_power.PowerError):
+        idle_power.whole_intervals({"idle": (1123747.0, 1172850.0)}, figures, period)
+    with pytest.raises(idle_power.PowerError):
+        idle_power.whole_intervals({"idle": (0.0, 24001 * period)}, figures, period)
+    with pytest.raises(idle_power.PowerError):
+        idle_power.whole_intervals({"full": (0.0, 15968 * period)}, {"pulse_interval": "15968"}, period)
+    with pytest.raises(idle_power.PowerError):
+        idle_power.whole_intervals(windows, {}, period)
+
+
 def test_idle_power_fails_on_report_without_totals():
     with pytest.raises(idle_power.PowerError):
         idle_power.read_power("Group Internal Switching Leakage Total\n")
@@ -143,6 +158,18 @@ def test_idle_power_classes_must_match_the_report(tmp_path):
     cells[0]["class"] = "logic"
     with pytest.raises(idle_power.PowerError):
         idle_power.check_classes(cells, rows)
+
+
+def test_idle_power_allows_the_report_its_single_precision():
+    # The logic of an idle window at the slow corner: 107,320 cells whose own figures add up to
+    # 414.4338 uW, where the report's Combinational row says 414.3040 uW.
+    cells = [{"instance": f"_{index}_", "cell": "sg13g2_nand2_1", "class": "logic", "total": 4.144338e-4 / 107320}
+             for index in range(107320)]
+    idle_power.check_classes(cells, {"Combinational": 4.143040e-4})
+    with pytest.raises(idle_power.PowerError):
+        idle_power.check_classes(cells, {"Combinational": 4.143040e-4 * 0.99})
+    with pytest.raises(idle_power.PowerError):
+        idle_power.check_classes(cells[:1000], {"Combinational": 4.143040e-6})
 
 
 # A top of 100 x 100 um with two rows of two 40 x 40 um partitions, 10 um apart
