@@ -285,3 +285,26 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 667,549 of cells
      - 31,686
+   * - `release-1.3 <release-1.3.rst>`_ rxbf_quad
+     - a508f89
+     - GDS from the mended RTL; whole sign-off with ``--release``, SIGNOFF
+       PASS, from ``make signoff``; layout equal to that of the record in
+       the working tree, whose figures are recorded
+     - +0.878
+     - 0
+     - +0.041
+     - no overflow
+     - 0
+     - 513,340 of cells
+     - 26,915
+   * - `release-1.3 <release-1.3.rst>`_ rxbf
+     - a508f89
+     - GDS from the mended RTL; whole sign-off with ``--release``, SIGNOFF
+       PASS; layout equal to that of the record in the working tree
+     - +0.721
+     - 0
+     - +0.001
+     - no overflow
+     - 0
+     - 674,839 of cells
+     - 31,951
