@@ -293,7 +293,7 @@ SRAMs and, at the top, the four partitions as one cell each.
      - +0.878
      - 0
      - +0.041
-     - no overflow
+     - routed; overflow not read
      - 0
      - 513,340 of cells
      - 26,915
@@ -304,7 +304,7 @@ SRAMs and, at the top, the four partitions as one cell each.
      - +0.721
      - 0
      - +0.001
-     - no overflow
+     - routed; overflow not read
      - 0
      - 674,839 of cells
      - 31,951

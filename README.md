@@ -14,40 +14,108 @@ partition `rxbf_quad` (three 512x64 SRAMs each) and two 256x64 SRAMs of its
 own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 `clk_cfg` 10 MHz) and two modes (functional and scan shift).
 
-![Routed top](runs/rxbf_saturation-route.png)
+![Routed top](runs/rxbf-route.png)
 
-The picture is the routed top of release 1.2.1 (run `release-1.2.1`, `make
-layout-pictures`): the four partitions as blocks, the top's logic and its
-two result SRAMs in the north strip, the streams and partial sums crossing
-the partitions on Metal5 and TopMetal1, and the pass-through in the
-horizontal channel. It differs from release 1.1's (`runs/rxbf-route.png`)
-by the ECO's 154 added and 23 removed cells in the north strip.
+The picture is the routed top of release 1.3 (`make layout-pictures`): the
+four partitions as blocks, the top's logic and its two result SRAMs in the
+north strip, the streams and partial sums crossing the partitions on Metal5
+and TopMetal1, and the pass-through in the horizontal channel.
 
 ## Status
 
-Release 1.2.1 is made. It has the one function that release 1.2 added by an
-ECO on release 1.1's routed top: bits 10:0 of every frame header count the
-gate results of the ensemble that saturated (`doc/interface.rst`, Result
-port; plan, Saturation count and Release 1.2 ECO). Against release 1.2 the
-ECO hangs its new flops only on clock leaves with a strong driver and launch
-slack, so release 1.1's worst register path keeps its +0.67 ns, and its
-repair ends on sign-off's parasitics (`runs/release-1.2.1.rst`). The patches
-in `eco/` change the RTL, the reference model, the testbench and the model
-tests in a copy under `build/eco/`; the frozen sources and scripts still
-rebuild release 1.1 byte for byte, and `make layout-eco` copies the patch
-into its routed top. One `make signoff` from a clean clone of 1d3b0fb
-recorded the ECO'd top's figures (run `record-1.2.1`, with its one step that
-the machine's memory stopped run again alone), and one `make signoff
-SIGNOFF_RELEASE=--release` from a clean clone of a155616 (tagged `v1.2.1`)
-rebuilt the partition, release 1.1's top and the ECO'd top and ended with
-all 27 steps passed in 105 minutes (run `release-1.2.1`). All three levels
-end in SIGNOFF PASS under the release bars, the lock check included:
-`rxbf_quad` and `rxbf` (release 1.1's top on its own layout) as in release
-1.1, and `rxbf_saturation` (the ECO'd top, with the top's locked limits and
-a `[frozen]` table on release 1.1's routed DEF). `signoff/pending` is empty.
-The clock report (`doc/clock_report.rst`) and the power report
-(`doc/power_report.rst`) are generated from run `release-1.2.1` for the
-ECO'd top (`make clock-doc-eco`, `make power-doc-eco`).
+Release 1.3 is made. It is a new layout round of both levels from the RTL,
+which now holds release 1.2's saturation count and four mends:
+
+- a ring commit frame with done already set passes the ring unchanged and no
+  node copies it (the top's node takes up only a commit with both flags
+  clear, and a quadrant node copies only a commit that the top took up);
+- `res_valid` and `res_first` change only at `clk_sys` edges after
+  `rst_core_n` alone, and fall at the third (at worst the fourth) edge;
+- `rst_sys_n` alone can no longer free the bank of the frame that it must
+  send again, nor move the result FIFO's ready between `clk_core` edges;
+- `rst_cfg_n` can no longer open a copy of shadows that it is resetting, and
+  a copy that the top made in the three `clk_core` cycles before it is not
+  staged.
+
+In the mended design each reset clears only its own domain's flops and the
+reset synchronizers that catch it elsewhere, and every other domain reads
+those through two more flops (`doc/integration.rst`, Resets, and Clocks and
+crossings). The tests of the four mends are in the bench patches
+`eco/bench/02-reset-and-ring.patch` and `03-result-fifo.patch`: the top
+bench's tests `ring_done_set` and `result_core_reset`, and three unit
+benches whose synchronizer model clears 50 ps late, so that the two clears
+of a pair arrive apart. Each failed on the RTL before its mend and passes
+after it (`runs/release-1.3.rst`).
+
+One `make signoff` in the working tree at a508f89 recorded both levels'
+figures, and one `make signoff SIGNOFF_RELEASE=--release` from a clean clone
+of a508f89 (tagged `v1.3`) rebuilt both levels from the RTL to GDS (run
+`release-1.3`). Both levels end in SIGNOFF PASS, the lock check included.
+The idle power misses its limit at the stated pulse interval and corner; it
+is listed below as a miss. `signoff/pending` is empty, since it can hold
+only rows that name a failing sign-off check, and the ratio is the
+project's own check (`make idle-power`), which fails on it.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | a508f89 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` | a508f89 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, setup +0.878 ns, hold +0.041 ns, die 1,794,746 um2 against the goal of 1,800,000 | `release-1.3` | a508f89 |
+| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS, 31 passed, setup +0.721 ns, hold +0.001 ns, die 9,438,377 um2 against the goal of 9,460,000 | `release-1.3` | a508f89 |
+| Flat timing across the hierarchy | no negative slack | setup +0.721 ns, hold +0.037 ns, both modes, slow and fast | `release-1.3` | a508f89 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.774 ns | `release-1.3` | a508f89 |
+| `clk_core` skew, block-wide | at most 0.7 ns | 0.663 ns | `release-1.3` | a508f89 |
+| Partition clock roots | within 0.25 ns | 0.151 ns | `release-1.3` | a508f89 |
+| Partition flops behind regional gates | at least 85% | 92.2% | `release-1.3` | a508f89 |
+| Standard-cell idle power | at most 16% of full load | POWER_ROW | POWER_RUN | POWER_COMMIT |
+| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `release-1.3` | a508f89 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.042%, top 0.166% | `release-1.3` | a508f89 |
+| Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included; SDC views within 2 ps on 5,865 paths | `release-1.3` | a508f89 |
+
+The top's hold slack at sign-off, +0.001 ns, is at the fast corner over the
+specification's 50 ps hold uncertainty; flat timing gives +0.037 ns. Its
+worst setup path is again the raw core reset into the pass-through stages
+through the top's reset distribution.
+
+Open items and what was not checked in release 1.3:
+
+- Standard-cell idle power is POWER_MISS. Most of the idle power is in the
+  clock trees and the flops on clocks that run in every cycle. Meeting the
+  limit needs more of the top's flops behind clock gates that close outside
+  replay, an RTL and layout change that this round does not make.
+- Six of the top's mutants and one of the partition's survive sign-off's
+  mutant check, within its bars (top 26 of 30 caught, control 18 of 20;
+  partition as in release 1.1). Survivors 4, 9, 16 and 95 are the same
+  mutations as release 1.1's survivors 3, 8, 17 and 94, and the
+  partition's 10 is release 1.1's 10; `doc/mutant_proofs.rst` gives their
+  proofs on release 1.1's RTL, whose code they mutate has not changed, but
+  `make mutant-proofs` was not run on this RTL. Two are new. Survivor 94
+  inverts the flop that turns the partition's caught core reset into a
+  one-cycle event; at the top no commit can reach a partition while that
+  flop differs, since the top refuses commits until the seventh `clk_cfg`
+  edge after the release, so it is argued equivalent there, and the
+  partition's own bench kills it. Survivor 33 makes a channel delay of
+  exactly zero at quadrant 3 fall outside its window; it has no test and no
+  proof.
+- The kit's extra DRC rules were not run on this release's layouts (a
+  release of this size leaves them out of the whole run), and on a flat
+  merged top they have never ended.
+- Density is not checked and the layouts carry no fill.
+- The raw reset still reaches the partitions and the pass-through through
+  repair buffers of the top's reset distribution.
+- A side of the result FIFO that resets waits for the other side's clock:
+  if `clk_sys` stops, the core side accepts no word after `rst_core_n`.
+
+### Release 1.2.1
+
+Release 1.2.1 (a155616, tag `v1.2.1`, run `release-1.2.1`,
+`runs/release-1.2.1.rst`) made the saturation count by an ECO on release
+1.1's routed top. Its patches are in `eco/release-1.2/`, and its ECO
+scripts (`scripts/eco_patch.py`, `scripts/eco_sources.py`,
+`flow/scripts/eco_patch.tcl`, `flow/scripts/eco_signoff_repair.tcl`, the
+ECO stage in `tools/layout.mk`, `signoff/rxbf_saturation*.toml`) and its
+views (`views/saturation/`) stay in the tree, outside the build and CI; they
+run at a155616. Its figures at that commit:
 
 | Target | Limit | Measured, ECO'd top | Run | Commit |
 |---|---|---|---|---|
@@ -67,7 +135,7 @@ ECO'd top (`make clock-doc-eco`, `make power-doc-eco`).
 | Static IR drop | at most 1.5% a level, 3% in all | partition 0.039%, ECO'd top 0.132% | `release-1.2.1` | a155616 |
 | Hand-off views | built by `make eco-views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included; SDC views within 2 ps on 5,865 paths | `release-1.2.1` | a155616 |
 
-### Release 1.1, 1.2 and 1.2.1
+#### Release 1.1, 1.2 and 1.2.1
 
 | | `rxbf` 1.1 | ECO'd top 1.2 | ECO'd top 1.2.1 |
 |---|---|---|---|
@@ -82,38 +150,6 @@ ECO'd top (`make clock-doc-eco`, `make power-doc-eco`).
 | scan chains 0 and 1 | 5,851 and 5,851 flops | 5,884 and 5,852 flops | as 1.2 |
 | ECO's hold repair judged on | | the flow's extraction | sign-off's parasitics |
 | layout time | 260 s, `layout-top-final`, in run `release-1.2.1` | 77 s, `layout-eco`, in run `release-1.2` | 137 s, `layout-eco` with its repair round, in run `release-1.2.1` |
-
-The ECO'd top's setup is set by the raw reset into `u_quad0/rst_core_n`,
-which the ECO'd top times with the partition's views with their reset arcs
-corrected, as flat timing times it (plan, Reset arcs). Release 1.1's views,
-without the correction, showed that path 1.29 ns safer than flat timing.
-
-Open items and what was not checked in release 1.2.1:
-
-- Mutant 17 of the top over the whole top is undecided by `make
-  mutant-proofs`, with and without the streams' interface rule (about
-  1,340 s each), and the target fails on those two entries, which stay in
-  as listed misses. Under the streams' rule it is proved in four parts (the
-  south strip, the record unit, a lemma on the released top and the miter
-  that joins them, with the core's other blocks cut); that the lemma may be
-  assumed in the joining miter, and that equality at the cut blocks gives
-  equality at the ports, are argued. A bench copy that breaks the rule shows
-  it different. Mutants 3, 8 and 94 are proved equivalent to the released
-  RTL at the top's ports, 3 in three parts whose joining step is argued,
-  and the partition's mutant 10 at the partition's ports
-  (`doc/mutant_proofs.rst`, run of 2026-12-23 on 7e27953: 22 entries
-  passed, 2 failed). Until that run the script joined each entry's check
-  terms without brackets, which had weakened the core's rule for mutant 3;
-  it holds as written.
-- The kit's extra DRC rules on the flat merged top (partitions and SRAMs
-  filled in) have never ended: on release 1.1's top, started at the start
-  of a session in deep mode, they had not ended after 4 h 35 min. Through
-  sign-off, with the partitions and SRAMs as black boxes, they passed on the
-  ECO'd top (`make drc-extra-eco`, 9,791 s), as on release 1.1's top and
-  on the partition.
-- Density is not checked and the layouts carry no fill, as in release 1.1.
-- The raw reset still reaches the partitions through 34 repair buffers; the
-  plan proposes a reset tree for the next layout release.
 
 ### Release 1.2
 
@@ -262,6 +298,7 @@ A tag does not travel with a branch, so each release is listed here.
 | 1.1 | 1b49de8 (tag `v1.1`) | `release-1.1` | one cell library through the flow, shared tie cells, hold repair margins at each stage, wider clock leaf clusters, SRAM clock lead, synthesis at high effort, port buffers at their pins; 9.2% fewer placed cells in the partition and 18.4% at the top, with every 1.0 target kept |
 | 1.2 | 1876f6e (tag `v1.2`) | `release-1.2` | ECO on release 1.1's routed top: the saturation count in header bits 10:0, 158 cells added and 23 removed, none moved; the partition's and the top's views with reset arcs |
 | 1.2.1 | a155616 (tag `v1.2.1`) | `release-1.2.1` | the same ECO with new flops only on strong clock leaves with launch slack, and its repair judged on sign-off's parasitics: 154 cells added and 23 removed, none moved; release 1.1's worst register path back to +0.67 ns |
+| 1.3 | a508f89 (tag `v1.3`) | `release-1.3` | both levels laid out again from the RTL with the saturation count and the mends of ring commits with flags already set and of three reset crossings; the top reads the partition's views with reset arcs |
 
 Release 1.0 still builds from d4db261 with its own scripts: its layouts,
 rebuilt here from a clean clone of that commit, are byte for byte those of
@@ -275,7 +312,8 @@ run `release-1.0`. Release 1.1's layouts, rebuilt from a clean clone of
 | `doc/` | the plan (specification, floorplan and clocking), the interface, the design review, the proofs of the top's surviving mutants, and the clock and power reports generated from a signed-off run |
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `model/` | bit-accurate Python reference model, its sweeps and the generators of test data |
-| `tb/` | the top's self-checking testbench and the partition's bench, as released and locked; later changes to the bench are patches in `eco/` |
+| `tb/` | the top's self-checking testbench and the partition's bench, as released and locked |
+| `eco/` | the bench patches (`eco/bench/`) and release 1.2's ECO patches (`eco/release-1.2/`) |
 | `tests/` | model and script tests, with their cases |
 | `constraints/` | SDC by level and mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and ECO scripts |
@@ -313,7 +351,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the model and script tests, both levels' bench runs with coverage and
-mutants under the sign-off command, synthesis, the partition's flow through
+mutants under the sign-off command, the unit benches, synthesis, the partition's flow through
 global placement, the equivalence check of that netlist, the crossing check of
 the placed partition, the early sign-off of both levels and the floorplan
 check. `make signoff` rebuilds both levels to GDS, runs the whole sign-off of
@@ -331,27 +369,19 @@ level's final layout with the kit's extra rules, which a release of this
 size leaves out of the whole run; the top's needs the partition's whole run.
 `make` rebuilds every result from the committed files into `build/`.
 
-Release 1.2's ECO has targets of its own. `make eco-sources` applies the
-patches in `eco/` to a copy of the sources in `build/eco/src` and writes the
-bench's expected frames again from the patched model; `make eco-synth`
-synthesizes the patched top, and `make eco-equiv` proves it equal to the
-patched RTL. `make eco-start` requires the rebuilt top's final DEF to be
-release 1.1's, and `make eco` (`make layout-eco`) changes that routed top into the ECO'd
-one. Its repair rounds read sign-off's parasitics of the ECO'd top, so it
-needs the partition's whole run (`make signoff-run-quad`) and the
-partition's views with reset arcs (`make layout-quad-reset-views`) first, as
-`make signoff` orders them. `make drc-extra-eco` runs sign-off's DRC of the
-ECO'd top with the kit's extra rules. `make eco-views` and `make eco-views-update` build and commit its views
-(`views/saturation/`), and `make eco-bench`, `make eco-model-test` and `make
-fourstate-eco` run its bench, model tests and four-state run; CI runs the
-bench and model tests. `make signoff` builds and signs off the ECO'd top
-beside the other two levels (105 minutes with `--release` from a clean
-clone in run `release-1.2.1`), and `make clock-doc-eco` and `make power-doc-eco`
-regenerate the two notes from its run. `make mutant-proofs` runs the
-sequential equivalence of the top's four surviving mutants and the
-partition's one, outside CI, in about 35 minutes; it fails, since mutant 17
-over the whole top ends undecided, though its parts under the streams' rule
-are proved.
+The released testbench in `tb/` is locked. `make bench-sources` copies it to
+`build/bench/` and applies the patches in `eco/bench/` in name order: the
+saturation tests, the tests of ring commits and of the resets, the result
+FIFO's unit bench, a partition step for a core reset behind a commit and
+ring frames with flags. Both levels' sign-off configurations name the patched
+benches. `make bench-units` runs the unit benches of the copy
+(`tools/units.sh`), and CI runs it.
+
+`make mutant-proofs` runs the sequential equivalence of release 1.1's
+surviving mutants (the top's four and the partition's one) against release
+1.1's RTL, outside CI, in about 35 minutes; it runs at 2bc6274, and it fails
+there, since mutant 17 over the whole top ends undecided, though its parts
+under the streams' rule are proved.
 
 ## Hand-off views
 
@@ -422,7 +452,8 @@ committed SDC for the outputs, over both modes.
 | `ring_*` | -3.2, -3.4, -2.1 | -9.9, -6.0, -3.4 | -74, -38, -33 |
 | `scan_out*` | | | -252, -46, -67 |
 
-The committed views must be rebuilt from every new layout: `make
+The views in `views/` are release 1.3's, and `views/saturation/` holds
+release 1.2.1's ECO'd top's. The committed views must be rebuilt from every new layout: `make
 views-update` rebuilds them and copies the LEF, Liberty and SDC views into
 `views/` for a commit. The top's sign-off configuration lists them under
 `rebuilt`, so its whole run compares each committed view with the one that
