@@ -228,9 +228,10 @@ bench-sources: $(BENCH_TB)
 $(BENCH_TB): $(BENCH_PATCHES) scripts/bench_sources.py $(wildcard tb/* tb/models/* tests/cases/*.hex)
 	python3 scripts/bench_sources.py --out $(BENCH_DIR) $(BENCH_PATCHES)
 
-# The top's and the partition's surviving mutants of release 1.1 against the
-# released RTL, by sequential equivalence on a miter; outside CI, about 35
-# minutes. Mutant 17 over the whole top ends undecided with and without the
-# streams' rule, and fails the target; its parts under the rule pass.
+# The top's and the partition's surviving mutants of release 1.1 against
+# release 1.1's RTL, by sequential equivalence on a miter; outside CI, about
+# 35 minutes, at 2bc6274. Mutant 17 over the whole top ends undecided with and
+# without the streams' rule, and fails the target; its parts under the rule
+# pass.
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --jobs 2

@@ -93,8 +93,22 @@ How it was made
 - ``make views`` and ``make views-update`` in the same tree committed the
   views (``rebuilt`` found them equal in both runs).
 - Run ``release-1.3``: ``make signoff SIGNOFF_RELEASE=--release`` from a
-  clean clone of a508f89, beside the locked limits. RELEASE_RESULT
-- The power report (``doc/power_report.rst``) POWER_RECORD
+  clean clone of a508f89, beside the locked limits, started at 20:26 UTC.
+  It rebuilt both layouts, byte for byte those of the working tree (final
+  DEFs 51828cad692c... for the top and df86a5ac0022... for the partition),
+  the views, and both whole sign-off runs with ``--release``: the
+  partition's passed in 357 s and the top's in 1,122 s, SIGNOFF PASS. 16 of
+  its 19 steps had passed at this landing, the clock reports and flat
+  timing among them; ``idle-power`` with the script of a508f89 was still
+  running, and the two scan shifts after it had not started.
+- Run ``power-preview``: the power report's generator (``make power-doc``'s
+  script, with the bench's 24,000-cycle pulse interval and two idle
+  intervals) on layouts built from b76ece7, the same RTL before the mends,
+  in a working tree of their own, with the partition's whole sign-off run
+  and a parasitics-only run of the top. It wrote ``doc/power_report.rst``:
+  18.4% at the slow corner (7.787 against 42.415 mW), 19.9% at typical, a
+  miss. ``make power-doc`` on release 1.3's layouts was started in the
+  working tree and had not ended at this landing.
 
 Results
 -------
