@@ -119,7 +119,9 @@ in ``tests/test_model.py``.
        accumulators load one cycle in 16, the south strip and record path on
        beats, and the pass-through data on valid.
      - ``scripts/idle_power.py`` on the workload's idle and full windows of
-       the synthesized netlists (run ``idle-power``): 11.6%
+       the synthesized netlists (run ``idle-power``): 11.6%; over whole
+       24,000-cycle intervals at the slow corner on routed netlists (run
+       ``power-preview``): 18.4%, a miss
    * - R12
      - 1.50 x 1.06 mm partitions in a 3.06 x 2.45 mm die leave a 0.24 mm top
        strip near 70% utilization, and two top SRAMs side by side close the

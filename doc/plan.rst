@@ -1214,20 +1214,27 @@ a replayed one. Standard-cell idle power must stay at or below 16% of full
 load.
 
 ``python3 scripts/idle_power.py`` measures the ratio. It runs the workload on
-the synthesized netlists of the top and the partition with zero-delay cell
-models and reads the activity of the bench's two windows into the power
-analysis at the typical corner. The full window runs from the third pulse's
-trigger to the end of the second ensemble, and the idle window from the later
-of the last frame's end and the unreplayed pulse's trigger to the end of its
-record. With ``--groups`` the script also splits each window by groups of
+the routed netlists of the top and the partition with zero-delay cell models,
+with its triggers 24,000 ``clk_core`` cycles apart, and reads the activity of
+two windows of whole pulse intervals into the power analysis at the slow
+corner, where the limit applies, and at the typical corner beside it. The
+full window holds six intervals whose pulses are all recorded and replayed,
+and the idle window two intervals whose pulses are recorded and not
+replayed. With ``--groups`` the script also splits each window by groups of
 instances.
 
-On the netlists of commit 4493b41 (``make synth-quad synth-top``, 6 taps) the
-idle window takes 4.66 mW and the full window 40.25 mW, a ratio of 11.6%
-(``runs/idle-power.rst``). The script takes the final netlists where they
-exist, and on those of run ``full-pass``, clock trees and repair buffers
-included, the idle window takes 8.16 mW and the full window 61.99 mW, a ratio
-of 13.2%.
+In run ``power-preview`` (``doc/power_report.rst``) the idle window takes
+7.787 mW and the full window 42.415 mW at the slow corner, a ratio of 18.4%,
+which misses the limit. The clock trees draw 4.6 mW of the idle power. The
+ratio can be met by gating the top's registers that hold still between
+pulses (the sequencer's counters, the status snapshot, the readout header,
+the south strip's beat counters and ``res_data``) and by placing each top
+clock gate at the head of its branch, so that its buffers stop with it.
+
+Earlier figures came from windows of the earliest trigger spacing at the
+typical corner. On the synthesized netlists of commit 4493b41 (``make
+synth-quad synth-top``, 6 taps) the idle window took 4.66 mW and the full
+window 40.25 mW, a ratio of 11.6% (``runs/idle-power.rst``).
 
 .. list-table:: Standard-cell power by group at 4493b41
    :header-rows: 1
