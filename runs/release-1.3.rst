@@ -97,10 +97,10 @@ How it was made
   It rebuilt both layouts, byte for byte those of the working tree (final
   DEFs 51828cad692c... for the top and df86a5ac0022... for the partition),
   the views, and both whole sign-off runs with ``--release``: the
-  partition's passed in 357 s and the top's in 1,122 s, SIGNOFF PASS. 16 of
-  its 19 steps had passed at this landing, the clock reports and flat
-  timing among them; ``idle-power`` with the script of a508f89 was still
-  running, and the two scan shifts after it had not started.
+  partition's passed in 357 s and the top's in 1,122 s, SIGNOFF PASS. All 19
+  steps passed, from 20:26 to 22:36 UTC (129 minutes). Its ``idle-power``
+  step ran the script of a508f89, on the earlier windows at the typical
+  corner: 13.6%, PASS under that method.
 - Run ``power-preview``: the power report's generator (``make power-doc``'s
   script, with the bench's 24,000-cycle pulse interval and two idle
   intervals) on layouts built from b76ece7, the same RTL before the mends,

@@ -53,11 +53,10 @@ them (11 of 11). One `make signoff SIGNOFF_RELEASE=--release` from a clean
 clone of a508f89 (tagged `v1.3`, run `release-1.3`) rebuilt both levels from
 the RTL to GDS, byte for byte the layouts of the working tree, and both
 whole runs ended in SIGNOFF PASS under the release bars, the lock check
-included. Of that run's 19 steps, 16 had passed at this landing (both clock
-reports and flat timing among them, with the figures below); the idle-power
-check with the script of a508f89 was still running, and the two scan shifts
-after it had not started. The scan shifts passed on the working tree's runs
-of the same layouts.
+included. All 19 steps of that run passed, in 129 minutes, the project's checks
+included. Its idle-power step ran the script of a508f89, which measured the
+earlier windows at the typical corner (13.6%); the measurement over whole
+pulse intervals at the slow corner is the one in the table below.
 The idle power misses its limit at the stated pulse interval and corner; it
 is listed below as a miss. `signoff/pending` is empty, since it can hold
 only rows that name a failing sign-off check, and the ratio is the
