@@ -9,6 +9,7 @@
     "rtl/rxbf_ring_port.sv",
     "rtl/rxbf_commit_sync.sv",
     "rtl/rxbf_status_sync.sv",
+    "rtl/rxbf_status_sync_gated.sv",
     "rtl/rxbf_record.sv",
     "rtl/rxbf_replay.sv",
     "rtl/rxbf_delay.sv",

@@ -39,6 +39,22 @@ module rxbf_readout (
   logic             offering;
   logic             taken;
 
+  // READOUT CLOCK
+  // Between frames, with both banks empty and no frame on offer, nothing below
+  // changes but on a bank's header or frame, or a frame taken; the gate opens
+  // for those and whenever a frame is full or on its way.
+  logic readout_enable;
+  logic readout_clk;
+
+  assign readout_enable = (state != IDLE) | (|bank_full) | frame_ready | header_load | frame_taken;
+
+  rxbf_clock_gate u_readout_gate (
+    .clk        (clk),
+    .enable     (readout_enable),
+    .test_enable(test_mode),
+    .gated_clk  (readout_clk)
+  );
+
   // HEADERS OF THE BANKS
   for (genvar i = 0; i < 2; i++) begin : g_header
     logic        fields_clk;
@@ -61,7 +77,7 @@ module rxbf_readout (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge readout_clk or negedge rst_n) begin
       if (!rst_n) begin
         search_fields <= '0;
       end else if (frame_ready && header_bank == 1'(i)) begin
@@ -69,7 +85,7 @@ module rxbf_readout (
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge readout_clk or negedge rst_n) begin
       if (!rst_n) begin
         saturation_fields <= '0;
       end else if (header_load && header_bank == 1'(i)) begin
@@ -94,7 +110,7 @@ module rxbf_readout (
   assign readout_read = taken & ~row[8];
   assign readout_addr = row[7:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge readout_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       row <= '0;

@@ -141,8 +141,30 @@ module rxbf_seq
   assign point_x = set_x + 3'(next_beam[1:0]);
   assign point_y = set_y + 3'(next_beam[3:2]);
 
+  // SEQUENCER CLOCK
+  // The sequencer's registers change only outside IDLE and RECORD, on a trigger,
+  // at the record's end, or on the events listed below; the gate is closed
+  // otherwise, which is most of a pulse interval without replay. Every term
+  // names a condition under which some register below may change, so with the
+  // gate closed each of them would keep its value in any state.
+  logic seq_enable;
+  logic seq_clk;
+
+  assign seq_enable = ((state != IDLE) & (state != RECORD)) | trig | record_done
+                    | offsets_pending | offsets_start | update_done
+                    | last_psum | last_psum_seen | search_done | search_start | header_load
+                    | (engine_owns & saturated)
+                    | cfg_apply | load_set | rep_start | (|quad_cg_cfg_en) | (|quad_rec_start);
+
+  rxbf_clock_gate u_seq_gate (
+    .clk        (clk),
+    .enable     (seq_enable),
+    .test_enable(test_mode),
+    .gated_clk  (seq_clk)
+  );
+
   // PULSE SEQUENCE
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       count <= '0;
@@ -293,7 +315,7 @@ module rxbf_seq
 
   // GATE ENABLES
   // One register per partition and gate, each placed at its partition's clock pin.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       quad_cg_rec_en <= '0;
       quad_cg_rep_en <= '0;
@@ -324,7 +346,7 @@ module rxbf_seq
   end
 
   // RECORD START
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       quad_rec_start <= '0;
     end else begin
@@ -339,7 +361,7 @@ module rxbf_seq
   assign quad_rep_sy = {4{rep_sy}};
 
   // ENSEMBLES, LAG-ONE SEQUENCE AND BANKS
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       ensemble_count <= '0;
       engine_owns <= 1'b0;
@@ -427,7 +449,7 @@ module rxbf_seq
   end
 
   // SATURATION COUNT
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       saturations <= '0;
     end else if (state == START && cfg.replay && starting && bank_available) begin

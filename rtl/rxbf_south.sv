@@ -61,11 +61,22 @@ module rxbf_south
   // RECORD WINDOW
   // A beat passes only inside its stream's window, so the partitions never see a beat
   // in the cycle of rec_start or between records.
+  // The windows and beat counts change only on a trigger taken or a beat passed,
+  // so their clock stops between records.
+  logic window_clk;
+
+  rxbf_clock_gate u_window_gate (
+    .clk        (clk),
+    .enable     (accept | (|pass)),
+    .test_enable(test_mode),
+    .gated_clk  (window_clk)
+  );
+
   for (genvar k = 0; k < 4; k++) begin : g_window
     assign pass[k] = port_valid[k] & (window[k] | accept);
     assign closing[k] = window[k] & pass[k] & (beats[k] == BEAT_COUNT_W'(ROWS * BEATS - 1)) & ~accept;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge window_clk or negedge rst_n) begin
       if (!rst_n) begin
         window[k] <= 1'b0;
         beats[k] <= '0;

@@ -224,7 +224,7 @@ module rxbf_top_regs
 
   top_status_t status_snapshot;
 
-  rxbf_status_sync #(
+  rxbf_status_sync_gated #(
     .WIDTH($bits(top_status_t)),
     .RESET_VALUE(RESET_STATUS)
   ) u_status_sync (
@@ -233,7 +233,8 @@ module rxbf_top_regs
     .data(status),
     .clk_cfg(clk_cfg),
     .rst_cfg_n(rst_cfg_n),
-    .snapshot(status_snapshot)
+    .snapshot(status_snapshot),
+    .test_mode(test_mode)
   );
 
   // READ MULTIPLEXER
