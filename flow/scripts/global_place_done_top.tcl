@@ -29,6 +29,47 @@ foreach pattern {raw_in_* raw_out_*} stage {u_pass_west u_pass_east} {
   puts "Region $stage: $joined port buffers joined"
 }
 
+# LOST INPUT BUFFERS
+# The repair inside timing-driven placement can take an input port's buffer out
+# again (res_ready once, rst_cfg_n another time), which leaves the port on
+# logic. Such a port gets a buffer back, at its pin, ahead of all its loads.
+set next_index 0
+foreach inst [$block getInsts] {
+  if { [regexp {^(?:input|output)([0-9]+)$} [$inst getName] -> index] } {
+    set next_index [expr {max($next_index, $index + 1)}]
+  }
+}
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set name [$bterm getName]
+  if { $net == "NULL" || [$bterm getIoType] != "INPUT" || [string match clk_* $name]
+       || [lsearch -exact {scan_en test_mode} $name] >= 0 } {
+    continue
+  }
+  set loads [lmap iterm [$net getITerms] { if { [$iterm isInputSignal] } { set iterm } else { continue } }]
+  if { [llength $loads] == 0 || ([llength $loads] == 1
+       && [regexp {^input[0-9]+$} [[[lindex $loads 0] getInst] getName]]) } {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $port_buffer "input$next_index"]
+  set output [odb::dbNet_create $block "net_input$next_index"]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  set pin [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Input $name: buffer input$next_index put back ahead of [llength $loads] loads"
+  incr next_index
+}
+
 # PORT BUFFERS
 # Placement drew some port buffers towards their logic, up to 2.6 mm from the
 # pin, which leaves that wire on the port and in the pin's load in the timing
