@@ -24,7 +24,7 @@ all: model-test bench synth equiv layout-quad-place equiv-placed early-quad cros
 
 # The steps that every landing must pass, in order; the same list runs in CI.
 check: python-packages
-	bash scripts/run_checks.sh model-test bench-sources bench-quad bench-quad-random bench-top bench-units \
+	bash scripts/run_checks.sh model-test bench-sources bench-quad bench-quad-random bench-top bench-units gate-proofs \
 	    synth-quad layout-quad-place equiv-placed \
 	    early-quad crossings-quad layout-quad-views synth-top early-top check-floorplan check-floorplan-bad
 
@@ -221,7 +221,7 @@ views-update: views
 -include tools/views.mk
 
 # BENCH
-.PHONY: bench-sources mutant-proofs
+.PHONY: bench-sources mutant-proofs gate-proofs gate-proofs-bad
 
 bench-sources: $(BENCH_TB)
 
@@ -235,3 +235,13 @@ $(BENCH_TB): $(BENCH_PATCHES) scripts/bench_sources.py $(wildcard tb/* tb/models
 # pass.
 mutant-proofs:
 	python3 scripts/mutant_proofs.py --jobs 2
+
+# Each idle gate's enable (sequencer, readout, record windows)
+# holds every register behind it, by a SAT proof over every state and input, in
+# seconds. The bad case drops a term of the sequencer's enable and passes only
+# where that proof is refuted, and it runs first.
+gate-proofs: gate-proofs-bad
+	python3 scripts/gate_proofs.py --jobs 2
+
+gate-proofs-bad:
+	python3 scripts/gate_proofs.py --bad --jobs 2

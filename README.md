@@ -397,6 +397,19 @@ surviving mutants (the top's four and the partition's one) against release
 there, since mutant 17 over the whole top ends undecided, though its parts
 under the streams' rule are proved.
 
+`make gate-proofs` proves, for the top's idle clock gates over the sequencer,
+the readout and the record windows, that every register that the gated clock
+reaches would keep its value if it were clocked by the free clock while the
+enable is low, test mode is off and its reset is released, in every state and
+for every input. Yosys reads each module with the gate as a black box, the
+registers become inputs and outputs, and its SAT solver proves each register
+on its own. It first runs `make gate-proofs-bad`, a sequencer enable without
+its `search_done` term, which must be refuted on `accumulating` and
+`replay_clock_en` alone. The three gates are proved (42, 9 and 8 registers,
+175, 63 and 48 bits). The status snapshot's gate is not in the proof: its held
+copy loads at every edge of its gated clock, so the gate's enable is the load
+condition itself, as the partitions' ungated copy has it.
+
 ## Hand-off views
 
 `make views` builds the integrator's views of the routed block into
