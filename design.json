@@ -91,7 +91,7 @@
       "+test=search",
       "+test=fullscale",
       "+test=gates4",
-      "+test=first_beat",
+      "+test=first_beat,stream_lag",
       "+test=meet"
     ]
   },
