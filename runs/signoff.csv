@@ -6,19 +6,19 @@ rxbf,bench_idle_end_ns,1.17285e+06
 rxbf,bench_idle_start_ns,1.12377e+06
 rxbf,bench_pulse_cycles,15968
 rxbf,bench_replay_cycles,8192
-rxbf,cell_area_um2,674839
+rxbf,cell_area_um2,673476
 rxbf,core_area_um2,9.34403e+06
 rxbf,die_area_um2,9.43838e+06
 rxbf,excepted_endpoints,2192
 rxbf,exceptions,25
-rxbf,hold_slack_ns,0.001085
+rxbf,hold_slack_ns,0.031893
 rxbf,max_delays_ns,14
 rxbf,period_ns,8.333
-rxbf,power_mw,55.3171
-rxbf,setup_slack_ns,0.721295
-rxbf,synth_cells,23032
-rxbf,timed_endpoints,31864
-rxbf,wire_length_um,2.86863e+06
+rxbf,power_mw,53.8277
+rxbf,setup_slack_ns,0.481934
+rxbf,synth_cells,22750
+rxbf,timed_endpoints,31872
+rxbf,wire_length_um,2.93626e+06
 rxbf_quad,cell_area_um2,513337
 rxbf_quad,core_area_um2,1.75347e+06
 rxbf_quad,die_area_um2,1.79475e+06
