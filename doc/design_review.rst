@@ -117,11 +117,15 @@ in ``tests/test_model.py``.
      - serious (estimate)
      - A top regional gate over demodulation, gates and autocorrelation. Beam
        accumulators load one cycle in 16, the south strip and record path on
-       beats, and the pass-through data on valid.
+       beats, and the pass-through data on valid. From release 1.4 the
+       sequencer, readout, record windows and status snapshot close between
+       pulses.
      - ``scripts/idle_power.py`` on the workload's idle and full windows of
        the synthesized netlists (run ``idle-power``): 11.6%; over whole
        24,000-cycle intervals at the slow corner on routed netlists (run
-       ``power-preview``): 18.4%, a miss
+       ``power-preview``): 18.4%, a miss; with the top's sequencer,
+       readout, record windows and status snapshot behind gates of their
+       own (run ``record-1.4``): 15.0%, 15.7% at typical
    * - R12
      - 1.50 x 1.06 mm partitions in a 3.06 x 2.45 mm die leave a 0.24 mm top
        strip near 70% utilization, and two top SRAMs side by side close the

@@ -409,12 +409,13 @@ clears two edges after the copy. ``header_bank`` is the bank of the ensemble
 that closed, held until the next ensemble closes, so a new ensemble in the
 other bank does not change it.
 
-The 34 new flops (flag, count and two header copies) are on ``clk_core``
-without a clock gate, with their enables as multiplexers and the core reset,
-since the ECO hangs them on leaves of the existing tree. They are scan flops
-and join the top's ``clk_core`` chain whose flops lie nearest. The ECO
-(see Release 1.2 ECO) gives the chain, the leaves and the resulting chain
-lengths.
+The ECO hung the 34 new flops (flag, count and two header copies) on leaves
+of the existing ``clk_core`` tree, with their enables as multiplexers, and
+joined each scan flop to the top's chain whose flops lay nearest (see Release
+1.2 ECO). In the RTL of release 1.3 on, the flag is a plain flop of
+``rxbf_gates``, and from release 1.4 the count stands behind the sequencer's
+clock gate and the two header copies behind the readout's (see Idle-energy
+budget).
 
 Partition budgets
 -----------------
@@ -1223,13 +1224,46 @@ and the idle window two intervals whose pulses are recorded and not
 replayed. With ``--groups`` the script also splits each window by groups of
 instances.
 
-In run ``power-preview`` (``doc/power_report.rst``) the idle window takes
-7.787 mW and the full window 42.415 mW at the slow corner, a ratio of 18.4%,
-which misses the limit. The clock trees draw 4.6 mW of the idle power. The
-ratio can be met by gating the top's registers that hold still between
-pulses (the sequencer's counters, the status snapshot, the readout header,
-the south strip's beat counters and ``res_data``) and by placing each top
-clock gate at the head of its branch, so that its buffers stop with it.
+The top's registers that hold still between pulses stand behind clock gates
+of their own, which close in an idle interval once the record has ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers behind it
+     - Open
+   * - ``rxbf_seq.u_seq_gate``
+     - the sequencer's state, counts, ensemble figures and partition gate
+       enables, but the pulse-length count and the header copy
+     - outside IDLE and RECORD, and on a trigger, the record's end and the
+       events that change one of them
+   * - ``rxbf_readout.u_readout_gate``
+     - the frame sequence, the frame count and the header fields but the
+       gated copy
+     - while a bank is full or a frame is on its way, and on a header, a
+       frame formed or a frame taken
+   * - ``rxbf_south.u_window_gate``
+     - the four record windows and beat counts
+     - on a trigger taken or a beat passed
+   * - ``u_status_sync.u_held_gate``
+     - the status snapshot's held copy
+     - in the cycle that loads it
+
+``make gate-proofs`` proves that each of the first three enables holds
+every register behind it in every state, so the gated design equals the
+ungated one cycle for cycle.
+
+In run ``record-1.4`` (``doc/power_report.rst``) the idle window takes
+6.139 mW and the full window 40.847 mW at the slow corner, a ratio of 15.0%,
+and 15.7% at typical. Before the gates (run ``power-preview``, the same
+windows) they took 7.787 and 42.415 mW, 18.4%: the north strip's idle power
+fell from 3.271 to 2.033 mW and the south strip's from 1.122 to 0.944 mW.
+The clock trees still draw 4.0 mW of the idle power: 1.6 mW in the buffer
+chains and delay cells ahead of the top's gates, which run in every cycle,
+0.9 mW in the partitions, and the rest in the trunk, the branch heads and the
+free taps. Placing each top gate at the head of its branch, so that its
+buffers stop with it, would save most of the first part.
 
 Earlier figures came from windows of the earliest trigger spacing at the
 typical corner. On the synthesized netlists of commit 4493b41 (``make
@@ -1290,10 +1324,9 @@ when it holds, 54 fJ a cycle, so almost all of the idle power lies in flops on
 clocks that run every cycle: the sequencer's state and counters, the status
 snapshot (0.66 mW of the top ring node's group), the partitions' ring nodes
 and ``CLAMPS`` synchronizers, and the FIFO's pointers and output register.
-The netlists have no clock tree yet. Should the ratio rise on the final
-netlists, the enable flops of the sequencer, the south strip's beat counters,
-the readout and the top's shadows hold still in idle and can go behind gates
-of their own.
+Those netlists had no clock tree yet. The sequencer's, the readout's and the
+south strip's registers and the status snapshot have since gone behind gates
+of their own (above).
 
 At least 85% of a partition's flops sit behind a regional gate.
 ``python3 scripts/gated_flops.py`` traces each flop's clock pin through

@@ -308,3 +308,27 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 674,839 of cells
      - 31,951
+   * - `release-1.4 <release-1.4.rst>`_ rxbf_quad
+     - 966f050
+     - GDS; whole sign-off with ``--release``, SIGNOFF PASS, from ``make
+       signoff``; layout equal to that of run ``release-1.3``
+     - +0.878
+     - 0
+     - +0.041
+     - as in ``release-1.3``
+     - 0
+     - 513,340 of cells
+     - 26,915
+   * - `release-1.4 <release-1.4.rst>`_ rxbf
+     - 966f050
+     - GDS from the gated RTL; whole sign-off with ``--release``, SIGNOFF
+       PASS; layout equal to that of the record in the working tree, whose
+       figures are recorded
+     - +0.482
+     - 0
+     - +0.032
+     - global route ended with 149 tracks of overflow after repair (release
+       1.3: 90); detailed routing clean
+     - 0
+     - 673,476 of cells
+     - 32,283

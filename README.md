@@ -16,53 +16,94 @@ own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 
 ![Routed top](runs/rxbf-route.png)
 
-The picture is the routed top of release 1.3 (`make layout-pictures`): the
+The picture is the routed top of release 1.4 (`make layout-pictures`): the
 four partitions as blocks, the top's logic and its two result SRAMs in the
 north strip, the streams and partial sums crossing the partitions on Metal5
 and TopMetal1, and the pass-through in the horizontal channel.
 
 ## Status
 
-Release 1.3 is made. It is a new layout round of both levels from the RTL,
-which now holds release 1.2's saturation count and four mends:
+Release 1.4 is made. It lays the top out again from RTL in which the
+registers that hold still between pulses stand behind clock gates of their
+own: the sequencer's, the readout's, the south strip's record windows and
+beat counts, and the top's status snapshot. The partition is release 1.3's,
+unchanged. Standard-cell idle power now meets its limit at the stated pulse
+interval and corner: 15.0% of full load at the slow corner over whole
+24,000-cycle pulse intervals (18.4% in release 1.3). `make gate-proofs`
+proves that the three conditional gates' enables hold every register behind
+them in every state, so the gated design equals the ungated one cycle for
+cycle. The bench gained `stream_lag`, whose four sample streams pass their
+beats in different cycles (`eco/bench/07-stream-lag.patch`), and the top's
+placement hook now puts back an input's port buffer when placement's repair
+has removed it (`runs/release-1.4.rst`).
 
-- a ring commit frame with done already set passes the ring unchanged and no
-  node copies it (the top's node takes up only a commit with both flags
-  clear, and a quadrant node copies only a commit that the top took up);
-- `res_valid` and `res_first` change only at `clk_sys` edges after
-  `rst_core_n` alone, and fall at the third (at worst the fourth) edge;
-- `rst_sys_n` alone can no longer free the bank of the frame that it must
-  send again, nor move the result FIFO's ready between `clk_core` edges;
-- `rst_cfg_n` can no longer open a copy of shadows that it is resetting, and
-  a copy that the top made in the three `clk_core` cycles before it is not
-  staged.
-
-In the mended design each reset clears only its own domain's flops and the
-reset synchronizers that catch it elsewhere, and every other domain reads
-those through two more flops (`doc/integration.rst`, Resets, and Clocks and
-crossings). The tests of the four mends are in the bench patches
-`eco/bench/02-reset-and-ring.patch` and `03-result-fifo.patch`: the top
-bench's tests `ring_done_set` and `result_core_reset`, and three unit
-benches whose synchronizer model clears 50 ps late, so that the two clears
-of a pair arrive apart. Each failed on the RTL before its mend and passes
-after it (`runs/release-1.3.rst`).
-
-Both levels' whole sign-off runs in the working tree at a508f89 recorded
-their figures and ended in SIGNOFF PASS, and the project's checks passed on
-them (11 of 11). One `make signoff SIGNOFF_RELEASE=--release` from a clean
-clone of a508f89 (tagged `v1.3`, run `release-1.3`) rebuilt both levels from
-the RTL to GDS, byte for byte the layouts of the working tree, and both
-whole runs ended in SIGNOFF PASS under the release bars, the lock check
-included. All 19 steps of that run passed, in 129 minutes, the project's checks
-included. Its idle-power step ran the script of a508f89, which measured the
-earlier windows at the typical corner (13.6%); the measurement over whole
-pulse intervals at the slow corner is the one in the table below.
-The idle power misses its limit at the stated pulse interval and corner; it
-is listed below as a miss. `signoff/pending` is empty, since it can hold
-only rows that name a failing sign-off check, and the ratio is the
-project's own check (`make idle-power`), which fails on it.
+The top's whole sign-off run in the working tree at 966f050 recorded its
+figures and ended in SIGNOFF PASS, with the partition's run of release 1.3,
+and the project's checks passed on them (12 of 12). One `make signoff
+SIGNOFF_RELEASE=--release` from a clean clone of 966f050 (run `release-1.4`)
+rebuilt both levels from the RTL to GDS, byte for byte the layouts of the
+working tree, and both whole runs ended in SIGNOFF PASS under the release
+bars, the lock check included; its project checks had not all ended at this
+commit.
 
 | Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | 966f050 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` | 966f050 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 30 passed, setup +0.878 ns, hold +0.041 ns, die 1,794,746 um2 against the goal of 1,800,000 (release 1.3's layout) | `release-1.4` | 966f050 |
+| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS with `--release`, 32 passed, setup +0.482 ns, hold +0.032 ns, die 9,438,377 um2 against the goal of 9,460,000 | `release-1.4` | 966f050 |
+| Flat timing across the hierarchy | no negative slack | setup +0.609 ns, hold +0.039 ns, both modes, slow and fast, on the flow's extraction | `record-1.4` | 966f050 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.887 ns | `record-1.4` | 966f050 |
+| `clk_core` skew, block-wide | at most 0.7 ns | 0.685 ns | `record-1.4` | 966f050 |
+| Partition clock roots | within 0.25 ns | 0.158 ns | `record-1.4` | 966f050 |
+| Partition flops behind regional gates | at least 85% | 92.2% | `record-1.4` | 966f050 |
+| Standard-cell idle power | at most 16% of full load at the slow corner | 15.0% over whole 24,000-cycle pulse intervals (6.139 mW idle, every pulse recorded and none replayed, against 40.847 mW with every pulse replayed); 15.7% at the typical corner | `record-1.4` | 966f050 |
+| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `record-1.4` | 966f050 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.042%, top 0.126% | `record-1.4` | 966f050 |
+| Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included; SDC views within 2 ps on 5,865 paths | `record-1.4` | 966f050 |
+
+The top's worst setup path is again the raw core reset into the
+pass-through stages through the top's reset distribution, and its worst hold
+path a scan shift path at the fast corner, over the specification's 50 ps
+hold uncertainty. The block-wide skew, 0.685 ns, is 15 ps inside its limit.
+
+Open items and what was not checked in release 1.4:
+
+- The idle ratio stands 1.0 point inside its limit. The clock trees draw
+  4.0 mW of the 6.1 mW idle, 1.6 mW of it in the buffer chains and delay
+  cells ahead of the top's clock gates, which run in every cycle; placing
+  each gate at the head of its branch would take most of that away
+  (`doc/plan.rst`, Idle-energy budget).
+- Six of the top's mutants and one of the partition's survive sign-off's
+  mutant check, within its bars (top 26 of 30 caught, control 18 of 20;
+  partition as in release 1.1). The RTL change moved the draw. Survivor 4
+  (the autocorrelation's `update_done` with `write_active` stuck at 1) would
+  end a pulse early only where its last update comes after the replay gate
+  closes; no test has such a pulse and there is no proof. Survivor 5 (a
+  bank's search fields never reset) is argued equivalent, since the fields
+  are loaded before the bank's header is offered. Survivor 21 (bit 6 of
+  quadrant 3's clamp count snapshot) has no top test with 64 clamps in one
+  quadrant. Survivors 10, 94 and 95 are as in release 1.3
+  (`runs/release-1.4.rst`). `make mutant-proofs` was not run on this RTL.
+- The kit's extra DRC rules were not run on this release's layouts, and on a
+  flat merged top they have never ended.
+- Density is not checked and the layouts carry no fill.
+- The raw reset still reaches the partitions and the pass-through through
+  repair buffers of the top's reset distribution.
+- A side of the result FIFO that resets waits for the other side's clock:
+  if `clk_sys` stops, the core side accepts no word after `rst_core_n`.
+
+### Release 1.3
+
+Release 1.3 (a508f89, tag `v1.3`, run `release-1.3`, `runs/release-1.3.rst`)
+laid both levels out again from the RTL with release 1.2's saturation count
+and the mends of ring commits with flags already set and of three reset
+crossings, so that each reset clears only its own domain's flops and the
+reset synchronizers that catch it elsewhere. Its idle power missed the
+limit, measured in run `power-preview` on the layouts of b76ece7, the same
+RTL before those mends.
+
+| Target | Limit | Measured, release 1.3 | Run | Commit |
 |---|---|---|---|---|
 | Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | a508f89 |
 | Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` | a508f89 |
@@ -77,47 +118,6 @@ project's own check (`make idle-power`), which fails on it.
 | Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `release-1.3` | a508f89 |
 | Static IR drop | at most 1.5% a level, 3% in all | partition 0.042%, top 0.166% | `release-1.3` | a508f89 |
 | Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included; SDC views within 2 ps on 5,865 paths | `release-1.3` | a508f89 |
-
-The top's hold slack at sign-off, +0.001 ns, is at the fast corner over the
-specification's 50 ps hold uncertainty; flat timing gives +0.037 ns. Its
-worst setup path is again the raw core reset into the pass-through stages
-through the top's reset distribution.
-
-Open items and what was not checked in release 1.3:
-
-- Standard-cell idle power misses its limit: 18.4% of full load at the slow
-  corner (limit 16%), over six full-load and two idle pulse intervals of
-  24,000 cycles (`doc/power_report.rst`). Earlier figures (13.6% in release
-  1.2.1) came from intervals of 15,968 cycles, an idle window that held only
-  the record, and the typical corner. The clock trees draw 4.6 mW of the
-  7.8 mW idle, and registers on clocks that run in every cycle 2.8 mW. Meeting the limit needs more of the top behind clock gates that
-  close outside replay, an RTL and layout change that this round does not
-  make. The figure comes from run `power-preview`, on the layouts of
-  b76ece7 (the RTL before this round's mends, which touch only the ring
-  nodes, the commit handshake and the result FIFO); `make power-doc` on
-  release 1.3's layouts was started and had not ended at this landing.
-- Six of the top's mutants and one of the partition's survive sign-off's
-  mutant check, within its bars (top 26 of 30 caught, control 18 of 20;
-  partition as in release 1.1). Survivors 4, 9, 16 and 95 are the same
-  mutations as release 1.1's survivors 3, 8, 17 and 94, and the
-  partition's 10 is release 1.1's 10; `doc/mutant_proofs.rst` gives their
-  proofs on release 1.1's RTL, whose code they mutate has not changed, but
-  `make mutant-proofs` was not run on this RTL. Two are new. Survivor 94
-  inverts the flop that turns the partition's caught core reset into a
-  one-cycle event; at the top no commit can reach a partition while that
-  flop differs, since the top refuses commits until the seventh `clk_cfg`
-  edge after the release, so it is argued equivalent there, and the
-  partition's own bench kills it. Survivor 33 makes a channel delay of
-  exactly zero at quadrant 3 fall outside its window; it has no test and no
-  proof.
-- The kit's extra DRC rules were not run on this release's layouts (a
-  release of this size leaves them out of the whole run), and on a flat
-  merged top they have never ended.
-- Density is not checked and the layouts carry no fill.
-- The raw reset still reaches the partitions and the pass-through through
-  repair buffers of the top's reset distribution.
-- A side of the result FIFO that resets waits for the other side's clock:
-  if `clk_sys` stops, the core side accepts no word after `rst_core_n`.
 
 ### Release 1.2.1
 
@@ -312,6 +312,7 @@ A tag does not travel with a branch, so each release is listed here.
 | 1.2 | 1876f6e (tag `v1.2`) | `release-1.2` | ECO on release 1.1's routed top: the saturation count in header bits 10:0, 158 cells added and 23 removed, none moved; the partition's and the top's views with reset arcs |
 | 1.2.1 | a155616 (tag `v1.2.1`) | `release-1.2.1` | the same ECO with new flops only on strong clock leaves with launch slack, and its repair judged on sign-off's parasitics: 154 cells added and 23 removed, none moved; release 1.1's worst register path back to +0.67 ns |
 | 1.3 | a508f89 (tag `v1.3`) | `release-1.3` | both levels laid out again from the RTL with the saturation count and the mends of ring commits with flags already set and of three reset crossings; the top reads the partition's views with reset arcs |
+| 1.4 | 966f050 (tag `v1.4`) | `release-1.4` | the top laid out again with clock gates over the sequencer, the readout, the record windows and the status snapshot: idle power 15.0% of full load at the slow corner, from 18.4% |
 
 Release 1.0 still builds from d4db261 with its own scripts: its layouts,
 rebuilt here from a clean clone of that commit, are byte for byte those of
@@ -364,7 +365,7 @@ The test command, which CI runs through `.ci/run`, is
     make check
 
 It runs the model and script tests, both levels' bench runs with coverage and
-mutants under the sign-off command, the unit benches, synthesis, the partition's flow through
+mutants under the sign-off command, the unit benches, the gate proofs, synthesis, the partition's flow through
 global placement, the equivalence check of that netlist, the crossing check of
 the placed partition, the early sign-off of both levels and the floorplan
 check. `make signoff` rebuilds both levels to GDS, runs the whole sign-off of
@@ -386,8 +387,9 @@ size leaves out of the whole run; the top's needs the partition's whole run.
 The released testbench in `tb/` is locked. `make bench-sources` copies it to
 `build/bench/` and applies the patches in `eco/bench/` in name order: the
 saturation tests, the tests of ring commits and of the resets, the result
-FIFO's unit bench, a partition step for a core reset behind a commit and
-ring frames with flags. Both levels' sign-off configurations name the patched
+FIFO's unit bench, a partition step for a core reset behind a commit, ring
+frames with flags, sample streams offset from each other (`stream_lag`) and
+the gated status synchronizer in the top registers' unit bench. Both levels' sign-off configurations name the patched
 benches. `make bench-units` runs the unit benches of the copy
 (`tools/units.sh`), and CI runs it.
 
