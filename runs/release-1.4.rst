@@ -70,7 +70,11 @@ How it was made
   clean clone of 966f050, beside the locked limits, started at 00:46 UTC.
   It rebuilt both layouts, byte for byte those of the working tree (final
   DEFs 437e30307124... for the top and df86a5ac0022... for the partition),
-  and both whole runs passed with ``--release``.
+  and both whole runs passed with ``--release``: the partition's in 380 s
+  (30 checks) and the top's in 921 s (32), SIGNOFF PASS. All 19 steps
+  passed, from 00:46 to 03:04 UTC (138 minutes). Its ``idle-power`` step
+  reads the final netlists without extracted wires: 13.6% at the slow
+  corner (14.5% at typical), PASS.
 - Power: ``make power-doc RUN_NAME=record-1.4`` on the record's top run
   and the partition's run of release 1.3, which wrote
   ``doc/power_report.rst``.

@@ -43,8 +43,10 @@ and the project's checks passed on them (12 of 12). One `make signoff
 SIGNOFF_RELEASE=--release` from a clean clone of 966f050 (run `release-1.4`)
 rebuilt both levels from the RTL to GDS, byte for byte the layouts of the
 working tree, and both whole runs ended in SIGNOFF PASS under the release
-bars, the lock check included; its project checks had not all ended at this
-commit.
+bars, the lock check included. All 19 steps of that run passed, in 138
+minutes. Its `idle-power` step, on the final netlists without extracted
+wires, gave 13.6% at the slow corner; the figure in the table below comes
+from sign-off's extraction.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
