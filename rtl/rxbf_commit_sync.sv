@@ -16,11 +16,12 @@ module rxbf_commit_sync (
   // CORE RESET SEEN IN CLK_CFG
   // The core reset enters clk_cfg only through synchronizers: its level, and a
   // caught edge that also finds a reset shorter than a clk_cfg cycle, which
-  // abandons the request at a clk_cfg edge.
+  // abandons the request at a clk_cfg edge. core_cleared rises at that edge and
+  // stays high while the caught reset lasts, and during rst_cfg_n.
   logic core_running;
   logic core_caught_n;
   logic core_caught_seen_n;
-  logic core_caught_was_n;
+  logic core_cleared;
 
   rxbf_sync u_core_running_sync (
     .clk(clk_cfg),
@@ -45,14 +46,14 @@ module rxbf_commit_sync (
 
   always_ff @(posedge clk_cfg or negedge rst_cfg_n) begin
     if (!rst_cfg_n) begin
-      core_caught_was_n <= 1'b0;
+      core_cleared <= 1'b1;
     end else begin
-      core_caught_was_n <= core_caught_seen_n;
+      core_cleared <= !core_caught_seen_n;
     end
   end
 
   assign core_reset = !core_running;
-  assign core_caught = core_caught_was_n & !core_caught_seen_n;
+  assign core_caught = !core_cleared & !core_caught_seen_n;
 
   // REQUEST
   logic request;
@@ -81,10 +82,17 @@ module rxbf_commit_sync (
   // ACKNOWLEDGE AND COPY
   // The configuration reset clears the request's synchronizer at once, so a
   // request that it cuts is not copied. The acknowledge keeps its value, so the
-  // two clears can never open a copy. After a core reset the request still
-  // standing from before it is acknowledged but not copied.
+  // two clears can never open a copy.
+  // After a core reset the request from before it can still stand, and a new
+  // one can rise, until the clk_cfg side catches the reset and clears it, which
+  // may come after a short reset's release. The core side neither acknowledges
+  // nor copies until it has seen core_cleared, and arms only once the request
+  // is then low. A request that still stands by then, which a second reset
+  // close behind the first can leave, is acknowledged without a copy.
   logic request_link_rst_n;
   logic request_synced;
+  logic cleared_synced;
+  logic cleared_seen;
   logic armed;
 
   assign request_link_rst_n = rst_cfg_n & rst_core_n;
@@ -96,13 +104,22 @@ module rxbf_commit_sync (
     .q(request_synced)
   );
 
+  rxbf_sync u_cleared_sync (
+    .clk(clk_core),
+    .rst_n(rst_core_n),
+    .d(core_cleared),
+    .q(cleared_synced)
+  );
+
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       acknowledge <= 1'b0;
+      cleared_seen <= 1'b0;
       armed <= 1'b0;
     end else begin
-      acknowledge <= request_synced;
-      armed <= armed | !request_synced;
+      acknowledge <= request_synced & cleared_seen;
+      cleared_seen <= cleared_seen | cleared_synced;
+      armed <= armed | (cleared_seen & !request_synced);
     end
   end
 

@@ -159,6 +159,11 @@ reason = "commit request and acknowledge between clk_cfg and clk_core"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_top_regs.u_commit_sync.core_cleared"]
+reason = "the core reset as the commit logic in clk_cfg has caught it, sent back so that the core side copies no request raised before that"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_top_regs.u_status_sync.request", "u_top_regs.u_status_sync.acknowledge"]
 reason = "status snapshot request and acknowledge between clk_cfg and clk_core"
 
