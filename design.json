@@ -85,7 +85,7 @@
       "+test=reset_core,saturation_reset,result_core_reset",
       "+test=reset_sys",
       "+test=reset_cfg",
-      "+test=ring,ring_done_set",
+      "+test=ring,ring_done_set,commit_core_reset",
       "+test=backpressure,saturation",
       "+test=early_trigger",
       "+test=search",

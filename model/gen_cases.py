@@ -51,6 +51,8 @@ def weight_table(index):
         return [[255] * 16 for _ in range(4)]
     if index == 1:
         return [[(37 * j + 101 * q + 13) & 255 for j in range(16)] for q in range(4)]
+    if index == 3:
+        return [[40] * 16 for _ in range(4)]
     return [[(64 * q + 16 * j + 15) & 255 for j in range(16)] for q in range(4)]
 
 
@@ -77,6 +79,7 @@ CONFIGS = [
     (0b101, 16, 2, 2, 16384, 0, 0xFF, 0, 0, 0, 0),               # 17 sixteen pulses, every result saturates
     (0b101, 1, 3, 1, 16384, 17, 0xFF, 0, 0, 2, 1),               # 18 single pulse, one result saturates
     (0b101, 2, 2, 2, 16384, 0, 0xFF, 0, 0, 0, 1),                # 19 pairs, every result saturates
+    (0b001, 1, 2, 2, 5000, 13, 0xFF, 0, 0, 0, 3),                # 20 single pulse, weights of 40
 ]
 
 # PARTS OF THE RUN meet
@@ -179,6 +182,11 @@ RUNS = {
         ("pulse", 0, 0, 0), ("reset_core",), ("commit", 3), ("pulse", 0, 0, 0),
     ],
     "result_core_reset": [("commit", 3), ("pulse", 0, 0, 0, "lost"), ("reset_core",)],
+    # Six commits of configuration 20 are abandoned by short core resets, so each pulse after
+    # one runs the reset values and ends no ensemble; the last commit completes.
+    "commit_core_reset": (
+        [step for p in range(6) for step in (("reset_core",), ("pulse", 0, p, 0))]
+        + [("reset_core",), ("commit", 20), ("pulse", 0, 6, 0)]),
     "meet": (COMMIT_ORDER + COMMIT_START + [("reset_core",)] + STATUS_READ + [("reset_core",)]
              + BANK_FREE + [("reset_core",)] + RESET_OVERLAP + RESET_COMMIT),
 }
