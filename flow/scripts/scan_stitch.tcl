@@ -90,6 +90,30 @@ proc first_stage { flop clock_of } {
   return 0
 }
 
+# A stage that a first stage drives and that drives a further stage, such as
+# the middle flop of a three-flop synchronizer, must not end a chain either,
+# because the chain's scan_out would then load it beside the next stage.
+proc inner_stage { flop clock_of } {
+  set net [[$flop findITerm D] getNet]
+  if { $net == "NULL" } {
+    return 0
+  }
+  set driver [driver_of $net]
+  if { $driver == "" } {
+    return 0
+  }
+  set source [$driver getInst]
+  if { ![dict exists $clock_of [$source getName]] || ![first_stage $source $clock_of] } {
+    return 0
+  }
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if { [[$iterm getMTerm] getName] == "D" && [dict exists $clock_of [[$iterm getInst] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
 set clock_of [dict create]
 set flops_of [dict create]
 set unclocked {}
@@ -218,12 +242,13 @@ foreach clock [dict keys $flops_of] {
 }
 
 # A chain, or its top flops ahead of a partition, that would end on a
-# synchronizer's first stage ends on its last other flop.
+# synchronizer stage that feeds another ends on its last other flop.
 dict for { index parts } $chains {
   set ordered {}
   foreach flops $parts {
     for { set i [expr {[llength $flops] - 1}] } { $i >= 0 } { incr i -1 } {
-      if { ![first_stage [lindex $flops $i] $clock_of] } {
+      set flop [lindex $flops $i]
+      if { ![first_stage $flop $clock_of] && ![inner_stage $flop $clock_of] } {
         break
       }
     }
