@@ -25,7 +25,17 @@ foreach name $names {
   set direction [get_property $port direction]
   foreach { check delay } { setup max hold min } {
     if { $direction == "input" } {
-      set paths [find_timing_paths -from $port -path_delay $delay]
+      # A path that ends on a pin with no check, such as a reset synchronizer's
+      # test bypass input that case analysis cuts, is left out, since a timing
+      # model holds no such end.
+      set paths {}
+      foreach path [find_timing_paths -from $port -path_delay $delay -group_path_count 100 \
+          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        set end [get_full_name [get_property $path endpoint]]
+        if { [get_property $path endpoint_clock] ni {"" NULL} || [string first / $end] < 0 } {
+          lappend paths $path
+        }
+      }
     } else {
       set paths [find_timing_paths -to $port -path_delay $delay]
     }
@@ -34,6 +44,11 @@ foreach name $names {
       continue
     }
     set path [lindex $paths 0]
+    foreach other $paths {
+      if { [get_property $other slack] < [get_property $path slack] } {
+        set path $other
+      }
+    }
     set slack [get_property $path slack]
     set arrival [get_property [lindex [get_property $path points] end] arrival]
     set required [expr { $check == "setup" ? $arrival + $slack : $arrival - $slack }]

@@ -68,7 +68,7 @@ proc clock_source { net } {
   return ""
 }
 
-# SYNCHRONIZER FIRST STAGES
+# SYNCHRONIZER STAGES
 # A flop whose D comes straight from a flop of another clock, or from a tie cell
 # (the first stage of a reset synchronizer), must not end a chain.
 proc first_stage { flop clock_of } {
@@ -90,10 +90,10 @@ proc first_stage { flop clock_of } {
   return 0
 }
 
-# A stage that a first stage drives and that drives a further stage, such as
-# the middle flop of a three-flop synchronizer, must not end a chain either,
-# because the chain's scan_out would then load it beside the next stage.
-proc inner_stage { flop clock_of } {
+# Nor may the stage that a first stage drives, which in a three-flop
+# synchronizer feeds the last stage, since the chain's scan_out would then load
+# it beside that stage. A two-flop synchronizer's last stage stays off too.
+proc second_stage { flop clock_of } {
   set net [[$flop findITerm D] getNet]
   if { $net == "NULL" } {
     return 0
@@ -103,15 +103,7 @@ proc inner_stage { flop clock_of } {
     return 0
   }
   set source [$driver getInst]
-  if { ![dict exists $clock_of [$source getName]] || ![first_stage $source $clock_of] } {
-    return 0
-  }
-  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-    if { [[$iterm getMTerm] getName] == "D" && [dict exists $clock_of [[$iterm getInst] getName]] } {
-      return 1
-    }
-  }
-  return 0
+  return [expr {[dict exists $clock_of [$source getName]] && [first_stage $source $clock_of]}]
 }
 
 set clock_of [dict create]
@@ -242,13 +234,13 @@ foreach clock [dict keys $flops_of] {
 }
 
 # A chain, or its top flops ahead of a partition, that would end on a
-# synchronizer stage that feeds another ends on its last other flop.
+# synchronizer's first or second stage ends on its last other flop.
 dict for { index parts } $chains {
   set ordered {}
   foreach flops $parts {
     for { set i [expr {[llength $flops] - 1}] } { $i >= 0 } { incr i -1 } {
       set flop [lindex $flops $i]
-      if { ![first_stage $flop $clock_of] && ![inner_stage $flop $clock_of] } {
+      if { ![first_stage $flop $clock_of] && ![second_stage $flop $clock_of] } {
         break
       }
     }
