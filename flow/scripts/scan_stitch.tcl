@@ -233,19 +233,39 @@ foreach clock [dict keys $flops_of] {
   }
 }
 
+# A flop that drives a partition's pin drives a crossing, which stays
+# unbuffered, so a chain's end on it would load the crossing with a scan input
+# or a scan pin as well.
+set partitions {}
+foreach iterm [concat $tails $heads] {
+  if { $iterm != "-" } {
+    lappend partitions [[$iterm getInst] getName]
+  }
+}
+proc drives_partition { flop partitions } {
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if { [[$iterm getInst] getName] in $partitions } {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A chain, or its top flops ahead of a partition, that would end on a
-# synchronizer's first or second stage ends on its last other flop.
+# synchronizer's first or second stage or on a flop that drives a partition
+# ends on its last other flop.
 dict for { index parts } $chains {
   set ordered {}
   foreach flops $parts {
     for { set i [expr {[llength $flops] - 1}] } { $i >= 0 } { incr i -1 } {
       set flop [lindex $flops $i]
-      if { ![first_stage $flop $clock_of] && ![second_stage $flop $clock_of] } {
+      if { ![first_stage $flop $clock_of] && ![second_stage $flop $clock_of] &&
+           ![drives_partition $flop $partitions] } {
         break
       }
     }
     if { $i < 0 } {
-      error "chain $index holds only synchronizer first stages"
+      error "chain $index holds no flop that may end it"
     }
     set last [lindex $flops $i]
     lappend ordered [concat [lreplace $flops $i $i] [list $last]]
