@@ -6,32 +6,32 @@ rxbf,bench_idle_end_ns,1.17285e+06
 rxbf,bench_idle_start_ns,1.12377e+06
 rxbf,bench_pulse_cycles,15968
 rxbf,bench_replay_cycles,8192
-rxbf,cell_area_um2,673476
+rxbf,cell_area_um2,671702
 rxbf,core_area_um2,9.34403e+06
 rxbf,die_area_um2,9.43838e+06
-rxbf,excepted_endpoints,2192
+rxbf,excepted_endpoints,2196
 rxbf,exceptions,25
-rxbf,hold_slack_ns,0.031893
+rxbf,hold_slack_ns,0.000901
 rxbf,max_delays_ns,14
 rxbf,period_ns,8.333
-rxbf,power_mw,53.8277
-rxbf,setup_slack_ns,0.481934
-rxbf,synth_cells,22750
-rxbf,timed_endpoints,31872
-rxbf,wire_length_um,2.93626e+06
-rxbf_quad,cell_area_um2,513337
+rxbf,power_mw,53.1781
+rxbf,setup_slack_ns,0.863819
+rxbf,synth_cells,22787
+rxbf,timed_endpoints,31887
+rxbf,wire_length_um,2.81609e+06
+rxbf_quad,cell_area_um2,512969
 rxbf_quad,core_area_um2,1.75347e+06
 rxbf_quad,die_area_um2,1.79475e+06
-rxbf_quad,excepted_endpoints,992
+rxbf_quad,excepted_endpoints,996
 rxbf_quad,exceptions,20
-rxbf_quad,hold_slack_ns,0.040989
+rxbf_quad,hold_slack_ns,0.05652
 rxbf_quad,max_delays_ns,10
 rxbf_quad,period_ns,8.333
-rxbf_quad,power_mw,8.42108
-rxbf_quad,setup_slack_ns,0.878005
-rxbf_quad,synth_cells,23259
-rxbf_quad,timed_endpoints,19802
-rxbf_quad,wire_length_um,1.30739e+06
+rxbf_quad,power_mw,8.27998
+rxbf_quad,setup_slack_ns,0.849994
+rxbf_quad,synth_cells,23268
+rxbf_quad,timed_endpoints,19817
+rxbf_quad,wire_length_um,1.30729e+06
 rxbf_saturation,bench_cycles,143077
 rxbf_saturation,bench_full_end_ns,1.10891e+06
 rxbf_saturation,bench_full_start_ns,310543

@@ -39,53 +39,53 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {smp_* pulse_trig raw_
 set_load 0.02 [all_outputs]
 
 # CLK_CORE PORTS
-# clk_core reaches that register 1.390 ns (early) to 1.536 ns (late) after the port at fast.
+# clk_core reaches that register 1.423 ns (early) to 1.573 ns (late) after the port at fast.
 
 # south edge: sample streams and the pulse trigger
-set_input_delay -clock clk_core -max 5.336 [get_ports {smp_* pulse_trig}]
-set_input_delay -clock clk_core -min 1.390 [get_ports {smp_* pulse_trig}]
+set_input_delay -clock clk_core -max 5.373 [get_ports {smp_* pulse_trig}]
+set_input_delay -clock clk_core -min 1.423 [get_ports {smp_* pulse_trig}]
 
 # west and east edges: pass-through bus between the abutting neighbours
-set_input_delay -clock clk_core -max 4.536 [get_ports {raw_in_data* raw_in_valid}]
-set_input_delay -clock clk_core -min 1.390 [get_ports {raw_in_data* raw_in_valid}]
-set_output_delay -clock clk_core -max 1.610 [get_ports {raw_out_data* raw_out_valid}]
-set_output_delay -clock clk_core -min -1.536 [get_ports {raw_out_data* raw_out_valid}]
+set_input_delay -clock clk_core -max 4.573 [get_ports {raw_in_data* raw_in_valid}]
+set_input_delay -clock clk_core -min 1.423 [get_ports {raw_in_data* raw_in_valid}]
+set_output_delay -clock clk_core -max 1.577 [get_ports {raw_out_data* raw_out_valid}]
+set_output_delay -clock clk_core -min -1.573 [get_ports {raw_out_data* raw_out_valid}]
 
 # scan chains 0 to 3
-set_input_delay -clock clk_core -max 3.536 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock clk_core -min 1.390 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock clk_core -max 0.610 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock clk_core -min -1.536 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock clk_core -max 3.573 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock clk_core -min 1.423 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock clk_core -max 0.577 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock clk_core -min -1.573 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # CLK_SYS PORTS
-# clk_sys reaches that register 0.198 ns (early) to 0.218 ns (late) after the port at fast.
+# clk_sys reaches that register 0.160 ns (early) to 0.177 ns (late) after the port at fast.
 
 # north edge: result words with valid and ready
-set_input_delay -clock clk_sys -max 10.618 [get_ports res_ready]
-set_input_delay -clock clk_sys -min 0.198 [get_ports res_ready]
-set_output_delay -clock clk_sys -max 10.202 [get_ports {res_data* res_first res_valid}]
-set_output_delay -clock clk_sys -min -0.218 [get_ports {res_data* res_first res_valid}]
+set_input_delay -clock clk_sys -max 10.577 [get_ports res_ready]
+set_input_delay -clock clk_sys -min 0.160 [get_ports res_ready]
+set_output_delay -clock clk_sys -max 10.240 [get_ports {res_data* res_first res_valid}]
+set_output_delay -clock clk_sys -min -0.177 [get_ports {res_data* res_first res_valid}]
 
 # scan chain 4
-set_input_delay -clock clk_sys -max 2.218 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_sys -min 0.198 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_sys -max 1.802 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_sys -min -0.218 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_sys -max 2.177 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_sys -min 0.160 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_sys -max 1.840 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_sys -min -0.177 [get_ports {scan_out[4]}]
 
 # CLK_CFG PORTS
-# clk_cfg reaches that register 0.485 ns (early) to 0.536 ns (late) after the port at fast.
+# clk_cfg reaches that register 0.473 ns (early) to 0.523 ns (late) after the port at fast.
 
 # north edge: register ring
-set_input_delay -clock clk_cfg -max 50.536 [get_ports {ring_in_data* ring_in_valid}]
-set_input_delay -clock clk_cfg -min 0.485 [get_ports {ring_in_data* ring_in_valid}]
-set_output_delay -clock clk_cfg -max 49.515 [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay -clock clk_cfg -min -0.536 [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay -clock clk_cfg -max 50.523 [get_ports {ring_in_data* ring_in_valid}]
+set_input_delay -clock clk_cfg -min 0.473 [get_ports {ring_in_data* ring_in_valid}]
+set_output_delay -clock clk_cfg -max 49.527 [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -clock clk_cfg -min -0.523 [get_ports {ring_out_data* ring_out_valid}]
 
 # scan chain 5
-set_input_delay -clock clk_cfg -max 2.536 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_cfg -min 0.485 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_cfg -max 1.515 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_cfg -min -0.536 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_cfg -max 2.523 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_cfg -min 0.473 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_cfg -max 1.527 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_cfg -min -0.523 [get_ports {scan_out[5]}]
 
 # ASYNCHRONOUS INPUTS
 # In functional mode each reset reaches only the clear pins of the synchronizers, at the top and in

@@ -39,53 +39,53 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {smp_* pulse_trig raw_
 set_load 0.02 [all_outputs]
 
 # CLK_CORE PORTS
-# clk_core reaches that register 3.264 ns (early) to 3.608 ns (late) after the port at slow.
+# clk_core reaches that register 3.328 ns (early) to 3.678 ns (late) after the port at slow.
 
 # south edge: sample streams and the pulse trigger
-set_input_delay -clock clk_core -max 7.408 [get_ports {smp_* pulse_trig}]
-set_input_delay -clock clk_core -min 3.264 [get_ports {smp_* pulse_trig}]
+set_input_delay -clock clk_core -max 7.478 [get_ports {smp_* pulse_trig}]
+set_input_delay -clock clk_core -min 3.328 [get_ports {smp_* pulse_trig}]
 
 # west and east edges: pass-through bus between the abutting neighbours
-set_input_delay -clock clk_core -max 6.608 [get_ports {raw_in_data* raw_in_valid}]
-set_input_delay -clock clk_core -min 3.264 [get_ports {raw_in_data* raw_in_valid}]
-set_output_delay -clock clk_core -max -0.264 [get_ports {raw_out_data* raw_out_valid}]
-set_output_delay -clock clk_core -min -3.608 [get_ports {raw_out_data* raw_out_valid}]
+set_input_delay -clock clk_core -max 6.678 [get_ports {raw_in_data* raw_in_valid}]
+set_input_delay -clock clk_core -min 3.328 [get_ports {raw_in_data* raw_in_valid}]
+set_output_delay -clock clk_core -max -0.328 [get_ports {raw_out_data* raw_out_valid}]
+set_output_delay -clock clk_core -min -3.678 [get_ports {raw_out_data* raw_out_valid}]
 
 # scan chains 0 to 3
-set_input_delay -clock clk_core -max 5.608 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock clk_core -min 3.264 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock clk_core -max -1.264 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock clk_core -min -3.608 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock clk_core -max 5.678 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock clk_core -min 3.328 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock clk_core -max -1.328 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock clk_core -min -3.678 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # CLK_SYS PORTS
-# clk_sys reaches that register 0.474 ns (early) to 0.524 ns (late) after the port at slow.
+# clk_sys reaches that register 0.351 ns (early) to 0.388 ns (late) after the port at slow.
 
 # north edge: result words with valid and ready
-set_input_delay -clock clk_sys -max 10.924 [get_ports res_ready]
-set_input_delay -clock clk_sys -min 0.474 [get_ports res_ready]
-set_output_delay -clock clk_sys -max 9.926 [get_ports {res_data* res_first res_valid}]
-set_output_delay -clock clk_sys -min -0.524 [get_ports {res_data* res_first res_valid}]
+set_input_delay -clock clk_sys -max 10.788 [get_ports res_ready]
+set_input_delay -clock clk_sys -min 0.351 [get_ports res_ready]
+set_output_delay -clock clk_sys -max 10.049 [get_ports {res_data* res_first res_valid}]
+set_output_delay -clock clk_sys -min -0.388 [get_ports {res_data* res_first res_valid}]
 
 # scan chain 4
-set_input_delay -clock clk_sys -max 2.524 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_sys -min 0.474 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_sys -max 1.526 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_sys -min -0.524 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_sys -max 2.388 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_sys -min 0.351 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_sys -max 1.649 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_sys -min -0.388 [get_ports {scan_out[4]}]
 
 # CLK_CFG PORTS
-# clk_cfg reaches that register 1.113 ns (early) to 1.230 ns (late) after the port at slow.
+# clk_cfg reaches that register 1.095 ns (early) to 1.210 ns (late) after the port at slow.
 
 # north edge: register ring
-set_input_delay -clock clk_cfg -max 51.230 [get_ports {ring_in_data* ring_in_valid}]
-set_input_delay -clock clk_cfg -min 1.113 [get_ports {ring_in_data* ring_in_valid}]
-set_output_delay -clock clk_cfg -max 48.887 [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay -clock clk_cfg -min -1.230 [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay -clock clk_cfg -max 51.210 [get_ports {ring_in_data* ring_in_valid}]
+set_input_delay -clock clk_cfg -min 1.095 [get_ports {ring_in_data* ring_in_valid}]
+set_output_delay -clock clk_cfg -max 48.905 [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -clock clk_cfg -min -1.210 [get_ports {ring_out_data* ring_out_valid}]
 
 # scan chain 5
-set_input_delay -clock clk_cfg -max 3.230 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_cfg -min 1.113 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_cfg -max 0.887 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_cfg -min -1.230 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_cfg -max 3.210 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_cfg -min 1.095 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_cfg -max 0.905 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_cfg -min -1.210 [get_ports {scan_out[5]}]
 
 # ASYNCHRONOUS INPUTS
 # In functional mode each reset reaches only the clear pins of the synchronizers, at the top and in

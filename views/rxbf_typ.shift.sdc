@@ -45,53 +45,53 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {smp_* pulse_trig raw_
 set_load 0.02 [all_outputs]
 
 # CLK_CORE PORTS
-# clk_core reaches that register 2.059 ns (early) to 2.276 ns (late) after the port at typ.
+# clk_core reaches that register 2.103 ns (early) to 2.324 ns (late) after the port at typ.
 
 # south edge: sample streams and the pulse trigger
-set_input_delay -clock clk_core -max 6.076 [get_ports {smp_* pulse_trig}]
-set_input_delay -clock clk_core -min 2.059 [get_ports {smp_* pulse_trig}]
+set_input_delay -clock clk_core -max 6.124 [get_ports {smp_* pulse_trig}]
+set_input_delay -clock clk_core -min 2.103 [get_ports {smp_* pulse_trig}]
 
 # west and east edges: pass-through bus between the abutting neighbours
-set_input_delay -clock clk_core -max 5.276 [get_ports {raw_in_data* raw_in_valid}]
-set_input_delay -clock clk_core -min 2.059 [get_ports {raw_in_data* raw_in_valid}]
-set_output_delay -clock clk_core -max 0.941 [get_ports {raw_out_data* raw_out_valid}]
-set_output_delay -clock clk_core -min -2.276 [get_ports {raw_out_data* raw_out_valid}]
+set_input_delay -clock clk_core -max 5.324 [get_ports {raw_in_data* raw_in_valid}]
+set_input_delay -clock clk_core -min 2.103 [get_ports {raw_in_data* raw_in_valid}]
+set_output_delay -clock clk_core -max 0.897 [get_ports {raw_out_data* raw_out_valid}]
+set_output_delay -clock clk_core -min -2.324 [get_ports {raw_out_data* raw_out_valid}]
 
 # scan chains 0 to 3
-set_input_delay -clock clk_core -max 4.276 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay -clock clk_core -min 2.059 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay -clock clk_core -max -0.059 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay -clock clk_core -min -2.276 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_input_delay -clock clk_core -max 4.324 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay -clock clk_core -min 2.103 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay -clock clk_core -max -0.103 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay -clock clk_core -min -2.324 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 
 # CLK_SYS PORTS
-# clk_sys reaches that register 0.299 ns (early) to 0.331 ns (late) after the port at typ.
+# clk_sys reaches that register 0.228 ns (early) to 0.252 ns (late) after the port at typ.
 
 # north edge: result words with valid and ready
-set_input_delay -clock clk_sys -max 10.731 [get_ports res_ready]
-set_input_delay -clock clk_sys -min 0.299 [get_ports res_ready]
-set_output_delay -clock clk_sys -max 10.101 [get_ports {res_data* res_first res_valid}]
-set_output_delay -clock clk_sys -min -0.331 [get_ports {res_data* res_first res_valid}]
+set_input_delay -clock clk_sys -max 10.652 [get_ports res_ready]
+set_input_delay -clock clk_sys -min 0.228 [get_ports res_ready]
+set_output_delay -clock clk_sys -max 10.172 [get_ports {res_data* res_first res_valid}]
+set_output_delay -clock clk_sys -min -0.252 [get_ports {res_data* res_first res_valid}]
 
 # scan chain 4
-set_input_delay -clock clk_sys -max 2.331 [get_ports {scan_in[4]}]
-set_input_delay -clock clk_sys -min 0.299 [get_ports {scan_in[4]}]
-set_output_delay -clock clk_sys -max 1.701 [get_ports {scan_out[4]}]
-set_output_delay -clock clk_sys -min -0.331 [get_ports {scan_out[4]}]
+set_input_delay -clock clk_sys -max 2.252 [get_ports {scan_in[4]}]
+set_input_delay -clock clk_sys -min 0.228 [get_ports {scan_in[4]}]
+set_output_delay -clock clk_sys -max 1.772 [get_ports {scan_out[4]}]
+set_output_delay -clock clk_sys -min -0.252 [get_ports {scan_out[4]}]
 
 # CLK_CFG PORTS
-# clk_cfg reaches that register 0.710 ns (early) to 0.785 ns (late) after the port at typ.
+# clk_cfg reaches that register 0.692 ns (early) to 0.765 ns (late) after the port at typ.
 
 # north edge: register ring, whose path through the nodes must fit the shift period
-set_input_delay -clock clk_cfg -max 15.785 [get_ports {ring_in_data* ring_in_valid}]
-set_input_delay -clock clk_cfg -min 0.710 [get_ports {ring_in_data* ring_in_valid}]
-set_output_delay -clock clk_cfg -max 14.290 [get_ports {ring_out_data* ring_out_valid}]
-set_output_delay -clock clk_cfg -min -0.785 [get_ports {ring_out_data* ring_out_valid}]
+set_input_delay -clock clk_cfg -max 15.765 [get_ports {ring_in_data* ring_in_valid}]
+set_input_delay -clock clk_cfg -min 0.692 [get_ports {ring_in_data* ring_in_valid}]
+set_output_delay -clock clk_cfg -max 14.308 [get_ports {ring_out_data* ring_out_valid}]
+set_output_delay -clock clk_cfg -min -0.765 [get_ports {ring_out_data* ring_out_valid}]
 
 # scan chain 5
-set_input_delay -clock clk_cfg -max 2.785 [get_ports {scan_in[5]}]
-set_input_delay -clock clk_cfg -min 0.710 [get_ports {scan_in[5]}]
-set_output_delay -clock clk_cfg -max 1.290 [get_ports {scan_out[5]}]
-set_output_delay -clock clk_cfg -min -0.785 [get_ports {scan_out[5]}]
+set_input_delay -clock clk_cfg -max 2.765 [get_ports {scan_in[5]}]
+set_input_delay -clock clk_cfg -min 0.692 [get_ports {scan_in[5]}]
+set_output_delay -clock clk_cfg -max 1.308 [get_ports {scan_out[5]}]
+set_output_delay -clock clk_cfg -min -0.765 [get_ports {scan_out[5]}]
 
 # CLK_CORE AND CLK_SYS CROSSINGS
 # Gray pointers, the restart and frame handshakes and the result words cross here. A bound of one
