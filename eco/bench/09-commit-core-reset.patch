@@ -29,7 +29,7 @@
     * - ``idle``
       - Reset and a few ring accesses only, for the four-state start.
  
-@@ -221,6 +231,16 @@
+@@ -221,6 +231,17 @@
  only where ``cfg_staged`` is high and ``cfg_inflight`` low, as the sequencer
  does it, and the active values must otherwise stay as they were.
  
@@ -39,14 +39,15 @@
 +260 ns at a time from 300 ns before to 300 ns after the top raises its copy
 +request, in steps of 7.3 ns. From then until the next commit nothing may be
 +staged at the top, the top's pending bit must be low from the third
-+``clk_cfg`` edge after the assertion, and an apply must leave the reset
-+values. A second commit must then complete at every node and be applied
-+whole.
++``clk_cfg`` edge after the assertion, and so must every quadrant's where the
++commit frame had passed the last quadrant node before the assertion (275 of
++the 415 resets), and an apply must leave the reset values. A second commit
++must then complete at every node and be applied whole.
 +
  Partition testbench
  -------------------
  
-@@ -228,8 +248,9 @@
+@@ -228,8 +249,9 @@
  every partial beam against its own model of the delay split, with the
  partition's latency of 11 cycles. Its one run, ``workload``, passes through
  every quadrant number with records, replays, refused writes and commits,
@@ -202,7 +203,7 @@
 +build/bench/tb/units/rxbf_commit_reset_tb.sv
 --- /dev/null
 +++ b/tb/units/rxbf_commit_reset_tb.sv
-@@ -0,0 +1,410 @@
+@@ -0,0 +1,436 @@
 +`timescale 1ns/1ps
 +
 +module rxbf_commit_reset_tb;
@@ -337,15 +338,23 @@
 +  end
 +
 +  // The top's pending bit must be low from the third clk_cfg edge after the assertion until the
-+  // next commit.
++  // next commit. So must every quadrant's where the commit frame had passed the last quadrant
++  // node before the assertion; where it had not, that node may still take it up afterwards.
 +  int edges_since_reset;                         // -1 when not watching
 +  int pending_late;
++  int quad_pending_late;
++  bit last_quad_started;
++  bit quads_watched;
++  int quads_checked;
++
++  always @(posedge g_quad[QUADRANTS - 1].u_regs.pending) last_quad_started = 1'b1;
 +
 +  always @(posedge clk_cfg) begin
 +    if (edges_since_reset >= 0) begin
 +      edges_since_reset++;
 +      #(1.0);
 +      if (edges_since_reset >= 3 && dut.copy_pending !== 1'b0) pending_late++;
++      if (edges_since_reset >= 3 && quads_watched && quad_pending()) quad_pending_late++;
 +    end
 +  end
 +
@@ -392,9 +401,9 @@
 +    outcome = whole ? back[0] : 8'hXX;
 +  endtask
 +
-+  function automatic bit any_pending();
++  function automatic bit quad_pending();
 +    bit pending;
-+    pending = dut.copy_pending;
++    pending = 1'b0;
 +    for (int q = 0; q < QUADRANTS; q++) begin
 +      case (q)
 +        0: pending |= g_quad[0].u_regs.pending;
@@ -404,6 +413,10 @@
 +      endcase
 +    end
 +    return pending;
++  endfunction
++
++  function automatic bit any_pending();
++    return dut.copy_pending | quad_pending();
 +  endfunction
 +
 +  task automatic wait_idle(string what);
@@ -471,6 +484,7 @@
 +
 +    // commit with a core reset around the top's request
 +    met = 1'b0;
++    last_quad_started = 1'b0;
 +    fork
 +      commit(outcome);
 +      begin
@@ -480,6 +494,8 @@
 +        #(CFG_PERIOD + request_delay + offset);
 +        rst_core_pin_n = 1'b0;
 +        met = dut.copy_pending === 1'b1;
++        quads_watched = last_quad_started;
++        if (quads_watched) quads_checked++;
 +        watch_staged = 1'b1;
 +        edges_since_reset = 0;
 +        #(length);
@@ -514,10 +530,16 @@
 +                     length, offset));
 +      bad = 1'b1;
 +    end
++    if (quad_pending_late != 0) begin
++      fail($sformatf("reset %0.1f ns long at %0.1f ns: a quadrant's commit pending after the third clk_cfg edge",
++                     length, offset));
++      bad = 1'b1;
++    end
 +    watch_staged = 1'b0;
 +    staged_seen = 0;
 +    edges_since_reset = -1;
 +    pending_late = 0;
++    quad_pending_late = 0;
 +
 +    // a later commit completes at every node and is applied whole
 +    write_shadows(number + 1000);
@@ -558,6 +580,9 @@
 +    staged_seen = 0;
 +    edges_since_reset = -1;
 +    pending_late = 0;
++    quad_pending_late = 0;
++    quads_watched = 1'b0;
++    quads_checked = 0;
 +    cfg_apply = 1'b0;
 +    apply_open = 1'b0;
 +    ring_in_valid = 1'b0;
@@ -602,7 +627,9 @@
 +             trials, LENGTH_NS[0], LENGTH_NS[LENGTHS - 1], FIRST_NS, LAST_NS);
 +    $display("note: %0d resets met the top's commit pending, %0d commits were refused", met_request,
 +             refused_commits);
++    $display("note: the quadrants' pending bits were judged after %0d resets", quads_checked);
 +    if (met_request == 0) fail("no reset met the top's commit pending");
++    if (quads_checked == 0) fail("no reset came after the last quadrant node took the commit");
 +    if (errors == 0) begin
 +      $display("BENCH PASS");
 +    end else begin
