@@ -19,42 +19,34 @@ repair cells than those of run ``release-1.0``, but the die, the partition's
 outline, the pins and the supply straps are the same in the final DEFs of
 both, byte for byte.
 
-Release 1.2
+Release 1.5
 -----------
 
-Release 1.2 changes one function. Bits 10:0 of each frame's header count the
-gate results of its ensemble that saturated (Interface of TAMBAQUI-RXBF,
-Result port), where release 1.1 sent zeros. A consumer that ignored those
-bits needs no change. The block was changed by an ECO on release 1.1's
-routed top, and the partition is release 1.1's.
+Release 1.5 is built from ``rtl/`` at both levels, from RTL to GDS, and its
+views in ``views/`` are written from those layouts. Against release 1.2.1,
+the last release made by an ECO on release 1.1's layout, an integrator sees
+these changes:
 
-What the integrator sees of it:
+- Function. Header bits 10:0 count saturated gate results as in release
+  1.2. A commit frame that reaches the top with done or refused already set
+  passes unchanged (release 1.3). A commit in flight when ``rst_core_n``
+  asserts is abandoned however short the reset (release 1.5). Before, a reset
+  shorter than about 250 ns near the top's copy request could let the
+  commit, or the top's part of it, be applied at the next ensemble.
+- Resets. Each reset clears only its own domain's flops and the
+  synchronizers that catch it elsewhere (release 1.3), and the edges at
+  which the top takes writes and commits after each reset are those of
+  Resets below.
+- Power. Registers that hold still between pulses stand behind clock gates
+  of their own (release 1.4), which lowers idle power and changes nothing
+  at the ports.
+- The LEF views of both levels differ from release 1.1's only in antenna
+  figures, so the pins, their layers, shapes and order, the outline and the
+  supply pins are release 1.1's.
+- Scan chains have the lengths given in Test mode and scan.
 
-- Pins, pin layers and shapes, pin order, the outline and the supply straps
-  are those of release 1.1. The sign-off run of the ECO'd top compared them
-  with release 1.1's routed DEF and found no change.
-- The LEF differs from release 1.1's only in the antenna figures of
-  ``scan_en``, whose tree now also drives the 34 new scan flops.
-- The SDC views keep every constraint. Their port budgets moved by at most
-  2 ps, with the clock arrivals at the port registers.
-- The Liberty views time the reset inputs against flat timing. Their
-  recovery arcs at ``rst_core_n``, ``rst_sys_n`` and ``rst_cfg_n`` now hold
-  the block's clock insertion delay, which release 1.1's left out (3.29 ns,
-  0.27 ns and 0.91 ns more at the slow corner). Timed with release 1.1's
-  views, the raw resets looked up to 3.3 ns safer than they are.
-- Scan chain 0 is 33 flops longer (5,884) and chain 1 one flop longer
-  (5,852).
-
-Release 1.2.1 is the same function on a second ECO layout, in which the new
-flops join stronger clock leaves. Against release 1.2 its LEF differs only
-in the antenna figures of ``scan_en``, the SDC budgets of the ``clk_cfg`` ports
-at the slow corner move by 1 ps, and the Liberty arcs move with the layout.
-Pins, shapes, the outline and the chain lengths are those of release 1.2.
-
-``make eco-views`` writes the views of the ECO'd top into
-``build/eco/views/``, and ``views/saturation/`` holds the committed copies of
-release 1.2.1. The figures of release 1.2
-come from the sign-off runs named in the README.
+``views/saturation/`` holds release 1.2.1's views. Release 1.2's ECO steps,
+which wrote them (``make eco-views``), run at commit a155616.
 
 Views
 -----
@@ -319,11 +311,13 @@ crossings.
      - 8.0 ns
    * - clk_cfg, clk_core
      - commit request; shadow registers; a commit open on the ring; status
-       snapshot request; the configuration reset, for the top's staging
+       snapshot request; the configuration reset, for the top's staging; the
+       core reset as the commit logic has caught it, sent back
      - four-phase handshake, whose synchronizer the configuration reset
        clears; shadows copied only at the synchronized request while shadow
        writes are refused; level; four-phase handshake; reset synchronizer
-       and two flops
+       and two flops; two flops, and no request is copied or acknowledged
+       after a core reset until it has passed
      - 8.0 ns
    * - clk_core, clk_cfg
      - commit and status acknowledges; the held status word; the core reset,
@@ -334,7 +328,7 @@ crossings.
      - 8.0 ns
 
 ``clk_sys`` and ``clk_cfg`` do not meet. Sign-off's crossing check passed on
-both levels in run ``release-1.1``, with the schemes above declared in the
+both levels in run ``record-1.5``, with the schemes above declared in the
 sign-off configuration.
 
 Resets
@@ -346,7 +340,8 @@ the partitions included, so the pins need no relation to the clocks beyond
 the recovery of those flops. No order of release is required. At power-up the
 three pins are held low until the clocks run. After the releases:
 
-- the ring takes frames from the sixth ``clk_cfg`` cycle after ``rst_cfg_n``;
+- the ring takes frames from the sixth ``clk_cfg`` cycle after ``rst_cfg_n``,
+  and the top takes writes from the fifth and commits from the ninth;
 - the top takes writes from the third and commits from the seventh rising
   ``clk_cfg`` edge after ``rst_core_n``;
 - a trigger is accepted from the third ``clk_core`` cycle after
@@ -363,9 +358,10 @@ three pins are held low until the clocks run. After the releases:
      - pulse abandoned, both banks emptied, active configuration to its reset
        values and a staged one dropped, frame numbers restart at 0
      - result FIFO cleared on both sides, ``res_valid`` low from the third
-       rising ``clk_sys`` edge (the fourth at worst); writes and commits
-       refused from the third ``clk_cfg`` edge, a commit in flight abandoned;
-       status registers hold their last values; shadows kept
+       rising ``clk_sys`` edge (the fourth at worst); writes refused from
+       the third ``clk_cfg`` edge and commits from the fourth, a commit in
+       flight abandoned; status registers hold their last values; shadows
+       kept
    * - ``rst_sys_n``
      - result port idle while asserted
      - result FIFO cleared on both sides, the core side at its third
@@ -402,7 +398,7 @@ through the three ``clk_core`` chains of one partition, and chain 5 through
 the ``clk_cfg`` chains of all four. Each chain runs on one clock and moves one
 bit a rising edge of it.
 
-.. list-table:: Scan chains (release-1.1, the stitched layouts' chain lists)
+.. list-table:: Scan chains (release 1.5, the stitched layouts' chain lists)
    :header-rows: 1
 
    * - Chain
@@ -412,38 +408,38 @@ bit a rising edge of it.
      - Shift at 25 MHz
    * - 0
      - ``clk_core``
-     - 699 top, ``u_quad2`` chains 0 to 2 (1,484, 1,484, 1,485), 699 top
-     - 5,851
-     - 234.0 us
+     - 705 top, ``u_quad2`` chains 0 to 2 (1,485, 1,486, 1,486), 706 top
+     - 5,868
+     - 234.7 us
    * - 1
      - ``clk_core``
-     - 699 top, ``u_quad0`` chains 0 to 2, 699 top
-     - 5,851
-     - 234.0 us
+     - 705 top, ``u_quad0`` chains 0 to 2, 706 top
+     - 5,868
+     - 234.7 us
    * - 2
      - ``clk_core``
-     - 699 top, ``u_quad1`` chains 0 to 2, 699 top
-     - 5,851
-     - 234.0 us
+     - 705 top, ``u_quad1`` chains 0 to 2, 706 top
+     - 5,868
+     - 234.7 us
    * - 3
      - ``clk_core``
-     - 699 top, ``u_quad3`` chains 0 to 2, 700 top
-     - 5,852
-     - 234.1 us
+     - 706 top, ``u_quad3`` chains 0 to 2, 706 top
+     - 5,869
+     - 234.8 us
    * - 4
      - ``clk_sys``
-     - 88 top
-     - 88
-     - 3.5 us
+     - 98 top
+     - 98
+     - 3.9 us
    * - 5
      - ``clk_cfg``
-     - 267 top, chain 3 (206 each) of ``u_quad2``, ``u_quad0``, ``u_quad1``,
-       ``u_quad3``, 268 top
-     - 1,359
-     - 54.4 us
+     - 268 top, chain 3 (211 each) of ``u_quad2``, ``u_quad0``, ``u_quad1``,
+       ``u_quad3``, 269 top
+     - 1,381
+     - 55.2 us
 
-A full load of every chain takes 5,852 shift cycles, 234.1 us, and the
-project's shift check passed every chain end to end in run ``release-1.1``. The
+A full load of every chain takes 5,869 shift cycles, 234.8 us, and the
+project's shift check passed every chain end to end in run ``record-1.5``. The
 scan pins have budgets of 0.0 to 2.0 ns in and out, against the mean arrival
 of the chain's clock. The chains change whenever the layout is stitched again.
 

@@ -318,38 +318,34 @@ chains between them in the order given.
      - Flops
    * - 0
      - ``clk_core``
-     - 699 top flops, ``u_quad2`` chains 0, 1 and 2, 732 top flops (699
-       in release 1.1)
-     - 5,884 (5,851)
+     - 705 top flops, ``u_quad2`` chains 0, 1 and 2, 706 top flops
+     - 5,868
    * - 1
      - ``clk_core``
-     - 699 top flops, ``u_quad0`` chains 0, 1 and 2, 700 top flops (699
-       in release 1.1)
-     - 5,852 (5,851)
+     - 705 top flops, ``u_quad0`` chains 0, 1 and 2, 706 top flops
+     - 5,868
    * - 2
      - ``clk_core``
-     - 699 top flops, ``u_quad1`` chains 0, 1 and 2, 699 top flops
-     - 5,851
+     - 705 top flops, ``u_quad1`` chains 0, 1 and 2, 706 top flops
+     - 5,868
    * - 3
      - ``clk_core``
-     - 699 top flops, ``u_quad3`` chains 0, 1 and 2, 700 top flops
-     - 5,852
+     - 706 top flops, ``u_quad3`` chains 0, 1 and 2, 706 top flops
+     - 5,869
    * - 4
      - ``clk_sys``
-     - 88 top flops
-     - 88
+     - 98 top flops
+     - 98
    * - 5
      - ``clk_cfg``
-     - 267 top flops, chain 3 of ``u_quad2``, ``u_quad0``, ``u_quad1`` and
-       ``u_quad3``, 268 top flops
-     - 1,359
+     - 268 top flops, chain 3 of ``u_quad2``, ``u_quad0``, ``u_quad1`` and
+       ``u_quad3``, 269 top flops
+     - 1,381
 
-The partition's chains 0 and 1 hold 1,484 flops, chain 2 holds 1,485 and
-chain 3 holds 206. Release 1.2's ECO joins its 34 new flops to the chains
-of the nearest top flops, 33 to chain 0 and one to chain 1. The figures are
-those of the stitched layout, whose
-``scan_chains.json`` lists every chain flop by flop, and they change when the
-layout is stitched again.
+The partition's chain 0 holds 1,485 flops, chains 1 and 2 hold 1,486 and
+chain 3 holds 211. The figures are those of the stitched layouts of release
+1.5, whose ``scan_chains.json`` lists every chain flop by flop, and they
+change when a layout is stitched again.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -398,7 +394,8 @@ A node acts on a read or write whose node field is its own and whose done
 and refused bits are clear. A read replaces bytes 2 and 3 with the register
 and sets done. A write sets done and writes the shadow register, or sets
 refused and writes nothing when the node's commit is pending, the address is
-read-only or unmapped, or ``clk_core`` is in reset. Refused
+read-only or unmapped, ``clk_core`` is in reset, or, at the top, the frame
+starts in the first cycles after ``rst_cfg_n`` (Resets). Refused
 writes are counted in ``REFUSED``. Reads of unmapped addresses return zero
 and set done. Other frames pass unchanged.
 
@@ -414,8 +411,9 @@ A commit (node field ignored) copies every node's shadow registers into its
 staging registers, which take effect together at the first pulse of the next
 ensemble. The top node takes up a commit whose done and refused bits are
 clear and sets done, or sets refused when the top's commit is pending, a
-shadow register is out of range (below), or ``clk_core`` is in reset. A
-commit frame that reaches the top with done or refused already set passes
+shadow register is out of range (below), ``clk_core`` is in reset, or the
+frame starts in the first cycles after ``rst_cfg_n`` (Resets). A commit
+frame that reaches the top with done or refused already set passes
 unchanged, and no node copies or counts it. Each quadrant node commits the
 frame that the top took up, and never refuses a commit. The top starts its own copy when the frame comes
 back through the top, after every quadrant node has started its copy. A
@@ -433,7 +431,10 @@ Counting the first rising edge of ``clk_cfg`` after the release of
 ``rst_core_n`` as edge 1, the top node refuses a write whose byte 0 it takes
 at edge 2 or earlier and carries out one from edge 3 on, and it refuses a
 commit up to edge 6 and takes one from edge 7 on. A release too close to
-edge 1 for the synchronizer's recovery time counts from edge 2. A commit that
+edge 1 for the synchronizer's recovery time counts from edge 2. The first
+three ``clk_cfg`` edges after the assertion keep the rule of the assertion
+(Resets) even where they follow the release, and a commit is taken from the
+eighth edge after the assertion at the earliest. A commit that
 the top takes up withdraws a staged configuration that has not been applied
 yet. The top takes a commit up at the ``clk_cfg`` edge after the one that
 takes its byte 3, and for a ``rst_cfg_n`` within three ``clk_core`` cycles
@@ -825,13 +826,16 @@ Resets
    * - ring frame in the first cycles after ``rst_cfg_n``
      - a frame starting in the first cycle is dropped, one starting in the
        second to fifth cycle is dropped or taken, whole, and one starting in
-       the sixth is taken
+       the sixth is taken. The top refuses a write that starts before the
+       fifth cycle and a commit that starts before the ninth
      - ``reset_cfg``
    * - ``rst_core_n`` while a commit travels the ring
      - the commit is abandoned: the top's pending bit falls at one of the
-       first three clk_cfg edges after the assertion, no copy follows the
-       release, and the active configuration has its reset values
-     - ``meet``
+       first three clk_cfg edges after the assertion, as does that of each
+       quadrant node that the frame had passed, no copy follows the release,
+       and the active configuration has its reset values, however short the
+       reset
+     - ``meet``, ``commit_core_reset``
    * - write or commit while ``rst_core_n`` is asserted
      - a write is refused and counted by its node, and a commit by the top.
        Every node sees the assertion through a synchronizer, so a write that
@@ -845,7 +849,9 @@ Resets
        out one from edge 3 on, and it refuses a commit up to edge 6 and takes
        one from edge 7 on. A quadrant node carries out a write whose byte 0
        the top takes from edge 3 on, and for one taken earlier the outcome is
-       free
+       free. The first three clk_cfg edges after the assertion keep the rule
+       of the assertion even where they follow the release, and a commit is
+       taken from the eighth edge after the assertion at the earliest
      - ``meet``
    * - pass-through at the release of ``rst_core_n``
      - ``raw_out`` is zero until the input taken at clk_core edge 3 after

@@ -381,10 +381,9 @@ the previous accumulated ensemble and this one.
 Saturation count
 ----------------
 
-From release 1.2 the header's bits 10:0 count the gate results of the
-ensemble that saturated. The count is added by an ECO on the routed top of
-release 1.1 (see Release 1.2 ECO), so it is built from the fewest cells that
-can sit beside logic that exists:
+The header's bits 10:0 count the gate results of the ensemble that
+saturated. The count is built in ``rtl/`` from few cells beside logic that
+exists:
 
 - ``rxbf_gates`` registers a flag beside ``final_valid``'s successor: it is
   high for one cycle when the result that the holding bank takes saturated,
@@ -409,13 +408,11 @@ clears two edges after the copy. ``header_bank`` is the bank of the ensemble
 that closed, held until the next ensemble closes, so a new ensemble in the
 other bank does not change it.
 
-The ECO hung the 34 new flops (flag, count and two header copies) on leaves
-of the existing ``clk_core`` tree, with their enables as multiplexers, and
-joined each scan flop to the top's chain whose flops lay nearest (see Release
-1.2 ECO). In the RTL of release 1.3 on, the flag is a plain flop of
-``rxbf_gates``, and from release 1.4 the count stands behind the sequencer's
-clock gate and the two header copies behind the readout's (see Idle-energy
-budget).
+Its 34 flops (flag, count and two header copies) are synthesized and laid
+out with the rest of the top. The flag is a plain flop of ``rxbf_gates``,
+the count stands behind the sequencer's clock gate and the two header
+copies behind the readout's (see Idle-energy budget). Release 1.2 first
+added the count by an ECO on release 1.1's routed top (see Release 1.2 ECO).
 
 Partition budgets
 -----------------
@@ -905,9 +902,11 @@ Scan
 Flops become scan flops after the floorplan, before the grid. Chains are
 stitched by location after a first global placement: a clock's flops are cut
 into as many slices from west to east as it has chains, and each slice is
-walked in bands from south to north. No chain mixes clocks or ends on a
-synchronizer's first stage. Scan enable reaches the flops through a buffer
-tree of fanout eight.
+walked in bands from south to north. No chain mixes clocks, and no chain,
+nor the top flops ahead of a partition, ends on a synchronizer's first or
+second stage or on a flop that drives a partition's pin, whose crossing
+stays unbuffered. Scan enable reaches the flops through a buffer tree of
+fanout eight.
 
 At the top, chains 0 to 3 each pass through the three ``clk_core`` chains of
 one partition, and chain 5 through the ``clk_cfg`` chains of all four. The RTL
@@ -937,27 +936,27 @@ Chain 4 stays in the top.
      - 0 to 2
      - clk_core
      - own flops
-     - 1,484 to 1,485
+     - 1,485 to 1,486
    * - partition
      - 3
      - clk_cfg
      - own flops
-     - 206
+     - 211
    * - top
      - 0 to 3
      - clk_core
-     - 1,398 or 1,399 top flops, split in halves around one partition's chains 0 to 2
-     - 5,851 to 5,852
+     - 1,411 or 1,412 top flops, split in halves around one partition's chains 0 to 2
+     - 5,868 to 5,869
    * - top
      - 4
      - clk_sys
      - top flops
-     - 88
+     - 98
    * - top
      - 5
      - clk_cfg
-     - 535 top flops, split in halves around chain 3 of every partition
-     - 1,359
+     - 537 top flops, split in halves around chain 3 of every partition
+     - 1,381
 
 Channel track use
 -----------------
@@ -1425,24 +1424,24 @@ to 1.5% (``ir_drop_pct`` in both limits files), which keeps their sum within
 3%. In run ``full-pass`` sign-off measured 0.037% in the partition and 0.114%
 at the top.
 
-RTL freeze
-----------
+Delivered source
+----------------
 
-The RTL is frozen at commit ac23e66, the last change to ``rtl/``. The last
-three changes each answered a finding: the tap count (81763ac) from the cell
-counts in ``runs/taps.rst``, the count of a trigger dropped in a pulse's last
-busy cycle (1e4a030) from row S2 of the design review, and the scan connections
-(ac23e66) from partition chains that could not be shifted from the top's pins.
-From here on an RTL change needs a reason from a report, a review finding or a
-failing test, and is made as an ECO on the frozen design.
+``rtl/`` is the delivered source of release 1.5: ``make`` synthesizes both
+levels from it and lays them out from RTL to GDS, the saturation count
+included. An RTL change needs a reason from a report, a review finding or a
+failing test. It is laid out again at every level that it reaches, and
+sign-off runs again at every level.
 
 Release 1.2 ECO
 ---------------
 
-Release 1.2 adds the saturation count to the routed top of release 1.1 and
-leaves the partition as it is. The frozen design's RTL, bench and scripts
-stay unchanged, so that make still rebuilds release 1.1's layouts, byte for
-byte. The change is made in these steps, each a make target:
+Release 1.2 added the saturation count to the routed top of release 1.1
+and left the partition as it was. At its commit (a155616, release 1.2.1)
+the RTL, bench and scripts of release 1.1 stood unchanged, so that make
+rebuilt release 1.1's layouts byte for byte. The ECO's scripts stay in the
+tree, outside the build, and run at that commit. The change was made in
+these steps, each a make target:
 
 - ``eco-sources`` applies the patches in ``eco/`` (RTL, reference model,
   testbench and model tests) to a copy of the sources in ``build/eco/src``,
