@@ -125,7 +125,7 @@ in ``tests/test_model.py``.
        24,000-cycle intervals at the slow corner on routed netlists (run
        ``power-preview``): 18.4%, a miss; with the top's sequencer,
        readout, record windows and status snapshot behind gates of their
-       own (run ``record-1.4``): 15.0%, 15.7% at typical
+       own (run ``record-1.5``): 15.2%, 15.9% at typical
    * - R12
      - 1.50 x 1.06 mm partitions in a 3.06 x 2.45 mm die leave a 0.24 mm top
        strip near 70% utilization, and two top SRAMs side by side close the

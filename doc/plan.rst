@@ -1253,9 +1253,9 @@ of their own, which close in an idle interval once the record has ended:
 every register behind it in every state, so the gated design equals the
 ungated one cycle for cycle.
 
-In run ``record-1.4`` (``doc/power_report.rst``) the idle window takes
-6.139 mW and the full window 40.847 mW at the slow corner, a ratio of 15.0%,
-and 15.7% at typical. Before the gates (run ``power-preview``, the same
+In run ``record-1.5`` (``doc/power_report.rst``) the idle window takes
+6.179 mW and the full window 40.763 mW at the slow corner, a ratio of 15.2%,
+and 15.9% at typical. Before the gates (run ``power-preview``, the same
 windows) they took 7.787 and 42.415 mW, 18.4%: the north strip's idle power
 fell from 3.271 to 2.033 mW and the south strip's from 1.122 to 0.944 mW.
 The clock trees still draw 4.0 mW of the idle power: 1.6 mW in the buffer

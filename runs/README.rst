@@ -332,3 +332,27 @@ SRAMs and, at the top, the four partitions as one cell each.
      - 0
      - 673,476 of cells
      - 32,283
+   * - `release-1.5 <release-1.5.rst>`_ rxbf_quad
+     - e5fd911
+     - GDS from the mended RTL; whole sign-off with ``--record`` in the
+       working tree (``record-1.5``), SIGNOFF PASS; whole sign-off with ``--release`` from a clean clone in run ``release-1.5``, SIGNOFF PASS, same layout
+     - +0.850
+     - 0
+     - +0.057
+     - routed; overflow not read
+     - 0
+     - 512,969 of cells
+     - 26,883
+   * - `release-1.5 <release-1.5.rst>`_ rxbf
+     - e5fd911
+     - GDS from the mended RTL, fourth layout of the round; whole sign-off
+       with ``--record`` in the working tree (``record-1.5``), SIGNOFF PASS;
+       whole sign-off with ``--release`` from a clean clone in run ``release-1.5``, SIGNOFF PASS, same layout
+     - +0.864
+     - 0
+     - +0.001
+     - global route ended with 63 tracks of overflow after repair; detailed
+       routing clean
+     - 0
+     - 671,702 of cells
+     - 31,790

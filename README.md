@@ -16,37 +16,99 @@ own. It has three asynchronous clocks (`clk_core` 120 MHz, `clk_sys` 48 MHz,
 
 ![Routed top](runs/rxbf-route.png)
 
-The picture is the routed top of release 1.4 (`make layout-pictures`): the
+The picture is the routed top of release 1.5 (`make layout-pictures`): the
 four partitions as blocks, the top's logic and its two result SRAMs in the
 north strip, the streams and partial sums crossing the partitions on Metal5
 and TopMetal1, and the pass-through in the horizontal channel.
 
 ## Status
 
-Release 1.4 is made. It lays the top out again from RTL in which the
-registers that hold still between pulses stand behind clock gates of their
-own: the sequencer's, the readout's, the south strip's record windows and
-beat counts, and the top's status snapshot. The partition is release 1.3's,
-unchanged. Standard-cell idle power now meets its limit at the stated pulse
-interval and corner: 15.0% of full load at the slow corner over whole
-24,000-cycle pulse intervals (18.4% in release 1.3). `make gate-proofs`
-proves that the three conditional gates' enables hold every register behind
-them in every state, so the gated design equals the ungated one cycle for
-cycle. The bench gained `stream_lag`, whose four sample streams pass their
-beats in different cycles (`eco/bench/07-stream-lag.patch`), and the top's
-placement hook now puts back an input's port buffer when placement's repair
-has removed it (`runs/release-1.4.rst`).
+Release 1.5 is made. It lays both levels out again from RTL in which a
+commit in flight is abandoned by every `rst_core_n`, however short. In
+release 1.4 a core reset shorter than about 250 ns near the top's copy
+request let the commit handshake copy the request that still stood after the
+release, so the top staged and applied a configuration that had been
+abandoned, beside partitions at their reset weights. The core side of the
+handshake, at the top and in every partition, now neither acknowledges nor
+copies until the `clk_cfg` side has caught the reset and cleared its
+request. Three new tests fail on release 1.4's RTL and pass on this one:
+`commit_core_reset` in the top's bench, a short core reset in the
+partition's bench, and the unit bench `rxbf_commit_reset_tb`
+(`eco/bench/09-commit-core-reset.patch`). The layout round also changed the
+scan stitch, so that no chain ends on a synchronizer's second stage or on a
+flop that drives a partition's crossing, and the views check, whose flat
+side no longer takes an input's path to an end that holds no check
+(`runs/release-1.5.rst`).
 
-The top's whole sign-off run in the working tree at 966f050 recorded its
-figures and ended in SIGNOFF PASS, with the partition's run of release 1.3,
-and the project's checks passed on them (12 of 12). One `make signoff
-SIGNOFF_RELEASE=--release` from a clean clone of 966f050 (run `release-1.4`)
+Both levels' whole sign-off runs in the working tree at e5fd911 recorded
+their figures and ended in SIGNOFF PASS (run `record-1.5`), and the
+project's checks passed on them (13 of 13). One `make signoff
+SIGNOFF_RELEASE=--release` from a clean clone of e5fd911 (run `release-1.5`)
 rebuilt both levels from the RTL to GDS, byte for byte the layouts of the
-working tree, and both whole runs ended in SIGNOFF PASS under the release
-bars, the lock check included. All 19 steps of that run passed, in 138
-minutes. Its `idle-power` step, on the final netlists without extracted
-wires, gave 13.6% at the slow corner; the figure in the table below comes
-from sign-off's extraction.
+working tree (final DEFs bc8703168c46... for the top and f02330adf8b7... for
+the partition), and both whole runs ended in SIGNOFF PASS under the release
+bars (partition 30 checks, top 32). All 19 steps passed, from 06:58 to 09:26
+UTC (148 minutes); its `idle-power` step, on the final netlists without
+extracted wires, gave 13.7% at the slow corner.
+
+| Target | Limit | Measured | Run | Commit |
+|---|---|---|---|---|
+| Replay of one pulse | 8,192 cycles | 8,192 | bench `workload` in the top's sign-off | e5fd911 |
+| Pulse processing | at most 24,000 cycles | 15,968 | bench `workload` | e5fd911 |
+| Sign-off, `rxbf_quad` | SIGNOFF PASS | SIGNOFF PASS, 29 passed, setup +0.850 ns, hold +0.057 ns, die 1,794,746 um2 against the goal of 1,800,000 | `record-1.5` | e5fd911 |
+| Sign-off, `rxbf` | SIGNOFF PASS | SIGNOFF PASS, 31 passed, setup +0.864 ns, hold +0.001 ns, die 9,438,377 um2 against the goal of 9,460,000 | `record-1.5` | e5fd911 |
+| Flat timing across the hierarchy | no negative slack | setup +0.851 ns, hold +0.001 ns, both modes, slow and fast, on sign-off's extraction | `record-1.5` | e5fd911 |
+| `clk_core` insertion, pin to every flop and SRAM | at most 5.0 ns | 3.892 ns | `record-1.5` | e5fd911 |
+| `clk_core` skew, block-wide | at most 0.7 ns | 0.575 ns | `record-1.5` | e5fd911 |
+| Partition clock roots | within 0.25 ns | 0.200 ns | `record-1.5` | e5fd911 |
+| Partition flops behind regional gates | at least 85% | 92.1% | `record-1.5` | e5fd911 |
+| Standard-cell idle power | at most 16% of full load at the slow corner | 15.2% over whole 24,000-cycle pulse intervals (6.179 mW idle, every pulse recorded and none replayed, against 40.763 mW with every pulse replayed); 15.9% at the typical corner | `record-1.5` | e5fd911 |
+| Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `record-1.5` | e5fd911 |
+| Static IR drop | at most 1.5% a level, 3% in all | partition 0.068%, top 0.105% | `record-1.5` | e5fd911 |
+| Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included; SDC views within 2 ps on 5,865 paths | `record-1.5` | e5fd911 |
+
+The top's worst setup path at the slow corner is a register path of the
+autocorrelation (`u_core.u_corr.phase[1]` to `first_high[19]`), and its
+worst hold path a scan shift path at the fast corner
+(`u_core.u_search.fetch_gate[1]` to the scan input of
+`u_core.u_seq.ensemble_drops[3]`), 0.9 ps over the specification's 50 ps
+hold uncertainty.
+
+Open items and what was not checked in release 1.5:
+
+- The top's hold stands 0.9 ps inside its margin at the fast corner, on a
+  scan shift path. The routed ECO stage repairs hold to 30 ps on the flow's
+  extraction (0.032 ns there), which sign-off's reads 31 ps lower.
+- Mutants: the top's check caught 26 of 30 (control 19 of 20) within its
+  bars. Survivor 23 is new with the mend: quadrant 3's synchronizer of the
+  caught core reset inverted, so that quadrant copies an abandoned commit
+  after a short reset, which no apply uses, and keeps its pending bit about
+  two `clk_cfg` edges longer. No top test reads a quadrant's pending bit at a
+  chosen `clk_cfg` edge, so the top bench does not see it; the unit bench
+  `rxbf_commit_reset_tb` fails on such an inversion in the quadrant nodes.
+  Survivors 4 (`update_done` with `write_active` stuck at 1; no test, no
+  proof), 10, 21 (no top test with 64 clamps in one quadrant) and 94 are as
+  in release 1.4. `make mutant-proofs` was not run on this RTL.
+- The idle ratio stands 0.8 point inside its limit (15.0% in release 1.4);
+  the clock trees' buffer chains and delay cells ahead of the top's gates
+  still run in every cycle (`doc/power_report.rst`).
+- The kit's extra DRC rules were not run on this release's layouts, and on a
+  flat merged top they have never ended.
+- Density is not checked and the layouts carry no fill.
+- The raw reset still reaches the partitions and the pass-through through
+  repair buffers of the top's reset distribution.
+- A side of the result FIFO that resets waits for the other side's clock:
+  if `clk_sys` stops, the core side accepts no word after `rst_core_n`.
+
+### Release 1.4
+
+Release 1.4 (966f050, tag `v1.4`, run `release-1.4`, `runs/release-1.4.rst`)
+laid the top out again from RTL whose registers that hold still between
+pulses stand behind clock gates of their own, which brought standard-cell
+idle power to 15.0% of full load at the slow corner (18.4% in release 1.3).
+The partition was release 1.3's. One `make signoff SIGNOFF_RELEASE=--release`
+from a clean clone of 966f050 rebuilt both levels, byte for byte the layouts
+of the working tree, and all 19 steps passed in 138 minutes.
 
 | Target | Limit | Measured | Run | Commit |
 |---|---|---|---|---|
@@ -63,37 +125,6 @@ from sign-off's extraction.
 | Scan shift through every chain | every chain | partition 4 of 4, top 6 of 6 through all 16 partition chains | `record-1.4` | 966f050 |
 | Static IR drop | at most 1.5% a level, 3% in all | partition 0.042%, top 0.126% | `record-1.4` | 966f050 |
 | Hand-off views | built by `make views`, equal to the committed ones | 11 of 11 equal; Liberty model within 20 ps of flat timing on 135 paths, reset inputs included; SDC views within 2 ps on 5,865 paths | `record-1.4` | 966f050 |
-
-The top's worst setup path is again the raw core reset into the
-pass-through stages through the top's reset distribution, and its worst hold
-path a scan shift path at the fast corner, over the specification's 50 ps
-hold uncertainty. The block-wide skew, 0.685 ns, is 15 ps inside its limit.
-
-Open items and what was not checked in release 1.4:
-
-- The idle ratio stands 1.0 point inside its limit. The clock trees draw
-  4.0 mW of the 6.1 mW idle, 1.6 mW of it in the buffer chains and delay
-  cells ahead of the top's clock gates, which run in every cycle; placing
-  each gate at the head of its branch would take most of that away
-  (`doc/plan.rst`, Idle-energy budget).
-- Six of the top's mutants and one of the partition's survive sign-off's
-  mutant check, within its bars (top 26 of 30 caught, control 18 of 20;
-  partition as in release 1.1). The RTL change moved the draw. Survivor 4
-  (the autocorrelation's `update_done` with `write_active` stuck at 1) would
-  end a pulse early only where its last update comes after the replay gate
-  closes; no test has such a pulse and there is no proof. Survivor 5 (a
-  bank's search fields never reset) is argued equivalent, since the fields
-  are loaded before the bank's header is offered. Survivor 21 (bit 6 of
-  quadrant 3's clamp count snapshot) has no top test with 64 clamps in one
-  quadrant. Survivors 10, 94 and 95 are as in release 1.3
-  (`runs/release-1.4.rst`). `make mutant-proofs` was not run on this RTL.
-- The kit's extra DRC rules were not run on this release's layouts, and on a
-  flat merged top they have never ended.
-- Density is not checked and the layouts carry no fill.
-- The raw reset still reaches the partitions and the pass-through through
-  repair buffers of the top's reset distribution.
-- A side of the result FIFO that resets waits for the other side's clock:
-  if `clk_sys` stops, the core side accepts no word after `rst_core_n`.
 
 ### Release 1.3
 
@@ -315,6 +346,7 @@ A tag does not travel with a branch, so each release is listed here.
 | 1.2.1 | a155616 (tag `v1.2.1`) | `release-1.2.1` | the same ECO with new flops only on strong clock leaves with launch slack, and its repair judged on sign-off's parasitics: 154 cells added and 23 removed, none moved; release 1.1's worst register path back to +0.67 ns |
 | 1.3 | a508f89 (tag `v1.3`) | `release-1.3` | both levels laid out again from the RTL with the saturation count and the mends of ring commits with flags already set and of three reset crossings; the top reads the partition's views with reset arcs |
 | 1.4 | 966f050 (tag `v1.4`) | `release-1.4` | the top laid out again with clock gates over the sequencer, the readout, the record windows and the status snapshot: idle power 15.0% of full load at the slow corner, from 18.4% |
+| 1.5 | e5fd911 (tag `v1.5`) | `record-1.5`, `release-1.5` | both levels laid out again from RTL whose commit handshake abandons a commit across any core reset, however short; scan chain ends kept off synchronizers' second stages and off flops that drive partition crossings |
 
 Release 1.0 still builds from d4db261 with its own scripts: its layouts,
 rebuilt here from a clean clone of that commit, are byte for byte those of
@@ -390,9 +422,11 @@ The released testbench in `tb/` is locked. `make bench-sources` copies it to
 `build/bench/` and applies the patches in `eco/bench/` in name order: the
 saturation tests, the tests of ring commits and of the resets, the result
 FIFO's unit bench, a partition step for a core reset behind a commit, ring
-frames with flags, sample streams offset from each other (`stream_lag`) and
-the gated status synchronizer in the top registers' unit bench. Both levels' sign-off configurations name the patched
-benches. `make bench-units` runs the unit benches of the copy
+frames with flags, sample streams offset from each other (`stream_lag`), the
+gated status synchronizer in the top registers' unit bench, and commits
+across short core resets at the top, in the partition and in a unit bench of
+the ring's nodes (`commit_core_reset`, `rxbf_commit_reset_tb`). Both levels'
+sign-off configurations name the patched benches. `make bench-units` runs the unit benches of the copy
 (`tools/units.sh`), and CI runs it.
 
 `make mutant-proofs` runs the sequential equivalence of release 1.1's
@@ -483,7 +517,7 @@ committed SDC for the outputs, over both modes.
 | `ring_*` | -3.2, -3.4, -2.1 | -9.9, -6.0, -3.4 | -74, -38, -33 |
 | `scan_out*` | | | -252, -46, -67 |
 
-The views in `views/` are release 1.3's, and `views/saturation/` holds
+The views in `views/` are release 1.5's, and `views/saturation/` holds
 release 1.2.1's ECO'd top's. The committed views must be rebuilt from every new layout: `make
 views-update` rebuilds them and copies the LEF, Liberty and SDC views into
 `views/` for a commit. The top's sign-off configuration lists them under
