@@ -343,7 +343,8 @@ three pins are held low until the clocks run. After the releases:
 - the ring takes frames from the sixth ``clk_cfg`` cycle after ``rst_cfg_n``,
   and the top takes writes from the fifth and commits from the ninth;
 - the top takes writes from the third and commits from the seventh rising
-  ``clk_cfg`` edge after ``rst_core_n``;
+  ``clk_cfg`` edge after ``rst_core_n``, but no commit before the eighth edge
+  after its assertion;
 - a trigger is accepted from the third ``clk_core`` cycle after
   ``rst_core_n``.
 

@@ -23,22 +23,17 @@ and TopMetal1, and the pass-through in the horizontal channel.
 
 ## Status
 
-Release 1.5 is made. It lays both levels out again from RTL in which a
-commit in flight is abandoned by every `rst_core_n`, however short. In
-release 1.4 a core reset shorter than about 250 ns near the top's copy
-request let the commit handshake copy the request that still stood after the
-release, so the top staged and applied a configuration that had been
-abandoned, beside partitions at their reset weights. The core side of the
-handshake, at the top and in every partition, now neither acknowledges nor
-copies until the `clk_cfg` side has caught the reset and cleared its
-request. Three new tests fail on release 1.4's RTL and pass on this one:
-`commit_core_reset` in the top's bench, a short core reset in the
-partition's bench, and the unit bench `rxbf_commit_reset_tb`
-(`eco/bench/09-commit-core-reset.patch`). The layout round also changed the
-scan stitch, so that no chain ends on a synchronizer's second stage or on a
-flop that drives a partition's crossing, and the views check, whose flat
-side no longer takes an input's path to an end that holds no check
-(`runs/release-1.5.rst`).
+Release 1.5 is made. Every `rst_core_n`, however short, abandons a commit
+in flight: at the top and in every partition, the core side of the commit
+handshake neither acknowledges nor copies after a core reset until the
+`clk_cfg` side has caught the reset and cleared its request. The top's bench
+test `commit_core_reset`, a short core reset in the partition's bench and the
+unit bench `rxbf_commit_reset_tb` (`eco/bench/09-commit-core-reset.patch`)
+check it. No scan chain ends on a synchronizer's second stage or on a flop
+that drives a partition's crossing, and the views check's flat side takes no
+input's path to an end that holds no check. The run record
+`runs/release-1.5.rst` gives the fault of release 1.4 that this release
+mends, its cause, the fix and the runs.
 
 Both levels' whole sign-off runs in the working tree at e5fd911 recorded
 their figures and ended in SIGNOFF PASS (run `record-1.5`), and the
